@@ -1,0 +1,25 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 6 34 9 31 20
+
+   "R1", "A tile issued into a row that locks before its commit stalls the engine for a whole row", "High", "Scheduler skips the locked row and the next row from the line before its lock", "lock"
+   "R2", "One dirty bit cannot say which batch a tile still needs", "High", "Marks join once the previous batch is issued, tiles carry their half", "batches"
+   "R3", "A stopped pixel clock holds the lock for ever and MBIST needs pclk_in", "High", "Display-disabled state, port B moved to clk_core in reset", "display, mbist"
+   "R4", "Scanned flops drive resets, pad enables and the flash gate in shift", "High", "test_mode bypasses resets, forces inputs and enables the gate", "Scan shift simulation"
+   "R5", "10 pF board load exceeds the pads' max_capacitance", "High", "Pad pins listed as macro pins, launch and capture edges specified", "Sign-off electrical and constraint checks"
+   "R6", "Renderer walks the whole batch for every tile", "Medium", "Command range per tile row", "workload, draw"
+   "R7", "A full screen does not fit at 1.8:1", "Medium", "Capacity derived (1.77:1 raw, about 4.4 chunks a tile)", "pool"
+   "R8", "Identical redraws move truncated tiles across the screen", "Medium", "Hysteresis marks 17 and 27", "Tile-protocol model, pool"
+   "R9", "First host transfer after the reset pad is lost", "Medium", "SPI reset released while spi_cs_n is high", "resets, spi"
+   "R10", "A 2.2 mm core cannot reach 53% utilization", "Medium", "Core sized at first placement, 2,100 um table", "Utilization report"
+   "R11", "Coordinate table did not match kit sizes", "Low", "Table recomputed for 2,100 um", "Floorplan check"
+   "S1", "Display data on the opposite edge leaves 2 ns of setup and depends on duty cycle", "High", "Launched on the sampling edge, hold met by data-path delay at fast", "display, sign-off hold at fast"
+   "S2", "A kick that marks no tile never returns its half", "High", "Half returns once marking ends and earlier batches are issued", "batches, tile-protocol model"
+   "S3", "The next batch replaces the row range of a tile already issued", "High", "Range latched at issue and carried with the tile", "batches, render-pipeline model"
+   "S4", "Core soft reset leaves the display scanning freed chains", "High", "Core soft reset disables the display and clears display_enable", "resets"

@@ -1,0 +1,483 @@
+===========================
+GRANULITE-TCR specification
+===========================
+
+GRANULITE-TCR drives a 240x240 RGB565 watch panel without a framebuffer. The
+image is held only as 225 compressed tiles of 16x16 pixels in a 64 KB tile
+store. You draw through a quad-SPI target, sprites and fonts are read from a
+quad-SPI flash, and a tile pipeline rebuilds every dirty tile (decode, render,
+encode, commit) while the scanout decoder streams the stored tiles to the
+panel.
+
+The chip is one flat level named ``granulite`` on IHP SG13G2. The top module
+``granulite_chip`` contains the 56-pad QFN ring and ``granulite_core``. The
+core runs at 103 MHz (9.71 ns), contains 12 SRAM macros with memory BIST and
+eight scan chains, and is estimated at about 32,000 cells.
+
+The bit formats, ports, registers and protocols are given in the companion
+document *GRANULITE-TCR interface*. This document does not repeat them.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 48
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Host SPI target
+     - ``host_spi_target``
+     - clk_spi
+     - Quad-SPI register write and read, display-list write, status
+   * - Host bridge
+     - ``host_bridge``
+     - clk_spi, clk_core
+     - Asynchronous FIFO of writes into the core, read request and response
+   * - Registers
+     - ``control_regs``
+     - clk_core
+     - Control, status, interrupts, display timing, BIST control and results
+   * - Display list
+     - ``display_list``
+     - clk_core
+     - 512x64 SRAM used as two batch halves of 256 words
+   * - Flash master
+     - ``flash_master``
+     - clk_core, clk_flash
+     - Quad fast read of sprite and glyph data
+   * - Scheduler
+     - ``tile_scheduler``
+     - clk_core
+     - Dirty map of 225 tiles, command range per tile row, issue in beam order
+   * - Tile store
+     - ``tile_store``
+     - clk_core
+     - Eight 1024x64 banks as 1,024 chunks of 512 bits, arbiter
+   * - Chunk pool
+     - ``chunk_pool``
+     - clk_core
+     - Free-chunk bitmap, allocator, free count and deficit
+   * - Tile decoder
+     - ``tile_decoder``
+     - clk_core
+     - Walks the old chain and unpacks it into a render buffer
+   * - Renderer
+     - ``render_engine``
+     - clk_core
+     - Clip, fill, copy, blend and glyph expansion with write forwarding
+   * - Encoder
+     - ``tile_encoder``
+     - clk_core
+     - Line coding, truncation fallback, chunk allocation and commit
+   * - Scanout decoder
+     - ``scanout_decoder``
+     - clk_core
+     - Decodes one display line ahead into the line buffer, holds the row lock
+   * - Display timing
+     - ``display_timing``
+     - clk_pix
+     - Sync generation, line-buffer read, RGB565 output
+   * - Memory BIST
+     - ``mbist_controller``, ``mbist_collar``
+     - clk_core
+     - March C- on all 12 macros in parallel
+   * - Clocks and resets
+     - ``clock_reset``
+     - all
+     - Test clock muxes, reset synchronizers, soft resets, pixel clock loss
+
+The datapath width is set by ``RENDER_PIXELS`` in ``granulite_pkg``. The design
+point is 2 pixels per cycle for the decoder, renderer and encoder. The scanout
+decoder reuses the line decoder at one pixel per cycle.
+
+A tile passes through decode, render and encode using two render buffers of
+256x32 bits. Each buffer holds two tile slots of 128 words, two pixels a word.
+Tile n (its issue sequence number) uses buffer n mod 2 and slot (n div 2) mod 2.
+The renderer owns both ports of its buffer. In the other buffer the decoder
+writes tile n+1 through port A while the encoder reads tile n-1 through port B.
+
+Rebuild budget
+--------------
+
+The rebuild time of a tile is measured from issue to commit. For a tile covered
+by one full-tile fill at 2 pixels per cycle, the budget is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Directory read
+     - 10
+   * - Decode (128 words and chain walk)
+     - 140
+   * - Render
+     - 140
+   * - Encode
+     - 140
+   * - Commit
+     - 10
+   * - Total
+     - 440 of 450
+
+The renderer clip-tests only the commands in its tile row's range, through a
+short queue ahead of drawing, so rejected commands overlap the drawing. The
+testbench reports the largest issue-to-commit time as ``FIGURE tile_cycles N``
+in its sustained workload run. That figure has not been measured yet.
+
+Tile store
+==========
+
+A chunk is one row across the eight banks (512 bits), read or written in one
+cycle. The low 10 bits hold the next chunk of the chain, so a chunk carries 502
+payload bits. Chunks 0 to 7 hold the directory of 225 entries. Chunks 8 to 1023
+(1,016 chunks) form the pool.
+
+Capacity
+--------
+
+A raw screen is 240 x 240 x 16 = 921,600 bits. The pool holds 1,016 x 512 =
+520,192 bits, so the raw compression needed is 1.77:1. The usable figure is
+worse, because only 502 bits of a chunk are payload, every tile rounds up to
+whole chunks and a reserve of 17 chunks is held back by the pool rule.
+
+The 999 chunks left after the reserve give 999 / 225 = 4.44 chunks a tile. A
+screen stays lossless only while its tiles average about 4.4 chunks, which is
+about 2.05:1 once the partly filled last chunk of every tile is counted. A tile
+of 4 chunks holds at most 2,008 bits (2.04:1 on its 4,096 raw bits), and a
+uniform screen of such tiles needs 900 chunks, so it fits. At 1.8:1 a tile needs
+2,276 bits, which is 5 chunks, and the screen would need 1,125 chunks. Such a
+screen is stored partly truncated.
+
+A lossless tile needs at most 9 chunks (16 raw lines of 258 bits). A truncated
+tile needs at most 4 chunks, because every line fits in 125 bits.
+
+Read latency
+------------
+
+A read takes exactly 4 cycles from the replicated address register to the
+decoder input:
+
+1. The address register is loaded (edge 0).
+2. The macro is accessed (edge 1).
+3. The register beside the bank captures the row (edge 2).
+4. The row crosses the spine with one register on the way (edges 3 and 4).
+
+The macro access is about 7.35 ns at the slow corner with 5% OCV. With 0.29 ns
+of setup uncertainty (3% of 9.71 ns) it leaves about 2 ns for the capture
+register setup and the local wiring, so the bank-side register is placed in the
+bank channel. The arbiter serves the scanout decoder first, then commits, then
+the tile decoder, then the encoder.
+
+Line codec and truncation
+-------------------------
+
+Every line of a tile is coded separately as run-length, delta, adaptive Rice or
+raw, whichever is shortest. When the pool runs low a tile is coded truncated,
+and each line then drops the fewest LSBs of each channel that make it fit in
+125 bits. The bit formats, the length formulas and the tie order are defined in
+*GRANULITE-TCR interface*, section "Line codec".
+
+Pool rule
+---------
+
+The pool keeps the free count F and the deficit D, the sum over tiles of
+max(0, 4 - chunk count), where a blank tile counts 4. After reset F = 1,016 and
+D = 900. At the start of every encode the margin M = F - D is taken, and the
+tile is coded lossless when either condition holds:
+
+* the tile is stored lossless now and M is at least ``POOL_LOW_MARK`` (17)
+* M is at least ``POOL_HIGH_MARK`` (27)
+
+Otherwise it is coded truncated. The low mark is derived from the need to hold
+the worst lossless tile (9 chunks) plus 4 chunks for each of the P = 2 tiles
+that can sit between encode start and commit: 9 + 4 x 2 = 17. Every tile can
+then still be stored truncated, so allocation never finds the pool empty. The
+gap up to the high mark stops identical redraws from moving tiles between modes.
+Both marks are to be confirmed by the tile-protocol model.
+
+Chunks are allocated lowest number first. The new chain is written before the
+commit, the directory entry write is the commit, and the old chain is freed at
+the commit.
+
+Ordering rules
+==============
+
+The following rules hold for every interleaving. The tile-protocol and
+render-pipeline Murphi models (``make model``) check them.
+
+* A tile is in the pipeline at most once. A batch that marks a tile in flight
+  marks it again, and it is rebuilt after its commit.
+* A kick's marks join the dirty map only once every tile of the previous batch
+  has been issued.
+* Every issued tile carries its batch half and its row's command range (first
+  and last word). Both are latched at issue, so a later batch cannot change the
+  range of a tile already in flight.
+* A half is returned, and its done bit raised, when its last tile leaves the
+  renderer. A kick that marks no tile returns its half once marking ends and
+  every earlier batch has been issued.
+* The scanout decoder locks a tile row from the cycle it reads the row's
+  directory entries until it has decoded the row's last line. A tile commits
+  only while its row is unlocked.
+* The scheduler never issues a tile of the locked row, nor of the next row from
+  the start of the line before that row locks. Beam order starts at the first
+  row the scanout reaches after those two. One line (at least 2,470 cycles) is
+  far longer than the 450-cycle rebuild, so a commit does not wait on a lock in
+  normal operation.
+* With the display disabled the scanout decoder finishes its reads, drops the
+  lock and stops, and commits ignore the lock.
+* The renderer compares every read address with every write still in flight and
+  takes the youngest match.
+* MBIST starts only while the engine is idle. It disables the display and ends
+  with the same tile store initialization as a reset.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk_core
+     - pad clk_core
+     - 9.71 ns
+     - All core logic, every macro except line-buffer port B
+   * - clk_flash
+     - clk_core/4 through a clock gate
+     - 38.84 ns
+     - Flash master, forwarded as flash_sck
+   * - clk_spi
+     - pad spi_sck
+     - 20 ns
+     - Host SPI target
+   * - clk_pix
+     - pad pclk_in
+     - 100 ns (at most 10 MHz)
+     - Display timing, line-buffer port B, forwarded as disp_pclk
+   * - clk_scan
+     - pad clk_core
+     - 40 ns
+     - Every flop in mode ``shift``
+
+clk_core, clk_spi and clk_pix are asynchronous to each other. Every crossing
+goes through ``sync_2ff`` or the host bridge FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - Clocking
+   * - ``func``
+     - 0
+     - All four functional clocks from their own sources
+   * - ``shift``
+     - 1
+     - clk_core at 25 MHz clocks every flop through the clock muxes
+   * - ``mbist``
+     - 0
+     - clk_core at 9.71 ns, line-buffer port B switched to clk_core
+
+Resets
+------
+
+Each domain can be reset alone. No port accepts a transfer while the logic
+behind it is in reset. A host transfer into such a domain is dropped and the
+error bit is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Source
+     - Domains reset
+     - Effect
+   * - Reset pad (rst_n low)
+     - SPI, core, display
+     - Every register returns to its reset value. The tile store is
+       initialized (every tile blank, pool free). The SPI domain reset is
+       released while spi_cs_n is high without a synchronizer.
+   * - Core soft reset (SOFT_RESET bit 0)
+     - Core and display
+     - The core domain is held in reset for 4 cycles. The engine, pool and
+       scheduler are cleared and the tile store is initialized. Display enable
+       is cleared and the display domain is held in reset with the scanout
+       reset, so the display never scans chains that the initialization
+       freed. Scanning restarts at a new frame after you enable the display
+       again.
+   * - Display soft reset (SOFT_RESET bit 1)
+     - Display
+     - The display domain is held in reset with disp_pclk low and the syncs
+       inactive. The scanout drains, drops its lock and restarts at the next
+       frame. The engine keeps running and commits ignore the lock.
+   * - MBIST start
+     - Display
+     - The display is disabled for the run, as for a display soft reset.
+   * - Pixel clock loss
+     - Display
+     - No line-buffer read for one frame time disables the display and sets
+       the pixel-clock-lost status.
+
+Note that the SPI domain is reset only by the pad. With test_mode high every
+domain reset comes straight from rst_n and the soft resets are masked.
+
+Memory BIST
+===========
+
+One controller runs March C- on all 12 macros in lockstep through their BIST
+ports at clk_core. The six elements are up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0) and up(r0) over addresses 0 to 1023, 10 x 1,024 =
+10,240 operations. Smaller macros idle past their depth. With the element
+changes and the collar pipeline the run takes fewer than 10,400 of the 11,000
+allowed cycles. The testbench reports ``FIGURE mbist_cycles N``, which has not
+been measured yet.
+
+Each collar compares the macro's functional capture register, so no logic is
+placed between a macro's read data and that register. On two-port macros the
+March writes go through port A and the reads through port B. Results are
+reported per macro as a fail flag and the first failing address.
+
+Scan
+====
+
+About 7,000 flops are stitched by placement into eight chains of about 875
+flops, balanced within 2% (17 flops). Chain k (0 to 3) starts at spi_io[k],
+chain 4+k starts at flash_io[k], and chain k ends at disp_rgb[k]. The chains
+shift at 25 MHz with 10 ns input and output delay against clk_scan.
+
+Floorplan
+=========
+
+The die is square with a core of 2,100 um. No macro is rotated. A macro has all
+its pins on one long edge, so the macros face each other in pairs across
+channels (the lower one MX with pins up, the upper one R0 with pins down). Only
+Metal5 is free over a macro and it runs horizontally, so all vertical wiring
+passes through the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - West column
+     - 10 to 794.5
+     - 10 to 1566
+     - Banks 0 (MX), 1 (R0), 2 (MX), 3 (R0), channels W1 at 346 to 446 and
+       W2 at 1129 to 1229
+   * - East column
+     - 1305.5 to 2090
+     - 10 to 1566
+     - Banks 4 (MX), 5 (R0), 6 (MX), 7 (R0), channels E1 and E2 at the same
+       heights
+   * - Spine
+     - 794.5 to 1305.5
+     - 10 to 1576
+     - Arbiter, decoders, encoder and pool between the channel levels, BIST
+       controller below, scheduler above
+   * - Band, lower row
+     - 50 to 1513
+     - 1586 to 1723
+     - Render buffer 0 (MX, x 50), line buffer (MX, x 810)
+   * - Render channel
+     - 10 to 1680
+     - 1723 to 1833
+     - Renderer, scanout row state, SPI target and host bridge at the west end
+   * - Band, upper row
+     - 10 to 1553
+     - 1833 to 2024
+     - Display list (R0, x 10), render buffer 1 (R0, x 850)
+   * - East strip
+     - 1305.5 to 2090
+     - 1576 to 1680
+     - Flash master and pixel-domain output registers
+   * - Keep-out
+     - 1680 to 2100
+     - 1680 to 2100
+     - No cells and no Metal1 to Metal5
+
+The keep-out is the northeast corner, a fifth of the core side on each edge
+(2,100 / 5 = 420 um), reserved for a process monitor. It carries only
+TopMetal1 and TopMetal2.
+
+Each bank channel holds the capture and write registers of both its banks,
+their address copy and their collars. The 512-bit buses leave the bank channels
+into the spine and stay between the channel levels, which keeps the spine's
+vertical tracks under about 60%. Only 32-bit buses rise to the render channel.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Quantity
+     - Derivation
+     - Status
+   * - Core side
+     - At least the macro stack height (about 2,050 um with 100 um bank
+       channels), at most 2,200 um
+     - 2,100 um chosen
+   * - Area for cells
+     - 4.41 mm2 core, less 2.55 mm2 of macros and 0.18 mm2 of keep-out,
+       leaves 1.68 mm2
+     - Estimate from kit sizes
+   * - Utilization
+     - Target 53% of the area left for cells. The cell estimate of 0.70 mm2
+       (7,000 scan flops at 63.5 um2, 25,000 others at about 10 um2) gives
+       about 42% at 2,100 um
+     - Not measured. The core side is set at the first placement
+   * - Static IR drop
+     - 3% of 1.2 V is 36 mV per rail. About 95 mA gives an estimated 18 mV.
+       The southeast corner is farthest from the supply pads
+     - Estimate, not measured
+   * - Clock period
+     - 103 MHz is 9.71 ns, with 0.29 ns setup uncertainty and 50 ps hold
+       uncertainty
+     - Target
+   * - Tile-store read
+     - 7.35 ns access plus 0.29 ns uncertainty within 9.71 ns, 4 cycles
+       end to end
+     - Estimate from the macro model
+
+Core supply pads are only on the west and north sides. The grid uses Metal1
+rails, Metal5 straps over and between the macros, and a TopMetal1 and TopMetal2
+mesh fed from the core ring.
+
+Pad order
+=========
+
+Every side holds 14 pads, listed from the low coordinate end of the side (west
+and east from bottom to top, north and south from left to right). Bus bits are
+written as they appear in the instance names (``u_pad_spi_io_0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Side
+     - Pads in order
+   * - West
+     - iovss_w, clk_core, rst_n, vdd_w0, vss_w0, spi_sck, spi_cs_n, spi_io_0,
+       spi_io_1, vdd_w1, vss_w1, spi_io_2, spi_io_3, iovdd_w
+   * - North
+     - iovss_n, flash_sck, flash_cs_n, vdd_n0, vss_n0, flash_io_0,
+       flash_io_1, vdd_n1, vss_n1, flash_io_2, flash_io_3, vdd_n2, vss_n2,
+       iovdd_n
+   * - East
+     - iovss_e, disp_rgb_9 to disp_rgb_15, disp_de, disp_vsync, disp_hsync,
+       disp_pclk, pclk_in, iovdd_e
+   * - South
+     - iovss_s, irq, test_mode, scan_en, disp_rgb_0 to disp_rgb_8, iovdd_s
+
+The ring has 38 signal pads, five core supply pairs (two west, three north) and
+one IO supply pair on each side.

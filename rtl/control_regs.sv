@@ -1,0 +1,170 @@
+// Control and status registers
+
+module control_regs
+  import granulite_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic reg_write,
+  input  logic reg_read,
+  input  logic [7:0] reg_address,
+  input  logic [31:0] reg_write_data,
+  output logic [31:0] reg_read_data,
+  output logic reg_read_valid,
+  output logic kick_valid,
+  output logic kick_half,
+  output logic [8:0] kick_count,
+  output logic display_enable,
+  output logic soft_core_reset,
+  output logic soft_display_reset,
+  output logic bist_start,
+  output logic [7:0] h_front,
+  output logic [7:0] h_sync,
+  output logic [7:0] h_back,
+  output logic [7:0] v_front,
+  output logic [7:0] v_sync,
+  output logic [7:0] v_back,
+  input  logic [1:0] half_busy,
+  input  logic engine_idle,
+  input  logic [1:0] batch_done,
+  input  logic [10:0] pool_free_count,
+  input  logic [10:0] pool_deficit,
+  input  logic engine_error,
+  input  logic display_active,
+  input  logic pclk_lost,
+  input  logic bist_busy,
+  input  logic bist_done,
+  input  logic bist_refused,
+  input  logic [11:0] bist_fail,
+  input  logic [12*10-1:0] bist_fail_address,
+  output logic irq
+);
+
+  logic irq_batch_enable;
+  logic irq_bist_enable;
+  logic irq_pclk_lost_enable;
+  logic [3:0] irq_status;
+  logic pclk_lost_seen;
+  logic pclk_lost_rise;
+  logic [31:0] read_value;
+  logic [3:0] fail_index;
+
+  assign pclk_lost_rise = pclk_lost && !pclk_lost_seen;
+  assign fail_index = reg_address[3:0];
+
+  // Write side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      display_enable <= 1'b0;
+      irq_batch_enable <= 1'b0;
+      irq_bist_enable <= 1'b0;
+      irq_pclk_lost_enable <= 1'b0;
+      h_front <= H_FRONT_RESET;
+      h_sync <= H_SYNC_RESET;
+      h_back <= H_BACK_RESET;
+      v_front <= V_FRONT_RESET;
+      v_sync <= V_SYNC_RESET;
+      v_back <= V_BACK_RESET;
+      kick_valid <= 1'b0;
+      kick_half <= 1'b0;
+      kick_count <= 9'd0;
+      soft_core_reset <= 1'b0;
+      soft_display_reset <= 1'b0;
+      bist_start <= 1'b0;
+    end else begin
+      kick_valid <= 1'b0;
+      soft_core_reset <= 1'b0;
+      soft_display_reset <= 1'b0;
+      bist_start <= 1'b0;
+      if (reg_write) begin
+        case (reg_address)
+          REG_CONTROL: begin
+            display_enable <= reg_write_data[0];
+            irq_batch_enable <= reg_write_data[1];
+            irq_bist_enable <= reg_write_data[2];
+            irq_pclk_lost_enable <= reg_write_data[3];
+          end
+          REG_KICK: begin
+            kick_valid <= 1'b1;
+            kick_count <= reg_write_data[8:0];
+            kick_half <= reg_write_data[15];
+          end
+          REG_SOFT_RESET: begin
+            soft_core_reset <= reg_write_data[0];
+            soft_display_reset <= reg_write_data[1];
+          end
+          REG_H_TIMING: begin
+            h_front <= reg_write_data[7:0];
+            h_sync <= reg_write_data[15:8];
+            h_back <= reg_write_data[23:16];
+          end
+          REG_V_TIMING: begin
+            v_front <= reg_write_data[7:0];
+            v_sync <= reg_write_data[15:8];
+            v_back <= reg_write_data[23:16];
+          end
+          REG_BIST_CONTROL: begin
+            bist_start <= reg_write_data[0];
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Collect interrupt events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= 4'd0;
+      pclk_lost_seen <= 1'b0;
+    end else begin
+      pclk_lost_seen <= pclk_lost;
+      if (reg_write && reg_address == REG_IRQ_STATUS) begin
+        irq_status <= (irq_status & ~reg_write_data[3:0]) | {pclk_lost_rise, bist_done, batch_done};
+      end else begin
+        irq_status <= irq_status | {pclk_lost_rise, bist_done, batch_done};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= (irq_batch_enable && (irq_status[1:0] != 2'b00)) || (irq_bist_enable && irq_status[2]) || (irq_pclk_lost_enable && irq_status[3]);
+    end
+  end
+
+  // Read side
+  always_comb begin
+    read_value = 32'd0;
+    case (reg_address)
+      REG_ID: read_value = CHIP_ID;
+      REG_CONTROL: read_value = {28'd0, irq_pclk_lost_enable, irq_bist_enable, irq_batch_enable, display_enable};
+      REG_STATUS: read_value = {25'd0, engine_error, bist_busy, pclk_lost, display_active, engine_idle, half_busy};
+      REG_IRQ_STATUS: read_value = {28'd0, irq_status};
+      REG_H_TIMING: read_value = {8'd0, h_back, h_sync, h_front};
+      REG_V_TIMING: read_value = {8'd0, v_back, v_sync, v_front};
+      REG_BIST_STATUS: read_value = {16'd0, bist_fail, 1'b0, bist_refused, irq_status[2], bist_busy};
+      REG_POOL_STATUS: read_value = {5'd0, pool_deficit, 5'd0, pool_free_count};
+      default: begin
+        if (reg_address[7:4] == 4'h1 && fail_index < 4'd12) begin
+          read_value = {22'd0, bist_fail_address[10*fail_index +: 10]};
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_read_data <= 32'd0;
+      reg_read_valid <= 1'b0;
+    end else begin
+      reg_read_valid <= reg_read;
+      if (reg_read) begin
+        reg_read_data <= read_value;
+      end
+    end
+  end
+
+endmodule

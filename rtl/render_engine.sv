@@ -1,0 +1,513 @@
+// Render engine
+module render_engine (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        render_start,
+  input  logic [7:0]  render_tile,
+  input  logic        render_buffer,
+  input  logic        render_slot,
+  input  logic        render_half,
+  input  logic [7:0]  render_first,
+  input  logic [7:0]  render_last,
+  input  logic        render_range_empty,
+  output logic        render_done,
+
+  output logic        render_list_request,
+  output logic [8:0]  render_list_address,
+  input  logic        render_list_grant,
+  input  logic        render_list_valid,
+  input  logic [63:0] list_read_data,
+
+  input  logic        decode_buffer,
+  input  logic        decoder_buffer_write,
+  input  logic [7:0]  decoder_buffer_address,
+  input  logic [31:0] decoder_buffer_data,
+
+  input  logic        encode_buffer,
+  input  logic        encoder_buffer_read,
+  input  logic [7:0]  encoder_buffer_address,
+  output logic [31:0] encoder_buffer_data,
+
+  output logic        flash_request,
+  output logic [23:0] flash_address,
+  output logic [5:0]  flash_length,
+  input  logic        flash_ready,
+  input  logic [7:0]  flash_data,
+  input  logic        flash_data_valid,
+  input  logic        flash_done,
+
+  input  logic        bist_active,
+  input  logic [9:0]  bist_address,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic        bist_polarity,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic [1:0]  bist_fail,
+  output logic [19:0] bist_fail_address
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    LIST_REQUEST,
+    LIST_WAIT,
+    CLIP,
+    ROW_START,
+    FLASH_WAIT,
+    SPAN,
+    DRAIN,
+    NEXT,
+    FINISH
+  } render_state_t;
+
+  render_state_t state;
+
+  // Latched tile job
+  logic       job_buffer;
+  logic       job_slot;
+  logic       job_half;
+  logic [7:0] job_last;
+  logic [7:0] word_index;
+  logic       second_word;
+  logic [63:0] command_word;
+  logic [63:0] extra_word;
+  logic [7:0] tile_x;
+  logic [7:0] tile_y;
+
+  // Tile origin
+  logic [3:0] start_row;
+  logic [3:0] start_column;
+
+  always_comb begin
+    start_row = 4'd0;
+    for (int row = 1; row < 15; row++) begin
+      if (render_tile >= 8'(row * 15)) begin
+        start_row = 4'(row);
+      end
+    end
+    start_column = 4'(render_tile - 8'(start_row * 15));
+  end
+
+  // Command fields
+  logic [3:0]  opcode;
+  logic [7:0]  box_x0;
+  logic [7:0]  box_y0;
+  logic [7:0]  box_x1;
+  logic [7:0]  box_y1;
+  logic [15:0] color;
+  logic [5:0]  alpha;
+
+  assign opcode = command_word[63:60];
+  assign box_x0 = command_word[59:52];
+  assign box_y0 = command_word[51:44];
+  assign box_x1 = command_word[43:36];
+  assign box_y1 = command_word[35:28];
+  assign color = command_word[15:0];
+  assign alpha = (command_word[21:16] > 6'd32) ? 6'd32 : command_word[21:16];
+
+  // Clip window in screen pixels
+  logic [7:0] clip_x0;
+  logic [7:0] clip_x1;
+  logic [7:0] clip_y0;
+  logic [7:0] clip_y1;
+  logic       clip_empty;
+  logic [7:0] draw_x0;
+  logic [7:0] draw_x1;
+  logic [7:0] draw_y1;
+  logic [7:0] draw_y;
+  logic [7:0] span_x;
+
+  always_comb begin
+    clip_x0 = (box_x0 > tile_x) ? box_x0 : tile_x;
+    clip_y0 = (box_y0 > tile_y) ? box_y0 : tile_y;
+    clip_x1 = (box_x1 < tile_x + 8'd15) ? box_x1 : tile_x + 8'd15;
+    clip_y1 = (box_y1 < tile_y + 8'd15) ? box_y1 : tile_y + 8'd15;
+    clip_empty = (opcode == 4'h0) || (opcode > 4'h4) || (box_x0 > box_x1) || (box_y0 > box_y1) || (clip_x0 > clip_x1) || (clip_y0 > clip_y1);
+  end
+
+  // Flash row fetch
+  logic [23:0] row_offset;
+  logic [23:0] row_delta;
+  logic [23:0] column_delta;
+
+  assign row_delta = {16'd0, draw_y - box_y0};
+  assign column_delta = {16'd0, draw_x0 - box_x0};
+  logic [8:0]  copy_stride;
+  logic [5:0]  glyph_stride;
+  logic [7:0]  row_bytes [32];
+  logic [4:0]  byte_count;
+  logic [7:0]  glyph_skip;
+
+  assign copy_stride = {1'b0, box_x1 - box_x0} + 9'd1;
+  assign glyph_stride = 6'(({1'b0, box_x1 - box_x0} + 9'd8) >> 3);
+  assign glyph_skip = (draw_x0 - box_x0) & 8'hF8;
+
+  always_comb begin
+    if (opcode == 4'h3) begin
+      row_offset = row_delta * {15'd0, copy_stride} * 24'd2 + column_delta * 24'd2;
+    end else begin
+      row_offset = row_delta * {18'd0, glyph_stride} + (column_delta >> 3);
+    end
+  end
+
+  // Read, modify and write pipeline
+  logic       read_issue;
+  logic [7:0] read_address;
+  logic [7:0] read_x;
+  logic [1:0] stage_valid;
+  logic [7:0] stage_address [2];
+  logic [7:0] stage_x [2];
+  logic [31:0] own_read_data;
+  logic       write_issue;
+  logic [7:0] write_address;
+  logic [31:0] write_word;
+  logic [1:0] history_valid;
+  logic [7:0] history_address [2];
+  logic [31:0] history_data [2];
+
+  assign read_issue = (state == SPAN);
+  assign read_x = {span_x[7:1], 1'b0};
+  assign read_address = {job_slot, draw_y[3:0], read_x[3:1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 2'b00;
+      history_valid <= 2'b00;
+    end else begin
+      stage_valid <= {stage_valid[0], read_issue};
+      history_valid <= {history_valid[0], write_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_address[0] <= read_address;
+    stage_address[1] <= stage_address[0];
+    stage_x[0] <= read_x;
+    stage_x[1] <= stage_x[0];
+    history_address[0] <= write_address;
+    history_address[1] <= history_address[0];
+    history_data[0] <= write_word;
+    history_data[1] <= history_data[0];
+  end
+
+  // Forward the youngest write still in flight
+  logic [31:0] old_word;
+
+  always_comb begin
+    old_word = own_read_data;
+    if (history_valid[1] && (history_address[1] == stage_address[1])) begin
+      old_word = history_data[1];
+    end
+    if (history_valid[0] && (history_address[0] == stage_address[1])) begin
+      old_word = history_data[0];
+    end
+  end
+
+  // Blend one channel
+  function automatic logic [5:0] blend_channel(input logic [5:0] source, input logic [5:0] target, input logic [5:0] weight);
+    logic [12:0] sum;
+    logic [12:0] source_wide;
+    logic [12:0] target_wide;
+    logic [12:0] weight_wide;
+    source_wide = {7'd0, source};
+    target_wide = {7'd0, target};
+    weight_wide = {7'd0, weight};
+    sum = source_wide * weight_wide + target_wide * (13'd32 - weight_wide) + 13'd16;
+    blend_channel = sum[10:5];
+  endfunction
+
+  function automatic logic [15:0] blend_pixel(input logic [15:0] source, input logic [15:0] target, input logic [5:0] weight);
+    logic [5:0] red;
+    logic [5:0] green;
+    logic [5:0] blue;
+    red = blend_channel({1'b0, source[15:11]}, {1'b0, target[15:11]}, weight);
+    green = blend_channel(source[10:5], target[10:5], weight);
+    blue = blend_channel({1'b0, source[4:0]}, {1'b0, target[4:0]}, weight);
+    blend_pixel = {red[4:0], green, blue[4:0]};
+  endfunction
+
+  // Compute each pixel of the returning word
+  logic [31:0] new_word;
+
+  always_comb begin
+    new_word = old_word;
+    for (int half_word = 0; half_word < 2; half_word++) begin
+      logic [7:0]  pixel_x;
+      logic [15:0] target;
+      logic [15:0] source;
+      logic [7:0]  byte_index;
+      logic [7:0]  bit_index;
+      pixel_x = stage_x[1] + 8'(half_word);
+      target = old_word[16 * half_word +: 16];
+      byte_index = 8'({pixel_x - draw_x0, 1'b0});
+      bit_index = pixel_x - box_x0 - glyph_skip;
+      case (opcode)
+        4'h1: source = color;
+        4'h2: source = blend_pixel(color, target, alpha);
+        4'h3: source = {row_bytes[byte_index[4:0] + 5'd1], row_bytes[byte_index[4:0]]};
+        default: begin
+          if (row_bytes[bit_index[7:3]][3'd7 - bit_index[2:0]]) begin
+            source = color;
+          end else if (extra_word[40]) begin
+            source = extra_word[39:24];
+          end else begin
+            source = target;
+          end
+        end
+      endcase
+      if ((pixel_x >= draw_x0) && (pixel_x <= draw_x1)) begin
+        new_word[16 * half_word +: 16] = source;
+      end
+    end
+  end
+
+  assign write_issue = stage_valid[1];
+  assign write_address = stage_address[1];
+  assign write_word = new_word;
+
+  // Walk the batch range and draw
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      render_done <= 1'b0;
+      render_list_request <= 1'b0;
+      render_list_address <= 9'd0;
+      flash_request <= 1'b0;
+      flash_address <= 24'd0;
+      flash_length <= 6'd0;
+      byte_count <= 5'd0;
+      job_buffer <= 1'b0;
+      job_slot <= 1'b0;
+      job_half <= 1'b0;
+      job_last <= 8'd0;
+      word_index <= 8'd0;
+      second_word <= 1'b0;
+      command_word <= '0;
+      extra_word <= '0;
+      tile_x <= 8'd0;
+      tile_y <= 8'd0;
+      draw_x0 <= 8'd0;
+      draw_x1 <= 8'd0;
+      draw_y1 <= 8'd0;
+      draw_y <= 8'd0;
+      span_x <= 8'd0;
+    end else begin
+      render_done <= 1'b0;
+      flash_request <= 1'b0;
+
+      if (flash_data_valid) begin
+        row_bytes[byte_count] <= flash_data;
+        byte_count <= byte_count + 5'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (render_start) begin
+            job_buffer <= render_buffer;
+            job_slot <= render_slot;
+            job_half <= render_half;
+            job_last <= render_last;
+            word_index <= render_first;
+            second_word <= 1'b0;
+            tile_x <= {start_column, 4'd0};
+            tile_y <= {start_row, 4'd0};
+            state <= render_range_empty ? FINISH : LIST_REQUEST;
+          end
+        end
+        LIST_REQUEST: begin
+          if (!render_list_request) begin
+            render_list_request <= 1'b1;
+            render_list_address <= {job_half, word_index};
+          end else if (render_list_grant) begin
+            render_list_request <= 1'b0;
+            state <= LIST_WAIT;
+          end
+        end
+        LIST_WAIT: begin
+          if (render_list_valid) begin
+            if (second_word) begin
+              extra_word <= list_read_data;
+              second_word <= 1'b0;
+              state <= CLIP;
+            end else begin
+              command_word <= list_read_data;
+              if ((list_read_data[63:60] == 4'h3) || (list_read_data[63:60] == 4'h4)) begin
+                second_word <= 1'b1;
+                word_index <= word_index + 8'd1;
+                state <= LIST_REQUEST;
+              end else begin
+                state <= CLIP;
+              end
+            end
+          end
+        end
+        CLIP: begin
+          if (clip_empty) begin
+            state <= NEXT;
+          end else begin
+            draw_x0 <= clip_x0;
+            draw_x1 <= clip_x1;
+            draw_y <= clip_y0;
+            draw_y1 <= clip_y1;
+            state <= ROW_START;
+          end
+        end
+        ROW_START: begin
+          span_x <= draw_x0;
+          if ((opcode == 4'h3) || (opcode == 4'h4)) begin
+            if (flash_ready) begin
+              flash_request <= 1'b1;
+              flash_address <= extra_word[23:0] + row_offset;
+              if (opcode == 4'h3) begin
+                flash_length <= 6'({1'b0, draw_x1 - draw_x0} * 2 + 9'd2);
+              end else begin
+                flash_length <= 6'(((draw_x1 - box_x0) >> 3) - ((draw_x0 - box_x0) >> 3) + 8'd1);
+              end
+              byte_count <= 5'd0;
+              state <= FLASH_WAIT;
+            end
+          end else begin
+            state <= SPAN;
+          end
+        end
+        FLASH_WAIT: begin
+          if (flash_done) begin
+            state <= SPAN;
+          end
+        end
+        SPAN: begin
+          if ({span_x[7:1], 1'b1} >= draw_x1) begin
+            state <= DRAIN;
+          end else begin
+            span_x <= {span_x[7:1], 1'b0} + 8'd2;
+          end
+        end
+        DRAIN: begin
+          // Let the last write land before the next row's flash bytes replace this row
+          if (stage_valid == 2'b00) begin
+            if (draw_y == draw_y1) begin
+              state <= NEXT;
+            end else begin
+              draw_y <= draw_y + 8'd1;
+              state <= ROW_START;
+            end
+          end
+        end
+        NEXT: begin
+          if (word_index == job_last) begin
+            state <= FINISH;
+          end else begin
+            word_index <= word_index + 8'd1;
+            state <= LIST_REQUEST;
+          end
+        end
+        FINISH: begin
+          render_done <= 1'b1;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Buffers with port muxing and capture registers
+  logic [31:0] capture_data [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    logic        owned;
+    logic        a_enable;
+    logic [7:0]  a_address;
+    logic [31:0] a_write_data;
+    logic        b_enable;
+    logic [7:0]  b_address;
+    logic [31:0] b_read_data;
+    logic [31:0] capture_reg;
+
+    logic        a_bist_en;
+    logic        a_bist_men;
+    logic        a_bist_wen;
+    logic        a_bist_ren;
+    logic [7:0]  a_bist_address;
+    logic [31:0] a_bist_data;
+    logic [31:0] a_bist_mask;
+
+    assign owned = (state != IDLE) && (job_buffer == 1'(i));
+
+    always_comb begin
+      if (owned) begin
+        a_enable = write_issue;
+        a_address = write_address;
+        a_write_data = write_word;
+        b_enable = read_issue;
+        b_address = read_address;
+      end else begin
+        a_enable = decoder_buffer_write && (decode_buffer == 1'(i));
+        a_address = decoder_buffer_address;
+        a_write_data = decoder_buffer_data;
+        b_enable = encoder_buffer_read && (encode_buffer == 1'(i));
+        b_address = encoder_buffer_address;
+      end
+    end
+
+    sram_render_buffer u_sram (
+      .clk            (clk),
+      .a_enable       (a_enable),
+      .a_address      (a_address),
+      .a_write_data   (a_write_data),
+      .a_write_mask   (32'hFFFF_FFFF),
+      .b_enable       (b_enable),
+      .b_address      (b_address),
+      .b_read_data    (b_read_data),
+      .a_bist_en      (a_bist_en),
+      .a_bist_men     (a_bist_men),
+      .a_bist_wen     (a_bist_wen),
+      .a_bist_address (a_bist_address),
+      .a_bist_data    (a_bist_data),
+      .a_bist_mask    (a_bist_mask),
+      .b_bist_en      (a_bist_en),
+      .b_bist_men     (a_bist_men),
+      .b_bist_ren     (a_bist_ren),
+      .b_bist_address (a_bist_address)
+    );
+
+    // Capture every edge with no enable, reset or mux
+    always_ff @(posedge clk) begin
+      capture_reg <= b_read_data;
+    end
+
+    assign capture_data[i] = capture_reg;
+
+    mbist_collar #(
+      .ADDRESS_BITS (8),
+      .DATA_BITS    (32),
+      .DEPTH        (256)
+    ) u_collar (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .bist_active   (bist_active),
+      .bist_address  (bist_address),
+      .bist_write    (bist_write),
+      .bist_read     (bist_read),
+      .bist_polarity (bist_polarity),
+      .bist_expect   (bist_expect),
+      .bist_clear    (bist_clear),
+      .macro_en      (a_bist_en),
+      .macro_men     (a_bist_men),
+      .macro_wen     (a_bist_wen),
+      .macro_ren     (a_bist_ren),
+      .macro_address (a_bist_address),
+      .macro_data    (a_bist_data),
+      .macro_mask    (a_bist_mask),
+      .capture       (capture_reg),
+      .fail          (bist_fail[i]),
+      .fail_address  (bist_fail_address[10 * i +: 10])
+    );
+  end
+
+  assign own_read_data = capture_data[job_buffer];
+  assign encoder_buffer_data = capture_data[encode_buffer];
+
+endmodule

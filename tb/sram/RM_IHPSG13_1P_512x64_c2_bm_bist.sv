@@ -1,0 +1,55 @@
+// Display list SRAM model
+
+`timescale 1ns / 1ps
+
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  logic [63:0] memory [0:511];
+  logic [63:0] read_data;
+  string       path;
+
+  initial path = $sformatf("%m");
+
+  // select functional or BIST pins
+  wire        clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+  wire        enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  wire        write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  wire        read    = A_BIST_EN ? A_BIST_REN  : A_REN;
+  wire [8:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [63:0] data    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+  wire [63:0] mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
+
+  wire [63:0] merged = (memory[address] & ~mask) | (data & mask);
+
+  // access on the rising edge, read data holds otherwise
+  always @(posedge clock) begin
+    if (enable && write) begin
+      memory[address] <= merged;
+      if (read)
+        read_data <= granulite_tb_pkg::apply_stuck(path, int'(address), merged);
+    end else if (enable && read) begin
+      read_data <= granulite_tb_pkg::apply_stuck(path, int'(address), memory[address]);
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+endmodule
