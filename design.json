@@ -9,8 +9,11 @@
     "rtl/control_regs.sv",
     "rtl/display_list.sv",
     "rtl/display_timing.sv",
+    "rtl/flash_master.sv",
     "rtl/granulite_chip.sv",
     "rtl/granulite_core.sv",
+    "rtl/host_bridge.sv",
+    "rtl/host_spi_target.sv",
     "rtl/line_decoder.sv",
     "rtl/line_encoder.sv",
     "rtl/mbist_collar.sv",

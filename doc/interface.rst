@@ -111,8 +111,8 @@ Register map
    * - 0x01
      - CONTROL
      - RW
-     - [0] display_enable (reset 0), [1] irq_batch_enable, [2] irq_bist_enable,
-       [3] irq_pclk_lost_enable
+     - [0] display_enable (reset 0, cleared by a pixel clock loss), [1]
+       irq_batch_enable, [2] irq_bist_enable, [3] irq_pclk_lost_enable
    * - 0x02
      - STATUS
      - RO
@@ -153,6 +153,15 @@ Register map
      - POOL_STATUS
      - RO
      - [10:0] free chunks F, [26:16] deficit D
+   * - 0x0B
+     - TILE_CYCLES
+     - RO
+     - [15:0] longest issue-to-commit time of any tile since reset, in core
+       cycles. A write of any value clears it
+   * - 0x0C
+     - BIST_CYCLES
+     - RO
+     - [15:0] core cycles of the last MBIST run, from start to done
    * - 0x10+m
      - BIST_FAIL_ADDRESS
      - RO
@@ -241,8 +250,29 @@ line is mode (2 bits), then level L (2 bits) only in a truncated tile, then:
   to 15, then the quotients in unary (q ones and a zero), zigzag
   z = 2d or -2d-1, k chosen for the least total with ties to the smaller k
 
-The encoder picks the shortest mode, with ties in the order RUN, DELTA, RICE,
-RAW. A truncated line takes the least L whose shortest coding is at most 125
+Channels are taken at widths 5-L, 6-L and 5-L, and a difference d is the
+channel difference to the previous pixel, wrapped to the channel width as two's
+complement. The width of a difference is the least signed width that holds it (0
+for d = 0). With a header of h bits (2 lossless, 4 truncated) a line costs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Bits
+   * - RUN
+     - h + runs x (4 + W)
+   * - DELTA
+     - h + W + 9 + 15 x (wR + wG + wB), w the largest difference width of the
+       channel
+   * - RICE
+     - h + W + 9 + 15 x (kR + kG + kB) + 45 + sum of the quotients z >> k
+   * - RAW
+     - h + 16 x W
+
+For each channel k runs from 0 to the channel width and is the least total of
+15 x k + sum(z >> k). The encoder picks the shortest mode, with ties in the
+order RUN, DELTA, RICE, RAW. A truncated line takes the least L whose shortest coding is at most 125
 bits. Pixels in a render buffer word are {pixel x+1, pixel x} with x even.
 
 Requests that meet

@@ -11,7 +11,6 @@ module clock_reset (
   input  logic soft_display_reset,
   input  logic display_enable,
   input  logic bist_busy,
-  input  logic pclk_lost,
   input  logic linebuf_bist_select,
   output logic clk_flash,
   output logic clk_spi,
@@ -21,7 +20,8 @@ module clock_reset (
   output logic flash_rst_n,
   output logic spi_rst_n,
   output logic pix_rst_n,
-  output logic display_run
+  output logic display_run,
+  output logic disp_pclk
 );
 
   logic [1:0] flash_count;
@@ -31,6 +31,7 @@ module clock_reset (
   logic [2:0] soft_count;
   logic soft_active;
   logic pix_reset_source;
+  logic core_soft_rst_n;
 
   // Divide clk_core by four for the flash clock
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -111,11 +112,14 @@ module clock_reset (
   // Register the core reset to keep the soft reset path glitch free
   always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
     if (!core_sync_rst_n) begin
-      core_rst_n <= 1'b0;
+      core_soft_rst_n <= 1'b0;
     end else begin
-      core_rst_n <= !soft_active;
+      core_soft_rst_n <= !soft_active;
     end
   end
+
+  // Take the core reset from the pad in test mode, so no scanned flop drives it
+  assign core_rst_n = test_mode ? rst_n : core_soft_rst_n;
 
   assign flash_rst_n = test_mode ? rst_n : core_rst_n;
 
@@ -127,7 +131,7 @@ module clock_reset (
     if (!core_sync_rst_n) begin
       display_run <= 1'b0;
     end else begin
-      display_run <= display_enable && !soft_display_reset && !bist_busy && !pclk_lost && !soft_active && !soft_core_reset;
+      display_run <= display_enable && !soft_display_reset && !bist_busy && !soft_active && !soft_core_reset;
     end
   end
 
@@ -138,6 +142,14 @@ module clock_reset (
     .rst_n_in(pix_reset_source),
     .test_mode(test_mode),
     .rst_n_out(pix_rst_n)
+  );
+
+  // Hold disp_pclk low while the display domain is in reset
+  clock_gate u_pclk_gate (
+    .clk(clk_pix),
+    .enable(pix_rst_n),
+    .test_enable(test_mode),
+    .gated_clk(disp_pclk)
   );
 
 endmodule

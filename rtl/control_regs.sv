@@ -37,6 +37,8 @@ module control_regs
   input  logic bist_refused,
   input  logic [11:0] bist_fail,
   input  logic [12*10-1:0] bist_fail_address,
+  input  logic tile_cycles_valid,
+  input  logic [15:0] tile_cycles,
   output logic irq
 );
 
@@ -48,6 +50,9 @@ module control_regs
   logic pclk_lost_rise;
   logic [31:0] read_value;
   logic [3:0] fail_index;
+  logic [15:0] tile_cycles_max;
+  logic [15:0] bist_cycles;
+  logic bist_busy_seen;
 
   assign pclk_lost_rise = pclk_lost && !pclk_lost_seen;
   assign fail_index = reg_address[3:0];
@@ -76,6 +81,9 @@ module control_regs
       soft_core_reset <= 1'b0;
       soft_display_reset <= 1'b0;
       bist_start <= 1'b0;
+      if (pclk_lost_rise) begin
+        display_enable <= 1'b0;
+      end
       if (reg_write) begin
         case (reg_address)
           REG_CONTROL: begin
@@ -135,6 +143,32 @@ module control_regs
     end
   end
 
+  // Keep the longest tile rebuild, cleared by a write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_cycles_max <= 16'd0;
+    end else if (reg_write && reg_address == REG_TILE_CYCLES) begin
+      tile_cycles_max <= 16'd0;
+    end else if (tile_cycles_valid && tile_cycles > tile_cycles_max) begin
+      tile_cycles_max <= tile_cycles;
+    end
+  end
+
+  // Count the cycles of the last MBIST run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_cycles <= 16'd0;
+      bist_busy_seen <= 1'b0;
+    end else begin
+      bist_busy_seen <= bist_busy;
+      if (bist_busy && !bist_busy_seen) begin
+        bist_cycles <= 16'd1;
+      end else if (bist_busy) begin
+        bist_cycles <= bist_cycles + 16'd1;
+      end
+    end
+  end
+
   // Read side
   always_comb begin
     read_value = 32'd0;
@@ -147,6 +181,8 @@ module control_regs
       REG_V_TIMING: read_value = {8'd0, v_back, v_sync, v_front};
       REG_BIST_STATUS: read_value = {16'd0, bist_fail, 1'b0, bist_refused, irq_status[2], bist_busy};
       REG_POOL_STATUS: read_value = {5'd0, pool_deficit, 5'd0, pool_free_count};
+      REG_TILE_CYCLES: read_value = {16'd0, tile_cycles_max};
+      REG_BIST_CYCLES: read_value = {16'd0, bist_cycles};
       default: begin
         if (reg_address[7:4] == 4'h1 && fail_index < 4'd12) begin
           read_value = {22'd0, bist_fail_address[10*fail_index +: 10]};

@@ -35,6 +35,8 @@ module display_timing (
   logic v_active;
   logic line_end;
   logic frame_end;
+  logic frame_load;
+  logic started;
   logic [9:0] h_pixel;
   logic active_delay1;
   logic active_delay2;
@@ -52,6 +54,9 @@ module display_timing (
   assign v_total = v_active_start + 10'd240 + 10'(frame_v_front);
   assign line_end = (h_count == h_total - 10'd1);
   assign frame_end = line_end && (v_count == v_total - 10'd1);
+
+  // Take the timing registers at the first edge after reset and at every frame end
+  assign frame_load = frame_end || !started;
   assign h_active = (h_count >= h_active_start) && (h_count < h_active_start + 10'd240);
   assign v_active = (v_count >= v_active_start) && (v_count < v_active_start + 10'd240);
   assign h_pixel = h_count - h_active_start;
@@ -69,13 +74,15 @@ module display_timing (
       frame_v_back <= 8'd4;
       pix_frame_start_toggle <= 1'b0;
       pix_line_done_toggle <= 1'b0;
+      started <= 1'b0;
     end else begin
-      if (line_end) begin
+      started <= 1'b1;
+      if (line_end || !started) begin
         h_count <= 10'd0;
       end else begin
         h_count <= h_count + 10'd1;
       end
-      if (frame_end) begin
+      if (frame_load) begin
         v_count <= 10'd0;
         frame_h_front <= h_front;
         frame_h_sync <= h_sync;

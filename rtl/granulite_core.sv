@@ -33,6 +33,34 @@ module granulite_core (
   logic bist_expect;
   logic [11:0] bist_fail;
   logic [119:0] bist_fail_address;
+  logic [7:0] store_bist_fail;
+  logic [79:0] store_bist_fail_address;
+  logic list_bist_fail;
+  logic [9:0] list_bist_fail_address;
+  logic [1:0] render_bist_fail;
+  logic [19:0] render_bist_fail_address;
+  logic linebuf_bist_fail;
+  logic [9:0] linebuf_bist_fail_address;
+  logic [3:0] spi_target_oe;
+  logic [3:0] spi_target_out;
+  logic [3:0] flash_master_oe;
+  logic [3:0] flash_master_out;
+  logic write_full;
+  logic write_push;
+  logic write_list;
+  logic [8:0] write_address;
+  logic [63:0] write_data;
+  logic read_request;
+  logic [7:0] read_address;
+  logic read_ready;
+  logic [31:0] host_read_data;
+  logic core_in_reset;
+  logic core_error;
+  logic [1:0] status_half_busy;
+  logic status_engine_idle;
+  logic status_display_active;
+  logic tile_cycles_valid;
+  logic [15:0] tile_cycles;
   logic bist_polarity;
   logic bist_read;
   logic bist_refused;
@@ -84,7 +112,6 @@ module granulite_core (
   logic encoder_grant;
   logic encoder_request;
   logic [511:0] encoder_write_data;
-  logic engine_error;
   logic engine_idle;
   logic [23:0] flash_address;
   logic [7:0] flash_data;
@@ -103,12 +130,10 @@ module granulite_core (
   logic [63:0] host_list_data;
   logic host_list_write;
   logic init_busy;
-  logic init_request;
   logic [8:0] kick_count;
   logic kick_half;
   logic kick_valid;
   logic linebuf_bist_select;
-  logic linebuf_clock;
   logic [7:0] linebuf_read_address;
   logic [31:0] linebuf_read_data;
   logic [63:0] list_read_data;
@@ -163,15 +188,13 @@ module granulite_core (
   logic [7:0] v_front;
   logic [7:0] v_sync;
 
-  // Hold pads as inputs in test mode
-  assign spi_io_oe = 4'b0000;
-  assign spi_io_out = 4'b0000;
-  assign flash_io_oe = 4'b0000;
-  assign flash_io_out = 4'b0000;
-  assign flash_sck = 1'b0;
-  assign flash_cs_n = 1'b1;
-  assign disp_pclk = clk_pix;
+  // Pads are inputs in test mode, so scan can load them
+  assign spi_io_out = spi_target_out;
+  assign spi_io_oe = test_mode ? 4'b0000 : spi_target_oe;
+  assign flash_io_out = flash_master_out;
+  assign flash_io_oe = test_mode ? 4'b0000 : flash_master_oe;
 
+  // Clocks and resets
   clock_reset u_clock_reset (
     .clk_core(clk_core),
     .rst_n(rst_n),
@@ -183,7 +206,6 @@ module granulite_core (
     .soft_display_reset(soft_display_reset),
     .display_enable(display_enable),
     .bist_busy(bist_busy),
-    .pclk_lost(pclk_lost),
     .linebuf_bist_select(linebuf_bist_select),
     .clk_flash(clk_flash),
     .clk_spi(clk_spi),
@@ -193,9 +215,68 @@ module granulite_core (
     .flash_rst_n(flash_rst_n),
     .spi_rst_n(spi_rst_n),
     .pix_rst_n(pix_rst_n),
-    .display_run(display_run)
+    .display_run(display_run),
+    .disp_pclk(disp_pclk)
   );
 
+  // Host interface
+  host_spi_target u_host_spi_target (
+    .clk(clk_spi),
+    .rst_n(spi_rst_n),
+    .cs_n(spi_cs_n),
+    .io_in(spi_io_in),
+    .io_out(spi_target_out),
+    .io_oe(spi_target_oe),
+    .write_full(write_full),
+    .write_push(write_push),
+    .write_list(write_list),
+    .write_address(write_address),
+    .write_data(write_data),
+    .read_request(read_request),
+    .read_address(read_address),
+    .read_ready(read_ready),
+    .read_data(host_read_data),
+    .core_in_reset(core_in_reset),
+    .core_error(core_error),
+    .status_half_busy(status_half_busy),
+    .status_engine_idle(status_engine_idle),
+    .status_display_active(status_display_active)
+  );
+
+  host_bridge u_host_bridge (
+    .clk_spi(clk_spi),
+    .spi_rst_n(spi_rst_n),
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .write_push(write_push),
+    .write_list(write_list),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_full(write_full),
+    .read_request(read_request),
+    .read_address(read_address),
+    .read_ready(read_ready),
+    .read_data(host_read_data),
+    .core_in_reset(core_in_reset),
+    .core_error(core_error),
+    .status_half_busy(status_half_busy),
+    .status_engine_idle(status_engine_idle),
+    .status_display_active(status_display_active),
+    .reg_write(reg_write),
+    .reg_read(reg_read),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data),
+    .reg_read_data(reg_read_data),
+    .reg_read_valid(reg_read_valid),
+    .host_list_write(host_list_write),
+    .host_list_address(host_list_address),
+    .host_list_data(host_list_data),
+    .half_busy(half_busy),
+    .engine_idle(engine_idle),
+    .display_active(display_active)
+  );
+
+  // Registers
   control_regs u_control_regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -223,7 +304,7 @@ module granulite_core (
     .batch_done(batch_done),
     .pool_free_count(pool_free_count),
     .pool_deficit(pool_deficit),
-    .engine_error(engine_error),
+    .engine_error(pool_error),
     .display_active(display_active),
     .pclk_lost(pclk_lost),
     .bist_busy(bist_busy),
@@ -231,9 +312,12 @@ module granulite_core (
     .bist_refused(bist_refused),
     .bist_fail(bist_fail),
     .bist_fail_address(bist_fail_address),
+    .tile_cycles_valid(tile_cycles_valid),
+    .tile_cycles(tile_cycles),
     .irq(irq)
   );
 
+  // Display list
   display_list u_display_list (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -256,10 +340,32 @@ module granulite_core (
     .bist_polarity(bist_polarity),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail),
-    .bist_fail_address(bist_fail_address)
+    .bist_fail(list_bist_fail),
+    .bist_fail_address(list_bist_fail_address)
   );
 
+  // Flash master
+  flash_master u_flash_master (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .clk_flash(clk_flash),
+    .flash_rst_n(flash_rst_n),
+    .flash_enable(flash_enable),
+    .flash_request(flash_request),
+    .flash_address(flash_address),
+    .flash_length(flash_length),
+    .flash_ready(flash_ready),
+    .flash_data(flash_data),
+    .flash_data_valid(flash_data_valid),
+    .flash_done(flash_done),
+    .flash_sck(flash_sck),
+    .flash_cs_n(flash_cs_n),
+    .flash_io_out(flash_master_out),
+    .flash_io_oe(flash_master_oe),
+    .flash_io_in(flash_io_in)
+  );
+
+  // Memory BIST, results in macro order
   mbist_controller u_mbist_controller (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -279,10 +385,14 @@ module granulite_core (
     .linebuf_bist_select(linebuf_bist_select)
   );
 
+  assign bist_fail = {linebuf_bist_fail, render_bist_fail, list_bist_fail, store_bist_fail};
+  assign bist_fail_address = {linebuf_bist_fail_address, render_bist_fail_address, list_bist_fail_address, store_bist_fail_address};
+
+  // Tile store and chunk pool
   tile_store u_tile_store (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .init_request(init_request),
+    .init_request(store_reinit),
     .init_busy(init_busy),
     .pool_initialize(pool_initialize),
     .scanout_request(scanout_request),
@@ -318,8 +428,8 @@ module granulite_core (
     .bist_polarity(bist_polarity),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail),
-    .bist_fail_address(bist_fail_address)
+    .bist_fail(store_bist_fail),
+    .bist_fail_address(store_bist_fail_address)
   );
 
   chunk_pool u_chunk_pool (
@@ -338,6 +448,7 @@ module granulite_core (
     .commit_new_count(commit_new_count)
   );
 
+  // Tile pipeline
   tile_scheduler u_tile_scheduler (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -381,7 +492,29 @@ module granulite_core (
     .encode_done(encode_done),
     .commit_done(commit_done),
     .commit_previous_entry(commit_previous_entry),
-    .commit_previous_chain(commit_previous_chain)
+    .commit_previous_chain(commit_previous_chain),
+    .tile_cycles_valid(tile_cycles_valid),
+    .tile_cycles(tile_cycles)
+  );
+
+  tile_decoder u_tile_decoder (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .decode_start(decode_start),
+    .decode_tile(decode_tile),
+    .decode_buffer(decode_buffer),
+    .decode_slot(decode_slot),
+    .decode_done(decode_done),
+    .decode_old_entry(decode_old_entry),
+    .decode_old_chain(decode_old_chain),
+    .decoder_request(decoder_request),
+    .decoder_chunk(decoder_chunk),
+    .decoder_grant(decoder_grant),
+    .decoder_read_valid(decoder_read_valid),
+    .read_data(read_data),
+    .decoder_buffer_write(decoder_buffer_write),
+    .decoder_buffer_address(decoder_buffer_address),
+    .decoder_buffer_data(decoder_buffer_data)
   );
 
   render_engine u_render_engine (
@@ -423,28 +556,8 @@ module granulite_core (
     .bist_polarity(bist_polarity),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail),
-    .bist_fail_address(bist_fail_address)
-  );
-
-  tile_decoder u_tile_decoder (
-    .clk(clk_core),
-    .rst_n(core_rst_n),
-    .decode_start(decode_start),
-    .decode_tile(decode_tile),
-    .decode_buffer(decode_buffer),
-    .decode_slot(decode_slot),
-    .decode_done(decode_done),
-    .decode_old_entry(decode_old_entry),
-    .decode_old_chain(decode_old_chain),
-    .decoder_request(decoder_request),
-    .decoder_chunk(decoder_chunk),
-    .decoder_grant(decoder_grant),
-    .decoder_read_valid(decoder_read_valid),
-    .read_data(read_data),
-    .decoder_buffer_write(decoder_buffer_write),
-    .decoder_buffer_address(decoder_buffer_address),
-    .decoder_buffer_data(decoder_buffer_data)
+    .bist_fail(render_bist_fail),
+    .bist_fail_address(render_bist_fail_address)
   );
 
   tile_encoder u_tile_encoder (
@@ -475,10 +588,11 @@ module granulite_core (
     .commit_grant(commit_grant)
   );
 
+  // Scanout and display
   scanout_decoder u_scanout_decoder (
     .clk_core(clk_core),
     .rst_n(core_rst_n),
-    .display_enable(display_enable),
+    .display_enable(display_run),
     .display_active(display_active),
     .pclk_lost(pclk_lost),
     .scanout_request(scanout_request),
@@ -490,7 +604,7 @@ module granulite_core (
     .scan_locked_row(scan_locked_row),
     .scan_next_row_pending(scan_next_row_pending),
     .scan_next_row(scan_next_row),
-    .linebuf_clock(linebuf_clock),
+    .linebuf_clock(clk_linebuf),
     .linebuf_read_address(linebuf_read_address),
     .linebuf_read_data(linebuf_read_data),
     .pix_frame_start_toggle(pix_frame_start_toggle),
@@ -502,8 +616,8 @@ module granulite_core (
     .bist_polarity(bist_polarity),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail),
-    .bist_fail_address(bist_fail_address)
+    .bist_fail(linebuf_bist_fail),
+    .bist_fail_address(linebuf_bist_fail_address)
   );
 
   display_timing u_display_timing (

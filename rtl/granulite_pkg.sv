@@ -46,6 +46,8 @@ package granulite_pkg;
   localparam logic [7:0] REG_BIST_CONTROL = 8'h08;
   localparam logic [7:0] REG_BIST_STATUS = 8'h09;
   localparam logic [7:0] REG_POOL_STATUS = 8'h0A;
+  localparam logic [7:0] REG_TILE_CYCLES = 8'h0B;
+  localparam logic [7:0] REG_BIST_CYCLES = 8'h0C;
   localparam logic [7:0] REG_BIST_FAIL_ADDRESS = 8'h10;
   localparam logic [31:0] CHIP_ID = 32'h4752_4E31;
 

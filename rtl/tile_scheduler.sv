@@ -49,7 +49,10 @@ module tile_scheduler (
 
   input  logic        commit_done,
   output logic [15:0] commit_previous_entry,
-  output logic [89:0] commit_previous_chain
+  output logic [89:0] commit_previous_chain,
+
+  output logic        tile_cycles_valid,
+  output logic [15:0] tile_cycles
 );
 
   localparam int TILES = 225;
@@ -66,6 +69,7 @@ module tile_scheduler (
     logic        range_empty;
     logic [15:0] old_entry;
     logic [89:0] old_chain;
+    logic [15:0] issue_time;
   } tile_record_t;
 
   // Kick queue
@@ -132,6 +136,7 @@ module tile_scheduler (
   // Tile pipeline stage registers
   logic         decode_busy;
   tile_record_t decode_record;
+  logic [15:0]  cycle_count;
   logic         decoded_valid;
   tile_record_t decoded_record;
   logic         render_busy;
@@ -403,6 +408,7 @@ module tile_scheduler (
         decode_record.first <= range_first[pick_row];
         decode_record.last <= range_last[pick_row];
         decode_record.range_empty <= !range_valid[pick_row];
+        decode_record.issue_time <= cycle_count;
         issue_sequence <= issue_sequence + 2'd1;
       end
 
@@ -470,6 +476,21 @@ module tile_scheduler (
         end
       end else if (commit_done) begin
         commit_pending <= commit_pending - 2'd1;
+      end
+    end
+  end
+
+  // Measure issue-to-commit time of every tile
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= 16'd0;
+      tile_cycles_valid <= 1'b0;
+      tile_cycles <= 16'd0;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+      tile_cycles_valid <= commit_done;
+      if (commit_done) begin
+        tile_cycles <= cycle_count - commit_queue[commit_head].issue_time;
       end
     end
   end

@@ -1,0 +1,244 @@
+// Host to core bridge
+
+module host_bridge (
+  input  logic clk_spi,
+  input  logic spi_rst_n,
+  input  logic clk_core,
+  input  logic core_rst_n,
+  input  logic write_push,
+  input  logic write_list,
+  input  logic [8:0] write_address,
+  input  logic [63:0] write_data,
+  output logic write_full,
+  input  logic read_request,
+  input  logic [7:0] read_address,
+  output logic read_ready,
+  output logic [31:0] read_data,
+  output logic core_in_reset,
+  output logic core_error,
+  output logic [1:0] status_half_busy,
+  output logic status_engine_idle,
+  output logic status_display_active,
+  output logic reg_write,
+  output logic reg_read,
+  output logic [7:0] reg_address,
+  output logic [31:0] reg_write_data,
+  input  logic [31:0] reg_read_data,
+  input  logic reg_read_valid,
+  output logic host_list_write,
+  output logic [8:0] host_list_address,
+  output logic [63:0] host_list_data,
+  input  logic [1:0] half_busy,
+  input  logic engine_idle,
+  input  logic display_active
+);
+
+  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
+    gray_to_binary = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  function automatic logic [2:0] binary_to_gray(input logic [2:0] binary);
+    binary_to_gray = binary ^ {1'b0, binary[2:1]};
+  endfunction
+
+  logic entry_list [4];
+  logic [8:0] entry_address [4];
+  logic [63:0] entry_data [4];
+  logic [2:0] write_pointer;
+  logic [2:0] write_gray;
+  logic [2:0] read_gray_spi;
+  logic request_toggle;
+  logic [7:0] request_address;
+  logic ready_spi;
+  logic [2:0] ready_history;
+  logic response_toggle_spi;
+  logic error_toggle_spi;
+  logic error_toggle_late;
+  logic error_seen;
+  logic [2:0] write_gray_core;
+  logic request_toggle_core;
+  logic error_seen_core;
+  logic [2:0] settle_count;
+  logic core_ready;
+  logic [2:0] read_pointer;
+  logic [2:0] read_gray;
+  logic [1:0] slot;
+  logic fifo_empty;
+  logic drain;
+  logic drop;
+  logic read_start;
+  logic read_busy;
+  logic response_toggle;
+  logic [31:0] response_data;
+  logic error_toggle;
+  logic [8:0] core_address;
+  logic [63:0] core_data;
+
+  // SPI side
+
+  // Store writes, four entries deep. List words arrive every 16 spi_sck periods and
+  // the core takes an entry per cycle, so the FIFO holds at most two in practice.
+  always_ff @(posedge clk_spi) begin
+    if (write_push) begin
+      entry_list[write_pointer[1:0]] <= write_list;
+      entry_address[write_pointer[1:0]] <= write_address;
+      entry_data[write_pointer[1:0]] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk_spi or negedge spi_rst_n) begin
+    if (!spi_rst_n) begin
+      write_pointer <= 3'd0;
+      write_gray <= 3'd0;
+    end else if (write_push) begin
+      write_pointer <= write_pointer + 3'd1;
+      write_gray <= binary_to_gray(write_pointer + 3'd1);
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH(3)
+  ) u_read_pointer_sync (
+    .clk(clk_spi),
+    .rst_n(spi_rst_n),
+    .d(read_gray),
+    .q(read_gray_spi)
+  );
+
+  assign write_full = (write_pointer - gray_to_binary(read_gray_spi)) == 3'd4;
+
+  // Hold the read address and flag the request
+  always_ff @(posedge clk_spi or negedge spi_rst_n) begin
+    if (!spi_rst_n) begin
+      request_toggle <= 1'b0;
+      request_address <= 8'd0;
+    end else if (read_request) begin
+      request_toggle <= !request_toggle;
+      request_address <= read_address;
+    end
+  end
+
+  // Bring core state into clk_spi
+  sync_2ff #(
+    .WIDTH(7)
+  ) u_core_state_sync (
+    .clk(clk_spi),
+    .rst_n(spi_rst_n),
+    .d({core_ready, response_toggle, error_toggle, display_active, engine_idle, half_busy}),
+    .q({ready_spi, response_toggle_spi, error_toggle_spi, status_display_active, status_engine_idle, status_half_busy})
+  );
+
+  assign core_in_reset = !ready_spi;
+  assign read_ready = response_toggle_spi == request_toggle;
+  assign read_data = response_data;
+
+  // Turn core error toggles into events. A core reset clears the toggle, so the toggle
+  // runs one edge behind ready and events count only after ready has held for three edges.
+  always_ff @(posedge clk_spi or negedge spi_rst_n) begin
+    if (!spi_rst_n) begin
+      ready_history <= 3'd0;
+      error_toggle_late <= 1'b0;
+      error_seen <= 1'b0;
+    end else begin
+      ready_history <= {ready_history[1:0], ready_spi};
+      error_toggle_late <= error_toggle_spi;
+      error_seen <= error_toggle_late;
+    end
+  end
+
+  assign core_error = ready_spi && (ready_history == 3'b111) && (error_toggle_late != error_seen);
+
+  // Core side
+
+  sync_2ff #(
+    .WIDTH(5)
+  ) u_spi_state_sync (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d({write_gray, request_toggle, error_seen}),
+    .q({write_gray_core, request_toggle_core, error_seen_core})
+  );
+
+  // Align with the SPI side after reset, then accept work three cycles later. The
+  // pointer and toggle jumps must settle in clk_spi before ready is seen there.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settle_count <= 3'd0;
+      core_ready <= 1'b0;
+    end else begin
+      if (settle_count != 3'd5) begin
+        settle_count <= settle_count + 3'd1;
+      end
+      core_ready <= settle_count == 3'd5;
+    end
+  end
+
+  // Drain the FIFO, writes ahead of reads
+  assign slot = read_pointer[1:0];
+  assign fifo_empty = read_pointer == gray_to_binary(write_gray_core);
+  assign drain = core_ready && !fifo_empty;
+  assign drop = drain && entry_list[slot] && half_busy[entry_address[slot][8]];
+  assign read_start = core_ready && fifo_empty && !read_busy && (request_toggle_core != response_toggle);
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= 3'd0;
+      read_gray <= 3'd0;
+      error_toggle <= 1'b0;
+    end else if (settle_count == 3'd2) begin
+      read_pointer <= gray_to_binary(write_gray_core);
+      read_gray <= write_gray_core;
+      error_toggle <= error_seen_core;
+    end else begin
+      if (drain) begin
+        read_pointer <= read_pointer + 3'd1;
+        read_gray <= binary_to_gray(read_pointer + 3'd1);
+      end
+      if (drop) begin
+        error_toggle <= !error_toggle;
+      end
+    end
+  end
+
+  // Issue register and list accesses
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_write <= 1'b0;
+      reg_read <= 1'b0;
+      host_list_write <= 1'b0;
+      core_address <= 9'd0;
+      core_data <= 64'd0;
+    end else begin
+      reg_write <= drain && !entry_list[slot];
+      reg_read <= read_start;
+      host_list_write <= drain && entry_list[slot] && !drop;
+      if (drain) begin
+        core_address <= entry_address[slot];
+        core_data <= entry_data[slot];
+      end else if (read_start) begin
+        core_address <= {1'b0, request_address};
+      end
+    end
+  end
+
+  assign reg_address = core_address[7:0];
+  assign reg_write_data = core_data[31:0];
+  assign host_list_address = core_address;
+  assign host_list_data = core_data;
+
+  // Return read data
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_busy <= 1'b0;
+      response_toggle <= 1'b0;
+      response_data <= 32'd0;
+    end else if (read_start) begin
+      read_busy <= 1'b1;
+    end else if (read_busy && reg_read_valid) begin
+      read_busy <= 1'b0;
+      response_toggle <= !response_toggle;
+      response_data <= reg_read_data;
+    end
+  end
+
+endmodule
