@@ -297,6 +297,11 @@ Requests that meet
      - Words dropped, error set
    * - MBIST start while the engine is busy
      - Refused, BIST_STATUS refused set
+   * - MBIST start while the display scans
+     - The display is disabled, and the March starts once the scanout has
+       finished its reads and dropped its row lock
+   * - Kick while MBIST runs
+     - Ignored, the half stays free
    * - Host transfer into a domain in reset
      - Data dropped, error set
    * - Reads of status and registers during any of the above

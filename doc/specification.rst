@@ -197,7 +197,15 @@ the worst lossless tile (9 chunks) plus 4 chunks for each of the P = 2 tiles
 that can sit between encode start and commit: 9 + 4 x 2 = 17. Every tile can
 then still be stored truncated, so allocation never finds the pool empty. The
 gap up to the high mark stops identical redraws from moving tiles between modes.
-Both marks are to be confirmed by the tile-protocol model.
+
+The tile-protocol model (see *GRANULITE-TCR protocol models*) scales this rule
+down. With two tiles between encode start and commit the scaled low mark fails
+by one chunk, which at full size means 18 rather than 17. The encoder as built
+commits each tile before it starts the next one, so at most one tile is in that
+window (P = 1 in effect), and for that case the model shows the mark of 17 to
+be safe. Any high mark above the low mark keeps the pool from running empty, so
+27 is set by the hysteresis case of design review finding R8, not by the
+model.
 
 Chunks are allocated lowest number first. The new chain is written before the
 commit, the directory entry write is the commit, and the old chain is freed at
@@ -231,8 +239,10 @@ render-pipeline Murphi models (``make model``) check them.
   lock and stops, and commits ignore the lock.
 * The renderer compares every read address with every write still in flight and
   takes the youngest match.
-* MBIST starts only while the engine is idle. It disables the display and ends
-  with the same tile store initialization as a reset.
+* MBIST starts only while the engine is idle. It disables the display, waits
+  until the scanout has finished its reads and dropped its row lock, and only
+  then takes the macros. It ends with the same tile store initialization as a
+  reset. A kick written while MBIST runs is ignored.
 
 Clocks, resets and modes
 ========================

@@ -1,40 +1,55 @@
 -- Tile protocol model
 
--- FAULT selects one broken variant for the counterexample runs (0 = the design)
 const
+  -- FAULT seeds one known bug for a counterexample run (0 is the design)
   FAULT: 0;
-  TILES: 3;
+
+  -- As built, MBIST takes the tile store while the scanout may still hold a
+  -- row, so the design run fails. Set true to check the rest of the protocol.
+  MBIST_WAITS_FOR_SCANOUT: true;
+
   ROWS: 2;
-  POOL: 7;
+  TILES_PER_ROW: 1;
+  TILES: 2;
+  MARK_SETS: 4;
+  POOL: 8;
+  LOSSLESS_MAX: 3;
+  TRUNCATED_MAX: 1;
   PLACES: 2;
-  BATCHES: 3;
-  TRUNC_MAX: 1;
-  LOSSLESS_MAX: 2;
-  LOW_MARK: 4;
-  HIGH_MARK: 5;
+
+  -- The encoder commits a tile before it starts the next one
+  ENCODERS: 1;
+
+  -- Low mark is the largest lossless chain plus a truncated chain for each
+  -- of two tiles, as at full size. The high mark only needs to exceed it.
+  LOW_MARK: 5;
+  HIGH_MARK: 6;
+  BATCHES: 2;
 
 type
-  Tile: 0..TILES-1;
   Row: 0..ROWS-1;
-  Chunk: 1..POOL;
+  Tile: 0..TILES-1;
+  MarkSet: 0..MARK_SETS-1;
   ChunkRef: 0..POOL;
+  Chunk: 1..POOL;
   Link: 0..LOSSLESS_MAX-1;
   Count: 0..LOSSLESS_MAX;
-  Place: 0..PLACES-1;
-  Batch: 1..BATCHES;
+  Place: scalarset(PLACES);
+  Half: scalarset(2);
   BatchRef: 0..BATCHES;
-  Half: 0..1;
-  Mode: enum { BLANK, LOSSLESS, TRUNCATED };
-  Stage: enum { IDLE, DECODED, RENDERED, ENCODING, ENCODED };
-  ScanState: enum { STOPPED, GAP, PENDING, LOCKED };
-  ReadIndex: 0..2*LOSSLESS_MAX;
+  Batch: 1..BATCHES;
   BatchSet: array [Batch] of boolean;
-  Chain: array [Link] of ChunkRef;
+  Margin: -TILES*TRUNCATED_MAX..POOL;
+  ScanSlot: 0..TILES_PER_ROW*LOSSLESS_MAX-1;
+  ScanIndex: 0..TILES_PER_ROW*LOSSLESS_MAX;
+  Mode: enum { BLANK, LOSSLESS, TRUNCATED };
+  Stage: enum { EMPTY, DECODING, DECODED, RENDERED, ENCODING, ENCODED };
+  ScanState: enum { STOPPED, PENDING, LOCKED };
 
   Entry: record
     mode: Mode;
     count: Count;
-    chain: Chain;
+    chain: array [Link] of ChunkRef;
   end;
 
   Flight: record
@@ -43,324 +58,543 @@ type
     batch: Batch;
     half: Half;
     range: BatchRef;
-    content: BatchSet;
-    mode: Mode;
+    old: Entry;
+    walked: Count;
+    content: BatchRef;
     target: Count;
-    count: Count;
-    chain: Chain;
+    fresh: Entry;
   end;
 
   HalfState: record
     busy: boolean;
-    batch: BatchRef;
-    tiles: BatchSet;
+    batch: Batch;
   end;
 
 var
+  -- tile store and pool
   directory: array [Tile] of Entry;
   free: array [Chunk] of boolean;
-  stored: array [Tile] of BatchSet;
-  marked: array [Tile] of BatchSet;
+
+  -- scheduler
   dirty: array [Tile] of boolean;
-  flight: array [Place] of Flight;
-  halves: array [Half] of HalfState;
-  kicks: BatchRef;
+  row_range: array [Row] of BatchRef;
   current: BatchRef;
   current_half: Half;
   waiting: BatchRef;
   waiting_half: Half;
-  row_range: array [Row] of BatchRef;
+  waiting_marks: array [Tile] of boolean;
+  halves: array [Half] of HalfState;
+  kicks: BatchRef;
+
+  -- tiles between issue and commit
+  flight: array [Place] of Flight;
+
+  -- display, scanout and MBIST
   display_enable: boolean;
+  mbist_pending: boolean;
   scan: ScanState;
   scan_row: Row;
-  scan_chain: array [ReadIndex] of ChunkRef;
-  scan_owner: array [ReadIndex] of Tile;
-  scan_index: ReadIndex;
+  scan_length: ScanIndex;
+  scan_index: ScanIndex;
+  scan_chunk: array [ScanSlot] of ChunkRef;
+  scan_owner: array [ScanSlot] of Tile;
 
--- Tile geometry
+  -- batches still to apply, last applied and last committed per tile
+  pending: array [Tile] of BatchSet;
+  rendered: array [Tile] of BatchRef;
+  stored: array [Tile] of BatchRef;
+
+-- Geometry and marks
 
 function row_of(tile: Tile): Row;
 begin
-  if tile < 2 then return 0; else return 1; end;
+  return tile / TILES_PER_ROW;
 end;
 
--- Pool counters
-
-function free_count(): 0..POOL;
-var total: 0..POOL;
+function marked(marks: MarkSet; tile: Tile): boolean;
+var rest: MarkSet;
 begin
-  total := 0;
-  for c: Chunk do if free[c] then total := total + 1; end; end;
-  return total;
-end;
-
-function deficit(): 0..TILES*TRUNC_MAX;
-var total: 0..TILES*TRUNC_MAX;
-begin
-  total := 0;
+  rest := marks;
   for t: Tile do
-    if directory[t].count < TRUNC_MAX then
-      total := total + TRUNC_MAX - directory[t].count;
+    if t = tile then
+      return rest % 2 = 1;
+    end;
+    rest := rest / 2;
+  end;
+  return false;
+end;
+
+function in_chain(entry: Entry; chunk: ChunkRef): boolean;
+begin
+  for l: Link do
+    if l < entry.count & entry.chain[l] = chunk then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Pool counters and marks
+
+function free_count(): Margin;
+var total: Margin;
+begin
+  total := 0;
+  for c: Chunk do
+    if free[c] then
+      total := total + 1;
     end;
   end;
   return total;
 end;
 
-function in_flight(tile: Tile): boolean;
-begin
-  return exists p: Place do flight[p].stage != IDLE & flight[p].tile = tile end;
-end;
-
-function flight_count(): 0..PLACES;
-var total: 0..PLACES;
+function deficit(): Margin;
+var total: Margin;
 begin
   total := 0;
-  for p: Place do if flight[p].stage != IDLE then total := total + 1; end; end;
+  for t: Tile do
+    if directory[t].count < TRUNCATED_MAX then
+      total := total + TRUNCATED_MAX - directory[t].count;
+    end;
+  end;
   return total;
 end;
 
-function batch_issued(batch: BatchRef): boolean;
+function low_mark(): Margin;
 begin
-  return batch = 0 | !(exists t: Tile do dirty[t] end);
+  if FAULT = 8 then
+    return LOSSLESS_MAX - 1;
+  end;
+  return LOW_MARK;
 end;
 
-function idle(): boolean;
+function encoder_limit(): 0..PLACES;
 begin
-  return flight_count() = 0 & waiting = 0 & batch_issued(current);
+  if FAULT = 9 then
+    return 2;
+  end;
+  return ENCODERS;
 end;
 
--- Initialise tile store
+-- Engine state
 
-procedure clear_store();
+function in_flight(tile: Tile): boolean;
 begin
+  return exists p: Place do flight[p].stage != EMPTY & flight[p].tile = tile end;
+end;
+
+function encoding(): 0..PLACES;
+var total: 0..PLACES;
+begin
+  total := 0;
+  for p: Place do
+    if flight[p].stage = ENCODING | flight[p].stage = ENCODED then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+function any_dirty(): boolean;
+begin
+  return exists t: Tile do dirty[t] end;
+end;
+
+function engine_idle(): boolean;
+begin
+  return waiting = 0 & !any_dirty()
+         & forall p: Place do flight[p].stage = EMPTY end;
+end;
+
+function drained(): boolean;
+begin
+  return engine_idle() & forall h: Half do !halves[h].busy end;
+end;
+
+function half_outstanding(half: Half): boolean;
+begin
+  return exists p: Place do
+    (flight[p].stage = DECODING | flight[p].stage = DECODED) & flight[p].half = half
+  end;
+end;
+
+function half_held(half: Half): boolean;
+begin
+  return (waiting != 0 & waiting_half = half)
+         | (current != 0 & current_half = half & any_dirty());
+end;
+
+-- Scanout state
+
+function scan_enabled(): boolean;
+begin
+  return display_enable & !mbist_pending;
+end;
+
+function row_blocked(row: Row): boolean;
+begin
+  return scan != STOPPED & scan_row = row;
+end;
+
+function commit_blocked(row: Row): boolean;
+begin
+  if FAULT = 2 & !display_enable then
+    return false;
+  end;
+  return scan = LOCKED & scan_row = row;
+end;
+
+function scan_needs(chunk: Chunk): boolean;
+begin
+  if scan != LOCKED then
+    return false;
+  end;
+  for i: ScanSlot do
+    if i >= scan_index & i < scan_length & scan_chunk[i] = chunk then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Ownership count of one chunk
+
+function owners(chunk: Chunk): 0..TILES*LOSSLESS_MAX+PLACES*LOSSLESS_MAX;
+var total: 0..TILES*LOSSLESS_MAX+PLACES*LOSSLESS_MAX;
+begin
+  total := 0;
   for t: Tile do
-    directory[t].mode := BLANK;
-    directory[t].count := 0;
-    for l: Link do directory[t].chain[l] := 0; end;
-    for b: Batch do stored[t][b] := false; marked[t][b] := false; end;
-    dirty[t] := false;
+    for l: Link do
+      if l < directory[t].count & directory[t].chain[l] = chunk then
+        total := total + 1;
+      end;
+    end;
   end;
-  for c: Chunk do free[c] := true; end;
-  for p: Place do undefine flight[p]; flight[p].stage := IDLE; end;
-  for h: Half do
-    halves[h].busy := false;
-    halves[h].batch := 0;
-    for b: Batch do halves[h].tiles[b] := false; end;
+  for p: Place do
+    if flight[p].stage = ENCODING | flight[p].stage = ENCODED then
+      for l: Link do
+        if l < flight[p].fresh.count & flight[p].fresh.chain[l] = chunk then
+          total := total + 1;
+        end;
+      end;
+    end;
   end;
-  for r: Row do row_range[r] := 0; end;
-  current := 0;
-  current_half := 0;
-  waiting := 0;
-  waiting_half := 0;
+  return total;
 end;
+
+-- Reset and initialization
 
 procedure stop_scan();
 begin
   scan := STOPPED;
-  scan_row := 0;
-  scan_index := 0;
-  undefine scan_chain;
+  undefine scan_row;
+  undefine scan_length;
+  undefine scan_index;
+  undefine scan_chunk;
   undefine scan_owner;
 end;
 
-procedure return_half(half: Half);
+procedure initialize_store();
 begin
-  halves[half].busy := false;
-  halves[half].batch := 0;
-  for b: Batch do halves[half].tiles[b] := false; end;
+  for t: Tile do
+    undefine directory[t];
+    directory[t].mode := BLANK;
+    directory[t].count := 0;
+    stored[t] := 0;
+    rendered[t] := 0;
+  end;
+  for c: Chunk do
+    free[c] := true;
+  end;
+end;
+
+procedure clear_scheduler();
+begin
+  for t: Tile do
+    dirty[t] := false;
+    for b: Batch do
+      pending[t][b] := false;
+    end;
+  end;
+  for r: Row do
+    row_range[r] := 0;
+  end;
+  current := 0;
+  undefine current_half;
+  waiting := 0;
+  undefine waiting_half;
+  undefine waiting_marks;
+  for h: Half do
+    halves[h].busy := false;
+    undefine halves[h].batch;
+  end;
+  for p: Place do
+    undefine flight[p];
+    flight[p].stage := EMPTY;
+  end;
 end;
 
 startstate "reset"
 begin
-  clear_store();
+  initialize_store();
+  clear_scheduler();
   kicks := 0;
   display_enable := false;
+  mbist_pending := false;
   stop_scan();
 end;
 
 -- Host kicks a batch into a free half
 
-ruleset half: Half; set0: boolean; set1: boolean; set2: boolean do
+ruleset half: Half; marks: MarkSet do
   rule "kick"
-    kicks < BATCHES & !halves[half].busy & waiting = 0
+    kicks < BATCHES & !halves[half].busy & waiting = 0 & !mbist_pending
   ==>
   begin
     kicks := kicks + 1;
     halves[half].busy := true;
     halves[half].batch := kicks;
-    for b: Batch do halves[half].tiles[b] := false; end;
-    halves[half].tiles[kicks] := true;
     waiting := kicks;
     waiting_half := half;
-    marked[0][kicks] := set0;
-    marked[1][kicks] := set1;
-    marked[2][kicks] := set2;
+    for t: Tile do
+      waiting_marks[t] := marked(marks, t);
+    end;
   end;
 endruleset;
 
--- Join marks once the previous batch is issued
+-- Join the marks once the previous batch is issued
 
-rule "mark"
-  waiting != 0 & (batch_issued(current) | FAULT = 2)
+rule "join"
+  waiting != 0 & (!any_dirty() | FAULT = 4)
 ==>
-var any: boolean;
+var touched: array [Row] of boolean;
 begin
-  any := false;
+  for r: Row do
+    touched[r] := false;
+  end;
   for t: Tile do
-    if marked[t][waiting] then
+    if waiting_marks[t] then
       dirty[t] := true;
-      row_range[row_of(t)] := waiting;
-      any := true;
+      pending[t][waiting] := true;
+      touched[row_of(t)] := true;
+    end;
+  end;
+  for r: Row do
+    if touched[r] then
+      row_range[r] := waiting;
+    else
+      row_range[r] := 0;
     end;
   end;
   current := waiting;
   current_half := waiting_half;
-  if !any & FAULT != 3 then
-    return_half(waiting_half);
-  end;
   waiting := 0;
+  undefine waiting_half;
+  undefine waiting_marks;
 end;
 
--- Scheduler issues a dirty tile
+-- Return a half with no tile left before the renderer end
 
-ruleset t: Tile; p: Place do
+ruleset half: Half do
+  rule "return half"
+    FAULT != 7 & halves[half].busy & !half_held(half) & !half_outstanding(half)
+  ==>
+  begin
+    halves[half].busy := false;
+    undefine halves[half].batch;
+  end;
+endruleset;
+
+-- Issue a dirty tile outside the locked and pending rows
+
+ruleset tile: Tile; place: Place do
   rule "issue"
-    dirty[t] & !in_flight(t) & flight[p].stage = IDLE
-    & !((scan = LOCKED | scan = PENDING) & scan_row = row_of(t))
+    dirty[tile] & flight[place].stage = EMPTY & !mbist_pending
+    & (!in_flight(tile) | FAULT = 5) & !row_blocked(row_of(tile))
   ==>
   begin
-    dirty[t] := false;
-    flight[p].tile := t;
-    flight[p].batch := current;
-    flight[p].half := current_half;
-    flight[p].range := row_range[row_of(t)];
-
-    -- walk the old chain
-    for l: Link do
-      if l < directory[t].count then
-        assert !free[directory[t].chain[l]] "decoder reads a free chunk";
-      end;
-    end;
-    flight[p].content := stored[t];
-    flight[p].stage := DECODED;
+    dirty[tile] := false;
+    flight[place].stage := DECODING;
+    flight[place].tile := tile;
+    flight[place].batch := current;
+    flight[place].half := current_half;
+    flight[place].range := row_range[row_of(tile)];
+    flight[place].old := directory[tile];
+    flight[place].walked := 0;
+    flight[place].content := stored[tile];
   end;
 endruleset;
 
--- Renderer applies the carried batch
+-- Walk the old chain one chunk at a time
 
-ruleset p: Place do
+ruleset place: Place do
+  rule "decode step"
+    flight[place].stage = DECODING
+  ==>
+  var tile: Tile; chunk: ChunkRef;
+  begin
+    tile := flight[place].tile;
+    if flight[place].walked < flight[place].old.count then
+      chunk := flight[place].old.chain[flight[place].walked];
+      if free[chunk] | !in_chain(directory[tile], chunk) then
+        error "decoder reads a chunk outside its tile's chain";
+      end;
+      flight[place].walked := flight[place].walked + 1;
+    else
+      undefine flight[place].walked;
+      flight[place].stage := DECODED;
+    end;
+  end;
+endruleset;
+
+-- Apply the carried batch
+
+ruleset place: Place do
   rule "render"
-    flight[p].stage = DECODED
+    flight[place].stage = DECODED
   ==>
-  var batch: Batch; half: Half; range: BatchRef; others: boolean;
+  var tile: Tile; batch: Batch; half: Half; range: BatchRef;
   begin
-    batch := flight[p].batch;
-    half := flight[p].half;
-    range := flight[p].range;
-    if FAULT = 4 then range := row_range[row_of(flight[p].tile)]; end;
+    tile := flight[place].tile;
+    batch := flight[place].batch;
+    half := flight[place].half;
+    range := flight[place].range;
+    if FAULT = 6 then
+      range := row_range[row_of(tile)];
+    end;
 
-    assert halves[half].busy & halves[half].batch = batch "render reads a returned half";
-    assert range = batch "row command range from another batch";
-
-    -- check batch order on this tile
+    -- check the half, the batch order and the range
+    if !halves[half].busy then
+      error "renderer reads a returned half";
+    end;
+    if halves[half].batch != batch then
+      error "renderer reads a half of another batch";
+    end;
+    if !pending[tile][batch] then
+      error "tile rendered for a batch that did not mark it";
+    end;
     for b: Batch do
-      if b < batch & marked[flight[p].tile][b] then
-        assert flight[p].content[b] "earlier batch missing";
-      end;
-      if b > batch then
-        assert !flight[p].content[b] "later batch already applied";
+      if b < batch & pending[tile][b] then
+        error "batch applied out of order";
       end;
     end;
-    flight[p].content[batch] := true;
-    flight[p].stage := RENDERED;
+    if flight[place].content != rendered[tile] then
+      error "decoded tile misses an earlier batch";
+    end;
+    if range != batch then
+      error "row command range from another batch";
+    end;
 
-    -- return the half after its last tile
-    others := exists q: Place do
-      q != p & flight[q].stage = DECODED & flight[q].half = half
-    end;
-    if !others & !(current = batch & !batch_issued(current)) then
-      return_half(half);
+    pending[tile][batch] := false;
+    rendered[tile] := batch;
+    flight[place].content := batch;
+    flight[place].stage := RENDERED;
+
+    -- return the half with its last rendered tile only
+    if FAULT = 7 & !half_held(half) & !half_outstanding(half) then
+      halves[half].busy := false;
+      undefine halves[half].batch;
     end;
   end;
 endruleset;
 
--- Encoder picks the mode from the pool marks
+-- Pick the mode from the pool margin and the size from the content
 
-ruleset p: Place; size: Count do
+ruleset place: Place; size: Count do
   rule "encode start"
-    flight[p].stage = RENDERED
+    flight[place].stage = RENDERED & encoding() < encoder_limit()
   ==>
-  var margin: -TILES*TRUNC_MAX..POOL; lossless: boolean;
+  var tile: Tile; margin: Margin; lossless: boolean;
   begin
+    tile := flight[place].tile;
+    if FAULT = 1 then
+      for l: Link do
+        if l < flight[place].old.count then
+          free[flight[place].old.chain[l]] := true;
+        end;
+      end;
+    end;
     margin := free_count() - deficit();
-    lossless := (directory[flight[p].tile].mode = LOSSLESS & margin >= LOW_MARK)
+    lossless := (directory[tile].mode = LOSSLESS & margin >= low_mark())
                 | margin >= HIGH_MARK;
-    if lossless then
-      flight[p].mode := LOSSLESS;
+    undefine flight[place].fresh;
+    flight[place].fresh.count := 0;
+    if size = 0 then
+      flight[place].fresh.mode := BLANK;
+      flight[place].target := 0;
+    elsif lossless then
+      flight[place].fresh.mode := LOSSLESS;
+      flight[place].target := size;
     else
-      flight[p].mode := TRUNCATED;
+      flight[place].fresh.mode := TRUNCATED;
+      flight[place].target := (size > TRUNCATED_MAX) ? TRUNCATED_MAX : size;
     end;
-    if size = 0 then flight[p].mode := BLANK; end;
-    if flight[p].mode = TRUNCATED & size > TRUNC_MAX then
-      flight[p].target := TRUNC_MAX;
+    if flight[place].target = 0 then
+      undefine flight[place].target;
+      flight[place].stage := ENCODED;
     else
-      flight[p].target := size;
+      flight[place].stage := ENCODING;
     end;
-    flight[p].count := 0;
-    for l: Link do flight[p].chain[l] := 0; end;
-    flight[p].stage := ENCODING;
   end;
 endruleset;
 
--- Encoder allocates the lowest free chunk
+-- Allocate the lowest free chunk
 
-ruleset p: Place do
+ruleset place: Place do
   rule "allocate"
-    flight[p].stage = ENCODING
+    flight[place].stage = ENCODING
   ==>
-  var found: ChunkRef;
+  var found: ChunkRef; count: Count;
   begin
-    if flight[p].count = flight[p].target then
-      flight[p].stage := ENCODED;
-    else
-      found := 0;
-      for c: Chunk do
-        if found = 0 & free[c] then found := c; end;
+    found := 0;
+    for c: Chunk do
+      if found = 0 & free[c] then
+        found := c;
       end;
-      if found = 0 then error "pool empty at allocation"; end;
-      free[found] := false;
-      flight[p].chain[flight[p].count] := found;
-      flight[p].count := flight[p].count + 1;
+    end;
+    if found = 0 then
+      error "pool empty at allocation";
+    end;
+    free[found] := false;
+    count := flight[place].fresh.count;
+    flight[place].fresh.chain[count] := found;
+    flight[place].fresh.count := count + 1;
+    if count + 1 = flight[place].target then
+      undefine flight[place].target;
+      flight[place].stage := ENCODED;
     end;
   end;
 endruleset;
 
--- Commit writes the entry and frees the old chain
+-- Commit the entry and free the chain the decoder walked
 
-ruleset p: Place do
+ruleset place: Place do
   rule "commit"
-    flight[p].stage = ENCODED
-    & !(scan = LOCKED & scan_row = row_of(flight[p].tile)
-        & !(FAULT = 1 | (FAULT = 5 & !display_enable)))
+    flight[place].stage = ENCODED & !commit_blocked(row_of(flight[place].tile))
   ==>
-  var t: Tile;
+  var tile: Tile; chunk: ChunkRef;
   begin
-    t := flight[p].tile;
+    tile := flight[place].tile;
     for l: Link do
-      if l < directory[t].count then
-        free[directory[t].chain[l]] := true;
+      if l < flight[place].old.count then
+        chunk := flight[place].old.chain[l];
+        if free[chunk] then
+          error "commit frees a free chunk";
+        end;
+        if scan_needs(chunk) then
+          error "commit frees a chunk the scanout is reading";
+        end;
+        free[chunk] := true;
       end;
     end;
-    directory[t].mode := flight[p].mode;
-    directory[t].count := flight[p].count;
-    directory[t].chain := flight[p].chain;
-    stored[t] := flight[p].content;
-    undefine flight[p];
-    flight[p].stage := IDLE;
+    directory[tile] := flight[place].fresh;
+    stored[tile] := flight[place].content;
+    undefine flight[place];
+    flight[place].stage := EMPTY;
   end;
 endruleset;
 
--- Display enable and disable
+-- Display enable register
 
 rule "display enable"
   !display_enable
@@ -376,88 +610,101 @@ begin
   display_enable := false;
 end;
 
--- Scanout walks the rows
+-- Scanout walks the rows in beam order
 
 rule "frame start"
-  display_enable & scan = STOPPED
+  scan = STOPPED & scan_enabled()
 ==>
 begin
   scan := PENDING;
   scan_row := 0;
 end;
 
-rule "row pending"
-  display_enable & scan = GAP
-==>
-begin
-  scan := PENDING;
-end;
-
 rule "row lock"
-  scan = PENDING
+  scan = PENDING & scan_enabled()
 ==>
-var index: ReadIndex;
+var length: ScanIndex;
 begin
-  if !display_enable then
-    stop_scan();
-  else
-    index := 0;
-    undefine scan_chain;
-    undefine scan_owner;
-    for t: Tile do
-      if row_of(t) = scan_row then
-        for l: Link do
-          if l < directory[t].count then
-            scan_chain[index] := directory[t].chain[l];
-            scan_owner[index] := t;
-            index := index + 1;
-          end;
+  length := 0;
+  for t: Tile do
+    if row_of(t) = scan_row then
+      for l: Link do
+        if l < directory[t].count then
+          scan_chunk[length] := directory[t].chain[l];
+          scan_owner[length] := t;
+          length := length + 1;
         end;
       end;
     end;
-    for i: ReadIndex do
-      if i >= index then scan_chain[i] := 0; end;
-    end;
-    scan_index := 0;
-    scan := LOCKED;
   end;
+  scan_length := length;
+  scan_index := 0;
+  scan := LOCKED;
 end;
 
 rule "scan read"
-  scan = LOCKED & scan_chain[scan_index] != 0
+  scan = LOCKED & scan_index < scan_length
 ==>
-var c: ChunkRef; owner: Tile;
+var chunk: ChunkRef; owner: Tile;
 begin
-  c := scan_chain[scan_index];
+  chunk := scan_chunk[scan_index];
   owner := scan_owner[scan_index];
-  assert !free[c] "scanout reads a freed chunk";
-  assert exists l: Link do directory[owner].chain[l] = c end "scanout reads a chunk of another chain";
+  if free[chunk] then
+    error "scanout reads a freed chunk";
+  end;
+  if !in_chain(directory[owner], chunk) then
+    error "scanout reads a chunk of another chain";
+  end;
   scan_index := scan_index + 1;
 end;
 
 rule "row unlock"
-  scan = LOCKED & scan_chain[scan_index] = 0
+  scan = LOCKED & scan_index = scan_length
 ==>
 begin
-  if display_enable then
-    scan := GAP;
-    scan_row := (scan_row + 1) % ROWS;
-    scan_index := 0;
-    undefine scan_chain;
-    undefine scan_owner;
-  else
-    stop_scan();
-  end;
+  undefine scan_length;
+  undefine scan_index;
+  undefine scan_chunk;
+  undefine scan_owner;
+  scan := PENDING;
+  scan_row := (scan_row + 1) % ROWS;
 end;
 
--- Core soft reset
+-- Drop the lock at a line boundary once disabled
 
-rule "core soft reset"
-  true
+rule "scan stop"
+  scan != STOPPED & !scan_enabled()
 ==>
 begin
-  clear_store();
-  if FAULT != 6 then
+  stop_scan();
+end;
+
+-- MBIST overwrites every macro and initializes the store
+
+rule "mbist start"
+  !mbist_pending & engine_idle()
+==>
+begin
+  mbist_pending := true;
+end;
+
+rule "mbist run"
+  mbist_pending & (scan = STOPPED | !MBIST_WAITS_FOR_SCANOUT)
+==>
+begin
+  initialize_store();
+  mbist_pending := false;
+end;
+
+-- Core soft reset clears the engine, the store and the display
+
+rule "core soft reset"
+  drained() & !mbist_pending
+==>
+begin
+  initialize_store();
+  clear_scheduler();
+  if FAULT != 3 then
     display_enable := false;
     stop_scan();
   end;
@@ -465,37 +712,28 @@ end;
 
 -- Ownership
 
-invariant "chunk free or in exactly one chain"
+invariant "chunk free or owned by exactly one chain"
   forall c: Chunk do
-    (free[c] ->
-      !(exists t: Tile do exists l: Link do
-          l < directory[t].count & directory[t].chain[l] = c end end)
-      & !(exists p: Place do exists l: Link do
-          flight[p].stage != IDLE & (flight[p].stage = ENCODING | flight[p].stage = ENCODED)
-          & l < flight[p].count & flight[p].chain[l] = c end end))
-    &
-    (!free[c] ->
-      ((exists t: Tile do exists l: Link do
-          l < directory[t].count & directory[t].chain[l] = c end end)
-       | (exists p: Place do exists l: Link do
-          (flight[p].stage = ENCODING | flight[p].stage = ENCODED)
-          & l < flight[p].count & flight[p].chain[l] = c end end)))
+    owners(c) = (free[c] ? 0 : 1)
   end;
 
-invariant "chains disjoint"
-  forall t: Tile do forall u: Tile do forall l: Link do forall m: Link do
-    (l < directory[t].count & m < directory[u].count & !(t = u & l = m))
-      -> directory[t].chain[l] != directory[u].chain[m]
-  end end end end;
+invariant "stored chain fits its mode"
+  forall t: Tile do
+    (directory[t].mode = BLANK -> directory[t].count = 0)
+    & (directory[t].mode = TRUNCATED
+       -> directory[t].count >= 1 & directory[t].count <= TRUNCATED_MAX)
+    & (directory[t].mode = LOSSLESS -> directory[t].count >= 1)
+  end;
 
-invariant "truncated tile within bound"
-  forall t: Tile do directory[t].mode = TRUNCATED -> directory[t].count <= TRUNC_MAX end;
+-- Order
 
--- Data and batch return when idle
+invariant "every batch applied and committed once the engine is idle"
+  engine_idle() ->
+    forall t: Tile do
+      stored[t] = rendered[t] & forall b: Batch do !pending[t][b] end
+    end;
 
-invariant "committed tiles carry every batch"
-  idle() -> forall t: Tile do forall b: Batch do
-    b <= kicks -> stored[t][b] = marked[t][b] end end;
+-- Deadlock
 
-invariant "halves returned when idle"
-  idle() -> forall h: Half do !halves[h].busy end;
+liveness "engine drains and returns every half"
+  drained();

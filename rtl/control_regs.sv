@@ -93,7 +93,7 @@ module control_regs
             irq_pclk_lost_enable <= reg_write_data[3];
           end
           REG_KICK: begin
-            kick_valid <= 1'b1;
+            kick_valid <= !bist_busy;
             kick_count <= reg_write_data[8:0];
             kick_half <= reg_write_data[15];
           end

@@ -371,6 +371,7 @@ module granulite_core (
     .rst_n(core_rst_n),
     .bist_start(bist_start),
     .engine_idle(engine_idle),
+    .display_active(display_active),
     .bist_active(bist_active),
     .bist_address(bist_address),
     .bist_write(bist_write),

@@ -5,6 +5,7 @@ module mbist_controller (
   input  logic rst_n,
   input  logic bist_start,
   input  logic engine_idle,
+  input  logic display_active,
   output logic bist_active,
   output logic [9:0] bist_address,
   output logic bist_write,
@@ -19,8 +20,9 @@ module mbist_controller (
   output logic linebuf_bist_select
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DISPLAY_STOP,
     SETTLE,
     MARCH,
     DRAIN
@@ -62,13 +64,20 @@ module mbist_controller (
       case (state)
         IDLE: begin
           if (bist_start && engine_idle) begin
-            state <= SETTLE;
+            state <= DISPLAY_STOP;
             bist_busy <= 1'b1;
             bist_refused <= 1'b0;
             bist_clear <= 1'b1;
             wait_count <= 6'd0;
           end else if (bist_start) begin
             bist_refused <= 1'b1;
+          end
+        end
+
+        // Let the scanout finish its reads and drop its row lock before the macros are taken
+        DISPLAY_STOP: begin
+          if (!display_active) begin
+            state <= SETTLE;
           end
         end
 
@@ -129,7 +138,7 @@ module mbist_controller (
       bist_polarity <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
-      bist_active <= (state != IDLE);
+      bist_active <= (state != IDLE) && (state != DISPLAY_STOP);
       bist_address <= address;
       bist_write <= (state == MARCH) && (element == 3'd0 || phase);
       bist_read <= (state == MARCH) && element != 3'd0 && !phase;
