@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
+The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -15,7 +15,7 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "R5", "10 pF board load exceeds the pads' max_capacitance", "High", "Pad pins listed as macro pins, launch and capture edges specified", "Sign-off electrical and constraint checks"
    "R6", "Renderer walks the whole batch for every tile", "Medium", "Command range per tile row", "workload, draw"
    "R7", "A full screen does not fit at 1.8:1", "Medium", "Capacity derived (1.77:1 raw, about 4.4 chunks a tile)", "pool"
-   "R8", "Identical redraws move truncated tiles across the screen", "Medium", "Hysteresis marks 17 and 27", "Tile-protocol model, pool"
+   "R8", "Identical redraws move truncated tiles across the screen", "Medium", "Hysteresis marks 17 and 27. Open: near the low mark the first identical redraw can still truncate a tile, because the margin does not count the tile's own old chain; the second redraw is stable", "Tile-protocol model, pool (second redraw)"
    "R9", "First host transfer after the reset pad is lost", "Medium", "SPI reset released while spi_cs_n is high", "resets, spi"
    "R10", "A 2.2 mm core cannot reach 53% utilization", "Medium", "Core sized at first placement, 2,100 um table", "Utilization report"
    "R11", "Coordinate table did not match kit sizes", "Low", "Table recomputed for 2,100 um", "Floorplan check"
@@ -23,3 +23,4 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "S2", "A kick that marks no tile never returns its half", "High", "Half returns once marking ends and earlier batches are issued", "batches, tile-protocol model"
    "S3", "The next batch replaces the row range of a tile already issued", "High", "Range latched at issue and carried with the tile", "batches, render-pipeline model"
    "S4", "Core soft reset leaves the display scanning freed chains", "High", "Core soft reset disables the display and clears display_enable", "resets"
+   "M1", "MBIST re-initializes the tile store while the scanout still reads a locked row", "High", "MBIST disables the display and takes the macros only after the scanout has dropped its lock", "Tile-protocol model, display"

@@ -197,6 +197,9 @@ the worst lossless tile (9 chunks) plus 4 chunks for each of the P = 2 tiles
 that can sit between encode start and commit: 9 + 4 x 2 = 17. Every tile can
 then still be stored truncated, so allocation never finds the pool empty. The
 gap up to the high mark stops identical redraws from moving tiles between modes.
+Note that near the low mark the first identical redraw can still store a tile
+truncated, because the margin is taken before the tile's old chain is freed.
+The redraw after it is stable.
 
 The tile-protocol model (see *GRANULITE-TCR protocol models*) scales this rule
 down. With two tiles between encode start and commit the scaled low mark fails

@@ -38,6 +38,7 @@ module display_timing (
   logic frame_load;
   logic started;
   logic [9:0] h_pixel;
+  logic [9:0] v_line;
   logic active_delay1;
   logic active_delay2;
   logic select_delay1;
@@ -60,6 +61,7 @@ module display_timing (
   assign h_active = (h_count >= h_active_start) && (h_count < h_active_start + 10'd240);
   assign v_active = (v_count >= v_active_start) && (v_count < v_active_start + 10'd240);
   assign h_pixel = h_count - h_active_start;
+  assign v_line = v_count - v_active_start;
 
   // Count pixels and lines
   always_ff @(posedge clk_pix or negedge rst_n) begin
@@ -101,7 +103,8 @@ module display_timing (
   end
 
   // Address the line buffer two cycles ahead of the output
-  assign linebuf_read_address = h_pixel[8:1];
+  // Odd lines sit in the upper half of the line buffer
+  assign linebuf_read_address = {v_line[0], h_pixel[7:1]};
 
   always_ff @(posedge clk_pix or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,13 +117,13 @@ module display_timing (
       vsync_delay1 <= 1'b1;
       vsync_delay2 <= 1'b1;
     end else begin
-      active_delay1 <= h_active && v_active;
+      active_delay1 <= started && h_active && v_active;
       active_delay2 <= active_delay1;
       select_delay1 <= h_pixel[0];
       select_delay2 <= select_delay1;
-      hsync_delay1 <= !(h_count < 10'(frame_h_sync));
+      hsync_delay1 <= !started || !(h_count < 10'(frame_h_sync));
       hsync_delay2 <= hsync_delay1;
-      vsync_delay1 <= !(v_count < 10'(frame_v_sync));
+      vsync_delay1 <= !started || !(v_count < 10'(frame_v_sync));
       vsync_delay2 <= vsync_delay1;
     end
   end

@@ -107,7 +107,7 @@ module mbist_controller (
               wait_count <= 6'd0;
             end else begin
               element <= element + 3'd1;
-              address <= (element == 3'd2) ? 10'd1023 : 10'd0;
+              address <= (element == 3'd2 || element == 3'd3) ? 10'd1023 : 10'd0;
             end
           end
         end
