@@ -117,7 +117,8 @@ Register map
      - STATUS
      - RO
      - [0] half0_busy, [1] half1_busy, [2] engine_idle, [3] display_active,
-       [4] pclk_lost, [5] bist_busy, [6] error
+       [4] pclk_lost (held until display_enable is written 1), [5] bist_busy,
+       [6] error
    * - 0x03
      - IRQ_STATUS
      - W1C

@@ -347,9 +347,11 @@ One controller runs March C- on all 12 macros in lockstep through their BIST
 ports at clk_core. The six elements are up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0) and up(r0) over addresses 0 to 1023, 10 x 1,024 =
 10,240 operations. Smaller macros idle past their depth. With the element
-changes and the collar pipeline the run takes fewer than 10,400 of the 11,000
-allowed cycles. The testbench reports ``FIGURE mbist_cycles N``, which has not
-been measured yet.
+changes and the collar pipeline the March takes fewer than 10,400 cycles. A run
+started while the display scans first waits for the scanout to finish its line
+and drop its row lock (at most about 400 cycles), so a run takes at most about
+10,800 of the 11,000 allowed cycles. BIST_CYCLES counts from the start write to
+done, and the testbench prints it as ``FIGURE mbist_cycles N``.
 
 Each collar compares the macro's functional capture register, so no logic is
 placed between a macro's read data and that register. On two-port macros the

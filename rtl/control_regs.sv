@@ -48,6 +48,7 @@ module control_regs
   logic [3:0] irq_status;
   logic pclk_lost_seen;
   logic pclk_lost_rise;
+  logic pclk_lost_status;
   logic [31:0] read_value;
   logic [3:0] fail_index;
   logic [15:0] tile_cycles_max;
@@ -143,6 +144,17 @@ module control_regs
     end
   end
 
+  // Hold the pixel clock loss until the display is enabled again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pclk_lost_status <= 1'b0;
+    end else if (pclk_lost_rise) begin
+      pclk_lost_status <= 1'b1;
+    end else if (reg_write && reg_address == REG_CONTROL && reg_write_data[0]) begin
+      pclk_lost_status <= 1'b0;
+    end
+  end
+
   // Keep the longest tile rebuild, cleared by a write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,7 +187,7 @@ module control_regs
     case (reg_address)
       REG_ID: read_value = CHIP_ID;
       REG_CONTROL: read_value = {28'd0, irq_pclk_lost_enable, irq_bist_enable, irq_batch_enable, display_enable};
-      REG_STATUS: read_value = {25'd0, engine_error, bist_busy, pclk_lost, display_active, engine_idle, half_busy};
+      REG_STATUS: read_value = {25'd0, engine_error, bist_busy, pclk_lost_status, display_active, engine_idle, half_busy};
       REG_IRQ_STATUS: read_value = {28'd0, irq_status};
       REG_H_TIMING: read_value = {8'd0, h_back, h_sync, h_front};
       REG_V_TIMING: read_value = {8'd0, v_back, v_sync, v_front};

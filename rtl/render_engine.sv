@@ -378,7 +378,15 @@ module render_engine (
         end
         SPAN: begin
           if ({span_x[7:1], 1'b1} >= draw_x1) begin
-            state <= DRAIN;
+            // Only flash rows need the drain, since fills and blends of the next row touch other words
+            if ((opcode == 4'h3) || (opcode == 4'h4)) begin
+              state <= DRAIN;
+            end else if (draw_y == draw_y1) begin
+              state <= NEXT;
+            end else begin
+              draw_y <= draw_y + 8'd1;
+              state <= ROW_START;
+            end
           end else begin
             span_x <= {span_x[7:1], 1'b0} + 8'd2;
           end
@@ -403,8 +411,11 @@ module render_engine (
           end
         end
         FINISH: begin
-          render_done <= 1'b1;
-          state <= IDLE;
+          // Hand the buffer on only after the last write has landed
+          if (stage_valid == 2'b00) begin
+            render_done <= 1'b1;
+            state <= IDLE;
+          end
         end
         default: begin
           state <= IDLE;

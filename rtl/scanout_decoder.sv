@@ -329,8 +329,9 @@ module scanout_decoder
   end
 
   // Rows announced to the scheduler
-  assign scan_next_row = line_q[3:0] == 4'd15 ? 4'(row + 4'd1) : 4'd0;
-  assign scan_next_row_pending = enabled_q && ((state_q != IDLE && line_q[3:0] == 4'd15 && line_q < 8'd239) || state_q == IDLE);
+  // Announce the next row from two lines before its lock, and row 0 through the blanking
+  assign scan_next_row = (state_q == IDLE || line_q >= 8'd238) ? 4'd0 : (line_q[3:0] >= 4'd14 ? 4'(row + 4'd1) : row);
+  assign scan_next_row_pending = enabled_q && (state_q == IDLE || line_q >= 8'd238 || line_q[3:0] >= 4'd14 || (state_q == WAIT_LINE && line_q[3:0] == 4'd0));
   assign display_active = state_q != IDLE;
 
   // Detect a stopped pixel clock
