@@ -77,11 +77,12 @@
       "+test=pool +case=pool",
       "+test=resets",
       "+test=lock",
-      "+test=batches",
+      "+test=batches +case=batches",
       "+test=display",
       "+test=mbist",
       "+test=mbist_stuck +stuck_macro=3",
-      "+test=spi"
+      "+test=spi",
+      "+test=watchface +case=watchface"
     ]
   },
   "spec": "doc/specification.rst",

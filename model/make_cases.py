@@ -100,34 +100,29 @@ def build_workload():
     flash = Flash()
     noise = flash.add_sprite(noise_sprite(generator))
     smooth = flash.add_sprite(walk_sprite(generator, [1] * 16))
+    rough = flash.add_sprite(walk_sprite(generator, [4] * 16))
     font = flash.add(font_bytes())
-    batches = []
 
-    # draw blended gradient background
+    # draw a background with small fills and blends, few commands per tile row
     words = gm.fill(0, 0, 239, 239, 0x1082)
-    for i in range(60):
-        words += gm.blend(4 * i, 0, 239, 239, 0xFD20, 3)
-    for i in range(30):
-        words += gm.blend(0, 8 * i, 239, 8 * i + 3, 0x001F, 2 + i % 5)
-    batches.append(words)
-
-    # place sprites, glyphs and fills
-    words = []
-    for tile in range(0, 225, 7):
-        x0, y0, x1, y1 = tile_box(tile)
-        words += gm.copy(x0, y0, x1, y1, noise if tile % 2 else smooth)
     for i in range(24):
-        x, y = 8 + 9 * i, 100 + 20 * (i % 3)
+        x, y = (i * 71) % 220, (i * 37) % 220
+        if i % 2:
+            words += gm.fill(x, y, x + 8 + i % 13, y + 5 + i % 11, (i * 2477 + 0x0841) & 0xFFFF)
+        else:
+            words += gm.blend(x, y, x + 19, y + 3 + i % 7, 0xFD20, 8 + i)
+
+    # place sprites for raw, delta and rice lines, and glyphs
+    for k, tile in enumerate(range(3, 225, 19)):
+        words += gm.copy(*tile_box(tile), (noise, smooth, rough)[k % 3])
+    for i in range(12):
+        x, y = 10 + 19 * i, 100 + 20 * (i % 3)
         words += gm.glyph(x, y, x + 7, y + 11, font + 12 * (i % 10), 0xFFFF, 0x0000, i % 2 == 0)
-    words += gm.fill(20, 200, 219, 230, 0x07E0)
-    words += gm.fill(100, 20, 139, 59, 0xF800)
-    words += gm.blend(30, 150, 200, 190, 0xFFFF, 20)
-    words += gm.blend(97, 0, 97, 239, 0xFFFF, 32)
-    batches += split_batches(words)
+    batches = split_batches(words)
 
     # cover the screen
     batches.append(gm.fill(0, 0, 239, 239, 0x39E7))
-    return batches, flash
+    return batches, flash, [len(batches) - 2]
 
 
 def build_draw():
@@ -137,6 +132,7 @@ def build_draw():
     font = flash.add(font_bytes())
     wide = flash.add(bytes(generator.randrange(256) for _ in range(2 * 12)))
 
+    # draw every operation on a blank screen
     words = []
     words += gm.fill(10, 10, 100, 60, 0xF800)
     words += gm.blend(50, 40, 150, 120, 0x001F, 12)
@@ -149,30 +145,74 @@ def build_draw():
     words += gm.fill(240, 0, 255, 10, 0xFFFF)
     words += gm.fill(120, 90, 110, 100, 0xFFFF)
     words += gm.fill(0, 239, 255, 255, 0x07FF)
-    return [words], flash
+    batches = [words]
+
+    # draw over stored tiles, and turn two tiles black so they are stored blank
+    words = []
+    words += gm.blend(0, 0, 130, 70, 0x07E0, 9)
+    words += gm.glyph(64, 52, 71, 63, font + 12 * 7, 0xF81F)
+    words += gm.copy(100, 100, 115, 115, sprite)
+    words += gm.blend(105, 105, 125, 125, 0xFFFF, 32)
+    words += gm.fill(0, 208, 15, 239, 0x0000)
+    batches.append(words)
+    return batches, flash, [0]
+
+
+# Stripe screens: every line of a tile holds the same runs of two distant colours,
+# so RUN coding wins and the runs set the chunk count (6 runs 4 chunks, 7 runs 5 chunks).
+# Both colours have their low channel bits set, so truncation shows at the pins.
+STRIPE_BACK, STRIPE_FORE = 0x3967, 0xBD77
+
+
+def stripe_screen(stripes, extra_rows=()):
+    words = gm.fill(0, 0, 239, 239, STRIPE_BACK)
+    for column in range(15):
+        for first, last in stripes:
+            words += gm.fill(16 * column + first, 0, 16 * column + last, 239, STRIPE_FORE)
+    for row, stripe, color in extra_rows:
+        for column in range(15):
+            words += gm.fill(16 * column + stripe, 16 * row, 16 * column + stripe, 16 * row + 15, color)
+    return words
 
 
 def build_pool():
-    generator = random.Random(3)
-    flash = Flash()
-    uniform = flash.add_sprite(uniform_sprite())
-    noise = flash.add_sprite(noise_sprite(generator))
-    graded = flash.add_sprite(walk_sprite(generator, [0, 0, 1, 1, 2, 2, 3, 3, 4, 5, 6, 8, 10, 12, 16, 31]))
+    # 6 runs a line, 4 chunks a tile: the whole screen fits lossless
+    batches = split_batches(stripe_screen([(3, 5), (9, 11), (14, 15)]))
 
-    # cover every tile with the 4-chunk sprite
-    words = []
-    for tile in range(225):
-        words += gm.copy(*tile_box(tile), uniform)
-    batches = split_batches(words)
+    # 7 runs a line, 5 chunks a tile lossless (about 1.8:1). Rows 13 and 14 get 9 and 8 runs,
+    # so their truncated tiles reach levels 3 and 2.
+    costly = stripe_screen([(2, 3), (6, 7), (10, 12)], [(13, 11, STRIPE_BACK), (14, 15, STRIPE_FORE)])
+    batches += split_batches(costly)
 
-    # overwrite tiles with costly content
-    # Noise costs 5 chunks of margin a tile, so the last lossless tile sees M = 21 and the
-    # first truncated one M = 16. Graded tiles are placed after the switch to exercise levels.
+    # redraw the same screen twice
+    batches += split_batches(costly)
+    batches += split_batches(costly)
+    return batches, Flash(), []
+
+
+def build_batches():
+    # batch 0: background
+    words = gm.fill(0, 0, 239, 239, 0x7BEF)
+    for i in range(20):
+        x, y = (i * 53) % 200, (i * 29) % 200
+        words += gm.fill(x, y, x + 30, y + 25, (i * 4099 + 0x18E3) & 0xFFFF)
+    batches = [words]
+
+    # batch 1 darkens the whole screen, batch 2 is kicked while it renders
+    batches.append(gm.blend(0, 0, 239, 239, 0x0000, 16))
     words = []
-    for tile in range(0, 90, 2):
-        words += gm.copy(*tile_box(tile), noise if tile < 40 or tile % 4 else graded)
+    for tile in (10, 25, 40):
+        words += gm.blend(*tile_box(tile), 0xFFFF, 16)
     batches.append(words)
-    return batches, flash
+
+    # batch 3 ends with row 14, batch 4 hits the same row from its first word
+    words = []
+    for row in range(14):
+        words += gm.fill(*tile_box(16 * row), 0xF800 + row)
+    words += gm.fill(0, 224, 79, 239, 0x07E0)
+    batches.append(words)
+    batches.append(gm.fill(40, 228, 127, 235, 0x001F))
+    return batches, Flash(), []
 
 
 def build_watchface():
@@ -188,17 +228,19 @@ def build_watchface():
         angle_y = 120 - int(90 * [1, 0.87, 0.5, 0, -0.5, -0.87, -1, -0.87, -0.5, 0, 0.5, 0.87][i % 12])
         x, y = angle_x - 4 + 10 * (i // 12), angle_y - 6
         words += gm.glyph(x, y, x + 7, y + 11, font + 12 * (i % 10), 0xFFFF, 0x0000, i >= 36)
-    return [words], flash
+    return [words], flash, []
 
 
 def build_empty():
-    return [gm.fill(245, 245, 250, 250, 0xFFFF)], Flash()
+    # an off-screen box and an empty box
+    return [gm.fill(245, 245, 250, 250, 0xFFFF) + gm.blend(100, 50, 90, 60, 0xFFFF, 16)], Flash(), []
 
 
 CASES = {
     "workload": build_workload,
     "draw": build_draw,
     "pool": build_pool,
+    "batches": build_batches,
     "watchface": build_watchface,
     "empty": build_empty,
 }
@@ -213,12 +255,14 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(name, batches, flash, chip):
+def write_case(name, batches, flash, chip, frames):
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
     for stale in os.listdir(folder):
-        if stale.startswith("list_"):
+        if stale.startswith("list_") or stale.startswith("frame_"):
             os.remove(os.path.join(folder, stale))
+    for n, image in frames.items():
+        write_lines(os.path.join(folder, f"frame_{n}.hex"), [f"{p:04x}" for p in image])
 
     for n, words in enumerate(batches):
         write_lines(os.path.join(folder, f"list_{n}.hex"), [f"{w:016x}" for w in words])
@@ -232,13 +276,22 @@ def write_case(name, batches, flash, chip):
 
 
 def run_case(name):
-    batches, flash = CASES[name]()
+    batches, flash, snapshots = CASES[name]()
     chip = gm.Granulite(flash.data)
+    chip.history = []
+    frames = {}
     print(f"case {name}: {len(batches)} batches, words {[len(b) for b in batches]}, flash {len(flash.data)} bytes")
     for n, words in enumerate(batches):
         assert 1 <= len(words) <= 256, f"batch {n} has {len(words)} words"
         tiles = chip.run_batch(words)
-        print(f"  batch {n}: {len(tiles)} tiles rebuilt, F {chip.free_count} D {chip.deficit}")
+        stored = [0, 0, 0]
+        for record in chip.tiles:
+            stored[record.mode] += 1
+        print(f"  batch {n}: {len(tiles)} tiles rebuilt, F {chip.free_count} D {chip.deficit}, "
+              f"blank {stored[0]} lossless {stored[1]} truncated {stored[2]}")
+        chip.history.append((chip.free_count, chip.deficit, [t.mode for t in chip.tiles], [len(t.chain) for t in chip.tiles]))
+        if n in snapshots:
+            frames[n] = chip.frame()
 
     modes = ", ".join(f"{m} {c}" for m, c in zip(gm.MODE_NAMES, chip.mode_counts))
     levels = ", ".join(f"L{level} {c}" for level, c in enumerate(chip.level_counts))
@@ -254,7 +307,7 @@ def run_case(name):
 
     # walk the stored chains as the scanout decoder does
     assert gm.frame_from_chunks(chip.chunk_image()) == chip.frame(), f"{name} tile store image disagrees"
-    write_case(name, batches, flash, chip)
+    write_case(name, batches, flash, chip, frames)
     return chip
 
 
@@ -266,8 +319,14 @@ def main(names):
         assert all(chips["workload"].mode_counts), "workload misses a line mode"
     if "pool" in chips:
         pool = chips["pool"]
-        assert pool.tile_modes[gm.TILE_TRUNCATED] > 0, "pool case never truncates"
-        assert pool.chunk_histogram.get(4, 0) >= 225, "pool case lacks the 4-chunk screen"
+        free, deficit, modes, counts = pool.history[0]
+        assert (free, deficit) == (116, 0), "pool case: the first screen is not 225 tiles of 4 chunks"
+        assert all(m == gm.TILE_LOSSLESS for m in modes), "pool case: the first screen is not all lossless"
+        assert all(pool.level_counts[1:]), "pool case misses a truncation level"
+        assert pool.history[2] == pool.history[3], "pool case: the second redraw changes the store"
+        assert gm.TILE_TRUNCATED in pool.history[1][2], "pool case never truncates"
+    if "draw" in chips:
+        assert chips["draw"].history[-1][2].count(gm.TILE_BLANK) >= 2, "draw case stores no blank tile"
     if "empty" in chips:
         assert all(p == 0 for p in chips["empty"].frame()), "empty case draws"
     print("CASES DONE")

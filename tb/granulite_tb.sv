@@ -1,4 +1,4 @@
-// GRANULITE-TCR top-level testbench
+// GRANULITE-TCR testbench
 
 `timescale 1ns / 1ps
 
@@ -18,9 +18,29 @@ module granulite_tb;
   localparam logic [7:0] REG_BIST_CONTROL = 8'h08;
   localparam logic [7:0] REG_BIST_STATUS  = 8'h09;
   localparam logic [7:0] REG_POOL_STATUS  = 8'h0A;
+  localparam logic [7:0] REG_TILE_CYCLES  = 8'h0B;
+  localparam logic [7:0] REG_BIST_CYCLES  = 8'h0C;
   localparam logic [7:0] REG_BIST_FAIL    = 8'h10;
 
+  localparam logic [31:0] CHIP_ID    = 32'h4752_4E31;
   localparam logic [31:0] POOL_RESET = {5'd0, 11'd900, 5'd0, 11'd1016};
+
+  // STATUS register bits
+  localparam logic [31:0] ENGINE_IDLE    = 32'h04;
+  localparam logic [31:0] DISPLAY_ACTIVE = 32'h08;
+  localparam logic [31:0] PCLK_LOST      = 32'h10;
+  localparam logic [31:0] BIST_BUSY      = 32'h20;
+  localparam logic [31:0] ENGINE_ERROR   = 32'h40;
+
+  // status byte bits
+  localparam int BYTE_ERROR    = 3;
+  localparam int BYTE_IN_RESET = 4;
+
+  // limits of the specification
+  localparam int TILE_BUDGET  = 450;
+  localparam int MBIST_CLAIM  = 10400;
+  localparam int MBIST_WAIT   = 400;
+  localparam int MBIST_LIMIT  = 11000;
 
   // chip pins
   logic       clk_core;
@@ -40,6 +60,16 @@ module granulite_tb;
   wire        irq;
   logic       test_mode;
   logic       scan_en;
+
+  // Pull the shared data lines up, so that a line nobody drives reads 1
+  pullup (spi_io[0]);
+  pullup (spi_io[1]);
+  pullup (spi_io[2]);
+  pullup (spi_io[3]);
+  pullup (flash_io[0]);
+  pullup (flash_io[1]);
+  pullup (flash_io[2]);
+  pullup (flash_io[3]);
 
   granulite_chip dut (
     .clk_core   (clk_core),
@@ -75,163 +105,185 @@ module granulite_tb;
     .rgb     (disp_rgb)
   );
 
-  // host data pins
-  logic [3:0] host_data;
-  logic       host_drive;
-
-  assign spi_io = host_drive ? host_data : 4'bz;
-
-  // core clock
-  real period_ns = 9.71;
+  // Core clock, period from +period_ns
+  real    period_ns = 9.71;
+  longint core_cycles = 0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     clk_core = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
-
-  longint core_cycles = 0;
 
   always @(posedge clk_core)
     core_cycles <= core_cycles + 1;
 
-  // pixel clock, stopped low while pclk_run is clear
-  bit pclk_run = 1'b1;
+  // Pixel clock, held low while pixel_run is clear
+  real pixel_ns  = 100.0;
+  bit  pixel_run = 1'b1;
 
   initial begin
     pclk_in = 1'b0;
     forever begin
-      #50;
-      pclk_in = pclk_run ? ~pclk_in : 1'b0;
+      #(pixel_ns / 2.0);
+      pclk_in = pixel_run ? ~pclk_in : 1'b0;
     end
   end
 
-  // error count and result line
-  int errors = 0;
+  // Verdict
+
+  int    errors = 0;
+  string test_name = "";
+  string case_name = "";
 
   function automatic void fail(string message);
-    $display("ERROR: %s (at %0t)", message, $time);
     errors++;
+    if (errors <= 40)
+      $display("ERROR: %s (at %0t)", message, $time);
   endfunction
 
   task automatic finish_bench();
-    errors += flash.errors;
-    if (errors == 0) begin
+    int total;
+    total = errors + flash.errors + panel.errors;
+    $display("bench: %s ended at %0.1f us after %0d core cycles, %0d errors (bench %0d, flash %0d, panel %0d)",
+             test_name, $realtime / 1000.0, core_cycles, total, errors, flash.errors, panel.errors);
+    if (total == 0) begin
       $display("BENCH PASS");
-      $finish;
+    end else begin
+      $display("BENCH FAIL: %s, %0d errors", test_name, total);
     end
-    $display("bench: %0d errors", errors);
-    $error("bench failed");
-    $display("BENCH FAIL");
     $finish;
   endtask
 
-  // watchdog
-  initial begin
-    longint limit_us;
-    limit_us = 200000;
-    void'($value$plusargs("timeout_us=%d", limit_us));
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog expired after %0d us", limit_us));
+  // End at once after a fault that leaves nothing sensible to check
+  task automatic stop_bench(string message);
+    fail(message);
     finish_bench();
+  endtask
+
+  // Watchdog on simulated time, moved by each test
+  realtime deadline = 1.0e6;
+
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > deadline) begin
+        fail($sformatf("watchdog: %s still running at %0.1f us", test_name, $realtime / 1000.0));
+        finish_bench();
+      end
+    end
   end
 
-  // SPI host, mode 0 at 20 ns, all phases quad
-  realtime cs_release_time = 0;
-  longint  cs_release_cycle = 0;
-  realtime reset_release_time = 0;
+  // SPI host engine: mode 0 at 20 ns, every phase quad, most significant nibble first.
+  // A transfer sends spi_out for host_clocks clocks, then samples spi_io for the remaining clocks.
+  logic [3:0] spi_out [0:4199];
+  logic [3:0] spi_in [0:15];
+  int         spi_clocks = 0;
+  int         host_clocks = 0;
+  bit         spi_go = 1'b0;
+  bit         spi_abort = 1'b0;
+  logic [3:0] host_data = 4'h0;
+  bit         host_drive = 1'b0;
+  realtime    cs_high_since = 0.0;
+  realtime    reset_high_since = 0.0;
+  longint     last_edge_cycle = 0;
 
-  task automatic spi_begin();
-    while ($realtime < cs_release_time + 80.0 || $realtime < reset_release_time + 100.0)
-      #1;
+  assign spi_io = host_drive ? host_data : 4'bz;
+
+  always begin
+    realtime gap;
+    wait (spi_go);
+
+    // keep spi_cs_n high for 80 ns, and 100 ns after rst_n rises
+    gap = cs_high_since + 80.0 - $realtime;
+    if (reset_high_since + 100.0 - $realtime > gap)
+      gap = reset_high_since + 100.0 - $realtime;
+    if (gap > 0.0)
+      #(gap);
     spi_cs_n = 1'b0;
-  endtask
 
-  task automatic spi_end();
+    // drive on the falling edge, sample just before the rising edge
+    for (int i = 0; i < spi_clocks && !spi_abort; i++) begin
+      host_drive = i < host_clocks;
+      host_data = (i < host_clocks) ? spi_out[i] : 4'h0;
+      #9;
+      if (i < host_clocks && spi_io !== host_data)
+        fail($sformatf("spi_io reads %b while the host drives %b", spi_io, host_data));
+      if (i >= host_clocks)
+        spi_in[(i - host_clocks) % 16] = spi_io;
+      #1 spi_sck = 1'b1;
+      last_edge_cycle = core_cycles;
+      #10 spi_sck = 1'b0;
+    end
     host_drive = 1'b0;
-    #10;
-    spi_cs_n = 1'b1;
-    cs_release_time = $realtime;
-    cs_release_cycle = core_cycles;
-  endtask
+    #10 spi_cs_n = 1'b1;
+    cs_high_since = $realtime;
+    spi_abort = 1'b0;
+    spi_go = 1'b0;
+  end
 
-  task automatic spi_send(logic [3:0] nibble);
-    host_drive = 1'b1;
-    host_data = nibble;
-    #10 spi_sck = 1'b1;
-    #10 spi_sck = 1'b0;
-  endtask
-
-  task automatic spi_dummy();
-    host_drive = 1'b0;
-    #10 spi_sck = 1'b1;
-    #10 spi_sck = 1'b0;
-  endtask
-
-  // Sample just before the rising edge, since the target launches on the previous rising edge
-  task automatic spi_receive(output logic [3:0] nibble);
-    host_drive = 1'b0;
-    #9;
-    nibble = spi_io;
-    if ($isunknown(nibble))
-      fail("SPI read data unknown");
-    #1 spi_sck = 1'b1;
-    #10 spi_sck = 1'b0;
+  task automatic spi_transfer();
+    spi_go = 1'b1;
+    wait (!spi_go);
   endtask
 
   task automatic write_register(logic [7:0] address, logic [31:0] data);
-    spi_begin();
-    spi_send(4'h0);
-    spi_send(4'h1);
-    spi_send(address[7:4]);
-    spi_send(address[3:0]);
-    for (int i = 7; i >= 0; i--)
-      spi_send(data[4*i +: 4]);
-    spi_end();
+    spi_out[0] = 4'h0;
+    spi_out[1] = 4'h1;
+    spi_out[2] = address[7:4];
+    spi_out[3] = address[3:0];
+    for (int i = 0; i < 8; i++)
+      spi_out[4 + i] = data[28 - 4 * i +: 4];
+    spi_clocks = 12;
+    host_clocks = 12;
+    spi_transfer();
   endtask
 
+  // Read a register; the dummy clocks must find spi_io released
   task automatic read_register(logic [7:0] address, output logic [31:0] data);
-    logic [3:0] nibble;
-    spi_begin();
-    spi_send(4'h0);
-    spi_send(4'h2);
-    spi_send(address[7:4]);
-    spi_send(address[3:0]);
-    repeat (8) spi_dummy();
-    for (int i = 7; i >= 0; i--) begin
-      spi_receive(nibble);
-      data[4*i +: 4] = nibble;
+    spi_out[0] = 4'h0;
+    spi_out[1] = 4'h2;
+    spi_out[2] = address[7:4];
+    spi_out[3] = address[3:0];
+    spi_clocks = 20;
+    host_clocks = 4;
+    spi_transfer();
+    for (int i = 0; i < 8; i++) begin
+      if (spi_in[i] !== 4'hF)
+        fail($sformatf("spi_io driven during dummy clock %0d of a register read (%b)", i, spi_in[i]));
+      data[28 - 4 * i +: 4] = spi_in[8 + i];
     end
-    spi_end();
   endtask
 
   task automatic read_status(output logic [7:0] status);
-    logic [3:0] nibble;
-    spi_begin();
-    spi_send(4'h0);
-    spi_send(4'h5);
-    repeat (2) spi_dummy();
-    spi_receive(nibble);
-    status[7:4] = nibble;
-    spi_receive(nibble);
-    status[3:0] = nibble;
-    spi_end();
+    spi_out[0] = 4'h0;
+    spi_out[1] = 4'h5;
+    spi_clocks = 6;
+    host_clocks = 2;
+    spi_transfer();
+    if (spi_in[0] !== 4'hF || spi_in[1] !== 4'hF)
+      fail("spi_io driven during the dummy clocks of a status read");
+    status = {spi_in[2], spi_in[3]};
   endtask
 
+  // Display-list words for the next write
   logic [63:0] list_words [0:255];
-  int          list_count;
+  int          list_count = 0;
 
   task automatic write_list(int address, int count);
-    spi_begin();
-    spi_send(4'h0);
-    spi_send(4'h3);
-    for (int i = 3; i >= 0; i--)
-      spi_send(4'((address >> (4 * i)) & 15));
+    spi_out[0] = 4'h0;
+    spi_out[1] = 4'h3;
+    for (int i = 0; i < 4; i++)
+      spi_out[2 + i] = 4'((address >> (12 - 4 * i)) & 15);
     for (int word = 0; word < count; word++)
-      for (int i = 15; i >= 0; i--)
-        spi_send(list_words[word][4*i +: 4]);
-    spi_end();
+      for (int i = 0; i < 16; i++)
+        spi_out[6 + 16 * word + i] = list_words[word][60 - 4 * i +: 4];
+    spi_clocks = 6 + 16 * count;
+    host_clocks = spi_clocks;
+    spi_transfer();
   endtask
+
+  // Register checks
 
   task automatic expect_register(logic [7:0] address, logic [31:0] mask, logic [31:0] value, string name);
     logic [31:0] data;
@@ -240,430 +292,1254 @@ module granulite_tb;
       fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, data, value, mask));
   endtask
 
-  // Poll STATUS until (STATUS & mask) == value
-  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit_us, string what);
+  // Expect the status byte error bit, which the read also clears
+  task automatic expect_error(bit value, string what);
+    logic [7:0] status;
+    read_status(status);
+    if (status[BYTE_ERROR] !== value)
+      fail($sformatf("status byte %02h after %s, error bit expected %0d", status, what, value));
+  endtask
+
+  // Poll STATUS until (STATUS & mask) == value, a time-out ends the run
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, real limit_us, string what);
     logic [31:0] data;
-    realtime start;
-    start = $realtime;
+    realtime     limit;
+    limit = $realtime + limit_us * 1000.0;
     forever begin
       read_register(REG_STATUS, data);
-      if ((data & mask) == value) return;
-      if ($realtime - start > limit_us * 1000.0) begin
-        fail($sformatf("timeout waiting for %s, STATUS %08h", what, data));
+      if ((data & mask) == value)
         return;
-      end
-      #1000;
+      if ($realtime > limit)
+        stop_bench($sformatf("%0.0f us without %s, STATUS %08h", limit_us, what, data));
+      #500;
     end
   endtask
 
-  task automatic wait_idle(int limit_us);
-    wait_status(32'h7, 32'h4, limit_us, "engine idle");
+  task automatic wait_idle(real limit_us, string what);
+    wait_status(32'h7, ENGINE_IDLE, limit_us, what);
   endtask
 
-  // Send list_words as one batch into a half and kick it
-  task automatic send_batch(int half, int count);
-    wait_status(32'(1 << half), 32'h0, 5000, $sformatf("half %0d free", half));
-    write_list(half * 256, count);
+  // Wait for the irq pin, return the core cycles since the last SPI edge
+  task automatic wait_irq(real limit_us, string what, output longint cycles);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while (irq !== 1'b1 && $realtime < limit)
+      @(posedge clk_core);
+    if (irq !== 1'b1)
+      stop_bench($sformatf("%0.0f us without the interrupt for %s", limit_us, what));
+    cycles = core_cycles - last_edge_cycle;
+  endtask
+
+  // Batches
+
+  function automatic logic [63:0] box_word(logic [3:0] opcode, int x0, int y0, int x1, int y1, logic [27:0] low);
+    return {opcode, 8'(x0), 8'(y0), 8'(x1), 8'(y1), low};
+  endfunction
+
+  function automatic void add_fill(int x0, int y0, int x1, int y1, logic [15:0] color);
+    list_words[list_count] = box_word(4'h1, x0, y0, x1, y1, {12'h0, color});
+    list_count++;
+  endfunction
+
+  function automatic void add_blend(int x0, int y0, int x1, int y1, logic [15:0] color, int alpha);
+    list_words[list_count] = box_word(4'h2, x0, y0, x1, y1, {6'h0, 6'(alpha), color});
+    list_count++;
+  endfunction
+
+  // Paint the FILL and BLEND words of list_words into the expected image
+  function automatic void paint_list();
+    logic [63:0] word;
+    for (int i = 0; i < list_count; i++) begin
+      word = list_words[i];
+      if (word[63:60] == 4'h1)
+        panel.paint(int'(word[59:52]), int'(word[51:44]), int'(word[43:36]), int'(word[35:28]), word[15:0], 32);
+      else if (word[63:60] == 4'h2)
+        panel.paint(int'(word[59:52]), int'(word[51:44]), int'(word[43:36]), int'(word[35:28]), word[15:0], int'(word[21:16]));
+    end
+  endfunction
+
+  // Fill a tile with one colour
+  function automatic void add_tile(int tile, logic [15:0] color);
+    add_fill(16 * (tile % 15), 16 * (tile / 15), 16 * (tile % 15) + 15, 16 * (tile / 15) + 15, color);
+  endfunction
+
+  task automatic kick(int half, int count);
     write_register(REG_KICK, {16'h0, 1'(half), 6'h0, 9'(count)});
   endtask
 
-  // Load tests/cases/<case>/list_<n>.hex into list_words, return 0 when missing
-  function automatic bit load_list(string case_name, int number);
-    string file_name;
+  // Write list_words into a half once it is free, and kick it
+  task automatic send_batch(int half, int count);
+    wait_status(32'(1 << half), 32'h0, 20000.0, $sformatf("half %0d free", half));
+    write_list(256 * half, count);
+    kick(half, count);
+  endtask
+
+  // Count the data lines of a hex file, skipping // comments, or return -1 when it is missing
+  function automatic int count_lines(string file_name);
     int    handle;
-    file_name = $sformatf("tests/cases/%s/list_%0d.hex", case_name, number);
+    int    lines;
+    string text;
     handle = $fopen(file_name, "r");
-    if (handle == 0) return 1'b0;
+    if (handle == 0)
+      return -1;
+    lines = 0;
+    while ($fgets(text, handle) != 0)
+      if (text.len() > 1 && text.substr(0, 1) != "//")
+        lines++;
     $fclose(handle);
-    for (int i = 0; i < 256; i++)
-      list_words[i] = 64'hxxxx_xxxx_xxxx_xxxx;
-    $readmemh(file_name, list_words);
-    list_count = 0;
-    while (list_count < 256 && !$isunknown(list_words[list_count]))
-      list_count++;
+    return lines;
+  endfunction
+
+  // Load tests/cases/NAME/list_N.hex into list_words, return 0 when it is missing
+  function automatic bit load_list(string name, int number);
+    string file_name;
+    file_name = $sformatf("tests/cases/%s/list_%0d.hex", name, number);
+    list_count = count_lines(file_name);
+    if (list_count < 0) begin
+      list_count = 0;
+      return 1'b0;
+    end
+    if (list_count == 0 || list_count > 256)
+      fail($sformatf("%s holds %0d words", file_name, list_count));
+    $readmemh(file_name, list_words, 0, list_count - 1);
     return 1'b1;
   endfunction
 
-  // Build a FILL command and paint it into the expected frame
-  function automatic logic [63:0] fill_word(int x0, int y0, int x1, int y1, logic [15:0] color);
-    return {4'h1, 8'(x0), 8'(y0), 8'(x1), 8'(y1), 12'h0, color};
+  // Load a case's flash image and expected frame, the frame file name given
+  task automatic load_case(string name, string frame);
+    string file_name;
+    flash.load($sformatf("tests/cases/%s/flash.hex", name));
+    file_name = $sformatf("tests/cases/%s/%s", name, frame);
+    if (count_lines(file_name) != 240 * 240)
+      fail($sformatf("%s holds %0d pixels, expected %0d", file_name, count_lines(file_name), 240 * 240));
+    else
+      panel.load_expected(file_name);
+  endtask
+
+  // Send lists first to last of a case to alternate halves, return the number sent
+  task automatic send_case(string name, int first, int last, output int sent);
+    sent = 0;
+    for (int n = first; n <= last; n++) begin
+      if (!load_list(name, n))
+        break;
+      $display("%s: batch %0d, %0d words, half %0d", name, n, list_count, n % 2);
+      send_batch(n % 2, list_count);
+      sent++;
+    end
+    if (sent == 0)
+      fail($sformatf("case %s has no list_%0d.hex", name, first));
+  endtask
+
+  // Display
+
+  task automatic set_timing(int hf, int hs, int hb, int vf, int vs, int vb);
+    write_register(REG_H_TIMING, {8'h0, 8'(hb), 8'(hs), 8'(hf)});
+    write_register(REG_V_TIMING, {8'h0, 8'(vb), 8'(vs), 8'(vf)});
+    panel.set_timing(hf, hs, hb, vf, vs, vb);
+  endtask
+
+  // Use short porches and a 20 ns pixel clock for image checks, to keep the runs short. A line
+  // is then about 500 core cycles instead of at least 2,470, which still leaves the scanout
+  // decoder room, but commits can wait on the row lock. Images stay exact; tile rebuild
+  // times are only judged at the stated pixel clock.
+  real fast_pixel_ns = 20.0;
+
+  task automatic fast_display();
+    pixel_ns = fast_pixel_ns;
+    set_timing(2, 2, 2, 1, 1, 2);
+  endtask
+
+  task automatic stated_display();
+    pixel_ns = 100.0;
+    set_timing(8, 4, 8, 4, 2, 4);
+  endtask
+
+  // CONTROL as last written
+  logic [31:0] control_value = 32'h0;
+
+  task automatic write_control(logic [31:0] value);
+    control_value = value;
+    write_register(REG_CONTROL, value);
+  endtask
+
+  task automatic display_on();
+    write_control(control_value | 32'h1);
+    wait_status(DISPLAY_ACTIVE, DISPLAY_ACTIVE, 2000.0, "display active");
+  endtask
+
+  task automatic display_off();
+    write_control(control_value & ~32'h1);
+    wait_status(DISPLAY_ACTIVE, 32'h0, 2000.0, "display inactive");
+  endtask
+
+  // Wait for lines first to last of a frame numbered above start, and compare them
+  task automatic check_lines(int start, int first, int last, int max_level, string label);
+    int      wrong;
+    realtime limit;
+    limit = $realtime + 2.0 * 250.0 * 260.0 * pixel_ns + 100000.0;
+    while (panel.line_frame[last] <= start && $realtime < limit)
+      #1000;
+    if (panel.line_frame[last] <= start)
+      stop_bench($sformatf("%s: line %0d of a new frame never shown", label, last));
+    if (panel.line_frame[first] != panel.line_frame[last])
+      fail($sformatf("%s: lines %0d and %0d come from different frames", label, first, last));
+    wrong = panel.compare(first, last, max_level, label);
+    $display("%s: lines %0d to %0d of frame %0d compared, %0d tile lines differ, %0d matched only truncated",
+             label, first, last, panel.line_frame[last], wrong, panel.truncated_lines);
+    if (wrong != 0)
+      fail($sformatf("%s: %0d tile lines differ from the expected image", label, wrong));
+  endtask
+
+  task automatic check_frame(int start, int max_level, string label);
+    realtime limit;
+    limit = $realtime + 2.5 * 250.0 * 260.0 * pixel_ns + 100000.0;
+    while (panel.frame_complete <= start && $realtime < limit)
+      #1000;
+    if (panel.frame_complete <= start)
+      stop_bench($sformatf("%s: no whole frame shown", label));
+    check_lines(start, 0, 239, max_level, label);
+  endtask
+
+  // Expect the panel outputs of a display held in reset
+  function automatic void expect_display_stopped(string label);
+    if (disp_pclk !== 1'b0 || disp_hsync !== 1'b1 || disp_vsync !== 1'b1 || disp_de !== 1'b0)
+      fail($sformatf("%s: display pins pclk %b hsync %b vsync %b de %b, expected stopped (0 1 1 0)",
+                     label, disp_pclk, disp_hsync, disp_vsync, disp_de));
   endfunction
 
-  task automatic add_fill(int x0, int y0, int x1, int y1, logic [15:0] color);
-    list_words[list_count] = fill_word(x0, y0, x1, y1, color);
-    list_count++;
-    panel.fill_expected(x0, y0, x1, y1, color);
+  // Watch disp_pclk for a time and return the number of its rising edges
+  task automatic count_pclk(real time_ns, output int edges);
+    int first_count;
+    first_count = panel.pixel_clocks;
+    #(time_ns);
+    edges = panel.pixel_clocks - first_count;
   endtask
 
-  // Fill list with varied rectangles over every tile
-  task automatic build_fill_batch(int seed);
-    list_count = 0;
-    add_fill(0, 0, 239, 239, 16'(16'h1234 + seed));
-    for (int i = 0; i < 40; i++)
-      add_fill((i * 37 + seed) % 240, (i * 53 + seed) % 240, (i * 37 + seed) % 240 + 20 + i % 17,
-               (i * 53 + seed) % 240 + 9 + i % 23, 16'(i * 2477 + seed * 31));
-  endtask
+  // Resets
 
-  // Capture a frame and compare it
-  task automatic check_frame(int max_level, bit allow_blank_tiles, string label);
-    int frame_errors;
-    int truncated_lines;
-    $display("%s: capturing frame", label);
-    panel.capture(frame_errors);
-    errors += frame_errors;
-    panel.compare(max_level, allow_blank_tiles, frame_errors, truncated_lines);
-    if (frame_errors != 0)
-      fail($sformatf("%s: %0d tiles differ from the expected frame", label, frame_errors));
-  endtask
-
-  task automatic enable_display(logic [31:0] extra);
-    write_register(REG_CONTROL, 32'h1 | extra);
-    wait_status(32'h8, 32'h8, 20000, "display active");
-  endtask
-
-  // Reset the chip through the pad
-  task automatic pad_reset();
+  task automatic pad_reset(real low_ns);
     rst_n = 1'b0;
-    #200;
+    #(low_ns);
     rst_n = 1'b1;
-    reset_release_time = $realtime;
+    reset_high_since = $realtime;
   endtask
 
   task automatic check_reset_state(string label);
-    expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4752_4E31, {label, " ID"});
-    expect_register(REG_CONTROL, 32'hF, 32'h0, {label, " CONTROL"});
-    expect_register(REG_STATUS, 32'h7F, 32'h04, {label, " STATUS"});
-    expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, {label, " POOL_STATUS"});
+    expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, {label, ": ID"});
+    expect_register(REG_CONTROL, 32'hF, 32'h0, {label, ": CONTROL"});
+    expect_register(REG_IRQ_STATUS, 32'hF, 32'h0, {label, ": IRQ_STATUS"});
+    expect_register(REG_H_TIMING, 32'h00FF_FFFF, 32'h0008_0408, {label, ": H_TIMING"});
+    expect_register(REG_V_TIMING, 32'h00FF_FFFF, 32'h0004_0204, {label, ": V_TIMING"});
+    expect_register(REG_BIST_STATUS, 32'h0000_FFF7, 32'h0, {label, ": BIST_STATUS"});
+    expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, {label, ": POOL_STATUS"});
+    expect_register(REG_TILE_CYCLES, 32'h0000_FFFF, 32'h0, {label, ": TILE_CYCLES"});
+    expect_register(REG_STATUS, 32'h7F, ENGINE_IDLE, {label, ": STATUS"});
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq is %b", label, irq));
+    if (flash_cs_n !== 1'b1)
+      fail($sformatf("%s: flash_cs_n is %b", label, flash_cs_n));
+    expect_display_stopped(label);
+    panel.set_timing(8, 4, 8, 4, 2, 4);
   endtask
 
-  // Run a model case: send every list, then compare the frame
-  task automatic run_case(string case_name, int max_level);
-    int load_errors;
-    int batches;
-    panel.load_expected($sformatf("tests/cases/%s/frame.hex", case_name), load_errors);
-    errors += load_errors;
-    flash.load($sformatf("tests/cases/%s/flash.hex", case_name));
-    batches = 0;
-    while (load_list(case_name, batches)) begin
-      $display("%s: batch %0d, %0d words", case_name, batches, list_count);
-      send_batch(batches % 2, list_count);
-      batches++;
-    end
-    if (batches == 0)
-      fail($sformatf("case %s has no list_0.hex", case_name));
-    wait_idle(100000);
-    enable_display(32'h0);
-    check_frame(max_level, 1'b0, case_name);
-  endtask
+  // Memory BIST
 
-  // tile timing from the scheduler and commit ports, the only place issue and commit are visible
-  longint issue_cycle [0:255];
-  longint tile_cycles_max = 0;
+  bit kick_during_mbist = 1'b0;
 
-`ifndef GRANULITE_TB_NO_PEEK
-  always @(posedge clk_core) begin
-    if (dut.u_core.decode_start)
-      issue_cycle[dut.u_core.decode_tile] <= core_cycles;
-    if (dut.u_core.commit_request && dut.u_core.commit_grant)
-      if (core_cycles - issue_cycle[dut.u_core.commit_tile] > tile_cycles_max)
-        tile_cycles_max <= core_cycles - issue_cycle[dut.u_core.commit_tile];
-  end
-`endif
-
-  // Run MBIST from BIST_CONTROL, return cycles and fail flags
-  task automatic run_mbist(output longint cycles, output logic [11:0] failing);
+  // Run MBIST with its interrupt, check the cycle count from BIST_CYCLES and the pins
+  task automatic run_mbist(string label, bit display_check, output int cycles, output logic [11:0] failing);
     logic [31:0] data;
-    longint start;
-    longint measured;
+    longint      pin_cycles;
+    longint      start_cycle;
+    int          edges;
     write_register(REG_IRQ_STATUS, 32'hF);
-    write_register(REG_CONTROL, 32'h4);
+    write_control(control_value | 32'h4);
     write_register(REG_BIST_CONTROL, 32'h1);
-    start = cs_release_cycle;
-    measured = 0;
-    fork
-      begin
-        @(posedge irq);
-        measured = core_cycles - start;
-      end
-      begin
-        #200000;
-        measured = -1;
-      end
-    join_any
-    disable fork;
-    cycles = measured;
-    if (cycles < 0)
-      fail("MBIST done interrupt missing");
+    start_cycle = last_edge_cycle;
     read_register(REG_BIST_STATUS, data);
-    if (data[2:0] != 3'b010)
-      fail($sformatf("BIST_STATUS %08h after MBIST, expected done", data));
+    if (data[0] !== 1'b1)
+      fail($sformatf("%s: BIST_STATUS %08h right after the start, expected busy", label, data));
+
+    // A kick while MBIST runs is ignored and leaves its half free
+    if (kick_during_mbist) begin
+      kick(0, 1);
+      expect_register(REG_STATUS, 32'h3, 32'h0, {label, ": halves after a kick during MBIST"});
+    end
+
+    // The display is disabled for the run
+    if (display_check) begin
+      #20000;
+      count_pclk(3000.0, edges);
+      if (edges != 0)
+        fail($sformatf("%s: disp_pclk toggled %0d times during MBIST", label, edges));
+      expect_display_stopped({label, " during MBIST"});
+      expect_register(REG_STATUS, DISPLAY_ACTIVE | BIST_BUSY, BIST_BUSY, {label, ": STATUS during MBIST"});
+    end
+    wait_irq(400.0, label, pin_cycles);
+    pin_cycles = core_cycles - start_cycle;
+    read_register(REG_BIST_STATUS, data);
+    if (data[2:0] !== 3'b010)
+      fail($sformatf("%s: BIST_STATUS %08h after the run, expected done only", label, data));
     failing = data[15:4];
-    $display("FIGURE mbist_cycles %0d", cycles);
-    if (cycles >= 10400)
-      fail($sformatf("MBIST took %0d cycles, limit 10400", cycles));
+    read_register(REG_BIST_CYCLES, data);
+    cycles = int'(data[15:0]);
+    $display("%s: BIST_CYCLES %0d, %0d core cycles from the start write to the interrupt", label, cycles, pin_cycles);
+
+    // The pin count adds the host bridge and interrupt latency, a few cycles
+    if (pin_cycles < cycles || pin_cycles > cycles + 30)
+      fail($sformatf("%s: BIST_CYCLES %0d disagrees with %0d cycles seen at the pins", label, cycles, pin_cycles));
+    // A run started while the display scans may first wait for the scanout's line
+    if (cycles >= MBIST_LIMIT)
+      fail($sformatf("%s: MBIST took %0d cycles, over the %0d allowed", label, cycles, MBIST_LIMIT));
+    else if (cycles >= MBIST_CLAIM + (display_check ? MBIST_WAIT : 0))
+      fail($sformatf("%s: MBIST took %0d cycles, the specification claims fewer than %0d", label, cycles,
+                     MBIST_CLAIM + (display_check ? MBIST_WAIT : 0)));
+    expect_register(REG_IRQ_STATUS, 32'h4, 32'h4, {label, ": IRQ_STATUS bist_done"});
+    write_register(REG_IRQ_STATUS, 32'h4);
+    #200;
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq still high after clearing bist_done", label));
+  endtask
+
+  // Report each macro's flag and first failing address
+  task automatic show_mbist(logic [11:0] failing);
+    logic [31:0] data;
     for (int m = 0; m < 12; m++) begin
       read_register(REG_BIST_FAIL + 8'(m), data);
-      $display("mbist: macro %0d %s, first failing address %0d", m, failing[m] ? "FAIL" : "pass", data[9:0]);
+      $display("mbist: macro %0d %s, first failing address %0d", m, failing[m] ? "fails" : "passes", data[9:0]);
     end
-    write_register(REG_IRQ_STATUS, 32'hF);
   endtask
 
-  function automatic string macro_part(int m);
-    if (m < 8) return $sformatf("g_bank[%0d]", m);
-    if (m == 8) return "u_display_list";
-    if (m < 11) return $sformatf("g_buffer[%0d]", m - 9);
-    return "u_scanout_decoder";
+  // Helpers for the runs
+
+  // Varied fills and blends over tile rows 0 to rows-1
+  function automatic void add_pattern(int seed, int rows);
+    int x;
+    int y;
+    int height;
+    height = 16 * rows;
+    add_fill(0, 0, 239, height - 1, 16'(16'h1234 + seed));
+    for (int i = 0; i < 3 * rows; i++) begin
+      x = (i * 37 + seed) % 220;
+      y = (i * 53 + seed) % (height - 8);
+      if (i % 3 == 2)
+        add_blend(x, y, x + 20 + i % 17, y + 3 + i % 5, 16'(i * 2477 + seed * 31), 8 + i % 20);
+      else
+        add_fill(x, y, x + 20 + i % 17, y + 3 + i % 5, 16'(i * 2477 + seed * 31));
+    end
   endfunction
 
-  // runs
-  string test_name;
-  string case_name;
+  task automatic read_tile_cycles(output int cycles);
+    logic [31:0] data;
+    read_register(REG_TILE_CYCLES, data);
+    cycles = int'(data[15:0]);
+  endtask
 
-  initial begin
+  task automatic read_pool(output logic [31:0] pool);
+    read_register(REG_POOL_STATUS, pool);
+    $display("pool: F %0d D %0d", pool[10:0], pool[26:16]);
+  endtask
+
+  // Expect no host error and no engine error
+  task automatic expect_clean(string label);
+    expect_error(1'b0, label);
+    expect_register(REG_STATUS, ENGINE_ERROR, 32'h0, {label, ": STATUS error"});
+  endtask
+
+  // Wait until the panel shows active line number line (0 to 239)
+  task automatic wait_line(int line, real limit_us);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while (!(panel.in_frame && panel.active_line == line) && $realtime < limit)
+      #100;
+    if ($realtime >= limit)
+      stop_bench($sformatf("line %0d never shown", line));
+  endtask
+
+  // Start the display and check that the first line shown starts a new frame
+  task automatic start_display(string label);
+    int lines;
+    int frames;
+    realtime limit;
+    lines = panel.line_count;
+    frames = panel.frame_number;
+    display_on();
+    limit = $realtime + 200000.0;
+    while (panel.line_count == lines && $realtime < limit)
+      #100;
+    if (panel.line_count == lines)
+      stop_bench($sformatf("%s: no line shown after enabling the display", label));
+    if (panel.frame_number != frames + 1 || panel.line_index != 0)
+      fail($sformatf("%s: the first line after enabling the display is not the start of a frame", label));
+    panel.strict = 1'b1;
+  endtask
+
+  // Restart the display, so that a new frame starts at once, and return the frame count before it
+  task automatic restart_display(string label, output int mark);
+    stop_display();
+    mark = panel.frame_number;
+    start_display(label);
+  endtask
+
+  // Stop the display and relax the panel checks until it starts again
+  task automatic stop_display();
+    panel.strict = 1'b0;
+    display_off();
+  endtask
+
+  // Runs
+
+  // workload: a screen of varied coded tiles, then one full-screen fill at the stated pixel clock
+  task automatic test_workload();
+    int          cycles;
+    int          varied_cycles;
+    longint      pin_cycles;
+    longint      start;
+    int          mark;
+    int          sent;
+    deadline = $realtime + 12.0e6;
+    load_case(case_name, "frame_0.hex");
+
+    $display("workload: varied screen with the display scanning");
+    start_display("workload");
+    start = core_cycles;
+    send_case(case_name, 0, 0, sent);
+    wait_idle(20000.0, "varied screen drawn");
+    read_tile_cycles(varied_cycles);
+    $display("workload: varied screen took %0d core cycles, longest tile %0d", core_cycles - start, varied_cycles);
+
+    $display("workload: varied screen image");
+    stop_display();
+    fast_display();
+    mark = panel.frame_number;
+    start_display("workload");
+    check_frame(mark, 0, "workload varied screen");
+
+    // Cross-check TILE_CYCLES with the pins: the batch interrupt comes when the tile leaves
+    // the renderer, so decode and render lie between kick and interrupt, encode and commit after it.
+    $display("workload: one tile timed at the pins");
+    stop_display();
+    stated_display();
+    write_register(REG_TILE_CYCLES, 32'h0);
+    write_register(REG_IRQ_STATUS, 32'hF);
+    write_control(32'h2);
+    list_count = 0;
+    add_tile(112, 16'h7E0F);
+    paint_list();
+    write_list(256, list_count);
+    kick(1, list_count);
+    wait_irq(100.0, "one tile", pin_cycles);
+    wait_idle(100.0, "one tile");
+    read_tile_cycles(cycles);
+    $display("workload: one tile took %0d cycles, %0d from kick to batch interrupt", cycles, pin_cycles);
+    if (cycles < pin_cycles - 40 || cycles > pin_cycles + 300)
+      fail($sformatf("workload: TILE_CYCLES %0d does not fit %0d cycles from kick to batch interrupt", cycles, pin_cycles));
+    if (cycles > TILE_BUDGET)
+      fail($sformatf("workload: one full-tile fill took %0d cycles, budget %0d", cycles, TILE_BUDGET));
+    write_register(REG_IRQ_STATUS, 32'hF);
+    write_control(32'h0);
+
+    $display("workload: full-screen fill with the display scanning");
+    load_case(case_name, "frame.hex");
+    start_display("workload");
+    write_register(REG_TILE_CYCLES, 32'h0);
+    start = core_cycles;
+    send_case(case_name, 1, 1, sent);
+    wait_idle(20000.0, "full-screen fill");
+    read_tile_cycles(cycles);
+    $display("workload: full-screen fill took %0d core cycles", core_cycles - start);
+    $display("FIGURE tile_cycles %0d", cycles);
+    if (cycles > TILE_BUDGET)
+      fail($sformatf("workload: longest tile rebuild %0d cycles, budget %0d", cycles, TILE_BUDGET));
+    if (cycles == 0)
+      fail("workload: TILE_CYCLES reads 0 after 225 rebuilt tiles");
+
+    // A fill hides the old pixels, so the pool shows that every tile now holds one chunk
+    expect_register(REG_POOL_STATUS, 32'h07FF_07FF, {5'd0, 11'd675, 5'd0, 11'd791}, "workload: POOL_STATUS after the fill");
+    stop_display();
+    fast_display();
+    mark = panel.frame_number;
+    start_display("workload");
+    check_lines(mark, 0, 63, 0, "workload final screen");
+    expect_clean("workload");
+  endtask
+
+  // draw: every draw operation against the model, frame by frame
+  task automatic test_draw();
+    int mark;
+    int sent;
+    string frames [2];
+    deadline = $realtime + 8.0e6;
+    frames[0] = "frame_0.hex";
+    frames[1] = "frame.hex";
+    fast_display();
+    start_display("draw");
+    for (int n = 0; n < 2; n++) begin
+      load_case(case_name, frames[n]);
+      send_case(case_name, n, n, sent);
+      wait_idle(20000.0, "draw batch");
+      stop_display();
+      mark = panel.frame_number;
+      start_display("draw");
+      if (n == 0)
+        check_lines(mark, 0, 127, 0, "draw batch 0, rows 0 to 7");
+      else
+        check_frame(mark, 0, "draw batch 1");
+    end
+    if (flash.reads == 0)
+      fail("draw: no flash read seen");
+    $display("draw: %0d flash reads, %0d bytes", flash.reads, flash.bytes_read);
+    expect_clean("draw");
+  endtask
+
+  // pool: the pool running low and truncation (R7), and identical redraws (R8)
+  task automatic test_pool();
+    logic [31:0] pool;
+    logic [31:0] redrawn;
+    int          mark;
+    int          sent;
+    deadline = $realtime + 12.0e6;
+    fast_display();
+
+    $display("pool: a screen of 4-chunk tiles stays lossless");
+    send_case(case_name, 0, 0, sent);
+    wait_idle(20000.0, "4-chunk screen");
+    read_pool(pool);
+    if (pool[26:16] != 11'd0 || pool[10:0] != 11'd116)
+      fail($sformatf("pool: 4-chunk screen leaves F %0d D %0d, expected F 116 D 0", pool[10:0], pool[26:16]));
+
+    $display("pool: a 1.8:1 screen is stored partly truncated, with no allocation failure");
+    send_case(case_name, 1, 1, sent);
+    wait_idle(20000.0, "1.8:1 screen");
+    read_pool(pool);
+    if (pool[26:16] != 11'd0)
+      fail($sformatf("pool: 1.8:1 screen leaves D %0d, expected 0", pool[26:16]));
+    expect_clean("pool 1.8:1 screen");
+
+    // The model stores tile 0 truncated in this redraw (M 16 is below the low mark), so the
+    // image is compared with the model here, and the second redraw must change nothing.
+    $display("pool: first identical redraw, against the model");
+    load_case(case_name, "frame.hex");
+    send_case(case_name, 2, 2, sent);
+    wait_idle(20000.0, "first redraw");
+    read_pool(pool);
+    mark = panel.frame_number;
+    start_display("pool");
+    check_frame(mark, 3, "pool first redraw");
+
+    // compare with the stripes as drawn, to count the lines stored truncated at each level
+    panel.clear_expected(16'h0000);
+    for (int n = 0; n < 3; n++) begin
+      void'(load_list(case_name, n));
+      paint_list();
+    end
+    if (panel.compare(0, 239, 3, "pool first redraw, as drawn") != 0)
+      fail("pool: the first redraw differs from the stripes as drawn by more than truncation");
+    $display("pool: tile lines at levels 0 to 3: %0d %0d %0d %0d", panel.level_lines[0], panel.level_lines[1],
+             panel.level_lines[2], panel.level_lines[3]);
+    if (panel.level_lines[1] == 0 || panel.level_lines[2] == 0 || panel.level_lines[3] == 0)
+      fail("pool: the 1.8:1 screen does not show truncation levels 1, 2 and 3");
+    panel.keep_shown();
+    stop_display();
+
+    $display("pool: second identical redraw changes no tile");
+    send_case(case_name, 3, 3, sent);
+    wait_idle(20000.0, "second redraw");
+    read_pool(redrawn);
+    if (redrawn[26:0] != pool[26:0])
+      fail($sformatf("pool: redraw moves POOL_STATUS from F %0d D %0d to F %0d D %0d",
+                     pool[10:0], pool[26:16], redrawn[10:0], redrawn[26:16]));
+    mark = panel.frame_number;
+    start_display("pool");
+    check_frame(mark, 0, "pool second redraw");
+    expect_clean("pool");
+  endtask
+
+  // batches: a second kick during the first batch (R2), and a range in flight (S3)
+  task automatic test_batches();
+    int mark;
+    int count;
+    deadline = $realtime + 8.0e6;
+    load_case(case_name, "frame.hex");
+    fast_display();
+
+    $display("batches: background");
+    void'(load_list(case_name, 0));
+    send_batch(0, list_count);
+    wait_idle(20000.0, "background");
+
+    $display("batches: a blend over the screen, and a second batch kicked while it renders");
+    void'(load_list(case_name, 1));
+    send_batch(1, list_count);
+    void'(load_list(case_name, 2));
+    send_batch(0, list_count);
+    expect_register(REG_STATUS, 32'h3, 32'h3, "batches: both halves busy after the second kick");
+    wait_idle(20000.0, "blends");
+
+    // Both lists are written first, so the second kick lands while the first batch's last
+    // tiles, which are in row 14, are still in flight.
+    $display("batches: two kicks back to back on one tile row");
+    void'(load_list(case_name, 3));
+    write_list(256, list_count);
+    count = list_count;
+    void'(load_list(case_name, 4));
+    write_list(0, list_count);
+    kick(1, count);
+    kick(0, list_count);
+    wait_idle(20000.0, "back-to-back batches");
+
+    mark = panel.frame_number;
+    start_display("batches");
+    check_frame(mark, 0, "batches");
+    expect_clean("batches");
+  endtask
+
+  // watchface: a 90-word watch face and its rebuild time
+  task automatic test_watchface();
+    int     cycles;
+    int     mark;
+    int     sent;
+    longint start;
+    deadline = $realtime + 8.0e6;
+    load_case(case_name, "frame.hex");
+    start_display("watchface");
+    write_register(REG_TILE_CYCLES, 32'h0);
+    start = core_cycles;
+    send_case(case_name, 0, 0, sent);
+    wait_idle(20000.0, "watch face");
+    read_tile_cycles(cycles);
+    $display("watchface: %0d core cycles for the batch, longest tile %0d", core_cycles - start, cycles);
+    $display("FIGURE watchface_tile_cycles %0d", cycles);
+    stop_display();
+    fast_display();
+    mark = panel.frame_number;
+    start_display("watchface");
+    check_lines(mark, 0, 47, 0, "watchface, rows 0 to 2");
+    expect_clean("watchface");
+  endtask
+
+  // mbist: refusal while busy, one run, its figure, every macro passing, then the store blank
+  task automatic test_mbist();
+    int          cycles;
+    int          mark;
+    logic [11:0] failing;
+    logic [31:0] data;
+    deadline = $realtime + 4.0e6;
+
+    $display("mbist: start refused while the engine is busy");
+    list_count = 0;
+    add_pattern(3, 2);
+    paint_list();
+    send_batch(0, list_count);
+    write_register(REG_BIST_CONTROL, 32'h1);
+    read_register(REG_BIST_STATUS, data);
+    if (data[2:0] !== 3'b100)
+      fail($sformatf("mbist: BIST_STATUS %08h after a start while busy, expected refused only", data));
+    wait_idle(2000.0, "pattern drawn");
+    expect_register(REG_BIST_STATUS, 32'h7, 32'h4, "mbist: BIST_STATUS refused is sticky");
+
+    $display("mbist: run, with a kick while it runs");
+    kick_during_mbist = 1'b1;
+    run_mbist("mbist", 1'b0, cycles, failing);
+    kick_during_mbist = 1'b0;
+    $display("FIGURE mbist_cycles %0d", cycles);
+    show_mbist(failing);
+    if (failing != 12'h0)
+      fail($sformatf("mbist: failing macros %03h, expected none", failing));
+    expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, "mbist: POOL_STATUS after MBIST");
+
+    $display("mbist: store blank after MBIST, and drawing works again");
+    fast_display();
+    panel.clear_expected(16'h0000);
+    mark = panel.frame_number;
+    start_display("mbist");
+    check_lines(mark, 0, 31, 0, "mbist blank store");
+    list_count = 0;
+    add_tile(1, 16'hF81F);
+    add_tile(17, 16'h07FF);
+    paint_list();
+    send_batch(1, list_count);
+    wait_idle(200.0, "tiles after MBIST");
+    restart_display("mbist", mark);
+    check_lines(mark, 0, 31, 0, "mbist draw after");
+    expect_clean("mbist");
+  endtask
+
+  // mbist_stuck: a stuck bit in one macro, reported with its first failing address
+  task automatic test_mbist_stuck();
+    int          macro;
+    int          cycles;
+    int          macros [4];
+    logic [11:0] failing;
+    deadline = $realtime + 4.0e6;
+    macro = -1;
+    void'($value$plusargs("stuck_macro=%d", macro));
+    if (macro < 0 || macro > 11)
+      stop_bench("mbist_stuck: +stuck_macro=N (0 to 11) is required");
+
+    // the named macro first, then one of each other kind
+    macros[0] = macro;
+    macros[1] = (macro == 8) ? 5 : 8;
+    macros[2] = (macro == 10) ? 9 : 10;
+    macros[3] = (macro == 11) ? 0 : 11;
+    for (int k = 0; k < 4; k++) begin
+      stuck_macro = macros[k];
+      stuck_address = 37 + 61 * k;
+      stuck_bit = 13 + 5 * k;
+      stuck_value = k[0] ? 1'b0 : 1'b1;
+      $display("mbist_stuck: macro %0d, bit %0d of word %0d stuck at %0d", stuck_macro, stuck_bit, stuck_address, stuck_value);
+      run_mbist("mbist_stuck", 1'b0, cycles, failing);
+      if (failing != 12'(1 << stuck_macro))
+        fail($sformatf("mbist_stuck: failing macros %03h, expected only macro %0d", failing, stuck_macro));
+      expect_register(REG_BIST_FAIL + 8'(stuck_macro), 32'h3FF, 32'(stuck_address),
+                      $sformatf("mbist_stuck: macro %0d first failing address", stuck_macro));
+      if (failing != 12'(1 << stuck_macro))
+        show_mbist(failing);
+    end
+    stuck_macro = -1;
+    expect_clean("mbist_stuck");
+  endtask
+
+  // spi: every opcode, register read-back, error stickiness, busy halves, core reset, empty kicks
+  task automatic test_spi();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [7:0]  status;
+    logic [7:0]  first_status;
+    longint      cycles;
+    int          mark;
+    bit          seen_reset;
+    bit          refused;
+    deadline = $realtime + 6.0e6;
+
+    $display("spi: register read-back");
+    write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    expect_register(REG_CONTROL, 32'hF, 32'hE, "spi: CONTROL");
+    write_register(REG_CONTROL, 32'h0);
+    expect_register(REG_CONTROL, 32'hF, 32'h0, "spi: CONTROL cleared");
+    write_register(REG_H_TIMING, 32'h00A5_5A3C);
+    expect_register(REG_H_TIMING, 32'h00FF_FFFF, 32'h00A5_5A3C, "spi: H_TIMING");
+    write_register(REG_V_TIMING, 32'h005A_A5C3);
+    expect_register(REG_V_TIMING, 32'h00FF_FFFF, 32'h005A_A5C3, "spi: V_TIMING");
+    set_timing(8, 4, 8, 4, 2, 4);
+    expect_register(REG_H_TIMING, 32'h00FF_FFFF, 32'h0008_0408, "spi: H_TIMING restored");
+
+    $display("spi: read-only registers ignore writes");
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "spi: ID after a write");
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 32'h7F, ENGINE_IDLE, "spi: STATUS after a write");
+    write_register(REG_POOL_STATUS, 32'h0);
+    expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, "spi: POOL_STATUS after a write");
+    write_register(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_BIST_STATUS, 32'hFFF7, 32'h0, "spi: BIST_STATUS after a write");
+    read_register(REG_BIST_CYCLES, previous);
+    write_register(REG_BIST_CYCLES, 32'hFFFF_FFFF);
+    expect_register(REG_BIST_CYCLES, 32'hFFFF, previous, "spi: BIST_CYCLES after a write");
+    read_register(REG_BIST_FAIL + 8'd5, previous);
+    write_register(REG_BIST_FAIL + 8'd5, 32'hFFFF_FFFF);
+    expect_register(REG_BIST_FAIL + 8'd5, 32'h3FF, previous, "spi: BIST_FAIL_ADDRESS after a write");
+
+    $display("spi: status byte");
+    read_status(status);
+    if ((status & 8'h3F) !== 8'h04)
+      fail($sformatf("spi: status byte %02h, expected 04 under 3F", status));
+
+    $display("spi: list write, kick and batch interrupt");
+    write_register(REG_IRQ_STATUS, 32'hF);
+    write_control(32'h2);
+    list_count = 0;
+    add_tile(0, 16'hF800);
+    add_tile(16, 16'h07E0);
+    paint_list();
+    write_list(256, list_count);
+    kick(1, list_count);
+    wait_irq(200.0, "batch 1", cycles);
+    expect_register(REG_IRQ_STATUS, 32'hF, 32'h2, "spi: IRQ_STATUS after batch 1");
+    write_register(REG_IRQ_STATUS, 32'h1);
+    #200;
+    if (irq !== 1'b1)
+      fail("spi: irq cleared by writing 1 to another IRQ_STATUS bit");
+    write_register(REG_IRQ_STATUS, 32'h2);
+    #200;
+    if (irq !== 1'b0)
+      fail("spi: irq still high after IRQ_STATUS was cleared");
+    expect_register(REG_IRQ_STATUS, 32'hF, 32'h0, "spi: IRQ_STATUS cleared");
+    write_control(32'h0);
+    wait_idle(100.0, "batch 1");
+    expect_error(1'b0, "a kick and a list write");
+
+    $display("spi: writes into a busy half are refused");
+    list_count = 0;
+    add_pattern(4, 4);
+    paint_list();
+    write_list(0, list_count);
+    kick(0, list_count);
+    list_words[0] = box_word(4'h1, 0, 0, 15, 15, {12'h0, 16'h001F});
+    write_list(256 + 7, 1);
+    expect_error(1'b0, "a list write into the free half");
+    write_list(0, 1);
+    expect_register(REG_STATUS, 32'h1, 32'h1, "spi: half 0 still busy after the refused write");
+    expect_error(1'b1, "a list write into the busy half");
+    expect_error(1'b0, "a second status read");
+    write_list(3, 1);
+    read_register(REG_ID, data);
+    write_register(REG_H_TIMING, 32'h0008_0408);
+    expect_error(1'b1, "a refused write and two other transfers");
+    expect_error(1'b0, "the status read that took the error");
+    wait_idle(5000.0, "pattern drawn");
+
+    // Kick half 0 again unchanged: had a refused word landed, tile 0 would turn blue
+    list_count = 0;
+    add_pattern(4, 4);
+    paint_list();
+    kick(0, list_count);
+    wait_idle(5000.0, "pattern drawn again");
+    fast_display();
+    mark = panel.frame_number;
+    start_display("spi");
+    check_lines(mark, 0, 63, 0, "spi refused words");
+    stop_display();
+
+    $display("spi: a kick that marks no tile returns its half at once");
+    write_register(REG_IRQ_STATUS, 32'hF);
+    if (!load_list("empty", 0))
+      stop_bench("spi: tests/cases/empty/list_0.hex missing");
+    write_list(256, list_count);
+    kick(1, list_count);
+    #1000;
+    read_status(status);
+    if (status[1] !== 1'b0)
+      fail($sformatf("spi: status byte %02h, half 1 still busy 1 us after a kick that marks no tile", status));
+    kick(0, 0);
+    #1000;
+    read_status(status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("spi: status byte %02h, half 0 still busy 1 us after an empty kick", status));
+    expect_register(REG_IRQ_STATUS, 32'h3, 32'h3, "spi: IRQ_STATUS after two empty kicks");
+    write_register(REG_IRQ_STATUS, 32'hF);
+
+    $display("spi: the empty kick behind a busy batch returns once that batch is issued");
+    list_count = 0;
+    add_pattern(5, 6);
+    paint_list();
+    write_list(0, list_count);
+    kick(0, list_count);
+    kick(1, 2);
+    read_status(status);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("spi: status byte %02h right after both kicks, expected both halves busy", status));
+    do
+      read_status(status);
+    while (status[1] && $realtime < deadline);
+    if (status[0] !== 1'b1)
+      fail($sformatf("spi: status byte %02h, half 1 returned only after half 0 finished", status));
+    wait_idle(5000.0, "pattern behind the empty kick");
+
+    $display("spi: transfers while the core is in reset");
+    write_register(REG_SOFT_RESET, 32'h1);
+    read_status(first_status);
+    seen_reset = first_status[BYTE_IN_RESET];
+    read_register(REG_ID, data);
+    read_status(status);
+    refused = status[BYTE_ERROR];
+    seen_reset = seen_reset || status[BYTE_IN_RESET];
+    if (refused && data !== 32'h0)
+      fail($sformatf("spi: refused read returned %08h", data));
+    if (!refused && data !== CHIP_ID)
+      fail($sformatf("spi: read after core reset returned %08h without error", data));
+    $display("spi: first status %02h after the core reset, the next read %s", first_status, refused ? "refused" : "served");
+
+    write_register(REG_SOFT_RESET, 32'h1);
+    write_register(REG_H_TIMING, 32'h0003_0201);
+    read_status(status);
+    refused = refused || status[BYTE_ERROR];
+    seen_reset = seen_reset || status[BYTE_IN_RESET];
+    read_register(REG_H_TIMING, data);
+    if (status[BYTE_ERROR] && data[23:0] !== 24'h080408)
+      fail($sformatf("spi: refused H_TIMING write took effect (%08h)", data));
+    if (!status[BYTE_ERROR] && data[23:0] !== 24'h030201)
+      fail($sformatf("spi: H_TIMING write after core reset lost without error (%08h)", data));
+    if (!seen_reset)
+      fail("spi: no transfer right after a core soft reset saw the core in reset, so refusal went unchecked");
+    do
+      read_status(status);
+    while (status[BYTE_IN_RESET] && $realtime < deadline);
+    expect_error(1'b0, "the reset polls");
+    set_timing(8, 4, 8, 4, 2, 4);
+    expect_clean("spi");
+  endtask
+
+  // resets: each reset alone in mid-traffic, with an access right after it ends
+  task automatic test_resets();
     logic [31:0] data;
     logic [7:0]  status;
-    logic [11:0] failing;
-    longint      cycles;
+    int          mark;
+    int          edges;
+    int          lines;
+    deadline = $realtime + 12.0e6;
+    fast_display();
 
+    $display("resets: reset pad during a list write, a batch and scanning");
+    list_count = 0;
+    add_pattern(6, 3);
+    paint_list();
+    send_batch(0, list_count);
+    wait_idle(5000.0, "pattern");
+    start_display("resets");
+    list_count = 0;
+    add_pattern(7, 3);
+    send_batch(0, list_count);
+    #3000;
+    fork
+      write_list(256, 200);
+    join_none
+    #20000;
+    panel.strict = 1'b0;
     rst_n = 1'b0;
-    spi_sck = 1'b0;
-    spi_cs_n = 1'b1;
-    host_drive = 1'b0;
-    host_data = 4'h0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "spi";
-    $display("bench: test %s, clk_core period %0.2f ns", test_name, period_ns);
+    spi_abort = 1'b1;
+    wait (!spi_go);
+    #50;
+    expect_display_stopped("reset pad held");
+    if (flash_cs_n !== 1'b1 || irq !== 1'b0)
+      fail($sformatf("resets: flash_cs_n %b irq %b during the reset pad", flash_cs_n, irq));
+    #150;
+    rst_n = 1'b1;
+    reset_high_since = $realtime;
+
+    // first access after the reset pad: the earliest read
+    read_register(REG_ID, data);
+    if (data !== CHIP_ID)
+      fail($sformatf("resets: first read after the reset pad returned %08h", data));
+    expect_error(1'b0, "the first read after the reset pad");
+    check_reset_state("after the reset pad");
+    fast_display();
+    panel.clear_expected(16'h0000);
+    mark = panel.frame_number;
+    start_display("resets");
+    check_lines(mark, 0, 47, 0, "resets store blank after the reset pad");
+    stop_display();
+
+    $display("resets: reset pad, then a write as the first access");
+    pad_reset(200.0);
+    write_register(REG_CONTROL, 32'h0000_000E);
+    expect_error(1'b0, "the first write after the reset pad");
+    expect_register(REG_CONTROL, 32'hF, 32'hE, "resets: first write after the reset pad");
+    write_register(REG_CONTROL, 32'h0);
+    check_reset_state("after the second reset pad");
+
+    $display("resets: core soft reset during a batch and scanning");
+    fast_display();
+    list_count = 0;
+    add_pattern(8, 3);
+    paint_list();
+    send_batch(1, list_count);
+    wait_idle(5000.0, "pattern");
+    start_display("resets");
+    list_count = 0;
+    add_pattern(9, 3);
+    send_batch(0, list_count);
+    #20000;
+    panel.strict = 1'b0;
+    write_register(REG_SOFT_RESET, 32'h1);
+    do
+      read_status(status);
+    while (status[BYTE_IN_RESET] && $realtime < deadline);
+
+    // first access once the status shows the core out of reset
+    write_register(REG_V_TIMING, 32'h0002_0101);
+    expect_error(1'b0, "the first write after the core soft reset");
+    expect_register(REG_V_TIMING, 32'h00FF_FFFF, 32'h0002_0101, "resets: first write after the core soft reset");
+    expect_register(REG_CONTROL, 32'h1, 32'h0, "resets: display_enable after the core soft reset");
+    expect_register(REG_STATUS, 32'h7F, ENGINE_IDLE, "resets: STATUS after the core soft reset");
+    expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, "resets: POOL_STATUS after the core soft reset");
+
+    // the display stays stopped until enabled, then starts at a new frame
+    count_pclk(3.0 * 260.0 * pixel_ns, edges);
+    if (edges != 0)
+      fail($sformatf("resets: disp_pclk toggled %0d times after the core soft reset", edges));
+    expect_display_stopped("after the core soft reset");
+    fast_display();
+    panel.clear_expected(16'h0000);
+    mark = panel.frame_number;
+    start_display("resets");
+    check_lines(mark, 0, 47, 0, "resets store blank after the core soft reset");
+    list_count = 0;
+    add_tile(16, 16'hFFE0);
+    add_tile(33, 16'h07FF);
+    paint_list();
+    send_batch(1, list_count);
+    wait_idle(200.0, "tiles after the core soft reset");
+    restart_display("resets", mark);
+    check_lines(mark, 0, 47, 0, "resets drawing after the core soft reset");
+
+    $display("resets: display soft reset mid-frame during a batch");
+    list_count = 0;
+    add_pattern(10, 3);
+    paint_list();
+    send_batch(0, list_count);
+    wait_line(100, 3000.0);
+    panel.strict = 1'b0;
+    mark = panel.frame_number;
+    write_register(REG_SOFT_RESET, 32'h2);
+    read_register(REG_CONTROL, data);
+    expect_error(1'b0, "the first read after the display soft reset");
+    if (data[0] !== 1'b1)
+      fail($sformatf("resets: CONTROL %08h after the display soft reset, display_enable lost", data));
+
+    // scanning restarts at a new frame
+    #(4.0 * 260.0 * pixel_ns);
+    if (panel.frame_number == mark)
+      fail("resets: no new frame within four lines of the display soft reset");
+    panel.strict = 1'b1;
+    wait_idle(5000.0, "batch across the display soft reset");
+    restart_display("resets", mark);
+    check_lines(mark, 0, 47, 0, "resets after the display soft reset");
+    expect_clean("resets");
+  endtask
+
+  // lock: kicks timed just before row locks at the stated pixel clock (R1)
+  int lock_longest = 0;
+
+  // Wait for a panel line, reading and clearing TILE_CYCLES every 10 us to place any slow tile
+  task automatic wait_line_timed(int line, real limit_us);
+    realtime limit;
+    realtime next_read;
+    int      cycles;
+    limit = $realtime + limit_us * 1000.0;
+    next_read = $realtime;
+    while (!(panel.in_frame && panel.active_line == line) && $realtime < limit) begin
+      if ($realtime >= next_read) begin
+        read_tile_cycles(cycles);
+        if (cycles > lock_longest)
+          lock_longest = cycles;
+        if (cycles > TILE_BUDGET) begin
+          fail($sformatf("lock: a tile took %0d cycles, committing before panel line %0d of frame %0d",
+                         cycles, panel.line_index, panel.frame_number));
+          write_register(REG_TILE_CYCLES, 32'h0);
+        end
+        next_read = $realtime + 10000.0;
+      end
+      #100;
+    end
+    if ($realtime >= limit)
+      stop_bench($sformatf("line %0d never shown", line));
+  endtask
+
+  task automatic test_lock();
+    int cycles;
+    int mark;
+    int rows [3];
+    real offsets [3];
+    deadline = $realtime + 10.0e6;
     panel.clear_expected(16'h0000);
 
-    // release reset
-    #100;
-    pad_reset();
+    // tiles that are not blank, so every rebuild decodes a chain
+    list_count = 0;
+    add_pattern(11, 4);
+    paint_list();
+    send_batch(0, list_count);
+    wait_idle(5000.0, "background");
+
+    // Row r locks when the scanout starts display line 16r, up to two lines ahead of the panel,
+    // and is blocked from the line before. Each kick fills a whole row, so its 15 tiles issue
+    // over about three lines around that time.
+    $display("lock: row kicks at the stated pixel clock");
+    stated_display();
+    start_display("lock");
+    write_register(REG_TILE_CYCLES, 32'h0);
+    rows[0] = 1;
+    rows[1] = 2;
+    rows[2] = 3;
+    offsets[0] = 4.0;
+    offsets[1] = 2.5;
+    offsets[2] = 1.5;
+    for (int k = 0; k < 3; k++) begin
+      wait_line_timed(16 * rows[k] - int'(offsets[k]) - 1, 20000.0);
+      #((1.0 - (offsets[k] - $floor(offsets[k]))) * 260.0 * pixel_ns);
+      list_count = 0;
+      add_fill(0, 16 * rows[k], 239, 16 * rows[k] + 15, 16'(16'h4000 + 16'h0111 * rows[k]));
+      paint_list();
+      $display("lock: row %0d kicked on panel line %0d", rows[k], panel.active_line);
+      send_batch(k % 2, list_count);
+    end
+    wait_line_timed(16 * 4 + 8, 20000.0);
+
+    // Row 0 locks at the frame start, after vertical blanking. Lines 72 to 232 run at a fast
+    // pixel clock to save time, and the end of the frame at the stated one.
+    pixel_ns = fast_pixel_ns;
+    wait_line_timed(232, 20000.0);
+    pixel_ns = 100.0;
+    wait_line_timed(237, 20000.0);
+    list_count = 0;
+    add_fill(0, 0, 119, 15, 16'h5A5A);
+    paint_list();
+    $display("lock: row 0 kicked on panel line %0d", panel.active_line);
+    send_batch(0, list_count);
+    while (!(panel.in_frame && panel.line_index == 240 + 4 + 2 + 1) && $realtime < deadline)
+      #100;
+    list_count = 0;
+    add_fill(120, 0, 239, 15, 16'hA5A5);
+    paint_list();
+    $display("lock: row 0 kicked in vertical blanking");
+    send_batch(1, list_count);
+    wait_line_timed(24, 20000.0);
+    wait_idle(2000.0, "row kicks");
+    read_tile_cycles(cycles);
+    if (cycles > lock_longest)
+      lock_longest = cycles;
+    if (cycles > TILE_BUDGET)
+      fail($sformatf("lock: a tile took %0d cycles after the row 0 kicks", cycles));
+    $display("lock: longest tile rebuild %0d cycles", lock_longest);
+    $display("FIGURE lock_tile_cycles %0d", lock_longest);
+
+    stop_display();
+    fast_display();
+    mark = panel.frame_number;
+    start_display("lock");
+    check_lines(mark, 0, 63, 0, "lock");
+    expect_clean("lock");
+  endtask
+
+  // display: pixel clock loss mid-row, MBIST while scanning, MBIST with pclk_in stopped (R3)
+  task automatic test_display();
+    logic [31:0] data;
+    logic [11:0] failing;
+    int          cycles;
+    int          mark;
+    realtime     stopped;
+    real         frame_ns;
+    deadline = $realtime + 14.0e6;
+    fast_display();
+
+    $display("display: pclk_in stopped mid-row with a batch on the locked row");
+    list_count = 0;
+    add_pattern(12, 3);
+    paint_list();
+    send_batch(0, list_count);
+    wait_idle(5000.0, "pattern");
+    write_register(REG_IRQ_STATUS, 32'hF);
+    write_control(32'h8);
+    start_display("display");
+    wait_line(40, 3000.0);
+    #(120.0 * pixel_ns);
+    panel.strict = 1'b0;
+    pixel_run = 1'b0;
+    stopped = $realtime;
+    list_count = 0;
+    add_fill(0, 16, 239, 63, 16'h3C3C);
+    add_blend(40, 30, 200, 70, 16'hFFFF, 10);
+    paint_list();
+    send_batch(1, list_count);
+
+    // Loss is one frame time without a line-buffer read, 6.5 ms at the stated timing
+    frame_ns = 250.0 * 260.0 * 100.0;
+    wait_status(DISPLAY_ACTIVE, 32'h0, 1.3 * frame_ns / 1000.0, "the display disabled by the pixel clock loss");
+    $display("display: display inactive %0.0f us after pclk_in stopped", ($realtime - stopped) / 1000.0);
+    if ($realtime - stopped < 0.95 * frame_ns)
+      fail($sformatf("display: display disabled %0.0f us after pclk_in stopped, before one frame time",
+                     ($realtime - stopped) / 1000.0));
+    expect_register(REG_STATUS, PCLK_LOST, PCLK_LOST, "display: STATUS pclk_lost after the loss");
+    expect_register(REG_STATUS, DISPLAY_ACTIVE, 32'h0, "display: display_active after pclk_lost");
+    expect_register(REG_CONTROL, 32'h1, 32'h0, "display: display_enable after pclk_lost");
+    expect_register(REG_IRQ_STATUS, 32'h8, 32'h8, "display: IRQ_STATUS pclk_lost");
+    if (irq !== 1'b1)
+      fail("display: irq not asserted on pixel clock loss");
+    expect_display_stopped("after pclk_lost");
+    wait_idle(200.0, "engine idle after pclk_lost");
+
+    $display("display: restart after pclk_lost");
+    pixel_run = 1'b1;
+    write_register(REG_IRQ_STATUS, 32'h8);
+    #200;
+    if (irq !== 1'b0)
+      fail("display: irq still high after clearing pclk_lost");
+    write_control(32'h0);
+    expect_register(REG_STATUS, PCLK_LOST, PCLK_LOST, "display: STATUS pclk_lost held until display_enable is written 1");
+    mark = panel.frame_number;
+    start_display("display");
+    check_lines(mark, 0, 47, 0, "display after pclk restart");
+    expect_register(REG_STATUS, PCLK_LOST, 32'h0, "display: pclk_lost after the restart");
+
+    $display("display: MBIST started while scanning");
+    panel.strict = 1'b0;
+    run_mbist("display", 1'b1, cycles, failing);
+    mark = panel.frame_number;
+    if (failing != 12'h0)
+      fail($sformatf("display: MBIST while scanning fails macros %03h", failing));
+    panel.clear_expected(16'h0000);
+    wait_status(DISPLAY_ACTIVE, DISPLAY_ACTIVE, 200.0, "display active again after MBIST");
+    while (panel.frame_number == mark && $realtime < deadline)
+      #100;
+    panel.strict = 1'b1;
+    check_lines(mark, 0, 47, 0, "display blank after MBIST");
+    expect_register(REG_STATUS, 32'h7, ENGINE_IDLE, "display: engine idle after MBIST");
+
+    $display("display: MBIST with pclk_in stopped mid-row");
+    list_count = 0;
+    add_pattern(13, 2);
+    paint_list();
+    send_batch(0, list_count);
+    wait_idle(2000.0, "pattern");
+    restart_display("display", mark);
+    wait_line(20, 3000.0);
+    #(60.0 * pixel_ns);
+    panel.strict = 1'b0;
+    pixel_run = 1'b0;
+    #2000;
+    run_mbist("display", 1'b0, cycles, failing);
+    if (failing != 12'h0)
+      fail($sformatf("display: MBIST with pclk_in stopped fails macros %03h", failing));
+    expect_register(REG_STATUS, 32'h7, ENGINE_IDLE, "display: engine idle after MBIST with pclk_in stopped");
+    pixel_run = 1'b1;
+    stop_display();
+    panel.clear_expected(16'h0000);
+    list_count = 0;
+    add_tile(2, 16'h1F1F);
+    add_tile(20, 16'hE0E0);
+    paint_list();
+    send_batch(1, list_count);
+    wait_idle(200.0, "tiles after MBIST");
+    mark = panel.frame_number;
+    start_display("display");
+    check_lines(mark, 0, 47, 0, "display after MBIST with pclk_in stopped");
+    expect_clean("display");
+  endtask
+
+  // Start every run from the reset pad
+  initial begin
+    rst_n = 1'b1;
+    spi_sck = 1'b0;
+    spi_cs_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    stuck_macro = -1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "spi";
+    case_name = test_name;
+    void'($value$plusargs("fast_pixel_ns=%f", fast_pixel_ns));
+    void'($value$plusargs("case=%s", case_name));
+    $display("bench: test %s, clk_core period %0.2f ns", test_name, period_ns);
+
+    // Raise rst_n for a few clocks first, so that every asynchronous reset sees an edge
+    #60;
+    pad_reset(200.0);
+    flash.armed = 1'b1;
     check_reset_state("reset");
 
     case (test_name)
-
-      "spi": begin
-        $display("spi: registers");
-        expect_register(REG_H_TIMING, 32'h00FF_FFFF, 32'h0008_0408, "H_TIMING reset");
-        expect_register(REG_V_TIMING, 32'h00FF_FFFF, 32'h0004_0204, "V_TIMING reset");
-        write_register(REG_CONTROL, 32'h0000_000E);
-        expect_register(REG_CONTROL, 32'hF, 32'hE, "CONTROL");
-        write_register(REG_H_TIMING, 32'h0003_0201);
-        expect_register(REG_H_TIMING, 32'h00FF_FFFF, 32'h0003_0201, "H_TIMING");
-        write_register(REG_ID, 32'h0);
-        expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4752_4E31, "ID after write");
-
-        $display("spi: status byte");
-        read_status(status);
-        if (status !== 8'h04)
-          fail($sformatf("status byte %02h, expected 04", status));
-
-        $display("spi: write into a busy half");
-        build_fill_batch(3);
-        send_batch(0, list_count);
-        write_list(0, 4);
-        read_status(status);
-        if (status[0] && !status[3])
-          fail("write into busy half 0 did not set the error bit");
-        if (!status[0])
-          $display("spi: half 0 already free, busy write not exercised");
-        read_status(status);
-        if (status[3])
-          fail("error bit not cleared by READ_STATUS");
-        wait_idle(20000);
-
-        $display("spi: batch interrupt");
-        write_register(REG_IRQ_STATUS, 32'hF);
-        write_register(REG_CONTROL, 32'h2);
-        list_count = 1;
-        list_words[0] = fill_word(0, 0, 15, 15, 16'hF800);
-        send_batch(1, 1);
-        wait_idle(20000);
-        if (irq !== 1'b1)
-          fail("irq not asserted after batch with irq_batch_enable");
-        expect_register(REG_IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after batch 1");
-        write_register(REG_IRQ_STATUS, 32'h2);
-        #200;
-        if (irq !== 1'b0)
-          fail("irq still asserted after IRQ_STATUS clear");
-      end
-
-      "draw", "workload", "pool": begin
-        case_name = test_name;
-        void'($value$plusargs("case=%s", case_name));
-        tile_cycles_max = 0;
-        run_case(case_name, test_name == "draw" ? 0 : 3);
-        if (test_name == "workload")
-          $display("FIGURE tile_cycles %0d", tile_cycles_max);
-      end
-
-      "batches": begin
-        $display("batches: second kick during the first batch");
-        build_fill_batch(1);
-        write_list(0, list_count);
-        write_register(REG_KICK, {16'h0, 1'b0, 6'h0, 9'(list_count)});
-        list_count = 0;
-        add_fill(100, 100, 180, 140, 16'h07E0);
-        write_list(256, list_count);
-        write_register(REG_KICK, {16'h0, 1'b1, 6'h0, 9'(list_count)});
-        wait_idle(50000);
-
-        $display("batches: empty batch");
-        write_register(REG_IRQ_STATUS, 32'hF);
-        write_register(REG_KICK, {16'h0, 1'b0, 6'h0, 9'd0});
-        wait_status(32'h1, 32'h0, 1000, "empty batch half 0 returned");
-        expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after empty batch");
-        enable_display(32'h0);
-        check_frame(0, 1'b0, "batches");
-      end
-
-      "lock": begin
-        // kick row 0 at the end of vertical blanking, then row 7 just before its lock
-        int row_line;
-        enable_display(32'h0);
-        list_count = 0;
-        add_fill(0, 0, 239, 15, 16'hFFE0);
-        add_fill(32, 0, 200, 30, 16'h001F);
-        @(negedge disp_vsync);
-        repeat (4 + 2 + 4 - 2) @(negedge disp_hsync);
-        #24000;
-        $display("lock: kick for row 0 at %0t", $time);
-        write_list(0, list_count);
-        write_register(REG_KICK, {16'h0, 1'b0, 6'h0, 9'(list_count)});
-        list_count = 0;
-        add_fill(0, 112, 239, 127, 16'hF81F);
-        row_line = 4 + 2 + 4 + 7 * 16 - 1;
-        while (row_line > 9) begin
-          @(negedge disp_hsync);
-          row_line--;
-        end
-        #24000;
-        $display("lock: kick for row 7 at %0t", $time);
-        write_list(256, list_count);
-        write_register(REG_KICK, {16'h0, 1'b1, 6'h0, 9'(list_count)});
-        check_frame(0, 1'b1, "lock frame during commits");
-        wait_idle(20000);
-        check_frame(0, 1'b0, "lock frame after commits");
-      end
-
-      "resets": begin
-        $display("resets: pad reset mid-batch");
-        build_fill_batch(5);
-        send_batch(0, list_count);
-        #3000;
-        pad_reset();
-        read_register(REG_ID, data);
-        if (data !== 32'h4752_4E31)
-          fail($sformatf("first access after pad reset read ID %08h", data));
-        check_reset_state("after pad reset");
-
-        $display("resets: core soft reset mid-batch");
-        panel.clear_expected(16'h0000);
-        build_fill_batch(6);
-        send_batch(0, list_count);
-        #3000;
-        write_register(REG_SOFT_RESET, 32'h1);
-        do read_status(status); while (status[4]);
-        write_register(REG_H_TIMING, 32'h0008_0408);
-        read_status(status);
-        if (status[3])
-          fail("first access after core soft reset was refused");
-        wait_idle(1000);
-        expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, "POOL_STATUS after core soft reset");
-        expect_register(REG_CONTROL, 32'h1, 32'h0, "CONTROL after core soft reset");
-
-        $display("resets: display soft reset mid-frame");
-        panel.clear_expected(16'h0000);
-        build_fill_batch(7);
-        send_batch(1, list_count);
-        wait_idle(20000);
-        enable_display(32'h0);
-        @(negedge disp_vsync);
-        #5000000;
-        write_register(REG_SOFT_RESET, 32'h2);
-        read_register(REG_CONTROL, data);
-        if (data[0] !== 1'b1)
-          fail("display_enable lost after display soft reset");
-        check_frame(0, 1'b0, "frame after display soft reset");
-      end
-
-      "display": begin
-        $display("display: draw and scan");
-        build_fill_batch(9);
-        send_batch(0, list_count);
-        wait_idle(20000);
-        write_register(REG_IRQ_STATUS, 32'hF);
-        enable_display(32'h8);
-
-        $display("display: stop pclk_in mid-row");
-        @(negedge disp_vsync);
-        #3000000;
-        pclk_run = 1'b0;
-        wait_status(32'h18, 32'h10, 20000, "pclk_lost");
-        if (irq !== 1'b1)
-          fail("irq not asserted on pixel clock loss");
-        if (disp_de !== 1'b0 || disp_hsync !== 1'b1 || disp_vsync !== 1'b1 || disp_pclk !== 1'b0)
-          fail("display outputs not idle after pixel clock loss");
-        pclk_run = 1'b1;
-        write_register(REG_IRQ_STATUS, 32'h8);
-        write_register(REG_CONTROL, 32'h1);
-        wait_status(32'h8, 32'h8, 20000, "display active after pclk restart");
-        check_frame(0, 1'b0, "frame after pclk restart");
-
-        $display("display: MBIST while scanning");
-        run_mbist(cycles, failing);
-        if (failing != 0)
-          fail($sformatf("MBIST reports failing macros %03h", failing));
-        panel.clear_expected(16'h0000);
-        enable_display(32'h0);
-        check_frame(0, 1'b0, "blank frame after MBIST");
-
-        $display("display: core soft reset mid-frame");
-        build_fill_batch(10);
-        send_batch(0, list_count);
-        wait_idle(20000);
-        @(negedge disp_vsync);
-        #4000000;
-        write_register(REG_SOFT_RESET, 32'h1);
-        do read_status(status); while (status[4]);
-        expect_register(REG_CONTROL, 32'h1, 32'h0, "CONTROL after core soft reset");
-        panel.clear_expected(16'h0000);
-        build_fill_batch(11);
-        send_batch(1, list_count);
-        wait_idle(20000);
-        enable_display(32'h0);
-        check_frame(0, 1'b0, "frame after core soft reset");
-      end
-
-      "mbist": begin
-        run_mbist(cycles, failing);
-        if (failing != 0)
-          fail($sformatf("MBIST reports failing macros %03h", failing));
-        check_reset_state("after MBIST");
-      end
-
-      "mbist_stuck": begin
-        int macro;
-        macro = 5;
-        void'($value$plusargs("stuck_macro=%d", macro));
-        stuck_enable = 1'b1;
-        stuck_macro = macro_part(macro);
-        stuck_bit = 13;
-        stuck_value = 1'b1;
-        stuck_address = 37;
-        $display("mbist_stuck: bit %0d of word %0d stuck at %0d in macro %0d (%s)",
-                 stuck_bit, stuck_address, stuck_value, macro, stuck_macro);
-        run_mbist(cycles, failing);
-        if (failing != 12'(1 << macro))
-          fail($sformatf("MBIST failing macros %03h, expected only macro %0d", failing, macro));
-        expect_register(REG_BIST_FAIL + 8'(macro), 32'h3FF, 32'(stuck_address), "first failing address");
-      end
-
-      default:
-        fail($sformatf("unknown test %s", test_name));
-
+      "workload":    test_workload();
+      "draw":        test_draw();
+      "pool":        test_pool();
+      "resets":      test_resets();
+      "lock":        test_lock();
+      "batches":     test_batches();
+      "display":     test_display();
+      "mbist":       test_mbist();
+      "mbist_stuck": test_mbist_stuck();
+      "spi":         test_spi();
+      "watchface":   test_watchface();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_bench();

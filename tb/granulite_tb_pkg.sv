@@ -4,31 +4,47 @@
 
 package granulite_tb_pkg;
 
-  // stuck cell for the SRAM models
-  bit    stuck_enable  = 1'b0;
-  string stuck_macro   = "";
-  int    stuck_bit     = 0;
-  bit    stuck_value   = 1'b0;
-  int    stuck_address = 0;
+  // stuck cell shared with the SRAM models, macro -1 for none
+  int stuck_macro   = -1;
+  int stuck_address = 0;
+  int stuck_bit     = 0;
+  bit stuck_value   = 1'b0;
 
-  function automatic bit path_contains(string path, string part);
+  // Return the index of the text part in path, or -1
+  function automatic int find_part(string path, string part);
     int length;
     length = part.len();
-    if (length == 0)
-      return 1'b0;
     for (int i = 0; i + length <= path.len(); i++)
       if (path.substr(i, i + length - 1) == part)
-        return 1'b1;
-    return 1'b0;
+        return i;
+    return -1;
   endfunction
 
-  // Apply the stuck cell to one word read from the macro at this path
-  function automatic logic [63:0] apply_stuck(string path, int address, logic [63:0] data);
-    logic [63:0] result;
-    result = data;
-    if (stuck_enable && address == stuck_address && path_contains(path, stuck_macro))
-      result[stuck_bit] = stuck_value;
-    return result;
+  // Return the digit that follows the text part in path, or -1
+  function automatic int index_after(string path, string part);
+    int position;
+    position = find_part(path, part);
+    if (position < 0 || position + part.len() >= path.len())
+      return -1;
+    if (path[position + part.len()] < "0" || path[position + part.len()] > "9")
+      return -1;
+    return path[position + part.len()] - "0";
+  endfunction
+
+  // Number a macro from its instance path as the interface does, or -1
+  function automatic int macro_number(string path);
+    int index;
+    index = index_after(path, "g_bank[");
+    if (index >= 0)
+      return index;
+    index = index_after(path, "g_buffer[");
+    if (index >= 0)
+      return 9 + index;
+    if (find_part(path, "u_display_list") >= 0)
+      return 8;
+    if (find_part(path, "u_scanout_decoder") >= 0)
+      return 11;
+    return -1;
   endfunction
 
 endpackage

@@ -24,9 +24,18 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
   logic [63:0] memory [0:1023];
   logic [63:0] read_data;
-  string       path;
+  int          macro;
 
-  initial path = $sformatf("%m");
+  initial macro = granulite_tb_pkg::macro_number($sformatf("%m"));
+
+  // Force the stuck bit of the package on reads of this macro
+  function automatic logic [63:0] stuck(int word, logic [63:0] value);
+    logic [63:0] result;
+    result = value;
+    if (macro >= 0 && granulite_tb_pkg::stuck_macro == macro && granulite_tb_pkg::stuck_address == word)
+      result[granulite_tb_pkg::stuck_bit[5:0]] = granulite_tb_pkg::stuck_value;
+    return result;
+  endfunction
 
   // select functional or BIST pins
   wire        clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
@@ -44,9 +53,9 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
     if (enable && write) begin
       memory[address] <= merged;
       if (read)
-        read_data <= granulite_tb_pkg::apply_stuck(path, int'(address), merged);
+        read_data <= stuck(int'(address), merged);
     end else if (enable && read) begin
-      read_data <= granulite_tb_pkg::apply_stuck(path, int'(address), memory[address]);
+      read_data <= stuck(int'(address), memory[address]);
     end
   end
 

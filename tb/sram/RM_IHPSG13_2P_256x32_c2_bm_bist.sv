@@ -42,9 +42,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] memory [0:255];
   logic [31:0] read_data_a;
   logic [31:0] read_data_b;
-  string       path;
+  int          macro;
 
-  initial path = $sformatf("%m");
+  initial macro = granulite_tb_pkg::macro_number($sformatf("%m"));
 
   // select port A pins
   wire        clock_a   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
@@ -67,10 +67,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   wire [31:0] merged_a = (memory[address_a] & ~mask_a) | (data_a & mask_a);
   wire [31:0] merged_b = (memory[address_b] & ~mask_b) | (data_b & mask_b);
 
-  function automatic logic [31:0] stuck(int address, logic [31:0] word);
-    logic [63:0] wide;
-    wide = granulite_tb_pkg::apply_stuck(path, address, {32'b0, word});
-    return wide[31:0];
+  // Force the stuck bit of the package on reads of this macro
+  function automatic logic [31:0] stuck(int word, logic [31:0] value);
+    logic [31:0] result;
+    result = value;
+    if (macro >= 0 && granulite_tb_pkg::stuck_macro == macro && granulite_tb_pkg::stuck_address == word)
+      result[granulite_tb_pkg::stuck_bit[4:0]] = granulite_tb_pkg::stuck_value;
+    return result;
   endfunction
 
   // port A access
