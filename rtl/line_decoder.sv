@@ -1,264 +1,673 @@
 // Line decoder
 module line_decoder
 #(
-  parameter int PIXELS = 2
+  parameter int PIXELS = 2,
+  parameter bit LINE_INPUT = 1'b0
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    start,
-  input  logic                    truncated,
-  input  logic [257:0]            line_bits,
-  output logic                    pixel_valid,
-  output logic [3:0]              pixel_x,
-  output logic [PIXELS*16-1:0]    pixel_data,
-  output logic                    done,
-  output logic [8:0]              line_length
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start,
+  input  logic                 truncated,
+  input  logic [4:0]           line_count,
+
+  input  logic [257:0]         line_bits,
+  input  logic [63:0]          piece_data,
+  input  logic [6:0]           piece_length,
+  input  logic                 piece_valid,
+  output logic                 piece_ready,
+
+  output logic                 pixel_valid,
+  output logic [3:0]           pixel_x,
+  output logic [3:0]           pixel_y,
+  output logic [PIXELS*16-1:0] pixel_data,
+  output logic                 done,
+  output logic [8:0]           line_length
 );
 
-  typedef struct packed {
-    logic [8:0] pointer;
-    logic [8:0] quotient_pointer;
-    logic [4:0] remaining;
-    logic [5:0] red;
-    logic [5:0] green;
-    logic [5:0] blue;
-  } step_state_t;
+  localparam int QUEUE = 16;
 
-  logic [257:0] bits_q;
-  logic         busy_q;
-  logic [1:0]   mode_q;
-  logic [1:0]   level_q;
-  logic [4:0]   width_q;
-  logic [2:0]   red_width_q;
-  logic [2:0]   green_width_q;
-  logic [2:0]   blue_width_q;
-  logic [8:0]   fixed_length_q;
-  logic [4:0]   index_q;
-  step_state_t  state_q;
-  logic [2:0]   red_w_q;
-  logic [2:0]   green_w_q;
-  logic [2:0]   blue_w_q;
+  typedef enum logic [2:0] {
+    PARSE_IDLE,
+    PARSE_HEAD,
+    PARSE_BODY,
+    PARSE_REMAINDER,
+    PARSE_QUOTIENT
+  } parse_state_t;
 
-  // Extract up to 16 bits at a bit position
-  function automatic logic [15:0] field(input logic [257:0] source, input logic [8:0] position, input logic [4:0] width);
-    logic [257:0] shifted;
-    shifted = source >> position;
-    field = 16'({1'b0, shifted[15:0]} & ((17'd1 << width) - 17'd1));
-  endfunction
+  // Select the source of pieces
+  logic [63:0] source_data;
+  logic [6:0]  source_length;
+  logic        source_valid;
 
-  // Count the ones ahead of the first zero
-  function automatic logic [6:0] unary(input logic [257:0] source, input logic [8:0] position);
-    logic [257:0] shifted;
-    logic         found;
-    shifted = source >> position;
-    unary = 7'd0;
-    found = 1'b0;
-    for (int i = 0; i < 64; i++) begin
-      if (!found && shifted[i]) begin
-        unary = unary + 7'd1;
-      end else begin
-        found = 1'b1;
-      end
-    end
-  endfunction
+  if (LINE_INPUT) begin : g_line_source
+    logic [63:0] slice_q;
+    logic        slice_valid_q;
+    logic [2:0]  line_piece_q;
 
-  // Sign-extend a difference of width w to 6 bits
-  function automatic logic [5:0] extend(input logic [15:0] value, input logic [2:0] width);
-    logic [5:0] result;
-    result = value[5:0];
-    for (int i = 1; i < 6; i++) begin
-      if (i >= width && width != 3'd0) begin
-        result[i] = value[width-1];
-      end
-    end
-    extend = result;
-  endfunction
-
-  // Undo the zigzag map
-  function automatic logic [5:0] unzigzag(input logic [6:0] quotient, input logic [5:0] remainder, input logic [2:0] k);
-    logic [11:0] zig;
-    logic [5:0]  half;
-    zig = ({5'd0, quotient} << k) | {6'd0, remainder};
-    half = zig[6:1];
-    unzigzag = zig[0] ? ~half : half;
-  endfunction
-
-  // Split a pixel field into channels
-  function automatic logic [17:0] channels(input logic [15:0] value, input logic [2:0] red_width, input logic [2:0] green_width, input logic [2:0] blue_width);
-    logic [15:0] mask_blue;
-    logic [15:0] mask_green;
-    logic [15:0] mask_red;
-    mask_blue = (16'd1 << blue_width) - 16'd1;
-    mask_green = (16'd1 << green_width) - 16'd1;
-    mask_red = (16'd1 << red_width) - 16'd1;
-    channels[5:0] = 6'(value & mask_blue);
-    channels[11:6] = 6'((value >> blue_width) & mask_green);
-    channels[17:12] = 6'((value >> (5'(blue_width) + 5'(green_width))) & mask_red);
-  endfunction
-
-  // Decode one pixel and advance the pointers
-  function automatic step_state_t step(input step_state_t current, input logic [4:0] index);
-    step_state_t next;
-    logic [17:0] rgb;
-    logic [15:0] run_length;
-    logic [5:0]  red_low;
-    logic [5:0]  green_low;
-    logic [5:0]  blue_low;
-    logic [6:0]  red_quotient;
-    logic [6:0]  green_quotient;
-    logic [6:0]  blue_quotient;
-    logic [5:0]  channel_mask_red;
-    logic [5:0]  channel_mask_green;
-    next = current;
-    channel_mask_red = 6'((7'd1 << red_width_q) - 7'd1);
-    channel_mask_green = 6'((7'd1 << green_width_q) - 7'd1);
-    case (mode_q)
-      2'd0: begin
-        rgb = channels(field(bits_q, current.pointer, width_q), red_width_q, green_width_q, blue_width_q);
-        next.red = rgb[17:12];
-        next.green = rgb[11:6];
-        next.blue = rgb[5:0];
-        next.pointer = current.pointer + 9'(width_q);
-      end
-      2'd1: begin
-        if (current.remaining == 5'd0) begin
-          run_length = field(bits_q, current.pointer, 5'd4);
-          rgb = channels(field(bits_q, current.pointer + 9'd4, width_q), red_width_q, green_width_q, blue_width_q);
-          next.red = rgb[17:12];
-          next.green = rgb[11:6];
-          next.blue = rgb[5:0];
-          next.remaining = run_length[4:0];
-          next.pointer = current.pointer + 9'd4 + 9'(width_q);
-        end else begin
-          next.remaining = current.remaining - 5'd1;
+    // Register each slice so the caller's line shifter ends at a flop
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice_valid_q <= 1'b0;
+        line_piece_q <= 3'd0;
+      end else if (start) begin
+        slice_valid_q <= 1'b0;
+        line_piece_q <= 3'd0;
+      end else if (!slice_valid_q || piece_ready) begin
+        slice_valid_q <= 1'b1;
+        if (line_piece_q != 3'd7) begin
+          line_piece_q <= line_piece_q + 3'd1;
         end
       end
-      2'd2: begin
-        if (index != 5'd0) begin
-          red_low = extend(field(bits_q, current.pointer, 5'(red_w_q)), red_w_q);
-          green_low = extend(field(bits_q, current.pointer + 9'(red_w_q), 5'(green_w_q)), green_w_q);
-          blue_low = extend(field(bits_q, current.pointer + 9'(red_w_q) + 9'(green_w_q), 5'(blue_w_q)), blue_w_q);
-          next.red = (current.red + red_low) & channel_mask_red;
-          next.green = (current.green + green_low) & channel_mask_green;
-          next.blue = (current.blue + blue_low) & channel_mask_red;
-          next.pointer = current.pointer + 9'(red_w_q) + 9'(green_w_q) + 9'(blue_w_q);
-        end
-      end
-      default: begin
-        if (index != 5'd0) begin
-          red_low = field(bits_q, current.pointer, 5'(red_w_q))[5:0];
-          green_low = field(bits_q, current.pointer + 9'(red_w_q), 5'(green_w_q))[5:0];
-          blue_low = field(bits_q, current.pointer + 9'(red_w_q) + 9'(green_w_q), 5'(blue_w_q))[5:0];
-          red_quotient = unary(bits_q, current.quotient_pointer);
-          green_quotient = unary(bits_q, current.quotient_pointer + 9'(red_quotient) + 9'd1);
-          blue_quotient = unary(bits_q, current.quotient_pointer + 9'(red_quotient) + 9'(green_quotient) + 9'd2);
-          next.red = (current.red + unzigzag(red_quotient, red_low, red_w_q)) & channel_mask_red;
-          next.green = (current.green + unzigzag(green_quotient, green_low, green_w_q)) & channel_mask_green;
-          next.blue = (current.blue + unzigzag(blue_quotient, blue_low, blue_w_q)) & channel_mask_red;
-          next.pointer = current.pointer + 9'(red_w_q) + 9'(green_w_q) + 9'(blue_w_q);
-          next.quotient_pointer = current.quotient_pointer + 9'(red_quotient) + 9'(green_quotient) + 9'(blue_quotient) + 9'd3;
-        end
-      end
-    endcase
-    step = next;
-  endfunction
-
-  // Header fields of the line
-  logic [1:0]   start_mode;
-  logic [1:0]   start_level;
-  logic [4:0]   start_width;
-  logic [8:0]   header;
-  logic [8:0]   body;
-  logic [8:0]   coded_widths;
-  logic [8:0]   first_pixel;
-
-  assign start_mode = line_bits[1:0];
-  assign start_level = truncated ? line_bits[3:2] : 2'd0;
-  assign header = truncated ? 9'd4 : 9'd2;
-  assign start_width = 5'd16 - 5'(start_level) * 5'd3;
-  assign first_pixel = header + 9'(start_width);
-  assign coded_widths = 9'(line_bits >> first_pixel);
-
-  // Run the chained pixel steps
-  step_state_t chain [PIXELS+1];
-  logic [15:0] pixel_word [PIXELS];
-
-  always_comb begin
-    chain[0] = state_q;
-    for (int p = 0; p < PIXELS; p++) begin
-      chain[p+1] = step(chain[p], index_q + 5'(p));
-      pixel_word[p] = {5'(chain[p+1].red << level_q), 6'(chain[p+1].green << level_q), 5'(chain[p+1].blue << level_q)};
     end
+
+    always_ff @(posedge clk) begin
+      if (!slice_valid_q || piece_ready) begin
+        case (line_piece_q)
+          3'd0: slice_q <= line_bits[63:0];
+          3'd1: slice_q <= line_bits[127:64];
+          3'd2: slice_q <= line_bits[191:128];
+          3'd3: slice_q <= line_bits[255:192];
+          3'd4: slice_q <= {62'd0, line_bits[257:256]};
+          default: slice_q <= 64'd0;
+        endcase
+      end
+    end
+
+    assign source_data = slice_q;
+    assign source_length = 7'd64;
+    assign source_valid = slice_valid_q;
+  end else begin : g_piece_source
+    assign source_data = piece_data;
+    assign source_length = piece_length;
+    assign source_valid = piece_valid;
   end
 
-  // Start, step and finish the line
+  // Hold the bit window
+  logic [191:0] window_q;
+  logic [7:0]   level_q;
+  logic         running_q;
+  logic         refill;
+  logic [191:0] filled;
+  logic [7:0]   filled_level;
+  logic [6:0]   take;
+  logic [63:0]  bits;
+
+  assign refill = running_q && source_valid && level_q <= 8'd128;
+  assign piece_ready = refill;
+  assign filled = refill ? window_q | (192'(source_data) << level_q) : window_q;
+  assign filled_level = level_q + (refill ? 8'(source_length) : 8'd0);
+  assign bits = window_q[63:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
-      done <= 1'b0;
-      pixel_valid <= 1'b0;
-      index_q <= 5'd0;
-      line_length <= 9'd0;
+      window_q <= '0;
+      level_q <= 8'd0;
+    end else if (start) begin
+      window_q <= '0;
+      level_q <= 8'd0;
     end else begin
-      done <= 1'b0;
-      pixel_valid <= 1'b0;
-      if (start) begin
-        busy_q <= 1'b1;
-        index_q <= 5'd0;
-      end else if (busy_q) begin
-        pixel_valid <= 1'b1;
-        index_q <= index_q + 5'(PIXELS);
-        if (index_q + 5'(PIXELS) >= 5'd16) begin
-          busy_q <= 1'b0;
-          done <= 1'b1;
-          case (mode_q)
-            2'd0: line_length <= fixed_length_q;
-            2'd1: line_length <= chain[PIXELS].pointer;
-            2'd2: line_length <= chain[PIXELS].pointer;
-            default: line_length <= chain[PIXELS].quotient_pointer;
-          endcase
+      window_q <= filled >> take;
+      level_q <= filled_level - 8'(take);
+    end
+  end
+
+  // Keep the line parameters
+  parse_state_t state_q;
+  logic         truncated_q;
+  logic [4:0]   lines_left_q;
+  logic [1:0]   mode_q;
+  logic [1:0]   line_level_q;
+  logic [4:0]   width_q;
+  logic [4:0]   record_q;
+  logic [8:0]   fields_q;
+  logic [4:0]   field_sum_q;
+  logic [7:0]   remainder_total_q;
+  logic [3:0]   steps_left_q;
+  logic [4:0]   run_left_q;
+  logic [15:0]  run_value_q;
+  logic [1:0]   remainder_piece_q;
+  logic [287:0] remainder_buffer_q;
+  logic [1:0]   partial_count_q;
+  logic [11:0]  partial_q;
+  logic [5:0]   carry_q;
+  logic [8:0]   line_used_q;
+
+  // Check the pixel queue space
+  logic [4:0]   queue_count_q;
+  logic [2:0]   item_count_q;
+  logic         space;
+
+  assign space = 5'(QUEUE) - queue_count_q - 5'(item_count_q) >= 5'd4;
+
+  // Split the header of the next line
+  logic [1:0]  head_mode;
+  logic [1:0]  head_level;
+  logic [2:0]  head_size;
+  logic [59:0] head_rest;
+  logic [4:0]  head_width;
+  logic [4:0]  head_record;
+  logic [15:0] head_first;
+  logic [8:0]  head_fields;
+  logic [4:0]  head_field_sum;
+  logic [3:0]  head_run;
+  logic [3:0]  head_next_run;
+  logic [15:0] head_next_value;
+  logic [16:0] head_delta;
+  logic [4:0]  head_remainder_start;
+
+  always_comb begin
+    head_mode = bits[1:0];
+    head_level = truncated_q ? bits[3:2] : 2'd0;
+    head_size = truncated_q ? 3'd4 : 3'd2;
+    head_rest = truncated_q ? bits[63:4] : bits[61:2];
+    head_width = 5'd16 - 5'(head_level) * 5'd3;
+    head_record = head_width + 5'd4;
+    head_first = 16'(head_rest & ((60'd1 << head_width) - 60'd1));
+    head_fields = 9'(head_rest >> head_width);
+    head_field_sum = 5'(head_fields[2:0]) + 5'(head_fields[5:3]) + 5'(head_fields[8:6]);
+    head_delta = 17'(head_rest >> (head_width + 5'd9)) & ((17'd1 << head_field_sum) - 17'd1);
+    head_remainder_start = 5'(head_size) + head_width + 5'd9;
+    head_run = head_rest[3:0];
+    head_next_run = 4'(head_rest >> head_record);
+    head_next_value = 16'(head_rest >> (head_record + 5'd4)) & ((16'd1 << head_width) - 16'd1);
+  end
+
+  // Count zeros across the quotient window
+  localparam int CODES = 10;
+
+  logic [CODES:0] at_least [6][32];
+  logic [31:0]    zero_hit [CODES+1];
+  logic [5:0]     zero_position [CODES+1];
+  logic [5:0]     quotient [CODES+1];
+  logic [3:0]     zero_count;
+
+  // Join the zero counts of two adjacent spans
+  function automatic logic [CODES:0] join_counts(input logic [CODES:0] upper, input logic [CODES:0] lower);
+    logic [CODES:0] result;
+    for (int k = 0; k <= CODES; k++) begin
+      result[k] = 1'b0;
+      for (int a = 0; a <= k; a++) begin
+        result[k] = result[k] | (upper[a] & lower[k - a]);
+      end
+    end
+    join_counts = result;
+  endfunction
+
+  for (genvar i = 0; i < 32; i++) begin : g_bit
+    assign at_least[0][i] = {{(CODES - 1){1'b0}}, !bits[i], 1'b1};
+  end
+
+  for (genvar l = 0; l < 5; l++) begin : g_level
+    for (genvar i = 0; i < 32; i++) begin : g_span
+      if (((i >> l) & 1) == 1) begin : g_join
+        assign at_least[l+1][i] = join_counts(at_least[l][i], at_least[l][((i >> l) << l) - 1]);
+      end else begin : g_keep
+        assign at_least[l+1][i] = at_least[l][i];
+      end
+    end
+  end
+
+  always_comb begin
+    zero_count = 4'd0;
+    for (int k = 1; k <= CODES; k++) begin
+      if (at_least[5][31][k]) begin
+        zero_count = 4'(k);
+      end
+    end
+    for (int k = 0; k <= CODES; k++) begin
+      zero_hit[k] = '0;
+      zero_position[k] = 6'd0;
+    end
+    for (int k = 1; k <= CODES; k++) begin
+      for (int i = 0; i < 32; i++) begin
+        zero_hit[k][i] = !bits[i] && at_least[5][i][k] && (i == 0 || !at_least[5][i > 0 ? i - 1 : 0][k]);
+        zero_position[k] = zero_position[k] | ({6{zero_hit[k][i]}} & 6'(i + 1));
+      end
+    end
+    quotient[0] = 6'd0;
+    for (int k = 1; k <= CODES; k++) begin
+      quotient[k] = zero_position[k] - zero_position[k-1] - 6'd1;
+    end
+  end
+
+  // Pick the quotient codes of this cycle
+  logic [5:0]  codes_left;
+  logic [CODES:0] code_count_is;
+  logic [CODES:0] left_at_least;
+  logic [CODES:0] left_is;
+  logic [31:0] last_hit;
+  logic [3:0]  codes;
+  logic [3:0]  code_total;
+  logic [2:0]  quotient_pixels;
+  logic [5:0]  quotient_take;
+  logic [5:0]  code [14];
+
+  always_comb begin
+    codes_left = 6'(steps_left_q) * 6'd3 - 6'(partial_count_q);
+    for (int k = 0; k <= CODES; k++) begin
+      left_at_least[k] = codes_left >= 6'(k);
+      left_is[k] = codes_left == 6'(k);
+    end
+    // Take every complete code in the window, at most CODES and never past the line
+    for (int k = 0; k <= CODES; k++) begin
+      code_count_is[k] = at_least[5][31][k] && left_at_least[k] && (k == CODES || !at_least[5][31][k < CODES ? k + 1 : k] || left_is[k]);
+    end
+    codes = 4'd0;
+    last_hit = '0;
+    for (int k = 1; k <= CODES; k++) begin
+      if (code_count_is[k]) begin
+        codes = 4'(k);
+      end
+      last_hit = last_hit | ({32{code_count_is[k]}} & zero_hit[k]);
+    end
+    quotient_take = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      quotient_take = quotient_take | ({6{last_hit[i]}} & 6'(i + 1));
+    end
+    if (code_count_is[0]) begin
+      quotient_take = 6'd32;
+    end
+    code_total = 4'(partial_count_q) + codes;
+    quotient_pixels = 3'(code_total / 4'd3);
+    for (int g = 0; g < 14; g++) begin
+      code[g] = 6'd0;
+      if (g < 2 && 2'(g) < partial_count_q) begin
+        code[g] = partial_q[6*g +: 6];
+      end else begin
+        for (int k = 1; k <= CODES; k++) begin
+          if (4'(g) == 4'(partial_count_q) + 4'(k - 1)) begin
+            code[g] = k == 1 ? quotient[k] + carry_q : quotient[k];
+          end
         end
       end
     end
   end
 
-  // Latch the line and its header
-  always_ff @(posedge clk) begin
-    if (start) begin
-      bits_q <= line_bits;
-      mode_q <= start_mode;
-      level_q <= start_level;
-      width_q <= start_width;
-      red_width_q <= 3'(5 - start_level);
-      green_width_q <= 3'(6 - start_level);
-      blue_width_q <= 3'(5 - start_level);
-      red_w_q <= coded_widths[2:0];
-      green_w_q <= coded_widths[5:3];
-      blue_w_q <= coded_widths[8:6];
-      fixed_length_q <= header + 9'(start_width) * 9'd16;
-      state_q.remaining <= 5'd0;
-      state_q.red <= '0;
-      state_q.green <= '0;
-      state_q.blue <= '0;
-      if (start_mode == 2'd2 || start_mode == 2'd3) begin
-        state_q.red <= 6'(channels(16'(line_bits >> header), 3'(5 - start_level), 3'(6 - start_level), 3'(5 - start_level)) >> 12);
-        state_q.green <= 6'(channels(16'(line_bits >> header), 3'(5 - start_level), 3'(6 - start_level), 3'(5 - start_level)) >> 6);
-        state_q.blue <= 6'(channels(16'(line_bits >> header), 3'(5 - start_level), 3'(6 - start_level), 3'(5 - start_level)));
-        state_q.pointer <= first_pixel + 9'd9;
-      end else begin
-        state_q.pointer <= header;
+  // Fetch the remainders of the quotient pixels
+  logic [16:0] remainder_field [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [7:0] offset;
+      offset = (8'd15 - 8'(steps_left_q) + 8'(j)) * 8'(field_sum_q);
+      remainder_field[j] = 17'(remainder_buffer_q >> offset) & ((17'd1 << field_sum_q) - 17'd1);
+    end
+  end
+
+  // Count the remainder bits still to capture
+  logic [7:0] remainder_left;
+
+  assign remainder_left = remainder_total_q - {remainder_piece_q, 6'd0};
+
+  // Parse one step
+  logic         parse;
+  logic [2:0]   items;
+  logic [3:0]   absolute;
+  logic [16:0]  field [4];
+  logic [17:0]  quotients [4];
+  logic         line_end;
+
+  // Every step reads at most 64 bits, so a full window never stalls a line
+  assign parse = running_q && level_q >= 8'd64 && space && state_q != PARSE_IDLE;
+
+  always_comb begin
+    take = 7'd0;
+    items = 3'd0;
+    absolute = 4'd0;
+    line_end = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      field[j] = '0;
+      quotients[j] = '0;
+    end
+    if (parse) begin
+      case (state_q)
+        PARSE_HEAD: begin
+          case (head_mode)
+            2'd0: begin
+              items = 3'd2;
+              absolute = 4'b0011;
+              field[0] = 17'(head_first);
+              field[1] = 17'(head_rest >> head_width) & ((17'd1 << head_width) - 17'd1);
+              take = 7'(head_size) + 7'(head_width) * 7'd2;
+            end
+            2'd1: begin
+              items = 3'd2;
+              absolute = 4'b0011;
+              field[0] = 17'(head_rest >> 4) & ((17'd1 << head_width) - 17'd1);
+              if (head_run != 4'd0) begin
+                field[1] = field[0];
+                take = 7'(head_size) + 7'(head_record);
+              end else begin
+                field[1] = 17'(head_next_value);
+                take = 7'(head_size) + 7'(head_record) * 7'd2;
+              end
+            end
+            2'd2: begin
+              items = 3'd2;
+              absolute = 4'b0001;
+              field[0] = 17'(head_first);
+              field[1] = head_delta;
+              take = 7'(head_size) + 7'(head_width) + 7'd9 + 7'(head_field_sum);
+            end
+            default: begin
+              items = 3'd1;
+              absolute = 4'b0001;
+              field[0] = 17'(head_first);
+              take = 7'(head_remainder_start) + (head_field_sum >= 5'd3 ? 7'd32 : 7'(head_field_sum) * 7'd15);
+            end
+          endcase
+        end
+        PARSE_BODY: begin
+          items = 3'd2;
+          line_end = steps_left_q == 4'd1;
+          case (mode_q)
+            2'd0: begin
+              absolute = 4'b0011;
+              field[0] = 17'(bits) & ((17'd1 << width_q) - 17'd1);
+              field[1] = 17'(bits >> width_q) & ((17'd1 << width_q) - 17'd1);
+              take = 7'(width_q) * 7'd2;
+            end
+            2'd1: begin
+              absolute = 4'b0011;
+              if (run_left_q >= 5'd2) begin
+                field[0] = 17'(run_value_q);
+                field[1] = 17'(run_value_q);
+              end else if (run_left_q == 5'd1) begin
+                field[0] = 17'(run_value_q);
+                field[1] = 17'(bits >> 4) & ((17'd1 << width_q) - 17'd1);
+                take = 7'(record_q);
+              end else begin
+                field[0] = 17'(bits >> 4) & ((17'd1 << width_q) - 17'd1);
+                if (bits[3:0] != 4'd0) begin
+                  field[1] = field[0];
+                  take = 7'(record_q);
+                end else begin
+                  field[1] = 17'(bits >> (record_q + 5'd4)) & ((17'd1 << width_q) - 17'd1);
+                  take = 7'(record_q) * 7'd2;
+                end
+              end
+            end
+            default: begin
+              field[0] = 17'(bits) & ((17'd1 << field_sum_q) - 17'd1);
+              field[1] = 17'(bits >> field_sum_q) & ((17'd1 << field_sum_q) - 17'd1);
+              take = 7'(field_sum_q) * 7'd2;
+            end
+          endcase
+        end
+        PARSE_REMAINDER: begin
+          take = remainder_left > 8'd64 ? 7'd64 : 7'(remainder_left);
+        end
+        PARSE_QUOTIENT: begin
+          // Codes of a pixel may straddle windows, so whole pixels go out and the rest waits
+          items = quotient_pixels;
+          take = 7'(quotient_take);
+          line_end = 4'(quotient_pixels) == steps_left_q;
+          for (int j = 0; j < 4; j++) begin
+            field[j] = remainder_field[j];
+            quotients[j] = {code[3*j+2], code[3*j+1], code[3*j]};
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Advance the parser
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= PARSE_IDLE;
+      running_q <= 1'b0;
+      lines_left_q <= 5'd0;
+      line_length <= 9'd0;
+      line_used_q <= 9'd0;
+    end else if (start) begin
+      state_q <= PARSE_HEAD;
+      running_q <= 1'b1;
+      truncated_q <= truncated;
+      lines_left_q <= line_count;
+      line_used_q <= 9'd0;
+    end else if (parse) begin
+      line_used_q <= line_used_q + 9'(take);
+      if (line_end) begin
+        line_length <= line_used_q + 9'(take);
+        line_used_q <= 9'd0;
+        lines_left_q <= lines_left_q - 5'd1;
+        state_q <= lines_left_q == 5'd1 ? PARSE_IDLE : PARSE_HEAD;
+        running_q <= lines_left_q != 5'd1;
       end
-      state_q.quotient_pointer <= first_pixel + 9'd9 + 9'd15 * (9'(coded_widths[2:0]) + 9'(coded_widths[5:3]) + 9'(coded_widths[8:6]));
-    end else if (busy_q) begin
-      state_q <= chain[PIXELS];
+      case (state_q)
+        PARSE_HEAD: begin
+          mode_q <= head_mode;
+          line_level_q <= head_level;
+          width_q <= head_width;
+          record_q <= head_record;
+          fields_q <= head_fields;
+          field_sum_q <= head_field_sum;
+          remainder_total_q <= 8'(head_field_sum) * 8'd15 - 8'd32;
+          remainder_buffer_q[31:0] <= 32'(bits >> head_remainder_start);
+          remainder_piece_q <= 2'd0;
+          partial_count_q <= 2'd0;
+          carry_q <= 6'd0;
+          if (head_mode == 2'd3) begin
+            steps_left_q <= 4'd15;
+            state_q <= head_field_sum >= 5'd3 ? PARSE_REMAINDER : PARSE_QUOTIENT;
+          end else begin
+            steps_left_q <= 4'd7;
+            state_q <= PARSE_BODY;
+          end
+          if (head_run != 4'd0) begin
+            run_left_q <= 5'(head_run) - 5'd1;
+            run_value_q <= 16'(head_rest >> 4) & ((16'd1 << head_width) - 16'd1);
+          end else begin
+            run_left_q <= 5'(head_next_run);
+            run_value_q <= head_next_value;
+          end
+        end
+        PARSE_BODY: begin
+          steps_left_q <= steps_left_q - 4'd1;
+          if (run_left_q >= 5'd2) begin
+            run_left_q <= run_left_q - 5'd2;
+          end else if (run_left_q == 5'd1) begin
+            run_left_q <= 5'(bits[3:0]);
+            run_value_q <= 16'(field[1]);
+          end else if (bits[3:0] != 4'd0) begin
+            run_left_q <= 5'(bits[3:0]) - 5'd1;
+            run_value_q <= 16'(field[0]);
+          end else begin
+            run_left_q <= 5'(4'(bits >> record_q));
+            run_value_q <= 16'(field[1]);
+          end
+        end
+        PARSE_REMAINDER: begin
+          remainder_buffer_q[32 + 64*remainder_piece_q +: 64] <= bits;
+          remainder_piece_q <= remainder_piece_q + 2'd1;
+          if (remainder_left <= 8'd64) begin
+            state_q <= PARSE_QUOTIENT;
+          end
+        end
+        PARSE_QUOTIENT: begin
+          steps_left_q <= steps_left_q - 4'(quotient_pixels);
+          partial_count_q <= 2'(code_total - 4'(quotient_pixels) * 4'd3);
+          partial_q <= {code[3*quotient_pixels+1], code[3*quotient_pixels]};
+          // Count a window of ones into the next code
+          if (zero_count == 4'd0) begin
+            carry_q <= carry_q + 6'd32;
+          end else begin
+            carry_q <= 6'd0;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Register the parsed items
+  logic [3:0]   item_absolute_q;
+  logic [16:0]  item_field_q [4];
+  logic [17:0]  item_quotients_q [4];
+  logic         item_rice_q;
+  logic [1:0]   item_level_q;
+  logic [8:0]   item_fields_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_count_q <= 3'd0;
+    end else begin
+      item_count_q <= items;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PIXELS; p++) begin
-      pixel_data[16*p +: 16] <= pixel_word[p];
+    item_absolute_q <= absolute;
+    for (int j = 0; j < 4; j++) begin
+      item_field_q[j] <= field[j];
+      item_quotients_q[j] <= quotients[j];
     end
-    pixel_x <= 4'(index_q);
+    if (state_q == PARSE_HEAD) begin
+      item_rice_q <= head_mode == 2'd3;
+      item_level_q <= head_level;
+      item_fields_q <= head_fields;
+    end else begin
+      item_rice_q <= mode_q == 2'd3;
+      item_level_q <= line_level_q;
+      item_fields_q <= fields_q;
+    end
+  end
+
+  // Rebuild pixels from items
+  logic [5:0]  previous_q [3];
+  logic [5:0]  channel_value [5][3];
+  logic [15:0] rebuilt [4];
+
+  always_comb begin
+    logic [2:0] channel_bits [3];
+    logic [2:0] field_width [3];
+    logic [4:0] field_offset [3];
+    logic [4:0] value_offset [3];
+    logic [5:0] channel_mask [3];
+    channel_bits[0] = 3'(5 - item_level_q);
+    channel_bits[1] = 3'(6 - item_level_q);
+    channel_bits[2] = 3'(5 - item_level_q);
+    value_offset[0] = 5'(channel_bits[1]) + 5'(channel_bits[2]);
+    value_offset[1] = 5'(channel_bits[2]);
+    value_offset[2] = 5'd0;
+    for (int c = 0; c < 3; c++) begin
+      field_width[c] = item_fields_q[3*c +: 3];
+      channel_mask[c] = 6'((7'd1 << channel_bits[c]) - 7'd1);
+    end
+    field_offset[0] = 5'd0;
+    field_offset[1] = 5'(field_width[0]);
+    field_offset[2] = 5'(field_width[0]) + 5'(field_width[1]);
+    for (int c = 0; c < 3; c++) begin
+      channel_value[0][c] = previous_q[c];
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [5:0] part;
+        logic [5:0] difference;
+        logic [11:0] zig;
+        part = 6'(item_field_q[j] >> field_offset[c]) & 6'((7'd1 << field_width[c]) - 7'd1);
+        zig = (12'(item_quotients_q[j][6*c +: 6]) << field_width[c]) | 12'(part);
+        if (item_rice_q) begin
+          difference = zig[0] ? ~zig[6:1] : zig[6:1];
+        end else begin
+          difference = part;
+          for (int b = 1; b < 6; b++) begin
+            if (3'(b) >= field_width[c] && field_width[c] != 3'd0) begin
+              difference[b] = part[field_width[c] - 3'd1];
+            end
+          end
+        end
+        if (item_absolute_q[j]) begin
+          channel_value[j+1][c] = 6'(item_field_q[j] >> value_offset[c]) & channel_mask[c];
+        end else begin
+          channel_value[j+1][c] = (channel_value[j][c] + difference) & channel_mask[c];
+        end
+      end
+      rebuilt[j] = {5'(channel_value[j+1][0] << item_level_q), 6'(channel_value[j+1][1] << item_level_q), 5'(channel_value[j+1][2] << item_level_q)};
+    end
+  end
+
+  // Queue the pixels with the rebuilt ones behind them
+  logic [15:0] queue_q [QUEUE];
+  logic [15:0] joined [QUEUE];
+  logic [8:0]  output_count_q;
+  logic [8:0]  output_total_q;
+  logic [4:0]  available;
+  logic        pop;
+  logic [4:0]  popped;
+
+  assign available = queue_count_q + 5'(item_count_q);
+  assign pop = available >= 5'(PIXELS);
+  assign popped = pop ? 5'(PIXELS) : 5'd0;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      joined[i] = queue_q[i];
+      for (int j = 0; j < 4; j++) begin
+        if (5'(i) == queue_count_q + 5'(j)) begin
+          joined[i] = rebuilt[j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count_q <= 5'd0;
+    end else if (start) begin
+      queue_count_q <= 5'd0;
+    end else begin
+      queue_count_q <= available - popped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_count_q != 3'd0) begin
+      for (int c = 0; c < 3; c++) begin
+        previous_q[c] <= channel_value[item_count_q][c];
+      end
+    end
+    for (int i = 0; i < QUEUE; i++) begin
+      if (pop && i + PIXELS < QUEUE) begin
+        queue_q[i] <= joined[i + PIXELS];
+      end else if (!pop) begin
+        queue_q[i] <= joined[i];
+      end
+    end
+  end
+
+  // Send the pixels out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+      done <= 1'b0;
+      output_count_q <= 9'd0;
+      output_total_q <= 9'd0;
+    end else if (start) begin
+      pixel_valid <= 1'b0;
+      done <= 1'b0;
+      output_count_q <= 9'd0;
+      output_total_q <= {line_count, 4'd0};
+    end else begin
+      pixel_valid <= pop;
+      done <= pop && output_count_q + 9'(PIXELS) == output_total_q;
+      if (pop) begin
+        output_count_q <= output_count_q + 9'(PIXELS);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      pixel_x <= output_count_q[3:0];
+      pixel_y <= output_count_q[7:4];
+      for (int p = 0; p < PIXELS; p++) begin
+        pixel_data[16*p +: 16] <= joined[p];
+      end
+    end
   end
 
 endmodule

@@ -411,8 +411,8 @@ module render_engine (
           end
         end
         FINISH: begin
-          // Hand the buffer on only after the last write has landed
-          if (stage_valid == 2'b00) begin
+          // Hand the buffer on once the last write issues, since it lands at this edge
+          if (!stage_valid[0]) begin
             render_done <= 1'b1;
             state <= IDLE;
           end

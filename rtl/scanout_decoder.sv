@@ -147,18 +147,25 @@ module scanout_decoder
 
 
   line_decoder #(
-    .PIXELS(1)
+    .PIXELS     (1),
+    .LINE_INPUT (1'b1)
   ) u_line_decoder (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .start       (line_start),
-    .truncated   (current_mode == 2'd2),
-    .line_bits   (258'(window >> current_position)),
-    .pixel_valid (pixel_valid),
-    .pixel_x     (pixel_x),
-    .pixel_data  (pixel_data),
-    .done        (line_done),
-    .line_length (line_length)
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .start        (line_start),
+    .truncated    (current_mode == 2'd2),
+    .line_count   (5'd1),
+    .line_bits    (258'(window >> current_position)),
+    .piece_data   (64'd0),
+    .piece_length (7'd0),
+    .piece_valid  (1'b0),
+    .piece_ready  (),
+    .pixel_valid  (pixel_valid),
+    .pixel_x      (pixel_x),
+    .pixel_y      (),
+    .pixel_data   (pixel_data),
+    .done         (line_done),
+    .line_length  (line_length)
   );
 
   // Line buffer port A writes

@@ -29,39 +29,42 @@ module tile_decoder
     DIRECTORY_REQUEST,
     DIRECTORY_WAIT,
     BLANK,
-    LINE_START,
-    LINE_BUSY,
-    FINISH
+    DECODE
   } state_t;
 
-  state_t       state_q;
-  logic [7:0]   tile_q;
-  logic         slot_q;
-  logic         truncated_q;
-  logic [3:0]   line_q;
-  logic [6:0]   blank_word_q;
+  state_t      state_q;
+  logic [7:0]  tile_q;
+  logic        slot_q;
+  logic [6:0]  blank_word_q;
 
-  // Chunk window and chain walk
-  logic [501:0] current_payload_q;
-  logic [501:0] next_payload_q;
-  logic         current_valid_q;
-  logic         next_valid_q;
-  logic [9:0]   current_link_q;
-  logic [9:0]   next_link_q;
-  logic [8:0]   position_q;
+  // Walk the old chain
+  logic [501:0] payload_q [2];
+  logic [1:0]   payload_valid_q;
+  logic         fill_slot_q;
+  logic         read_slot_q;
+  logic [2:0]   piece_q;
   logic [9:0]   fetch_chunk_q;
   logic         fetch_outstanding_q;
-  logic         fetch_enable_q;
+  logic         walk_done_q;
   logic [3:0]   chain_count_q;
   logic         fetch_want;
+  logic [9:0]   fetch_address;
+  logic [15:0]  directory_entry;
+  logic         head_ready;
 
-  assign fetch_want = fetch_enable_q && !fetch_outstanding_q && fetch_chunk_q != 10'd0 && chain_count_q < 4'd9 && !(current_valid_q && next_valid_q);
+  assign directory_entry = 16'(read_data >> {tile_q[4:0], 4'd0});
+  assign head_ready = state_q == DIRECTORY_WAIT && decoder_read_valid && directory_entry[15:14] != 2'd0;
+  assign fetch_want = state_q == DECODE && !walk_done_q && !fetch_outstanding_q && !payload_valid_q[fill_slot_q];
+  assign fetch_address = fetch_chunk_q;
 
-  // Tile store read requests
+  // Request tile store reads
   always_comb begin
     decoder_request = 1'b0;
-    decoder_chunk = fetch_chunk_q;
-    if (state_q == DIRECTORY_REQUEST) begin
+    decoder_chunk = fetch_address;
+    if (state_q == IDLE && decode_start) begin
+      decoder_request = 1'b1;
+      decoder_chunk = {7'd0, decode_tile[7:5]};
+    end else if (state_q == DIRECTORY_REQUEST) begin
       decoder_request = 1'b1;
       decoder_chunk = {7'd0, tile_q[7:5]};
     end else if (fetch_want) begin
@@ -69,72 +72,126 @@ module tile_decoder
     end
   end
 
-  // Line window
-  logic [1003:0] window;
-  logic [257:0]  line_bits;
-  logic          line_ready;
-  logic          line_start;
-  logic          line_done;
-  logic [8:0]    line_length;
-  logic [9:0]    next_position;
+  // Cut the payload into pieces
+  logic        arriving;
+  logic [63:0] piece_data;
+  logic [6:0]  piece_length;
+  logic        piece_valid;
+  logic        piece_ready;
+  logic [511:0] piece_source;
 
-  assign window = {next_payload_q, current_payload_q};
-  assign line_bits = 258'(window >> position_q);
-  assign line_ready = current_valid_q && (position_q <= 9'd244 || next_valid_q || current_link_q == 10'd0);
-  assign line_start = state_q == LINE_START && line_ready;
-  assign next_position = 10'(position_q) + 10'(line_length);
+  assign arriving = fetch_outstanding_q && decoder_read_valid;
 
-  // Line decoder
-  logic                          pixel_valid;
-  logic [3:0]                    pixel_x;
-  logic [RENDER_PIXELS*16-1:0]   pixel_data;
+  always_comb begin
+    piece_source = {payload_q[read_slot_q], 10'd0};
+    piece_valid = payload_valid_q[read_slot_q];
+    if (!payload_valid_q[read_slot_q] && arriving && fill_slot_q == read_slot_q) begin
+      piece_source = read_data;
+      piece_valid = 1'b1;
+    end
+    piece_data = piece_source[10 + 64*piece_q +: 64];
+    piece_length = 7'd64;
+    if (piece_q == 3'd7) begin
+      piece_data = {10'd0, piece_source[511:458]};
+      piece_length = 7'd54;
+    end
+    // Pad with zeros once the chain is used up
+    if (walk_done_q && !payload_valid_q[read_slot_q] && !arriving) begin
+      piece_data = 64'd0;
+      piece_valid = 1'b1;
+    end
+  end
+
+  // Decode all lines of the tile
+  logic        decoder_start;
+  logic        truncated;
+  logic        pixel_valid;
+  logic [3:0]  pixel_x;
+  logic [3:0]  pixel_y;
+  logic [31:0] pixel_data;
+  logic        lines_done;
+  logic [8:0]  line_length;
+
+  assign decoder_start = head_ready;
+  assign truncated = directory_entry[15:14] == 2'd2;
 
   line_decoder #(
-    .PIXELS(RENDER_PIXELS)
+    .PIXELS     (2),
+    .LINE_INPUT (1'b0)
   ) u_line_decoder (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (line_start),
-    .truncated   (truncated_q),
-    .line_bits   (line_bits),
-    .pixel_valid (pixel_valid),
-    .pixel_x     (pixel_x),
-    .pixel_data  (pixel_data),
-    .done        (line_done),
-    .line_length (line_length)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (decoder_start),
+    .truncated    (truncated),
+    .line_count   (5'd16),
+    .line_bits    (258'd0),
+    .piece_data   (piece_data),
+    .piece_length (piece_length),
+    .piece_valid  (piece_valid),
+    .piece_ready  (piece_ready),
+    .pixel_valid  (pixel_valid),
+    .pixel_x      (pixel_x),
+    .pixel_y      (pixel_y),
+    .pixel_data   (pixel_data),
+    .done         (lines_done),
+    .line_length  (line_length)
   );
 
-  // Control and chain walk
-  logic [15:0] directory_entry;
-  assign directory_entry = 16'(read_data >> {tile_q[4:0], 4'd0});
+  // Sequence the tile
+  logic lines_finished_q;
+  logic taking_live;
+
+  assign taking_live = piece_ready && !(walk_done_q && !payload_valid_q[read_slot_q] && !arriving);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      decode_done <= 1'b0;
-      current_valid_q <= 1'b0;
-      next_valid_q <= 1'b0;
+      payload_valid_q <= 2'b00;
+      fill_slot_q <= 1'b0;
+      read_slot_q <= 1'b0;
+      piece_q <= 3'd0;
       fetch_outstanding_q <= 1'b0;
-      fetch_enable_q <= 1'b0;
-      fetch_chunk_q <= 10'd0;
+      walk_done_q <= 1'b1;
       chain_count_q <= 4'd0;
-      line_q <= 4'd0;
       blank_word_q <= 7'd0;
-      position_q <= 9'd0;
+      lines_finished_q <= 1'b0;
       decode_old_entry <= 16'd0;
       decode_old_chain <= 90'd0;
     end else begin
-      decode_done <= 1'b0;
-
-      // Accept a fetch grant and its data
-      if (fetch_want && state_q != DIRECTORY_REQUEST && decoder_grant) begin
+      // Request and receive chunks of the old chain
+      if (fetch_want && decoder_grant) begin
         fetch_outstanding_q <= 1'b1;
-        decode_old_chain[10*chain_count_q +: 10] <= fetch_chunk_q;
+        decode_old_chain[10*chain_count_q +: 10] <= fetch_address;
         chain_count_q <= chain_count_q + 4'd1;
       end
-      if (fetch_outstanding_q && decoder_read_valid) begin
+      if (arriving) begin
         fetch_outstanding_q <= 1'b0;
         fetch_chunk_q <= read_data[9:0];
+        fill_slot_q <= !fill_slot_q;
+        if (read_data[9:0] == 10'd0 || chain_count_q == 4'd9) begin
+          walk_done_q <= 1'b1;
+        end
+      end
+
+      // Hand pieces to the line decoder
+      if (taking_live) begin
+        piece_q <= piece_q + 3'd1;
+        if (piece_q == 3'd7) begin
+          read_slot_q <= !read_slot_q;
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (taking_live && piece_q == 3'd7 && read_slot_q == 1'(s)) begin
+          payload_valid_q[s] <= 1'b0;
+        end
+        if (arriving && fill_slot_q == 1'(s)) begin
+          payload_q[s] <= read_data[511:10];
+          payload_valid_q[s] <= 1'b1;
+        end
+      end
+
+      if (lines_done) begin
+        lines_finished_q <= 1'b1;
       end
 
       case (state_q)
@@ -142,15 +199,16 @@ module tile_decoder
           if (decode_start) begin
             tile_q <= decode_tile;
             slot_q <= decode_slot;
-            state_q <= DIRECTORY_REQUEST;
+            state_q <= decoder_grant ? DIRECTORY_WAIT : DIRECTORY_REQUEST;
             chain_count_q <= 4'd0;
             decode_old_chain <= 90'd0;
-            current_valid_q <= 1'b0;
-            next_valid_q <= 1'b0;
-            fetch_enable_q <= 1'b0;
-            position_q <= 9'd0;
-            line_q <= 4'd0;
+            payload_valid_q <= 2'b00;
+            fill_slot_q <= 1'b0;
+            read_slot_q <= 1'b0;
+            piece_q <= 3'd0;
+            walk_done_q <= 1'b1;
             blank_word_q <= 7'd0;
+            lines_finished_q <= 1'b0;
           end
         end
         DIRECTORY_REQUEST: begin
@@ -161,85 +219,31 @@ module tile_decoder
         DIRECTORY_WAIT: begin
           if (decoder_read_valid) begin
             decode_old_entry <= directory_entry;
-            truncated_q <= directory_entry[15:14] == 2'd2;
             if (directory_entry[15:14] == 2'd0) begin
               state_q <= BLANK;
             end else begin
               fetch_chunk_q <= directory_entry[9:0];
-              fetch_enable_q <= 1'b1;
-              state_q <= LINE_START;
+              walk_done_q <= 1'b0;
+              state_q <= DECODE;
             end
           end
         end
         BLANK: begin
           blank_word_q <= blank_word_q + 7'd1;
-          if (blank_word_q == 7'd127) begin
-            state_q <= FINISH;
-          end
-        end
-        LINE_START: begin
-          if (line_ready) begin
-            state_q <= LINE_BUSY;
-          end
-        end
-        LINE_BUSY: begin
-          if (line_done) begin
-            line_q <= line_q + 4'd1;
-            state_q <= line_q == 4'd15 ? FINISH : LINE_START;
-          end
         end
         default: begin
-          fetch_enable_q <= 1'b0;
-          decode_done <= 1'b1;
-          state_q <= IDLE;
         end
       endcase
-
-      // Fill the window from returned chunks
-      if (fetch_outstanding_q && decoder_read_valid) begin
-        if (!current_valid_q || (line_done && next_position >= 10'd502)) begin
-          current_payload_q <= read_data[511:10];
-          current_link_q <= read_data[9:0];
-          current_valid_q <= 1'b1;
-        end else begin
-          next_payload_q <= read_data[511:10];
-          next_valid_q <= 1'b1;
-        end
-      end
-
-      // Advance past the decoded line
-      if (line_done) begin
-        if (next_position >= 10'd502) begin
-          position_q <= 9'(next_position - 10'd502);
-          if (!(fetch_outstanding_q && decoder_read_valid)) begin
-            current_payload_q <= next_payload_q;
-            current_link_q <= next_link_q;
-            current_valid_q <= next_valid_q;
-          end
-          next_valid_q <= 1'b0;
-        end else begin
-          position_q <= 9'(next_position);
-        end
+      if (decode_done) begin
+        state_q <= IDLE;
       end
     end
   end
 
-  // Link of the chunk held as next
-  always_ff @(posedge clk) begin
-    if (fetch_outstanding_q && decoder_read_valid && current_valid_q) begin
-      next_link_q <= read_data[9:0];
-    end
-  end
+  // Finish with the last write, after the walk has ended even on a short stream
+  assign decode_done = (state_q == BLANK && blank_word_q == 7'd127) || (state_q == DECODE && (lines_done || lines_finished_q) && walk_done_q && !fetch_outstanding_q);
 
-  // Render buffer writes
-  logic [15:0] first_pixel_q;
-
-  always_ff @(posedge clk) begin
-    if (pixel_valid) begin
-      first_pixel_q <= pixel_data[15:0];
-    end
-  end
-
+  // Write the render buffer
   always_comb begin
     decoder_buffer_write = 1'b0;
     decoder_buffer_address = {slot_q, 7'd0};
@@ -247,14 +251,10 @@ module tile_decoder
     if (state_q == BLANK) begin
       decoder_buffer_write = 1'b1;
       decoder_buffer_address = {slot_q, blank_word_q};
-    end else if (pixel_valid && (RENDER_PIXELS == 2 || pixel_x[0])) begin
+    end else if (pixel_valid) begin
       decoder_buffer_write = 1'b1;
-      decoder_buffer_address = {slot_q, line_q, pixel_x[3:1]};
-      if (RENDER_PIXELS == 2) begin
-        decoder_buffer_data = 32'(pixel_data);
-      end else begin
-        decoder_buffer_data = {pixel_data[15:0], first_pixel_q};
-      end
+      decoder_buffer_address = {slot_q, pixel_y, pixel_x[3:1]};
+      decoder_buffer_data = pixel_data;
     end
   end
 

@@ -34,110 +34,191 @@ module tile_encoder
   input  logic         commit_grant
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    READ,
     ENCODE,
-    APPEND,
-    TAKE_HEAD,
-    TAKE_NEXT,
-    WRITE,
-    COMMIT,
-    FINISH
+    COMMIT
   } state_t;
 
-  state_t       state_q;
-  logic [7:0]   tile_q;
-  logic         slot_q;
-  logic         truncated_q;
-  logic [3:0]   line_q;
-  logic [3:0]   read_word_q;
-  logic [1:0]   read_valid_q;
-  logic [2:0]   read_index_q [2];
-  logic [255:0] line_pixels_q;
-  logic         nonzero_q;
-  logic [3:0]   words_returned_q;
-  logic [1:0]   take_wait_q;
+  state_t      state_q;
+  logic [7:0]  tile_q;
+  logic        slot_q;
+  logic        truncated_q;
+  logic        nonzero_q;
 
-  // Payload assembly
-  logic [501:0] payload_q;
-  logic [8:0]   fill_q;
-  logic [257:0] carry_q;
-  logic [8:0]   carry_length_q;
-  logic         last_write_q;
-  logic         head_valid_q;
-  logic [9:0]   head_chunk_q;
-  logic [9:0]   current_chunk_q;
-  logic [9:0]   link_chunk_q;
-  logic [3:0]   chunk_count_q;
-
-  // Pool margin at encode start
+  // Take the pool margin at encode start
   logic signed [12:0] margin;
   logic               lossless;
 
   assign margin = $signed({2'b00, pool_free_count}) - $signed({2'b00, pool_deficit});
   assign lossless = (encode_old_entry[15:14] == 2'd1 && margin >= 13'(POOL_LOW_MARK)) || margin >= 13'(POOL_HIGH_MARK);
 
-  // Line encoder
-  logic         line_start;
-  logic         line_done;
-  logic [257:0] line_bits;
-  logic [8:0]   line_length;
+  // Read one word a cycle while a line buffer is free
+  logic [4:0] read_line_q;
+  logic [2:0] read_word_q;
+  logic [1:0] read_valid_q;
+  logic [1:0] buffer_free;
+  logic       starting;
 
-  assign line_start = state_q == READ && words_returned_q == 4'd8;
+  assign starting = state_q == IDLE && encode_start;
+
+  always_comb begin
+    encoder_buffer_read = 1'b0;
+    encoder_buffer_address = {slot_q, read_line_q[3:0], read_word_q};
+    if (starting) begin
+      encoder_buffer_read = 1'b1;
+      encoder_buffer_address = {encode_slot, 7'd0};
+    end else if (state_q == ENCODE && !read_line_q[4]) begin
+      encoder_buffer_read = read_word_q != 3'd0 || buffer_free[read_line_q[0]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q <= 2'b00;
+    end else begin
+      read_valid_q <= {read_valid_q[0], encoder_buffer_read};
+    end
+  end
+
+  // Encode the lines
+  logic        piece_valid;
+  logic [63:0] piece_data;
+  logic [6:0]  piece_length;
+  logic        piece_ready;
+  logic        emitted;
 
   line_encoder u_line_encoder (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (line_start),
-    .truncated   (truncated_q),
-    .pixels      (line_pixels_q),
-    .done        (line_done),
-    .line_bits   (line_bits),
-    .line_length (line_length)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (starting),
+    .truncated    (!lossless),
+    .word_valid   (read_valid_q[1]),
+    .word_data    (encoder_buffer_data),
+    .buffer_free  (buffer_free),
+    .piece_valid  (piece_valid),
+    .piece_data   (piece_data),
+    .piece_length (piece_length),
+    .piece_ready  (piece_ready),
+    .emitted      (emitted)
   );
 
-  // Place the line after the payload fill
-  logic [759:0] merged;
-  logic [9:0]   merged_length;
+  // Pack pieces into 64-bit payload words
+  logic [127:0] pack_q;
+  logic [7:0]   pack_level_q;
+  logic [2:0]   payload_word_q;
+  logic [501:0] payload_q;
+  logic         chunk_full_q;
+  logic [6:0]   word_bits;
+  logic         flush_word;
+  logic         flush_last;
+  logic [127:0] packed_bits;
+  logic [7:0]   packed_level;
+  logic [127:0] kept_bits;
+  logic [7:0]   kept_level;
 
-  assign merged = 760'(payload_q) | (760'(line_bits) << fill_q);
-  assign merged_length = 10'(fill_q) + 10'(line_length);
+  assign word_bits = payload_word_q == 3'd7 ? 7'd54 : 7'd64;
+  assign flush_word = state_q == ENCODE && !chunk_full_q && pack_level_q >= 8'(word_bits);
+  assign flush_last = state_q == ENCODE && !chunk_full_q && emitted && pack_level_q < 8'(word_bits) && (pack_level_q != 8'd0 || payload_word_q != 3'd0);
 
-  // Render buffer reads
-  assign encoder_buffer_read = state_q == READ && read_word_q < 4'd8;
-  assign encoder_buffer_address = {slot_q, line_q, read_word_q[2:0]};
+  // Place the new piece behind the bits this cycle's flush leaves
+  assign kept_bits = flush_word ? pack_q >> word_bits : pack_q;
+  assign kept_level = flush_word ? pack_level_q - 8'(word_bits) : pack_level_q;
+  assign piece_ready = state_q == ENCODE && kept_level <= 8'd64;
+  assign packed_bits = kept_bits | ((piece_valid && piece_ready) ? 128'(piece_data) << kept_level : 128'd0);
+  assign packed_level = kept_level + ((piece_valid && piece_ready) ? 8'(piece_length) : 8'd0);
 
-  // Tile store requests
-  assign encoder_request = state_q == WRITE;
+  // Build the chunk chain
+  logic        head_valid_q;
+  logic [9:0]  head_chunk_q;
+  logic [9:0]  current_chunk_q;
+  logic        link_valid_q;
+  logic [9:0]  link_chunk_q;
+  logic [3:0]  chunk_count_q;
+  logic        take_head;
+  logic        take_link;
+  logic        more_bits;
+  logic        last_chunk;
+  logic        writes_done_q;
+
+  assign more_bits = pack_level_q != 8'd0 || piece_valid;
+  assign last_chunk = emitted && !more_bits;
+  assign take_head = state_q == ENCODE && nonzero_q && !head_valid_q && pool_next_valid;
+  assign take_link = state_q == ENCODE && chunk_full_q && more_bits && !link_valid_q && pool_next_valid && !take_head;
+  assign pool_take = take_head || take_link;
+
+  assign encoder_request = state_q == ENCODE && head_valid_q && chunk_full_q && (link_valid_q || last_chunk);
   assign encoder_chunk = current_chunk_q;
-  assign encoder_write_data = {payload_q, last_write_q ? 10'd0 : link_chunk_q};
+  assign encoder_write_data = {payload_q, link_valid_q ? link_chunk_q : 10'd0};
+
   assign commit_request = state_q == COMMIT;
   assign commit_tile = tile_q;
   assign commit_entry = nonzero_q ? {truncated_q ? 2'd2 : 2'd1, chunk_count_q, head_chunk_q} : 16'd0;
-  assign pool_take = (state_q == TAKE_HEAD || state_q == TAKE_NEXT) && pool_next_valid && take_wait_q == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       encode_done <= 1'b0;
-      read_valid_q <= 2'd0;
-      take_wait_q <= 2'd0;
+      read_line_q <= 5'd16;
+      read_word_q <= 3'd0;
+      pack_level_q <= 8'd0;
+      chunk_full_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      link_valid_q <= 1'b0;
+      writes_done_q <= 1'b0;
+      nonzero_q <= 1'b0;
     end else begin
       encode_done <= 1'b0;
-      read_valid_q <= {read_valid_q[0], encoder_buffer_read};
-      read_index_q[0] <= read_word_q[2:0];
-      read_index_q[1] <= read_index_q[0];
-      if (take_wait_q != 2'd0) begin
-        take_wait_q <= take_wait_q - 2'd1;
+
+      // Step the read address
+      if (encoder_buffer_read) begin
+        read_word_q <= read_word_q + 3'd1;
+        if (read_word_q == 3'd7) begin
+          read_line_q <= read_line_q + 5'd1;
+        end
+      end
+      if (read_valid_q[1] && encoder_buffer_data != 32'd0) begin
+        nonzero_q <= 1'b1;
       end
 
-      // Collect returned words
-      if (read_valid_q[1]) begin
-        line_pixels_q[32*read_index_q[1] +: 32] <= encoder_buffer_data;
-        words_returned_q <= words_returned_q + 4'd1;
-        if (encoder_buffer_data != 32'd0) begin
-          nonzero_q <= 1'b1;
+      // Pack pieces and hand full words to the payload
+      pack_level_q <= packed_level;
+      pack_q <= packed_bits;
+      if (flush_word) begin
+        payload_word_q <= payload_word_q + 3'd1;
+        if (payload_word_q == 3'd7) begin
+          chunk_full_q <= 1'b1;
+        end
+      end
+      if (flush_last) begin
+        pack_q <= '0;
+        pack_level_q <= 8'd0;
+        chunk_full_q <= 1'b1;
+      end
+
+      // Take chunks from the pool
+      if (take_head) begin
+        head_valid_q <= 1'b1;
+        head_chunk_q <= pool_next_chunk;
+        current_chunk_q <= pool_next_chunk;
+      end
+      if (take_link) begin
+        link_valid_q <= 1'b1;
+        link_chunk_q <= pool_next_chunk;
+      end
+      if (pool_take) begin
+        chunk_count_q <= chunk_count_q + 4'd1;
+      end
+
+      // Write a full chunk and move to the next one
+      if (encoder_request && encoder_grant) begin
+        chunk_full_q <= 1'b0;
+        payload_word_q <= 3'd0;
+        link_valid_q <= 1'b0;
+        current_chunk_q <= link_chunk_q;
+        if (!link_valid_q) begin
+          writes_done_q <= 1'b1;
+          state_q <= COMMIT;
         end
       end
 
@@ -147,102 +228,46 @@ module tile_encoder
             tile_q <= encode_tile;
             slot_q <= encode_slot;
             truncated_q <= !lossless;
-            line_q <= 4'd0;
-            read_word_q <= 4'd0;
-            words_returned_q <= 4'd0;
+            read_line_q <= 5'd0;
+            read_word_q <= 3'd1;
             nonzero_q <= 1'b0;
-            payload_q <= '0;
-            fill_q <= 9'd0;
+            pack_q <= '0;
+            pack_level_q <= 8'd0;
+            payload_word_q <= 3'd0;
+            chunk_full_q <= 1'b0;
             head_valid_q <= 1'b0;
+            link_valid_q <= 1'b0;
             chunk_count_q <= 4'd0;
-            state_q <= READ;
-          end
-        end
-        READ: begin
-          if (read_word_q < 4'd8) begin
-            read_word_q <= read_word_q + 4'd1;
-          end
-          if (line_start) begin
+            writes_done_q <= 1'b0;
             state_q <= ENCODE;
           end
         end
         ENCODE: begin
-          if (line_done) begin
-            state_q <= APPEND;
-          end
-        end
-        APPEND: begin
-          payload_q <= merged[501:0];
-          carry_q <= merged[759:502];
-          if (merged_length > 10'd502) begin
-            fill_q <= 9'd502;
-            carry_length_q <= 9'(merged_length - 10'd502);
-            last_write_q <= 1'b0;
-            state_q <= head_valid_q ? TAKE_NEXT : TAKE_HEAD;
-          end else begin
-            fill_q <= 9'(merged_length);
-            carry_length_q <= 9'd0;
-            if (line_q != 4'd15) begin
-              line_q <= line_q + 4'd1;
-              read_word_q <= 4'd0;
-              words_returned_q <= 4'd0;
-              state_q <= READ;
-            end else if (!nonzero_q) begin
-              state_q <= COMMIT;
-            end else begin
-              last_write_q <= 1'b1;
-              state_q <= head_valid_q ? WRITE : TAKE_HEAD;
-            end
-          end
-        end
-        TAKE_HEAD: begin
-          if (pool_take) begin
-            head_valid_q <= 1'b1;
-            head_chunk_q <= pool_next_chunk;
-            current_chunk_q <= pool_next_chunk;
-            chunk_count_q <= chunk_count_q + 4'd1;
-            take_wait_q <= 2'd2;
-            state_q <= last_write_q ? WRITE : TAKE_NEXT;
-          end
-        end
-        TAKE_NEXT: begin
-          if (pool_take) begin
-            link_chunk_q <= pool_next_chunk;
-            chunk_count_q <= chunk_count_q + 4'd1;
-            take_wait_q <= 2'd2;
-            state_q <= WRITE;
-          end
-        end
-        WRITE: begin
-          if (encoder_grant) begin
-            if (last_write_q) begin
-              state_q <= COMMIT;
-            end else begin
-              current_chunk_q <= link_chunk_q;
-              payload_q <= 502'(carry_q);
-              fill_q <= carry_length_q;
-              if (line_q != 4'd15) begin
-                line_q <= line_q + 4'd1;
-                read_word_q <= 4'd0;
-                words_returned_q <= 4'd0;
-                state_q <= READ;
-              end else begin
-                last_write_q <= 1'b1;
-                state_q <= WRITE;
-              end
-            end
-          end
-        end
-        COMMIT: begin
-          if (commit_grant) begin
-            state_q <= FINISH;
+          // A blank tile commits without chunks once its pieces are done
+          if (nonzero_q ? writes_done_q : (emitted && !piece_valid)) begin
+            state_q <= COMMIT;
           end
         end
         default: begin
-          encode_done <= 1'b1;
-          state_q <= IDLE;
+          if (commit_grant) begin
+            encode_done <= 1'b1;
+            state_q <= IDLE;
+          end
         end
       endcase
+    end
+  end
+
+  // Fill the payload and clear it after every chunk write
+  always_ff @(posedge clk) begin
+    if (starting || (encoder_request && encoder_grant)) begin
+      payload_q <= '0;
+    end else if (flush_word || flush_last) begin
+      if (payload_word_q == 3'd7) begin
+        payload_q[501:448] <= pack_q[53:0];
+      end else begin
+        payload_q[64*payload_word_q +: 64] <= pack_q[63:0];
+      end
     end
   end
 
