@@ -416,6 +416,22 @@ module line_decoder
   // Advance the parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      carry_q <= '0;
+      field_sum_q <= '0;
+      fields_q <= '0;
+      line_level_q <= '0;
+      mode_q <= '0;
+      partial_count_q <= '0;
+      partial_q <= '0;
+      record_q <= '0;
+      remainder_buffer_q <= '0;
+      remainder_piece_q <= '0;
+      remainder_total_q <= '0;
+      run_left_q <= '0;
+      run_value_q <= '0;
+      steps_left_q <= '0;
+      truncated_q <= '0;
+      width_q <= '0;
       state_q <= PARSE_IDLE;
       running_q <= 1'b0;
       lines_left_q <= 5'd0;

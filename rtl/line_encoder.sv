@@ -580,6 +580,8 @@ module line_encoder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      piece_data <= '0;
+      piece_length <= '0;
       emit_state_q <= EMIT_IDLE;
       piece_valid <= 1'b0;
       lines_emitted_q <= 5'd0;

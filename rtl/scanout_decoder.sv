@@ -196,6 +196,9 @@ module scanout_decoder
   // Scan lines of the frame
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      first_chunk_q <= '0;
+      scan_locked_row <= '0;
+      second_payload_q <= '0;
       state_q <= IDLE;
       enabled_q <= 1'b0;
       restart_q <= 1'b0;

@@ -145,6 +145,9 @@ module tile_decoder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetch_chunk_q <= '0;
+      slot_q <= '0;
+      tile_q <= '0;
       state_q <= IDLE;
       payload_valid_q <= 2'b00;
       fill_slot_q <= 1'b0;

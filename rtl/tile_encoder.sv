@@ -157,6 +157,15 @@ module tile_encoder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      chunk_count_q <= '0;
+      current_chunk_q <= '0;
+      head_chunk_q <= '0;
+      link_chunk_q <= '0;
+      pack_q <= '0;
+      payload_word_q <= '0;
+      slot_q <= '0;
+      tile_q <= '0;
+      truncated_q <= '0;
       state_q <= IDLE;
       encode_done <= 1'b0;
       read_line_q <= 5'd16;

@@ -241,6 +241,21 @@ module tile_scheduler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      decode_buffer <= '0;
+      decode_slot <= '0;
+      decode_tile <= '0;
+      encode_buffer <= '0;
+      encode_old_chain <= '0;
+      encode_old_entry <= '0;
+      encode_slot <= '0;
+      encode_tile <= '0;
+      render_buffer <= '0;
+      render_first <= '0;
+      render_half <= '0;
+      render_last <= '0;
+      render_range_empty <= '0;
+      render_slot <= '0;
+      render_tile <= '0;
       queued_valid <= 1'b0;
       queued_half <= 1'b0;
       queued_count <= 9'd0;
