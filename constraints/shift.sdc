@@ -5,10 +5,10 @@ create_clock -name clk_scan -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
-# test mode on
-# Hold test_mode and scan_en high so that every clock mux selects clk_core and the chains shift.
+# mode pin
+# Hold test_mode high, as the tester does, so that every clock mux selects clk_core, the flash
+# clock gate is open, the domain resets come from rst_n and spi_io and flash_io are inputs.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # board load and drive
 set_load 10.0 [all_outputs]
@@ -20,18 +20,26 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
 # scan ports
-set scan_inputs [get_ports {spi_io[*] flash_io[*]}]
+set scan_inputs [get_ports {spi_io[*] flash_io[*] scan_en}]
 set scan_outputs [get_ports {disp_rgb[0] disp_rgb[1] disp_rgb[2] disp_rgb[3] disp_rgb[4] disp_rgb[5] disp_rgb[6] disp_rgb[7]}]
-set outside [at_mean_arrival clk_scan]
-set_input_delay {*}$outside -max 10.0 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 10.0 $scan_outputs
-set_output_delay {*}$outside -min 0.0 $scan_outputs
+set_input_delay -clock clk_scan -max 10.0 $scan_inputs
+set_input_delay -clock clk_scan -min 0.0 $scan_inputs
+set_output_delay -clock clk_scan -max 10.0 $scan_outputs
+set_output_delay -clock clk_scan -min 0.0 $scan_outputs
+
+# other ports
+# Give the other ports the scan budget, because the tester holds spi_cs_n low and strobes every
+# output, the bidirectional pads too, at the same time as the chain outputs.
+set held_inputs [get_ports spi_cs_n]
+set other_outputs [get_ports {spi_io[*] flash_io[*] disp_rgb[8] disp_rgb[9] disp_rgb[10] disp_rgb[11] disp_rgb[12] disp_rgb[13] disp_rgb[14] disp_rgb[15] disp_hsync disp_vsync disp_de disp_pclk flash_sck flash_cs_n irq}]
+set_input_delay -clock clk_scan -max 10.0 $held_inputs
+set_input_delay -clock clk_scan -min 0.0 $held_inputs
+set_output_delay -clock clk_scan -max 10.0 $other_outputs
+set_output_delay -clock clk_scan -min 0.0 $other_outputs
 
 # reset
-# Bound the reset input without a hold check, because in test mode it reaches every domain directly.
+# Bound the reset to one scan cycle and drop its hold check, because in test mode it reaches
+# every flop directly and the tester moves it only while the clock is stopped.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

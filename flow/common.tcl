@@ -26,12 +26,227 @@ proc corner_libs {corner} {
     return $libs
 }
 
+# physical views
+proc read_views {} {
+    global tech_lef cell_lef pad_lef kit macro_names
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $pad_lef
+    foreach name $macro_names {
+        read_lef $kit/sg13g2_sram/lef/$name.lef
+    }
+}
+
+# Load both corners, because repair and the reports cover slow setup and fast hold.
+proc read_corners {} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# lowest layer of a supply shape
+proc shape_layer {box} {
+    if {![$box isVia]} {
+        return [$box getTechLayer]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [$via getBottomLayer]
+}
+
+# count supply pins without a net
+proc open_supply_pins {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                puts "supply check: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# stop a stage
+proc fail {stage text} {
+    puts "$stage: ERROR $text"
+    exit 1
+}
+
 # floorplan targets
-set core_side 2100.0
+set core_side [expr {[info exists ::env(CORE_SIDE)] ? double($::env(CORE_SIDE)) : 2100.0}]
 set pad_depth 180.0
 set ring_gap 70.0
 set die_side [expr {$core_side + 2 * ($pad_depth + $ring_gap)}]
 set core_low [expr {$pad_depth + $ring_gap}]
+set core_high [expr {$core_low + $core_side}]
 set keepout_side [expr {$core_side / 5.0}]
 set target_utilisation 53.0
 set macro_halo 10.0
+set macro_margin 10.0
+set bank_channel 100.0
+set render_channel 110.0
+set row_min_width 60.0
+
+# signal layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# placement settings
+set place_density 0.62
+set setup_repair_passes 3
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# wire parasitics, per layer from the kit's extraction rules
+proc set_parasitics {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 2.0E-3
+    }
+    set_layer_rc -via TopVia1 -resistance 0.4E-3
+    set_layer_rc -via TopVia2 -resistance 0.22E-3
+}
+
+# Read an SDC and return how many names in it matched nothing, because the timer only warns
+# about them and goes on.
+proc read_checked_sdc {file} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $file} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        puts "sdc: $message"
+        return 1
+    }
+    set unmatched 0
+    foreach line [split $text "\n"] {
+        if {[regexp {not found|matched no|no match} $line]} {
+            incr unmatched
+        }
+    }
+    return $unmatched
+}
+
+# Stop on any finding of check_setup, such as an unconstrained endpoint or an unclocked register.
+# A forwarded clock's own port is the one endpoint let through, because its edges are the
+# reference of the interface delays and no delay applies to it.
+proc check_constraints {stage} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    set text [sta::redirect_string_end]
+    set findings {}
+    set heading ""
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\s+(\S+)$} $line -> name]} {
+            if {[string match "*unconstrained endpoint*" $heading] && $name in $clock_ports} {
+                puts "$stage: forwarded clock port $name has no delay"
+                continue
+            }
+            lappend findings "$heading $name"
+        } else {
+            set heading [string trim $line]
+            if {![regexp {^Warning: There (is|are) \d+ } $heading]} {
+                lappend findings $heading
+            }
+        }
+    }
+    if {[llength $findings]} {
+        puts [join [lrange $findings 0 49] "\n"]
+        fail $stage "check_setup found [llength $findings] problems in the constraints"
+    }
+    puts "$stage: check_setup clean"
+}
+
+# Count macros that are unplaced, rotated, off the manufacturing grid, outside the core,
+# overlapping another macro or reaching into the keep-out.
+proc check_macros {} {
+    global core_low core_high keepout_side
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+    set core [$block getCoreArea]
+    set keep_low [expr {round(($core_high - $keepout_side) * $dbu)}]
+    set macros {}
+    set misplaced 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set problems {}
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "status [$inst getPlacementStatus]"
+        }
+        if {[$inst getOrient] ni {R0 MX}} {
+            lappend problems "orientation [$inst getOrient]"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend problems "off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "outside the core"
+        }
+        if {[$box xMax] > $keep_low && [$box yMax] > $keep_low} {
+            lappend problems "in the keep-out"
+        }
+        foreach other $macros {
+            lassign $other other_name other_box
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend problems "overlaps $other_name"
+            }
+        }
+        lappend macros [list $name $box]
+        if {[llength $problems]} {
+            puts "macro check: $name [join $problems {, }]"
+            incr misplaced
+        }
+    }
+    if {[llength $macros] != 12} {
+        puts "macro check: found [llength $macros] macros, expected 12"
+        incr misplaced
+    }
+    return $misplaced
+}
+
+# print timing and area figures
+proc report_summary {stage when} {
+    set cells 0
+    set area 0.0
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore]} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+        set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+        set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
+        puts [format "%s: %s, %s: WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns" $stage $when $corner \
+            [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+    }
+    puts [format "%s: %s, %d cells, %.0f um2" $stage $when $cells $area]
+}

@@ -4,12 +4,7 @@ source flow/common.tcl
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$flow_dir/synth.v"}]
 
 # read views and netlist
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $pad_lef
-foreach name $macro_names {
-    read_lef $kit/sg13g2_sram/lef/$name.lef
-}
+read_views
 foreach lib [corner_libs slow] {
     read_liberty $lib
 }
@@ -17,17 +12,49 @@ read_verilog $netlist
 link_design granulite_chip
 
 # size die and core
-set core_high [expr {$core_low + $core_side}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_low $core_low $core_high $core_high]
 puts "floorplan: die $die_side um, core $core_side um"
 
-# route tracks
+# Put the route tracks on the cells' pin grid, because the kit's default tracks miss it.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
+
+# replace flops by scan flops
+# Replace before the power grid exists, because scan_replace crashes on a database with a grid.
+set block [ord::get_db_block]
+set plain_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} { incr plain_flops }
+}
+scan_replace
+set scan_flops 0
+set left_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} { incr scan_flops }
+    if {[string match sg13g2_dfrbp* $master]} { incr left_flops }
+}
+puts "floorplan: $scan_flops scan flops from $plain_flops flops, $left_flops left"
+if {$left_flops > 0} {
+    fail floorplan "$left_flops flops were not replaced by scan flops"
+}
+
+# Connect every scan enable to scan_en and every scan input to its own flop's output until the
+# chains are stitched after global placement, so that no scan pin floats during placement.
+set scan_enable [[$block findInst u_pad_scan_en] findITerm p2c]
+set scan_enable_net [$scan_enable getNet]
+if {$scan_enable_net eq "NULL"} {
+    fail floorplan "the scan_en pad drives no net"
+}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    [$inst findITerm SCE] connect $scan_enable_net
+    [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+}
 
 # pad ring
 set pad_order {
@@ -52,98 +79,171 @@ dict for {row names} $pad_order {
     }
 }
 place_corners sg13g2_Corner
-place_io_fill -row IO_NORTH sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
-place_io_fill -row IO_SOUTH sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
-place_io_fill -row IO_WEST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
-place_io_fill -row IO_EAST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row {IO_NORTH IO_SOUTH IO_WEST IO_EAST} {
+    place_io_fill -row $row {*}$io_fillers
+}
 connect_by_abutment
 remove_io_rows
 
-# macro placement
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set bank_rows {10.0 446.0 792.54 1229.0}
-proc place_at {inst x y orient} {
-    global block dbu core_low
-    $inst setOrient $orient
-    $inst setLocation [expr {round(($core_low + $x) * $dbu)}] [expr {round(($core_low + $y) * $dbu)}]
-    $inst setPlacementStatus FIRM
-    puts "floorplan: [$inst getName] at $x $y $orient"
-}
-set macro_count 0
+# put the chip ports on the pads' outer pins
+place_io_terminals u_pad_*/pad
+
+# check every pad placed
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {$master eq $tile_bank && [regexp {g_bank\D*(\d)} $name -> bank]} {
-        set x [expr {$bank < 4 ? 10.0 : 1305.5}]
-        set y [lindex $bank_rows [expr {$bank % 4}]]
-        place_at $inst $x $y [expr {$bank % 2 ? "R0" : "MX"}]
-    } elseif {$master eq $display_list} {
-        place_at $inst 10.0 1833.0 R0
-    } elseif {$master eq $two_port && [regexp {g_buffer\D*(\d)} $name -> buffer]} {
-        if {$buffer == 0} {
-            place_at $inst 50.0 1586.0 MX
-        } else {
-            place_at $inst 850.0 1833.0 R0
+    if {[[$inst getMaster] getType] eq "PAD" || [string match PAD* [[$inst getMaster] getType]]} {
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+            fail floorplan "pad [$inst getName] is not placed"
         }
-    } elseif {$master eq $two_port && [string match *u_scanout_decoder* $name]} {
-        place_at $inst 810.0 1586.0 MX
-    } else {
-        continue
     }
-    incr macro_count
-}
-if {$macro_count != 12} {
-    puts "floorplan: ERROR found $macro_count macros, expected 12"
-    exit 1
 }
 
-# macro halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# find the macros
+set dbu [$block getDbUnitsPerMicron]
+set banks {}
+set list_macros {}
+set render_buffers {}
+set line_buffers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    # drop the escapes that the netlist reader keeps in flattened names
+    set name [string map {\\ ""} [$inst getName]]
+    if {$master eq $tile_bank && [regexp {g_bank\[(\d+)\]} $name -> index]} {
+        lappend banks [list $index $inst]
+    } elseif {$master eq $display_list} {
+        lappend list_macros $inst
+    } elseif {$master eq $two_port && [regexp {g_buffer\[(\d+)\]} $name -> index]} {
+        lappend render_buffers [list $index $inst]
+    } elseif {$master eq $two_port} {
+        lappend line_buffers $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        fail floorplan "macro $name ($master) has no place in the floorplan"
+    }
+}
+if {[llength $banks] != 8 || [llength $list_macros] != 1 || [llength $render_buffers] != 2 || [llength $line_buffers] != 1} {
+    fail floorplan "found [llength $banks] banks, [llength $list_macros] display lists, [llength $render_buffers] render buffers and [llength $line_buffers] line buffers"
+}
+
+proc size_of {master_name} {
+    global block dbu
+    set master [[$block getDataBase] findMaster $master_name]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Place a macro relative to the core origin, which the floorplan snaps to the rows, on the
+# manufacturing grid.
+proc place_at {inst x y orient} {
+    global block dbu
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    $inst setOrient $orient
+    $inst setLocation [expr {[$core xMin] + round($x * $dbu / $grid) * $grid}] \
+        [expr {[$core yMin] + round($y * $dbu / $grid) * $grid}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-60s %s at %.2f %.2f" [$inst getName] $orient $x $y]
+}
+
+# Stack the banks in two columns. Each bank pair faces across a bank channel, the lower bank
+# mirrored so that its pins point up.
+lassign [size_of $tile_bank] bank_width bank_height
+set bank_rows [list $macro_margin]
+lappend bank_rows [expr {[lindex $bank_rows 0] + $bank_height + $bank_channel}]
+lappend bank_rows [expr {[lindex $bank_rows 1] + $bank_height + $macro_margin}]
+lappend bank_rows [expr {[lindex $bank_rows 2] + $bank_height + $bank_channel}]
+set stack_top [expr {[lindex $bank_rows 3] + $bank_height}]
+foreach entry $banks {
+    lassign $entry index inst
+    set x [expr {$index < 4 ? $macro_margin : $core_side - $macro_margin - $bank_width}]
+    set y [lindex $bank_rows [expr {$index % 4}]]
+    place_at $inst $x $y [expr {$index % 2 ? "R0" : "MX"}]
+}
+
+# Place the band above the stack. The render buffers and the line buffer face the render
+# channel from below, the display list and render buffer 1 from above.
+lassign [size_of $two_port] buffer_width buffer_height
+lassign [size_of $display_list] list_width list_height
+set lower_row [expr {$stack_top + 2 * $macro_margin}]
+set upper_row [expr {$lower_row + $buffer_height + $render_channel}]
+foreach entry $render_buffers {
+    lassign $entry index inst
+    if {$index == 0} {
+        place_at $inst 50.0 $lower_row MX
+    } else {
+        place_at $inst 850.0 $upper_row R0
+    }
+}
+place_at [lindex $line_buffers 0] 810.0 $lower_row MX
+place_at [lindex $list_macros 0] $macro_margin $upper_row R0
+
+# check the band against the core and the keep-out
+set keep_low [expr {$core_side - $keepout_side}]
+if {$upper_row + $list_height > $core_side - $macro_margin} {
+    fail floorplan "the upper band ends at [expr {$upper_row + $list_height}] um, beyond the core"
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_high [expr {[$box xMax] / double($dbu) - $core_low}]
+    set y_high [expr {[$box yMax] / double($dbu) - $core_low}]
+    if {$x_high > $keep_low && $y_high > $keep_low} {
+        fail floorplan "macro [$inst getName] reaches into the keep-out"
+    }
+}
+
+# cut rows at the macro halos
+# Drop row pieces narrower than a TopMetal1 strap pair, because their rails would reach no strap.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # northeast keep-out
 set keep_low [expr {round(($core_high - $keepout_side) * $dbu)}]
 set keep_high [expr {round($core_high * $dbu)}]
 odb::dbBlockage_create $block $keep_low $keep_low $keep_high $keep_high
 set tech [ord::get_db_tech]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach layer $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] $keep_low $keep_low $keep_high $keep_high
 }
 
-# Remove rows inside the keep-out, because the row cutter only sees macros.
+# Shorten the rows that reach into the keep-out, because the row cutter only sees macros.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMax] > $keep_low && [$box yMax] > $keep_low} {
-        set site [$row getSite]
-        set width [$site getWidth]
-        set sites [expr {($keep_low - [$box xMin]) / $width}]
-        set name [$row getName]
-        set origin [$row getOrigin]
-        set orient [$row getOrient]
-        odb::dbRow_destroy $row
-        if {$sites > 0} {
-            odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $width
-        }
+    if {[$box xMax] <= $keep_low || [$box yMax] <= $keep_low} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    set sites [expr {($keep_low - [$box xMin]) / $width}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites * $width >= $row_min_width * $dbu} {
+        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $width
     }
 }
 
-# utilisation
-set macro_area 0.0
+# utilisation of the rows
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getType] eq "BLOCK"} {
-        set width [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
-        set height [expr {[$master getHeight] / double($dbu) + 2 * $macro_halo}]
-        set macro_area [expr {$macro_area + $width * $height}]
-    } elseif {[$master isCore]} {
-        set cell_area [expr {$cell_area + $area}]
+    if {[$master isCore]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set free_area [expr {$core_side * $core_side - $macro_area - $keepout_side * $keepout_side}]
-puts [format "floorplan: free area %.0f um2, cell area %.0f um2, utilisation %.1f%% (target %.0f%%)" \
-    $free_area $cell_area [expr {100.0 * $cell_area / $free_area}] $target_utilisation]
+set utilisation [expr {100.0 * $cell_area / $row_area}]
+puts [format "floorplan: rows %.0f um2, cells %.0f um2, utilisation %.1f%% (target %.0f%%)" \
+    $row_area $cell_area $utilisation $target_utilisation]
+if {$utilisation > 100.0} {
+    fail floorplan [format "the cells need %.0f%% of the rows at a core of %.0f um" $utilisation $core_side]
+}
+
+# check macros
+set misplaced [check_macros]
+if {$misplaced > 0} {
+    fail floorplan "$misplaced macros placed illegally"
+}
 
 # supply connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -157,6 +257,5 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
-source flow/pdn.tcl
-
 write_db $flow_dir/floorplan.odb
+puts "floorplan: wrote $flow_dir/floorplan.odb"

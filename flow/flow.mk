@@ -2,23 +2,49 @@
 
 FLOW_DIR ?= build/flow
 NUM_THREADS ?= 6
-export FLOW_DIR NUM_THREADS
+CORE_SIDE ?= 2100
+export FLOW_DIR NUM_THREADS CORE_SIDE
 
-.PHONY: synth floorplan place check_floorplan
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
-synth: $(FLOW_DIR)/synth.v
-floorplan: $(FLOW_DIR)/floorplan.odb
-place: $(FLOW_DIR)/place.odb
+.PHONY: synth floorplan pdn place check_floorplan
 
-$(FLOW_DIR)/synth.v: flow/synth.tcl design.json
-	mkdir -p $(FLOW_DIR)
-	yosys -c flow/synth.tcl -l $(FLOW_DIR)/synth.log
+# Rerun a stage when the content of its inputs or settings changed since its last good run,
+# because the build folder outlives checkouts and file dates say nothing across them.
+# $(1) stage, $(2) output, $(3) inputs, $(4) command, $(5) settings
+define stage
+	@mkdir -p $(FLOW_DIR)
+	@echo "settings $(5)" > $(FLOW_DIR)/$(1).sha.new
+	@sha256sum $(3) >> $(FLOW_DIR)/$(1).sha.new
+	@if [ -f $(2) ] && cmp -s $(FLOW_DIR)/$(1).sha.new $(FLOW_DIR)/$(1).sha; then \
+		echo "flow: $(1) is up to date"; \
+		rm $(FLOW_DIR)/$(1).sha.new; \
+	else \
+		rm -f $(FLOW_DIR)/$(1).sha $(2); \
+		echo "flow: running $(1)"; \
+		start=$$(date +%s); \
+		$(4) && mv $(FLOW_DIR)/$(1).sha.new $(FLOW_DIR)/$(1).sha && \
+		echo "flow: $(1) took $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl
-	openroad -exit -threads $(NUM_THREADS) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl
+synth:
+	$(call stage,synth,$(FLOW_DIR)/synth.v,flow/common.tcl flow/synth.tcl design.json $(RTL_FILES),\
+		yosys -q -c flow/synth.tcl -l $(FLOW_DIR)/synth.log)
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb flow/place.tcl constraints/func.sdc
-	openroad -exit -threads $(NUM_THREADS) -log $(FLOW_DIR)/place.log flow/place.tcl
+floorplan: synth
+	$(call stage,floorplan,$(FLOW_DIR)/floorplan.odb,flow/common.tcl flow/floorplan.tcl $(FLOW_DIR)/synth.v,\
+		$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl,core side $(CORE_SIDE))
 
-check_floorplan: $(FLOW_DIR)/place.odb
-	openroad -exit -threads $(NUM_THREADS) scripts/check_floorplan.tcl
+pdn: floorplan
+	$(call stage,pdn,$(FLOW_DIR)/pdn.odb,flow/common.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl,core side $(CORE_SIDE))
+
+place: pdn
+	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/pdn.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl,core side $(CORE_SIDE))
+
+check_floorplan: place
+	$(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl

@@ -1,46 +1,97 @@
 # GRANULITE-TCR placement
 
 source flow/common.tcl
+read_views
+read_db $flow_dir/pdn.odb
+read_corners
+set block [ord::get_db_block]
 
-# read database and corners
-read_db $flow_dir/floorplan.odb
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib [corner_libs $corner] {
-        read_liberty -corner $corner $lib
-    }
+# read constraints
+# Count the objects that the SDC names and that do not exist, because the timer only warns.
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set unmatched [read_checked_sdc $sdc_file]
+if {$unmatched > 0} {
+    fail place "$sdc_file names $unmatched objects that do not exist"
 }
-read_sdc constraints/func.sdc
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+puts "place: read $sdc_file, every object found"
+
+# check constraints
+check_constraints place
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# check macros
+set misplaced [check_macros]
+if {$misplaced > 0} {
+    fail place "$misplaced macros placed illegally"
+}
+
+# tie cells
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # global placement
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+set start [clock seconds]
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
+report_summary place "after global placement"
+write_db $flow_dir/place_global.odb
 
-# repair
+# repair slew, capacitance and fanout
+set start [clock seconds]
 repair_design
-puts "place: design repaired"
+puts "place: repair_design took [expr {[clock seconds] - $start}] s"
 
 # detailed placement
 detailed_placement
-check_placement -verbose
-
-# timing at both corners
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    puts "place: timing at $corner"
-    report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded
-    report_checks -corner $corner -path_delay min -group_path_count 3
-    report_wns -corner $corner
-    report_tns -corner $corner
+report_summary place "after repair_design"
+
+# repair setup and hold at both corners
+set start [clock seconds]
+# Bound the setup passes, because paths tens of nanoseconds long keep the repairer busy for
+# hours without closing them.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_repair_passes
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+puts "place: repair_timing took [expr {[clock seconds] - $start}] s"
+
+# check legality
+if {[catch {check_placement -verbose -report_file_name $flow_dir/place_check.rpt} message]} {
+    fail place "check_placement: $message"
 }
-report_worst_slack -max
-report_worst_slack -min
+set misplaced [check_macros]
+if {$misplaced > 0} {
+    fail place "$misplaced macros placed illegally"
+}
+
+# final timing
+estimate_parasitics -placement
+report_summary place "after repair_timing"
+foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} \
+        -format full_clock_expanded > $flow_dir/place_${corner}_setup.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} \
+        -format full_clock_expanded > $flow_dir/place_${corner}_hold.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/place_electrical.rpt
+
+# connect the supply pins of new cells
+global_connect
+set open_pins [open_supply_pins]
+if {$open_pins > 0} {
+    fail place "$open_pins supply pins have no net"
+}
 
 write_db $flow_dir/place.odb
+puts "place: wrote $flow_dir/place.odb"
 
 # placement picture
-gui::save_image $flow_dir/place.png
+# Draw without a display, because the viewer aborts the session when it finds none.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 800 $flow_dir/place.png
+puts "place: wrote $flow_dir/place.png"

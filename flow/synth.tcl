@@ -2,42 +2,75 @@
 
 yosys -import
 source flow/common.tcl
+file mkdir $flow_dir
 
-# read macro and pad views as black boxes
+# read cell, pad and macro views as black boxes
 set slow_libs [corner_libs slow]
 set cell_lib [lindex $slow_libs 0]
-foreach lib [lrange $slow_libs 1 end] {
+foreach lib $slow_libs {
     read_liberty -lib $lib
 }
-read_liberty -lib $cell_lib
 
 # read the RTL list
-set handle [open design.json]
-set design [read $handle]
-close $handle
-set files {}
-regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
-foreach {- name} [regexp -all -inline {"([^"]+)"} $file_list] {
-    lappend files $name
-}
-puts "synth: reading [llength $files] RTL files"
-read_slang --top granulite_chip {*}$files
-
-# flatten and optimise
+set design_file [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "design.json"}]
+set files [exec python3 -c {
+import json, sys
+design = json.load(open(sys.argv[1]))
+print(" ".join(design["files"]))
+print(" ".join("-I" + path for path in design.get("inc", [])))
+} $design_file]
+lassign [split $files "\n"] file_list include_list
+puts "synth: reading [llength $file_list] RTL files from $design_file"
+read_slang --top granulite_chip --keep-hierarchy {*}$include_list {*}$file_list
 hierarchy -check -top granulite_chip
-synth -flatten -top granulite_chip
+
+# Keep the supply pads, because they drive and read no net and would be swept as unused.
+setattr -set keep 1 {t:sg13g2_IOPad*}
+
+# Optimise each module on its own and flatten only after mapping. ABC on the flat chip ran
+# for more than half an hour, while module by module it takes minutes.
+synth -top granulite_chip -noabc
 opt_clean -purge
 
-# map flops and logic to the slow corner
-dfflibmap -liberty $cell_lib
-abc -liberty $cell_lib -D 9710
+# Map every flop onto the reset flops of the kit, because it has no flop without a reset pin.
+# A flop without a reset gets its reset tied inactive, a set flop gets inverters around a reset flop.
+dfflegalize -cell {$_DFF_PN0_} 01 -cell {$_DLATCH_P_} 01 -cell {$_DLATCH_PN0_} 01
+set flop_dont_use {}
+foreach cell {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp* sg13g2_dlhr_1 sg13g2_dllr*} {
+    lappend flop_dont_use -dont_use $cell
+}
+dfflibmap -liberty $cell_lib {*}$flop_dont_use
+opt_clean
+
+# check flop mapping
+select -assert-none {t:$_*DFF* t:$_*LATCH* t:$_SR_*}
+
+# map logic at the slow corner
+set logic_dont_use {}
+foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate4sd* sg13g2_ebufn* sg13g2_einvn* sg13g2_IOPad*} {
+    lappend logic_dont_use -dont_use $cell
+}
+# Map with a short script, because the default delay script of ABC ran for more than two hours
+# on the line encoder alone without finishing.
+set abc_script {+strash;dc2;&get,-n;&nf,-D,9710;&put;buffer;upsize,-D,9710;dnsize,-D,9710}
+abc -liberty $cell_lib -D 9710 -script $abc_script {*}$logic_dont_use
 opt_clean -purge
 
-# tie constants and keep flop names
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
-splitnets -ports -format __
-rename -wire
+# report cells by module
+tee -q -o $flow_dir/synth_modules.rpt stat -liberty $cell_lib
+
+# Join flattened names with / so that the SDC and the placement scripts name leaf pins as
+# u_core/u_clock_reset/... in the same way as in a hierarchical netlist.
+flatten -separator /
 opt_clean -purge
+
+# tie constants
+setundef -zero
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+opt_clean -purge
+
+# name flops after their registers
+yosys rename -wire -suffix _reg t:sg13g2_dfr* t:sg13g2_sdf* t:sg13g2_dl*
 
 # reports and netlist
 tee -o $flow_dir/synth_cells.rpt stat -liberty $cell_lib

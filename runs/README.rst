@@ -1,7 +1,12 @@
 Runs
 ====
 
-No flow run has reached placement yet, so the table has no figures.
+Each row is one run of the flow in ``flow/`` (``make synth floorplan pdn place``, with
+``FLOW_DIR`` set to a cache folder). Timing is read after placement with estimated wire
+parasitics and ideal clocks, at the slow corner for setup and at both corners for hold, with
+5% derates and the clock uncertainties of the SDC. Runs marked as experiments used a core
+outside the specified 2,050 to 2,200 um, to get figures for a netlist that the specified core
+cannot hold. No run has been routed, so no DRC count exists.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +27,38 @@ No flow run has reached placement yet, so the table has no figures.
      - none
      - none
      - none
+   * - pdn-2
+     - power grid on a trial netlist, 2,100 um core
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - trial-3
+     - placement of a trial netlist without the line encoder; experiment at a 2,620 um core
+     - -63.46
+     - -4,874
+     - 0.030
+     - 0.099
+     - not routed
+     - 2,424,548
+   * - full-4
+     - floorplan stopped at 233% utilisation, 2,100 um core (commit a8f785e)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 3,246,709 (cells)
+   * - full-5
+     - floorplan stopped at 164% utilisation, 2,100 um core; placement experiment at a 2,730 um core
+     - see full-5
+     - see full-5
+     - see full-5
+     - see full-5
+     - not routed
+     - see full-5
 
 floorplan-1
 -----------
@@ -32,4 +69,12 @@ The power grid then stopped::
 
     [ERROR PDN-0179] Unable to repair all channels.
 
-The channels left unrepaired lie beside the northeast keep-out and the rows removed around it. Halving the Metal5 strap pitch to 30 um did not change the result. The next run blocks the rows under the keep-out with its placement blockage and stops the Metal5 straps at its edge. Placement, timing, the picture and the floorplan check were not run.
+The channels left unrepaired lie beside the northeast keep-out and the rows removed around it. Halving the Metal5 strap pitch to 30 um did not change the result. Placement, timing, the picture and the floorplan check were not run. The cause and the fix are in pdn-2.rst.
+
+Records
+-------
+
+- pdn-2.rst: the power grid, PDN-0179 and its fix
+- trial-3.rst: the first placement, long paths, and the checks seen to fail on bad inputs
+- full-4.rst: the first synthesis of the complete RTL and the size it needs
+- full-5.rst: the streamed line codec at 2,100 um and at 2,730 um

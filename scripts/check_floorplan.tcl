@@ -10,102 +10,177 @@ proc miss {text} {
 }
 
 # read the database
+read_views
 if {![file readable $database] || [catch {read_db $database} message]} {
     puts "check_floorplan: FAIL cannot read $database"
     exit 1
 }
+puts "check_floorplan: checking $database"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_high [expr {$core_low + $core_side}]
 set keep_low [expr {round(($core_high - $keepout_side) * $dbu)}]
 set keep_high [expr {round($core_high * $dbu)}]
-set die_high [expr {round($die_side * $dbu)}]
+proc in_keepout {box} {
+    global keep_low keep_high
+    return [expr {[$box xMax] > $keep_low && [$box yMax] > $keep_low && [$box xMin] < $keep_high && [$box yMin] < $keep_high}]
+}
 
-# utilisation and keep-out cells
-set macro_area 0.0
+# utilisation of the rows
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
 set cell_area 0.0
+set placed_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set box [$inst getBBox]
-    if {[$master getType] eq "BLOCK"} {
-        set width [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
-        set height [expr {[$master getHeight] / double($dbu) + 2 * $macro_halo}]
-        set macro_area [expr {$macro_area + $width * $height}]
-        if {[$inst getOrient] ni {R0 MX}} {
-            miss "macro [$inst getName] has orientation [$inst getOrient]"
-        }
-    } elseif {[$master isCore]} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![$master isCore]} continue
+    incr placed_cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {$row_area <= 0.0 || $placed_cells == 0} {
+    miss "no rows or no cells"
+} else {
+    set utilisation [expr {100.0 * $cell_area / $row_area}]
+    puts [format "check_floorplan: core %.0f um, %d cells, %.0f um2 in %.0f um2 of rows, utilisation %.1f%%" \
+        $core_side $placed_cells $cell_area $row_area $utilisation]
+    if {abs($utilisation - $target_utilisation) > 5.0} {
+        miss [format "utilisation %.1f%% is more than 5 points from %.0f%%" $utilisation $target_utilisation]
     }
-    if {[$master getType] ne "PAD" && [$master getType] ne "PAD SPACER" && ![string match sg13g2_Corner [$master getName]]
-        && [$box xMax] > $keep_low && [$box yMax] > $keep_low && [$box xMin] < $keep_high && [$box yMin] < $keep_high} {
+}
+
+# macros
+set macros 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    if {[$inst getOrient] ni {R0 MX}} {
+        miss "macro [$inst getName] has orientation [$inst getOrient]"
+    }
+}
+if {$macros != 12} {
+    miss "found $macros macros, expected 12"
+}
+
+# keep-out free of cells
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[string match PAD* $type]} continue
+    if {[in_keepout [$inst getBBox]]} {
         miss "instance [$inst getName] lies in the keep-out"
     }
 }
-set free_area [expr {$core_side * $core_side - $macro_area - $keepout_side * $keepout_side}]
-set utilisation [expr {100.0 * $cell_area / $free_area}]
-puts [format "check_floorplan: utilisation %.1f%%" $utilisation]
-if {abs($utilisation - $target_utilisation) > 8.0} {
-    miss [format "utilisation %.1f%% is far from %.0f%%" $utilisation $target_utilisation]
-}
 
-# pads on their sides
-set sides {w IO_WEST n IO_NORTH e IO_EAST s IO_SOUTH}
-set west_names {clk_core rst_n spi_sck spi_cs_n spi_io_*}
-set north_names {flash_sck flash_cs_n flash_io_*}
-set east_names {disp_rgb_9 disp_rgb_1[0-5] disp_de disp_vsync disp_hsync disp_pclk pclk_in}
-set south_names {irq test_mode scan_en disp_rgb_[0-8]}
-set edge [expr {round(($pad_depth + 1.0) * $dbu)}]
-foreach inst [$block getInsts] {
-    if {![string match u_pad_* [$inst getName]]} continue
-    set name [string range [$inst getName] 6 end]
-    set box [$inst getBBox]
-    set side ""
-    if {[$box xMin] < $edge && [$box xMax] <= $edge} { set side w }
-    if {[$box xMin] >= $die_high - $edge} { set side e }
-    if {[$box yMin] < $edge && [$box yMax] <= $edge} { set side s }
-    if {[$box yMin] >= $die_high - $edge} { set side n }
-    set wanted ""
-    if {[regexp {_([wnes])\d*$} $name -> letter]} { set wanted $letter }
-    foreach {letter patterns} [list w $west_names n $north_names e $east_names s $south_names] {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { set wanted $letter }
-        }
-    }
-    if {$wanted eq "" || $side ne $wanted} {
-        miss "pad u_pad_$name on side '$side', expected '$wanted'"
+# keep-out blockages
+set blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $keep_low && [$box yMin] <= $keep_low && [$box xMax] >= $keep_high && [$box yMax] >= $keep_high} {
+        set blocked 1
     }
 }
-
-# keep-out shapes
-set tech [ord::get_db_tech]
+if {!$blocked} {
+    miss "no placement blockage covers the keep-out"
+}
+set blocked_layers {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL"} { lappend keep_layers [$layer getName] }
-}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    if {![info exists keep_layers] || $layer ni $keep_layers} {
-        miss "no $layer routing blockage over the keep-out"
+    if {[$box xMin] <= $keep_low && [$box yMin] <= $keep_low && [$box xMax] >= $keep_high && [$box yMax] >= $keep_high} {
+        lappend blocked_layers [[$box getTechLayer] getName]
     }
 }
+foreach layer $keepout_layers {
+    if {$layer ni $blocked_layers} {
+        miss "no $layer routing blockage covers the keep-out"
+    }
+}
+
+# keep-out free of shapes below TopMetal1
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} continue
-            set layer [[$box getTechLayer] getName]
-            if {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5} && [$box xMax] > $keep_low && [$box yMax] > $keep_low
-                && [$box xMin] < $keep_high && [$box yMin] < $keep_high} {
-                miss "[$net getName] shape on $layer in the keep-out"
+            if {![in_keepout $box]} continue
+            set layer [shape_layer $box]
+            if {[$layer getName] in $keepout_layers} {
+                miss "[$net getName] has a [$layer getName] shape in the keep-out"
             }
         }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [in_keepout [$wire getBBox]]} {
+        miss "[$net getName] is routed through the keep-out"
+    }
+}
+
+# Read the pad order from the specification, so that the check does not share the flow's copy.
+set handle [open doc/specification.rst]
+set spec [read $handle]
+close $handle
+if {![regexp {\nPad order\n=+\n(.*?)\n\S[^\n]*\n=+\n} "$spec\nEnd\n===\n" -> section]} {
+    miss "no Pad order section in the specification"
+    set section ""
+}
+set expected {}
+foreach side {West North East South} {
+    if {![regexp "\\* - $side\\s*\\n\\s+- (\[^\\n\]*(?:\\n   +\[^\\s*\]\[^\\n\]*)*)" $section -> text]} {
+        miss "no $side row in the pad order"
+        continue
+    }
+    set names {}
+    foreach item [split [regsub -all {\s+} [string trim $text] " "] ","] {
+        set item [string trim $item]
+        if {[regexp {^(\w+?)_(\d+) to \w+?_(\d+)$} $item -> stem first last]} {
+            for {set bit $first} {$bit <= $last} {incr bit} {
+                lappend names ${stem}_$bit
+            }
+        } elseif {[regexp {^\w+$} $item]} {
+            lappend names $item
+        } else {
+            miss "cannot read pad order entry '$item'"
+        }
+    }
+    if {[llength $names] != 14} {
+        miss "$side side lists [llength $names] pads, expected 14"
+    }
+    dict set expected $side $names
+}
+
+# pads on their sides and in order
+set die_high [expr {round($die_side * $dbu)}]
+set edge [expr {round($pad_depth * $dbu)}]
+dict for {side names} $expected {
+    set found {}
+    foreach name $names {
+        set inst [$block findInst u_pad_$name]
+        if {$inst eq "NULL"} {
+            miss "pad u_pad_$name is missing"
+            continue
+        }
+        set box [$inst getBBox]
+        set actual ""
+        if {[$box xMax] <= $edge} { set actual West; set position [$box yMin] }
+        if {[$box xMin] >= $die_high - $edge} { set actual East; set position [$box yMin] }
+        if {[$box yMax] <= $edge} { set actual South; set position [$box xMin] }
+        if {[$box yMin] >= $die_high - $edge} { set actual North; set position [$box xMin] }
+        if {$actual ne $side} {
+            miss "pad u_pad_$name is on side '$actual', expected $side"
+            continue
+        }
+        lappend found [list $position $name]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 $found] {
+        lappend order [lindex $entry 1]
+    }
+    if {[llength $order] == [llength $names] && $order ne $names} {
+        miss "$side pads are in the order $order"
     }
 }
 
 # signal routing layers
-set flow_text [read [open flow/place.tcl]]
-if {[regexp {set_routing_layers[^\n]*-signal\s+\S+-(\S+)} $flow_text -> top] && $top ne "Metal5"} {
-    miss "signal routing reaches $top"
+if {![regexp {^Metal(\d)-Metal(\d)$} $signal_layers -> bottom top] || $bottom < 1 || $top > 5} {
+    miss "signal routing layers $signal_layers are not within Metal1-Metal5"
 }
 
 if {$failures > 0} {

@@ -2,30 +2,40 @@
 
 GRANULITE-TCR is a display controller for a 240x240 RGB565 watch panel that keeps no framebuffer. The screen is held only as 225 compressed 16x16 tiles in a 64 KB tile store of eight 1024x64 SRAMs. A host draws through a quad-SPI target, sprites and fonts come from a quad-SPI flash, and a tile pipeline (decode, render, encode, commit) rebuilds each dirty tile while a scanout decoder streams the stored tiles to the panel. It is one flat chip, `granulite`, on IHP SG13G2 in a 56-pad QFN ring, with 12 SRAMs, memory BIST and scan, at a core clock of 103 MHz.
 
-No layout picture exists yet: the flow has not yet produced a placed database (see Status).
+<img src="runs/trial-3.png" width="320" alt="trial placement">
+
+The picture is the placement of a trial netlist (run trial-3: the earlier line decoder, the line encoder stubbed out, on a 2,620 um core outside the specified range). No placement of the complete design exists yet (see Status).
 
 ## Status
 
-This checkout is the trial-netlist stage in progress and is **not signed off**. Figures below come from commit `HEAD` of this landing and the runs named in runs/.
+This checkout is the trial-netlist stage in progress and is **not signed off**. The bench figures below come from commit bea707a, where `make test` gives SIGNOFF PARTIAL with lock, design and bench passing; the size and placement figures come from the runs named in the table.
 
-Closed: nothing yet.
+Closed:
+- Every unit of the plan is written, and `granulite_core` is wired by unit ports.
+- The line codec streams at two pixels a cycle: decode of the worst lossless tile takes 143 cycles and encode of a filled tile 138, in unit benches bit-exact against the reference model.
+- The top-level testbench passes all 11 runs (about 35 s of simulation together), and `make test` runs it in CI.
+- Both Murphi protocol models finish in under 30 s each (`make model`, about 2 minutes with the fault runs). The tile-protocol model found that MBIST could re-initialize the tile store while the scanout held a row; MBIST now waits for the scanout to drop its row lock.
 
 Open:
-- The RTL does not yet form a working chip. Every unit of the plan exists as a file except `host_spi_target`, `host_bridge` and `flash_master`, and `granulite_core` is wired provisionally. The line codec units were tested alone in unit benches that are not part of this repository; the engine, periphery and top were only linted.
-- The top-level testbench in tb/ is written but has not yet passed a run; `signoff` lists the design and bench checks as open in signoff/pending.
-- The tile-protocol Murphi model (models/tile_protocol.m) is written but its verifier did not finish within the five-minute limit; the render-pipeline model is not written.
-- The flow (flow/, constraints/) reaches the pad ring and macro placement on its own scratch netlist; the power grid stops with PDN-0179, so no placement, timing or utilisation figure exists.
+- The design is far above its size estimate. The complete RTL with the streamed codec maps to 137,411 cells and 2.07 mm2 of cells, 164% of the rows at a 2,100 um core; the codec alone is about 84,000 cells (runs/sizing-1.rst, runs/full-4.rst). This exceeds the limit of 64,000 cells. Reducing the codec's area is the next work.
+- Timing: the codec units meet 9.71 ns with +1.0 ns in separate syntheses (ABC with its buffering constraints), but the chip has only been placed as a trial netlist with the earlier codec, at -63.5 ns (runs/trial-3.rst).
+- The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle.
+- Near the low pool mark an identical redraw can still move one tile to truncated once; the redraw after it is stable (design review R8).
+- The watch-face batch of design review R6 takes 8,448 cycles a tile, because every glyph row waits for its own flash read.
+- The hold check of the display outputs at the fast corner (second review, case S1) has not been run.
+- The RTL as Yosys reads it does not behave as the source simulates: in the mutants check's baseline run every image check shows tiles of columns 1 to 14 blank, and only the two mbist_stuck runs pass. Resetting the 48 registers that Yosys read as asynchronous loads did not change it, and the cause is not yet found. A synthesized netlist is expected to show the same fault, so gate-level simulation and the mutants check cannot pass until it is fixed.
+- Mutants and coverage are not in CI. The flow is not in CI, `signoff --early` has not been run on a placed database of the chip, and the floorplan check has not been run on one.
 - Scan, clock tree, routing, GDS and the full sign-off run are not started.
 
 ## Targets against results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 9.71 ns | not measured | none |
-| tile rebuild, full-tile fill | at most 450 cycles | not measured | none |
-| March C- on 12 macros | at most 11,000 cycles | not measured | none |
-| cells | about 32,000 (estimate) | not measured | none |
-| utilisation of free core | 53% | not measured | none |
+| core clock, slow corner | 9.71 ns | -63.5 ns on a trial netlist with the earlier codec | runs/trial-3.rst |
+| tile rebuild, full-tile fill | at most 450 cycles | 449 | bench workload, commit bea707a |
+| March C- on 12 macros | at most 11,000 cycles | 10,281 | bench mbist, commit bea707a |
+| cells | about 32,000 (estimate), at most 64,000 | 137,411 | runs/full-4.rst, streamed codec |
+| utilization of free core | 53% | 164% of the rows at 2,100 um | runs/full-4.rst, streamed codec |
 | static IR drop | 3% per rail | not measured | none |
 | scan chains | 8, balanced within 2% | not stitched | none |
 
@@ -35,7 +45,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
 
 ## Use
 
-    make test          # the CI test: reference model self-test, then signoff --only lock,design
+    make test          # the CI test: reference model self-test, then signoff --only lock,design,bench
     make cases         # regenerate tests/cases from the reference model
     make model         # protocol models (outside CI)
     make synth floorplan place    # the flow, into build/flow
