@@ -8,7 +8,7 @@ The picture is the placement of a trial netlist (run trial-3: the earlier line d
 
 ## Status
 
-This checkout is the trial-netlist stage in progress and is **not signed off**. The bench figures below come from commit bea707a, where `make test` gives SIGNOFF PARTIAL with lock, design and bench passing; the size and placement figures come from the runs named in the table.
+This checkout is the trial-netlist stage in progress and is **not signed off**. The bench figures below come from commit 5eca1f2, where `make test` gives SIGNOFF PARTIAL with lock, design and bench passing; the size and placement figures come from the runs named in the table.
 
 Closed:
 - Every unit of the plan is written, and `granulite_core` is wired by unit ports.
@@ -32,8 +32,8 @@ Open:
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner | 9.71 ns | -63.5 ns on a trial netlist with the earlier codec | runs/trial-3.rst |
-| tile rebuild, full-tile fill | at most 450 cycles | 449 | bench workload, commit bea707a |
-| March C- on 12 macros | at most 11,000 cycles | 10,281 | bench mbist, commit bea707a |
+| tile rebuild, full-tile fill | at most 450 cycles | 449 | bench workload, commit 5eca1f2 |
+| March C- on 12 macros | at most 11,000 cycles | 10,281 | bench mbist, commit 5eca1f2 |
 | cells | about 32,000 (estimate), at most 64,000 | 137,411 | runs/full-4.rst, streamed codec |
 | utilization of free core | 53% | 164% of the rows at 2,100 um | runs/full-4.rst, streamed codec |
 | static IR drop | 3% per rail | not measured | none |
