@@ -54,6 +54,23 @@ set start [clock seconds]
 # Bound the setup passes, because paths tens of nanoseconds long keep the repairer busy for
 # hours without closing them.
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_repair_passes
+
+# Remove the buffer chains that setup repair strings on paths it cannot close, and repair once
+# more by sizing and pin swaps only. On the full chip the chains held 85 buffers on the worst
+# path and cost 1.6 ns of WNS.
+set rebuffers {}
+foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+        lappend rebuffers [$inst getName]
+    }
+}
+puts "place: removing [llength $rebuffers] rebuffer cells"
+if {[llength $rebuffers] > 0} {
+    remove_buffers {*}$rebuffers
+}
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1 -sequence "unbuffer,sizeup,swap"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03
@@ -91,7 +108,9 @@ write_db $flow_dir/place.odb
 puts "place: wrote $flow_dir/place.odb"
 
 # placement picture
-# Draw without a display, because the viewer aborts the session when it finds none.
+# Draw without a display, because the viewer aborts the session when it finds none. The cells
+# are shown as a density map, because at this scale a cell is smaller than a pixel.
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 800 $flow_dir/place.png
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list "Heat Maps/Placement Density" true] $flow_dir/place.png
 puts "place: wrote $flow_dir/place.png"

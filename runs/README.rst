@@ -52,13 +52,13 @@ cannot hold. No run has been routed, so no DRC count exists.
      - none
      - 3,246,709 (cells)
    * - full-5
-     - floorplan stopped at 164% utilisation, 2,100 um core; placement experiment at a 2,730 um core
-     - see full-5
-     - see full-5
-     - see full-5
-     - see full-5
+     - floorplan stopped at 164% utilisation, 2,100 um core; experiment placed at a 2,730 um core
+     - -4.166
+     - -2,366
+     - 0.028
+     - 0.099
      - not routed
-     - see full-5
+     - 2,564,927
 
 floorplan-1
 -----------
