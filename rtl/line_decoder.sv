@@ -496,7 +496,12 @@ module line_decoder
           end
         end
         PARSE_REMAINDER: begin
-          remainder_buffer_q[32 + 64*remainder_piece_q +: 64] <= bits;
+          // Select the piece with constant part-selects (see tile_store)
+          for (int piece = 0; piece < 4; piece++) begin
+            if (remainder_piece_q == 2'(piece)) begin
+              remainder_buffer_q[32 + 64*piece +: 64] <= bits;
+            end
+          end
           remainder_piece_q <= remainder_piece_q + 2'd1;
           if (remainder_left <= 8'd64) begin
             state_q <= PARSE_QUOTIENT;

@@ -164,7 +164,12 @@ module tile_decoder
       // Request and receive chunks of the old chain
       if (fetch_want && decoder_grant) begin
         fetch_outstanding_q <= 1'b1;
-        decode_old_chain[10*chain_count_q +: 10] <= fetch_address;
+        // Select the link with constant part-selects (see tile_store)
+        for (int link = 0; link < 9; link++) begin
+          if (chain_count_q == 4'(link)) begin
+            decode_old_chain[10*link +: 10] <= fetch_address;
+          end
+        end
         chain_count_q <= chain_count_q + 4'd1;
       end
       if (arriving) begin

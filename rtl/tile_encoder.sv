@@ -275,7 +275,12 @@ module tile_encoder
       if (payload_word_q == 3'd7) begin
         payload_q[501:448] <= pack_q[53:0];
       end else begin
-        payload_q[64*payload_word_q +: 64] <= pack_q[63:0];
+        // Select the word with constant part-selects (see tile_store)
+        for (int word = 0; word < 7; word++) begin
+          if (payload_word_q == 3'(word)) begin
+            payload_q[64*word +: 64] <= pack_q[63:0];
+          end
+        end
       end
     end
   end

@@ -118,8 +118,14 @@ module tile_store (
   always_comb begin
     commit_data = '0;
     commit_mask = '0;
-    commit_data[{commit_tile[4:0], 4'd0} +: 16] = commit_entry;
-    commit_mask[{commit_tile[4:0], 4'd0} +: 16] = 16'hFFFF;
+    // Select the slot with constant part-selects. Yosys writes a variable
+    // part-select write as a negative shift, which Verilator simulates wrongly.
+    for (int slot = 0; slot < 32; slot++) begin
+      if (commit_tile[4:0] == 5'(slot)) begin
+        commit_data[16 * slot +: 16] = commit_entry;
+        commit_mask[16 * slot +: 16] = 16'hFFFF;
+      end
+    end
   end
 
   // Select the access
