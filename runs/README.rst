@@ -78,3 +78,4 @@ Records
 - trial-3.rst: the first placement, long paths, and the checks seen to fail on bad inputs
 - full-4.rst: the first synthesis of the complete RTL and the size it needs
 - full-5.rst: the streamed line codec at 2,100 um and at 2,730 um
+- mutants-6.rst: the first mutants run past its baseline, and the cause of the baseline mismatch

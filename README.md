@@ -23,7 +23,7 @@ Open:
 - Near the low pool mark an identical redraw can still move one tile to truncated once; the redraw after it is stable (design review R8).
 - The watch-face batch of design review R6 takes 8,448 cycles a tile, because every glyph row waits for its own flash read.
 - The hold check of the display outputs at the fast corner (second review, case S1) has not been run.
-- The RTL as Yosys reads it does not behave as the source simulates: in the mutants check's baseline run every image check shows tiles of columns 1 to 14 blank, and only the two mbist_stuck runs pass. Resetting the 48 registers that Yosys read as asynchronous loads did not change it, and the cause is not yet found. A synthesized netlist is expected to show the same fault, so gate-level simulation and the mutants check cannot pass until it is fixed.
+- Mutants: the check now runs past its baseline (runs/mutants-6.rst, commit ef80654). The bench caught 17 of 30 mutants over all modules against a bar of 26, and passed the control-logic draw. The earlier baseline failure was Verilator mis-simulating the negative-offset part-selects that Yosys writes for variable part-select writes, and those writes are now constant part-selects.
 - Mutants and coverage are not in CI. The flow is not in CI, `signoff --early` has not been run on a placed database of the chip, and the floorplan check has not been run on one.
 - Scan, clock tree, routing, GDS and the full sign-off run are not started.
 
