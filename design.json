@@ -21,6 +21,7 @@
     "rtl/render_engine.sv",
     "rtl/reset_sync.sv",
     "rtl/scanout_decoder.sv",
+    "rtl/scanout_reader.sv",
     "rtl/sram_display_list.sv",
     "rtl/sram_line_buffer.sv",
     "rtl/sram_render_buffer.sv",
@@ -80,7 +81,7 @@
       "+test=batches +case=batches",
       "+test=display",
       "+test=mbist",
-      "+test=mbist_stuck +stuck_macro=3",
+      "+test=mbist_stuck",
       "+test=spi",
       "+test=watchface +case=watchface"
     ]

@@ -217,6 +217,8 @@ Flash protocol
 Flash reads use opcode 0xEB in SPI mode 0: 8 command bits on flash_io[0], 24
 address bits quad (6 clocks), mode byte 0x00 quad (2 clocks), 4 dummy clocks,
 then data quad with the most significant nibble first. flash_sck is clk_core/4.
+The chip drives only flash_io[0] during the command and releases all four lines
+from the first dummy clock until the end of the read.
 
 Display timing
 ==============

@@ -177,8 +177,10 @@ The model follows the RTL wherever the specification leaves a choice:
   between encode start and commit. The specification allows two (P = 2). The
   model uses one, and the case of two is fault 9.
 * A commit waits while the scanout holds its row, whatever the display enable
-  bit says. The scanout drops the lock at its next line boundary once the
-  display is disabled, and commits proceed from then on. The reading in which
+  bit says. In the model the scanout drops the lock at its next line boundary
+  once the display is disabled, and commits proceed from then on. The RTL
+  drops it earlier, once the reads in flight of the abandoned line have
+  returned. That earlier stop has not been model-checked. The reading in which
   commits ignore the lock as soon as the bit is cleared is fault 2, and it
   fails.
 * A half is held while its batch waits to join, while it is the current batch

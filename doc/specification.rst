@@ -73,7 +73,7 @@ Units and pipeline
      - clk_core
      - Line coding, truncation fallback, chunk allocation and commit
    * - Scanout decoder
-     - ``scanout_decoder``
+     - ``scanout_decoder``, ``scanout_reader``
      - clk_core
      - Decodes one display line ahead into the line buffer, holds the row lock
    * - Display timing
@@ -90,8 +90,27 @@ Units and pipeline
      - Test clock muxes, reset synchronizers, soft resets, pixel clock loss
 
 The datapath width is set by ``RENDER_PIXELS`` in ``granulite_pkg``. The design
-point is 2 pixels per cycle for the decoder, renderer and encoder. The scanout
-decoder reuses the line decoder at one pixel per cycle.
+point is 2 pixels per cycle for the decoder, renderer and encoder.
+
+The tile decoder does not hold whole chunks. It reads every chunk of the old
+chain as four quarters of 128 payload bits, one tile-store read each, into two
+quarter buffers, and asks for the next quarter in the cycle a buffer is
+emptied, which makes up to four reads per chunk. Once the last line is
+decoded, the quarters still unread are skipped and only the chain links are
+followed. With every read granted at once, a tile decodes in as many cycles as
+with whole-chunk reads.
+
+The scanout decoder does not use the line decoder. It decodes one pixel per
+cycle, or one channel per cycle in a Rice line, from two 64-bit readers
+(``scanout_reader``). One follows the line stream, and the other follows the
+Rice quotients, which start 15 x (kR + kG + kB) bits after the k fields. A
+reader reads its chunk again whenever fewer than 48 of its bits are left, and
+it stops at the end of the chain. The scanout holds no chunk payload, only the
+chunk and bit position of each tile of the locked row. It reads the directory
+entry of a tile when it decodes that tile on the first line of its row. The
+worst line (15 tiles of worst lossless data, with no read held back) takes
+1,130 of the 2,470 cycles of a display line. When the display is disabled, the
+scanout abandons its line, waits for the reads in flight and drops the lock.
 
 A tile passes through decode, render and encode using two render buffers of
 256x32 bits. Each buffer holds two tile slots of 128 words, two pixels a word.
@@ -122,6 +141,11 @@ by one full-tile fill at 2 pixels per cycle, the budget is as follows.
      - 10
    * - Total
      - 440 of 450
+
+The decode step is set by the 2-pixel output, not by the tile store. The tile
+decoder's quarter reads and the scanout's refill reads take more tile-store
+cycles than whole-chunk reads, and because the scanout is served first, they
+can hold back an encoder or decoder request by a cycle.
 
 The renderer clip-tests only the commands in its tile row's range, through a
 short queue ahead of drawing, so rejected commands overlap the drawing. The
@@ -338,7 +362,10 @@ error bit is set.
        the pixel-clock-lost status.
 
 Note that the SPI domain is reset only by the pad. With test_mode high every
-domain reset comes straight from rst_n and the soft resets are masked.
+domain reset comes straight from rst_n and the soft resets are masked. The
+clock muxes then put the pixel domain on clk_core and the clock gates are
+enabled through their test pins, so disp_pclk and flash_sck follow clk_core
+even while rst_n is low.
 
 Memory BIST
 ===========
@@ -348,9 +375,8 @@ ports at clk_core. The six elements are up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0) and up(r0) over addresses 0 to 1023, 10 x 1,024 =
 10,240 operations. Smaller macros idle past their depth. With the element
 changes and the collar pipeline the March takes fewer than 10,400 cycles. A run
-started while the display scans first waits for the scanout to finish its line
-and drop its row lock (at most about 400 cycles), so a run takes at most about
-10,800 of the 11,000 allowed cycles. BIST_CYCLES counts from the start write to
+started while the display scans first waits for the scanout to abandon its line,
+take the reads in flight and drop its row lock, which takes a few cycles. BIST_CYCLES counts from the start write to
 done, and the testbench prints it as ``FIGURE mbist_cycles N``.
 
 Each collar compares the macro's functional capture register, so no logic is

@@ -164,14 +164,16 @@ def build_draw():
 STRIPE_BACK, STRIPE_FORE = 0x3967, 0xBD77
 
 
-def stripe_screen(stripes, extra_rows=()):
-    words = gm.fill(0, 0, 239, 239, STRIPE_BACK)
+def stripe_screen(stripes, extra_rows=(), rows=15):
+    bottom = 16 * rows - 1
+    words = gm.fill(0, 0, 239, bottom, STRIPE_BACK)
     for column in range(15):
         for first, last in stripes:
-            words += gm.fill(16 * column + first, 0, 16 * column + last, 239, STRIPE_FORE)
+            words += gm.fill(16 * column + first, 0, 16 * column + last, bottom, STRIPE_FORE)
     for row, stripe, color in extra_rows:
-        for column in range(15):
-            words += gm.fill(16 * column + stripe, 16 * row, 16 * column + stripe, 16 * row + 15, color)
+        if row < rows:
+            for column in range(15):
+                words += gm.fill(16 * column + stripe, 16 * row, 16 * column + stripe, 16 * row + 15, color)
     return words
 
 
@@ -181,37 +183,40 @@ def build_pool():
 
     # 7 runs a line, 5 chunks a tile lossless (about 1.8:1). Rows 13 and 14 get 9 and 8 runs,
     # so their truncated tiles reach levels 3 and 2.
-    costly = stripe_screen([(2, 3), (6, 7), (10, 12)], [(13, 11, STRIPE_BACK), (14, 15, STRIPE_FORE)])
-    batches += split_batches(costly)
+    stripes = [(2, 3), (6, 7), (10, 12)]
+    extra_rows = [(13, 11, STRIPE_BACK), (14, 15, STRIPE_FORE)]
+    batches += split_batches(stripe_screen(stripes, extra_rows))
 
-    # redraw the same screen twice
-    batches += split_batches(costly)
-    batches += split_batches(costly)
+    # Redraw rows 0 to 2 of the same screen twice. Tile 0 is the one that the first redraw
+    # moves, and the other rows would only be rebuilt unchanged.
+    batches += split_batches(stripe_screen(stripes, extra_rows, rows=3))
+    batches += split_batches(stripe_screen(stripes, extra_rows, rows=3))
     return batches, Flash(), []
 
 
 def build_batches():
+    # Batches stay in tile rows 0 to 3, so that the testbench compares 64 lines.
     # batch 0: background
-    words = gm.fill(0, 0, 239, 239, 0x7BEF)
+    words = gm.fill(0, 0, 239, 63, 0x7BEF)
     for i in range(20):
-        x, y = (i * 53) % 200, (i * 29) % 200
+        x, y = (i * 53) % 200, (i * 29) % 38
         words += gm.fill(x, y, x + 30, y + 25, (i * 4099 + 0x18E3) & 0xFFFF)
     batches = [words]
 
-    # batch 1 darkens the whole screen, batch 2 is kicked while it renders
-    batches.append(gm.blend(0, 0, 239, 239, 0x0000, 16))
+    # batch 1 darkens rows 0 to 3, batch 2 is kicked while it renders
+    batches.append(gm.blend(0, 0, 239, 63, 0x0000, 16))
     words = []
     for tile in (10, 25, 40):
         words += gm.blend(*tile_box(tile), 0xFFFF, 16)
     batches.append(words)
 
-    # batch 3 ends with row 14, batch 4 hits the same row from its first word
+    # batch 3 ends with row 3, batch 4 hits the same row from its first word
     words = []
-    for row in range(14):
+    for row in range(3):
         words += gm.fill(*tile_box(16 * row), 0xF800 + row)
-    words += gm.fill(0, 224, 79, 239, 0x07E0)
+    words += gm.fill(0, 48, 79, 63, 0x07E0)
     batches.append(words)
-    batches.append(gm.fill(40, 228, 127, 235, 0x001F))
+    batches.append(gm.fill(40, 52, 127, 59, 0x001F))
     return batches, Flash(), []
 
 

@@ -1,8 +1,7 @@
 // Line decoder
 module line_decoder
 #(
-  parameter int PIXELS = 2,
-  parameter bit LINE_INPUT = 1'b0
+  parameter int PIXELS = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -10,7 +9,6 @@ module line_decoder
   input  logic                 truncated,
   input  logic [4:0]           line_count,
 
-  input  logic [257:0]         line_bits,
   input  logic [63:0]          piece_data,
   input  logic [6:0]           piece_length,
   input  logic                 piece_valid,
@@ -34,54 +32,6 @@ module line_decoder
     PARSE_QUOTIENT
   } parse_state_t;
 
-  // Select the source of pieces
-  logic [63:0] source_data;
-  logic [6:0]  source_length;
-  logic        source_valid;
-
-  if (LINE_INPUT) begin : g_line_source
-    logic [63:0] slice_q;
-    logic        slice_valid_q;
-    logic [2:0]  line_piece_q;
-
-    // Register each slice so the caller's line shifter ends at a flop
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slice_valid_q <= 1'b0;
-        line_piece_q <= 3'd0;
-      end else if (start) begin
-        slice_valid_q <= 1'b0;
-        line_piece_q <= 3'd0;
-      end else if (!slice_valid_q || piece_ready) begin
-        slice_valid_q <= 1'b1;
-        if (line_piece_q != 3'd7) begin
-          line_piece_q <= line_piece_q + 3'd1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!slice_valid_q || piece_ready) begin
-        case (line_piece_q)
-          3'd0: slice_q <= line_bits[63:0];
-          3'd1: slice_q <= line_bits[127:64];
-          3'd2: slice_q <= line_bits[191:128];
-          3'd3: slice_q <= line_bits[255:192];
-          3'd4: slice_q <= {62'd0, line_bits[257:256]};
-          default: slice_q <= 64'd0;
-        endcase
-      end
-    end
-
-    assign source_data = slice_q;
-    assign source_length = 7'd64;
-    assign source_valid = slice_valid_q;
-  end else begin : g_piece_source
-    assign source_data = piece_data;
-    assign source_length = piece_length;
-    assign source_valid = piece_valid;
-  end
-
   // Hold the bit window
   logic [191:0] window_q;
   logic [7:0]   level_q;
@@ -92,10 +42,10 @@ module line_decoder
   logic [6:0]   take;
   logic [63:0]  bits;
 
-  assign refill = running_q && source_valid && level_q <= 8'd128;
+  assign refill = running_q && piece_valid && level_q <= 8'd128;
   assign piece_ready = refill;
-  assign filled = refill ? window_q | (192'(source_data) << level_q) : window_q;
-  assign filled_level = level_q + (refill ? 8'(source_length) : 8'd0);
+  assign filled = refill ? window_q | (192'(piece_data) << level_q) : window_q;
+  assign filled_level = level_q + (refill ? 8'(piece_length) : 8'd0);
   assign bits = window_q[63:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,7 +76,7 @@ module line_decoder
   logic [4:0]   run_left_q;
   logic [15:0]  run_value_q;
   logic [1:0]   remainder_piece_q;
-  logic [287:0] remainder_buffer_q;
+  logic [239:0] remainder_buffer_q;
   logic [1:0]   partial_count_q;
   logic [11:0]  partial_q;
   logic [5:0]   carry_q;
@@ -496,11 +446,14 @@ module line_decoder
           end
         end
         PARSE_REMAINDER: begin
-          // Select the piece with constant part-selects (see tile_store)
-          for (int piece = 0; piece < 4; piece++) begin
+          // Select the piece with constant part-selects (see tile_store), and keep only the 240 bits that 15 pixels of 16 remainder bits can fill
+          for (int piece = 0; piece < 3; piece++) begin
             if (remainder_piece_q == 2'(piece)) begin
               remainder_buffer_q[32 + 64*piece +: 64] <= bits;
             end
+          end
+          if (remainder_piece_q == 2'd3) begin
+            remainder_buffer_q[239:224] <= bits[15:0];
           end
           remainder_piece_q <= remainder_piece_q + 2'd1;
           if (remainder_left <= 8'd64) begin

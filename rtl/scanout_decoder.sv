@@ -41,16 +41,18 @@ module scanout_decoder
   typedef enum logic [3:0] {
     IDLE,
     WAIT_LINE,
-    DIRECTORY_REQUEST,
-    DIRECTORY_WAIT,
     TILE_START,
-    FIRST_REQUEST,
-    FIRST_WAIT,
-    SECOND_REQUEST,
-    SECOND_WAIT,
-    LINE_DECODE,
+    ENTRY_REQUEST,
+    ENTRY_WAIT,
+    TILE_LOAD,
+    HEADER,
+    FIRST,
+    LINK,
+    BODY,
+    QUOTIENT,
     BLANK,
-    TILE_END
+    TILE_END,
+    DRAIN
   } state_t;
 
   // Synchronise the pixel-side toggles
@@ -79,7 +81,7 @@ module scanout_decoder
   assign frame_start = toggles_synced[0] != toggles_previous_q[0];
   assign line_done_pix = toggles_synced[1] != toggles_previous_q[1];
 
-  // Row state of the locked row
+  // Row state of the locked row, rotated one place after every tile so that the current tile is at the head
   logic [9:0]   tile_chunk_q [15];
   logic [8:0]   tile_position_q [15];
   logic [1:0]   tile_mode_q [15];
@@ -90,83 +92,329 @@ module scanout_decoder
   logic [7:0]   line_q;
   logic [1:0]   lines_ahead_q;
   logic [3:0]   column_q;
-  logic [1:0]   directory_reads_q;
-  logic [511:0] first_chunk_q;
-  logic [501:0] second_payload_q;
   logic [3:0]   pixel_pairs_q;
-  logic         first_loaded_q;
 
   logic [3:0]   row;
-  logic [7:0]   tile_index;
   logic [7:0]   row_first_tile;
+  logic [7:0]   tile_index;
   logic [9:0]   current_chunk;
   logic [8:0]   current_position;
   logic [1:0]   current_mode;
-  logic [9:0]   advanced_position;
 
   assign row = line_q[7:4];
   assign row_first_tile = 8'(row) * 8'd15;
   assign tile_index = row_first_tile + 8'(column_q);
-  assign current_chunk = tile_chunk_q[column_q];
-  assign current_position = tile_position_q[column_q];
-  assign current_mode = tile_mode_q[column_q];
+  assign current_chunk = tile_chunk_q[0];
+  assign current_position = tile_position_q[0];
+  assign current_mode = tile_mode_q[0];
+
+  // Bit readers for the line stream and the Rice quotients
+  logic         stream_load;
+  logic         stream_enable;
+  logic         stream_request;
+  logic [9:0]   stream_chunk;
+  logic [8:0]   stream_offset;
+  logic         stream_grant;
+  logic         stream_arrive;
+  logic [5:0]   stream_consume;
+  logic [63:0]  stream_bits;
+  logic         stream_ready;
+  logic [9:0]   stream_position_chunk;
+  logic [8:0]   stream_position_offset;
+
+  logic         quotient_load;
+  logic         quotient_enable;
+  logic         quotient_request;
+  logic [9:0]   quotient_chunk;
+  logic [8:0]   quotient_offset;
+  logic         quotient_grant;
+  logic         quotient_arrive;
+  logic [5:0]   quotient_consume;
+  logic [63:0]  quotient_bits;
+  logic         quotient_ready;
+  logic [9:0]   quotient_position_chunk;
+  logic [8:0]   quotient_position_offset;
+  logic [7:0]   quotient_skip;
+
+  logic [63:0]  fetched;
+  logic [3:0]   stream_owner_q;
+  logic [3:0]   quotient_owner_q;
+  logic [3:0]   directory_owner_q;
+
+  scanout_reader #(
+    .WIDTH(64)
+  ) u_stream_reader (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .load            (stream_load),
+    .load_chunk      (current_chunk),
+    .load_offset     (current_position),
+    .load_skip       (8'd0),
+    .enable          (stream_enable),
+    .request         (stream_request),
+    .chunk           (stream_chunk),
+    .offset          (stream_offset),
+    .grant           (stream_grant),
+    .arrive          (stream_arrive),
+    .fetched         (fetched),
+    .next_chunk      (read_data[9:0]),
+    .consume         (stream_consume),
+    .window          (stream_bits),
+    .ready           (stream_ready),
+    .position_chunk  (stream_position_chunk),
+    .position_offset (stream_position_offset)
+  );
+
+  scanout_reader #(
+    .WIDTH(64)
+  ) u_quotient_reader (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .load            (quotient_load),
+    .load_chunk      (stream_position_chunk),
+    .load_offset     (stream_position_offset),
+    .load_skip       (quotient_skip),
+    .enable          (quotient_enable),
+    .request         (quotient_request),
+    .chunk           (quotient_chunk),
+    .offset          (quotient_offset),
+    .grant           (quotient_grant),
+    .arrive          (quotient_arrive),
+    .fetched         (fetched),
+    .next_chunk      (read_data[9:0]),
+    .consume         (quotient_consume),
+    .window          (quotient_bits),
+    .ready           (quotient_ready),
+    .position_chunk  (quotient_position_chunk),
+    .position_offset (quotient_position_offset)
+  );
 
   // Tile store read requests
+  logic directory_request;
+
+  assign directory_request = state_q == ENTRY_REQUEST;
+  assign scanout_request = directory_request || stream_request || quotient_request;
+  assign stream_grant = scanout_grant && !directory_request && stream_request;
+  assign quotient_grant = scanout_grant && !directory_request && !stream_request && quotient_request;
+
   always_comb begin
-    scanout_request = 1'b0;
-    scanout_chunk = current_chunk;
+    if (directory_request) begin
+      scanout_chunk = {7'd0, tile_index[7:5]};
+    end else if (stream_request) begin
+      scanout_chunk = stream_chunk;
+    end else begin
+      scanout_chunk = quotient_chunk;
+    end
+  end
+
+  // Follow each read to its owner through the fixed latency
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_owner_q <= 4'd0;
+      quotient_owner_q <= 4'd0;
+      directory_owner_q <= 4'd0;
+    end else begin
+      stream_owner_q <= {stream_owner_q[2:0], stream_grant};
+      quotient_owner_q <= {quotient_owner_q[2:0], quotient_grant};
+      directory_owner_q <= {directory_owner_q[2:0], directory_request && scanout_grant};
+    end
+  end
+
+  assign stream_arrive = scanout_read_valid && stream_owner_q[3];
+  assign quotient_arrive = scanout_read_valid && quotient_owner_q[3];
+
+  // Cut the owner's bits out of the payload
+  always_comb begin
+    logic [8:0] owner_offset;
+    owner_offset = stream_owner_q[3] ? stream_offset : quotient_offset;
+    fetched = 64'(read_data[511:10] >> owner_offset);
+  end
+
+  // Line parameters
+  logic [1:0]  line_mode_q;
+  logic [1:0]  truncation_q;
+  logic [8:0]  fields_q;
+  logic [3:0]  pixel_q;
+  logic [1:0]  channel_q;
+  logic [3:0]  run_left_q;
+  logic [15:0] run_value_q;
+  logic [6:0]  carry_q;
+  logic [5:0]  previous_q [3];
+
+  logic [1:0]  head_truncation;
+  logic [2:0]  head_size;
+  logic [4:0]  width;
+  logic [15:0] width_mask;
+  logic [2:0]  channel_bits [3];
+  logic [5:0]  channel_mask [3];
+  logic [2:0]  field_width [3];
+  logic [4:0]  field_offset [3];
+  logic [4:0]  field_sum;
+
+  assign head_truncation = current_mode == 2'd2 ? stream_bits[3:2] : 2'd0;
+  assign head_size = current_mode == 2'd2 ? 3'd4 : 3'd2;
+  assign width = 5'd16 - 5'(truncation_q) * 5'd3;
+  assign width_mask = 16'((17'd1 << width) - 17'd1);
+
+  always_comb begin
+    channel_bits[0] = 3'(5 - truncation_q);
+    channel_bits[1] = 3'(6 - truncation_q);
+    channel_bits[2] = 3'(5 - truncation_q);
+    for (int c = 0; c < 3; c++) begin
+      channel_mask[c] = 6'((7'd1 << channel_bits[c]) - 7'd1);
+      field_width[c] = fields_q[3*c +: 3];
+    end
+    field_offset[0] = 5'd0;
+    field_offset[1] = 5'(field_width[0]);
+    field_offset[2] = 5'(field_width[0]) + 5'(field_width[1]);
+    field_sum = field_offset[2] + 5'(field_width[2]);
+  end
+
+  // Find the end of the next unary code
+  logic       zero_found;
+  logic [4:0] zero_index;
+
+  always_comb begin
+    zero_found = 1'b0;
+    zero_index = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (!quotient_bits[i]) begin
+        zero_found = 1'b1;
+        zero_index = 5'(i);
+      end
+    end
+  end
+
+  // Work out the channel differences of a delta pixel and of a Rice channel
+  logic [5:0] delta_part [3];
+  logic [5:0] delta_difference [3];
+  logic [6:0] rice_quotient;
+  logic [5:0] rice_remainder;
+  logic [6:0] rice_zig;
+  logic [5:0] rice_difference;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      delta_part[c] = 6'(stream_bits >> field_offset[c]) & 6'((7'd1 << field_width[c]) - 7'd1);
+      delta_difference[c] = delta_part[c];
+      for (int b = 1; b < 6; b++) begin
+        if (3'(b) >= field_width[c] && field_width[c] != 3'd0) begin
+          delta_difference[c][b] = delta_part[c][field_width[c] - 3'd1];
+        end
+      end
+    end
+    rice_quotient = carry_q + 7'(zero_index);
+    rice_remainder = 6'(stream_bits >> field_offset[channel_q]) & 6'((7'd1 << field_width[channel_q]) - 7'd1);
+    rice_zig = 7'(rice_quotient << field_width[channel_q]) | 7'(rice_remainder);
+    rice_difference = rice_zig[0] ? ~rice_zig[6:1] : rice_zig[6:1];
+  end
+
+  // Decode one pixel or one Rice channel a step
+  logic        step;
+  logic        emit;
+  logic [15:0] value;
+  logic [5:0]  channel_next [3];
+  logic        value_absolute;
+
+  always_comb begin
+    step = 1'b0;
+    emit = 1'b0;
+    value = 16'(stream_bits) & width_mask;
+    value_absolute = 1'b1;
+    stream_consume = 6'd0;
+    quotient_consume = 6'd0;
+    for (int c = 0; c < 3; c++) begin
+      channel_next[c] = previous_q[c];
+    end
     case (state_q)
-      DIRECTORY_REQUEST: begin
-        scanout_request = 1'b1;
-        scanout_chunk = {7'd0, directory_reads_q == 2'd0 ? row_first_tile[7:5] : 3'(row_first_tile[7:5] + 3'd1)};
+      HEADER: begin
+        step = stream_ready;
+        stream_consume = step ? 6'(head_size) : 6'd0;
       end
-      FIRST_REQUEST: begin
-        scanout_request = 1'b1;
+      FIRST: begin
+        step = stream_ready;
+        emit = step;
+        stream_consume = step ? 6'(width) + 6'd9 : 6'd0;
       end
-      SECOND_REQUEST: begin
-        scanout_request = 1'b1;
-        scanout_chunk = first_chunk_q[9:0];
+      BODY: begin
+        case (line_mode_q)
+          2'd1: begin
+            step = stream_ready || run_left_q != 4'd0;
+            if (run_left_q != 4'd0) begin
+              value = run_value_q;
+            end else begin
+              value = 16'(stream_bits >> 4) & width_mask;
+              stream_consume = step ? 6'(width) + 6'd4 : 6'd0;
+            end
+          end
+          2'd2: begin
+            step = stream_ready;
+            value_absolute = 1'b0;
+            stream_consume = step ? 6'(field_sum) : 6'd0;
+            for (int c = 0; c < 3; c++) begin
+              channel_next[c] = (previous_q[c] + delta_difference[c]) & channel_mask[c];
+            end
+          end
+          default: begin
+            step = stream_ready;
+            stream_consume = step ? 6'(width) : 6'd0;
+          end
+        endcase
+        emit = step;
+      end
+      QUOTIENT: begin
+        step = stream_ready && quotient_ready;
+        value_absolute = 1'b0;
+        if (step) begin
+          quotient_consume = zero_found ? 6'(zero_index) + 6'd1 : 6'd32;
+        end
+        if (step && zero_found) begin
+          for (int c = 0; c < 3; c++) begin
+            if (channel_q == 2'(c)) begin
+              channel_next[c] = (previous_q[c] + rice_difference) & channel_mask[c];
+            end
+          end
+          if (channel_q == 2'd2) begin
+            emit = 1'b1;
+            stream_consume = 6'(field_sum);
+          end
+        end
       end
       default: begin
       end
     endcase
+    if (value_absolute) begin
+      channel_next[0] = 6'(value >> (5'(channel_bits[1]) + 5'(channel_bits[2]))) & channel_mask[0];
+      channel_next[1] = 6'(value >> channel_bits[2]) & channel_mask[1];
+      channel_next[2] = 6'(value) & channel_mask[2];
+    end
   end
 
-  // Line decoder at one pixel per cycle
-  logic         line_start;
-  logic         pixel_valid;
-  logic [3:0]   pixel_x;
-  logic [15:0]  pixel_data;
-  logic         line_done;
-  logic [8:0]   line_length;
-  logic [1003:0] window;
+  assign stream_load = state_q == TILE_LOAD && current_mode != 2'd0;
+  assign stream_enable = state_q == HEADER || state_q == FIRST || state_q == LINK || state_q == BODY || state_q == QUOTIENT;
+  assign quotient_load = state_q == LINK;
+  assign quotient_enable = state_q == QUOTIENT;
+  assign quotient_skip = 8'(field_sum) * 8'd15;
 
-  assign window = {second_payload_q, first_chunk_q[511:10]};
-  assign line_start = state_q == TILE_START && current_mode != 2'd0 && first_loaded_q;
-  assign advanced_position = 10'(current_position) + 10'(line_length);
+  // Register each pixel for the line buffer
+  logic        pixel_valid_q;
+  logic [3:0]  pixel_x_q;
+  logic [15:0] pixel_data_q;
 
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid_q <= 1'b0;
+    end else begin
+      pixel_valid_q <= emit;
+    end
+  end
 
-  line_decoder #(
-    .PIXELS     (1),
-    .LINE_INPUT (1'b1)
-  ) u_line_decoder (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .start        (line_start),
-    .truncated    (current_mode == 2'd2),
-    .line_count   (5'd1),
-    .line_bits    (258'(window >> current_position)),
-    .piece_data   (64'd0),
-    .piece_length (7'd0),
-    .piece_valid  (1'b0),
-    .piece_ready  (),
-    .pixel_valid  (pixel_valid),
-    .pixel_x      (pixel_x),
-    .pixel_y      (),
-    .pixel_data   (pixel_data),
-    .done         (line_done),
-    .line_length  (line_length)
-  );
+  always_ff @(posedge clk_core) begin
+    if (emit) begin
+      pixel_x_q <= pixel_q;
+      pixel_data_q <= {5'(channel_next[0] << truncation_q), 6'(channel_next[1] << truncation_q), 5'(channel_next[2] << truncation_q)};
+    end
+  end
 
   // Line buffer port A writes
   logic [15:0]  even_pixel_q;
@@ -175,40 +423,112 @@ module scanout_decoder
   logic [31:0]  linebuf_write_data;
 
   always_ff @(posedge clk_core) begin
-    if (pixel_valid) begin
-      even_pixel_q <= pixel_data;
+    if (pixel_valid_q) begin
+      even_pixel_q <= pixel_data_q;
     end
   end
 
   always_comb begin
     linebuf_write = 1'b0;
-    linebuf_write_address = {line_q[0], 7'(column_q * 8 + 4'(pixel_x[3:1]))};
-    linebuf_write_data = {pixel_data, even_pixel_q};
+    linebuf_write_address = {line_q[0], 7'(column_q * 8 + 4'(pixel_x_q[3:1]))};
+    linebuf_write_data = {pixel_data_q, even_pixel_q};
     if (state_q == BLANK) begin
       linebuf_write = 1'b1;
       linebuf_write_address = {line_q[0], 7'(column_q * 8 + 4'(pixel_pairs_q[2:0]))};
       linebuf_write_data = 32'd0;
-    end else if (pixel_valid && pixel_x[0]) begin
+    end else if (pixel_valid_q && pixel_x_q[0]) begin
       linebuf_write = 1'b1;
     end
   end
 
-  // Scan lines of the frame
+  // Step through the line of a tile
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      first_chunk_q <= '0;
+      line_mode_q <= 2'd0;
+      truncation_q <= 2'd0;
+      fields_q <= 9'd0;
+      pixel_q <= 4'd0;
+      channel_q <= 2'd0;
+      run_left_q <= 4'd0;
+      run_value_q <= 16'd0;
+      carry_q <= 7'd0;
+      for (int c = 0; c < 3; c++) begin
+        previous_q[c] <= 6'd0;
+      end
+    end else begin
+      if (emit) begin
+        pixel_q <= pixel_q + 4'd1;
+      end
+      if (step) begin
+        for (int c = 0; c < 3; c++) begin
+          previous_q[c] <= channel_next[c];
+        end
+      end
+      case (state_q)
+        TILE_LOAD: begin
+          pixel_q <= 4'd0;
+          channel_q <= 2'd0;
+          run_left_q <= 4'd0;
+          carry_q <= 7'd0;
+        end
+        HEADER: begin
+          if (step) begin
+            line_mode_q <= stream_bits[1:0];
+            truncation_q <= head_truncation;
+          end
+        end
+        FIRST: begin
+          if (step) begin
+            fields_q <= 9'(stream_bits >> width);
+          end
+        end
+        BODY: begin
+          if (step && line_mode_q == 2'd1) begin
+            if (run_left_q != 4'd0) begin
+              run_left_q <= run_left_q - 4'd1;
+            end else begin
+              run_left_q <= stream_bits[3:0];
+              run_value_q <= value;
+            end
+          end
+        end
+        QUOTIENT: begin
+          if (step) begin
+            if (zero_found) begin
+              carry_q <= 7'd0;
+              channel_q <= channel_q == 2'd2 ? 2'd0 : channel_q + 2'd1;
+            end else begin
+              carry_q <= carry_q + 7'd32;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Scan lines of the frame
+  logic reads_quiet;
+
+  assign reads_quiet = stream_owner_q == 4'd0 && quotient_owner_q == 4'd0 && directory_owner_q == 4'd0;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       scan_locked_row <= '0;
-      second_payload_q <= '0;
       state_q <= IDLE;
       enabled_q <= 1'b0;
       restart_q <= 1'b0;
       line_q <= 8'd0;
       lines_ahead_q <= 2'd0;
       column_q <= 4'd0;
-      directory_reads_q <= 2'd0;
-      first_loaded_q <= 1'b0;
       pixel_pairs_q <= 4'd0;
       scan_row_locked <= 1'b0;
+      for (int c = 0; c < 15; c++) begin
+        tile_chunk_q[c] <= 10'd0;
+        tile_position_q[c] <= 9'd0;
+        tile_mode_q[c] <= 2'd0;
+      end
     end else begin
       enabled_q <= display_enable;
       if (frame_start && display_enable) begin
@@ -230,89 +550,59 @@ module scanout_decoder
         end
         WAIT_LINE: begin
           if (!enabled_q || restart_q) begin
-            state_q <= IDLE;
+            state_q <= DRAIN;
           end else if (line_q < 8'd240 && (lines_ahead_q < 2'd2 || (lines_ahead_q == 2'd2 && line_done_pix))) begin
             column_q <= 4'd0;
+            state_q <= TILE_START;
             if (line_q[3:0] == 4'd0) begin
-              directory_reads_q <= 2'd0;
               scan_row_locked <= 1'b1;
               scan_locked_row <= row;
-              state_q <= DIRECTORY_REQUEST;
-            end else begin
-              state_q <= TILE_START;
-            end
-          end
-        end
-        DIRECTORY_REQUEST: begin
-          if (scanout_grant) begin
-            state_q <= DIRECTORY_WAIT;
-          end
-        end
-        DIRECTORY_WAIT: begin
-          if (scanout_read_valid) begin
-            for (int c = 0; c < 15; c++) begin
-              if (3'((row_first_tile + 8'(c)) >> 5) == 3'(row_first_tile[7:5] + 3'(directory_reads_q))) begin
-                tile_chunk_q[c] <= 10'(read_data >> {(row_first_tile[4:0] + 5'(c)), 4'd0});
-                tile_mode_q[c] <= 2'(read_data >> {(row_first_tile[4:0] + 5'(c)), 4'd14});
-                tile_position_q[c] <= 9'd0;
-              end
-            end
-            directory_reads_q <= directory_reads_q + 2'd1;
-            if (directory_reads_q == 2'd0 && 8'(row_first_tile[4:0]) + 8'd14 >= 8'd32) begin
-              state_q <= DIRECTORY_REQUEST;
-            end else begin
-              state_q <= TILE_START;
             end
           end
         end
         TILE_START: begin
+          state_q <= line_q[3:0] == 4'd0 ? ENTRY_REQUEST : TILE_LOAD;
+        end
+        ENTRY_REQUEST: begin
+          if (scanout_grant) begin
+            state_q <= ENTRY_WAIT;
+          end
+        end
+        ENTRY_WAIT: begin
+          // Read the directory entry of each tile on the first line of its row
+          if (scanout_read_valid && directory_owner_q[3]) begin
+            tile_chunk_q[0] <= 10'(read_data >> {tile_index[4:0], 4'd0});
+            tile_mode_q[0] <= 2'(read_data >> {tile_index[4:0], 4'd14});
+            tile_position_q[0] <= 9'd0;
+            state_q <= TILE_LOAD;
+          end
+        end
+        TILE_LOAD: begin
           pixel_pairs_q <= 4'd0;
-          if (current_mode == 2'd0) begin
-            state_q <= BLANK;
-          end else if (line_start) begin
-            state_q <= LINE_DECODE;
-          end else begin
-            state_q <= FIRST_REQUEST;
+          state_q <= current_mode == 2'd0 ? BLANK : HEADER;
+        end
+        HEADER: begin
+          if (step) begin
+            state_q <= stream_bits[1] ? FIRST : BODY;
           end
         end
-        FIRST_REQUEST: begin
-          if (scanout_grant) begin
-            state_q <= FIRST_WAIT;
+        FIRST: begin
+          if (step) begin
+            state_q <= line_mode_q == 2'd3 ? LINK : BODY;
           end
         end
-        FIRST_WAIT: begin
-          if (scanout_read_valid) begin
-            first_chunk_q <= read_data;
-            if (current_position > 9'd244 && read_data[9:0] != 10'd0) begin
-              state_q <= SECOND_REQUEST;
-            end else begin
-              first_loaded_q <= 1'b1;
-              state_q <= TILE_START;
-            end
-          end
+        LINK: begin
+          state_q <= QUOTIENT;
         end
-        SECOND_REQUEST: begin
-          if (scanout_grant) begin
-            state_q <= SECOND_WAIT;
-          end
-        end
-        SECOND_WAIT: begin
-          if (scanout_read_valid) begin
-            second_payload_q <= read_data[511:10];
-            first_loaded_q <= 1'b1;
-            state_q <= TILE_START;
-          end
-        end
-        LINE_DECODE: begin
-          first_loaded_q <= 1'b0;
-          if (line_done) begin
-            if (advanced_position >= 10'd502) begin
-              tile_position_q[column_q] <= 9'(advanced_position - 10'd502);
-              tile_chunk_q[column_q] <= first_chunk_q[9:0];
-            end else begin
-              tile_position_q[column_q] <= 9'(advanced_position);
-            end
+        BODY, QUOTIENT: begin
+          if (emit && pixel_q == 4'd15) begin
             state_q <= TILE_END;
+          end
+        end
+        DRAIN: begin
+          // Stop only once the reads in flight have landed
+          if (reads_quiet) begin
+            state_q <= IDLE;
           end
         end
         BLANK: begin
@@ -322,6 +612,24 @@ module scanout_decoder
           end
         end
         default: begin
+          for (int c = 0; c < 14; c++) begin
+            tile_chunk_q[c] <= tile_chunk_q[c+1];
+            tile_position_q[c] <= tile_position_q[c+1];
+            tile_mode_q[c] <= tile_mode_q[c+1];
+          end
+          tile_mode_q[14] <= current_mode;
+          tile_chunk_q[14] <= current_chunk;
+          tile_position_q[14] <= current_position;
+          // Keep the stream position of the tile for its next line
+          if (current_mode != 2'd0) begin
+            if (line_mode_q == 2'd3) begin
+              tile_chunk_q[14] <= quotient_position_chunk;
+              tile_position_q[14] <= quotient_position_offset;
+            end else begin
+              tile_chunk_q[14] <= stream_position_chunk;
+              tile_position_q[14] <= stream_position_offset;
+            end
+          end
           if (column_q != 4'd14) begin
             column_q <= column_q + 4'd1;
             state_q <= TILE_START;
@@ -335,6 +643,11 @@ module scanout_decoder
           end
         end
       endcase
+
+      // Give up the line at once when the display is disabled
+      if (!enabled_q && state_q != IDLE && state_q != WAIT_LINE && state_q != DRAIN) begin
+        state_q <= DRAIN;
+      end
     end
   end
 

@@ -79,15 +79,16 @@ module flash_model (
       address = 24'h0;
       mode = 8'h00;
 
-      // shift the command on io[0] with hold and write protect high
+      // Shift the command on io[0] with hold and write protect high. io[1] is the flash
+      // output in single-bit mode, so the chip must leave it to the pullup.
       for (int i = 0; i < 8 && !aborted; i++) begin
         @(posedge sck or posedge cs_n);
         if (cs_n) begin
           aborted = 1'b1;
         end else begin
           command = {command[6:0], io[0]};
-          if (io[3:2] !== 2'b11)
-            error($sformatf("io[3:2] %b during the command, expected 11", io[3:2]));
+          if (io[3:1] !== 3'b111)
+            error($sformatf("io[3:1] %b during the command, expected 111", io[3:1]));
         end
       end
 
@@ -102,9 +103,13 @@ module flash_model (
         if (cs_n) aborted = 1'b1;
         else mode = {mode[3:0], io};
       end
+
+      // the chip releases every line for the dummy clocks
       for (int i = 0; i < 4 && !aborted; i++) begin
         @(posedge sck or posedge cs_n);
         if (cs_n) aborted = 1'b1;
+        else if (io !== 4'hF)
+          error($sformatf("io %b in dummy clock %0d, expected released", io, i));
       end
 
       if (aborted) begin

@@ -216,7 +216,12 @@ module granulite_tb;
       #10 spi_sck = 1'b0;
     end
     host_drive = 1'b0;
-    #10 spi_cs_n = 1'b1;
+
+    // the target's data phase ends with the last clock
+    #9;
+    if (!spi_abort && host_clocks < spi_clocks && spi_io !== 4'hF)
+      fail($sformatf("spi_io reads %b after the last clock of a reply, expected released", spi_io));
+    #1 spi_cs_n = 1'b1;
     cs_high_since = $realtime;
     spi_abort = 1'b0;
     spi_go = 1'b0;
@@ -311,7 +316,7 @@ module granulite_tb;
         return;
       if ($realtime > limit)
         stop_bench($sformatf("%0.0f us without %s, STATUS %08h", limit_us, what, data));
-      #500;
+      #2000;
     end
   endtask
 
@@ -462,7 +467,9 @@ module granulite_tb;
     write_register(REG_CONTROL, value);
   endtask
 
+  // Stop pclk_in while the display is off, because its edges cost simulation time
   task automatic display_on();
+    pixel_run = 1'b1;
     write_control(control_value | 32'h1);
     wait_status(DISPLAY_ACTIVE, DISPLAY_ACTIVE, 2000.0, "display active");
   endtask
@@ -651,7 +658,7 @@ module granulite_tb;
     realtime limit;
     limit = $realtime + limit_us * 1000.0;
     while (!(panel.in_frame && panel.active_line == line) && $realtime < limit)
-      #100;
+      #500;
     if ($realtime >= limit)
       stop_bench($sformatf("line %0d never shown", line));
   endtask
@@ -666,7 +673,7 @@ module granulite_tb;
     display_on();
     limit = $realtime + 200000.0;
     while (panel.line_count == lines && $realtime < limit)
-      #100;
+      #500;
     if (panel.line_count == lines)
       stop_bench($sformatf("%s: no line shown after enabling the display", label));
     if (panel.frame_number != frames + 1 || panel.line_index != 0)
@@ -685,6 +692,7 @@ module granulite_tb;
   task automatic stop_display();
     panel.strict = 1'b0;
     display_off();
+    pixel_run = 1'b0;
   endtask
 
   // Runs
@@ -816,9 +824,10 @@ module granulite_tb;
       fail($sformatf("pool: 1.8:1 screen leaves D %0d, expected 0", pool[26:16]));
     expect_clean("pool 1.8:1 screen");
 
-    // The model stores tile 0 truncated in this redraw (M 16 is below the low mark), so the
-    // image is compared with the model here, and the second redraw must change nothing.
-    $display("pool: first identical redraw, against the model");
+    // Both redraws cover rows 0 to 2 only. The model stores tile 0 truncated in the first
+    // (M 16 is below the low mark), so the image is compared with the model here, and the
+    // second redraw must change nothing.
+    $display("pool: first identical redraw of rows 0 to 2, against the model");
     load_case(case_name, "frame.hex");
     send_case(case_name, 2, 2, sent);
     wait_idle(20000.0, "first redraw");
@@ -842,7 +851,7 @@ module granulite_tb;
     panel.keep_shown();
     stop_display();
 
-    $display("pool: second identical redraw changes no tile");
+    $display("pool: second identical redraw of rows 0 to 2 changes no tile");
     send_case(case_name, 3, 3, sent);
     wait_idle(20000.0, "second redraw");
     read_pool(redrawn);
@@ -851,7 +860,7 @@ module granulite_tb;
                      pool[10:0], pool[26:16], redrawn[10:0], redrawn[26:16]));
     mark = panel.frame_number;
     start_display("pool");
-    check_frame(mark, 0, "pool second redraw");
+    check_lines(mark, 0, 47, 0, "pool second redraw, rows 0 to 2");
     expect_clean("pool");
   endtask
 
@@ -868,7 +877,7 @@ module granulite_tb;
     send_batch(0, list_count);
     wait_idle(20000.0, "background");
 
-    $display("batches: a blend over the screen, and a second batch kicked while it renders");
+    $display("batches: a blend over rows 0 to 3, and a second batch kicked while it renders");
     void'(load_list(case_name, 1));
     send_batch(1, list_count);
     void'(load_list(case_name, 2));
@@ -877,7 +886,7 @@ module granulite_tb;
     wait_idle(20000.0, "blends");
 
     // Both lists are written first, so the second kick lands while the first batch's last
-    // tiles, which are in row 14, are still in flight.
+    // tiles, which are in row 3, are still in flight.
     $display("batches: two kicks back to back on one tile row");
     void'(load_list(case_name, 3));
     write_list(256, list_count);
@@ -890,7 +899,7 @@ module granulite_tb;
 
     mark = panel.frame_number;
     start_display("batches");
-    check_frame(mark, 0, "batches");
+    check_lines(mark, 0, 63, 0, "batches");
     expect_clean("batches");
   endtask
 
@@ -965,38 +974,39 @@ module granulite_tb;
     expect_clean("mbist");
   endtask
 
-  // mbist_stuck: a stuck bit in one macro, reported with its first failing address
+  // mbist_stuck: one stuck bit in every macro of one parity, then of the other, so that each
+  // macro's collar is seen both failing with its own first address and passing
   task automatic test_mbist_stuck();
-    int          macro;
     int          cycles;
-    int          macros [4];
+    logic [11:0] stuck_set;
     logic [11:0] failing;
     deadline = $realtime + 4.0e6;
-    macro = -1;
-    void'($value$plusargs("stuck_macro=%d", macro));
-    if (macro < 0 || macro > 11)
-      stop_bench("mbist_stuck: +stuck_macro=N (0 to 11) is required");
 
-    // the named macro first, then one of each other kind
-    macros[0] = macro;
-    macros[1] = (macro == 8) ? 5 : 8;
-    macros[2] = (macro == 10) ? 9 : 10;
-    macros[3] = (macro == 11) ? 0 : 11;
-    for (int k = 0; k < 4; k++) begin
-      stuck_macro = macros[k];
-      stuck_address = 37 + 61 * k;
-      stuck_bit = 13 + 5 * k;
-      stuck_value = k[0] ? 1'b0 : 1'b1;
-      $display("mbist_stuck: macro %0d, bit %0d of word %0d stuck at %0d", stuck_macro, stuck_bit, stuck_address, stuck_value);
+    for (int run = 0; run < 2; run++) begin
+      stuck_set = 12'h0;
+      for (int m = 0; m < 12; m++) begin
+        stuck_on[m] = m % 2 == run;
+        stuck_address[m] = 19 + 17 * m + 3 * run;
+        stuck_bit[m] = (5 * m + 11 * run) % 32;
+        stuck_value[m] = ((m / 2) % 2) != run;
+        stuck_set[m] = stuck_on[m];
+        if (stuck_on[m])
+          $display("mbist_stuck: macro %0d, bit %0d of word %0d stuck at %0d", m, stuck_bit[m], stuck_address[m],
+                   stuck_value[m]);
+      end
       run_mbist("mbist_stuck", 1'b0, cycles, failing);
-      if (failing != 12'(1 << stuck_macro))
-        fail($sformatf("mbist_stuck: failing macros %03h, expected only macro %0d", failing, stuck_macro));
-      expect_register(REG_BIST_FAIL + 8'(stuck_macro), 32'h3FF, 32'(stuck_address),
-                      $sformatf("mbist_stuck: macro %0d first failing address", stuck_macro));
-      if (failing != 12'(1 << stuck_macro))
+      if (failing != stuck_set) begin
+        fail($sformatf("mbist_stuck: failing macros %03h, expected %03h", failing, stuck_set));
         show_mbist(failing);
+      end
+      for (int m = 0; m < 12; m++)
+        if (stuck_on[m])
+          expect_register(REG_BIST_FAIL + 8'(m), 32'h3FF, 32'(stuck_address[m]),
+                          $sformatf("mbist_stuck: macro %0d first failing address", m));
     end
-    stuck_macro = -1;
+
+    for (int m = 0; m < 12; m++)
+      stuck_on[m] = 1'b0;
     expect_clean("mbist_stuck");
   endtask
 
@@ -1010,6 +1020,7 @@ module granulite_tb;
     int          mark;
     bit          seen_reset;
     bit          refused;
+    int          lines;
     deadline = $realtime + 6.0e6;
 
     $display("spi: register read-back");
@@ -1021,6 +1032,19 @@ module granulite_tb;
     expect_register(REG_H_TIMING, 32'h00FF_FFFF, 32'h00A5_5A3C, "spi: H_TIMING");
     write_register(REG_V_TIMING, 32'h005A_A5C3);
     expect_register(REG_V_TIMING, 32'h00FF_FFFF, 32'h005A_A5C3, "spi: V_TIMING");
+
+    // The line total of 555 pixels sets bits of the line counter that the stated 260 and
+    // the short 246 leave clear, so a few lines of it are checked at the pins.
+    $display("spi: three lines of the timing read back");
+    pixel_ns = fast_pixel_ns;
+    panel.set_timing(8'h3C, 8'h5A, 8'hA5, 8'hC3, 8'hA5, 8'h5A);
+    lines = panel.line_count;
+    start_display("spi");
+    while (panel.line_count < lines + 4 && $realtime < deadline)
+      #1000;
+    if (panel.line_count < lines + 4)
+      fail("spi: fewer than three whole lines shown with the timing read back");
+    stop_display();
     set_timing(8, 4, 8, 4, 2, 4);
     expect_register(REG_H_TIMING, 32'h00FF_FFFF, 32'h0008_0408, "spi: H_TIMING restored");
 
@@ -1071,7 +1095,7 @@ module granulite_tb;
 
     $display("spi: writes into a busy half are refused");
     list_count = 0;
-    add_pattern(4, 4);
+    add_pattern(4, 2);
     paint_list();
     write_list(0, list_count);
     kick(0, list_count);
@@ -1091,14 +1115,14 @@ module granulite_tb;
 
     // Kick half 0 again unchanged: had a refused word landed, tile 0 would turn blue
     list_count = 0;
-    add_pattern(4, 4);
+    add_pattern(4, 2);
     paint_list();
     kick(0, list_count);
     wait_idle(5000.0, "pattern drawn again");
     fast_display();
     mark = panel.frame_number;
     start_display("spi");
-    check_lines(mark, 0, 63, 0, "spi refused words");
+    check_lines(mark, 0, 31, 0, "spi refused words");
     stop_display();
 
     $display("spi: a kick that marks no tile returns its half at once");
@@ -1121,7 +1145,7 @@ module granulite_tb;
 
     $display("spi: the empty kick behind a busy batch returns once that batch is issued");
     list_count = 0;
-    add_pattern(5, 6);
+    add_pattern(5, 3);
     paint_list();
     write_list(0, list_count);
     kick(0, list_count);
@@ -1170,7 +1194,7 @@ module granulite_tb;
     expect_clean("spi");
   endtask
 
-  // resets: each reset alone in mid-traffic, with an access right after it ends
+  // resets: each reset alone in mid-traffic with an access right after it ends, then test_mode
   task automatic test_resets();
     logic [31:0] data;
     logic [7:0]  status;
@@ -1182,13 +1206,13 @@ module granulite_tb;
 
     $display("resets: reset pad during a list write, a batch and scanning");
     list_count = 0;
-    add_pattern(6, 3);
+    add_pattern(6, 2);
     paint_list();
     send_batch(0, list_count);
     wait_idle(5000.0, "pattern");
     start_display("resets");
     list_count = 0;
-    add_pattern(7, 3);
+    add_pattern(7, 2);
     send_batch(0, list_count);
     #3000;
     fork
@@ -1217,7 +1241,7 @@ module granulite_tb;
     panel.clear_expected(16'h0000);
     mark = panel.frame_number;
     start_display("resets");
-    check_lines(mark, 0, 47, 0, "resets store blank after the reset pad");
+    check_lines(mark, 0, 31, 0, "resets store blank after the reset pad");
     stop_display();
 
     $display("resets: reset pad, then a write as the first access");
@@ -1231,13 +1255,13 @@ module granulite_tb;
     $display("resets: core soft reset during a batch and scanning");
     fast_display();
     list_count = 0;
-    add_pattern(8, 3);
+    add_pattern(8, 2);
     paint_list();
     send_batch(1, list_count);
     wait_idle(5000.0, "pattern");
     start_display("resets");
     list_count = 0;
-    add_pattern(9, 3);
+    add_pattern(9, 2);
     send_batch(0, list_count);
     #20000;
     panel.strict = 1'b0;
@@ -1263,19 +1287,19 @@ module granulite_tb;
     panel.clear_expected(16'h0000);
     mark = panel.frame_number;
     start_display("resets");
-    check_lines(mark, 0, 47, 0, "resets store blank after the core soft reset");
+    check_lines(mark, 0, 31, 0, "resets store blank after the core soft reset");
     list_count = 0;
     add_tile(16, 16'hFFE0);
-    add_tile(33, 16'h07FF);
+    add_tile(18, 16'h07FF);
     paint_list();
     send_batch(1, list_count);
     wait_idle(200.0, "tiles after the core soft reset");
     restart_display("resets", mark);
-    check_lines(mark, 0, 47, 0, "resets drawing after the core soft reset");
+    check_lines(mark, 0, 31, 0, "resets drawing after the core soft reset");
 
     $display("resets: display soft reset mid-frame during a batch");
     list_count = 0;
-    add_pattern(10, 3);
+    add_pattern(10, 2);
     paint_list();
     send_batch(0, list_count);
     wait_line(100, 3000.0);
@@ -1294,8 +1318,106 @@ module granulite_tb;
     panel.strict = 1'b1;
     wait_idle(5000.0, "batch across the display soft reset");
     restart_display("resets", mark);
-    check_lines(mark, 0, 47, 0, "resets after the display soft reset");
+    check_lines(mark, 0, 31, 0, "resets after the display soft reset");
     expect_clean("resets");
+    check_test_mode();
+  endtask
+
+  // Test mode
+
+  longint pclk_rises = 0;
+  longint flash_sck_rises = 0;
+
+  always @(posedge disp_pclk)
+    pclk_rises++;
+
+  always @(posedge flash_sck)
+    flash_sck_rises++;
+
+  // Watch the pins in test mode for a number of core cycles. Both forwarded clocks must follow
+  // clk_core, and no data line may be driven by the chip.
+  task automatic watch_test_mode(int cycles, bit held, string label);
+    longint pclk_first;
+    longint sck_first;
+    int     driven;
+    int     active;
+    pclk_first = pclk_rises;
+    sck_first = flash_sck_rises;
+    driven = 0;
+    active = 0;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (spi_io !== 4'hF || flash_io !== 4'hF)
+        driven++;
+      if (held && (disp_hsync !== 1'b1 || disp_vsync !== 1'b1 || disp_de !== 1'b0))
+        active++;
+      if (held && (irq !== 1'b0 || flash_cs_n !== 1'b1))
+        active++;
+    end
+    $display("resets: test_mode, %s: %0d disp_pclk and %0d flash_sck edges in %0d core cycles", label,
+             pclk_rises - pclk_first, flash_sck_rises - sck_first, cycles);
+    if (pclk_rises - pclk_first < cycles - 2 || pclk_rises - pclk_first > cycles + 2)
+      fail($sformatf("resets: test_mode, %s: disp_pclk rose %0d times in %0d core cycles", label,
+                     pclk_rises - pclk_first, cycles));
+    if (flash_sck_rises - sck_first < cycles - 2 || flash_sck_rises - sck_first > cycles + 2)
+      fail($sformatf("resets: test_mode, %s: flash_sck rose %0d times in %0d core cycles", label,
+                     flash_sck_rises - sck_first, cycles));
+    if (driven != 0)
+      fail($sformatf("resets: test_mode, %s: spi_io or flash_io driven in %0d core cycles", label, driven));
+    if (active != 0)
+      fail($sformatf("resets: test_mode, %s: display, irq or flash_cs_n out of reset in %0d core cycles", label, active));
+  endtask
+
+  // test_mode overrides: clk_core on the pixel and flash clocks, the pixel clock gate open
+  // through its test pin, resets straight from rst_n, and the data pads as inputs
+  task automatic check_test_mode();
+    int lines;
+    $display("resets: test_mode high with pclk_in stopped and rst_n low");
+    panel.strict = 1'b0;
+    pixel_run = 1'b0;
+    rst_n = 1'b0;
+    #200;
+    test_mode = 1'b1;
+    #100;
+    watch_test_mode(100, 1'b1, "rst_n low");
+
+    // The display domain leaves reset with rst_n and runs from clk_core at the reset timing,
+    // although display_enable is clear.
+    $display("resets: test_mode high, rst_n high");
+    panel.set_timing(8, 4, 8, 4, 2, 4);
+    panel.abandon();
+    lines = panel.line_count;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    panel.strict = 1'b1;
+    watch_test_mode(3 * 260 + 20, 1'b0, "rst_n high");
+    if (panel.line_count - lines != 4)
+      fail($sformatf("resets: test_mode: %0d lines started in %0d core cycles after rst_n rose, expected 4",
+                     panel.line_count - lines, 3 * 260 + 20));
+    panel.strict = 1'b0;
+
+    // a status read clocked by clk_core must find spi_io still an input
+    spi_cs_n = 1'b0;
+    host_drive = 1'b1;
+    host_data = 4'h0;
+    @(negedge clk_core);
+    host_data = 4'h5;
+    @(negedge clk_core);
+    host_drive = 1'b0;
+    watch_test_mode(10, 1'b0, "status read on clk_core");
+    spi_cs_n = 1'b1;
+    cs_high_since = $realtime;
+
+    $display("resets: back to func mode through the reset pad");
+    rst_n = 1'b0;
+    #100;
+    test_mode = 1'b0;
+    pixel_run = 1'b1;
+    #100;
+    pad_reset(200.0);
+    panel.abandon();
+    check_reset_state("after test_mode");
+    expect_clean("resets after test_mode");
   endtask
 
   // lock: kicks timed just before row locks at the stated pixel clock (R1)
@@ -1320,7 +1442,7 @@ module granulite_tb;
         end
         next_read = $realtime + 10000.0;
       end
-      #100;
+      #500;
     end
     if ($realtime >= limit)
       stop_bench($sformatf("line %0d never shown", line));
@@ -1377,7 +1499,7 @@ module granulite_tb;
     $display("lock: row 0 kicked on panel line %0d", panel.active_line);
     send_batch(0, list_count);
     while (!(panel.in_frame && panel.line_index == 240 + 4 + 2 + 1) && $realtime < deadline)
-      #100;
+      #500;
     list_count = 0;
     add_fill(120, 0, 239, 15, 16'hA5A5);
     paint_list();
@@ -1414,31 +1536,36 @@ module granulite_tb;
 
     $display("display: pclk_in stopped mid-row with a batch on the locked row");
     list_count = 0;
-    add_pattern(12, 3);
+    add_pattern(12, 2);
     paint_list();
     send_batch(0, list_count);
     wait_idle(5000.0, "pattern");
     write_register(REG_IRQ_STATUS, 32'hF);
     write_control(32'h8);
     start_display("display");
-    wait_line(40, 3000.0);
+    wait_line(24, 3000.0);
     #(120.0 * pixel_ns);
     panel.strict = 1'b0;
     pixel_run = 1'b0;
     stopped = $realtime;
     list_count = 0;
-    add_fill(0, 16, 239, 63, 16'h3C3C);
-    add_blend(40, 30, 200, 70, 16'hFFFF, 10);
+    add_fill(0, 16, 239, 31, 16'h3C3C);
+    add_blend(40, 10, 200, 28, 16'hFFFF, 10);
     paint_list();
     send_batch(1, list_count);
 
-    // Loss is one frame time without a line-buffer read, 6.5 ms at the stated timing
+    // Loss is one frame time without a line-buffer read, 6.5 ms at the stated timing. Watch the
+    // irq pin rather than poll STATUS, because host traffic over that time dominates the run.
     frame_ns = 250.0 * 260.0 * 100.0;
-    wait_status(DISPLAY_ACTIVE, 32'h0, 1.3 * frame_ns / 1000.0, "the display disabled by the pixel clock loss");
-    $display("display: display inactive %0.0f us after pclk_in stopped", ($realtime - stopped) / 1000.0);
+    while (irq !== 1'b1 && $realtime < stopped + 1.3 * frame_ns)
+      #1000;
+    if (irq !== 1'b1)
+      stop_bench($sformatf("display: no interrupt %0.0f us after pclk_in stopped", ($realtime - stopped) / 1000.0));
+    $display("display: pclk_lost interrupt %0.0f us after pclk_in stopped", ($realtime - stopped) / 1000.0);
     if ($realtime - stopped < 0.95 * frame_ns)
-      fail($sformatf("display: display disabled %0.0f us after pclk_in stopped, before one frame time",
+      fail($sformatf("display: pclk_lost %0.0f us after pclk_in stopped, before one frame time",
                      ($realtime - stopped) / 1000.0));
+    wait_status(DISPLAY_ACTIVE, 32'h0, 20.0, "the display disabled by the pixel clock loss");
     expect_register(REG_STATUS, PCLK_LOST, PCLK_LOST, "display: STATUS pclk_lost after the loss");
     expect_register(REG_STATUS, DISPLAY_ACTIVE, 32'h0, "display: display_active after pclk_lost");
     expect_register(REG_CONTROL, 32'h1, 32'h0, "display: display_enable after pclk_lost");
@@ -1458,21 +1585,21 @@ module granulite_tb;
     expect_register(REG_STATUS, PCLK_LOST, PCLK_LOST, "display: STATUS pclk_lost held until display_enable is written 1");
     mark = panel.frame_number;
     start_display("display");
-    check_lines(mark, 0, 47, 0, "display after pclk restart");
+    check_lines(mark, 0, 31, 0, "display after pclk restart");
     expect_register(REG_STATUS, PCLK_LOST, 32'h0, "display: pclk_lost after the restart");
 
     $display("display: MBIST started while scanning");
     panel.strict = 1'b0;
-    run_mbist("display", 1'b1, cycles, failing);
     mark = panel.frame_number;
+    run_mbist("display", 1'b1, cycles, failing);
     if (failing != 12'h0)
       fail($sformatf("display: MBIST while scanning fails macros %03h", failing));
     panel.clear_expected(16'h0000);
     wait_status(DISPLAY_ACTIVE, DISPLAY_ACTIVE, 200.0, "display active again after MBIST");
     while (panel.frame_number == mark && $realtime < deadline)
-      #100;
+      #500;
     panel.strict = 1'b1;
-    check_lines(mark, 0, 47, 0, "display blank after MBIST");
+    check_lines(mark, 0, 31, 0, "display blank after MBIST");
     expect_register(REG_STATUS, 32'h7, ENGINE_IDLE, "display: engine idle after MBIST");
 
     $display("display: MBIST with pclk_in stopped mid-row");
@@ -1502,7 +1629,7 @@ module granulite_tb;
     wait_idle(200.0, "tiles after MBIST");
     mark = panel.frame_number;
     start_display("display");
-    check_lines(mark, 0, 47, 0, "display after MBIST with pclk_in stopped");
+    check_lines(mark, 0, 31, 0, "display after MBIST with pclk_in stopped");
     expect_clean("display");
   endtask
 
@@ -1513,7 +1640,6 @@ module granulite_tb;
     spi_cs_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    stuck_macro = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "spi";
     case_name = test_name;

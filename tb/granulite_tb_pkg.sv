@@ -4,11 +4,11 @@
 
 package granulite_tb_pkg;
 
-  // stuck cell shared with the SRAM models, macro -1 for none
-  int stuck_macro   = -1;
-  int stuck_address = 0;
-  int stuck_bit     = 0;
-  bit stuck_value   = 1'b0;
+  // stuck cells shared with the SRAM models, at most one per macro
+  bit stuck_on [0:11]      = '{default: 1'b0};
+  int stuck_address [0:11] = '{default: 0};
+  int stuck_bit [0:11]     = '{default: 0};
+  bit stuck_value [0:11]   = '{default: 1'b0};
 
   // Return the index of the text part in path, or -1
   function automatic int find_part(string path, string part);

@@ -28,12 +28,12 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
   initial macro = granulite_tb_pkg::macro_number($sformatf("%m"));
 
-  // Force the stuck bit of the package on reads of this macro
+  // Force this macro's stuck bit of the package on reads
   function automatic logic [63:0] stuck(int word, logic [63:0] value);
     logic [63:0] result;
     result = value;
-    if (macro >= 0 && granulite_tb_pkg::stuck_macro == macro && granulite_tb_pkg::stuck_address == word)
-      result[granulite_tb_pkg::stuck_bit[5:0]] = granulite_tb_pkg::stuck_value;
+    if (macro >= 0 && granulite_tb_pkg::stuck_on[macro] && granulite_tb_pkg::stuck_address[macro] == word)
+      result[granulite_tb_pkg::stuck_bit[macro][5:0]] = granulite_tb_pkg::stuck_value[macro];
     return result;
   endfunction
 

@@ -67,12 +67,12 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   wire [31:0] merged_a = (memory[address_a] & ~mask_a) | (data_a & mask_a);
   wire [31:0] merged_b = (memory[address_b] & ~mask_b) | (data_b & mask_b);
 
-  // Force the stuck bit of the package on reads of this macro
+  // Force this macro's stuck bit of the package on reads
   function automatic logic [31:0] stuck(int word, logic [31:0] value);
     logic [31:0] result;
     result = value;
-    if (macro >= 0 && granulite_tb_pkg::stuck_macro == macro && granulite_tb_pkg::stuck_address == word)
-      result[granulite_tb_pkg::stuck_bit[4:0]] = granulite_tb_pkg::stuck_value;
+    if (macro >= 0 && granulite_tb_pkg::stuck_on[macro] && granulite_tb_pkg::stuck_address[macro] == word)
+      result[granulite_tb_pkg::stuck_bit[macro][4:0]] = granulite_tb_pkg::stuck_value[macro];
     return result;
   endfunction
 
