@@ -152,6 +152,11 @@ short queue ahead of drawing, so rejected commands overlap the drawing. The
 testbench reports the largest issue-to-commit time as ``FIGURE tile_cycles N``
 in its sustained workload run. That figure has not been measured yet.
 
+A copy row is written into the render buffer a word at a time as its flash
+bytes arrive, so the renderer holds only four bytes of the row. The bytes come
+eight cycles apart, so a word is never overwritten before its write. A glyph
+row spans at most three bytes and is drawn once all of them have arrived.
+
 Tile store
 ==========
 
@@ -196,6 +201,26 @@ register setup and the local wiring, so the bank-side register is placed in the
 bank channel. The arbiter serves the scanout decoder first, then commits, then
 the tile decoder, then the encoder.
 
+Write path
+----------
+
+The encoder packs its bitstream straight into the write registers beside the
+banks, so the spine holds no copy of a chunk. Payload word w (64 bits, the last
+one 54) is loaded into bits [63:10] of bank w and bits [9:0] of bank w+1 as
+soon as it is complete, and the link to the next chunk is loaded into bits
+[9:0] of bank 0 with the write grant. The macros take the registers at the edge
+after the grant, and every register that receives no new word at that edge is
+cleared, so the words after the end of a tile's last chunk are written as
+zeros.
+
+Directory writes and the initialization load the same registers through the
+same 64-bit word bus. A directory entry is repeated in every 16-bit slot and
+the bit mask selects the one written. Neither can fall inside an encode,
+because the encoder issues its commit only after its last chunk write, and
+MBIST with its closing initialization runs only while the engine is idle. A new
+writer of the tile store must keep to this rule, or it will corrupt the chunk
+being packed.
+
 Line codec and truncation
 -------------------------
 
@@ -204,6 +229,16 @@ raw, whichever is shortest. When the pool runs low a tile is coded truncated,
 and each line then drops the fewest LSBs of each channel that make it fit in
 125 bits. The bit formats, the length formulas and the tie order are defined in
 *GRANULITE-TCR interface*, section "Line codec".
+
+The encoder measures a line at one truncation level while it reads the line,
+and it decides the line about two cycles after the last word, while the next
+line is read. In a truncated tile a line that does not fit is read again from
+the render buffer at the next level, and the read of the following line is
+dropped and started again afterwards. A truncated tile in which every line
+fits at level 0 therefore takes as long as a lossless one, and every further
+level costs a line about 12 cycles. The slowest tile, every line at level 3,
+takes about 720 cycles to encode. No tile of the sustained workload is stored
+truncated.
 
 Pool rule
 ---------
@@ -227,16 +262,43 @@ The redraw after it is stable.
 
 The tile-protocol model (see *GRANULITE-TCR protocol models*) scales this rule
 down. With two tiles between encode start and commit the scaled low mark fails
-by one chunk, which at full size means 18 rather than 17. The encoder as built
-commits each tile before it starts the next one, so at most one tile is in that
-window (P = 1 in effect), and for that case the model shows the mark of 17 to
-be safe. Any high mark above the low mark keeps the pool from running empty, so
+by one chunk, which at full size means 18 rather than 17. The scheduler starts
+an encode only after the previous tile has committed, so at most one tile is in
+that window (P = 1 in effect), and for that case the model shows the mark of 17
+to be safe. Any high mark above the low mark keeps the pool from running empty, so
 27 is set by the hysteresis case of design review finding R8, not by the
 model.
 
 Chunks are allocated lowest number first. The new chain is written before the
 commit, the directory entry write is the commit, and the old chain is freed at
 the commit.
+
+The pool searches its map for the lowest free chunk in one cycle, so its offer
+is withdrawn for only the one cycle after every change of the map. It frees the old
+chain one chunk a cycle from the copy that the tile store holds from the commit
+until the next commit. A take in the same cycle goes first, and the free waits
+one cycle.
+
+Scheduler
+---------
+
+The scheduler reads a kicked batch from the display list only once every tile
+of the previous batch has been issued. It then reads one word a cycle while the
+list is free and marks the dirty map and the row ranges directly, and it issues
+no tile until marking ends. A batch of 256 words is marked in about 260 cycles,
+which is less than the work of the tiles still in the pipeline, so the renderer
+does not wait for it.
+
+At most three tiles are in the pipeline, one each in decode, render and encode.
+The scheduler keeps their tile numbers instead of a map of tiles in flight. A
+box that covers one of them sets its dirty bit like any other tile. When marking
+ends the scheduler clears those bits again, one stage a cycle, and sets each
+bit once more when its tile commits, so the tile is rebuilt after its commit. A
+new batch is not marked while such a tile waits.
+
+The old entry and chain of a tile are taken from the decoder at render start,
+because the decoder holds them until its next start. The head of the old entry
+is the first link of the chain, so only the mode and chunk count are kept.
 
 Ordering rules
 ==============
@@ -247,7 +309,7 @@ render-pipeline Murphi models (``make model``) check them.
 * A tile is in the pipeline at most once. A batch that marks a tile in flight
   marks it again, and it is rebuilt after its commit.
 * A kick's marks join the dirty map only once every tile of the previous batch
-  has been issued.
+  has been issued. No tile is issued while a batch is marked.
 * Every issued tile carries its batch half and its row's command range (first
   and last word). Both are latched at issue, so a later batch cannot change the
   range of a tile already in flight.
@@ -450,9 +512,10 @@ The keep-out is the northeast corner, a fifth of the core side on each edge
 TopMetal1 and TopMetal2.
 
 Each bank channel holds the capture and write registers of both its banks,
-their address copy and their collars. The 512-bit buses leave the bank channels
-into the spine and stay between the channel levels, which keeps the spine's
-vertical tracks under about 60%. Only 32-bit buses rise to the render channel.
+their address copy and their collars. The 512-bit read bus leaves the bank
+channels into the spine and stays between the channel levels, which keeps the
+spine's vertical tracks under about 60%. Write data reaches the bank channels
+as one 64-bit word bus. Only 32-bit buses rise to the render channel.
 
 Sizes and margins
 -----------------

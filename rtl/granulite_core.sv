@@ -111,7 +111,11 @@ module granulite_core (
   logic [9:0] encoder_chunk;
   logic encoder_grant;
   logic encoder_request;
-  logic [511:0] encoder_write_data;
+  logic [9:0] encoder_link;
+  logic encoder_word_write;
+  logic [2:0] encoder_word_bank;
+  logic [63:0] encoder_word_data;
+  logic encoder_words_clear;
   logic engine_idle;
   logic [23:0] flash_address;
   logic [7:0] flash_data;
@@ -407,8 +411,12 @@ module granulite_core (
     .read_data(read_data),
     .encoder_request(encoder_request),
     .encoder_chunk(encoder_chunk),
-    .encoder_write_data(encoder_write_data),
+    .encoder_link(encoder_link),
     .encoder_grant(encoder_grant),
+    .encoder_word_write(encoder_word_write),
+    .encoder_word_bank(encoder_word_bank),
+    .encoder_word_data(encoder_word_data),
+    .encoder_words_clear(encoder_words_clear),
     .commit_request(commit_request),
     .commit_tile(commit_tile),
     .commit_entry(commit_entry),
@@ -581,8 +589,12 @@ module granulite_core (
     .pool_take(pool_take),
     .encoder_request(encoder_request),
     .encoder_chunk(encoder_chunk),
-    .encoder_write_data(encoder_write_data),
+    .encoder_link(encoder_link),
     .encoder_grant(encoder_grant),
+    .encoder_word_write(encoder_word_write),
+    .encoder_word_bank(encoder_word_bank),
+    .encoder_word_data(encoder_word_data),
+    .encoder_words_clear(encoder_words_clear),
     .commit_request(commit_request),
     .commit_tile(commit_tile),
     .commit_entry(commit_entry),

@@ -33,20 +33,20 @@ module host_bridge (
   input  logic display_active
 );
 
-  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
-    gray_to_binary = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  function automatic logic [1:0] gray_to_binary(input logic [1:0] gray);
+    gray_to_binary = {gray[1], gray[1] ^ gray[0]};
   endfunction
 
-  function automatic logic [2:0] binary_to_gray(input logic [2:0] binary);
-    binary_to_gray = binary ^ {1'b0, binary[2:1]};
+  function automatic logic [1:0] binary_to_gray(input logic [1:0] binary);
+    binary_to_gray = {binary[1], binary[1] ^ binary[0]};
   endfunction
 
-  logic entry_list [4];
-  logic [8:0] entry_address [4];
-  logic [63:0] entry_data [4];
-  logic [2:0] write_pointer;
-  logic [2:0] write_gray;
-  logic [2:0] read_gray_spi;
+  logic entry_list [2];
+  logic [8:0] entry_address [2];
+  logic [63:0] entry_data [2];
+  logic [1:0] write_pointer;
+  logic [1:0] write_gray;
+  logic [1:0] read_gray_spi;
   logic request_toggle;
   logic [7:0] request_address;
   logic ready_spi;
@@ -55,49 +55,48 @@ module host_bridge (
   logic error_toggle_spi;
   logic error_toggle_late;
   logic error_seen;
-  logic [2:0] write_gray_core;
+  logic [1:0] write_gray_core;
   logic request_toggle_core;
   logic error_seen_core;
   logic [2:0] settle_count;
   logic core_ready;
-  logic [2:0] read_pointer;
-  logic [2:0] read_gray;
-  logic [1:0] slot;
+  logic [1:0] read_pointer;
+  logic [1:0] read_gray;
+  logic slot;
+  logic issue_slot;
+  logic issue_read;
   logic fifo_empty;
   logic drain;
   logic drop;
   logic read_start;
   logic read_busy;
   logic response_toggle;
-  logic [31:0] response_data;
   logic error_toggle;
-  logic [8:0] core_address;
-  logic [63:0] core_data;
 
   // SPI side
 
-  // Store writes, four entries deep. List words arrive every 16 spi_sck periods and
-  // the core takes an entry per cycle, so the FIFO holds at most two in practice.
+  // Store writes, two entries deep. List words arrive every 16 spi_sck periods and the
+  // core drains an entry within about five, so the second entry is only margin.
   always_ff @(posedge clk_spi) begin
     if (write_push) begin
-      entry_list[write_pointer[1:0]] <= write_list;
-      entry_address[write_pointer[1:0]] <= write_address;
-      entry_data[write_pointer[1:0]] <= write_data;
+      entry_list[write_pointer[0]] <= write_list;
+      entry_address[write_pointer[0]] <= write_address;
+      entry_data[write_pointer[0]] <= write_data;
     end
   end
 
   always_ff @(posedge clk_spi or negedge spi_rst_n) begin
     if (!spi_rst_n) begin
-      write_pointer <= 3'd0;
-      write_gray <= 3'd0;
+      write_pointer <= 2'd0;
+      write_gray <= 2'd0;
     end else if (write_push) begin
-      write_pointer <= write_pointer + 3'd1;
-      write_gray <= binary_to_gray(write_pointer + 3'd1);
+      write_pointer <= write_pointer + 2'd1;
+      write_gray <= binary_to_gray(write_pointer + 2'd1);
     end
   end
 
   sync_2ff #(
-    .WIDTH(3)
+    .WIDTH(2)
   ) u_read_pointer_sync (
     .clk(clk_spi),
     .rst_n(spi_rst_n),
@@ -105,7 +104,7 @@ module host_bridge (
     .q(read_gray_spi)
   );
 
-  assign write_full = (write_pointer - gray_to_binary(read_gray_spi)) == 3'd4;
+  assign write_full = (write_pointer - gray_to_binary(read_gray_spi)) == 2'd2;
 
   // Hold the read address and flag the request
   always_ff @(posedge clk_spi or negedge spi_rst_n) begin
@@ -130,7 +129,8 @@ module host_bridge (
 
   assign core_in_reset = !ready_spi;
   assign read_ready = response_toggle_spi == request_toggle;
-  assign read_data = response_data;
+  // The register unit holds its read data until the next read, so it crosses as it is
+  assign read_data = reg_read_data;
 
   // Turn core error toggles into events. A core reset clears the toggle, so the toggle
   // runs one edge behind ready and events count only after ready has held for three edges.
@@ -151,7 +151,7 @@ module host_bridge (
   // Core side
 
   sync_2ff #(
-    .WIDTH(5)
+    .WIDTH(4)
   ) u_spi_state_sync (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -174,7 +174,7 @@ module host_bridge (
   end
 
   // Drain the FIFO, writes ahead of reads
-  assign slot = read_pointer[1:0];
+  assign slot = read_pointer[0];
   assign fifo_empty = read_pointer == gray_to_binary(write_gray_core);
   assign drain = core_ready && !fifo_empty;
   assign drop = drain && entry_list[slot] && half_busy[entry_address[slot][8]];
@@ -182,8 +182,8 @@ module host_bridge (
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_pointer <= 3'd0;
-      read_gray <= 3'd0;
+      read_pointer <= 2'd0;
+      read_gray <= 2'd0;
       error_toggle <= 1'b0;
     end else if (settle_count == 3'd2) begin
       read_pointer <= gray_to_binary(write_gray_core);
@@ -191,8 +191,8 @@ module host_bridge (
       error_toggle <= error_seen_core;
     end else begin
       if (drain) begin
-        read_pointer <= read_pointer + 3'd1;
-        read_gray <= binary_to_gray(read_pointer + 3'd1);
+        read_pointer <= read_pointer + 2'd1;
+        read_gray <= binary_to_gray(read_pointer + 2'd1);
       end
       if (drop) begin
         error_toggle <= !error_toggle;
@@ -200,44 +200,43 @@ module host_bridge (
     end
   end
 
-  // Issue register and list accesses
+  // Issue register and list accesses. The drained entry is read in the next cycle, which
+  // is safe because the SPI side cannot see the freed entry for at least two spi_sck edges.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reg_write <= 1'b0;
       reg_read <= 1'b0;
       host_list_write <= 1'b0;
-      core_address <= 9'd0;
-      core_data <= 64'd0;
+      issue_slot <= 1'b0;
+      issue_read <= 1'b0;
     end else begin
       reg_write <= drain && !entry_list[slot];
       reg_read <= read_start;
       host_list_write <= drain && entry_list[slot] && !drop;
       if (drain) begin
-        core_address <= entry_address[slot];
-        core_data <= entry_data[slot];
+        issue_slot <= slot;
+        issue_read <= 1'b0;
       end else if (read_start) begin
-        core_address <= {1'b0, request_address};
+        issue_read <= 1'b1;
       end
     end
   end
 
-  assign reg_address = core_address[7:0];
-  assign reg_write_data = core_data[31:0];
-  assign host_list_address = core_address;
-  assign host_list_data = core_data;
+  assign reg_address = issue_read ? request_address : entry_address[issue_slot][7:0];
+  assign reg_write_data = entry_data[issue_slot][31:0];
+  assign host_list_address = entry_address[issue_slot];
+  assign host_list_data = entry_data[issue_slot];
 
   // Return read data
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_busy <= 1'b0;
       response_toggle <= 1'b0;
-      response_data <= 32'd0;
     end else if (read_start) begin
       read_busy <= 1'b1;
     end else if (read_busy && reg_read_valid) begin
       read_busy <= 1'b0;
       response_toggle <= !response_toggle;
-      response_data <= reg_read_data;
     end
   end
 

@@ -55,6 +55,8 @@ module render_engine (
     CLIP,
     ROW_START,
     FLASH_WAIT,
+    STREAM,
+    STREAM_END,
     SPAN,
     DRAIN,
     NEXT,
@@ -128,26 +130,35 @@ module render_engine (
 
   // Flash row fetch
   logic [23:0] row_offset;
-  logic [23:0] row_delta;
-  logic [23:0] column_delta;
+  logic [7:0]  row_delta;
+  logic [7:0]  column_delta;
 
-  assign row_delta = {16'd0, draw_y - box_y0};
-  assign column_delta = {16'd0, draw_x0 - box_x0};
+  assign column_delta = draw_x0 - box_x0;
   logic [8:0]  copy_stride;
   logic [5:0]  glyph_stride;
-  logic [7:0]  row_bytes [32];
-  logic [4:0]  byte_count;
+  logic [3:0][7:0] row_bytes;
+  logic [1:0]  byte_count;
+  logic        word_ready;
   logic [7:0]  glyph_skip;
 
   assign copy_stride = {1'b0, box_x1 - box_x0} + 9'd1;
   assign glyph_stride = 6'(({1'b0, box_x1 - box_x0} + 9'd8) >> 3);
   assign glyph_skip = (draw_x0 - box_x0) & 8'hF8;
 
+  // Share one multiplier between copy and glyph rows. The stride and the row below the
+  // box top are held in registers to keep the multiplier off the clip logic.
+  logic [9:0]  row_stride;
+  logic [9:0]  stride_next;
+  logic [17:0] row_start;
+
+  assign stride_next = (opcode == 4'h3) ? {copy_stride, 1'b0} : {4'd0, glyph_stride};
+
   always_comb begin
+    row_start = row_delta * row_stride;
     if (opcode == 4'h3) begin
-      row_offset = row_delta * {15'd0, copy_stride} * 24'd2 + column_delta * 24'd2;
+      row_offset = {6'd0, row_start} + {15'd0, column_delta, 1'b0};
     end else begin
-      row_offset = row_delta * {18'd0, glyph_stride} + (column_delta >> 3);
+      row_offset = {6'd0, row_start} + {19'd0, column_delta[7:3]};
     end
   end
 
@@ -166,7 +177,7 @@ module render_engine (
   logic [7:0] history_address [2];
   logic [31:0] history_data [2];
 
-  assign read_issue = (state == SPAN);
+  assign read_issue = (state == SPAN) || (((state == STREAM) || (state == STREAM_END)) && word_ready);
   assign read_x = {span_x[7:1], 1'b0};
   assign read_address = {job_slot, draw_y[3:0], read_x[3:1]};
 
@@ -204,16 +215,17 @@ module render_engine (
     end
   end
 
-  // Blend one channel
+  // Blend one channel as target*32 + (source-target)*weight + 16, which equals the
+  // two-product form exactly and needs one multiplier
   function automatic logic [5:0] blend_channel(input logic [5:0] source, input logic [5:0] target, input logic [5:0] weight);
-    logic [12:0] sum;
-    logic [12:0] source_wide;
-    logic [12:0] target_wide;
-    logic [12:0] weight_wide;
-    source_wide = {7'd0, source};
-    target_wide = {7'd0, target};
-    weight_wide = {7'd0, weight};
-    sum = source_wide * weight_wide + target_wide * (13'd32 - weight_wide) + 13'd16;
+    logic signed [6:0]  difference;
+    logic signed [6:0]  weight_signed;
+    logic signed [13:0] product;
+    logic [13:0]        sum;
+    difference = signed'({1'b0, source}) - signed'({1'b0, target});
+    weight_signed = signed'({1'b0, weight});
+    product = difference * weight_signed;
+    sum = {3'd0, target, 5'd16} + unsigned'(product);
     blend_channel = sum[10:5];
   endfunction
 
@@ -236,18 +248,24 @@ module render_engine (
       logic [7:0]  pixel_x;
       logic [15:0] target;
       logic [15:0] source;
-      logic [7:0]  byte_index;
       logic [7:0]  bit_index;
+      logic [7:0]  glyph_byte;
       pixel_x = stage_x[1] + 8'(half_word);
       target = old_word[16 * half_word +: 16];
-      byte_index = 8'({pixel_x - draw_x0, 1'b0});
       bit_index = pixel_x - box_x0 - glyph_skip;
+      glyph_byte = 8'd0;
       case (opcode)
         4'h1: source = color;
         4'h2: source = blend_pixel(color, target, alpha);
-        4'h3: source = {row_bytes[byte_index[4:0] + 5'd1], row_bytes[byte_index[4:0]]};
+        4'h3: source = {row_bytes[2 * half_word + 1], row_bytes[2 * half_word]};
         default: begin
-          if (row_bytes[bit_index[7:3]][3'd7 - bit_index[2:0]]) begin
+          // A glyph row in the tile starts in the first byte and spans at most three
+          for (int index = 0; index < 3; index++) begin
+            if (bit_index[4:3] == 2'(index)) begin
+              glyph_byte = row_bytes[index];
+            end
+          end
+          if (glyph_byte[3'd7 - bit_index[2:0]]) begin
             source = color;
           end else if (extra_word[40]) begin
             source = extra_word[39:24];
@@ -276,7 +294,9 @@ module render_engine (
       flash_request <= 1'b0;
       flash_address <= 24'd0;
       flash_length <= 6'd0;
-      byte_count <= 5'd0;
+      byte_count <= 2'd0;
+      row_bytes <= '0;
+      word_ready <= 1'b0;
       job_buffer <= 1'b0;
       job_slot <= 1'b0;
       job_half <= 1'b0;
@@ -291,14 +311,29 @@ module render_engine (
       draw_x1 <= 8'd0;
       draw_y1 <= 8'd0;
       draw_y <= 8'd0;
+      row_delta <= 8'd0;
+      row_stride <= 10'd0;
       span_x <= 8'd0;
     end else begin
       render_done <= 1'b0;
       flash_request <= 1'b0;
 
+      // Collect flash bytes. A copy row streams into the buffer a word at a time, and
+      // bytes arrive eight cycles apart, so a word stays put until its write.
+      if (read_issue) begin
+        word_ready <= 1'b0;
+      end
+
       if (flash_data_valid) begin
-        row_bytes[byte_count] <= flash_data;
-        byte_count <= byte_count + 5'd1;
+        for (int index = 0; index < 4; index++) begin
+          if (byte_count == 2'(index)) begin
+            row_bytes[index] <= flash_data;
+          end
+        end
+        byte_count <= byte_count + 2'd1;
+        if ((state == STREAM) && (byte_count == 2'd3)) begin
+          word_ready <= 1'b1;
+        end
       end
 
       case (state)
@@ -349,6 +384,8 @@ module render_engine (
             draw_x0 <= clip_x0;
             draw_x1 <= clip_x1;
             draw_y <= clip_y0;
+            row_delta <= clip_y0 - box_y0;
+            row_stride <= stride_next;
             draw_y1 <= clip_y1;
             state <= ROW_START;
           end
@@ -364,8 +401,13 @@ module render_engine (
               end else begin
                 flash_length <= 6'(((draw_x1 - box_x0) >> 3) - ((draw_x0 - box_x0) >> 3) + 8'd1);
               end
-              byte_count <= 5'd0;
-              state <= FLASH_WAIT;
+              if (opcode == 4'h3) begin
+                byte_count <= {draw_x0[0], 1'b0};
+                state <= STREAM;
+              end else begin
+                byte_count <= 2'd0;
+                state <= FLASH_WAIT;
+              end
             end
           end else begin
             state <= SPAN;
@@ -376,6 +418,21 @@ module render_engine (
             state <= SPAN;
           end
         end
+        STREAM: begin
+          if (read_issue) begin
+            span_x <= {span_x[7:1], 1'b0} + 8'd2;
+          end
+          // Write the last word even when only its low pixel arrived
+          if (flash_done) begin
+            if (byte_count != 2'd0) begin
+              word_ready <= 1'b1;
+            end
+            state <= STREAM_END;
+          end
+        end
+        STREAM_END: begin
+          state <= DRAIN;
+        end
         SPAN: begin
           if ({span_x[7:1], 1'b1} >= draw_x1) begin
             // Only flash rows need the drain, since fills and blends of the next row touch other words
@@ -385,6 +442,7 @@ module render_engine (
               state <= NEXT;
             end else begin
               draw_y <= draw_y + 8'd1;
+              row_delta <= row_delta + 8'd1;
               state <= ROW_START;
             end
           end else begin
@@ -398,6 +456,7 @@ module render_engine (
               state <= NEXT;
             end else begin
               draw_y <= draw_y + 8'd1;
+              row_delta <= row_delta + 8'd1;
               state <= ROW_START;
             end
           end

@@ -25,8 +25,13 @@ module tile_encoder
 
   output logic         encoder_request,
   output logic [9:0]   encoder_chunk,
-  output logic [511:0] encoder_write_data,
+  output logic [9:0]   encoder_link,
   input  logic         encoder_grant,
+
+  output logic         encoder_word_write,
+  output logic [2:0]   encoder_word_bank,
+  output logic [63:0]  encoder_word_data,
+  output logic         encoder_words_clear,
 
   output logic         commit_request,
   output logic [7:0]   commit_tile,
@@ -59,6 +64,9 @@ module tile_encoder
   logic [1:0] read_valid_q;
   logic [1:0] buffer_free;
   logic       starting;
+  logic [3:0] retry_line_q;
+  logic       line_decided;
+  logic       line_retry;
 
   assign starting = state_q == IDLE && encode_start;
 
@@ -78,6 +86,9 @@ module tile_encoder
       read_valid_q <= 2'b00;
     end else begin
       read_valid_q <= {read_valid_q[0], encoder_buffer_read};
+      if (line_decided && line_retry) begin
+        read_valid_q <= 2'b00;
+      end
     end
   end
 
@@ -96,6 +107,8 @@ module tile_encoder
     .word_valid   (read_valid_q[1]),
     .word_data    (encoder_buffer_data),
     .buffer_free  (buffer_free),
+    .line_decided (line_decided),
+    .line_retry   (line_retry),
     .piece_valid  (piece_valid),
     .piece_data   (piece_data),
     .piece_length (piece_length),
@@ -103,12 +116,13 @@ module tile_encoder
     .emitted      (emitted)
   );
 
-  // Pack pieces into 64-bit payload words
+  // Pack pieces into payload words for the bank write registers
+  // Payload word w lands in bits [63:10] of bank w and bits [9:0] of bank w+1.
   logic [127:0] pack_q;
   logic [7:0]   pack_level_q;
   logic [2:0]   payload_word_q;
-  logic [501:0] payload_q;
   logic         chunk_full_q;
+  logic         written_q;
   logic [6:0]   word_bits;
   logic         flush_word;
   logic         flush_last;
@@ -120,6 +134,11 @@ module tile_encoder
   assign word_bits = payload_word_q == 3'd7 ? 7'd54 : 7'd64;
   assign flush_word = state_q == ENCODE && !chunk_full_q && pack_level_q >= 8'(word_bits);
   assign flush_last = state_q == ENCODE && !chunk_full_q && emitted && pack_level_q < 8'(word_bits) && (pack_level_q != 8'd0 || payload_word_q != 3'd0);
+
+  assign encoder_word_write = flush_word || flush_last;
+  assign encoder_word_bank = payload_word_q;
+  assign encoder_word_data = pack_q[63:0];
+  assign encoder_words_clear = starting || written_q;
 
   // Place the new piece behind the bits this cycle's flush leaves
   assign kept_bits = flush_word ? pack_q >> word_bits : pack_q;
@@ -149,7 +168,7 @@ module tile_encoder
 
   assign encoder_request = state_q == ENCODE && head_valid_q && chunk_full_q && (link_valid_q || last_chunk);
   assign encoder_chunk = current_chunk_q;
-  assign encoder_write_data = {payload_q, link_valid_q ? link_chunk_q : 10'd0};
+  assign encoder_link = link_valid_q ? link_chunk_q : 10'd0;
 
   assign commit_request = state_q == COMMIT;
   assign commit_tile = tile_q;
@@ -176,15 +195,25 @@ module tile_encoder
       link_valid_q <= 1'b0;
       writes_done_q <= 1'b0;
       nonzero_q <= 1'b0;
+      written_q <= 1'b0;
+      retry_line_q <= 4'd0;
     end else begin
       encode_done <= 1'b0;
+      written_q <= encoder_request && encoder_grant;
 
       // Step the read address
       if (encoder_buffer_read) begin
         read_word_q <= read_word_q + 3'd1;
         if (read_word_q == 3'd7) begin
           read_line_q <= read_line_q + 5'd1;
+          retry_line_q <= read_line_q[3:0];
         end
+      end
+
+      // Drop the reads in flight and read a truncated line again at the next level
+      if (line_decided && line_retry) begin
+        read_line_q <= {1'b0, retry_line_q};
+        read_word_q <= 3'd0;
       end
       if (read_valid_q[1] && encoder_buffer_data != 32'd0) begin
         nonzero_q <= 1'b1;
@@ -264,24 +293,6 @@ module tile_encoder
           end
         end
       endcase
-    end
-  end
-
-  // Fill the payload and clear it after every chunk write
-  always_ff @(posedge clk) begin
-    if (starting || (encoder_request && encoder_grant)) begin
-      payload_q <= '0;
-    end else if (flush_word || flush_last) begin
-      if (payload_word_q == 3'd7) begin
-        payload_q[501:448] <= pack_q[53:0];
-      end else begin
-        // Select the word with constant part-selects (see tile_store)
-        for (int word = 0; word < 7; word++) begin
-          if (payload_word_q == 3'(word)) begin
-            payload_q[64*word +: 64] <= pack_q[63:0];
-          end
-        end
-      end
     end
   end
 

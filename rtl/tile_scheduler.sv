@@ -57,20 +57,7 @@ module tile_scheduler (
 
   localparam int TILES = 225;
   localparam int ROWS = 15;
-
-  // Tile record carried through the pipeline
-  typedef struct packed {
-    logic [7:0]  tile;
-    logic        buffer;
-    logic        slot;
-    logic        half;
-    logic [7:0]  first;
-    logic [7:0]  last;
-    logic        range_empty;
-    logic [15:0] old_entry;
-    logic [89:0] old_chain;
-    logic [15:0] issue_time;
-  } tile_record_t;
+  localparam int COLUMNS = 15;
 
   // Kick queue
   logic       queued_valid;
@@ -78,50 +65,70 @@ module tile_scheduler (
   logic [8:0] queued_count;
 
   // Marking state
-  typedef enum logic [2:0] {
-    MARK_IDLE,
-    MARK_REQUEST,
-    MARK_WAIT,
-    MARK_APPLY,
-    MARK_JOIN
-  } mark_state_t;
-
-  mark_state_t mark_state;
-  logic        mark_half;
-  logic [8:0]  mark_count;
-  logic [8:0]  mark_word;
-  logic        mark_skip;
-
-  logic [TILES-1:0]    pending_map;
-  logic [ROWS-1:0]     pending_range_valid;
-  logic [ROWS-1:0][7:0] pending_first;
-  logic [ROWS-1:0][7:0] pending_last;
+  logic       mark_active;
+  logic       mark_half;
+  logic [8:0] mark_count;
+  logic [8:0] request_word;
+  logic [8:0] apply_word;
+  logic       mark_skip;
+  logic       mark_finish;
+  logic [1:0] finish_stage;
 
   // Active batch
-  logic [TILES-1:0]    dirty_map;
-  logic [TILES-1:0]    in_flight;
-  logic [ROWS-1:0]     range_valid;
+  logic [TILES-1:0]     dirty_map;
   logic [ROWS-1:0][7:0] range_first;
   logic [ROWS-1:0][7:0] range_last;
-  logic                active_half;
+  logic                 active_half;
 
-  // Decoded command box
-  logic [3:0] box_column_first;
-  logic [3:0] box_column_last;
-  logic [3:0] box_row_first;
-  logic [3:0] box_row_last;
-  logic       box_draw;
+  // Tile in decode, from issue to render start
+  logic        decode_valid;
+  logic        decode_finished;
+  logic [3:0]  decode_row;
+  logic [3:0]  decode_column;
+  logic        decode_remark;
+  logic        decode_half;
+  logic [7:0]  decode_first;
+  logic [7:0]  decode_last;
+  logic [15:0] decode_issue_time;
+
+  // Tile in render, from render start to encode start
+  logic        render_valid;
+  logic        render_finished;
+  logic [3:0]  render_row;
+  logic [3:0]  render_column;
+  logic        render_remark;
+  logic [7:0]  render_record_tile;
+  logic        render_record_buffer;
+  logic        render_record_slot;
+  logic        render_record_half;
+  logic [5:0]  render_record_mode_count;
+  logic [89:0] render_record_chain;
+  logic [15:0] render_issue_time;
+
+  // Tile in encode, from encode start to commit
+  logic        encode_valid;
+  logic        encode_busy;
+  logic [3:0]  encode_row;
+  logic [3:0]  encode_column;
+  logic        encode_remark;
+  logic [5:0]  encode_mode_count;
+  logic [15:0] encode_issue_time;
+
+  logic [1:0]  issue_sequence;
+  logic [15:0] cycle_count;
+
+  // Fields of a command word
+  logic [3:0] word_opcode;
+  logic [7:0] word_x0;
+  logic [7:0] word_y0;
+  logic [7:0] word_x1;
+  logic [7:0] word_y1;
+  logic [7:0] clip_x1;
+  logic [7:0] clip_y1;
+  logic       word_two;
+  logic       word_draw;
+  logic       mark_apply;
   logic [7:0] box_last_word;
-
-  logic [3:0]  word_opcode;
-  logic [7:0]  word_x0;
-  logic [7:0]  word_y0;
-  logic [7:0]  word_x1;
-  logic [7:0]  word_y1;
-  logic [7:0]  clip_x1;
-  logic [7:0]  clip_y1;
-  logic        word_two;
-  logic        word_draw;
 
   assign word_opcode = list_read_data[63:60];
   assign word_x0 = list_read_data[59:52];
@@ -132,37 +139,54 @@ module tile_scheduler (
   assign clip_y1 = (word_y1 > 8'd239) ? 8'd239 : word_y1;
   assign word_two = (word_opcode == 4'h3) || (word_opcode == 4'h4);
   assign word_draw = (word_opcode >= 4'h1) && (word_opcode <= 4'h4) && (word_x0 <= clip_x1) && (word_y0 <= clip_y1) && (word_x0 <= 8'd239) && (word_y0 <= 8'd239);
+  assign mark_apply = mark_list_valid && word_draw && !mark_skip;
+  assign box_last_word = word_two ? apply_word[7:0] + 8'd1 : apply_word[7:0];
 
-  // Tile pipeline stage registers
-  logic         decode_busy;
-  tile_record_t decode_record;
-  logic [15:0]  cycle_count;
-  logic         decoded_valid;
-  tile_record_t decoded_record;
-  logic         render_busy;
-  tile_record_t render_record;
-  logic         rendered_valid;
-  tile_record_t rendered_record;
-  logic         encode_busy;
-  logic [1:0]   commit_pending;
-  tile_record_t commit_queue [2];
-  logic         commit_head;
-  logic         commit_tail;
-  logic [8:0]   outstanding [2];
-  logic [1:0]   issue_sequence;
+  // Rows and columns the box covers
+  logic [ROWS-1:0]    box_row;
+  logic [COLUMNS-1:0] box_column;
+  logic [ROWS-1:0]    row_dirty;
 
-  // Issue search stage one: lowest eligible column per row
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      box_row[row] = (4'(row) >= word_y0[7:4]) && (4'(row) <= clip_y1[7:4]);
+      row_dirty[row] = |dirty_map[row * COLUMNS +: COLUMNS];
+    end
+    for (int column = 0; column < COLUMNS; column++) begin
+      box_column[column] = (4'(column) >= word_x0[7:4]) && (4'(column) <= clip_x1[7:4]);
+    end
+  end
+
+  // Note boxes that cover a tile still in the pipeline
+  logic [2:0]      stage_valid;
+  logic [2:0][3:0] stage_row;
+  logic [2:0][3:0] stage_column;
+  logic [2:0]      stage_remark;
+  logic [2:0]      stage_covered;
+  logic            remark_any;
+
+  assign stage_valid = {encode_valid, render_valid, decode_valid};
+  assign stage_row = {encode_row, render_row, decode_row};
+  assign stage_column = {encode_column, render_column, decode_column};
+  assign stage_remark = {encode_remark, render_remark, decode_remark};
+  assign remark_any = |(stage_valid & stage_remark);
+
+  always_comb begin
+    for (int stage = 0; stage < 3; stage++) begin
+      stage_covered[stage] = mark_apply && stage_valid[stage] && (stage_row[stage] >= word_y0[7:4]) && (stage_row[stage] <= clip_y1[7:4]) && (stage_column[stage] >= word_x0[7:4]) && (stage_column[stage] <= clip_x1[7:4]);
+    end
+  end
+
+  // Find the lowest eligible column of each row
   logic [ROWS-1:0]      row_any;
   logic [ROWS-1:0][3:0] row_column;
-  logic [ROWS-1:0]      row_any_reg;
-  logic [ROWS-1:0][3:0] row_column_reg;
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       row_any[row] = 1'b0;
       row_column[row] = 4'd0;
-      for (int column = ROWS - 1; column >= 0; column--) begin
-        if (dirty_map[row * 15 + column] && !in_flight[row * 15 + column]) begin
+      for (int column = COLUMNS - 1; column >= 0; column--) begin
+        if (dirty_map[row * COLUMNS + column]) begin
           row_any[row] = 1'b1;
           row_column[row] = 4'(column);
         end
@@ -170,17 +194,12 @@ module tile_scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    row_any_reg <= row_any;
-    row_column_reg <= row_column;
-  end
-
-  // Issue search stage two: beam order after the blocked rows
+  // Pick the first row in beam order after the blocked rows
   logic [3:0]      start_row;
   logic [ROWS-1:0] row_blocked;
-  logic            pick_found;
-  logic [3:0]      pick_row;
-  logic [3:0]      pick_column;
+  logic            search_found;
+  logic [3:0]      search_row;
+  logic [3:0]      search_column;
 
   always_comb begin
     row_blocked = '0;
@@ -193,118 +212,178 @@ module tile_scheduler (
       row_blocked[scan_next_row] = 1'b1;
       start_row = (scan_next_row == 4'd14) ? 4'd0 : scan_next_row + 4'd1;
     end
-    pick_found = 1'b0;
-    pick_row = 4'd0;
-    pick_column = 4'd0;
+    search_found = 1'b0;
+    search_row = 4'd0;
+    search_column = 4'd0;
     for (int step = ROWS - 1; step >= 0; step--) begin
       int row;
       row = (int'(start_row) + step) % ROWS;
-      if (row_any_reg[row] && !row_blocked[row]) begin
-        pick_found = 1'b1;
-        pick_row = 4'(row);
-        pick_column = row_column_reg[row];
+      if (row_any[row] && !row_blocked[row]) begin
+        search_found = 1'b1;
+        search_row = 4'(row);
+        search_column = row_column[row];
       end
     end
   end
 
   logic       pick_valid;
-  logic       join_now;
+  logic       pick_found;
+  logic [3:0] pick_row;
+  logic [3:0] pick_column;
+
+  always_ff @(posedge clk) begin
+    pick_found <= search_found;
+    pick_row <= search_row;
+    pick_column <= search_column;
+  end
+
+  // Issue only while the decode stage is empty and the pick still clears the scanout rows
+  logic       pick_blocked;
   logic       issue_now;
   logic [7:0] issue_tile;
 
-  assign issue_tile = 8'(pick_row * 15 + pick_column);
+  assign pick_blocked = (scan_row_locked && (scan_locked_row == pick_row)) || (scan_next_row_pending && (scan_next_row == pick_row));
+  assign issue_now = pick_valid && pick_found && !pick_blocked && !mark_active && !decode_valid && !commit_done;
+  assign issue_tile = 8'({4'd0, pick_row} * 8'd15 + {4'd0, pick_column});
 
-  // Decode the next tile only when its buffer slot is free
-  assign issue_now = pick_valid && pick_found && !decode_busy && !decoded_valid;
-
+  // Count tiles of each half that have not yet left the renderer
   logic dirty_any;
-
-  assign join_now = (mark_state == MARK_JOIN) && !(|dirty_map) && !issue_now;
-
   logic half_held [2];
+  logic half_unrendered [2];
   logic [1:0] half_return;
+  logic render_go;
+  logic encode_go;
 
   assign dirty_any = |dirty_map;
+  assign render_go = decode_valid && decode_finished && !render_valid && !(encode_busy && (encode_buffer == decode_buffer));
+  assign encode_go = render_valid && render_finished && !encode_valid && !encode_busy;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      half_held[half] = (mark_state != MARK_IDLE) && (mark_half == 1'(half));
+      half_held[half] = mark_active && (mark_half == 1'(half));
       if (queued_valid && (queued_half == 1'(half))) begin
         half_held[half] = 1'b1;
       end
-      if ((active_half == 1'(half)) && dirty_any) begin
+      if ((active_half == 1'(half)) && (dirty_any || remark_any)) begin
         half_held[half] = 1'b1;
       end
-      half_return[half] = half_busy[half] && !half_held[half] && (outstanding[half] == 9'd0);
+      half_unrendered[half] = (decode_valid && (decode_half == 1'(half))) || (render_valid && !render_finished && (render_record_half == 1'(half)));
+      half_return[half] = half_busy[half] && !half_held[half] && !half_unrendered[half];
+    end
+  end
+
+  // Keep a tile in the pipeline out of the map. A box that covers it sets its bit, which
+  // is cleared again once marking ends and set at its commit, so it is rebuilt after it.
+  logic       finish_clear;
+  logic       commit_set;
+  logic       port_write;
+  logic [3:0] port_row;
+  logic [3:0] port_column;
+
+  assign commit_set = commit_done && encode_valid && encode_remark;
+  assign finish_clear = mark_finish && !commit_done && stage_valid[finish_stage] && stage_remark[finish_stage];
+
+  always_comb begin
+    port_write = issue_now || finish_clear;
+    port_row = pick_row;
+    port_column = pick_column;
+    if (finish_clear) begin
+      port_row = stage_row[finish_stage];
+      port_column = stage_column[finish_stage];
+    end
+  end
+
+  // Set the tiles under each box or the committed tile, and clear the port tile
+  logic [ROWS-1:0]      port_row_hit;
+  logic [COLUMNS-1:0]   port_column_hit;
+  logic [ROWS-1:0]      commit_row_hit;
+  logic [COLUMNS-1:0]   commit_column_hit;
+  logic [TILES-1:0]     dirty_next;
+  logic [ROWS-1:0][7:0] first_next;
+  logic [ROWS-1:0][7:0] last_next;
+
+  always_comb begin
+    for (int index = 0; index < 15; index++) begin
+      port_row_hit[index] = port_write && (port_row == 4'(index));
+      port_column_hit[index] = port_column == 4'(index);
+      commit_row_hit[index] = commit_set && (encode_row == 4'(index));
+      commit_column_hit[index] = encode_column == 4'(index);
+    end
+    first_next = range_first;
+    last_next = range_last;
+    for (int row = 0; row < ROWS; row++) begin
+      if (mark_apply && box_row[row]) begin
+        if (!row_dirty[row]) begin
+          first_next[row] = apply_word[7:0];
+        end
+        last_next[row] = box_last_word;
+      end
+      for (int column = 0; column < COLUMNS; column++) begin
+        dirty_next[row * COLUMNS + column] = (dirty_map[row * COLUMNS + column] && !(port_row_hit[row] && port_column_hit[column])) || (mark_apply && box_row[row] && box_column[column]) || (commit_row_hit[row] && commit_column_hit[column]);
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decode_buffer <= '0;
-      decode_slot <= '0;
-      decode_tile <= '0;
-      encode_buffer <= '0;
-      encode_old_chain <= '0;
-      encode_old_entry <= '0;
-      encode_slot <= '0;
-      encode_tile <= '0;
-      render_buffer <= '0;
-      render_first <= '0;
-      render_half <= '0;
-      render_last <= '0;
-      render_range_empty <= '0;
-      render_slot <= '0;
-      render_tile <= '0;
       queued_valid <= 1'b0;
       queued_half <= 1'b0;
       queued_count <= 9'd0;
-      mark_state <= MARK_IDLE;
+      mark_active <= 1'b0;
       mark_half <= 1'b0;
       mark_count <= 9'd0;
-      mark_word <= 9'd0;
+      request_word <= 9'd0;
+      apply_word <= 9'd0;
       mark_skip <= 1'b0;
+      mark_finish <= 1'b0;
+      finish_stage <= 2'd0;
       mark_list_request <= 1'b0;
-      mark_list_address <= 9'd0;
-      pending_map <= '0;
-      pending_range_valid <= '0;
-      pending_first <= '0;
-      pending_last <= '0;
       dirty_map <= '0;
-      in_flight <= '0;
-      range_valid <= '0;
       range_first <= '0;
       range_last <= '0;
       active_half <= 1'b0;
-      box_column_first <= 4'd0;
-      box_column_last <= 4'd0;
-      box_row_first <= 4'd0;
-      box_row_last <= 4'd0;
-      box_draw <= 1'b0;
-      box_last_word <= 8'd0;
       half_busy <= 2'b00;
       batch_done <= 2'b00;
       pick_valid <= 1'b0;
-      decode_busy <= 1'b0;
-      decode_record <= '0;
-      decoded_valid <= 1'b0;
-      decoded_record <= '0;
-      render_busy <= 1'b0;
-      render_record <= '0;
-      rendered_valid <= 1'b0;
-      rendered_record <= '0;
-      encode_busy <= 1'b0;
-      commit_pending <= 2'd0;
-      commit_queue[0] <= '0;
-      commit_queue[1] <= '0;
-      commit_head <= 1'b0;
-      commit_tail <= 1'b0;
-      outstanding[0] <= 9'd0;
-      outstanding[1] <= 9'd0;
       issue_sequence <= 2'd0;
       decode_start <= 1'b0;
+      decode_valid <= 1'b0;
+      decode_finished <= 1'b0;
+      decode_row <= 4'd0;
+      decode_column <= 4'd0;
+      decode_remark <= 1'b0;
+      decode_tile <= 8'd0;
+      decode_buffer <= 1'b0;
+      decode_slot <= 1'b0;
+      decode_half <= 1'b0;
+      decode_first <= 8'd0;
+      decode_last <= 8'd0;
+      decode_issue_time <= 16'd0;
       render_start <= 1'b0;
+      render_valid <= 1'b0;
+      render_finished <= 1'b0;
+      render_row <= 4'd0;
+      render_column <= 4'd0;
+      render_remark <= 1'b0;
+      render_record_tile <= 8'd0;
+      render_record_buffer <= 1'b0;
+      render_record_slot <= 1'b0;
+      render_record_half <= 1'b0;
+      render_record_mode_count <= 6'd0;
+      render_record_chain <= '0;
+      render_issue_time <= 16'd0;
       encode_start <= 1'b0;
+      encode_valid <= 1'b0;
+      encode_busy <= 1'b0;
+      encode_row <= 4'd0;
+      encode_column <= 4'd0;
+      encode_remark <= 1'b0;
+      encode_tile <= 8'd0;
+      encode_buffer <= 1'b0;
+      encode_slot <= 1'b0;
+      encode_mode_count <= 6'd0;
+      encode_old_chain <= '0;
+      encode_issue_time <= 16'd0;
     end else begin
       decode_start <= 1'b0;
       render_start <= 1'b0;
@@ -319,82 +398,49 @@ module tile_scheduler (
         half_busy[kick_half] <= 1'b1;
       end
 
-      // Mark the batch from its command boxes
-      case (mark_state)
-        MARK_IDLE: begin
-          if (queued_valid && !kick_valid) begin
-            queued_valid <= 1'b0;
-            mark_half <= queued_half;
-            mark_count <= queued_count;
-            mark_word <= 9'd0;
-            mark_skip <= 1'b0;
-            pending_map <= '0;
-            pending_range_valid <= '0;
-            mark_state <= MARK_REQUEST;
-          end
+      // Start marking once every tile of the previous batch is issued
+      if (!mark_active && queued_valid && !kick_valid && !dirty_any && !remark_any) begin
+        queued_valid <= 1'b0;
+        mark_active <= 1'b1;
+        mark_half <= queued_half;
+        mark_count <= queued_count;
+        request_word <= 9'd0;
+        apply_word <= 9'd0;
+        mark_skip <= 1'b0;
+        mark_finish <= 1'b0;
+        mark_list_request <= (queued_count != 9'd0);
+        active_half <= queued_half;
+      end
+
+      // Read the list one word a cycle while the list is free
+      if (mark_list_request && mark_list_grant) begin
+        request_word <= request_word + 9'd1;
+        mark_list_request <= (request_word + 9'd1) < mark_count;
+      end
+
+      // Mark the rows and tiles under each box
+      if (mark_list_valid) begin
+        apply_word <= apply_word + 9'd1;
+        mark_skip <= !mark_skip && word_two;
+      end
+
+      dirty_map <= dirty_next;
+      range_first <= first_next;
+      range_last <= last_next;
+
+      // Clear the covered tiles in the pipeline one stage a cycle, oldest stage last
+      if (mark_active && !mark_finish && !mark_list_request && (apply_word == mark_count)) begin
+        mark_finish <= 1'b1;
+        finish_stage <= 2'd0;
+      end
+
+      if (mark_finish && !commit_done) begin
+        finish_stage <= finish_stage + 2'd1;
+        if (finish_stage == 2'd2) begin
+          mark_finish <= 1'b0;
+          mark_active <= 1'b0;
         end
-        MARK_REQUEST: begin
-          if (mark_word >= mark_count) begin
-            mark_state <= MARK_JOIN;
-          end else if (!mark_list_request) begin
-            mark_list_request <= 1'b1;
-            mark_list_address <= {mark_half, mark_word[7:0]};
-          end else if (mark_list_grant) begin
-            mark_list_request <= 1'b0;
-            mark_state <= MARK_WAIT;
-          end
-        end
-        MARK_WAIT: begin
-          if (mark_list_valid) begin
-            box_column_first <= word_x0[7:4];
-            box_column_last <= clip_x1[7:4];
-            box_row_first <= word_y0[7:4];
-            box_row_last <= clip_y1[7:4];
-            box_draw <= word_draw && !mark_skip;
-            box_last_word <= word_two ? mark_word[7:0] + 8'd1 : mark_word[7:0];
-            if (mark_skip) begin
-              mark_skip <= 1'b0;
-            end else begin
-              mark_skip <= word_two;
-            end
-            mark_state <= MARK_APPLY;
-          end
-        end
-        MARK_APPLY: begin
-          if (box_draw) begin
-            for (int row = 0; row < ROWS; row++) begin
-              if ((4'(row) >= box_row_first) && (4'(row) <= box_row_last)) begin
-                for (int column = 0; column < 15; column++) begin
-                  if ((4'(column) >= box_column_first) && (4'(column) <= box_column_last)) begin
-                    pending_map[row * 15 + column] <= 1'b1;
-                  end
-                end
-                if (!pending_range_valid[row]) begin
-                  pending_first[row] <= mark_word[7:0];
-                end
-                pending_range_valid[row] <= 1'b1;
-                pending_last[row] <= box_last_word;
-              end
-            end
-          end
-          mark_word <= mark_word + 9'd1;
-          mark_state <= MARK_REQUEST;
-        end
-        MARK_JOIN: begin
-          // Join only once every tile of the previous batch is issued
-          if (join_now) begin
-            dirty_map <= pending_map;
-            range_valid <= pending_range_valid;
-            range_first <= pending_first;
-            range_last <= pending_last;
-            active_half <= mark_half;
-            mark_state <= MARK_IDLE;
-          end
-        end
-        default: begin
-          mark_state <= MARK_IDLE;
-        end
-      endcase
+      end
 
       // Return a finished half
       for (int half = 0; half < 2; half++) begin
@@ -404,115 +450,121 @@ module tile_scheduler (
         end
       end
 
-      // Refresh the issue pick after every map change
-      pick_valid <= !(issue_now || commit_done || join_now);
+      // Refresh the pick after every change of the map or of the tiles in flight
+      pick_valid <= !(issue_now || commit_done || mark_active);
 
       // Issue a tile to the decoder
       if (issue_now) begin
-        dirty_map[issue_tile] <= 1'b0;
-        in_flight[issue_tile] <= 1'b1;
-        decode_busy <= 1'b1;
+        decode_valid <= 1'b1;
+        decode_finished <= 1'b0;
         decode_start <= 1'b1;
         decode_tile <= issue_tile;
+        decode_row <= pick_row;
+        decode_column <= pick_column;
         decode_buffer <= issue_sequence[0];
         decode_slot <= issue_sequence[1];
-        decode_record.tile <= issue_tile;
-        decode_record.buffer <= issue_sequence[0];
-        decode_record.slot <= issue_sequence[1];
-        decode_record.half <= active_half;
-        decode_record.first <= range_first[pick_row];
-        decode_record.last <= range_last[pick_row];
-        decode_record.range_empty <= !range_valid[pick_row];
-        decode_record.issue_time <= cycle_count;
+        decode_half <= active_half;
+        decode_first <= range_first[pick_row];
+        decode_last <= range_last[pick_row];
+        decode_issue_time <= cycle_count;
         issue_sequence <= issue_sequence + 2'd1;
       end
 
       if (decode_done) begin
-        decode_busy <= 1'b0;
-        decoded_valid <= 1'b1;
-        decoded_record <= decode_record;
-        decoded_record.old_entry <= decode_old_entry;
-        decoded_record.old_chain <= decode_old_chain;
+        decode_finished <= 1'b1;
       end
 
-      // Render when the encoder has left this buffer
-      if (decoded_valid && !render_busy && !rendered_valid && !(encode_busy && (encode_buffer == decoded_record.buffer))) begin
-        decoded_valid <= 1'b0;
-        render_busy <= 1'b1;
-        render_record <= decoded_record;
+      // Carry the remark with the tile
+      decode_remark <= !issue_now && (decode_remark || stage_covered[0]);
+      if (!render_go) begin
+        render_remark <= render_remark || stage_covered[1];
+      end
+      if (!encode_go) begin
+        encode_remark <= !commit_done && (encode_remark || stage_covered[2]);
+      end
+
+      // Render when the encoder has left this buffer. The decoder holds the old entry and
+      // chain until its next start, which cannot come before this stage is empty.
+      if (render_go) begin
+        decode_valid <= 1'b0;
+        render_valid <= 1'b1;
+        render_finished <= 1'b0;
         render_start <= 1'b1;
-        render_tile <= decoded_record.tile;
-        render_buffer <= decoded_record.buffer;
-        render_slot <= decoded_record.slot;
-        render_half <= decoded_record.half;
-        render_first <= decoded_record.first;
-        render_last <= decoded_record.last;
-        render_range_empty <= decoded_record.range_empty;
+        render_record_tile <= decode_tile;
+        render_row <= decode_row;
+        render_column <= decode_column;
+        render_remark <= decode_remark || stage_covered[0];
+        render_record_buffer <= decode_buffer;
+        render_record_slot <= decode_slot;
+        render_record_half <= decode_half;
+        render_record_mode_count <= decode_old_entry[15:10];
+        render_record_chain <= decode_old_chain;
+        render_issue_time <= decode_issue_time;
       end
 
       if (render_done) begin
-        render_busy <= 1'b0;
-        rendered_valid <= 1'b1;
-        rendered_record <= render_record;
+        render_finished <= 1'b1;
       end
 
-      // Encode with at most two tiles between encode start and commit
-      if (rendered_valid && !encode_busy && (commit_pending < 2'd2)) begin
-        rendered_valid <= 1'b0;
+      // Encode once the previous tile has committed
+      if (encode_go) begin
+        render_valid <= 1'b0;
+        encode_valid <= 1'b1;
         encode_busy <= 1'b1;
         encode_start <= 1'b1;
-        encode_tile <= rendered_record.tile;
-        encode_buffer <= rendered_record.buffer;
-        encode_slot <= rendered_record.slot;
-        encode_old_entry <= rendered_record.old_entry;
-        encode_old_chain <= rendered_record.old_chain;
-        commit_queue[commit_tail] <= rendered_record;
-        commit_tail <= !commit_tail;
+        encode_tile <= render_record_tile;
+        encode_row <= render_row;
+        encode_column <= render_column;
+        encode_remark <= render_remark || stage_covered[1];
+        encode_buffer <= render_record_buffer;
+        encode_slot <= render_record_slot;
+        encode_mode_count <= render_record_mode_count;
+        encode_old_chain <= render_record_chain;
+        encode_issue_time <= render_issue_time;
       end
 
       if (encode_done) begin
         encode_busy <= 1'b0;
       end
 
-      // Count tiles of each half still before the renderer end
-      for (int half = 0; half < 2; half++) begin
-        outstanding[half] <= outstanding[half] + 9'((issue_now && (active_half == 1'(half))) ? 1 : 0) - 9'((render_done && (render_record.half == 1'(half))) ? 1 : 0);
-      end
-
-      // Retire the oldest tile at its commit
       if (commit_done) begin
-        in_flight[commit_queue[commit_head].tile] <= 1'b0;
-        commit_head <= !commit_head;
-      end
-
-      if (rendered_valid && !encode_busy && (commit_pending < 2'd2)) begin
-        if (!commit_done) begin
-          commit_pending <= commit_pending + 2'd1;
-        end
-      end else if (commit_done) begin
-        commit_pending <= commit_pending - 2'd1;
+        encode_valid <= 1'b0;
       end
     end
   end
+
+  // Render inputs are sampled with render_start
+  assign render_tile = decode_tile;
+  assign render_buffer = decode_buffer;
+  assign render_slot = decode_slot;
+  assign render_half = decode_half;
+  assign render_first = decode_first;
+  assign render_last = decode_last;
+
+  // Every row with a dirty tile has a range
+  assign render_range_empty = 1'b0;
+
+  // Rebuild the old entry, whose head is the first link of the chain
+  assign encode_old_entry = {encode_mode_count, encode_old_chain[9:0]};
+  assign commit_previous_entry = encode_old_entry;
+  assign commit_previous_chain = encode_old_chain;
+
+  assign mark_list_address = {mark_half, request_word[7:0]};
 
   // Measure issue-to-commit time of every tile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 16'd0;
       tile_cycles_valid <= 1'b0;
-      tile_cycles <= 16'd0;
     end else begin
       cycle_count <= cycle_count + 16'd1;
       tile_cycles_valid <= commit_done;
-      if (commit_done) begin
-        tile_cycles <= cycle_count - commit_queue[commit_head].issue_time;
-      end
     end
   end
 
-  assign commit_previous_entry = commit_queue[commit_head].old_entry;
-  assign commit_previous_chain = commit_queue[commit_head].old_chain;
+  // The issue time stays until the next encode start, one cycle after the commit at the earliest
+  assign tile_cycles = cycle_count + ~encode_issue_time;
 
-  assign engine_idle = (mark_state == MARK_IDLE) && !queued_valid && !dirty_any && !(|in_flight) && !decode_busy && !decoded_valid && !render_busy && !rendered_valid && !encode_busy && (commit_pending == 2'd0);
+  assign engine_idle = !mark_active && !queued_valid && !dirty_any && !decode_valid && !render_valid && !encode_valid && !encode_busy;
 
 endmodule

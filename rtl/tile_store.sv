@@ -21,8 +21,13 @@ module tile_store (
 
   input  logic         encoder_request,
   input  logic [9:0]   encoder_chunk,
-  input  logic [511:0] encoder_write_data,
+  input  logic [9:0]   encoder_link,
   output logic         encoder_grant,
+
+  input  logic         encoder_word_write,
+  input  logic [2:0]   encoder_word_bank,
+  input  logic [63:0]  encoder_word_data,
+  input  logic         encoder_words_clear,
 
   input  logic         commit_request,
   input  logic [7:0]   commit_tile,
@@ -112,38 +117,53 @@ module tile_store (
   assign encoder_grant = idle_store && !scanout_request && !commit_grant && !decoder_request && encoder_request;
 
   // Build the directory write
-  logic [511:0] commit_data;
   logic [511:0] commit_mask;
 
   always_comb begin
-    commit_data = '0;
     commit_mask = '0;
     // Select the slot with constant part-selects. Yosys writes a variable
     // part-select write as a negative shift, which Verilator simulates wrongly.
     for (int slot = 0; slot < 32; slot++) begin
       if (commit_tile[4:0] == 5'(slot)) begin
-        commit_data[16 * slot +: 16] = commit_entry;
         commit_mask[16 * slot +: 16] = 16'hFFFF;
       end
     end
   end
 
+  // Share one word bus for payload words and directory entries
+  // A payload word lands in bits [63:10] of its bank and [9:0] of the next, so
+  // the entry is rotated by 10 to put a copy in every 16-bit slot of the row.
+  logic [63:0] store_word;
+
+  always_comb begin
+    store_word = encoder_word_data;
+    if (commit_grant) begin
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        store_word[bit_index] = commit_entry[(bit_index + 10) % 16];
+      end
+    end
+  end
+
   // Select the access
+  // The encoder fills the bank write registers word by word, so its grant
+  // loads only the link. Directory writes and initialization load the whole
+  // registers, and neither can fall inside an encode.
   logic         access_enable;
   logic         access_write;
+  logic         access_clear;
   logic [9:0]   access_chunk;
-  logic [511:0] access_data;
   logic [511:0] access_mask;
 
   always_comb begin
     access_enable = 1'b0;
     access_write = 1'b0;
+    access_clear = 1'b0;
     access_chunk = 10'd0;
-    access_data = '0;
     access_mask = '0;
     if (init_run && !bist_active) begin
       access_enable = 1'b1;
       access_write = 1'b1;
+      access_clear = 1'b1;
       access_chunk = {7'd0, init_chunk};
       access_mask = '1;
     end else if (scanout_grant) begin
@@ -153,7 +173,6 @@ module tile_store (
       access_enable = 1'b1;
       access_write = 1'b1;
       access_chunk = {7'd0, commit_tile[7:5]};
-      access_data = commit_data;
       access_mask = commit_mask;
     end else if (decoder_grant) begin
       access_enable = 1'b1;
@@ -162,7 +181,6 @@ module tile_store (
       access_enable = 1'b1;
       access_write = 1'b1;
       access_chunk = encoder_chunk;
-      access_data = encoder_write_data;
       access_mask = '1;
     end
   end
@@ -208,7 +226,8 @@ module tile_store (
     logic        bank_enable_reg;
     logic        bank_write_reg;
     logic [9:0]  bank_address_reg;
-    logic [63:0] bank_data_reg;
+    logic [53:0] bank_upper_reg;
+    logic [9:0]  bank_lower_reg;
     logic [63:0] bank_mask_reg;
     logic [63:0] bank_read_data;
     logic [63:0] capture_reg;
@@ -233,8 +252,37 @@ module tile_store (
 
     always_ff @(posedge clk) begin
       bank_address_reg <= access_chunk;
-      bank_data_reg <= access_data[64 * b +: 64];
       bank_mask_reg <= access_mask[64 * b +: 64];
+    end
+
+    // Load payload word b into the upper bits and word b-1 into the lower bits
+    logic upper_select;
+    logic lower_select;
+
+    assign upper_select = commit_grant || (encoder_word_write && encoder_word_bank == 3'(b));
+
+    always_ff @(posedge clk) begin
+      if (upper_select || access_clear || encoder_words_clear) begin
+        bank_upper_reg <= store_word[53:0] & {54{upper_select}};
+      end
+    end
+
+    if (b == 0) begin : g_link
+      assign lower_select = commit_grant || encoder_grant;
+
+      always_ff @(posedge clk) begin
+        if (lower_select || access_clear) begin
+          bank_lower_reg <= (commit_grant ? commit_entry[9:0] : encoder_link) & {10{lower_select}};
+        end
+      end
+    end else begin : g_word
+      assign lower_select = commit_grant || (encoder_word_write && encoder_word_bank == 3'(b - 1));
+
+      always_ff @(posedge clk) begin
+        if (lower_select || access_clear || encoder_words_clear) begin
+          bank_lower_reg <= store_word[63:54] & {10{lower_select}};
+        end
+      end
     end
 
     sram_tile_bank u_bank (
@@ -243,7 +291,7 @@ module tile_store (
       .write        (bank_write_reg),
       .read         (bank_enable_reg && !bank_write_reg),
       .address      (bank_address_reg),
-      .write_data   (bank_data_reg),
+      .write_data   ({bank_upper_reg, bank_lower_reg}),
       .write_mask   (bank_mask_reg),
       .read_data    (bank_read_data),
       .bist_en      (macro_bist_en),
