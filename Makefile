@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow clean
 
 all: place
 
@@ -30,6 +30,13 @@ signoff-early: synth
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
+
+# the flow part of CI: through global placement, then the mode, early and floorplan checks
+ci-flow: global_place
+	$(MAKE) check_modes CHECK_DB=$(FLOW_DIR)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb -j $(NUM_THREADS) --out $(FLOW_DIR)/signoff_early
+	PLACEMENT=global CHECK_DB=$(FLOW_DIR)/global_place.odb $(OPENROAD) -log $(FLOW_DIR)/check_floorplan_global.log scripts/check_floorplan.tcl
+	@echo "flow: ci-flow passed"
 
 clean:
 	rm -rf build/flow build/signoff

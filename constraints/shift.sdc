@@ -30,7 +30,8 @@ set_output_delay -clock clk_scan -min 0.0 $scan_outputs
 
 # other ports
 # Give the other ports the scan budget, because the tester holds spi_cs_n low and strobes every
-# output, the bidirectional pads too, at the same time as the chain outputs.
+# output at the same time as the chain outputs. spi_io and flash_io keep an output delay although
+# test_mode holds their pad enables low, so that every output has one in every mode.
 set held_inputs [get_ports spi_cs_n]
 set other_outputs [get_ports {spi_io[*] flash_io[*] disp_rgb[8] disp_rgb[9] disp_rgb[10] disp_rgb[11] disp_rgb[12] disp_rgb[13] disp_rgb[14] disp_rgb[15] disp_hsync disp_vsync disp_de disp_pclk flash_sck flash_cs_n irq}]
 set_input_delay -clock clk_scan -max 10.0 $held_inputs

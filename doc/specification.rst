@@ -147,10 +147,11 @@ decoder's quarter reads and the scanout's refill reads take more tile-store
 cycles than whole-chunk reads, and because the scanout is served first, they
 can hold back an encoder or decoder request by a cycle.
 
-The renderer clip-tests only the commands in its tile row's range, through a
-short queue ahead of drawing, so rejected commands overlap the drawing. The
-testbench reports the largest issue-to-commit time as ``FIGURE tile_cycles N``
-in its sustained workload run. That figure has not been measured yet.
+The renderer reads only the commands in its tile row's range and clip-tests
+each one as it is read, so a command that misses the tile is skipped without
+drawing. The plan's queue of commands ahead of drawing, which would overlap
+those tests with the drawing, is not built. The testbench reports the largest
+issue-to-commit time as ``FIGURE tile_cycles N`` in its sustained workload run.
 
 A copy row is written into the render buffer a word at a time as its flash
 bytes arrive, so the renderer holds only four bytes of the row. The bytes come

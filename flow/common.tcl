@@ -141,43 +141,6 @@ proc read_checked_sdc {file} {
     return $unmatched
 }
 
-# Stop on any finding of check_setup, such as an unconstrained endpoint or an unclocked register.
-# A forwarded clock's own port is the one endpoint let through, because its edges are the
-# reference of the interface delays and no delay applies to it.
-proc check_constraints {stage} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
-        }
-    }
-    sta::redirect_string_begin
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-    set text [sta::redirect_string_end]
-    set findings {}
-    set heading ""
-    foreach line [split $text "\n"] {
-        if {[string trim $line] eq ""} continue
-        if {[regexp {^\s+(\S+)$} $line -> name]} {
-            if {[string match "*unconstrained endpoint*" $heading] && $name in $clock_ports} {
-                puts "$stage: forwarded clock port $name has no delay"
-                continue
-            }
-            lappend findings "$heading $name"
-        } else {
-            set heading [string trim $line]
-            if {![regexp {^Warning: There (is|are) \d+ } $heading]} {
-                lappend findings $heading
-            }
-        }
-    }
-    if {[llength $findings]} {
-        puts [join [lrange $findings 0 49] "\n"]
-        fail $stage "check_setup found [llength $findings] problems in the constraints"
-    }
-    puts "$stage: check_setup clean"
-}
-
 # Count macros that are unplaced, rotated, off the manufacturing grid, outside the core,
 # overlapping another macro or reaching into the keep-out.
 proc check_macros {} {

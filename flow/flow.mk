@@ -1,15 +1,15 @@
 # GRANULITE-TCR implementation flow
 
 FLOW_DIR ?= build/flow
-NUM_THREADS ?= 6
-CORE_SIDE ?= 2100
+NUM_THREADS ?= 4
+CORE_SIDE ?= 2200
 export FLOW_DIR NUM_THREADS CORE_SIDE
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
-.PHONY: synth floorplan pdn place check_floorplan
+.PHONY: synth floorplan pdn global_place place check_floorplan check_modes
 
 # Rerun a stage when the content of its inputs or settings changed since its last good run,
 # because the build folder outlives checkouts and file dates say nothing across them.
@@ -42,9 +42,22 @@ pdn: floorplan
 	$(call stage,pdn,$(FLOW_DIR)/pdn.odb,flow/common.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl,core side $(CORE_SIDE))
 
-place: pdn
-	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/pdn.odb,\
+global_place: pdn
+	$(call stage,global_place,$(FLOW_DIR)/global_place.odb,flow/common.tcl flow/checks.tcl flow/global_place.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/global_place.log flow/global_place.tcl,core side $(CORE_SIDE))
+
+place: global_place
+	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/global_place.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl,core side $(CORE_SIDE))
 
 check_floorplan: place
 	$(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# check every mode's constraints and read its timing on a placed database
+MODES := func shift mbist
+CHECK_DB ?= $(FLOW_DIR)/global_place.odb
+check_modes:
+	@for mode in $(MODES); do \
+		echo "flow: checking mode $$mode on $(CHECK_DB)"; \
+		MODE=$$mode CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(FLOW_DIR)/check_$$mode.log scripts/check_mode.tcl || exit 1; \
+	done

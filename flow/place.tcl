@@ -1,8 +1,9 @@
 # GRANULITE-TCR placement
 
 source flow/common.tcl
+source flow/checks.tcl
 read_views
-read_db $flow_dir/pdn.odb
+read_db $flow_dir/global_place.odb
 read_corners
 set block [ord::get_db_block]
 
@@ -21,23 +22,8 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# check macros
-set misplaced [check_macros]
-if {$misplaced > 0} {
-    fail place "$misplaced macros placed illegally"
-}
-
-# tie cells
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-
-# global placement
-set start [clock seconds]
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-puts "place: global placement took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 report_summary place "after global placement"
-write_db $flow_dir/place_global.odb
 
 # repair slew, capacitance and fanout
 set start [clock seconds]
@@ -85,6 +71,10 @@ set misplaced [check_macros]
 if {$misplaced > 0} {
     fail place "$misplaced macros placed illegally"
 }
+set intruders [check_macro_halos 1]
+if {$intruders > 0} {
+    fail place "$intruders rows or cells reach into a macro halo"
+}
 
 # final timing
 estimate_parasitics -placement
@@ -99,10 +89,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 
 # connect the supply pins of new cells
 global_connect
-set open_pins [open_supply_pins]
-if {$open_pins > 0} {
-    fail place "$open_pins supply pins have no net"
-}
+check_supplies place 1
 
 write_db $flow_dir/place.odb
 puts "place: wrote $flow_dir/place.odb"

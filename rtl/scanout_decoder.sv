@@ -274,13 +274,26 @@ module scanout_decoder
   logic       zero_found;
   logic [4:0] zero_index;
 
+  // Search each byte, then pick the lowest byte with a zero, to keep the encoder two levels deep
+  logic [3:0]      byte_zero;
+  logic [3:0][2:0] byte_index;
+
   always_comb begin
-    zero_found = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      byte_zero[g] = 1'b0;
+      byte_index[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (!quotient_bits[8*g + i]) begin
+          byte_zero[g] = 1'b1;
+          byte_index[g] = 3'(i);
+        end
+      end
+    end
+    zero_found = |byte_zero;
     zero_index = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (!quotient_bits[i]) begin
-        zero_found = 1'b1;
-        zero_index = 5'(i);
+    for (int g = 3; g >= 0; g--) begin
+      if (byte_zero[g]) begin
+        zero_index = {2'(g), byte_index[g]};
       end
     end
   end

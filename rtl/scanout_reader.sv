@@ -42,7 +42,8 @@ module scanout_reader
   assign window = window_q;
   assign chunk = chunk_q;
   assign offset = offset_q;
-  assign ready = (fill_q >= 8'd32 || ended_q) && skip_q == 8'd0;
+  // Hold the consumer off while a read arrives, so that the refill never waits on the bits consumed in that cycle
+  assign ready = (fill_q >= 8'd32 || ended_q) && skip_q == 8'd0 && !arrive;
 
   // Ask for more bits while the window runs low, or for the link past a skip, but never past the end of the chain
   assign request = enable && !pending_q && !ended_q && (skip_q != 8'd0 || fill_q < 8'(WIDTH - 16));
@@ -67,12 +68,12 @@ module scanout_reader
   logic             taking;
   logic [9:0]       skip_end;
 
-  assign kept = fill_q - 8'(consume);
+  assign taking = arrive && !drop_q;
+  assign kept = taking ? fill_q : fill_q - 8'(consume);
   assign shifted = window_q >> consume;
   assign room = 10'(WIDTH) - 10'(kept);
   assign available = 10'(PAYLOAD) - 10'(offset_q);
   assign added = room < available ? room : available;
-  assign taking = arrive && !drop_q;
   assign skip_end = 10'(load_offset) + 10'(load_skip);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +121,7 @@ module scanout_reader
         skip_q <= 8'd0;
         ended_q <= next_chunk == 10'd0;
       end else if (taking) begin
-        window_q <= shifted | (fetched << kept);
+        window_q <= window_q | (fetched << kept);
         fill_q <= 8'(10'(kept) + added);
         if (10'(offset_q) + added == 10'(PAYLOAD)) begin
           previous_q <= chunk_q;

@@ -59,6 +59,14 @@ cannot hold. No run has been routed, so no DRC count exists.
      - 0.099
      - not routed
      - 2,564,927
+   * - ciflow-7
+     - CI checks on the global placement, then placement; experiment at a 2,730 um core
+     - -6.378
+     - -10,687
+     - 0.030
+     - 0.099
+     - not routed
+     - 2,430,897
 
 floorplan-1
 -----------
@@ -79,3 +87,5 @@ Records
 - full-4.rst: the first synthesis of the complete RTL and the size it needs
 - full-5.rst: the streamed line codec at 2,100 um and at 2,730 um
 - mutants-6.rst: the first mutants run past its baseline, and the cause of the baseline mismatch
+- ciflow-7.rst: the CI flow through global placement, its checks, the shift-mode endpoints
+  and the sign-off port entries

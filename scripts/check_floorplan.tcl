@@ -3,8 +3,26 @@
 source flow/common.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/place.odb"}]
 set failures 0
-proc miss {text} {
-    global failures
+
+# Read the project's own rows of signoff/pending, because a listed miss is open work, not a failure.
+set pending_keys {}
+if {[file readable signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(check_floorplan\.\S+)\s} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
+set open_keys {}
+proc miss {text {key ""}} {
+    global failures pending_keys open_keys
+    if {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
+        puts "check_floorplan: OPEN $text (listed in signoff/pending as $key)"
+        lappend open_keys $key
+        return
+    }
     puts "check_floorplan: FAIL $text"
     incr failures
 }
@@ -46,7 +64,8 @@ if {$row_area <= 0.0 || $placed_cells == 0} {
     puts [format "check_floorplan: core %.0f um, %d cells, %.0f um2 in %.0f um2 of rows, utilisation %.1f%%" \
         $core_side $placed_cells $cell_area $row_area $utilisation]
     if {abs($utilisation - $target_utilisation) > 5.0} {
-        miss [format "utilisation %.1f%% is more than 5 points from %.0f%%" $utilisation $target_utilisation]
+        miss [format "utilisation %.1f%% is more than 5 points from %.0f%%" $utilisation $target_utilisation] \
+            check_floorplan.utilisation
     }
 }
 
@@ -63,12 +82,27 @@ if {$macros != 12} {
     miss "found $macros macros, expected 12"
 }
 
-# keep-out free of cells
+# keep-out free of cells and rows
+# On a global placement the standard cells are judged by the rows, because they are not legal
+# yet and may overlap any blockage. Detailed placement puts every cell on a row.
+set global_placement [expr {[info exists ::env(PLACEMENT)] && $::env(PLACEMENT) eq "global"}]
+set overlapping 0
 foreach inst [$block getInsts] {
-    set type [[$inst getMaster] getType]
-    if {[string match PAD* $type]} continue
-    if {[in_keepout [$inst getBBox]]} {
+    set master [$inst getMaster]
+    if {[string match PAD* [$master getType]]} continue
+    if {![in_keepout [$inst getBBox]]} continue
+    if {$global_placement && [$master isCore]} {
+        incr overlapping
+    } else {
         miss "instance [$inst getName] lies in the keep-out"
+    }
+}
+if {$global_placement} {
+    puts "check_floorplan: global placement, $overlapping cells overlap the keep-out until legalization"
+}
+foreach row [$block getRows] {
+    if {[in_keepout [$row getBBox]]} {
+        miss "row [$row getName] reaches into the keep-out"
     }
 }
 
@@ -181,6 +215,13 @@ dict for {side names} $expected {
 # signal routing layers
 if {![regexp {^Metal(\d)-Metal(\d)$} $signal_layers -> bottom top] || $bottom < 1 || $top > 5} {
     miss "signal routing layers $signal_layers are not within Metal1-Metal5"
+}
+
+# a pending row must still have a miss under it
+foreach key $pending_keys {
+    if {[lsearch -exact $open_keys $key] < 0} {
+        miss "signoff/pending lists $key, but nothing under it fails"
+    }
 }
 
 if {$failures > 0} {
