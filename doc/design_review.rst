@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
+The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Rows A1 to A5 record the hazards of the area reductions of the codec and the control units, each worked through on the case named and covered by the runs listed. These changes have not had a review by anyone outside the work. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -17,10 +17,15 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "R7", "A full screen does not fit at 1.8:1", "Medium", "Capacity derived (1.77:1 raw, about 4.4 chunks a tile)", "pool"
    "R8", "Identical redraws move truncated tiles across the screen", "Medium", "Hysteresis marks 17 and 27. Open: near the low mark the first identical redraw can still truncate a tile, because the margin does not count the tile's own old chain; the second redraw is stable", "Tile-protocol model, pool (second redraw)"
    "R9", "First host transfer after the reset pad is lost", "Medium", "SPI reset released while spi_cs_n is high", "resets, spi"
-   "R10", "A 2.2 mm core cannot reach 53% utilization", "Medium", "Core sized at first placement, 2,100 um table", "Utilization report"
+   "R10", "A 2.2 mm core cannot reach 53% utilization", "Medium", "Core sized at first placement. Open: at the largest core of 2,200 um the cells fill 78% of the rows (run place-8)", "Floorplan check (utilisation)"
    "R11", "Coordinate table did not match kit sizes", "Low", "Table recomputed for 2,100 um", "Floorplan check"
    "S1", "Display data on the opposite edge leaves 2 ns of setup and depends on duty cycle", "High", "Launched on the sampling edge, hold met by data-path delay at fast", "display, sign-off hold at fast"
    "S2", "A kick that marks no tile never returns its half", "High", "Half returns once marking ends and earlier batches are issued", "batches, tile-protocol model"
    "S3", "The next batch replaces the row range of a tile already issued", "High", "Range latched at issue and carried with the tile", "batches, render-pipeline model"
    "S4", "Core soft reset leaves the display scanning freed chains", "High", "Core soft reset disables the display and clears display_enable", "resets"
    "M1", "MBIST re-initializes the tile store while the scanout still reads a locked row", "High", "MBIST disables the display and takes the macros only after the scanout has dropped its lock", "Tile-protocol model, display"
+   "A1", "The scanout decodes serially from two 64-bit readers, so a line of 15 worst lossless tiles must still finish within one display line of 2,470 cycles", "High", "Readers refill below 48 bits and stop at the chain end. The worst line took 1,130 cycles with reads granted at once, measured before the reader held its consumer for one cycle at each refill", "display, lock"
+   "A2", "The encoder writes its words straight into the bank write registers, so a directory write, an initialization or an MBIST write between two words would overwrite them", "High", "An encode starts only after the previous tile's commit, and MBIST and initialization only while the engine is idle", "workload, pool, mbist"
+   "A3", "The tile decoder reads each chunk as four quarters, so the scanout's first priority can hold back decoder reads", "Medium", "Next quarter asked for as soon as a buffer empties; tile_cycles measured with it", "workload (tile_cycles)"
+   "A4", "Without a pending map, a new batch that covers a tile still in the pipeline must still rebuild it", "High", "The tile's dirty bit is set again at its commit", "batches, workload"
+   "A5", "A truncated line that does not fit is coded again at the next level, so a deeply truncated tile encodes in up to 716 cycles", "Medium", "Open. The 450-cycle budget is stated for a full-tile fill, which codes at level 0", "pool"

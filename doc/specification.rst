@@ -458,7 +458,11 @@ shift at 25 MHz with 10 ns input and output delay against clk_scan.
 Floorplan
 =========
 
-The die is square with a core of 2,100 um. No macro is rotated. A macro has all
+The die is square with a core of 2,200 um, the largest that the specification
+allows, because the cells need it. The table gives coordinates at a 2,100 um
+core. At 2,200 um the east column of banks moves 100 um east, which widens the
+spine, the extra 100 um of height lies along the north edge, and the keep-out
+grows to 440 um. No macro is rotated. A macro has all
 its pins on one long edge, so the macros face each other in pairs across
 channels (the lower one MX with pins up, the upper one R0 with pins down). Only
 Metal5 is free over a macro and it runs horizontally, so all vertical wiring
@@ -531,16 +535,17 @@ Sizes and margins
    * - Core side
      - At least the macro stack height (about 2,050 um with 100 um bank
        channels), at most 2,200 um
-     - 2,100 um chosen
+     - 2,200 um chosen (run place-8)
    * - Area for cells
      - 4.41 mm2 core, less 2.55 mm2 of macros and 0.18 mm2 of keep-out,
        leaves 1.68 mm2
-     - Estimate from kit sizes
+     - 1.81 mm2 of rows at 2,200 um, from the floorplan stage (run place-8)
    * - Utilization
      - Target 53% of the area left for cells. The cell estimate of 0.70 mm2
        (7,000 scan flops at 63.5 um2, 25,000 others at about 10 um2) gives
        about 42% at 2,100 um
-     - Not measured. The core side is set at the first placement
+     - Missed. After scan replacement the cells fill 77.5% of the rows at
+       2,200 um (run place-8)
    * - Static IR drop
      - 3% of 1.2 V is 36 mV per rail. About 95 mA gives an estimated 18 mV.
        The southeast corner is farthest from the supply pads

@@ -67,6 +67,14 @@ cannot hold. No run has been routed, so no DRC count exists.
      - 0.099
      - not routed
      - 2,430,897
+   * - place-8
+     - placement of the complete RTL at a 2,200 um core (commit 2206ef1)
+     - -2.788
+     - -321.4
+     - 0.030
+     - 0.098
+     - not routed
+     - 1,523,296
 
 floorplan-1
 -----------
@@ -89,3 +97,4 @@ Records
 - mutants-6.rst: the first mutants run past its baseline, and the cause of the baseline mismatch
 - ciflow-7.rst: the CI flow through global placement, its checks, the shift-mode endpoints
   and the sign-off port entries
+- place-8.rst: the first placement of the complete RTL inside the specified core bounds
