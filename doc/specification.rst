@@ -214,6 +214,14 @@ after the grant, and every register that receives no new word at that edge is
 cleared, so the words after the end of a tile's last chunk are written as
 zeros.
 
+The encoder packs its pieces into a 64-bit window and drives a payload word
+onto the word bus in the cycle the word is completed, so the window holds only
+the bits behind it. The word bus has no register on the encoder side. Its path
+starts at the encoder's piece register and passes the packing shifter, so you
+must keep the encoder close to the bank write registers in placement. A piece
+waits while the bits it would leave behind do not fit the window, which can
+happen only at the end of a chunk.
+
 Directory writes and the initialization load the same registers through the
 same 64-bit word bus. A directory entry is repeated in every 16-bit slot and
 the bit mask selects the one written. Neither can fall inside an encode,
@@ -240,6 +248,33 @@ fits at level 0 therefore takes as long as a lossless one, and every further
 level costs a line about 12 cycles. The slowest tile, every line at level 3,
 takes about 720 cycles to encode. No tile of the sustained workload is stored
 truncated.
+
+A line buffer holds its line with the truncated bits already dropped, because
+a line tried at another level is read again anyway. A decided line is copied
+into a row of 16 pixel registers, a delta line as wrapped differences and a
+Rice line as zigzags, which frees its buffer. The line is then sent in pieces
+of at most 64 bits, one piece a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the line
+     - Per piece
+   * - Mode, level, pixel 0 and the widths or k values
+     - 1 head
+   * - Run records
+     - 2
+   * - Raw, delta or remainder fields wider than 8 bits
+     - 4
+   * - Fields of at most 8 bits
+     - 8
+   * - Rice quotients
+     - Up to 5 whole pixels that fit in 64 bits, else one code
+
+The quotient codes of the five front pixels have their lengths in registers,
+because summing the lengths from the zigzags in the same cycle is too slow. A
+filled tile, with one run a line, encodes in 138 cycles, and the slowest
+lossless tile measured so far in 144.
 
 Pool rule
 ---------

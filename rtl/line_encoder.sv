@@ -18,18 +18,13 @@ module line_encoder (
   output logic        emitted
 );
 
-  // Take one channel of a pixel at a level
-  function automatic logic [5:0] channel(input logic [15:0] pixel, input int c, input logic [1:0] level);
+  // Take one channel of a truncated pixel
+  function automatic logic [5:0] channel(input logic [15:0] pixel, input int c);
     case (c)
-      0: channel = 6'(pixel[15:11] >> level);
-      1: channel = 6'(pixel[10:5] >> level);
-      default: channel = 6'(pixel[4:0] >> level);
+      0: channel = 6'(pixel[15:11]);
+      1: channel = 6'(pixel[10:5]);
+      default: channel = 6'(pixel[4:0]);
     endcase
-  endfunction
-
-  // Take all channels of a pixel at a level
-  function automatic logic [17:0] level_value(input logic [15:0] pixel, input logic [1:0] level);
-    level_value = {channel(pixel, 0, level), channel(pixel, 1, level), channel(pixel, 2, level)};
   endfunction
 
   // Measure the signed width of a difference already wrapped to its channel
@@ -50,6 +45,11 @@ module line_encoder (
   // Zigzag a difference already wrapped to its channel
   function automatic logic [5:0] zigzag(input logic [5:0] difference, input logic [5:0] sign_mask);
     zigzag = ((difference << 1) ^ ((difference & sign_mask) != 6'd0 ? 6'h3f : 6'h00)) & ((sign_mask << 1) - 6'd1);
+  endfunction
+
+  // Drop the low bits of every channel of a pixel
+  function automatic logic [15:0] truncate(input logic [15:0] pixel, input logic [1:0] level);
+    truncate = {5'(pixel[15:11] >> level), 6'(pixel[10:5] >> level), 5'(pixel[4:0] >> level)};
   endfunction
 
   // Store the words in the line buffers
@@ -81,11 +81,18 @@ module line_encoder (
     end
   end
 
+  // Keep the pixels at the level being tried, because a retry reads the line again
+  logic [15:0] low_pixel;
+  logic [15:0] high_pixel;
+
+  assign low_pixel = truncate(word_data[15:0], stats_level_q);
+  assign high_pixel = truncate(word_data[31:16], stats_level_q);
+
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      line_q[fill_buffer_q][2*word_index_q] <= word_data[15:0];
-      line_q[fill_buffer_q][2*word_index_q+1] <= word_data[31:16];
-      previous_q <= word_data[31:16];
+      line_q[fill_buffer_q][2*word_index_q] <= low_pixel;
+      line_q[fill_buffer_q][2*word_index_q+1] <= high_pixel;
+      previous_q <= high_pixel;
     end
   end
 
@@ -106,8 +113,8 @@ module line_encoder (
         logic [5:0] first_zigzag;
         logic [5:0] second_zigzag;
         sign_mask = 6'((c == 1 ? 6'd32 : 6'd16) >> stats_level_q);
-        first_difference = (channel(word_data[15:0], c, stats_level_q) - channel(previous_q, c, stats_level_q)) & ((sign_mask << 1) - 6'd1);
-        second_difference = (channel(word_data[31:16], c, stats_level_q) - channel(word_data[15:0], c, stats_level_q)) & ((sign_mask << 1) - 6'd1);
+        first_difference = (channel(low_pixel, c) - channel(previous_q, c)) & ((sign_mask << 1) - 6'd1);
+        second_difference = (channel(high_pixel, c) - channel(low_pixel, c)) & ((sign_mask << 1) - 6'd1);
         if (word_index_q == 3'd0) begin
           first_difference = 6'd0;
         end
@@ -125,10 +132,10 @@ module line_encoder (
           count_q[c][b] <= (word_index_q == 3'd0 ? 4'd0 : count_q[c][b]) + 4'(first_zigzag[b]) + 4'(second_zigzag[b]);
         end
       end
-      if (word_index_q != 3'd0 && level_value(word_data[15:0], stats_level_q) != level_value(previous_q, stats_level_q)) begin
+      if (word_index_q != 3'd0 && low_pixel != previous_q) begin
         runs = runs + 5'd1;
       end
-      if (level_value(word_data[31:16], stats_level_q) != level_value(word_data[15:0], stats_level_q)) begin
+      if (high_pixel != low_pixel) begin
         runs = runs + 5'd1;
       end
       runs_q <= runs;
@@ -163,13 +170,9 @@ module line_encoder (
       logic [9:0] total [7];
       logic [2:0] k;
       sum_width_q[c] <= width_q[c];
-      for (int s = 0; s <= 6; s++) begin
-        total[s] = 10'd0;
-        for (int b = 0; b < 6; b++) begin
-          if (b >= s) begin
-            total[s] = total[s] + (10'(count_q[c][b]) << (b - s));
-          end
-        end
+      total[6] = 10'd0;
+      for (int s = 5; s >= 0; s--) begin
+        total[s] = 10'(count_q[c][s]) + (total[s + 1] << 1);
       end
       // The cost is convex in k, so the first k whose step no longer pays is the least
       k = 3'd0;
@@ -313,12 +316,6 @@ module line_encoder (
     join_fields = 16'(kept[0]) | (16'(kept[1]) << sizes[2:0]) | (16'(kept[2]) << (4'(sizes[2:0]) + 4'(sizes[5:3])));
   endfunction
 
-  // Hold the three quotients of a pixel as q0, q1 and the code length
-  // Quotients never exceed 31, because k = 0 is only chosen while every z is at most 30.
-  function automatic logic [16:0] quotient_code(input logic [5:0] red, input logic [5:0] green, input logic [5:0] blue);
-    quotient_code = {red[4:0], green[4:0], 7'(red) + 7'(green) + 7'(blue) + 7'd3};
-  endfunction
-
   // Track the line being sent
   typedef enum logic [1:0] {
     EMIT_IDLE,
@@ -328,7 +325,7 @@ module line_encoder (
   } emit_state_t;
 
   emit_state_t emit_state_q;
-  logic [16:0] pixel_q [16];
+  logic [15:0] pixel_q [16];
   logic [15:0] run_end_q;
   logic [3:0]  run_start_q;
   logic [1:0]  line_mode_q;
@@ -358,7 +355,7 @@ module line_encoder (
     taken_level = choice_level_q[take_buffer_q];
     taken_fields = choice_fields_q[take_buffer_q];
     for (int p = 0; p < 16; p++) begin
-      taken_pixel[p] = {5'(line_q[take_buffer_q][p][15:11] >> taken_level), 6'(line_q[take_buffer_q][p][10:5] >> taken_level), 5'(line_q[take_buffer_q][p][4:0] >> taken_level)};
+      taken_pixel[p] = line_q[take_buffer_q][p];
     end
     for (int p = 0; p < 15; p++) begin
       taken_run_end[p] = taken_pixel[p] != taken_pixel[p + 1];
@@ -372,23 +369,19 @@ module line_encoder (
   end
 
   // Replace pixels 1 to 15 of a delta or Rice line by their wrapped or zigzagged differences
-  // A Rice line without remainders takes its quotients straight from the zigzags.
-  logic [16:0] prepared_pixel [16];
+  logic [15:0] prepared_pixel [16];
 
   always_comb begin
-    prepared_pixel[0] = {1'b0, taken_pixel[0]};
+    prepared_pixel[0] = taken_pixel[0];
     for (int p = 1; p < 16; p++) begin
       logic [17:0] difference;
       difference = differences(taken_pixel[p - 1], taken_pixel[p], taken_level);
       if (taken_mode[0]) begin
         difference = zigzags(difference, taken_level);
       end
-      prepared_pixel[p] = {1'b0, taken_pixel[p]};
+      prepared_pixel[p] = taken_pixel[p];
       if (taken_mode[1]) begin
-        prepared_pixel[p] = {1'b0, difference[16:12], difference[11:6], difference[4:0]};
-      end
-      if (taken_mode == 2'd3 && taken_size == 5'd0) begin
-        prepared_pixel[p] = quotient_code(difference[17:12], difference[11:6], difference[5:0]);
+        prepared_pixel[p] = {difference[16:12], difference[11:6], difference[4:0]};
       end
     end
   end
@@ -416,8 +409,9 @@ module line_encoder (
   // Build up to eight raw, delta or remainder fields from the front slots
   // Slot 0 holds pixel 0 or the last pixel sent, so delta and Rice fields start at slot 1.
   // A raw pixel is joined from blue upwards, which gives the packed value.
+  // Groups of eight do not rotate the slots, and the second group takes the back half.
+  logic        back_half_q;
   logic [15:0] field [8];
-  logic [16:0] quotient_slot [8];
   logic [3:0]  field_count;
   logic [63:0] field_piece;
 
@@ -436,30 +430,39 @@ module line_encoder (
     for (int j = 0; j < 8; j++) begin
       logic [17:0] value;
       logic [17:0] joined;
-      value = {1'b0, pixel_q[j + 1][15:11], pixel_q[j + 1][10:5], 1'b0, pixel_q[j + 1][4:0]};
+      logic [15:0] slot;
+      logic [15:0] raw_slot;
+      slot = back_half_q ? pixel_q[(j + 9) % 16] : pixel_q[j + 1];
+      raw_slot = back_half_q ? pixel_q[j + 8] : pixel_q[j];
+      value = {1'b0, slot[15:11], slot[10:5], 1'b0, slot[4:0]};
       joined = value;
       if (line_mode_q == 2'd0) begin
-        joined = {1'b0, pixel_q[j][4:0], pixel_q[j][10:5], 1'b0, pixel_q[j][15:11]};
+        joined = {1'b0, raw_slot[4:0], raw_slot[10:5], 1'b0, raw_slot[15:11]};
       end
       field[j] = join_fields(joined, sizes);
       if (4'(j) >= field_count) begin
         field[j] = 16'd0;
       end
-      quotient_slot[j] = quotient_code(value[17:12] >> line_fields_q[2:0], value[11:6] >> line_fields_q[5:3], value[5:0] >> line_fields_q[8:6]);
     end
-    for (int m = 0; m < 4; m++) begin
+
+    // Join the fields in pairs and quads
+    // Fields 4 to 7 are used only in groups of eight, where a field is at most 8 bits.
+    for (int m = 0; m < 2; m++) begin
       pair[m] = 32'(field[2 * m]) | (32'(field[2 * m + 1]) << field_size_q);
     end
-    for (int m = 0; m < 2; m++) begin
-      quad[m] = 64'(pair[2 * m]) | (64'(pair[2 * m + 1]) << {field_size_q, 1'b0});
+    for (int m = 2; m < 4; m++) begin
+      pair[m] = 32'(16'(field[2 * m][7:0]) | (16'(field[2 * m + 1][7:0]) << field_size_q[3:0]));
     end
-    // The upper quad is used only in groups of eight, where a field is at most 8 bits
+    quad[0] = 64'(pair[0]) | (64'(pair[1]) << {field_size_q, 1'b0});
+    quad[1] = 64'(32'(pair[2][15:0]) | (32'(pair[3][15:0]) << {field_size_q[3:0], 1'b0}));
     field_piece = quad[0] | (quad[1] << {field_size_q[3:0], 2'b00});
   end
 
-  // Find up to three run ends and build their records
-  logic [15:0] run_pick [3];
-  logic [3:0]  run_index [3];
+  // Find the next run ends and build their records
+  localparam int RUN_RECORDS = 2;
+
+  logic [15:0] run_pick [RUN_RECORDS];
+  logic [3:0]  run_index [RUN_RECORDS];
   logic [1:0]  run_count;
   logic [15:0] runs_after;
   logic [63:0] run_piece;
@@ -468,11 +471,11 @@ module line_encoder (
     logic [15:0] left;
     logic [15:0] value;
     logic [3:0]  begin_index;
-    logic [19:0] record [3];
+    logic [19:0] record [RUN_RECORDS];
     left = run_end_q;
     begin_index = run_start_q;
     run_count = 2'd0;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < RUN_RECORDS; r++) begin
       for (int p = 0; p < 16; p++) begin
         run_pick[r][p] = left[p] && (left & 16'((17'd1 << p) - 17'd1)) == 16'd0;
       end
@@ -493,15 +496,34 @@ module line_encoder (
       end
     end
     runs_after = left;
-    case (line_level_q)
-      2'd0: run_piece = {4'd0, record[2], record[1], record[0]};
-      2'd1: run_piece = {13'd0, record[2][16:0], record[1][16:0], record[0][16:0]};
-      2'd2: run_piece = {22'd0, record[2][13:0], record[1][13:0], record[0][13:0]};
-      default: run_piece = {31'd0, record[2][10:0], record[1][10:0], record[0][10:0]};
-    endcase
+    run_piece = 64'd0;
+    for (int r = 0; r < RUN_RECORDS; r++) begin
+      case (line_level_q)
+        2'd0: run_piece[20 * r +: 20] = record[r];
+        2'd1: run_piece[17 * r +: 17] = record[r][16:0];
+        2'd2: run_piece[14 * r +: 14] = record[r][13:0];
+        default: run_piece[11 * r +: 11] = record[r][10:0];
+      endcase
+    end
+  end
+
+  // Split the zigzags of slots 1 to 10 at the Rice parameters
+  // Every quotient fits 5 bits, because k = 0 is only chosen while every z is at most 30.
+  logic [4:0]  slot_quotient [10][3];
+  logic [6:0]  slot_length [10];
+  logic [6:0]  front_length_q [5];
+
+  always_comb begin
+    for (int n = 0; n < 10; n++) begin
+      slot_quotient[n][0] = 5'(pixel_q[n + 1][15:11] >> line_fields_q[2:0]);
+      slot_quotient[n][1] = 5'(pixel_q[n + 1][10:5] >> line_fields_q[5:3]);
+      slot_quotient[n][2] = 5'(pixel_q[n + 1][4:0] >> line_fields_q[8:6]);
+      slot_length[n] = 7'(slot_quotient[n][0]) + 7'(slot_quotient[n][1]) + 7'(slot_quotient[n][2]) + 7'd3;
+    end
   end
 
   // Build whole pixels of unary quotients while they fit, else one code of the front pixel
+  // The code lengths of the front pixels come from registers, because the sums behind them are too slow.
   logic [2:0]  pixel_count;
   logic [9:0]  group_end [6];
   logic [5:0]  front_code [3];
@@ -514,13 +536,13 @@ module line_encoder (
     logic [6:0]  length [5];
     logic [63:0] zero_bits;
     for (int n = 0; n < 5; n++) begin
-      first[n] = pixel_q[n + 1][16:12];
-      second[n] = 6'(pixel_q[n + 1][16:12]) + 6'(pixel_q[n + 1][11:7]) + 6'd1;
-      length[n] = pixel_q[n + 1][6:0];
+      first[n] = slot_quotient[n][0];
+      second[n] = 6'(slot_quotient[n][0]) + 6'(slot_quotient[n][1]) + 6'd1;
+      length[n] = front_length_q[n];
     end
-    front_code[0] = 6'(first[0]);
-    front_code[1] = 6'(pixel_q[1][11:7]);
-    front_code[2] = 6'(length[0] - 7'(second[0]) - 7'd2);
+    for (int c = 0; c < 3; c++) begin
+      front_code[c] = 6'(slot_quotient[0][c]);
+    end
     group_end[0] = 10'd0;
     group_end[1] = 10'(length[0]);
     group_end[2] = 10'(length[0]) + 10'(length[1]);
@@ -554,35 +576,19 @@ module line_encoder (
     end
   end
 
-  // Put the quotients of the Rice remainders being sent in their slots
-  logic [16:0] kept_pixel [16];
-
-  always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      kept_pixel[p] = pixel_q[p];
-    end
-    if (emit_state_q == EMIT_FIELDS && line_mode_q == 2'd3) begin
-      for (int j = 0; j < 8; j++) begin
-        if (4'(j) < field_count) begin
-          kept_pixel[j + 1] = quotient_slot[j];
-        end
-      end
-    end
-  end
-
   // Step the line
   emit_state_t next_state;
   logic [63:0] next_piece;
   logic [6:0]  next_length;
   logic        line_last;
-  logic [3:0]  shift;
+  logic [2:0]  shift;
 
   always_comb begin
     next_state = emit_state_q;
     next_piece = 64'd0;
     next_length = 7'd0;
     line_last = 1'b0;
-    shift = 4'd0;
+    shift = 3'd0;
     case (emit_state_q)
       EMIT_HEAD: begin
         next_piece = head_piece;
@@ -601,10 +607,10 @@ module line_encoder (
           next_length = 7'(field_size_q) * 7'(run_count);
           line_last = runs_after == 16'd0;
         end else begin
-          // Rotate by the whole group so the pixels return to their places for the quotients
+          // Rotate groups of four so the pixels are back in their places for the quotients
           next_piece = field_piece;
           next_length = 7'(field_size_q) * 7'(field_count);
-          shift = wide_q ? 4'd4 : 4'd8;
+          shift = wide_q ? 3'd4 : 3'd0;
           if (fields_left_q == 5'(field_count)) begin
             if (line_mode_q == 2'd3) begin
               next_state = EMIT_QUOTIENTS;
@@ -618,10 +624,10 @@ module line_encoder (
         next_piece = quotient_piece;
         next_length = quotient_length;
         if (pixel_count != 3'd0) begin
-          shift = 4'(pixel_count);
+          shift = pixel_count;
           line_last = 4'(pixel_count) == pixels_left_q;
         end else begin
-          shift = code_index_q == 2'd2 ? 4'd1 : 4'd0;
+          shift = code_index_q == 2'd2 ? 3'd1 : 3'd0;
           line_last = code_index_q == 2'd2 && pixels_left_q == 4'd1;
         end
       end
@@ -634,20 +640,20 @@ module line_encoder (
   end
 
   // Rotate the slots in powers of two
-  logic [16:0] rotated_pixel [16];
+  logic [15:0] rotated_pixel [16];
 
   always_comb begin
-    logic [16:0] stage [5][16];
+    logic [15:0] stage [4][16];
     for (int p = 0; p < 16; p++) begin
-      stage[0][p] = kept_pixel[p];
+      stage[0][p] = pixel_q[p];
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 3; b++) begin
       for (int p = 0; p < 16; p++) begin
         stage[b + 1][p] = shift[b] ? stage[b][(p + (1 << b)) % 16] : stage[b][p];
       end
     end
     for (int p = 0; p < 16; p++) begin
-      rotated_pixel[p] = stage[4][p];
+      rotated_pixel[p] = stage[3][p];
     end
   end
 
@@ -703,6 +709,7 @@ module line_encoder (
   always_ff @(posedge clk) begin
     if (emit_step) begin
       if (emit_state_q == EMIT_FIELDS) begin
+        back_half_q <= !wide_q && !back_half_q;
         fields_left_q <= fields_left_q - 5'(field_count);
         run_end_q <= runs_after;
         run_start_q <= run_index[run_count - 2'd1] + 4'd1;
@@ -718,8 +725,11 @@ module line_encoder (
           end
         end
       end
-      // Rotate the slots, leaving Rice quotients behind the remainders just sent
-      if (shift != 4'd0) begin
+      // Rotate the slots and their code lengths
+      for (int n = 0; n < 5; n++) begin
+        front_length_q[n] <= slot_length[n + int'(shift)];
+      end
+      if (shift != 3'd0) begin
         for (int p = 0; p < 16; p++) begin
           pixel_q[p] <= rotated_pixel[p];
         end
@@ -731,6 +741,7 @@ module line_encoder (
       end
       run_end_q <= taken_run_end;
       run_start_q <= 4'd0;
+      back_half_q <= 1'b0;
       line_mode_q <= taken_mode;
       line_level_q <= taken_level;
       line_fields_q <= taken_fields;

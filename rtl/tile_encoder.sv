@@ -118,34 +118,38 @@ module tile_encoder
 
   // Pack pieces into payload words for the bank write registers
   // Payload word w lands in bits [63:10] of bank w and bits [9:0] of bank w+1.
-  logic [127:0] pack_q;
-  logic [7:0]   pack_level_q;
+  // A word leaves in the cycle it is completed, so the window keeps only the
+  // bits after it, at most 64.
+  logic [63:0]  window_q;
+  logic [6:0]   window_level_q;
   logic [2:0]   payload_word_q;
   logic         chunk_full_q;
   logic         written_q;
   logic [6:0]   word_bits;
+  logic [7:0]   room;
+  logic         piece_taken;
+  logic [127:0] joined_bits;
+  logic [7:0]   joined_level;
   logic         flush_word;
   logic         flush_last;
-  logic [127:0] packed_bits;
-  logic [7:0]   packed_level;
-  logic [127:0] kept_bits;
-  logic [7:0]   kept_level;
 
   assign word_bits = payload_word_q == 3'd7 ? 7'd54 : 7'd64;
-  assign flush_word = state_q == ENCODE && !chunk_full_q && pack_level_q >= 8'(word_bits);
-  assign flush_last = state_q == ENCODE && !chunk_full_q && emitted && pack_level_q < 8'(word_bits) && (pack_level_q != 8'd0 || payload_word_q != 3'd0);
+
+  // Take the piece only if the bits left behind fit the window
+  assign room = chunk_full_q ? 8'd64 : 8'd64 + 8'(word_bits);
+  assign piece_ready = state_q == ENCODE && 8'(window_level_q) + 8'(piece_length) <= room;
+  assign piece_taken = piece_valid && piece_ready;
+
+  assign joined_bits = 128'(window_q) | (piece_taken ? 128'(piece_data) << window_level_q : 128'd0);
+  assign joined_level = 8'(window_level_q) + (piece_taken ? 8'(piece_length) : 8'd0);
+
+  assign flush_word = state_q == ENCODE && !chunk_full_q && joined_level >= 8'(word_bits);
+  assign flush_last = state_q == ENCODE && !chunk_full_q && emitted && joined_level < 8'(word_bits) && (window_level_q != 7'd0 || payload_word_q != 3'd0);
 
   assign encoder_word_write = flush_word || flush_last;
   assign encoder_word_bank = payload_word_q;
-  assign encoder_word_data = pack_q[63:0];
+  assign encoder_word_data = joined_bits[63:0];
   assign encoder_words_clear = starting || written_q;
-
-  // Place the new piece behind the bits this cycle's flush leaves
-  assign kept_bits = flush_word ? pack_q >> word_bits : pack_q;
-  assign kept_level = flush_word ? pack_level_q - 8'(word_bits) : pack_level_q;
-  assign piece_ready = state_q == ENCODE && kept_level <= 8'd64;
-  assign packed_bits = kept_bits | ((piece_valid && piece_ready) ? 128'(piece_data) << kept_level : 128'd0);
-  assign packed_level = kept_level + ((piece_valid && piece_ready) ? 8'(piece_length) : 8'd0);
 
   // Build the chunk chain
   logic        head_valid_q;
@@ -160,7 +164,7 @@ module tile_encoder
   logic        last_chunk;
   logic        writes_done_q;
 
-  assign more_bits = pack_level_q != 8'd0 || piece_valid;
+  assign more_bits = window_level_q != 7'd0 || piece_valid;
   assign last_chunk = emitted && !more_bits;
   assign take_head = state_q == ENCODE && nonzero_q && !head_valid_q && pool_next_valid;
   assign take_link = state_q == ENCODE && chunk_full_q && more_bits && !link_valid_q && pool_next_valid && !take_head;
@@ -180,7 +184,7 @@ module tile_encoder
       current_chunk_q <= '0;
       head_chunk_q <= '0;
       link_chunk_q <= '0;
-      pack_q <= '0;
+      window_q <= '0;
       payload_word_q <= '0;
       slot_q <= '0;
       tile_q <= '0;
@@ -189,7 +193,7 @@ module tile_encoder
       encode_done <= 1'b0;
       read_line_q <= 5'd16;
       read_word_q <= 3'd0;
-      pack_level_q <= 8'd0;
+      window_level_q <= 7'd0;
       chunk_full_q <= 1'b0;
       head_valid_q <= 1'b0;
       link_valid_q <= 1'b0;
@@ -219,18 +223,20 @@ module tile_encoder
         nonzero_q <= 1'b1;
       end
 
-      // Pack pieces and hand full words to the payload
-      pack_level_q <= packed_level;
-      pack_q <= packed_bits;
+      // Keep the bits behind a finished word
+      window_q <= joined_bits[63:0];
+      window_level_q <= 7'(joined_level);
       if (flush_word) begin
+        window_q <= 64'(joined_bits >> word_bits);
+        window_level_q <= 7'(joined_level - 8'(word_bits));
         payload_word_q <= payload_word_q + 3'd1;
         if (payload_word_q == 3'd7) begin
           chunk_full_q <= 1'b1;
         end
       end
       if (flush_last) begin
-        pack_q <= '0;
-        pack_level_q <= 8'd0;
+        window_q <= '0;
+        window_level_q <= 7'd0;
         chunk_full_q <= 1'b1;
       end
 
@@ -269,8 +275,8 @@ module tile_encoder
             read_line_q <= 5'd0;
             read_word_q <= 3'd1;
             nonzero_q <= 1'b0;
-            pack_q <= '0;
-            pack_level_q <= 8'd0;
+            window_q <= '0;
+            window_level_q <= 7'd0;
             payload_word_q <= 3'd0;
             chunk_full_q <= 1'b0;
             head_valid_q <= 1'b0;
