@@ -100,6 +100,16 @@ decoded, the quarters still unread are skipped and only the chain links are
 followed. With every read granted at once, a tile decodes in as many cycles as
 with whole-chunk reads.
 
+The line decoder holds the remainders of a Rice line in a 180-bit buffer. A
+Rice line is only chosen when it is no longer than the RAW coding of the same
+line, and 15 x (kR + kG + kB) + W + 54 bits must then fit in 16 x W bits, so
+kR + kG + kB is at most 12. A stream that breaks this bound is not a valid
+tile. The quotient step reads the remainders of up to four pixels from one
+64-bit slice of the buffer. Decoded pixels wait in a 16-entry queue in front of
+the render buffer writes. With fewer entries a Rice line with wide remainders
+leaves the queue empty for a few cycles, and the slowest lossless tile decodes
+in 150 rather than 143 cycles.
+
 The scanout decoder does not use the line decoder. It decodes one pixel per
 cycle, or one channel per cycle in a Rice line, from two 64-bit readers
 (``scanout_reader``). One follows the line stream, and the other follows the

@@ -76,7 +76,7 @@ module line_decoder
   logic [4:0]   run_left_q;
   logic [15:0]  run_value_q;
   logic [1:0]   remainder_piece_q;
-  logic [239:0] remainder_buffer_q;
+  logic [179:0] remainder_buffer_q;
   logic [1:0]   partial_count_q;
   logic [11:0]  partial_q;
   logic [5:0]   carry_q;
@@ -88,6 +88,16 @@ module line_decoder
   logic         space;
 
   assign space = 5'(QUEUE) - queue_count_q - 5'(item_count_q) >= 5'd4;
+
+  // Skip one pixel of the given level and a fixed number of bits
+  function automatic logic [63:0] skip_pixel(input logic [63:0] source, input logic [1:0] level, input int extra);
+    case (level)
+      2'd0: skip_pixel = source >> (16 + extra);
+      2'd1: skip_pixel = source >> (13 + extra);
+      2'd2: skip_pixel = source >> (10 + extra);
+      default: skip_pixel = source >> (7 + extra);
+    endcase
+  endfunction
 
   // Split the header of the next line
   logic [1:0]  head_mode;
@@ -113,13 +123,13 @@ module line_decoder
     head_width = 5'd16 - 5'(head_level) * 5'd3;
     head_record = head_width + 5'd4;
     head_first = 16'(head_rest & ((60'd1 << head_width) - 60'd1));
-    head_fields = 9'(head_rest >> head_width);
+    head_fields = 9'(skip_pixel(64'(head_rest), head_level, 0));
     head_field_sum = 5'(head_fields[2:0]) + 5'(head_fields[5:3]) + 5'(head_fields[8:6]);
-    head_delta = 17'(head_rest >> (head_width + 5'd9)) & ((17'd1 << head_field_sum) - 17'd1);
+    head_delta = 17'(skip_pixel(64'(head_rest), head_level, 9)) & ((17'd1 << head_field_sum) - 17'd1);
     head_remainder_start = 5'(head_size) + head_width + 5'd9;
     head_run = head_rest[3:0];
-    head_next_run = 4'(head_rest >> head_record);
-    head_next_value = 16'(head_rest >> (head_record + 5'd4)) & ((16'd1 << head_width) - 16'd1);
+    head_next_run = 4'(skip_pixel(64'(head_rest), head_level, 4));
+    head_next_value = 16'(skip_pixel(64'(head_rest), head_level, 8)) & ((16'd1 << head_width) - 16'd1);
   end
 
   // Count zeros across the quotient window
@@ -190,6 +200,7 @@ module line_decoder
   logic [3:0]  code_total;
   logic [2:0]  quotient_pixels;
   logic [5:0]  quotient_take;
+  logic [5:0]  carried [CODES+1];
   logic [5:0]  code [14];
 
   always_comb begin
@@ -219,28 +230,78 @@ module line_decoder
     end
     code_total = 4'(partial_count_q) + codes;
     quotient_pixels = 3'(code_total / 4'd3);
+    // Put the held codes of a split pixel in front of the new ones
+    for (int k = 0; k <= CODES; k++) begin
+      carried[k] = k == 1 ? quotient[k] + carry_q : quotient[k];
+    end
     for (int g = 0; g < 14; g++) begin
       code[g] = 6'd0;
-      if (g < 2 && 2'(g) < partial_count_q) begin
-        code[g] = partial_q[6*g +: 6];
-      end else begin
-        for (int k = 1; k <= CODES; k++) begin
-          if (4'(g) == 4'(partial_count_q) + 4'(k - 1)) begin
-            code[g] = k == 1 ? quotient[k] + carry_q : quotient[k];
+      case (partial_count_q)
+        2'd0: begin
+          if (g < CODES) begin
+            code[g] = carried[g < CODES ? g + 1 : 0];
           end
         end
-      end
+        2'd1: begin
+          if (g == 0) begin
+            code[g] = partial_q[5:0];
+          end else if (g <= CODES) begin
+            code[g] = carried[g <= CODES ? g : 0];
+          end
+        end
+        default: begin
+          if (g < 2) begin
+            code[g] = partial_q[6*g +: 6];
+          end else if (g <= CODES + 1) begin
+            code[g] = carried[g <= CODES + 1 ? g - 1 : 0];
+          end
+        end
+      endcase
     end
   end
 
   // Fetch the remainders of the quotient pixels
-  logic [16:0] remainder_field [4];
+  logic [7:0]   remainder_offset;
+  logic [190:0] remainder_shift_128;
+  logic [126:0] remainder_shift_64;
+  logic [94:0]  remainder_shift_32;
+  logic [78:0]  remainder_shift_16;
+  logic [70:0]  remainder_shift_8;
+  logic [66:0]  remainder_shift_4;
+  logic [64:0]  remainder_shift_2;
+  logic [63:0]  remainder_bits;
+  logic [16:0]  remainder_field [4];
+
+  assign remainder_offset = (8'd15 - 8'(steps_left_q)) * 8'(field_sum_q);
+
+  // Shift the widest step first so that every later step is narrower
+  assign remainder_shift_128 = remainder_offset[7] ? 191'(remainder_buffer_q[179:128]) : 191'(remainder_buffer_q);
+  assign remainder_shift_64 = remainder_offset[6] ? remainder_shift_128[190:64] : remainder_shift_128[126:0];
+  assign remainder_shift_32 = remainder_offset[5] ? remainder_shift_64[126:32] : remainder_shift_64[94:0];
+  assign remainder_shift_16 = remainder_offset[4] ? remainder_shift_32[94:16] : remainder_shift_32[78:0];
+  assign remainder_shift_8 = remainder_offset[3] ? remainder_shift_16[78:8] : remainder_shift_16[70:0];
+  assign remainder_shift_4 = remainder_offset[2] ? remainder_shift_8[70:4] : remainder_shift_8[66:0];
+  assign remainder_shift_2 = remainder_offset[1] ? remainder_shift_4[66:2] : remainder_shift_4[64:0];
+  assign remainder_bits = remainder_offset[0] ? remainder_shift_2[64:1] : remainder_shift_2[63:0];
+
+  // Cut one field of at most 16 bits, shifting the widest step first
+  function automatic logic [15:0] cut_field(input logic [63:0] source, input logic [5:0] offset);
+    logic [47:0] shift_32;
+    logic [31:0] shift_16;
+    logic [23:0] shift_8;
+    logic [19:0] shift_4;
+    logic [17:0] shift_2;
+    shift_32 = offset[5] ? 48'(source[63:32]) : source[47:0];
+    shift_16 = offset[4] ? shift_32[47:16] : shift_32[31:0];
+    shift_8 = offset[3] ? shift_16[31:8] : shift_16[23:0];
+    shift_4 = offset[2] ? shift_8[23:4] : shift_8[19:0];
+    shift_2 = offset[1] ? shift_4[19:2] : shift_4[17:0];
+    cut_field = offset[0] ? shift_2[16:1] : shift_2[15:0];
+  endfunction
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [7:0] offset;
-      offset = (8'd15 - 8'(steps_left_q) + 8'(j)) * 8'(field_sum_q);
-      remainder_field[j] = 17'(remainder_buffer_q >> offset) & ((17'd1 << field_sum_q) - 17'd1);
+      remainder_field[j] = 17'(cut_field(remainder_bits, 6'(j) * 6'(field_sum_q))) & ((17'd1 << field_sum_q) - 17'd1);
     end
   end
 
@@ -277,7 +338,7 @@ module line_decoder
               items = 3'd2;
               absolute = 4'b0011;
               field[0] = 17'(head_first);
-              field[1] = 17'(head_rest >> head_width) & ((17'd1 << head_width) - 17'd1);
+              field[1] = 17'(skip_pixel(64'(head_rest), head_level, 0)) & ((17'd1 << head_width) - 17'd1);
               take = 7'(head_size) + 7'(head_width) * 7'd2;
             end
             2'd1: begin
@@ -314,7 +375,7 @@ module line_decoder
             2'd0: begin
               absolute = 4'b0011;
               field[0] = 17'(bits) & ((17'd1 << width_q) - 17'd1);
-              field[1] = 17'(bits >> width_q) & ((17'd1 << width_q) - 17'd1);
+              field[1] = 17'(skip_pixel(bits, line_level_q, 0)) & ((17'd1 << width_q) - 17'd1);
               take = 7'(width_q) * 7'd2;
             end
             2'd1: begin
@@ -332,7 +393,7 @@ module line_decoder
                   field[1] = field[0];
                   take = 7'(record_q);
                 end else begin
-                  field[1] = 17'(bits >> (record_q + 5'd4)) & ((17'd1 << width_q) - 17'd1);
+                  field[1] = 17'(skip_pixel(bits, line_level_q, 8)) & ((17'd1 << width_q) - 17'd1);
                   take = 7'(record_q) * 7'd2;
                 end
               end
@@ -411,7 +472,7 @@ module line_decoder
           fields_q <= head_fields;
           field_sum_q <= head_field_sum;
           remainder_total_q <= 8'(head_field_sum) * 8'd15 - 8'd32;
-          remainder_buffer_q[31:0] <= 32'(bits >> head_remainder_start);
+          remainder_buffer_q[31:0] <= 32'(skip_pixel(64'(head_rest), head_level, 9));
           remainder_piece_q <= 2'd0;
           partial_count_q <= 2'd0;
           carry_q <= 6'd0;
@@ -441,19 +502,20 @@ module line_decoder
             run_left_q <= 5'(bits[3:0]) - 5'd1;
             run_value_q <= 16'(field[0]);
           end else begin
-            run_left_q <= 5'(4'(bits >> record_q));
+            run_left_q <= 5'(4'(skip_pixel(bits, line_level_q, 4)));
             run_value_q <= 16'(field[1]);
           end
         end
         PARSE_REMAINDER: begin
-          // Select the piece with constant part-selects (see tile_store), and keep only the 240 bits that 15 pixels of 16 remainder bits can fill
-          for (int piece = 0; piece < 3; piece++) begin
-            if (remainder_piece_q == 2'(piece)) begin
-              remainder_buffer_q[32 + 64*piece +: 64] <= bits;
-            end
+          // Select the piece with constant part-selects (see tile_store). A Rice line is never longer than its RAW coding, so kR + kG + kB is at most 12 and 180 bits hold every remainder
+          if (remainder_piece_q == 2'd0) begin
+            remainder_buffer_q[95:32] <= bits;
           end
-          if (remainder_piece_q == 2'd3) begin
-            remainder_buffer_q[239:224] <= bits[15:0];
+          if (remainder_piece_q == 2'd1) begin
+            remainder_buffer_q[159:96] <= bits;
+          end
+          if (remainder_piece_q == 2'd2) begin
+            remainder_buffer_q[179:160] <= bits[19:0];
           end
           remainder_piece_q <= remainder_piece_q + 2'd1;
           if (remainder_left <= 8'd64) begin

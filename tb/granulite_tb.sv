@@ -647,6 +647,64 @@ module granulite_tb;
     $display("pool: F %0d D %0d", pool[10:0], pool[26:16]);
   endtask
 
+  // Walk every directory entry and chain in the bank copies of the SRAM models. Each
+  // chain must end after its count, no chunk may be in two places, and the chunks in
+  // use and the deficit must match POOL_STATUS. Return the highest chunk in use.
+  task automatic check_tile_store(string label, logic [31:0] pool, output int highest);
+    bit          used [0:1023];
+    logic [15:0] entry;
+    logic [9:0]  chunk;
+    logic [9:0]  link;
+    int          count;
+    int          chunks;
+    int          deficit;
+    int          misses;
+    highest = 0;
+    chunks = 0;
+    deficit = 0;
+    misses = 0;
+    foreach (used[c])
+      used[c] = 1'b0;
+
+    for (int tile = 0; tile < 225; tile++) begin
+      entry = granulite_tb_pkg::bank_copy[(tile % 32) / 4][tile / 32][16 * (tile % 4) +: 16];
+      count = int'(entry[13:10]);
+      deficit += count >= 4 ? 0 : 4 - count;
+      if (entry[15:14] == 2'd0 && count != 0 || entry[15:14] == 2'd3 || entry[15:14] != 2'd0 && (count == 0 || count > 9) ||
+          $isunknown(entry)) begin
+        fail($sformatf("%s: tile %0d has directory entry %04h", label, tile, entry));
+        misses++;
+        continue;
+      end
+
+      // follow the chain
+      chunk = entry[9:0];
+      for (int k = 0; k < count; k++) begin
+        if (chunk < 10'd8 || used[chunk]) begin
+          fail($sformatf("%s: tile %0d link %0d is chunk %0d, %s", label, tile, k, chunk,
+                         chunk < 10'd8 ? "in the directory" : "already in use"));
+          misses++;
+          break;
+        end
+        used[chunk] = 1'b1;
+        chunks++;
+        if (int'(chunk) > highest)
+          highest = int'(chunk);
+        link = granulite_tb_pkg::bank_copy[0][chunk][9:0];
+        if (k == count - 1 && link !== 10'd0) begin
+          fail($sformatf("%s: tile %0d ends at chunk %0d, whose link is %0d", label, tile, chunk, link));
+          misses++;
+        end
+        chunk = link;
+      end
+    end
+
+    $display("%s: tile store holds %0d chunks, highest %0d, deficit %0d", label, chunks, highest, deficit);
+    if (misses == 0 && (chunks != 1016 - int'(pool[10:0]) || deficit != int'(pool[26:16])))
+      fail($sformatf("%s: tile store holds %0d chunks with deficit %0d, POOL_STATUS says F %0d D %0d", label, chunks,
+                     deficit, pool[10:0], pool[26:16]));
+  endtask
+
   // Expect no host error and no engine error
   task automatic expect_clean(string label);
     expect_error(1'b0, label);
@@ -805,6 +863,7 @@ module granulite_tb;
     logic [31:0] pool;
     logic [31:0] redrawn;
     int          mark;
+    int          highest;
     int          sent;
     deadline = $realtime + 12.0e6;
     fast_display();
@@ -816,12 +875,19 @@ module granulite_tb;
     if (pool[26:16] != 11'd0 || pool[10:0] != 11'd116)
       fail($sformatf("pool: 4-chunk screen leaves F %0d D %0d, expected F 116 D 0", pool[10:0], pool[26:16]));
 
+    // Every tile starts blank and is drawn once, so no chunk is freed and lowest-first
+    // allocation fills chunks 8 to 907 exactly.
+    check_tile_store("pool: 4-chunk screen", pool, highest);
+    if (highest != 907)
+      fail($sformatf("pool: 4-chunk screen reaches chunk %0d, lowest-first allocation stops at 907", highest));
+
     $display("pool: a 1.8:1 screen is stored partly truncated, with no allocation failure");
     send_case(case_name, 1, 1, sent);
     wait_idle(20000.0, "1.8:1 screen");
     read_pool(pool);
     if (pool[26:16] != 11'd0)
       fail($sformatf("pool: 1.8:1 screen leaves D %0d, expected 0", pool[26:16]));
+    check_tile_store("pool: 1.8:1 screen", pool, highest);
     expect_clean("pool 1.8:1 screen");
 
     // Both redraws cover rows 0 to 2 only. The model stores tile 0 truncated in the first
@@ -858,6 +924,7 @@ module granulite_tb;
     if (redrawn[26:0] != pool[26:0])
       fail($sformatf("pool: redraw moves POOL_STATUS from F %0d D %0d to F %0d D %0d",
                      pool[10:0], pool[26:16], redrawn[10:0], redrawn[26:16]));
+    check_tile_store("pool: second redraw", redrawn, highest);
     mark = panel.frame_number;
     start_display("pool");
     check_lines(mark, 0, 47, 0, "pool second redraw, rows 0 to 2");
@@ -1190,6 +1257,26 @@ module granulite_tb;
       read_status(status);
     while (status[BYTE_IN_RESET] && $realtime < deadline);
     expect_error(1'b0, "the reset polls");
+
+    // One refused word leaves the error toggles of both sides set. A core reset taken while
+    // spi_sck is stopped must bring the core side back to the same state, or the next
+    // transfers report an error that no transfer caused.
+    $display("spi: one refused word, then a core reset with spi_sck stopped");
+    wait_idle(5000.0, "core reset");
+    list_count = 0;
+    add_pattern(6, 2);
+    paint_list();
+    write_list(0, list_count);
+    kick(0, list_count);
+    list_words[0] = box_word(4'h1, 0, 0, 15, 15, {12'h0, 16'h001F});
+    write_list(0, 1);
+    expect_error(1'b1, "a single refused word");
+    expect_error(1'b0, "the status read that took that error");
+    wait_idle(5000.0, "pattern before the core reset");
+    write_register(REG_SOFT_RESET, 32'h1);
+    #2000;
+    expect_error(1'b0, "a core reset that followed a single refused word");
+    expect_error(1'b0, "a second status read after that core reset");
     set_timing(8, 4, 8, 4, 2, 4);
     expect_clean("spi");
   endtask

@@ -10,6 +10,9 @@ package granulite_tb_pkg;
   int stuck_bit [0:11]     = '{default: 0};
   bit stuck_value [0:11]   = '{default: 1'b0};
 
+  // copy of the eight tile banks, kept by their SRAM models for tile store checks
+  logic [63:0] bank_copy [0:7][0:1023];
+
   // Return the index of the text part in path, or -1
   function automatic int find_part(string path, string part);
     int length;

@@ -52,6 +52,8 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   always @(posedge clock) begin
     if (enable && write) begin
       memory[address] <= merged;
+      if (macro >= 0 && macro < 8)
+        granulite_tb_pkg::bank_copy[macro][address] <= merged;
       if (read)
         read_data <= stuck(int'(address), merged);
     end else if (enable && read) begin
