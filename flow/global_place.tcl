@@ -70,7 +70,8 @@ set start [clock seconds]
 global_placement -timing_driven -density $density -pad_left $padding -pad_right $padding
 puts "global_place: global placement took [expr {[clock seconds] - $start}] s"
 
-# supply pins after placement
+# Connect the supplies of the buffers that the timing-driven passes kept, then check every pin
+global_connect
 set open_pins [open_supply_pins]
 if {$open_pins > 0} {
     fail global_place "$open_pins supply pins have no net"

@@ -170,10 +170,11 @@ def stripe_screen(stripes, extra_rows=(), rows=15):
     for column in range(15):
         for first, last in stripes:
             words += gm.fill(16 * column + first, 0, 16 * column + last, bottom, STRIPE_FORE)
-    for row, stripe, color in extra_rows:
+    for row, stripe, color, lines in extra_rows:
         if row < rows:
             for column in range(15):
-                words += gm.fill(16 * column + stripe, 16 * row, 16 * column + stripe, 16 * row + 15, color)
+                for first, last in lines:
+                    words += gm.fill(16 * column + stripe, 16 * row + first, 16 * column + stripe, 16 * row + last, color)
     return words
 
 
@@ -183,8 +184,11 @@ def build_pool():
 
     # 7 runs a line, 5 chunks a tile lossless (about 1.8:1). Rows 13 and 14 get 9 and 8 runs,
     # so their truncated tiles reach levels 3 and 2.
+    # Row 14 gets its extra run only on lines 2, 3, 6, 7, 10, 11, 14 and 15. Its lines then
+    # differ, so a line read again at the next level must be the same line.
     stripes = [(2, 3), (6, 7), (10, 12)]
-    extra_rows = [(13, 11, STRIPE_BACK), (14, 15, STRIPE_FORE)]
+    extra_rows = [(13, 11, STRIPE_BACK, [(0, 15)]),
+                  (14, 15, STRIPE_FORE, [(2, 3), (6, 7), (10, 11), (14, 15)])]
     batches += split_batches(stripe_screen(stripes, extra_rows))
 
     # Redraw rows 0 to 2 of the same screen twice. Tile 0 is the one that the first redraw
@@ -330,6 +334,10 @@ def main(names):
         assert all(pool.level_counts[1:]), "pool case misses a truncation level"
         assert pool.history[2] == pool.history[3], "pool case: the second redraw changes the store"
         assert gm.TILE_TRUNCATED in pool.history[1][2], "pool case never truncates"
+        frame = pool.frame()
+        assert pool.history[1][2][210] == gm.TILE_TRUNCATED, "pool case: tile 210 is not truncated"
+        assert frame[224 * 240:224 * 240 + 16] != frame[226 * 240:226 * 240 + 16], \
+            "pool case: lines 0 and 2 of tile 210 are alike, so a retry of the wrong line goes unseen"
     if "draw" in chips:
         assert chips["draw"].history[-1][2].count(gm.TILE_BLANK) >= 2, "draw case stores no blank tile"
     if "empty" in chips:

@@ -705,6 +705,33 @@ module granulite_tb;
                      deficit, pool[10:0], pool[26:16]));
   endtask
 
+  // Match the directory modes to the expected image. A tile whose expected pixels are all
+  // 0x0000 must be stored blank, and every other tile must hold a chain.
+  task automatic check_blank_tiles(string label);
+    logic [15:0] entry;
+    bit          black;
+    int          blank;
+    int          misses;
+    blank = 0;
+    misses = 0;
+    for (int tile = 0; tile < 225; tile++) begin
+      entry = granulite_tb_pkg::bank_copy[(tile % 32) / 4][tile / 32][16 * (tile % 4) +: 16];
+      black = 1'b1;
+      for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 16; x++)
+          if (panel.expected[(16 * (tile / 15) + y) * 240 + 16 * (tile % 15) + x] != 16'h0000)
+            black = 1'b0;
+      if (black)
+        blank++;
+      if (black != (entry[15:14] == 2'd0)) begin
+        fail($sformatf("%s: tile %0d is %s but its directory entry is %04h", label, tile,
+                       black ? "black" : "drawn", entry));
+        misses++;
+      end
+    end
+    $display("%s: %0d black tiles, %0d directory entries disagree", label, blank, misses);
+  endtask
+
   // Expect no host error and no engine error
   task automatic expect_clean(string label);
     expect_error(1'b0, label);
@@ -844,6 +871,7 @@ module granulite_tb;
       load_case(case_name, frames[n]);
       send_case(case_name, n, n, sent);
       wait_idle(20000.0, "draw batch");
+      check_blank_tiles($sformatf("draw batch %0d", n));
       stop_display();
       mark = panel.frame_number;
       start_display("draw");
