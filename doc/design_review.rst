@@ -28,4 +28,4 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "A2", "The encoder writes its words straight into the bank write registers, so a directory write, an initialization or an MBIST write between two words would overwrite them", "High", "An encode starts only after the previous tile's commit, and MBIST and initialization only while the engine is idle", "workload, pool, mbist"
    "A3", "The tile decoder reads each chunk as four quarters, so the scanout's first priority can hold back decoder reads", "Medium", "Next quarter asked for as soon as a buffer empties; tile_cycles measured with it", "workload (tile_cycles)"
    "A4", "Without a pending map, a new batch that covers a tile still in the pipeline must still rebuild it", "High", "The tile's dirty bit is set again at its commit", "batches, workload"
-   "A5", "A truncated line that does not fit is coded again at the next level, so a deeply truncated tile encodes in up to 716 cycles", "Medium", "Open. The 450-cycle budget is stated for a full-tile fill, which codes at level 0", "pool"
+   "A5", "A truncated line that does not fit is coded again at the next level, so a deeply truncated tile encodes in up to 715 cycles", "Medium", "Open. The 450-cycle budget is stated for a full-tile fill, which codes at level 0", "pool"

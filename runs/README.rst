@@ -75,6 +75,14 @@ cannot hold. No run has been routed, so no DRC count exists.
      - 0.098
      - not routed
      - 1,523,296
+   * - place-9
+     - placement of the complete RTL at a 2,200 um core (commit 4ad4e51)
+     - -2.678
+     - -142.4
+     - 0.028
+     - 0.0995
+     - not routed
+     - 1,402,843
 
 floorplan-1
 -----------
@@ -98,3 +106,5 @@ Records
 - ciflow-7.rst: the CI flow through global placement, its checks, the shift-mode endpoints
   and the sign-off port entries
 - place-8.rst: the first placement of the complete RTL inside the specified core bounds
+- place-9.rst: placement after the second area cuts and the scanout timing fix
+- mutants-9.rst: the mutants check after the area cuts and the new bench checks

@@ -2,40 +2,43 @@
 
 GRANULITE-TCR is a display controller for a 240x240 RGB565 watch panel that keeps no framebuffer. The screen is held only as 225 compressed 16x16 tiles in a 64 KB tile store of eight 1024x64 SRAMs. A host draws through a quad-SPI target, sprites and fonts come from a quad-SPI flash, and a tile pipeline (decode, render, encode, commit) rebuilds each dirty tile while a scanout decoder streams the stored tiles to the panel. It is one flat chip, `granulite`, on IHP SG13G2 in a 56-pad QFN ring, with 12 SRAMs, memory BIST and scan, at a core clock of 103 MHz.
 
-<img src="runs/trial-3.png" width="320" alt="trial placement">
+<img src="runs/place-9.png" width="320" alt="placement at a 2,200 um core">
 
-The picture is the placement of a trial netlist (run trial-3: the earlier line decoder, the line encoder stubbed out, on a 2,620 um core outside the specified range). No placement of the complete design exists yet (see Status).
+The picture is the placement of the complete design at a 2,200 um core (run place-9, commit 4ad4e51), shown as cell density over the pad ring and the twelve macros.
 
 ## Status
 
-This checkout is the trial-netlist stage in progress and is **not signed off**. The bench figures below come from commit 5eca1f2, where `make test` gives SIGNOFF PARTIAL with lock, design and bench passing; the size and placement figures come from the runs named in the table.
+This checkout is the trial-netlist stage in progress and is **not signed off**. The bench and mutant figures below come from commit bf92263, where `make test` gives SIGNOFF PARTIAL, with lock, design and bench passing and mutants open; the size and placement figures come from the runs named in the table.
 
 Closed:
-- Every unit of the plan is written, and `granulite_core` is wired by unit ports.
-- The line codec streams at two pixels a cycle: decode of the worst lossless tile takes 143 cycles and encode of a filled tile 138, in unit benches bit-exact against the reference model.
-- The top-level testbench passes all 11 runs (about 35 s of simulation together), and `make test` runs it in CI.
-- Both Murphi protocol models finish in under 30 s each (`make model`, about 2 minutes with the fault runs). The tile-protocol model found that MBIST could re-initialize the tile store while the scanout held a row; MBIST now waits for the scanout to drop its row lock.
+- Every unit of the plan is written, and `granulite_core` is wired by unit ports. The decoders, the encoder and the control units were cut for area: the chip went from 137,411 cells and 2.07 mm2 (full-5) to 78,930 cells and 1.16 mm2 (place-9). The signoff size check passes (78,900 synthesized cells against 1.5 times the planned 64,000).
+- The top-level testbench passes all 11 runs (about 34 s of simulation together), and `make test` runs it in CI together with the mutants check.
+- The RTL as Yosys writes it now passes every bench run. The fault was Verilator mis-simulating the negative-offset part-selects that Yosys writes for variable part-select writes (runs/mutants-6.rst).
+- CI runs the flow through global placement (`make ci-flow`), which stops on an unconstrained endpoint in any mode, a constraint that matches nothing, an illegal macro or an open supply, then runs `signoff run --early` on the placed database and the floorplan check (runs/ciflow-7.rst). On place-9's global placement all of these pass, with the utilization miss reported as open.
+- Hold after placement is met at the slow and fast corners: in func, shift and mbist on the earlier 2,730 um experiment (runs/ciflow-7.rst), and in func on place-9. This covers the placement part of the second review's case S1; hold after the clock tree has not been run.
+- Both Murphi protocol models finish in under 30 s each (`make model`, about 2 minutes with the fault runs).
 
 Open:
-- The design is far above its size estimate. The complete RTL with the streamed codec maps to 137,411 cells and 2.07 mm2 of cells, 164% of the rows at a 2,100 um core; the codec alone is about 84,000 cells (runs/sizing-1.rst, runs/full-4.rst). This exceeds the limit of 64,000 cells. Reducing the codec's area is the next work.
-- Timing: the codec units meet 9.71 ns with +1.0 ns in separate syntheses (ABC with its buffering constraints), but the chip has only been placed as a trial netlist with the earlier codec, at -63.5 ns (runs/trial-3.rst).
-- The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle.
+- Utilization: after scan replacement the cells fill 71.5% of the rows at the largest specified core of 2,200 um, and 77.7% after timing repair, against 53% (runs/place-9.rst). The miss is listed in signoff/pending.
+- Timing after placement at the slow corner: WNS -2.678 ns, TNS -142.4 ns against the goal of -0.49 ns (runs/place-9.rst). The worst paths are the flash outputs (launched on the falling edge of clk_flash, judged with an ideal forwarded clock that has no pad delay), the scanout reader's skip count through the store grant (-1.03 ns) and the line decoder's bit window (-0.84 ns).
+- Mutants: the bench catches 25 of 30 mutants over all modules against a bar of 26, and passes the control-logic draw. Of the five survivors, four were found by reading the RTL to change no output and one only delays a tile decode by a cycle, which no figure of the specification is exact enough to catch. The miss is listed in signoff/pending (runs/mutants-9.rst).
+- The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles, because truncation levels are tried one at a time (design review A5).
 - Near the low pool mark an identical redraw can still move one tile to truncated once; the redraw after it is stable (design review R8).
-- The watch-face batch of design review R6 takes 8,448 cycles a tile, because every glyph row waits for its own flash read.
-- The hold check of the display outputs at the fast corner (second review, case S1) has not been run.
-- Mutants: the check now runs past its baseline (runs/mutants-6.rst, commit ef80654). The bench caught 17 of 30 mutants over all modules against a bar of 26, and passed the control-logic draw. The earlier baseline failure was Verilator mis-simulating the negative-offset part-selects that Yosys writes for variable part-select writes, and those writes are now constant part-selects.
-- Mutants and coverage are not in CI. The flow is not in CI, `signoff --early` has not been run on a placed database of the chip, and the floorplan check has not been run on one.
-- Scan, clock tree, routing, GDS and the full sign-off run are not started.
+- The watch-face batch of design review R6 takes 8,447 cycles a tile, because every glyph row waits for its own flash read.
+- `RENDER_PIXELS` is not a working parameter: only the line decoder takes a pixel count, so the sizing at one and two pixels a cycle has not been taken.
+- Scan chains, clock trees, routing, GDS, the full sign-off run and coverage are not started.
 
 ## Targets against results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 9.71 ns | -63.5 ns on a trial netlist with the earlier codec | runs/trial-3.rst |
-| tile rebuild, full-tile fill | at most 450 cycles | 449 | bench workload, commit 5eca1f2 |
-| March C- on 12 macros | at most 11,000 cycles | 10,281 | bench mbist, commit 5eca1f2 |
-| cells | about 32,000 (estimate), at most 64,000 | 137,411 | runs/full-4.rst, streamed codec |
-| utilization of free core | 53% | 164% of the rows at 2,100 um | runs/full-4.rst, streamed codec |
+| core clock, slow corner, after placement | 9.71 ns, WNS no worse than -0.49 ns | WNS -2.678 ns, TNS -142.4 ns | runs/place-9.rst, commit 4ad4e51 |
+| hold, slow and fast, after placement | met | +0.066 / +0.028 ns | runs/place-9.rst, commit 4ad4e51 |
+| tile rebuild, full-tile fill | at most 450 cycles | 449 | bench workload, commit bf92263 |
+| March C- on 12 macros | at most 11,000 cycles | 10,281 | bench mbist, commit bf92263 |
+| cells | about 32,000 (estimate); size check at most 96,000 synthesized | 78,930 (size check PASS) | runs/place-9.rst, commit 4ad4e51 |
+| utilization of free core | 53% | 71.5% of the rows at 2,200 um after scan replacement | runs/place-9.rst, commit 4ad4e51 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), control draw passed | runs/mutants-9.rst |
 | static IR drop | 3% per rail | not measured | none |
 | scan chains | 8, balanced within 2% | not stitched | none |
 
@@ -45,10 +48,11 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
 
 ## Use
 
-    make test          # the CI test: reference model self-test, then signoff --only lock,design,bench
+    make test          # the CI test: reference model self-test, then signoff --only lock,design,bench,mutants
+    make ci-flow       # CI: flow through global placement, mode checks, signoff --early, floorplan check
     make cases         # regenerate tests/cases from the reference model
     make model         # protocol models (outside CI)
-    make synth floorplan place    # the flow, into build/flow
+    make place         # synthesis, floorplan, power grid, global and detailed placement, into build/flow
 
 `build/` is kept out of the repository; make it a link to a cache folder if you like.
 
@@ -63,7 +67,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
 | models/ | Murphi protocol models |
 | constraints/ | SDC by mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | floorplan check |
+| scripts/ | floorplan and mode checks |
 | doc/ | specification, interface, design review, integration notes |
 | signoff/ | limits, configuration and open items |
 | runs/ | run table and records |
