@@ -310,6 +310,38 @@ module line_decoder
 
   assign remainder_left = remainder_total_q - {remainder_piece_q, 6'd0};
 
+  // Cut the body fields apart from the shared field select, so that the remainder cut of a Rice line stays off the path into run_value_q
+  logic [16:0] body_field [2];
+
+  always_comb begin
+    case (mode_q)
+      2'd0: begin
+        body_field[0] = 17'(bits) & ((17'd1 << width_q) - 17'd1);
+        body_field[1] = 17'(skip_pixel(bits, line_level_q, 0)) & ((17'd1 << width_q) - 17'd1);
+      end
+      2'd1: begin
+        if (run_left_q >= 5'd2) begin
+          body_field[0] = 17'(run_value_q);
+          body_field[1] = 17'(run_value_q);
+        end else if (run_left_q == 5'd1) begin
+          body_field[0] = 17'(run_value_q);
+          body_field[1] = 17'(bits >> 4) & ((17'd1 << width_q) - 17'd1);
+        end else begin
+          body_field[0] = 17'(bits >> 4) & ((17'd1 << width_q) - 17'd1);
+          if (bits[3:0] != 4'd0) begin
+            body_field[1] = body_field[0];
+          end else begin
+            body_field[1] = 17'(skip_pixel(bits, line_level_q, 8)) & ((17'd1 << width_q) - 17'd1);
+          end
+        end
+      end
+      default: begin
+        body_field[0] = 17'(bits) & ((17'd1 << field_sum_q) - 17'd1);
+        body_field[1] = 17'(bits >> field_sum_q) & ((17'd1 << field_sum_q) - 17'd1);
+      end
+    endcase
+  end
+
   // Parse one step
   logic         parse;
   logic [2:0]   items;
@@ -371,36 +403,24 @@ module line_decoder
         PARSE_BODY: begin
           items = 3'd2;
           line_end = steps_left_q == 4'd1;
+          field[0] = body_field[0];
+          field[1] = body_field[1];
           case (mode_q)
             2'd0: begin
               absolute = 4'b0011;
-              field[0] = 17'(bits) & ((17'd1 << width_q) - 17'd1);
-              field[1] = 17'(skip_pixel(bits, line_level_q, 0)) & ((17'd1 << width_q) - 17'd1);
               take = 7'(width_q) * 7'd2;
             end
             2'd1: begin
               absolute = 4'b0011;
               if (run_left_q >= 5'd2) begin
-                field[0] = 17'(run_value_q);
-                field[1] = 17'(run_value_q);
-              end else if (run_left_q == 5'd1) begin
-                field[0] = 17'(run_value_q);
-                field[1] = 17'(bits >> 4) & ((17'd1 << width_q) - 17'd1);
+                take = 7'd0;
+              end else if (run_left_q == 5'd1 || bits[3:0] != 4'd0) begin
                 take = 7'(record_q);
               end else begin
-                field[0] = 17'(bits >> 4) & ((17'd1 << width_q) - 17'd1);
-                if (bits[3:0] != 4'd0) begin
-                  field[1] = field[0];
-                  take = 7'(record_q);
-                end else begin
-                  field[1] = 17'(skip_pixel(bits, line_level_q, 8)) & ((17'd1 << width_q) - 17'd1);
-                  take = 7'(record_q) * 7'd2;
-                end
+                take = 7'(record_q) * 7'd2;
               end
             end
             default: begin
-              field[0] = 17'(bits) & ((17'd1 << field_sum_q) - 17'd1);
-              field[1] = 17'(bits >> field_sum_q) & ((17'd1 << field_sum_q) - 17'd1);
               take = 7'(field_sum_q) * 7'd2;
             end
           endcase
@@ -497,13 +517,13 @@ module line_decoder
             run_left_q <= run_left_q - 5'd2;
           end else if (run_left_q == 5'd1) begin
             run_left_q <= 5'(bits[3:0]);
-            run_value_q <= 16'(field[1]);
+            run_value_q <= 16'(body_field[1]);
           end else if (bits[3:0] != 4'd0) begin
             run_left_q <= 5'(bits[3:0]) - 5'd1;
-            run_value_q <= 16'(field[0]);
+            run_value_q <= 16'(body_field[0]);
           end else begin
             run_left_q <= 5'(4'(skip_pixel(bits, line_level_q, 4)));
-            run_value_q <= 16'(field[1]);
+            run_value_q <= 16'(body_field[1]);
           end
         end
         PARSE_REMAINDER: begin

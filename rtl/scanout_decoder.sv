@@ -141,8 +141,11 @@ module scanout_decoder
   logic [3:0]   quotient_owner_q;
   logic [3:0]   directory_owner_q;
 
+  // Build the stream reader without link skips. Synthesis keeps the hierarchy, so an unused
+  // skip register would otherwise stay on the ready path.
   scanout_reader #(
-    .WIDTH(64)
+    .WIDTH(64),
+    .LINK_SKIP(1'b0)
   ) u_stream_reader (
     .clk             (clk_core),
     .rst_n           (rst_n),
@@ -234,6 +237,7 @@ module scanout_decoder
   logic [1:0]  line_mode_q;
   logic [1:0]  truncation_q;
   logic [8:0]  fields_q;
+  logic [4:0]  field_sum_q;
   logic [3:0]  pixel_q;
   logic [1:0]  channel_q;
   logic [3:0]  run_left_q;
@@ -249,7 +253,7 @@ module scanout_decoder
   logic [5:0]  channel_mask [3];
   logic [2:0]  field_width [3];
   logic [4:0]  field_offset [3];
-  logic [4:0]  field_sum;
+  logic [8:0]  fields_next;
 
   assign head_truncation = current_mode == 2'd2 ? stream_bits[3:2] : 2'd0;
   assign head_size = current_mode == 2'd2 ? 3'd4 : 3'd2;
@@ -267,8 +271,9 @@ module scanout_decoder
     field_offset[0] = 5'd0;
     field_offset[1] = 5'(field_width[0]);
     field_offset[2] = 5'(field_width[0]) + 5'(field_width[1]);
-    field_sum = field_offset[2] + 5'(field_width[2]);
   end
+
+  assign fields_next = 9'(stream_bits >> width);
 
   // Find the end of the next unary code
   logic       zero_found;
@@ -363,7 +368,7 @@ module scanout_decoder
           2'd2: begin
             step = stream_ready;
             value_absolute = 1'b0;
-            stream_consume = step ? 6'(field_sum) : 6'd0;
+            stream_consume = step ? 6'(field_sum_q) : 6'd0;
             for (int c = 0; c < 3; c++) begin
               channel_next[c] = (previous_q[c] + delta_difference[c]) & channel_mask[c];
             end
@@ -389,7 +394,7 @@ module scanout_decoder
           end
           if (channel_q == 2'd2) begin
             emit = 1'b1;
-            stream_consume = 6'(field_sum);
+            stream_consume = 6'(field_sum_q);
           end
         end
       end
@@ -407,7 +412,7 @@ module scanout_decoder
   assign stream_enable = state_q == HEADER || state_q == FIRST || state_q == LINK || state_q == BODY || state_q == QUOTIENT;
   assign quotient_load = state_q == LINK;
   assign quotient_enable = state_q == QUOTIENT;
-  assign quotient_skip = 8'(field_sum) * 8'd15;
+  assign quotient_skip = 8'(field_sum_q) * 8'd15;
 
   // Register each pixel for the line buffer
   logic        pixel_valid_q;
@@ -460,6 +465,7 @@ module scanout_decoder
       line_mode_q <= 2'd0;
       truncation_q <= 2'd0;
       fields_q <= 9'd0;
+      field_sum_q <= 5'd0;
       pixel_q <= 4'd0;
       channel_q <= 2'd0;
       run_left_q <= 4'd0;
@@ -492,7 +498,9 @@ module scanout_decoder
         end
         FIRST: begin
           if (step) begin
-            fields_q <= 9'(stream_bits >> width);
+            fields_q <= fields_next;
+            // Sum the widths as they load, to keep the adder off the consume path
+            field_sum_q <= 5'(fields_next[2:0]) + 5'(fields_next[5:3]) + 5'(fields_next[8:6]);
           end
         end
         BODY: begin

@@ -1,7 +1,8 @@
 // Scanout bit reader
 module scanout_reader
 #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit LINK_SKIP = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -64,16 +65,21 @@ module scanout_reader
   logic [9:0]       room;
   logic [9:0]       available;
   logic [9:0]       added;
+  logic             chunk_done;
   logic [WIDTH-1:0] shifted;
   logic             taking;
   logic [9:0]       skip_end;
 
   assign taking = arrive && !drop_q;
-  assign kept = taking ? fill_q : fill_q - 8'(consume);
+  assign kept = fill_q - 8'(consume);
   assign shifted = window_q >> consume;
-  assign room = 10'(WIDTH) - 10'(kept);
+
+  // Size an arriving read from the registered fill, which it keeps whole, so
+  // that the consume path stays off the link and position registers
+  assign room = 10'(WIDTH) - 10'(fill_q);
   assign available = 10'(PAYLOAD) - 10'(offset_q);
-  assign added = room < available ? room : available;
+  assign chunk_done = room >= available;
+  assign added = chunk_done ? available : room;
   assign skip_end = 10'(load_offset) + 10'(load_skip);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,7 +113,7 @@ module scanout_reader
           skip_q <= 8'd0;
         end else begin
           offset_q <= load_offset;
-          skip_q <= load_skip;
+          skip_q <= LINK_SKIP ? load_skip : 8'd0;
         end
         if ((pending_q && !arrive) || grant) begin
           pending_q <= 1'b1;
@@ -121,9 +127,9 @@ module scanout_reader
         skip_q <= 8'd0;
         ended_q <= next_chunk == 10'd0;
       end else if (taking) begin
-        window_q <= window_q | (fetched << kept);
-        fill_q <= 8'(10'(kept) + added);
-        if (10'(offset_q) + added == 10'(PAYLOAD)) begin
+        window_q <= window_q | (fetched << fill_q);
+        fill_q <= 8'(10'(fill_q) + added);
+        if (chunk_done) begin
           previous_q <= chunk_q;
           chunk_q <= next_chunk;
           offset_q <= 9'd0;
