@@ -83,6 +83,14 @@ cannot hold. No run has been routed, so no DRC count exists.
      - 0.0995
      - not routed
      - 1,402,843
+   * - place-10
+     - placement of the complete RTL at a 2,200 um core (commit e74131f)
+     - -3.008
+     - -176.1
+     - 0.029
+     - 0.0985
+     - not routed
+     - 1,394,900
 
 floorplan-1
 -----------
@@ -108,3 +116,4 @@ Records
 - place-8.rst: the first placement of the complete RTL inside the specified core bounds
 - place-9.rst: placement after the second area cuts and the scanout timing fix
 - mutants-9.rst: the mutants check after the area cuts and the new bench checks
+- place-10.rst: placement after the scanout and line decoder path changes
