@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x clean
 
-all: place
+all: gds
 
 include flow/flow.mk
 
@@ -32,11 +32,21 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
 
 # the flow part of CI: through global placement, then the mode, early and floorplan checks
-ci-flow: global_place
-	$(MAKE) check_modes CHECK_DB=$(FLOW_DIR)/global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb -j $(NUM_THREADS) --out $(FLOW_DIR)/signoff_early
-	PLACEMENT=global CHECK_DB=$(FLOW_DIR)/global_place.odb $(OPENROAD) -log $(FLOW_DIR)/check_floorplan_global.log scripts/check_floorplan.tcl
+ci-flow: scan_chains
+	$(MAKE) check_modes CHECK_DB=$(FLOW_DIR)/scan_chains.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_chains.odb -j $(NUM_THREADS) --out $(FLOW_DIR)/signoff_early
+	PLACEMENT=global CHECK_DB=$(FLOW_DIR)/scan_chains.odb $(OPENROAD) -log $(FLOW_DIR)/check_floorplan_global.log scripts/check_floorplan.tcl
 	@echo "flow: ci-flow passed"
+
+# gate-level checks on the chip netlist
+NETLIST ?= $(FLOW_DIR)/final.v
+CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+
+scan-shift:
+	bash scripts/scan_shift.sh $(NETLIST) $(CHAINS)
+
+reset-x:
+	bash scripts/reset_x.sh $(NETLIST)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -101,9 +101,11 @@ set_false_path -hold -from [get_ports rst_n]
 # clock domain crossings
 # Bound every crossing between core, SPI and pixel domains to the shorter period and drop its
 # hold check, because each one passes a two-flop synchronizer or a Gray-coded FIFO pointer.
-set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_spi] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_core] -to [get_clocks clk_spi]
-set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_pix] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_core] -to [get_clocks clk_pix]
-set_false_path -hold -from [get_clocks {clk_spi clk_pix}] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_spi clk_pix}]
+# The flash clock is divided from clk_core and counts with it. Its links to the SPI and pixel
+# domains come from the scan chains, which shift on clk_core alone.
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_spi] -to [get_clocks {clk_core clk_flash}]
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks {clk_core clk_flash}] -to [get_clocks clk_spi]
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_pix] -to [get_clocks {clk_core clk_flash}]
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks {clk_core clk_flash}] -to [get_clocks clk_pix]
+set_false_path -hold -from [get_clocks {clk_spi clk_pix}] -to [get_clocks {clk_core clk_flash}]
+set_false_path -hold -from [get_clocks {clk_core clk_flash}] -to [get_clocks {clk_spi clk_pix}]

@@ -61,3 +61,155 @@ Hand-off views
 
 ``make`` builds the GDS, LEF, Liberty, netlist, SPEF and SDC under build/flow,
 which is never committed. Figures in these views are not measured yet.
+
+Gate-level checks
+=================
+
+Two simulations run on the chip netlist in Icarus Verilog with the PDK's
+standard cell and pad models. You start them from the top of the repository.
+
+.. code-block:: sh
+
+   make scan-shift NETLIST=build/flow/final.v CHAINS=build/flow/scan_chains.txt
+   make reset-x NETLIST=build/flow/final.v
+
+Both scripts work in build/gate (set GATE_BUILD to move it), print their
+progress and figures, and end with a PASS or FAIL line. They exit non-zero on a
+failure, a missing file or tool, or a simulator error. The cell models are
+copied into build/gate with a 100 ps delay on every flop and latch output,
+because with the zero delays of the kit a flop behind more clock buffers samples
+data that has already moved. The SRAM macros use the models in tb/gate, whose
+read data is unknown until the first read. Fill and antenna cells have no
+function.
+
+Icarus is used for both checks because it is four-state, so an unknown output
+can be seen. Verilator is two-state and is not used. On the placement netlist
+(88,765 instances, 8,838 scan flops) the compile takes 8 s. The shift
+simulation takes about 4.5 minutes on one thread, and the reset simulation
+about 45 s.
+
+Scan shift
+----------
+
+scripts/scan_shift.sh first traces every chain in the netlist from its head pad
+to its disp_rgb pad, through buffers, and compares each link with the chain file.
+The bench then holds test_mode, scan_en, rst_n and spi_cs_n high and clocks
+clk_core at 40 ns for 3,379 cycles. A different pseudo-random sequence is driven
+into each head pad 10 ns after the rising edge, and each disp_rgb[k] is sampled
+35 ns after it. The first 1,105 cycles (the longest chain) flush the unknown
+start state, and every check applies to the bits driven after them. This is
+needed because the select of the line-buffer clock mux is a scan flop, and while
+it is still unknown in the simulation the line-buffer flops take unknown values
+that no chip would show.
+
+The bench reads the clock pin of every flop in both clock phases to find its
+capture edge. A chain has one stage per flop, except that a change of capture
+edge along the chain adds half a cycle instead of one. Chain 4 starts at
+flash_io[0] with 11 flops of the flash master that are clocked by the inverted
+flash clock, which is clk_core in test mode. The first of them captures the head
+half a cycle after the rising edge and the twelfth flop captures half a cycle
+after the eleventh, so the 1,105 flops of chain 4 give 1,104 stages. A chain
+passes when all of the following hold after the flush:
+
+* its output equals its input delayed by the expected stages in every cycle
+* no output is unknown
+* a search over all delays finds the expected one
+* every flop keeps the same clock edge and sees RESET_B and SCE high in every cycle
+* the traced links match the chain file
+
+Results on the placement netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Falling edge
+     - Stages expected
+     - Stages measured
+     - Flops out of shift
+     - Result
+   * - 0 to 3
+     - 1,105
+     - 0
+     - 1,105
+     - 1,105
+     - 0
+     - Pass
+   * - 4
+     - 1,105
+     - 11
+     - 1,104
+     - none
+     - 33
+     - Fail
+   * - 5
+     - 1,105
+     - 0
+     - 1,105
+     - none
+     - 25
+     - Fail
+   * - 6
+     - 1,104
+     - 0
+     - 1,104
+     - none
+     - 3
+     - Fail
+   * - 7
+     - 1,104
+     - 0
+     - 1,104
+     - 1,104
+     - 0
+     - Pass
+
+Chains 4, 5 and 6 fail because 61 flops of the host SPI target are held in reset
+in shift. Their reset is rst_n gated with spi_cs_n, and test_mode does not bypass
+it. With ``--spi-cs-n-low`` the bench holds spi_cs_n low instead, and all eight
+chains then pass with the expected stages. That run is outside the test
+procedure and serves only as a diagnostic.
+
+Note that the head of chain 4 is captured on the falling edge, so the tester has
+10 ns rather than 30 ns from the input change to the capture on flash_io[0].
+
+To see the check fail on a bad input, run ``scripts/scan_shift.sh --swap-links
+NETLIST CHAINS``. It swaps the scan inputs of flops 300 and 700 of chain 2 in a
+copy of the netlist, and chain 2 then measures 705 stages instead of 1,105.
+
+Reset from unknown state
+------------------------
+
+scripts/reset_x.sh starts with every flop unknown and test_mode and scan_en low.
+rst_n is held low for 64 cycles of clk_core at 9.71 ns, with pclk_in at 100 ns,
+spi_sck idle and spi_cs_n high. It is then released for 10,000 cycles. Every
+nanosecond after the release the bench samples disp_pclk, disp_hsync,
+disp_vsync, disp_de, flash_cs_n, flash_sck and irq, and the enable pin of each
+spi_io and flash_io pad cell. Each of them must be 0 or 1. The spi_io and
+flash_io pads are not driven by the testbench, so a pad must read 0, 1 or Z,
+and a driven unknown value fails as well.
+
+Results on the placement netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Value after reset
+     - Unknown samples
+   * - disp_pclk, disp_de, flash_sck, irq
+     - 0
+     - 0 of 97,099
+   * - disp_hsync, disp_vsync, flash_cs_n
+     - 1
+     - 0 of 97,099
+   * - spi_io and flash_io enables
+     - 0 (pads at Z)
+     - 0 of 97,099
+
+To see the check fail on a bad input, run ``scripts/reset_x.sh --tie-reset
+flash_cs_n NETLIST``. It ties high the reset pin of the flop that drives
+flash_cs_n in a copy of the netlist. That flop is clocked by the flash clock,
+which stays gated after reset, so flash_cs_n stays unknown in every sample and
+the check fails.

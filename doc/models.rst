@@ -206,9 +206,11 @@ The model does not contain the following, so none of it is checked:
   checked
 * beam order (any dirty tile outside the blocked rows can be issued)
 * two tiles in one row, or more than two tiles and two batches
-* the pool's release of the old chain one chunk a cycle after the commit (the
-  model frees it at the commit, and the RTL margin is then lower, never
-  higher)
+* the tile store's walk of the old chain after the commit, which frees one
+  chunk each time it has read that chunk's link (about 5 cycles a chunk). The
+  model frees the whole chain at the commit, so in the RTL the free count is
+  lower for a while, never higher, and the walk's reads against the scanout's
+  are not checked
 * render buffer slots, display list words, the kick queue and host errors
 * the display soft reset and pixel clock loss as separate events (both are the
   display enable going low)

@@ -115,12 +115,18 @@ cycle, or one channel per cycle in a Rice line, from two 64-bit readers
 (``scanout_reader``). One follows the line stream, and the other follows the
 Rice quotients, which start 15 x (kR + kG + kB) bits after the k fields. A
 reader reads its chunk again whenever fewer than 48 of its bits are left, and
-it stops at the end of the chain. The scanout holds no chunk payload, only the
-chunk and bit position of each tile of the locked row. It reads the directory
-entry of a tile when it decodes that tile on the first line of its row. The
-worst line (15 tiles of worst lossless data, with no read held back) takes
-1,130 of the 2,470 cycles of a display line. When the display is disabled, the
-scanout abandons its line, waits for the reads in flight and drops the lock.
+it stops at the end of the chain. Both readers take their bits through one
+shared path, which selects the two bank words around the first wanted bit and
+shifts them straight to the reader's fill. The scanout holds no chunk payload.
+For each tile of the locked row it keeps the chunk and bit position where the
+tile's next line starts and whether the tile is truncated, 20 bits in all.
+Positions count chunk bits from 10 to 511, and a blank tile is kept as chunk 0.
+It reads the directory entry of a tile when it decodes that tile on the first
+line of its row. Each pixel is written alone into its half of a line-buffer
+word through the write mask. The worst line (15 tiles of worst lossless data,
+with no read held back) takes 1,130 of the 2,470 cycles of a display line. When
+the display is disabled, the scanout abandons its line, waits for the reads in
+flight and drops the lock.
 
 A tile passes through decode, render and encode using two render buffers of
 256x32 bits. Each buffer holds two tile slots of 128 words, two pixels a word.
@@ -210,7 +216,8 @@ The macro access is about 7.35 ns at the slow corner with 5% OCV. With 0.29 ns
 of setup uncertainty (3% of 9.71 ns) it leaves about 2 ns for the capture
 register setup and the local wiring, so the bank-side register is placed in the
 bank channel. The arbiter serves the scanout decoder first, then commits, then
-the tile decoder, then the encoder.
+the tile decoder, then the encoder, and last the walk of an old chain (see Pool
+rule).
 
 Write path
 ----------
@@ -316,14 +323,23 @@ to be safe. Any high mark above the low mark keeps the pool from running empty, 
 model.
 
 Chunks are allocated lowest number first. The new chain is written before the
-commit, the directory entry write is the commit, and the old chain is freed at
-the commit.
+commit, the directory entry write is the commit, and the old chain is freed
+from the commit on.
 
-The pool searches its map for the lowest free chunk in one cycle, so its offer
-is withdrawn for only the one cycle after every change of the map. It frees the old
-chain one chunk a cycle from the copy that the tile store holds from the commit
-until the next commit. A take in the same cycle goes first, and the free waits
-one cycle.
+After every change of its map the pool finds the lowest group of 32 chunks that
+holds a free chunk, and in the next cycle the lowest free chunk of that group.
+Its offer is therefore withdrawn for the two cycles after every change. A chunk
+holds eight payload words, so the encoder takes its links at least eight cycles
+apart.
+
+The tile store frees the old chain itself. At the commit it keeps the old head
+and chunk count, reads the chain one chunk at a time at the lowest arbiter
+priority and passes each chunk to the pool once its link has been read, so a
+chunk cannot be taken again before its link is known. Every read takes 5
+cycles from the grant, so a chain of 9 chunks is freed in about 45 cycles,
+well within the encode of the next tile. A commit waits while the previous
+chain is still being freed. A take in the same cycle as a free goes first, and
+the pool holds the free for one cycle.
 
 Scheduler
 ---------
@@ -336,15 +352,24 @@ which is less than the work of the tiles still in the pipeline, so the renderer
 does not wait for it.
 
 At most three tiles are in the pipeline, one each in decode, render and encode.
-The scheduler keeps their tile numbers instead of a map of tiles in flight. A
-box that covers one of them sets its dirty bit like any other tile. When marking
-ends the scheduler clears those bits again, one stage a cycle, and sets each
-bit once more when its tile commits, so the tile is rebuilt after its commit. A
-new batch is not marked while such a tile waits.
+The scheduler keeps their rows and columns instead of a map of tiles in flight.
+For the tile in render it uses the row, column, buffer, slot and half that the
+renderer holds from its start until its next start. A box that covers one of
+them sets its dirty bit like any other tile. When marking ends the scheduler
+clears those bits again, one stage a cycle, and sets each bit once more when
+its tile commits, so the tile is rebuilt after its commit. A new batch is not
+marked while such a tile waits.
 
-The old entry and chain of a tile are taken from the decoder at render start,
-because the decoder holds them until its next start. The head of the old entry
-is the first link of the chain, so only the mode and chunk count are kept.
+The old entry of a tile is taken from the decoder at render start, because the
+decoder holds it until its next start. It is carried to the commit, where the
+tile store takes the old head and chunk count to free the chain. Each stage
+counts the age of its tile from the issue, and the age at the commit is the
+tile's issue-to-commit time.
+
+The rows are not rotated to find the first row in beam order. The lowest
+eligible row at or after the start row is taken, or the lowest eligible row if
+there is none, and the lowest dirty column of that row is selected from the
+lowest columns of all rows, which are found in parallel.
 
 Ordering rules
 ==============
@@ -495,10 +520,18 @@ reported per macro as a fail flag and the first failing address.
 Scan
 ====
 
-About 7,000 flops are stitched by placement into eight chains of about 875
-flops, balanced within 2% (17 flops). Chain k (0 to 3) starts at spi_io[k],
-chain 4+k starts at flash_io[k], and chain k ends at disp_rgb[k]. The chains
-shift at 25 MHz with 10 ns input and output delay against clk_scan.
+Every flop is replaced by a scan flop before the power grid is built, and the
+flops are stitched after global placement into eight chains, balanced within 2%
+(the current netlist has 8,838 flops, 1,104 or 1,105 a chain). Chain k (0 to 3)
+starts at spi_io[k], chain 4+k starts at flash_io[k], and chain k ends at
+disp_rgb[k] on the display output register that drives that pad. The first flop
+of each chain is a register that captures its head pad in operation, so the
+pad's path to the scan input is no longer than a functional input path of the
+same domain. The heads of chains 4 to 7 capture on the falling edge of
+clk_flash, and the other falling-edge flops follow the head of chain 4, so no
+falling-edge flop is fed by a rising-edge one. Along a chain the flops follow placement in
+strips of 20 um, and scan_en reaches every scan enable through a buffer tree.
+The chains shift at 25 MHz with 10 ns input and output delay against clk_scan.
 
 Floorplan
 =========

@@ -84,8 +84,10 @@ proc fail {stage text} {
 set core_side [expr {[info exists ::env(CORE_SIDE)] ? double($::env(CORE_SIDE)) : 2100.0}]
 set pad_depth 180.0
 set ring_gap 70.0
-set die_side [expr {$core_side + 2 * ($pad_depth + $ring_gap)}]
-set core_low [expr {$pad_depth + $ring_gap}]
+# Leave 70 um for the seal ring at the die edge and 70 um for the bond pads outside the pads.
+set edge_margin 140.0
+set die_side [expr {$core_side + 2 * ($edge_margin + $pad_depth + $ring_gap)}]
+set core_low [expr {$edge_margin + $pad_depth + $ring_gap}]
 set core_high [expr {$core_low + $core_side}]
 set keepout_side [expr {$core_side / 5.0}]
 set target_utilisation 53.0

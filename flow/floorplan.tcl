@@ -64,16 +64,16 @@ set pad_order {
     IO_SOUTH {iovss_s irq test_mode scan_en disp_rgb_0 disp_rgb_1 disp_rgb_2 disp_rgb_3 disp_rgb_4 disp_rgb_5 disp_rgb_6 disp_rgb_7 disp_rgb_8 iovdd_s}
 }
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-    -corner_site sg13g2_cornerSite -offset 0 \
+    -corner_site sg13g2_cornerSite -offset $edge_margin \
     -rotation_horizontal R0 -rotation_vertical R0 -rotation_corner R0
 
 # Leave a gap of one pad width on both sides of every pad, because some supply pads break the
 # kit's spacing rules where they abut another pad. The gaps are filled with I/O fillers below.
-set pitch [expr {($die_side - 2 * $pad_depth) / 14.0}]
+set pitch [expr {($die_side - 2 * ($edge_margin + $pad_depth)) / 14.0}]
 dict for {row names} $pad_order {
     set index 0
     foreach name $names {
-        set location [expr {$pad_depth + ($index + 0.5) * $pitch}]
+        set location [expr {$edge_margin + $pad_depth + ($index + 0.5) * $pitch}]
         place_pad -row $row -location $location u_pad_$name
         incr index
     }

@@ -9,7 +9,7 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
-.PHONY: synth floorplan pdn global_place place check_floorplan check_modes
+.PHONY: synth floorplan pdn global_place scan_chains place cts global_route detail_route final gds check_floorplan check_modes
 
 # Rerun a stage when the content of its inputs or settings changed since its last good run,
 # because the build folder outlives checkouts and file dates say nothing across them.
@@ -46,9 +46,39 @@ global_place: pdn
 	$(call stage,global_place,$(FLOW_DIR)/global_place.odb,flow/common.tcl flow/checks.tcl flow/global_place.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/global_place.log flow/global_place.tcl,core side $(CORE_SIDE))
 
-place: global_place
-	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/global_place.odb,\
+scan_chains: global_place
+	$(call stage,scan_chains,$(FLOW_DIR)/scan_chains.odb,flow/common.tcl flow/scan_chains.tcl $(FLOW_DIR)/global_place.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/scan_chains.log flow/scan_chains.tcl,core side $(CORE_SIDE))
+
+place: scan_chains
+	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/scan_chains.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl,core side $(CORE_SIDE))
+
+cts: place
+	$(call stage,cts,$(FLOW_DIR)/cts.odb,flow/common.tcl flow/checks.tcl flow/cts.tcl flow/shift_hold.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl && $(OPENROAD) -log $(FLOW_DIR)/shift_hold.log flow/shift_hold.tcl,core side $(CORE_SIDE))
+
+global_route: cts
+	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl,core side $(CORE_SIDE))
+
+detail_route: global_route
+	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/global_route.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE))
+
+final: detail_route
+	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/detail_route.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl,core side $(CORE_SIDE))
+
+# GDS: stream the routed DEF with the kit's cell layouts, add the seal ring, then metal fill
+KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+DIE_SIDE = $(shell echo "$(CORE_SIDE) + 2 * (140 + 180 + 70)" | bc)
+gds: final
+	$(call stage,gds,$(FLOW_DIR)/final.gds,flow/stream_gds.py $(FLOW_DIR)/final.def,\
+		klayout -b -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$(FLOW_DIR)/stream.gds -rd top=granulite_chip > $(FLOW_DIR)/gds.log 2>&1 && \
+		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW_DIR)/stream.gds -rd output=$(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
+		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/final.gds -rd no_activ $(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1,core side $(CORE_SIDE))
 
 check_floorplan: place
 	$(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl

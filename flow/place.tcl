@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 read_views
-read_db $flow_dir/global_place.odb
+read_db $flow_dir/scan_chains.odb
 read_corners
 set block [ord::get_db_block]
 
@@ -26,8 +26,12 @@ estimate_parasitics -placement
 report_summary place "after global placement"
 
 # repair slew, capacitance and fanout
+# Free scan_en and test_mode while repairing, because the repairer leaves a net under case
+# analysis alone, and scan_en reaches every flop.
 set start [clock seconds]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "place: repair_design took [expr {[clock seconds] - $start}] s"
 
 # detailed placement

@@ -32,6 +32,7 @@ module clock_reset (
   logic soft_active;
   logic pix_reset_source;
   logic core_soft_rst_n;
+  logic linebuf_select;
 
   // Divide clk_core by four for the flash clock
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -81,10 +82,14 @@ module clock_reset (
   );
 
   // Run the line buffer read port on clk_core during MBIST
+  // Hold the line-buffer clock on clk_pix in test mode, because the BIST select register is
+  // itself shifted and would switch the clock during shift
+  assign linebuf_select = linebuf_bist_select && !test_mode;
+
   clock_mux u_linebuf_clock_mux (
     .clk0(clk_pix),
     .clk1(clk_core),
-    .select(linebuf_bist_select),
+    .select(linebuf_select),
     .clk_out(clk_linebuf)
   );
 

@@ -74,9 +74,7 @@ module granulite_core (
   logic [15:0] commit_entry;
   logic commit_grant;
   logic [3:0] commit_new_count;
-  logic [89:0] commit_old_chain;
   logic [3:0] commit_old_count;
-  logic [89:0] commit_previous_chain;
   logic [15:0] commit_previous_entry;
   logic commit_request;
   logic [7:0] commit_tile;
@@ -156,6 +154,8 @@ module granulite_core (
   logic [9:0] pool_next_chunk;
   logic pool_next_valid;
   logic pool_take;
+  logic [9:0] release_chunk;
+  logic release_valid;
   logic [511:0] read_data;
   logic [7:0] reg_address;
   logic reg_read;
@@ -175,7 +175,13 @@ module granulite_core (
   logic render_range_empty;
   logic render_slot;
   logic render_start;
-  logic [7:0] render_tile;
+  logic [3:0] render_row;
+  logic [3:0] render_column;
+  logic [3:0] render_job_row;
+  logic [3:0] render_job_column;
+  logic render_job_buffer;
+  logic render_job_slot;
+  logic render_job_half;
   logic [3:0] scan_locked_row;
   logic [3:0] scan_next_row;
   logic scan_next_row_pending;
@@ -228,6 +234,7 @@ module granulite_core (
     .clk(clk_spi),
     .rst_n(spi_rst_n),
     .cs_n(spi_cs_n),
+    .test_mode(test_mode),
     .io_in(spi_io_in),
     .io_out(spi_target_out),
     .io_oe(spi_target_oe),
@@ -421,12 +428,12 @@ module granulite_core (
     .commit_tile(commit_tile),
     .commit_entry(commit_entry),
     .commit_previous_entry(commit_previous_entry),
-    .commit_previous_chain(commit_previous_chain),
     .commit_grant(commit_grant),
     .commit_done(commit_done),
-    .commit_old_chain(commit_old_chain),
     .commit_old_count(commit_old_count),
     .commit_new_count(commit_new_count),
+    .release_valid(release_valid),
+    .release_chunk(release_chunk),
     .display_active(display_active),
     .scan_row_locked(scan_row_locked),
     .scan_locked_row(scan_locked_row),
@@ -452,9 +459,10 @@ module granulite_core (
     .pool_deficit(pool_deficit),
     .pool_error(pool_error),
     .commit_done(commit_done),
-    .commit_old_chain(commit_old_chain),
     .commit_old_count(commit_old_count),
-    .commit_new_count(commit_new_count)
+    .commit_new_count(commit_new_count),
+    .release_valid(release_valid),
+    .release_chunk(release_chunk)
   );
 
   // Tile pipeline
@@ -482,9 +490,9 @@ module granulite_core (
     .decode_slot(decode_slot),
     .decode_done(decode_done),
     .decode_old_entry(decode_old_entry),
-    .decode_old_chain(decode_old_chain),
     .render_start(render_start),
-    .render_tile(render_tile),
+    .render_row(render_row),
+    .render_column(render_column),
     .render_buffer(render_buffer),
     .render_slot(render_slot),
     .render_half(render_half),
@@ -492,19 +500,25 @@ module granulite_core (
     .render_last(render_last),
     .render_range_empty(render_range_empty),
     .render_done(render_done),
+    .render_job_row(render_job_row),
+    .render_job_column(render_job_column),
+    .render_job_buffer(render_job_buffer),
+    .render_job_slot(render_job_slot),
+    .render_job_half(render_job_half),
     .encode_start(encode_start),
     .encode_tile(encode_tile),
     .encode_buffer(encode_buffer),
     .encode_slot(encode_slot),
     .encode_old_entry(encode_old_entry),
-    .encode_old_chain(encode_old_chain),
     .encode_done(encode_done),
     .commit_done(commit_done),
     .commit_previous_entry(commit_previous_entry),
-    .commit_previous_chain(commit_previous_chain),
     .tile_cycles_valid(tile_cycles_valid),
     .tile_cycles(tile_cycles)
   );
+
+  // Tie off the encoder's chain input, because the tile store walks the old chain itself
+  assign encode_old_chain = '0;
 
   tile_decoder u_tile_decoder (
     .clk(clk_core),
@@ -530,7 +544,8 @@ module granulite_core (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .render_start(render_start),
-    .render_tile(render_tile),
+    .render_row(render_row),
+    .render_column(render_column),
     .render_buffer(render_buffer),
     .render_slot(render_slot),
     .render_half(render_half),
@@ -538,6 +553,11 @@ module granulite_core (
     .render_last(render_last),
     .render_range_empty(render_range_empty),
     .render_done(render_done),
+    .job_row(render_job_row),
+    .job_column(render_job_column),
+    .job_buffer(render_job_buffer),
+    .job_slot(render_job_slot),
+    .job_half(render_job_half),
     .render_list_request(render_list_request),
     .render_list_address(render_list_address),
     .render_list_grant(render_list_grant),

@@ -6,6 +6,7 @@ module host_spi_target
   input  logic clk,
   input  logic rst_n,
   input  logic cs_n,
+  input  logic test_mode,
   input  logic [3:0] io_in,
   output logic [3:0] io_out,
   output logic [3:0] io_oe,
@@ -50,7 +51,8 @@ module host_spi_target
   logic error_event;
 
   // Clear the transfer state while cs_n is high, because spi_sck is idle then
-  assign transfer_rst_n = rst_n && !cs_n;
+  // Keep the transfer registers out of reset in test mode, so that scan shifts them whatever spi_cs_n does
+  assign transfer_rst_n = rst_n && (!cs_n || test_mode);
 
   // Shift in nibbles
   assign word_in = {shift_in, io_in};

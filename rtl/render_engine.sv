@@ -4,7 +4,8 @@ module render_engine (
   input  logic        rst_n,
 
   input  logic        render_start,
-  input  logic [7:0]  render_tile,
+  input  logic [3:0]  render_row,
+  input  logic [3:0]  render_column,
   input  logic        render_buffer,
   input  logic        render_slot,
   input  logic        render_half,
@@ -12,6 +13,11 @@ module render_engine (
   input  logic [7:0]  render_last,
   input  logic        render_range_empty,
   output logic        render_done,
+  output logic [3:0]  job_row,
+  output logic [3:0]  job_column,
+  output logic        job_buffer,
+  output logic        job_slot,
+  output logic        job_half,
 
   output logic        render_list_request,
   output logic [8:0]  render_list_address,
@@ -66,47 +72,36 @@ module render_engine (
   render_state_t state;
 
   // Latched tile job
-  logic       job_buffer;
-  logic       job_slot;
-  logic       job_half;
   logic [7:0] job_last;
   logic [7:0] word_index;
   logic       second_word;
-  logic [63:0] command_word;
   logic [63:0] extra_word;
   logic [7:0] tile_x;
   logic [7:0] tile_y;
 
-  // Tile origin
-  logic [3:0] start_row;
-  logic [3:0] start_column;
+  assign tile_x = {job_column, 4'd0};
+  assign tile_y = {job_row, 4'd0};
 
-  always_comb begin
-    start_row = 4'd0;
-    for (int row = 1; row < 15; row++) begin
-      if (render_tile >= 8'(row * 15)) begin
-        start_row = 4'(row);
-      end
-    end
-    start_column = 4'(render_tile - 8'(start_row * 15));
-  end
+  // Fields of the first command word as it arrives. The box is clipped in that cycle, so
+  // only the fields used while drawing are kept.
+  logic [3:0]  word_opcode;
+  logic [7:0]  word_x0;
+  logic [7:0]  word_y0;
+  logic [7:0]  word_x1;
+  logic [7:0]  word_y1;
 
-  // Command fields
+  assign word_opcode = list_read_data[63:60];
+  assign word_x0 = list_read_data[59:52];
+  assign word_y0 = list_read_data[51:44];
+  assign word_x1 = list_read_data[43:36];
+  assign word_y1 = list_read_data[35:28];
+
+  // Command fields kept for drawing
   logic [3:0]  opcode;
   logic [7:0]  box_x0;
-  logic [7:0]  box_y0;
-  logic [7:0]  box_x1;
-  logic [7:0]  box_y1;
   logic [15:0] color;
   logic [5:0]  alpha;
-
-  assign opcode = command_word[63:60];
-  assign box_x0 = command_word[59:52];
-  assign box_y0 = command_word[51:44];
-  assign box_x1 = command_word[43:36];
-  assign box_y1 = command_word[35:28];
-  assign color = command_word[15:0];
-  assign alpha = (command_word[21:16] > 6'd32) ? 6'd32 : command_word[21:16];
+  logic        command_missed;
 
   // Clip window in screen pixels
   logic [7:0] clip_x0;
@@ -116,16 +111,23 @@ module render_engine (
   logic       clip_empty;
   logic [7:0] draw_x0;
   logic [7:0] draw_x1;
-  logic [7:0] draw_y1;
-  logic [7:0] draw_y;
-  logic [7:0] span_x;
+
+  // Keep the clipped window as positions inside the tile
+  logic [3:0] inner_x0;
+  logic [3:0] inner_x1;
+  logic [3:0] inner_y;
+  logic [3:0] inner_y1;
+  logic [2:0] span_word;
+
+  assign draw_x0 = {job_column, inner_x0};
+  assign draw_x1 = {job_column, inner_x1};
 
   always_comb begin
-    clip_x0 = (box_x0 > tile_x) ? box_x0 : tile_x;
-    clip_y0 = (box_y0 > tile_y) ? box_y0 : tile_y;
-    clip_x1 = (box_x1 < tile_x + 8'd15) ? box_x1 : tile_x + 8'd15;
-    clip_y1 = (box_y1 < tile_y + 8'd15) ? box_y1 : tile_y + 8'd15;
-    clip_empty = (opcode == 4'h0) || (opcode > 4'h4) || (box_x0 > box_x1) || (box_y0 > box_y1) || (clip_x0 > clip_x1) || (clip_y0 > clip_y1);
+    clip_x0 = (word_x0 > tile_x) ? word_x0 : tile_x;
+    clip_y0 = (word_y0 > tile_y) ? word_y0 : tile_y;
+    clip_x1 = (word_x1 < tile_x + 8'd15) ? word_x1 : tile_x + 8'd15;
+    clip_y1 = (word_y1 < tile_y + 8'd15) ? word_y1 : tile_y + 8'd15;
+    clip_empty = (word_opcode == 4'h0) || (word_opcode > 4'h4) || (word_x0 > word_x1) || (word_y0 > word_y1) || (clip_x0 > clip_x1) || (clip_y0 > clip_y1);
   end
 
   // Flash row fetch
@@ -141,8 +143,8 @@ module render_engine (
   logic        word_ready;
   logic [7:0]  glyph_skip;
 
-  assign copy_stride = {1'b0, box_x1 - box_x0} + 9'd1;
-  assign glyph_stride = 6'(({1'b0, box_x1 - box_x0} + 9'd8) >> 3);
+  assign copy_stride = {1'b0, word_x1 - word_x0} + 9'd1;
+  assign glyph_stride = 6'(({1'b0, word_x1 - word_x0} + 9'd8) >> 3);
   assign glyph_skip = (draw_x0 - box_x0) & 8'hF8;
 
   // Share one multiplier between copy and glyph rows. The stride and the row below the
@@ -151,7 +153,7 @@ module render_engine (
   logic [9:0]  stride_next;
   logic [17:0] row_start;
 
-  assign stride_next = (opcode == 4'h3) ? {copy_stride, 1'b0} : {4'd0, glyph_stride};
+  assign stride_next = (word_opcode == 4'h3) ? {copy_stride, 1'b0} : {4'd0, glyph_stride};
 
   always_comb begin
     row_start = row_delta * row_stride;
@@ -163,23 +165,23 @@ module render_engine (
   end
 
   // Read, modify and write pipeline
-  logic       read_issue;
-  logic [7:0] read_address;
-  logic [7:0] read_x;
-  logic [1:0] stage_valid;
-  logic [7:0] stage_address [2];
-  logic [7:0] stage_x [2];
+  // The slot stays fixed for a job, so only the word inside the slot is carried and compared
+  logic        read_issue;
+  logic [6:0]  read_word;
+  logic [7:0]  read_address;
+  logic [1:0]  stage_valid;
+  logic [6:0]  stage_address [2];
   logic [31:0] own_read_data;
-  logic       write_issue;
-  logic [7:0] write_address;
+  logic        write_issue;
+  logic [7:0]  write_address;
   logic [31:0] write_word;
-  logic [1:0] history_valid;
-  logic [7:0] history_address [2];
+  logic [1:0]  history_valid;
+  logic [6:0]  history_address [2];
   logic [31:0] history_data [2];
 
   assign read_issue = (state == SPAN) || (((state == STREAM) || (state == STREAM_END)) && word_ready);
-  assign read_x = {span_x[7:1], 1'b0};
-  assign read_address = {job_slot, draw_y[3:0], read_x[3:1]};
+  assign read_word = {inner_y, span_word};
+  assign read_address = {job_slot, read_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,11 +194,9 @@ module render_engine (
   end
 
   always_ff @(posedge clk) begin
-    stage_address[0] <= read_address;
+    stage_address[0] <= read_word;
     stage_address[1] <= stage_address[0];
-    stage_x[0] <= read_x;
-    stage_x[1] <= stage_x[0];
-    history_address[0] <= write_address;
+    history_address[0] <= stage_address[1];
     history_address[1] <= history_address[0];
     history_data[0] <= write_word;
     history_data[1] <= history_data[0];
@@ -245,12 +245,14 @@ module render_engine (
   always_comb begin
     new_word = old_word;
     for (int half_word = 0; half_word < 2; half_word++) begin
+      logic [3:0]  pixel_offset;
       logic [7:0]  pixel_x;
       logic [15:0] target;
       logic [15:0] source;
       logic [7:0]  bit_index;
       logic [7:0]  glyph_byte;
-      pixel_x = stage_x[1] + 8'(half_word);
+      pixel_offset = {stage_address[1][2:0], 1'(half_word)};
+      pixel_x = {job_column, pixel_offset};
       target = old_word[16 * half_word +: 16];
       bit_index = pixel_x - box_x0 - glyph_skip;
       glyph_byte = 8'd0;
@@ -274,14 +276,15 @@ module render_engine (
           end
         end
       endcase
-      if ((pixel_x >= draw_x0) && (pixel_x <= draw_x1)) begin
+      if ((pixel_offset >= inner_x0) && (pixel_offset <= inner_x1)) begin
         new_word[16 * half_word +: 16] = source;
       end
     end
   end
 
   assign write_issue = stage_valid[1];
-  assign write_address = stage_address[1];
+  assign render_list_address = {job_half, word_index};
+  assign write_address = {job_slot, stage_address[1]};
   assign write_word = new_word;
 
   // Walk the batch range and draw
@@ -290,7 +293,6 @@ module render_engine (
       state <= IDLE;
       render_done <= 1'b0;
       render_list_request <= 1'b0;
-      render_list_address <= 9'd0;
       flash_request <= 1'b0;
       flash_address <= 24'd0;
       flash_length <= 6'd0;
@@ -303,17 +305,21 @@ module render_engine (
       job_last <= 8'd0;
       word_index <= 8'd0;
       second_word <= 1'b0;
-      command_word <= '0;
+      opcode <= 4'd0;
+      box_x0 <= 8'd0;
+      color <= 16'd0;
+      alpha <= 6'd0;
+      command_missed <= 1'b0;
       extra_word <= '0;
-      tile_x <= 8'd0;
-      tile_y <= 8'd0;
-      draw_x0 <= 8'd0;
-      draw_x1 <= 8'd0;
-      draw_y1 <= 8'd0;
-      draw_y <= 8'd0;
+      job_row <= 4'd0;
+      job_column <= 4'd0;
+      inner_x0 <= 4'd0;
+      inner_x1 <= 4'd0;
+      inner_y <= 4'd0;
+      inner_y1 <= 4'd0;
       row_delta <= 8'd0;
       row_stride <= 10'd0;
-      span_x <= 8'd0;
+      span_word <= 3'd0;
     end else begin
       render_done <= 1'b0;
       flash_request <= 1'b0;
@@ -345,15 +351,14 @@ module render_engine (
             job_last <= render_last;
             word_index <= render_first;
             second_word <= 1'b0;
-            tile_x <= {start_column, 4'd0};
-            tile_y <= {start_row, 4'd0};
+            job_row <= render_row;
+            job_column <= render_column;
             state <= render_range_empty ? FINISH : LIST_REQUEST;
           end
         end
         LIST_REQUEST: begin
           if (!render_list_request) begin
             render_list_request <= 1'b1;
-            render_list_address <= {job_half, word_index};
           end else if (render_list_grant) begin
             render_list_request <= 1'b0;
             state <= LIST_WAIT;
@@ -366,7 +371,17 @@ module render_engine (
               second_word <= 1'b0;
               state <= CLIP;
             end else begin
-              command_word <= list_read_data;
+              opcode <= word_opcode;
+              box_x0 <= word_x0;
+              color <= list_read_data[15:0];
+              alpha <= (list_read_data[21:16] > 6'd32) ? 6'd32 : list_read_data[21:16];
+              command_missed <= clip_empty;
+              inner_x0 <= clip_x0[3:0];
+              inner_x1 <= clip_x1[3:0];
+              inner_y <= clip_y0[3:0];
+              inner_y1 <= clip_y1[3:0];
+              row_delta <= clip_y0 - word_y0;
+              row_stride <= stride_next;
               if ((list_read_data[63:60] == 4'h3) || (list_read_data[63:60] == 4'h4)) begin
                 second_word <= 1'b1;
                 word_index <= word_index + 8'd1;
@@ -378,31 +393,25 @@ module render_engine (
           end
         end
         CLIP: begin
-          if (clip_empty) begin
+          if (command_missed) begin
             state <= NEXT;
           end else begin
-            draw_x0 <= clip_x0;
-            draw_x1 <= clip_x1;
-            draw_y <= clip_y0;
-            row_delta <= clip_y0 - box_y0;
-            row_stride <= stride_next;
-            draw_y1 <= clip_y1;
             state <= ROW_START;
           end
         end
         ROW_START: begin
-          span_x <= draw_x0;
+          span_word <= inner_x0[3:1];
           if ((opcode == 4'h3) || (opcode == 4'h4)) begin
             if (flash_ready) begin
               flash_request <= 1'b1;
               flash_address <= extra_word[23:0] + row_offset;
               if (opcode == 4'h3) begin
-                flash_length <= 6'({1'b0, draw_x1 - draw_x0} * 2 + 9'd2);
+                flash_length <= 6'({1'b0, inner_x1 - inner_x0, 1'b0} + 6'd2);
               end else begin
                 flash_length <= 6'(((draw_x1 - box_x0) >> 3) - ((draw_x0 - box_x0) >> 3) + 8'd1);
               end
               if (opcode == 4'h3) begin
-                byte_count <= {draw_x0[0], 1'b0};
+                byte_count <= {inner_x0[0], 1'b0};
                 state <= STREAM;
               end else begin
                 byte_count <= 2'd0;
@@ -420,7 +429,7 @@ module render_engine (
         end
         STREAM: begin
           if (read_issue) begin
-            span_x <= {span_x[7:1], 1'b0} + 8'd2;
+            span_word <= span_word + 3'd1;
           end
           // Write the last word even when only its low pixel arrived
           if (flash_done) begin
@@ -434,28 +443,28 @@ module render_engine (
           state <= DRAIN;
         end
         SPAN: begin
-          if ({span_x[7:1], 1'b1} >= draw_x1) begin
+          if ({span_word, 1'b1} >= inner_x1) begin
             // Only flash rows need the drain, since fills and blends of the next row touch other words
             if ((opcode == 4'h3) || (opcode == 4'h4)) begin
               state <= DRAIN;
-            end else if (draw_y == draw_y1) begin
+            end else if (inner_y == inner_y1) begin
               state <= NEXT;
             end else begin
-              draw_y <= draw_y + 8'd1;
+              inner_y <= inner_y + 4'd1;
               row_delta <= row_delta + 8'd1;
               state <= ROW_START;
             end
           end else begin
-            span_x <= {span_x[7:1], 1'b0} + 8'd2;
+            span_word <= span_word + 3'd1;
           end
         end
         DRAIN: begin
           // Let the last write land before the next row's flash bytes replace this row
           if (stage_valid == 2'b00) begin
-            if (draw_y == draw_y1) begin
+            if (inner_y == inner_y1) begin
               state <= NEXT;
             end else begin
-              draw_y <= draw_y + 8'd1;
+              inner_y <= inner_y + 4'd1;
               row_delta <= row_delta + 8'd1;
               state <= ROW_START;
             end

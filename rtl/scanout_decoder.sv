@@ -81,10 +81,11 @@ module scanout_decoder
   assign frame_start = toggles_synced[0] != toggles_previous_q[0];
   assign line_done_pix = toggles_synced[1] != toggles_previous_q[1];
 
-  // Row state of the locked row, rotated one place after every tile so that the current tile is at the head
+  // Row state of the locked row, rotated one place after every tile so that the current tile is at the head.
+  // A blank tile is kept as chunk 0. A chain position reaches chunk 0 only after the tile's last line.
   logic [9:0]   tile_chunk_q [15];
   logic [8:0]   tile_position_q [15];
-  logic [1:0]   tile_mode_q [15];
+  logic         tile_truncated_q [15];
 
   state_t       state_q;
   logic         enabled_q;
@@ -92,21 +93,22 @@ module scanout_decoder
   logic [7:0]   line_q;
   logic [1:0]   lines_ahead_q;
   logic [3:0]   column_q;
-  logic [3:0]   pixel_pairs_q;
 
   logic [3:0]   row;
   logic [7:0]   row_first_tile;
   logic [7:0]   tile_index;
   logic [9:0]   current_chunk;
   logic [8:0]   current_position;
-  logic [1:0]   current_mode;
+  logic         current_truncated;
+  logic         current_blank;
 
   assign row = line_q[7:4];
   assign row_first_tile = 8'(row) * 8'd15;
   assign tile_index = row_first_tile + 8'(column_q);
   assign current_chunk = tile_chunk_q[0];
   assign current_position = tile_position_q[0];
-  assign current_mode = tile_mode_q[0];
+  assign current_truncated = tile_truncated_q[0];
+  assign current_blank = current_chunk == 10'd0;
 
   // Bit readers for the line stream and the Rice quotients
   logic         stream_load;
@@ -114,9 +116,10 @@ module scanout_decoder
   logic         stream_request;
   logic [9:0]   stream_chunk;
   logic [8:0]   stream_offset;
+  logic [6:0]   stream_fill;
   logic         stream_grant;
   logic         stream_arrive;
-  logic [5:0]   stream_consume;
+  logic [4:0]   stream_consume;
   logic [63:0]  stream_bits;
   logic         stream_ready;
   logic [9:0]   stream_position_chunk;
@@ -127,6 +130,7 @@ module scanout_decoder
   logic         quotient_request;
   logic [9:0]   quotient_chunk;
   logic [8:0]   quotient_offset;
+  logic [6:0]   quotient_fill;
   logic         quotient_grant;
   logic         quotient_arrive;
   logic [5:0]   quotient_consume;
@@ -136,15 +140,12 @@ module scanout_decoder
   logic [8:0]   quotient_position_offset;
   logic [7:0]   quotient_skip;
 
-  logic [63:0]  fetched;
-  logic [3:0]   stream_owner_q;
-  logic [3:0]   quotient_owner_q;
-  logic [3:0]   directory_owner_q;
+  logic [63:0]  placed;
 
   // Build the stream reader without link skips. Synthesis keeps the hierarchy, so an unused
   // skip register would otherwise stay on the ready path.
   scanout_reader #(
-    .WIDTH(64),
+    .CONSUME_BITS(5),
     .LINK_SKIP(1'b0)
   ) u_stream_reader (
     .clk             (clk_core),
@@ -157,9 +158,10 @@ module scanout_decoder
     .request         (stream_request),
     .chunk           (stream_chunk),
     .offset          (stream_offset),
+    .fill            (stream_fill),
     .grant           (stream_grant),
     .arrive          (stream_arrive),
-    .fetched         (fetched),
+    .placed          (placed),
     .next_chunk      (read_data[9:0]),
     .consume         (stream_consume),
     .window          (stream_bits),
@@ -169,7 +171,7 @@ module scanout_decoder
   );
 
   scanout_reader #(
-    .WIDTH(64)
+    .CONSUME_BITS(6)
   ) u_quotient_reader (
     .clk             (clk_core),
     .rst_n           (rst_n),
@@ -181,9 +183,10 @@ module scanout_decoder
     .request         (quotient_request),
     .chunk           (quotient_chunk),
     .offset          (quotient_offset),
+    .fill            (quotient_fill),
     .grant           (quotient_grant),
     .arrive          (quotient_arrive),
-    .fetched         (fetched),
+    .placed          (placed),
     .next_chunk      (read_data[9:0]),
     .consume         (quotient_consume),
     .window          (quotient_bits),
@@ -193,7 +196,9 @@ module scanout_decoder
   );
 
   // Tile store read requests
-  logic directory_request;
+  // The directory chunk is registered as the tile starts, to keep the row arithmetic off the read address.
+  logic       directory_request;
+  logic [2:0] entry_chunk_q;
 
   assign directory_request = state_q == ENTRY_REQUEST;
   assign scanout_request = directory_request || stream_request || quotient_request;
@@ -202,7 +207,7 @@ module scanout_decoder
 
   always_comb begin
     if (directory_request) begin
-      scanout_chunk = {7'd0, tile_index[7:5]};
+      scanout_chunk = {7'd0, entry_chunk_q};
     end else if (stream_request) begin
       scanout_chunk = stream_chunk;
     end else begin
@@ -211,27 +216,115 @@ module scanout_decoder
   end
 
   // Follow each read to its owner through the fixed latency
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      stream_owner_q <= 4'd0;
-      quotient_owner_q <= 4'd0;
-      directory_owner_q <= 4'd0;
-    end else begin
-      stream_owner_q <= {stream_owner_q[2:0], stream_grant};
-      quotient_owner_q <= {quotient_owner_q[2:0], quotient_grant};
-      directory_owner_q <= {directory_owner_q[2:0], directory_request && scanout_grant};
+  localparam logic [1:0] OWNER_NONE = 2'd0;
+  localparam logic [1:0] OWNER_DIRECTORY = 2'd1;
+  localparam logic [1:0] OWNER_STREAM = 2'd2;
+  localparam logic [1:0] OWNER_QUOTIENT = 2'd3;
+
+  logic [1:0] owner_q [3];
+  logic       directory_landing_q;
+  logic       stream_landing_q;
+  logic       quotient_landing_q;
+  logic [2:0] landing_word_q;
+  logic [1:0] granted_owner;
+  logic       directory_arrive;
+
+  always_comb begin
+    granted_owner = OWNER_NONE;
+    if (directory_request && scanout_grant) begin
+      granted_owner = OWNER_DIRECTORY;
+    end else if (stream_grant) begin
+      granted_owner = OWNER_STREAM;
+    end else if (quotient_grant) begin
+      granted_owner = OWNER_QUOTIENT;
     end
   end
 
-  assign stream_arrive = scanout_read_valid && stream_owner_q[3];
-  assign quotient_arrive = scanout_read_valid && quotient_owner_q[3];
-
-  // Cut the owner's bits out of the payload
-  always_comb begin
-    logic [8:0] owner_offset;
-    owner_offset = stream_owner_q[3] ? stream_offset : quotient_offset;
-    fetched = 64'(read_data[511:10] >> owner_offset);
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        owner_q[s] <= OWNER_NONE;
+      end
+      directory_landing_q <= 1'b0;
+      stream_landing_q <= 1'b0;
+      quotient_landing_q <= 1'b0;
+      landing_word_q <= 3'd0;
+    end else begin
+      owner_q[0] <= granted_owner;
+      for (int s = 1; s < 3; s++) begin
+        owner_q[s] <= owner_q[s-1];
+      end
+      // Decode the last stage, to keep an arrival one gate from its register
+      directory_landing_q <= owner_q[2] == OWNER_DIRECTORY;
+      stream_landing_q <= owner_q[2] == OWNER_STREAM;
+      quotient_landing_q <= owner_q[2] == OWNER_QUOTIENT;
+      // Take the word of a landing read a cycle early. Only the reader's own landing or a load, which
+      // drops the read, can move its offset in between.
+      landing_word_q <= owner_q[2] == OWNER_QUOTIENT ? quotient_offset[8:6] : stream_offset[8:6];
+    end
   end
+
+  assign directory_arrive = scanout_read_valid && directory_landing_q;
+  assign stream_arrive = scanout_read_valid && stream_landing_q;
+  assign quotient_arrive = scanout_read_valid && quotient_landing_q;
+
+  // Cut out the directory entry of the current tile
+  logic [15:0] entry;
+
+  assign entry = 16'(read_data >> {tile_index[4:0], 4'd0});
+
+  // Pick the reader's fill
+  logic [6:0] read_fill;
+
+  assign read_fill = quotient_landing_q ? quotient_fill : stream_fill;
+
+  // Select the bank word that holds the first bit and the word above it
+  logic [127:0] read_pair;
+
+  always_comb begin
+    read_pair = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (landing_word_q == 3'(w)) begin
+        read_pair[63:0] = read_data[64*w +: 64];
+        read_pair[127:64] = w < 7 ? read_data[64*(w+1) +: 64] : 64'd0;
+      end
+    end
+  end
+
+  // Place the bits at the reader's fill, coarse steps first
+  logic [6:0]   place_shift;
+  logic [126:0] place_6;
+  logic [94:0]  place_5;
+  logic [78:0]  place_4;
+  logic [70:0]  place_3;
+  logic [66:0]  place_2;
+  logic [64:0]  place_1;
+  logic [63:0]  place_0;
+  logic [63:0]  place_keep;
+
+  // Work out both readers' shifts ahead of the owner select, to keep the select off the adder
+  logic [6:0] stream_shift;
+  logic [6:0] quotient_shift;
+
+  assign stream_shift = 7'd64 + 7'(stream_offset[5:0]) - stream_fill;
+  assign quotient_shift = 7'd64 + 7'(quotient_offset[5:0]) - quotient_fill;
+  assign place_shift = quotient_landing_q ? quotient_shift : stream_shift;
+  assign place_6 = place_shift[6] ? read_pair[126:0] : {read_pair[62:0], 64'd0};
+  assign place_5 = place_shift[5] ? place_6[126:32] : place_6[94:0];
+  assign place_4 = place_shift[4] ? place_5[94:16] : place_5[78:0];
+  assign place_3 = place_shift[3] ? place_4[78:8] : place_4[70:0];
+  assign place_2 = place_shift[2] ? place_3[70:4] : place_3[66:0];
+  assign place_1 = place_shift[1] ? place_2[66:2] : place_2[64:0];
+  assign place_0 = place_shift[0] ? place_1[64:1] : place_1[63:0];
+
+  // Clear the bits below the fill, which come from ahead of the wanted bit
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      place_keep[i] = 7'(i) >= read_fill;
+    end
+  end
+
+  assign placed = place_0 & place_keep;
 
   // Line parameters
   logic [1:0]  line_mode_q;
@@ -241,7 +334,6 @@ module scanout_decoder
   logic [3:0]  pixel_q;
   logic [1:0]  channel_q;
   logic [3:0]  run_left_q;
-  logic [15:0] run_value_q;
   logic [6:0]  carry_q;
   logic [5:0]  previous_q [3];
 
@@ -255,8 +347,8 @@ module scanout_decoder
   logic [4:0]  field_offset [3];
   logic [8:0]  fields_next;
 
-  assign head_truncation = current_mode == 2'd2 ? stream_bits[3:2] : 2'd0;
-  assign head_size = current_mode == 2'd2 ? 3'd4 : 3'd2;
+  assign head_truncation = current_truncated ? stream_bits[3:2] : 2'd0;
+  assign head_size = current_truncated ? 3'd4 : 3'd2;
   assign width = 5'd16 - 5'(truncation_q) * 5'd3;
   assign width_mask = 16'((17'd1 << width) - 17'd1);
 
@@ -322,7 +414,7 @@ module scanout_decoder
       end
     end
     rice_quotient = carry_q + 7'(zero_index);
-    rice_remainder = 6'(stream_bits >> field_offset[channel_q]) & 6'((7'd1 << field_width[channel_q]) - 7'd1);
+    rice_remainder = delta_part[channel_q];
     rice_zig = 7'(rice_quotient << field_width[channel_q]) | 7'(rice_remainder);
     rice_difference = rice_zig[0] ? ~rice_zig[6:1] : rice_zig[6:1];
   end
@@ -339,7 +431,7 @@ module scanout_decoder
     emit = 1'b0;
     value = 16'(stream_bits) & width_mask;
     value_absolute = 1'b1;
-    stream_consume = 6'd0;
+    stream_consume = 5'd0;
     quotient_consume = 6'd0;
     for (int c = 0; c < 3; c++) begin
       channel_next[c] = previous_q[c];
@@ -347,35 +439,36 @@ module scanout_decoder
     case (state_q)
       HEADER: begin
         step = stream_ready;
-        stream_consume = step ? 6'(head_size) : 6'd0;
+        stream_consume = step ? 5'(head_size) : 5'd0;
       end
       FIRST: begin
         step = stream_ready;
         emit = step;
-        stream_consume = step ? 6'(width) + 6'd9 : 6'd0;
+        stream_consume = step ? width + 5'd9 : 5'd0;
       end
       BODY: begin
         case (line_mode_q)
           2'd1: begin
             step = stream_ready || run_left_q != 4'd0;
+            // A run repeats the channels held from its first pixel
             if (run_left_q != 4'd0) begin
-              value = run_value_q;
+              value_absolute = 1'b0;
             end else begin
               value = 16'(stream_bits >> 4) & width_mask;
-              stream_consume = step ? 6'(width) + 6'd4 : 6'd0;
+              stream_consume = step ? width + 5'd4 : 5'd0;
             end
           end
           2'd2: begin
             step = stream_ready;
             value_absolute = 1'b0;
-            stream_consume = step ? 6'(field_sum_q) : 6'd0;
+            stream_consume = step ? field_sum_q : 5'd0;
             for (int c = 0; c < 3; c++) begin
               channel_next[c] = (previous_q[c] + delta_difference[c]) & channel_mask[c];
             end
           end
           default: begin
             step = stream_ready;
-            stream_consume = step ? 6'(width) : 6'd0;
+            stream_consume = step ? width : 5'd0;
           end
         endcase
         emit = step;
@@ -394,7 +487,7 @@ module scanout_decoder
           end
           if (channel_q == 2'd2) begin
             emit = 1'b1;
-            stream_consume = 6'(field_sum_q);
+            stream_consume = field_sum_q;
           end
         end
       end
@@ -408,16 +501,15 @@ module scanout_decoder
     end
   end
 
-  assign stream_load = state_q == TILE_LOAD && current_mode != 2'd0;
+  assign stream_load = state_q == TILE_LOAD && !current_blank;
   assign stream_enable = state_q == HEADER || state_q == FIRST || state_q == LINK || state_q == BODY || state_q == QUOTIENT;
   assign quotient_load = state_q == LINK;
   assign quotient_enable = state_q == QUOTIENT;
   assign quotient_skip = 8'(field_sum_q) * 8'd15;
 
-  // Register each pixel for the line buffer
+  // Write each pixel in the cycle after it is decoded, from the channels it left behind
   logic        pixel_valid_q;
-  logic [3:0]  pixel_x_q;
-  logic [15:0] pixel_data_q;
+  logic [15:0] pixel_data;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -427,35 +519,28 @@ module scanout_decoder
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (emit) begin
-      pixel_x_q <= pixel_q;
-      pixel_data_q <= {5'(channel_next[0] << truncation_q), 6'(channel_next[1] << truncation_q), 5'(channel_next[2] << truncation_q)};
-    end
-  end
+  assign pixel_data = {5'(previous_q[0] << truncation_q), 6'(previous_q[1] << truncation_q), 5'(previous_q[2] << truncation_q)};
 
-  // Line buffer port A writes
-  logic [15:0]  even_pixel_q;
+  // Line buffer port A writes, one pixel into its half of a word
+  logic [3:0]   pixel_x;
   logic         linebuf_write;
   logic [7:0]   linebuf_write_address;
   logic [31:0]  linebuf_write_data;
+  logic [31:0]  linebuf_write_mask;
 
-  always_ff @(posedge clk_core) begin
-    if (pixel_valid_q) begin
-      even_pixel_q <= pixel_data_q;
-    end
-  end
+  // The pixel counter has already moved past the registered pixel
+  assign pixel_x = pixel_q - 4'd1;
 
   always_comb begin
-    linebuf_write = 1'b0;
-    linebuf_write_address = {line_q[0], 7'(column_q * 8 + 4'(pixel_x_q[3:1]))};
-    linebuf_write_data = {pixel_data_q, even_pixel_q};
+    linebuf_write = pixel_valid_q;
+    linebuf_write_address = {line_q[0], column_q[3:0], pixel_x[3:1]};
+    linebuf_write_data = {pixel_data, pixel_data};
+    linebuf_write_mask = pixel_x[0] ? 32'hffff_0000 : 32'h0000_ffff;
     if (state_q == BLANK) begin
       linebuf_write = 1'b1;
-      linebuf_write_address = {line_q[0], 7'(column_q * 8 + 4'(pixel_pairs_q[2:0]))};
+      linebuf_write_address = {line_q[0], column_q[3:0], pixel_q[2:0]};
       linebuf_write_data = 32'd0;
-    end else if (pixel_valid_q && pixel_x_q[0]) begin
-      linebuf_write = 1'b1;
+      linebuf_write_mask = 32'hffff_ffff;
     end
   end
 
@@ -469,7 +554,6 @@ module scanout_decoder
       pixel_q <= 4'd0;
       channel_q <= 2'd0;
       run_left_q <= 4'd0;
-      run_value_q <= 16'd0;
       carry_q <= 7'd0;
       for (int c = 0; c < 3; c++) begin
         previous_q[c] <= 6'd0;
@@ -509,9 +593,12 @@ module scanout_decoder
               run_left_q <= run_left_q - 4'd1;
             end else begin
               run_left_q <= stream_bits[3:0];
-              run_value_q <= value;
             end
           end
+        end
+        BLANK: begin
+          // Count the zero words of a blank tile with the pixel counter
+          pixel_q <= pixel_q + 4'd1;
         end
         QUOTIENT: begin
           if (step) begin
@@ -532,23 +619,22 @@ module scanout_decoder
   // Scan lines of the frame
   logic reads_quiet;
 
-  assign reads_quiet = stream_owner_q == 4'd0 && quotient_owner_q == 4'd0 && directory_owner_q == 4'd0;
+  assign reads_quiet = owner_q[0] == OWNER_NONE && owner_q[1] == OWNER_NONE && owner_q[2] == OWNER_NONE && !directory_landing_q && !stream_landing_q && !quotient_landing_q;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      scan_locked_row <= '0;
       state_q <= IDLE;
       enabled_q <= 1'b0;
       restart_q <= 1'b0;
       line_q <= 8'd0;
       lines_ahead_q <= 2'd0;
       column_q <= 4'd0;
-      pixel_pairs_q <= 4'd0;
+      entry_chunk_q <= 3'd0;
       scan_row_locked <= 1'b0;
       for (int c = 0; c < 15; c++) begin
         tile_chunk_q[c] <= 10'd0;
         tile_position_q[c] <= 9'd0;
-        tile_mode_q[c] <= 2'd0;
+        tile_truncated_q[c] <= 1'b0;
       end
     end else begin
       enabled_q <= display_enable;
@@ -577,11 +663,11 @@ module scanout_decoder
             state_q <= TILE_START;
             if (line_q[3:0] == 4'd0) begin
               scan_row_locked <= 1'b1;
-              scan_locked_row <= row;
             end
           end
         end
         TILE_START: begin
+          entry_chunk_q <= tile_index[7:5];
           state_q <= line_q[3:0] == 4'd0 ? ENTRY_REQUEST : TILE_LOAD;
         end
         ENTRY_REQUEST: begin
@@ -591,16 +677,15 @@ module scanout_decoder
         end
         ENTRY_WAIT: begin
           // Read the directory entry of each tile on the first line of its row
-          if (scanout_read_valid && directory_owner_q[3]) begin
-            tile_chunk_q[0] <= 10'(read_data >> {tile_index[4:0], 4'd0});
-            tile_mode_q[0] <= 2'(read_data >> {tile_index[4:0], 4'd14});
-            tile_position_q[0] <= 9'd0;
+          if (directory_arrive) begin
+            tile_chunk_q[0] <= entry[15:14] == 2'd0 ? 10'd0 : entry[9:0];
+            tile_truncated_q[0] <= entry[15:14] == 2'd2;
+            tile_position_q[0] <= 9'd10;
             state_q <= TILE_LOAD;
           end
         end
         TILE_LOAD: begin
-          pixel_pairs_q <= 4'd0;
-          state_q <= current_mode == 2'd0 ? BLANK : HEADER;
+          state_q <= current_blank ? BLANK : HEADER;
         end
         HEADER: begin
           if (step) begin
@@ -627,8 +712,7 @@ module scanout_decoder
           end
         end
         BLANK: begin
-          pixel_pairs_q <= pixel_pairs_q + 4'd1;
-          if (pixel_pairs_q == 4'd7) begin
+          if (pixel_q == 4'd7) begin
             state_q <= TILE_END;
           end
         end
@@ -636,13 +720,13 @@ module scanout_decoder
           for (int c = 0; c < 14; c++) begin
             tile_chunk_q[c] <= tile_chunk_q[c+1];
             tile_position_q[c] <= tile_position_q[c+1];
-            tile_mode_q[c] <= tile_mode_q[c+1];
+            tile_truncated_q[c] <= tile_truncated_q[c+1];
           end
-          tile_mode_q[14] <= current_mode;
+          tile_truncated_q[14] <= current_truncated;
           tile_chunk_q[14] <= current_chunk;
           tile_position_q[14] <= current_position;
           // Keep the stream position of the tile for its next line
-          if (current_mode != 2'd0) begin
+          if (!current_blank) begin
             if (line_mode_q == 2'd3) begin
               tile_chunk_q[14] <= quotient_position_chunk;
               tile_position_q[14] <= quotient_position_offset;
@@ -673,6 +757,8 @@ module scanout_decoder
   end
 
   // Rows announced to the scheduler
+  // The locked row is always the row of the current line, which moves on only as the lock drops
+  assign scan_locked_row = row;
   // Announce the next row from two lines before its lock, and row 0 through the blanking
   assign scan_next_row = (state_q == IDLE || line_q >= 8'd238) ? 4'd0 : (line_q[3:0] >= 4'd14 ? 4'(row + 4'd1) : row);
   assign scan_next_row_pending = enabled_q && (state_q == IDLE || line_q >= 8'd238 || line_q[3:0] >= 4'd14 || (state_q == WAIT_LINE && line_q[3:0] == 4'd0));
@@ -714,7 +800,7 @@ module scanout_decoder
     .a_enable       (linebuf_write),
     .a_address      (linebuf_write_address),
     .a_write_data   (linebuf_write_data),
-    .a_write_mask   (32'hffff_ffff),
+    .a_write_mask   (linebuf_write_mask),
     .b_enable       (1'b1),
     .b_address      (linebuf_read_address),
     .b_read_data    (port_b_data),

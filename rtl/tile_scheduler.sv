@@ -27,10 +27,10 @@ module tile_scheduler (
   output logic        decode_slot,
   input  logic        decode_done,
   input  logic [15:0] decode_old_entry,
-  input  logic [89:0] decode_old_chain,
 
   output logic        render_start,
-  output logic [7:0]  render_tile,
+  output logic [3:0]  render_row,
+  output logic [3:0]  render_column,
   output logic        render_buffer,
   output logic        render_slot,
   output logic        render_half,
@@ -38,18 +38,21 @@ module tile_scheduler (
   output logic [7:0]  render_last,
   output logic        render_range_empty,
   input  logic        render_done,
+  input  logic [3:0]  render_job_row,
+  input  logic [3:0]  render_job_column,
+  input  logic        render_job_buffer,
+  input  logic        render_job_slot,
+  input  logic        render_job_half,
 
   output logic        encode_start,
   output logic [7:0]  encode_tile,
   output logic        encode_buffer,
   output logic        encode_slot,
   output logic [15:0] encode_old_entry,
-  output logic [89:0] encode_old_chain,
   input  logic        encode_done,
 
   input  logic        commit_done,
   output logic [15:0] commit_previous_entry,
-  output logic [89:0] commit_previous_chain,
 
   output logic        tile_cycles_valid,
   output logic [15:0] tile_cycles
@@ -80,7 +83,8 @@ module tile_scheduler (
   logic [ROWS-1:0][7:0] range_last;
   logic                 active_half;
 
-  // Tile in decode, from issue to render start
+  // Tile in decode, from issue to render start. The sequence number of the last issued
+  // tile gives its buffer and slot.
   logic        decode_valid;
   logic        decode_finished;
   logic [3:0]  decode_row;
@@ -89,21 +93,19 @@ module tile_scheduler (
   logic        decode_half;
   logic [7:0]  decode_first;
   logic [7:0]  decode_last;
-  logic [15:0] decode_issue_time;
+  logic [15:0] decode_age;
+  logic [1:0]  issue_sequence;
 
-  // Tile in render, from render start to encode start
+  // Tile in render, from render start to encode start. The renderer holds its row, column,
+  // buffer, slot and half from render start until its next start.
   logic        render_valid;
   logic        render_finished;
-  logic [3:0]  render_row;
-  logic [3:0]  render_column;
   logic        render_remark;
-  logic [7:0]  render_record_tile;
-  logic        render_record_buffer;
-  logic        render_record_slot;
-  logic        render_record_half;
-  logic [5:0]  render_record_mode_count;
-  logic [89:0] render_record_chain;
-  logic [15:0] render_issue_time;
+  logic [15:0] render_old_entry;
+  logic [15:0] render_age;
+  logic [3:0]  render_stage_row;
+  logic [3:0]  render_stage_column;
+  logic        render_stage_half;
 
   // Tile in encode, from encode start to commit
   logic        encode_valid;
@@ -111,11 +113,12 @@ module tile_scheduler (
   logic [3:0]  encode_row;
   logic [3:0]  encode_column;
   logic        encode_remark;
-  logic [5:0]  encode_mode_count;
-  logic [15:0] encode_issue_time;
+  logic [15:0] encode_age;
 
-  logic [1:0]  issue_sequence;
-  logic [15:0] cycle_count;
+  // Take the renderer's copy once it has loaded the job at render start
+  assign render_stage_row = render_start ? decode_row : render_job_row;
+  assign render_stage_column = render_start ? decode_column : render_job_column;
+  assign render_stage_half = render_start ? decode_half : render_job_half;
 
   // Fields of a command word
   logic [3:0] word_opcode;
@@ -166,8 +169,8 @@ module tile_scheduler (
   logic            remark_any;
 
   assign stage_valid = {encode_valid, render_valid, decode_valid};
-  assign stage_row = {encode_row, render_row, decode_row};
-  assign stage_column = {encode_column, render_column, decode_column};
+  assign stage_row = {encode_row, render_stage_row, decode_row};
+  assign stage_column = {encode_column, render_stage_column, decode_column};
   assign stage_remark = {encode_remark, render_remark, decode_remark};
   assign remark_any = |(stage_valid & stage_remark);
 
@@ -177,29 +180,17 @@ module tile_scheduler (
     end
   end
 
-  // Find the lowest eligible column of each row
-  logic [ROWS-1:0]      row_any;
-  logic [ROWS-1:0][3:0] row_column;
-
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      row_any[row] = 1'b0;
-      row_column[row] = 4'd0;
-      for (int column = COLUMNS - 1; column >= 0; column--) begin
-        if (dirty_map[row * COLUMNS + column]) begin
-          row_any[row] = 1'b1;
-          row_column[row] = 4'(column);
-        end
-      end
-    end
-  end
-
-  // Pick the first row in beam order after the blocked rows
-  logic [3:0]      start_row;
-  logic [ROWS-1:0] row_blocked;
-  logic            search_found;
-  logic [3:0]      search_row;
-  logic [3:0]      search_column;
+  // Pick the first row in beam order after the blocked rows. The lowest eligible row at or
+  // after the start row comes first, and the lowest eligible row otherwise.
+  logic [3:0]         start_row;
+  logic [ROWS-1:0]    row_blocked;
+  logic [ROWS-1:0]    row_eligible;
+  logic [ROWS-1:0]    row_late;
+  logic [ROWS-1:0]    row_candidates;
+  logic [ROWS-1:0]    row_chosen;
+  logic               search_found;
+  logic [3:0]         search_row;
+  logic [3:0]         search_column;
 
   always_comb begin
     row_blocked = '0;
@@ -212,16 +203,43 @@ module tile_scheduler (
       row_blocked[scan_next_row] = 1'b1;
       start_row = (scan_next_row == 4'd14) ? 4'd0 : scan_next_row + 4'd1;
     end
-    search_found = 1'b0;
+    for (int row = 0; row < ROWS; row++) begin
+      row_eligible[row] = row_dirty[row] && !row_blocked[row];
+      row_late[row] = row_eligible[row] && (4'(row) >= start_row);
+    end
+    row_candidates = (row_late != '0) ? row_late : row_eligible;
+    search_found = row_eligible != '0;
+  end
+
+  // Find the lowest dirty column of every row
+  logic [ROWS-1:0][3:0] row_column;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_column[row] = 4'd0;
+      for (int column = COLUMNS - 1; column >= 0; column--) begin
+        if (dirty_map[row * COLUMNS + column]) begin
+          row_column[row] = 4'(column);
+        end
+      end
+    end
+  end
+
+  // Select the chosen row and its column
+  always_comb begin
+    row_chosen = '0;
     search_row = 4'd0;
-    search_column = 4'd0;
-    for (int step = ROWS - 1; step >= 0; step--) begin
-      int row;
-      row = (int'(start_row) + step) % ROWS;
-      if (row_any[row] && !row_blocked[row]) begin
-        search_found = 1'b1;
+    for (int row = ROWS - 1; row >= 0; row--) begin
+      if (row_candidates[row]) begin
+        row_chosen = '0;
+        row_chosen[row] = 1'b1;
         search_row = 4'(row);
-        search_column = row_column[row];
+      end
+    end
+    search_column = 4'd0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (row_chosen[row]) begin
+        search_column = search_column | row_column[row];
       end
     end
   end
@@ -246,6 +264,21 @@ module tile_scheduler (
   assign issue_now = pick_valid && pick_found && !pick_blocked && !mark_active && !decode_valid && !commit_done;
   assign issue_tile = 8'({4'd0, pick_row} * 8'd15 + {4'd0, pick_column});
 
+  // Read the range of the picked row
+  logic [7:0] pick_first;
+  logic [7:0] pick_last;
+
+  always_comb begin
+    pick_first = 8'd0;
+    pick_last = 8'd0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (pick_row == 4'(row)) begin
+        pick_first = pick_first | range_first[row];
+        pick_last = pick_last | range_last[row];
+      end
+    end
+  end
+
   // Count tiles of each half that have not yet left the renderer
   logic dirty_any;
   logic half_held [2];
@@ -267,7 +300,7 @@ module tile_scheduler (
       if ((active_half == 1'(half)) && (dirty_any || remark_any)) begin
         half_held[half] = 1'b1;
       end
-      half_unrendered[half] = (decode_valid && (decode_half == 1'(half))) || (render_valid && !render_finished && (render_record_half == 1'(half)));
+      half_unrendered[half] = (decode_valid && (decode_half == 1'(half))) || (render_valid && !render_finished && (render_stage_half == 1'(half)));
       half_return[half] = half_busy[half] && !half_held[half] && !half_unrendered[half];
     end
   end
@@ -345,7 +378,7 @@ module tile_scheduler (
       half_busy <= 2'b00;
       batch_done <= 2'b00;
       pick_valid <= 1'b0;
-      issue_sequence <= 2'd0;
+      issue_sequence <= 2'd3;
       decode_start <= 1'b0;
       decode_valid <= 1'b0;
       decode_finished <= 1'b0;
@@ -353,42 +386,34 @@ module tile_scheduler (
       decode_column <= 4'd0;
       decode_remark <= 1'b0;
       decode_tile <= 8'd0;
-      decode_buffer <= 1'b0;
-      decode_slot <= 1'b0;
       decode_half <= 1'b0;
       decode_first <= 8'd0;
       decode_last <= 8'd0;
-      decode_issue_time <= 16'd0;
+      decode_age <= 16'd0;
       render_start <= 1'b0;
       render_valid <= 1'b0;
       render_finished <= 1'b0;
-      render_row <= 4'd0;
-      render_column <= 4'd0;
       render_remark <= 1'b0;
-      render_record_tile <= 8'd0;
-      render_record_buffer <= 1'b0;
-      render_record_slot <= 1'b0;
-      render_record_half <= 1'b0;
-      render_record_mode_count <= 6'd0;
-      render_record_chain <= '0;
-      render_issue_time <= 16'd0;
+      render_old_entry <= 16'd0;
+      render_age <= 16'd0;
       encode_start <= 1'b0;
       encode_valid <= 1'b0;
       encode_busy <= 1'b0;
       encode_row <= 4'd0;
       encode_column <= 4'd0;
       encode_remark <= 1'b0;
-      encode_tile <= 8'd0;
       encode_buffer <= 1'b0;
       encode_slot <= 1'b0;
-      encode_mode_count <= 6'd0;
-      encode_old_chain <= '0;
-      encode_issue_time <= 16'd0;
+      encode_old_entry <= 16'd0;
+      encode_age <= 16'd0;
     end else begin
       decode_start <= 1'b0;
       render_start <= 1'b0;
       encode_start <= 1'b0;
       batch_done <= 2'b00;
+      decode_age <= decode_age + 16'd1;
+      render_age <= render_age + 16'd1;
+      encode_age <= encode_age + 16'd1;
 
       // Accept a kick into the queue
       if (kick_valid) begin
@@ -461,12 +486,10 @@ module tile_scheduler (
         decode_tile <= issue_tile;
         decode_row <= pick_row;
         decode_column <= pick_column;
-        decode_buffer <= issue_sequence[0];
-        decode_slot <= issue_sequence[1];
         decode_half <= active_half;
-        decode_first <= range_first[pick_row];
-        decode_last <= range_last[pick_row];
-        decode_issue_time <= cycle_count;
+        decode_first <= pick_first;
+        decode_last <= pick_last;
+        decode_age <= 16'd0;
         issue_sequence <= issue_sequence + 2'd1;
       end
 
@@ -483,23 +506,16 @@ module tile_scheduler (
         encode_remark <= !commit_done && (encode_remark || stage_covered[2]);
       end
 
-      // Render when the encoder has left this buffer. The decoder holds the old entry and
-      // chain until its next start, which cannot come before this stage is empty.
+      // Render when the encoder has left this buffer. The decoder holds the old entry until
+      // its next start, which cannot come before this stage is empty.
       if (render_go) begin
         decode_valid <= 1'b0;
         render_valid <= 1'b1;
         render_finished <= 1'b0;
         render_start <= 1'b1;
-        render_record_tile <= decode_tile;
-        render_row <= decode_row;
-        render_column <= decode_column;
         render_remark <= decode_remark || stage_covered[0];
-        render_record_buffer <= decode_buffer;
-        render_record_slot <= decode_slot;
-        render_record_half <= decode_half;
-        render_record_mode_count <= decode_old_entry[15:10];
-        render_record_chain <= decode_old_chain;
-        render_issue_time <= decode_issue_time;
+        render_old_entry <= decode_old_entry;
+        render_age <= decode_age + 16'd1;
       end
 
       if (render_done) begin
@@ -512,15 +528,13 @@ module tile_scheduler (
         encode_valid <= 1'b1;
         encode_busy <= 1'b1;
         encode_start <= 1'b1;
-        encode_tile <= render_record_tile;
-        encode_row <= render_row;
-        encode_column <= render_column;
+        encode_row <= render_job_row;
+        encode_column <= render_job_column;
         encode_remark <= render_remark || stage_covered[1];
-        encode_buffer <= render_record_buffer;
-        encode_slot <= render_record_slot;
-        encode_mode_count <= render_record_mode_count;
-        encode_old_chain <= render_record_chain;
-        encode_issue_time <= render_issue_time;
+        encode_buffer <= render_job_buffer;
+        encode_slot <= render_job_slot;
+        encode_old_entry <= render_old_entry;
+        encode_age <= render_age + 16'd1;
       end
 
       if (encode_done) begin
@@ -533,8 +547,15 @@ module tile_scheduler (
     end
   end
 
+  // Number the encoded tile from its row and column, since the encoder samples it at its start.
+  // The decoder addresses the directory straight from its tile number, which stays a register.
+  assign encode_tile = {encode_row, 4'd0} - {4'd0, encode_row} + {4'd0, encode_column};
+  assign decode_buffer = issue_sequence[0];
+  assign decode_slot = issue_sequence[1];
+
   // Render inputs are sampled with render_start
-  assign render_tile = decode_tile;
+  assign render_row = decode_row;
+  assign render_column = decode_column;
   assign render_buffer = decode_buffer;
   assign render_slot = decode_slot;
   assign render_half = decode_half;
@@ -544,26 +565,21 @@ module tile_scheduler (
   // Every row with a dirty tile has a range
   assign render_range_empty = 1'b0;
 
-  // Rebuild the old entry, whose head is the first link of the chain
-  assign encode_old_entry = {encode_mode_count, encode_old_chain[9:0]};
   assign commit_previous_entry = encode_old_entry;
-  assign commit_previous_chain = encode_old_chain;
 
   assign mark_list_address = {mark_half, request_word[7:0]};
 
-  // Measure issue-to-commit time of every tile
+  // Report the age of every tile the cycle after its commit. The age keeps counting until
+  // the next encode start, one cycle after the commit at the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= 16'd0;
       tile_cycles_valid <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 16'd1;
       tile_cycles_valid <= commit_done;
     end
   end
 
-  // The issue time stays until the next encode start, one cycle after the commit at the earliest
-  assign tile_cycles = cycle_count + ~encode_issue_time;
+  assign tile_cycles = encode_age;
 
   assign engine_idle = !mark_active && !queued_valid && !dirty_any && !decode_valid && !render_valid && !encode_valid && !encode_busy;
 

@@ -33,12 +33,13 @@ module tile_store (
   input  logic [7:0]   commit_tile,
   input  logic [15:0]  commit_entry,
   input  logic [15:0]  commit_previous_entry,
-  input  logic [89:0]  commit_previous_chain,
   output logic         commit_grant,
   output logic         commit_done,
-  output logic [89:0]  commit_old_chain,
   output logic [3:0]   commit_old_count,
   output logic [3:0]   commit_new_count,
+
+  output logic         release_valid,
+  output logic [9:0]   release_chunk,
 
   input  logic         display_active,
   input  logic         scan_row_locked,
@@ -103,9 +104,15 @@ module tile_store (
     end
   end
 
-  logic commit_blocked;
+  // Hold a commit while the previous old chain is still walked
+  logic       commit_blocked;
+  logic [3:0] walk_remaining;
+  logic       walk_pending;
+  logic [9:0] walk_chunk;
+  logic       walk_request;
+  logic       walk_grant;
 
-  assign commit_blocked = display_active && scan_row_locked && (scan_locked_row == commit_row);
+  assign commit_blocked = (display_active && scan_row_locked && (scan_locked_row == commit_row)) || (walk_remaining != 4'd0);
 
   // Arbitrate in fixed priority
   logic idle_store;
@@ -115,20 +122,8 @@ module tile_store (
   assign commit_grant = idle_store && !scanout_request && commit_request && !commit_blocked;
   assign decoder_grant = idle_store && !scanout_request && !commit_grant && decoder_request;
   assign encoder_grant = idle_store && !scanout_request && !commit_grant && !decoder_request && encoder_request;
-
-  // Build the directory write
-  logic [511:0] commit_mask;
-
-  always_comb begin
-    commit_mask = '0;
-    // Select the slot with constant part-selects. Yosys writes a variable
-    // part-select write as a negative shift, which Verilator simulates wrongly.
-    for (int slot = 0; slot < 32; slot++) begin
-      if (commit_tile[4:0] == 5'(slot)) begin
-        commit_mask[16 * slot +: 16] = 16'hFFFF;
-      end
-    end
-  end
+  assign walk_request = (walk_remaining != 4'd0) && !walk_pending;
+  assign walk_grant = idle_store && !scanout_request && !commit_grant && !decoder_request && !encoder_request && walk_request;
 
   // Share one word bus for payload words and directory entries
   // A payload word lands in bits [63:10] of its bank and [9:0] of the next, so
@@ -148,24 +143,24 @@ module tile_store (
   // The encoder fills the bank write registers word by word, so its grant
   // loads only the link. Directory writes and initialization load the whole
   // registers, and neither can fall inside an encode.
-  logic         access_enable;
-  logic         access_write;
-  logic         access_clear;
-  logic [9:0]   access_chunk;
-  logic [511:0] access_mask;
+  logic       access_enable;
+  logic       access_write;
+  logic       access_clear;
+  logic [9:0] access_chunk;
+  logic       access_mask_all;
 
   always_comb begin
     access_enable = 1'b0;
     access_write = 1'b0;
     access_clear = 1'b0;
     access_chunk = 10'd0;
-    access_mask = '0;
+    access_mask_all = 1'b0;
     if (init_run && !bist_active) begin
       access_enable = 1'b1;
       access_write = 1'b1;
       access_clear = 1'b1;
       access_chunk = {7'd0, init_chunk};
-      access_mask = '1;
+      access_mask_all = 1'b1;
     end else if (scanout_grant) begin
       access_enable = 1'b1;
       access_chunk = scanout_chunk;
@@ -173,7 +168,6 @@ module tile_store (
       access_enable = 1'b1;
       access_write = 1'b1;
       access_chunk = {7'd0, commit_tile[7:5]};
-      access_mask = commit_mask;
     end else if (decoder_grant) begin
       access_enable = 1'b1;
       access_chunk = decoder_chunk;
@@ -181,21 +175,27 @@ module tile_store (
       access_enable = 1'b1;
       access_write = 1'b1;
       access_chunk = encoder_chunk;
-      access_mask = '1;
+      access_mask_all = 1'b1;
+    end else if (walk_grant) begin
+      access_enable = 1'b1;
+      access_chunk = walk_chunk;
     end
   end
 
   // Track read owners through the pipeline
   logic [3:0] scanout_tag;
   logic [3:0] decoder_tag;
+  logic [3:0] walk_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scanout_tag <= 4'd0;
       decoder_tag <= 4'd0;
+      walk_tag <= 4'd0;
     end else begin
       scanout_tag <= {scanout_tag[2:0], scanout_grant};
       decoder_tag <= {decoder_tag[2:0], decoder_grant};
+      walk_tag <= {walk_tag[2:0], walk_grant};
     end
   end
 
@@ -206,17 +206,55 @@ module tile_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_done <= 1'b0;
-      commit_old_chain <= '0;
       commit_old_count <= 4'd0;
       commit_new_count <= 4'd0;
     end else begin
       commit_done <= commit_grant;
       if (commit_grant) begin
-        commit_old_chain <= commit_previous_chain;
         commit_old_count <= commit_previous_entry[13:10];
         commit_new_count <= commit_entry[13:10];
       end
     end
+  end
+
+  // Walk the old chain after a commit and free each chunk once its link is read. The
+  // chunks stay used until then, so no writer can change a link before it is read.
+  assign release_valid = walk_tag[3] && walk_pending;
+  assign release_chunk = walk_chunk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_remaining <= 4'd0;
+      walk_pending <= 1'b0;
+      walk_chunk <= 10'd0;
+    end else if (init_run || bist_active) begin
+      walk_remaining <= 4'd0;
+      walk_pending <= 1'b0;
+    end else begin
+      if (commit_grant) begin
+        walk_remaining <= commit_previous_entry[13:10];
+        walk_chunk <= commit_previous_entry[9:0];
+      end
+      if (walk_grant) begin
+        walk_pending <= 1'b1;
+      end
+      if (walk_tag[3] && walk_pending) begin
+        walk_pending <= 1'b0;
+        walk_remaining <= walk_remaining - 4'd1;
+        walk_chunk <= read_data[9:0];
+      end
+    end
+  end
+
+  // Register the write mask as one bit for whole rows and the slot of a directory entry
+  logic       mask_all_reg;
+  logic       mask_entry_reg;
+  logic [4:0] mask_slot_reg;
+
+  always_ff @(posedge clk) begin
+    mask_all_reg <= access_mask_all;
+    mask_entry_reg <= commit_grant;
+    mask_slot_reg <= commit_tile[4:0];
   end
 
   // Banks with their own registers
@@ -228,7 +266,7 @@ module tile_store (
     logic [9:0]  bank_address_reg;
     logic [53:0] bank_upper_reg;
     logic [9:0]  bank_lower_reg;
-    logic [63:0] bank_mask_reg;
+    logic [63:0] bank_mask;
     logic [63:0] bank_read_data;
     logic [63:0] capture_reg;
 
@@ -252,7 +290,13 @@ module tile_store (
 
     always_ff @(posedge clk) begin
       bank_address_reg <= access_chunk;
-      bank_mask_reg <= access_mask[64 * b +: 64];
+    end
+
+    // Open the four entry slots of this bank, or all of them
+    always_comb begin
+      for (int slot = 0; slot < 4; slot++) begin
+        bank_mask[16 * slot +: 16] = {16{mask_all_reg || (mask_entry_reg && (mask_slot_reg == 5'(4 * b + slot)))}};
+      end
     end
 
     // Load payload word b into the upper bits and word b-1 into the lower bits
@@ -292,7 +336,7 @@ module tile_store (
       .read         (bank_enable_reg && !bank_write_reg),
       .address      (bank_address_reg),
       .write_data   ({bank_upper_reg, bank_lower_reg}),
-      .write_mask   (bank_mask_reg),
+      .write_mask   (bank_mask),
       .read_data    (bank_read_data),
       .bist_en      (macro_bist_en),
       .bist_men     (macro_bist_men),

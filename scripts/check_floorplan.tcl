@@ -53,7 +53,7 @@ set cell_area 0.0
 set placed_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore]} continue
+    if {![$master isCore] || [string match sg13g2_fill_* [$master getName]]} continue
     incr placed_cells
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
@@ -182,7 +182,7 @@ foreach side {West North East South} {
 
 # pads on their sides and in order
 set die_high [expr {round($die_side * $dbu)}]
-set edge [expr {round($pad_depth * $dbu)}]
+set edge [expr {round(($edge_margin + $pad_depth) * $dbu)}]
 dict for {side names} $expected {
     set found {}
     foreach name $names {
@@ -210,6 +210,149 @@ dict for {side names} $expected {
     if {[llength $order] == [llength $names] && $order ne $names} {
         miss "$side pads are in the order $order"
     }
+}
+
+# scan chains
+# Trace each chain from its head pad through the scan inputs, across any buffers that repair
+# put on a link, to the flop that drives its display pad.
+proc scan_loads {net} {
+    set loads {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+                    lappend loads [$iterm getInst]
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $loads
+}
+proc pad_pin_net {pad pin} {
+    set inst [[ord::get_db_block] findInst $pad]
+    if {$inst eq "NULL"} { return "NULL" }
+    return [[$inst findITerm $pin] getNet]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set heads {}
+foreach k {0 1 2 3} { lappend heads [list $k u_pad_spi_io_$k] }
+foreach k {0 1 2 3} { lappend heads [list [expr {$k + 4}] u_pad_flash_io_$k] }
+set lengths {}
+set chained 0
+foreach head $heads {
+    lassign $head k pad
+    set net [pad_pin_net $pad p2c]
+    set tail_net [pad_pin_net u_pad_disp_rgb_$k c2p]
+    if {$net eq "NULL" || $tail_net eq "NULL"} {
+        miss "chain $k: pad $pad or u_pad_disp_rgb_$k has no core net"
+        continue
+    }
+    set length 0
+    set last ""
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] == 0} break
+        if {[llength $loads] > 1} {
+            miss "chain $k forks after $length flops into [llength $loads] scan inputs"
+            break
+        }
+        set last [lindex $loads 0]
+        incr length
+        if {$length > $scan_flops} {
+            miss "chain $k loops"
+            break
+        }
+        set net [[$last findITerm Q] getNet]
+    }
+    incr chained $length
+    lappend lengths $length
+    if {$last eq ""} {
+        miss "chain $k from $pad reaches no scan flop"
+        continue
+    }
+    set tail_name [$last getName]
+    # the tail's output may pass buffers on its way to the pad
+    set reached 0
+    set nets [list [[$last findITerm Q] getNet]]
+    for {set depth 0} {$depth < 8 && !$reached && [llength $nets]} {incr depth} {
+        set next {}
+        foreach n $nets {
+            if {$n eq $tail_net} { set reached 1 }
+            foreach iterm [$n getITerms] {
+                if {[regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {!$reached} {
+        miss "chain $k ends on $tail_name, which does not drive disp_rgb\[$k\]"
+    }
+    if {[regexp {sync[^/]*/stage1} $tail_name]} {
+        miss "chain $k ends on the synchronizer stage $tail_name"
+    }
+    puts "check_floorplan: chain $k from $pad, $length flops, ends on $tail_name"
+}
+if {[llength $lengths] == 8} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set mean [expr {double($chained) / 8}]
+    if {$mean <= 0 || ($longest - $shortest) > 0.02 * $mean} {
+        miss "chains of $shortest to $longest flops are not balanced within 2%" check_floorplan.chains
+    }
+}
+if {$chained != $scan_flops} {
+    miss "the chains hold $chained of $scan_flops scan flops" check_floorplan.chains
+}
+
+# scan enable
+# The functional constraints cut every scan data input on the ground that scan_en low selects
+# the functional input, so every scan enable must be driven from the scan_en pad through
+# buffers alone.
+set enable_net [pad_pin_net u_pad_scan_en p2c]
+set enabled 0
+if {$enable_net ne "NULL"} {
+    set nets [list $enable_net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCE"} {
+                    incr enabled
+                } elseif {[regexp {^sg13g2_buf} $master] && [$iterm isInputSignal]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+}
+if {$enabled != $scan_flops} {
+    miss "scan_en reaches $enabled of $scan_flops scan enables through buffers"
+} else {
+    puts "check_floorplan: scan_en reaches all $enabled scan enables through buffers"
 }
 
 # signal routing layers

@@ -79,3 +79,12 @@ model = ["tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# scan
+# Placement replaces every flop by a scan flop and stitches eight chains from the spi_io and
+# flash_io pads to disp_rgb[7:0], so scan_en low gives the functional netlist.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and their chains are added after synthesis by the flow's floorplan and scan stages"

@@ -1,0 +1,133 @@
+# GRANULITE-TCR clock trees
+
+source flow/common.tcl
+source flow/checks.tcl
+read_views
+read_db $flow_dir/place.odb
+read_corners
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# read constraints
+set sdc_file constraints/func.sdc
+set unmatched [read_checked_sdc $sdc_file]
+if {$unmatched > 0} {
+    fail cts "$sdc_file names $unmatched objects that do not exist"
+}
+check_constraints cts
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Take the macro clock pins off their nets and remember which flops shared each net, because
+# the tree builder gives macros a tree of their own and the plan hangs them on the register tree.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^[AB]_(BIST_)?CLK$} $pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set flops {}
+        foreach other [$net getITerms] {
+            if {[string match sg13g2_*df* [[[$other getInst] getMaster] getName]]} {
+                lappend flops $other
+            }
+        }
+        if {[llength $flops] == 0} {
+            puts "cts: [$inst getName]/$pin stays on [$net getName], which clocks no flop"
+            continue
+        }
+        lappend macro_pins [list $iterm $flops]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off for the register tree"
+
+# build the trees
+# Cluster at most eight sinks on a buffer, because the kit's Liberty allows a fanout of 8 on
+# clock nets too.
+set start [clock seconds]
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
+puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# Hang each macro clock pin on the nearest leaf of its register tree that has room for it.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set hung 0
+foreach entry $macro_pins {
+    lassign $entry iterm flops
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach flop $flops {
+        set leaf [$flop getNet]
+        if {[llength [$leaf getITerms]] > 8} continue
+        lassign [pin_centre $flop] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail cts "no leaf with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    incr hung
+    puts [format "cts: %s/%s on %s, %.0f um from its leaf" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+puts "cts: $hung macro clock pins hung on register leaves"
+
+# Source the constraints again on the built tree, then time with propagated clocks.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_summary cts "after the tree"
+report_clock_skew -setup > $flow_dir/cts_skew.rpt
+
+# legalize the clock buffers
+detailed_placement
+estimate_parasitics -placement
+
+# repair setup and hold at both corners
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_repair_passes
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+puts "cts: repair_timing took [expr {[clock seconds] - $start}] s"
+
+# check legality
+if {[catch {check_placement -verbose -report_file_name $flow_dir/cts_check.rpt} message]} {
+    fail cts "check_placement: $message"
+}
+set intruders [check_macro_halos 1]
+if {$intruders > 0} {
+    fail cts "$intruders cells reach into a macro halo"
+}
+
+# final timing
+estimate_parasitics -placement
+report_summary cts "after repair_timing"
+foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} \
+        -format full_clock_expanded > $flow_dir/cts_${corner}_setup.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} \
+        -format full_clock_expanded > $flow_dir/cts_${corner}_hold.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/cts_electrical.rpt
+
+# connect the supply pins of new cells
+global_connect
+check_supplies cts 1
+
+write_db $flow_dir/cts_func.odb
+puts "cts: wrote $flow_dir/cts_func.odb"

@@ -1,0 +1,35 @@
+# GRANULITE-TCR detailed routing
+
+source flow/common.tcl
+read_views
+read_db $flow_dir/global_route.odb
+set block [ord::get_db_block]
+
+# Fill the rows before routing, because fill cells placed afterwards can land on wires.
+# No decap cells go in, since the grid has the macros' and the rails' own capacitance.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# route
+set start [clock seconds]
+detailed_route -output_drc $flow_dir/detail_route_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 -save_guide_updates -verbose 1
+puts "detail_route: took [expr {[clock seconds] - $start}] s"
+
+# count violations
+set violations 0
+if {[file exists $flow_dir/detail_route_drc.rpt]} {
+    set report [open $flow_dir/detail_route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" $line]} { incr violations }
+    }
+    close $report
+}
+puts "detail_route: $violations violations left"
+
+# antenna check on the routed wires
+check_antennas -report_file $flow_dir/detail_route_antenna.rpt
+
+global_connect
+write_db $flow_dir/detail_route.odb
+puts "detail_route: wrote $flow_dir/detail_route.odb"

@@ -1,0 +1,106 @@
+# GRANULITE-TCR global routing
+
+source flow/common.tcl
+source flow/checks.tcl
+read_views
+read_db $flow_dir/cts.odb
+read_corners
+set block [ord::get_db_block]
+
+# read constraints on the built tree
+set sdc_file constraints/func.sdc
+set unmatched [read_checked_sdc $sdc_file]
+if {$unmatched > 0} {
+    fail global_route "$sdc_file names $unmatched objects that do not exist"
+}
+set_propagated_clock [all_clocks]
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Protect the macro pins from antenna charge before routing, because the macros' LEF has no
+# antenna values and the checker cannot see a long wire into them. A diode goes beside every
+# macro input and beside every gate input that a macro output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[regexp {CLK$} [[$iterm getMTerm] getName]]} continue
+        set targets {}
+        if {[$iterm isInputSignal]} {
+            lappend targets $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lappend targets $load
+                }
+            }
+        }
+        foreach target $targets {
+            set box [$target getBBox]
+            set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
+            $diode setLocation [$box xMin] [$box yMin]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+puts "global_route: $diodes diodes on macro nets"
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $flow_dir/global_route_check.rpt} message]} {
+    fail global_route "check_placement: $message"
+}
+
+# Reserve part of the lower layers, because Metal2 holds the cells' pin access and a crowded
+# Metal2 slows detailed routing most. A first trial with 0.65 on Metal2 and 0.5 on Metal3 at
+# 77% utilization kept 15,000 overflows after 50 rounds.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# route
+set start [clock seconds]
+global_route -congestion_iterations 30 -congestion_report_file $flow_dir/global_route_congestion.rpt \
+    -allow_congestion -verbose
+puts "global_route: took [expr {[clock seconds] - $start}] s"
+
+# timing on routed estimates
+estimate_parasitics -global_routing
+report_summary global_route "after global routing"
+
+# repair antennas
+set start [clock seconds]
+repair_antennas sg13g2_antennanp/A -iterations 5 -ratio_margin 30
+puts "global_route: repair_antennas took [expr {[clock seconds] - $start}] s"
+global_connect
+
+# hold repair on routed estimates
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_summary global_route "after repair"
+foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} \
+        -format full_clock_expanded > $flow_dir/global_route_${corner}_setup.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} \
+        -format full_clock_expanded > $flow_dir/global_route_${corner}_hold.rpt
+}
+
+global_connect
+check_supplies global_route 1
+write_db $flow_dir/global_route.odb
+puts "global_route: wrote $flow_dir/global_route.odb"
+
+# congestion picture
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list "Heat Maps/Routing Congestion" true] $flow_dir/global_route.png
