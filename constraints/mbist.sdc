@@ -70,6 +70,13 @@ set_input_delay -clock clk_spi -min 0.0 $spi_inputs
 set_output_delay -clock clk_spi -max 9.0 $spi_outputs
 set_output_delay -clock clk_spi -min 0.0 $spi_outputs
 
+# host chip select
+# Drop the hold and removal checks from spi_cs_n into the SPI domain. spi_cs_n only clears
+# the transfer registers, and it falls while spi_sck is idle, at least 10 ns before the next
+# rising edge and 20 ns after the last one (GRANULITE-TCR interface, Host SPI protocol).
+# The bench checks both bounds at the pins.
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_spi]
+
 # flash interface
 # The flash launches read data on the falling flash_sck edge, and the master captures it on the
 # falling clk_flash edge one full flash cycle later.
@@ -97,6 +104,13 @@ set_false_path -hold -to [get_ports irq]
 # is synchronized in the core and display domains and falls while spi_cs_n is high in the SPI domain.
 set_max_delay -ignore_clock_latency 9.71 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# flash domain reset
+# Drop the removal check of the core reset into the flash domain. The timer takes the clk_flash
+# edge that the same clk_core edge makes, but the flash master's busy flop, which enables the
+# flash clock gate, is held low by that reset, so the first clk_flash edge comes at least one
+# core cycle after the release. The bench checks that flash_sck stays low after every reset.
+set_false_path -hold -from [get_cells u_core/u_clock_reset/core_soft_rst_n_reg] -to [get_clocks clk_flash]
 
 # clock domain crossings
 # Bound every crossing between core, SPI and pixel domains to the shorter period and drop its

@@ -91,7 +91,10 @@ the next rising edge. spi_io is driven by the target only in its data phase.
 The status byte holds: bit 0 half 0 busy, bit 1 half 1 busy, bit 2 engine idle,
 bit 3 error (sticky, cleared by READ_STATUS), bit 4 core domain in reset, bit 5
 display active. spi_cs_n must stay high for at least 4 spi_sck periods (80 ns)
-between transfers and 100 ns after rst_n rises.
+between transfers and 100 ns after rst_n rises. It may change only while spi_sck
+is low, and it must fall at least 10 ns before the first rising edge of spi_sck
+in a transfer and at least 20 ns after the last rising edge of the transfer
+before.
 
 Register map
 ============
@@ -288,7 +291,9 @@ Requests that meet
    * - Case
      - Outcome
    * - Host write to a timing register the display reads
-     - Takes effect at the next frame start
+     - Crosses to the display by a handshake of about three pixel clocks and
+       takes effect at the first frame start after it. A later write waits in
+       the register until the display has taken the earlier one
    * - Two draw commands on one render buffer word
      - Applied in list order, the later read takes the forwarded write
    * - Commit against the scanout on one tile row

@@ -118,6 +118,35 @@ module granulite_tb;
   always @(posedge clk_core)
     core_cycles <= core_cycles + 1;
 
+  // Flash clock after a core reset
+  // The functional constraints drop the removal check of the core reset at the flash flops,
+  // because the flash clock stays stopped until a flash request follows the release. No
+  // flash_sck edge may come within 16 core cycles of the end of a pad or core soft reset.
+  longint core_reset_cycle = 0;
+
+  always @(posedge flash_sck)
+    if (!test_mode && core_cycles - core_reset_cycle < 16)
+      fail($sformatf("flash_sck rose %0d core cycles after a core reset", core_cycles - core_reset_cycle));
+
+  // Host chip select against spi_sck
+  // The functional constraints drop the hold and removal checks from spi_cs_n into the SPI
+  // domain, because spi_cs_n changes only while spi_sck is idle. spi_cs_n must fall at least
+  // 10 ns before the next rising edge of spi_sck and at least 20 ns after the last one.
+  realtime spi_rise_time = -1.0e9;
+  realtime cs_fall_time = -1.0e9;
+
+  always @(posedge spi_sck) begin
+    if (!test_mode && !spi_cs_n && $realtime - cs_fall_time < 10.0)
+      fail($sformatf("spi_sck rose %0.1f ns after spi_cs_n fell", $realtime - cs_fall_time));
+    spi_rise_time = $realtime;
+  end
+
+  always @(negedge spi_cs_n) begin
+    if (!test_mode && $realtime - spi_rise_time < 20.0)
+      fail($sformatf("spi_cs_n fell %0.1f ns after spi_sck rose", $realtime - spi_rise_time));
+    cs_fall_time = $realtime;
+  end
+
   // Pixel clock, held low while pixel_run is clear
   real pixel_ns  = 100.0;
   bit  pixel_run = 1'b1;
@@ -242,6 +271,8 @@ module granulite_tb;
     spi_clocks = 12;
     host_clocks = 12;
     spi_transfer();
+    if (address == REG_SOFT_RESET && data[0])
+      core_reset_cycle = core_cycles;
   endtask
 
   // Read a register; the dummy clocks must find spi_io released
@@ -529,6 +560,7 @@ module granulite_tb;
     #(low_ns);
     rst_n = 1'b1;
     reset_high_since = $realtime;
+    core_reset_cycle = core_cycles;
   endtask
 
   task automatic check_reset_state(string label);
@@ -943,9 +975,10 @@ module granulite_tb;
     if (panel.level_lines[1] == 0 || panel.level_lines[2] == 0 || panel.level_lines[3] == 0)
       fail("pool: the 1.8:1 screen does not show truncation levels 1, 2 and 3");
     panel.keep_shown();
-    stop_display();
 
-    $display("pool: second identical redraw of rows 0 to 2 changes no tile");
+    // Keep the display scanning the dense screen through the second redraw. The walks that
+    // free the 45 old chains then meet scanout reads, and must still free exactly those chains.
+    $display("pool: second identical redraw of rows 0 to 2 changes no tile, with the display scanning");
     send_case(case_name, 3, 3, sent);
     wait_idle(20000.0, "second redraw");
     read_pool(redrawn);
@@ -953,8 +986,7 @@ module granulite_tb;
       fail($sformatf("pool: redraw moves POOL_STATUS from F %0d D %0d to F %0d D %0d",
                      pool[10:0], pool[26:16], redrawn[10:0], redrawn[26:16]));
     check_tile_store("pool: second redraw", redrawn, highest);
-    mark = panel.frame_number;
-    start_display("pool");
+    restart_display("pool", mark);
     check_lines(mark, 0, 47, 0, "pool second redraw, rows 0 to 2");
     expect_clean("pool");
   endtask
@@ -1345,6 +1377,7 @@ module granulite_tb;
     #150;
     rst_n = 1'b1;
     reset_high_since = $realtime;
+    core_reset_cycle = core_cycles;
 
     // first access after the reset pad: the earliest read
     read_register(REG_ID, data);
