@@ -21,9 +21,9 @@ check-model:
 model:
 	$(MAKE) -C models
 
-# the test command of CI: model self-test, then the lock, design, bench and mutants checks
+# the test command of CI: model self-test, then the lock, design, bench, coverage and mutants checks
 test: check-model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci
 
 signoff-early: synth
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/synth.v -j $(SIGNOFF_THREADS) --out build/signoff/early

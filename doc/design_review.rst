@@ -17,7 +17,7 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "R7", "A full screen does not fit at 1.8:1", "Medium", "Capacity derived (1.77:1 raw, about 4.4 chunks a tile)", "pool"
    "R8", "Identical redraws move truncated tiles across the screen", "Medium", "Hysteresis marks 17 and 27. Open: near the low mark the first identical redraw can still truncate a tile, because the margin does not count the tile's own old chain; the second redraw is stable", "Tile-protocol model, pool (second redraw)"
    "R9", "First host transfer after the reset pad is lost", "Medium", "SPI reset released while spi_cs_n is high", "resets, spi"
-   "R10", "A 2.2 mm core cannot reach 53% utilization", "Medium", "Core sized at first placement. Open: at the largest core of 2,200 um the cells fill 78% of the rows (run place-8)", "Floorplan check (utilisation)"
+   "R10", "A 2.2 mm core cannot reach 53% utilization", "Medium", "Core sized at first placement. Open: at the largest core of 2,200 um the cells fill 62.6% of the rows at global placement (run ciflow-12)", "Floorplan check (utilisation)"
    "R11", "Coordinate table did not match kit sizes", "Low", "Table recomputed for 2,100 um", "Floorplan check"
    "S1", "Display data on the opposite edge leaves 2 ns of setup and depends on duty cycle", "High", "Launched on the sampling edge, hold met by data-path delay at fast", "display, sign-off hold at fast"
    "S2", "A kick that marks no tile never returns its half", "High", "Half returns once marking ends and earlier batches are issued", "batches, tile-protocol model"
@@ -29,3 +29,5 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "A3", "The tile decoder reads each chunk as four quarters, so the scanout's first priority can hold back decoder reads", "Medium", "Next quarter asked for as soon as a buffer empties; tile_cycles measured with it", "workload (tile_cycles)"
    "A4", "Without a pending map, a new batch that covers a tile still in the pipeline must still rebuild it", "High", "The tile's dirty bit is set again at its commit", "batches, workload"
    "A5", "A truncated line that does not fit is coded again at the next level, so a deeply truncated tile encodes in up to 715 cycles", "Medium", "Open. The 450-cycle budget is stated for a full-tile fill, which codes at level 0", "pool"
+   "A6", "The tile store frees the old chain by walking it after the commit, so a commit could free a chain that the next tile's walk or the scanout still reads", "High", "A commit waits while the previous chain is still being freed, the walk reads at the lowest arbiter priority and frees a chunk only after its link is read. Not covered by the tile-protocol model, which frees the chain at the commit", "workload, pool, batches"
+   "A7", "Clock gates inferred in synthesis would stop the flops behind them in shift", "High", "Their test enables are joined to scan_en at the floorplan and the floorplan check counts them", "Floorplan check (scan enables), scan shift simulation"

@@ -59,8 +59,12 @@ and clk_core clocks every flop.
 Hand-off views
 ==============
 
-``make`` builds the GDS, LEF, Liberty, netlist, SPEF and SDC under build/flow,
-which is never committed. Figures in these views are not measured yet.
+``make`` builds the views under build/flow, which is never committed: the
+routed database and DEF (final.odb, final.def), the netlist with scan and clock
+trees (final.v), the scan chain order (scan_chains.txt) and the GDS with seal
+ring and metal fill (final.gds). The SDC files are constraints/func.sdc,
+shift.sdc and mbist.sdc. No LEF abstract, Liberty view or SPEF is written yet,
+because the chip is delivered flat. Bond pads are not placed yet.
 
 Gate-level checks
 =================
@@ -94,22 +98,18 @@ Scan shift
 scripts/scan_shift.sh first traces every chain in the netlist from its head pad
 to its disp_rgb pad, through buffers, and compares each link with the chain file.
 The bench then holds test_mode, scan_en, rst_n and spi_cs_n high and clocks
-clk_core at 40 ns for 3,379 cycles. A different pseudo-random sequence is driven
-into each head pad 10 ns after the rising edge, and each disp_rgb[k] is sampled
-35 ns after it. The first 1,105 cycles (the longest chain) flush the unknown
-start state, and every check applies to the bits driven after them. This is
-needed because the select of the line-buffer clock mux is a scan flop, and while
-it is still unknown in the simulation the line-buffer flops take unknown values
-that no chip would show.
+clk_core at 40 ns. A different pseudo-random sequence is driven into each head
+pad 10 ns after the rising edge, and each disp_rgb[k] is sampled 35 ns after it.
+The first cycles, as many as the longest chain has flops, flush the unknown
+start state, and every check applies to the bits driven after them.
 
 The bench reads the clock pin of every flop in both clock phases to find its
 capture edge. A chain has one stage per flop, except that a change of capture
-edge along the chain adds half a cycle instead of one. Chain 4 starts at
-flash_io[0] with 11 flops of the flash master that are clocked by the inverted
-flash clock, which is clk_core in test mode. The first of them captures the head
-half a cycle after the rising edge and the twelfth flop captures half a cycle
-after the eleventh, so the 1,105 flops of chain 4 give 1,104 stages. A chain
-passes when all of the following hold after the flush:
+edge along the chain adds half a cycle instead of one. The heads of chains 4 to
+7 are flops of the flash master that are clocked by the inverted flash clock,
+which is clk_core in test mode, and chain 4 has seven more of them after its
+head. Each of these chains therefore has one stage less than it has flops. A
+chain passes when all of the following hold after the flush:
 
 * its output equals its input delayed by the expected stages in every cycle
 * no output is unknown
@@ -117,7 +117,8 @@ passes when all of the following hold after the flush:
 * every flop keeps the same clock edge and sees RESET_B and SCE high in every cycle
 * the traced links match the chain file
 
-Results on the placement netlist:
+Results on the netlist after the clock trees of run route-13 (8,415 scan flops,
+3,220 cycles, 237 s):
 
 .. list-table::
    :header-rows: 1
@@ -127,52 +128,45 @@ Results on the placement netlist:
      - Falling edge
      - Stages expected
      - Stages measured
-     - Flops out of shift
-     - Result
+     - Mismatches
+     - Unknown samples
    * - 0 to 3
-     - 1,105
+     - 1,052
      - 0
-     - 1,105
-     - 1,105
+     - 1,052
+     - 1,052
      - 0
-     - Pass
+     - 0
    * - 4
-     - 1,105
-     - 11
-     - 1,104
-     - none
-     - 33
-     - Fail
-   * - 5
-     - 1,105
+     - 1,052
+     - 8
+     - 1,051
+     - 1,051
      - 0
-     - 1,105
-     - none
-     - 25
-     - Fail
-   * - 6
-     - 1,104
      - 0
-     - 1,104
-     - none
-     - 3
-     - Fail
+   * - 5 and 6
+     - 1,052
+     - 1
+     - 1,051
+     - 1,051
+     - 0
+     - 0
    * - 7
-     - 1,104
+     - 1,051
+     - 1
+     - 1,050
+     - 1,050
      - 0
-     - 1,104
-     - 1,104
      - 0
-     - Pass
 
-Chains 4, 5 and 6 fail because 61 flops of the host SPI target are held in reset
-in shift. Their reset is rst_n gated with spi_cs_n, and test_mode does not bypass
-it. With ``--spi-cs-n-low`` the bench holds spi_cs_n low instead, and all eight
-chains then pass with the expected stages. That run is outside the test
-procedure and serves only as a diagnostic.
+An earlier run on a placement netlist of commit e74131f failed chains 4, 5
+and 6, because the host SPI target held its transfer registers in reset while
+spi_cs_n was high, and showed unknown values while flushing, because the
+line-buffer clock mux took its select from a scanned flop. Test mode now
+overrides both.
 
-Note that the head of chain 4 is captured on the falling edge, so the tester has
-10 ns rather than 30 ns from the input change to the capture on flash_io[0].
+Note that the heads of chains 4 to 7 capture on the falling edge, so the tester
+has 10 ns rather than 30 ns from the input change to the capture on flash_io.
 
 To see the check fail on a bad input, run ``scripts/scan_shift.sh --swap-links
 NETLIST CHAINS``. It swaps the scan inputs of flops 300 and 700 of chain 2 in a

@@ -100,12 +100,22 @@ decoded, the quarters still unread are skipped and only the chain links are
 followed. With every read granted at once, a tile decodes in as many cycles as
 with whole-chunk reads.
 
+The line decoder holds its 192-bit window as a 32-bit front and a 160-bit
+upper part. Only the front is shifted in the cycle a step takes its bits. The
+upper part follows one cycle later by the same amount, which keeps the wide
+shift off the path through the Rice quotient count. A quotient step reads the
+front and takes up to ten complete codes. With k chosen for the least total, no
+quotient is larger than 31, because k = 0 only wins when the halves of the z
+values, rounded up, sum to at most 15, and z >> k is at most 31 for k of 1 or
+more. Every code of a valid line therefore fits in the front, and a front of 32
+ones is skipped as an invalid stream.
+
 The line decoder holds the remainders of a Rice line in a 180-bit buffer. A
 Rice line is only chosen when it is no longer than the RAW coding of the same
 line, and 15 x (kR + kG + kB) + W + 54 bits must then fit in 16 x W bits, so
 kR + kG + kB is at most 12. A stream that breaks this bound is not a valid
 tile. The quotient step reads the remainders of up to four pixels from one
-64-bit slice of the buffer. Decoded pixels wait in a 16-entry queue in front of
+48-bit slice of the buffer. Decoded pixels wait in a 16-entry queue in front of
 the render buffer writes. With fewer entries a Rice line with wide remainders
 leaves the queue empty for a few cycles, and the slowest lossless tile decodes
 in 150 rather than 143 cycles.
@@ -266,11 +276,14 @@ level costs a line about 12 cycles. The slowest tile, every line at level 3,
 takes about 720 cycles to encode. No tile of the sustained workload is stored
 truncated.
 
-A line buffer holds its line with the truncated bits already dropped, because
-a line tried at another level is read again anyway. A decided line is copied
-into a row of 16 pixel registers, a delta line as wrapped differences and a
-Rice line as zigzags, which frees its buffer. The line is then sent in pieces
-of at most 64 bits, one piece a cycle.
+The encoder holds two lines besides the one it sends. A fill register takes
+the words of the line being read, with the truncated bits already dropped,
+because a line tried at another level is read again anyway. The whole line
+moves into a held register once the held line has been taken, so a decided
+line is always taken from the held register. A taken line is copied into a row
+of 16 pixel registers, a delta line as wrapped differences and a Rice line as
+zigzags. The line is then sent in pieces of at most 64 bits, one piece a
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +301,12 @@ of at most 64 bits, one piece a cycle.
    * - Rice quotients
      - Up to 5 whole pixels that fit in 64 bits, else one code
 
-The quotient codes of the five front pixels have their lengths in registers,
-because summing the lengths from the zigzags in the same cycle is too slow. A
-filled tile, with one run a line, encodes in 138 cycles, and the slowest
-lossless tile measured so far in 144.
+The code lengths of the five front pixels are held in registers, because
+summing them from the zigzags in the same cycle is too slow. The registers hold
+the lengths of the first, third and fifth of them and the sums of the first two
+and of the first four, so every group end takes at most one add. A filled tile,
+with one run a line, encodes in 138 cycles, and the slowest lossless tile
+measured so far in 144.
 
 Pool rule
 ---------
@@ -435,8 +450,14 @@ Clocks, resets and modes
      - 40 ns
      - Every flop in mode ``shift``
 
-clk_core, clk_spi and clk_pix are asynchronous to each other. Every crossing
-goes through ``sync_2ff`` or the host bridge FIFO.
+clk_core, clk_spi and clk_pix are asynchronous to each other. clk_flash is
+divided from clk_core and is timed with it. The signals that pass between the
+three asynchronous domains are listed under Crossings.
+
+Besides the two clock gates of the RTL (the flash clock and disp_pclk),
+synthesis puts a clock gate (sg13g2_slgcp_1) in front of every group of four or
+more flops that share an enable, because the kit's flops have no enable. The
+gates' test enables follow scan_en, so every flop shifts in mode ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +519,84 @@ Note that the SPI domain is reset only by the pad. With test_mode high every
 domain reset comes straight from rst_n and the soft resets are masked. The
 clock muxes then put the pixel domain on clk_core and the clock gates are
 enabled through their test pins, so disp_pclk and flash_sck follow clk_core
-even while rst_n is low.
+even while rst_n is low. The tester moves rst_n only while clk_scan is stopped.
+
+The core and display resets are asserted asynchronously and released through
+``reset_sync``. The flash clock divider is released by the core reset
+synchronizer too, so it starts on a known clk_core edge. The SPI domain has no
+reset synchronizer, because rst_n rises while spi_cs_n is high and spi_sck is
+idle (*GRANULITE-TCR interface*, section Host SPI protocol).
+
+Crossings
+---------
+
+A signal passes between clk_core, clk_spi and clk_pix in one of two ways. A
+control signal goes through ``sync_2ff``, whose first stage must be fed by a
+single register of the sending domain and never by logic, because a decode of
+several registers can glitch into it. Data is held stable in its own domain and
+is used on the other side only after a synchronized pointer or toggle shows
+that it is ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Signals
+     - Direction
+     - Scheme
+   * - Host bridge write pointer and read pointer (2-bit Gray)
+     - SPI to core, core to SPI
+     - Synchronizer
+   * - Read request, read response, dropped-write toggle and its echo, core
+       ready
+     - Both ways
+     - Synchronizer
+   * - Half busy, engine idle, display active (status byte)
+     - Core to SPI
+     - Synchronizer, engine idle and display active registered in clk_core
+       first
+   * - Frame start and line done toggles
+     - Display to core
+     - Synchronizer
+   * - Timing request and acknowledge
+     - Core to display, display to core
+     - Synchronizer
+   * - Host bridge FIFO entries (list flag, address, data)
+     - SPI to core
+     - Held, used after the write pointer shows them
+   * - Register read address
+     - SPI to core
+     - Held, used after the read request toggle
+   * - Register read data
+     - Core to SPI
+     - Held until the next read, used after the read response toggle
+   * - H_TIMING and V_TIMING shadow copy
+     - Core to display
+     - Held while the timing request is open
+   * - rst_n and the display run bit
+     - Pad and core to core and display
+     - Reset synchronizer
+   * - rst_n
+     - Pad to SPI
+     - Released while spi_cs_n is high
+
+The display domain never samples H_TIMING and V_TIMING themselves. The core
+keeps a shadow copy of both and changes it only while no timing request is
+open. After a write the shadow is updated and the request toggle flips. The
+display domain copies the shadow into its next-frame registers once the
+synchronized request differs from its acknowledge, and then returns the
+acknowledge. The new values take effect at the first frame start after this
+exchange, which takes about three pixel clocks. A later write waits in the
+register until the acknowledge has come back. While the display domain is in
+reset, the shadow follows the registers and the request is held open, so the
+display starts its first frame only after it has taken the current values,
+four pixel clocks after its reset is released.
+
+Port B of the line buffer and its capture register run on clk_pix, or on
+clk_core while the BIST controller selects it. The select changes only while
+the display domain is held in reset, before the March starts and after it has
+drained. Port B therefore sees one clock at a time, and its BIST memory enable
+is raised only while it runs on clk_core.
 
 Memory BIST
 ===========

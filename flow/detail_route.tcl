@@ -12,8 +12,11 @@ global_connect
 
 # route
 set start [clock seconds]
-detailed_route -output_drc $flow_dir/detail_route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 -save_guide_updates -verbose 1
+# Stop after ten rounds of repair, because on a congested first pass the later rounds
+# clear few violations for their run time.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
+    -droute_end_iter 10 -verbose 1
 puts "detail_route: took [expr {[clock seconds] - $start}] s"
 
 # count violations

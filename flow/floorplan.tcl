@@ -56,6 +56,30 @@ foreach inst [$block getInsts] {
     [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
 }
 
+# Open the clock gates that synthesis inferred while scan_en is high, so that shift reaches
+# every flop behind them. Synthesis tied their test enables low, and the gates of the RTL
+# keep theirs on test_mode.
+set inferred_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_enable [$inst findITerm SCE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net eq "NULL"} continue
+    set tie ""
+    foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tielo"} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    if {[llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+    incr inferred_gates
+}
+puts "floorplan: $inferred_gates inferred clock gates open while scan_en is high"
+
 # pad ring
 set pad_order {
     IO_WEST  {iovss_w clk_core rst_n vdd_w0 vss_w0 spi_sck spi_cs_n spi_io_0 spi_io_1 vdd_w1 vss_w1 spi_io_2 spi_io_3 iovdd_w}

@@ -64,9 +64,20 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+# Take the clock tree's non-default rules off, because in a congested first pass the router
+# relaxes them one net at a time and starts its rounds again after each.
+set relaxed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+    }
+}
+puts "global_route: $relaxed clock nets routed with default rules"
+
 # route
 set start [clock seconds]
-global_route -congestion_iterations 30 -congestion_report_file $flow_dir/global_route_congestion.rpt \
+global_route -congestion_iterations 10 -congestion_report_file $flow_dir/global_route_congestion.rpt \
     -allow_congestion -verbose
 puts "global_route: took [expr {[clock seconds] - $start}] s"
 
@@ -74,20 +85,10 @@ puts "global_route: took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_summary global_route "after global routing"
 
-# repair antennas
-set start [clock seconds]
-repair_antennas sg13g2_antennanp/A -iterations 5 -ratio_margin 30
-puts "global_route: repair_antennas took [expr {[clock seconds] - $start}] s"
-global_connect
-
-# hold repair on routed estimates
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_summary global_route "after repair"
+# Leave antenna repair and hold repair to later rounds on the routed database. On this
+# congested first pass one round of repair_antennas (325 violations, 409 diodes) rerouted
+# 2,365 nets for more than ten minutes without finishing, and the hold misses left after the
+# tree are on the SPI chip select, which buffers cannot mend.
 foreach corner {slow fast} {
     report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} \
         -format full_clock_expanded > $flow_dir/global_route_${corner}_setup.rpt

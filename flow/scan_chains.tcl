@@ -235,5 +235,52 @@ for {set k 0} {$k < $chain_count} {incr k} {
 close $chain_file
 puts [format "scan_chains: %.0f um of links in all" $wire_total]
 
+# share tie cells
+# Let one tie cell drive up to eight nearby pins, because the tie fanout repair before
+# placement gave every constant pin its own cell, most of them on the reset pins of flops
+# without a reset. Ties are walked in strips of 20 um like the chains, since Tcl's sort is
+# stable.
+foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_master} continue
+        lassign [$inst getLocation] x y
+        lappend ties [list $inst [expr {$y / round(20.0 * $dbu)}] $x]
+    }
+    set ties [lsort -integer -index 2 $ties]
+    set ties [lsort -integer -index 1 $ties]
+    set before [llength $ties]
+    set removed 0
+    set keeper ""
+    set keeper_loads 0
+    foreach entry $ties {
+        set inst [lindex $entry 0]
+        set output [lindex [$inst getITerms] 0]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output $iterm }
+        }
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} { lappend loads $iterm }
+        }
+        if {$keeper eq "" || $keeper_loads + [llength $loads] > 8} {
+            set keeper $net
+            set keeper_loads [llength $loads]
+            continue
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $keeper
+        }
+        incr keeper_loads [llength $loads]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    puts "scan_chains: $tie_master cells from $before to [expr {$before - $removed}], at most eight pins each"
+}
+
 write_db $flow_dir/scan_chains.odb
 puts "scan_chains: wrote $flow_dir/scan_chains.odb"

@@ -32,6 +32,12 @@ setattr -set keep 1 {t:sg13g2_IOPad*}
 synth -top granulite_chip -noabc
 opt_clean -purge
 
+# Gate the clocks of registers that share an enable, because the kit has no enable flop and
+# each enabled bit would otherwise take a multiplexer. The gates' test enables are tied low
+# here and joined to scan_en at the floorplan.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+opt_clean
+
 # Map every flop onto the reset flops of the kit, because it has no flop without a reset pin.
 # A flop without a reset gets its reset tied inactive, a set flop gets inverters around a reset flop.
 dfflegalize -cell {$_DFF_PN0_} 01 -cell {$_DLATCH_P_} 01 -cell {$_DLATCH_PN0_} 01

@@ -34,17 +34,27 @@ module clock_reset (
   logic core_soft_rst_n;
   logic linebuf_select;
 
+  // Synchronise the core reset
+  reset_sync u_core_reset_sync (
+    .clk(clk_core),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_sync_rst_n)
+  );
+
   // Divide clk_core by four for the flash clock
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  // Release the divider with the synchronised core reset, because a raw release can meet a
+  // clock edge.
+  always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
       flash_count <= 2'd0;
     end else begin
       flash_count <= flash_count + 2'd1;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
       u_flash_divider <= 1'b0;
     end else if (flash_count[0]) begin
       u_flash_divider <= !u_flash_divider;
@@ -91,14 +101,6 @@ module clock_reset (
     .clk1(clk_core),
     .select(linebuf_select),
     .clk_out(clk_linebuf)
-  );
-
-  // Synchronise the core reset
-  reset_sync u_core_reset_sync (
-    .clk(clk_core),
-    .rst_n_in(rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_sync_rst_n)
   );
 
   // Stretch a core soft reset to four cycles

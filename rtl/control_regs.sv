@@ -18,12 +18,15 @@ module control_regs
   output logic soft_core_reset,
   output logic soft_display_reset,
   output logic bist_start,
-  output logic [7:0] h_front,
-  output logic [7:0] h_sync,
-  output logic [7:0] h_back,
-  output logic [7:0] v_front,
-  output logic [7:0] v_sync,
-  output logic [7:0] v_back,
+  input  logic display_run,
+  output logic [7:0] shadow_h_front,
+  output logic [7:0] shadow_h_sync,
+  output logic [7:0] shadow_h_back,
+  output logic [7:0] shadow_v_front,
+  output logic [7:0] shadow_v_sync,
+  output logic [7:0] shadow_v_back,
+  output logic timing_request,
+  input  logic timing_acknowledge,
   input  logic [1:0] half_busy,
   input  logic engine_idle,
   input  logic [1:0] batch_done,
@@ -42,6 +45,15 @@ module control_regs
   output logic irq
 );
 
+  logic [7:0] h_front;
+  logic [7:0] h_sync;
+  logic [7:0] h_back;
+  logic [7:0] v_front;
+  logic [7:0] v_sync;
+  logic [7:0] v_back;
+  logic acknowledge_synced;
+  logic timing_restart;
+  logic timing_changed;
   logic irq_batch_enable;
   logic irq_bist_enable;
   logic irq_pclk_lost_enable;
@@ -118,6 +130,51 @@ module control_regs
           default: ;
         endcase
       end
+    end
+  end
+
+  // Hand the timing registers to the display domain
+  // The shadow copy changes only while no request is open, so the display domain can take it
+  // once its synchronised request differs from its acknowledge.
+  sync_2ff u_acknowledge_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(timing_acknowledge),
+    .q(acknowledge_synced)
+  );
+
+  assign timing_changed = {shadow_v_back, shadow_v_sync, shadow_v_front, shadow_h_back, shadow_h_sync, shadow_h_front} != {v_back, v_sync, v_front, h_back, h_sync, h_front};
+
+  // Restart the handshake while the display domain is in reset, which clears its acknowledge.
+  // Keep the request open until the cleared acknowledge has crossed, so a stale one is never
+  // taken as the answer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_restart <= 1'b1;
+    end else if (!display_run) begin
+      timing_restart <= 1'b1;
+    end else if (!acknowledge_synced) begin
+      timing_restart <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_h_front <= H_FRONT_RESET;
+      shadow_h_sync <= H_SYNC_RESET;
+      shadow_h_back <= H_BACK_RESET;
+      shadow_v_front <= V_FRONT_RESET;
+      shadow_v_sync <= V_SYNC_RESET;
+      shadow_v_back <= V_BACK_RESET;
+      timing_request <= 1'b0;
+    end else if (timing_restart || !display_run || (timing_request == acknowledge_synced && timing_changed)) begin
+      shadow_h_front <= h_front;
+      shadow_h_sync <= h_sync;
+      shadow_h_back <= h_back;
+      shadow_v_front <= v_front;
+      shadow_v_sync <= v_sync;
+      shadow_v_back <= v_back;
+      timing_request <= (timing_restart || !display_run) ? 1'b1 : !timing_request;
     end
   end
 

@@ -9,6 +9,8 @@ module display_timing (
   input  logic [7:0] v_front,
   input  logic [7:0] v_sync,
   input  logic [7:0] v_back,
+  input  logic timing_request,
+  output logic timing_acknowledge,
   output logic [7:0] linebuf_read_address,
   input  logic [31:0] linebuf_read_data,
   output logic pix_frame_start_toggle,
@@ -25,6 +27,15 @@ module display_timing (
   logic [9:0] v_total;
   logic [9:0] h_active_start;
   logic [9:0] v_active_start;
+  logic request_synced;
+  logic timing_update;
+  logic timing_loaded;
+  logic [7:0] next_h_front;
+  logic [7:0] next_h_sync;
+  logic [7:0] next_h_back;
+  logic [7:0] next_v_front;
+  logic [7:0] next_v_sync;
+  logic [7:0] next_v_back;
   logic [7:0] frame_h_front;
   logic [7:0] frame_h_sync;
   logic [7:0] frame_h_back;
@@ -48,6 +59,39 @@ module display_timing (
   logic vsync_delay1;
   logic vsync_delay2;
 
+  // Take the timing registers from the core
+  // The core holds its shadow copy while the request differs from the acknowledge.
+  sync_2ff u_request_sync (
+    .clk(clk_pix),
+    .rst_n(rst_n),
+    .d(timing_request),
+    .q(request_synced)
+  );
+
+  assign timing_update = request_synced != timing_acknowledge;
+
+  always_ff @(posedge clk_pix or negedge rst_n) begin
+    if (!rst_n) begin
+      next_h_front <= 8'd8;
+      next_h_sync <= 8'd4;
+      next_h_back <= 8'd8;
+      next_v_front <= 8'd4;
+      next_v_sync <= 8'd2;
+      next_v_back <= 8'd4;
+      timing_acknowledge <= 1'b0;
+      timing_loaded <= 1'b0;
+    end else if (timing_update) begin
+      next_h_front <= h_front;
+      next_h_sync <= h_sync;
+      next_h_back <= h_back;
+      next_v_front <= v_front;
+      next_v_sync <= v_sync;
+      next_v_back <= v_back;
+      timing_acknowledge <= request_synced;
+      timing_loaded <= 1'b1;
+    end
+  end
+
   // Derive line and frame lengths from the values taken at frame start
   assign h_active_start = 10'(frame_h_sync) + 10'(frame_h_back);
   assign v_active_start = 10'(frame_v_sync) + 10'(frame_v_back);
@@ -56,8 +100,8 @@ module display_timing (
   assign line_end = (h_count == h_total - 10'd1);
   assign frame_end = line_end && (v_count == v_total - 10'd1);
 
-  // Take the timing registers at the first edge after reset and at every frame end
-  assign frame_load = frame_end || !started;
+  // Start once the first timing values have arrived, and take new ones at every frame end
+  assign frame_load = frame_end || (timing_loaded && !started);
   assign h_active = (h_count >= h_active_start) && (h_count < h_active_start + 10'd240);
   assign v_active = (v_count >= v_active_start) && (v_count < v_active_start + 10'd240);
   assign h_pixel = h_count - h_active_start;
@@ -78,7 +122,7 @@ module display_timing (
       pix_line_done_toggle <= 1'b0;
       started <= 1'b0;
     end else begin
-      started <= 1'b1;
+      started <= timing_loaded;
       if (line_end || !started) begin
         h_count <= 10'd0;
       end else begin
@@ -86,12 +130,12 @@ module display_timing (
       end
       if (frame_load) begin
         v_count <= 10'd0;
-        frame_h_front <= h_front;
-        frame_h_sync <= h_sync;
-        frame_h_back <= h_back;
-        frame_v_front <= v_front;
-        frame_v_sync <= v_sync;
-        frame_v_back <= v_back;
+        frame_h_front <= next_h_front;
+        frame_h_sync <= next_h_sync;
+        frame_h_back <= next_h_back;
+        frame_v_front <= next_v_front;
+        frame_v_sync <= next_v_sync;
+        frame_v_back <= next_v_back;
         pix_frame_start_toggle <= !pix_frame_start_toggle;
       end else if (line_end) begin
         v_count <= v_count + 10'd1;

@@ -124,9 +124,9 @@ module granulite_core (
   logic flash_ready;
   logic flash_request;
   logic flash_rst_n;
-  logic [7:0] h_back;
-  logic [7:0] h_front;
-  logic [7:0] h_sync;
+  logic [7:0] shadow_h_back;
+  logic [7:0] shadow_h_front;
+  logic [7:0] shadow_h_sync;
   logic [1:0] half_busy;
   logic [8:0] host_list_address;
   logic [63:0] host_list_data;
@@ -194,9 +194,11 @@ module granulite_core (
   logic soft_display_reset;
   logic spi_rst_n;
   logic store_reinit;
-  logic [7:0] v_back;
-  logic [7:0] v_front;
-  logic [7:0] v_sync;
+  logic [7:0] shadow_v_back;
+  logic [7:0] shadow_v_front;
+  logic [7:0] shadow_v_sync;
+  logic timing_request;
+  logic timing_acknowledge;
 
   // Pads are inputs in test mode, so scan can load them
   assign spi_io_out = spi_target_out;
@@ -304,12 +306,15 @@ module granulite_core (
     .soft_core_reset(soft_core_reset),
     .soft_display_reset(soft_display_reset),
     .bist_start(bist_start),
-    .h_front(h_front),
-    .h_sync(h_sync),
-    .h_back(h_back),
-    .v_front(v_front),
-    .v_sync(v_sync),
-    .v_back(v_back),
+    .display_run(display_run),
+    .shadow_h_front(shadow_h_front),
+    .shadow_h_sync(shadow_h_sync),
+    .shadow_h_back(shadow_h_back),
+    .shadow_v_front(shadow_v_front),
+    .shadow_v_sync(shadow_v_sync),
+    .shadow_v_back(shadow_v_back),
+    .timing_request(timing_request),
+    .timing_acknowledge(timing_acknowledge),
     .half_busy(half_busy),
     .engine_idle(engine_idle),
     .batch_done(batch_done),
@@ -656,12 +661,14 @@ module granulite_core (
   display_timing u_display_timing (
     .clk_pix(clk_pix),
     .rst_n(pix_rst_n),
-    .h_front(h_front),
-    .h_sync(h_sync),
-    .h_back(h_back),
-    .v_front(v_front),
-    .v_sync(v_sync),
-    .v_back(v_back),
+    .h_front(shadow_h_front),
+    .h_sync(shadow_h_sync),
+    .h_back(shadow_h_back),
+    .v_front(shadow_v_front),
+    .v_sync(shadow_v_sync),
+    .v_back(shadow_v_back),
+    .timing_request(timing_request),
+    .timing_acknowledge(timing_acknowledge),
     .linebuf_read_address(linebuf_read_address),
     .linebuf_read_data(linebuf_read_data),
     .pix_frame_start_toggle(pix_frame_start_toggle),

@@ -72,6 +72,8 @@ module host_bridge (
   logic read_busy;
   logic response_toggle;
   logic error_toggle;
+  logic engine_idle_core;
+  logic display_active_core;
 
   // SPI side
 
@@ -123,7 +125,7 @@ module host_bridge (
   ) u_core_state_sync (
     .clk(clk_spi),
     .rst_n(spi_rst_n),
-    .d({core_ready, response_toggle, error_toggle, display_active, engine_idle, half_busy}),
+    .d({core_ready, response_toggle, error_toggle, display_active_core, engine_idle_core, half_busy}),
     .q({ready_spi, response_toggle_spi, error_toggle_spi, status_display_active, status_engine_idle, status_half_busy})
   );
 
@@ -149,6 +151,18 @@ module host_bridge (
   assign core_error = ready_spi && (ready_history == 3'b111) && (error_toggle_late != error_seen);
 
   // Core side
+
+  // Register the status flags in clk_core before they cross, because both are decoded from
+  // several registers and a decode can glitch into the synchroniser.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      engine_idle_core <= 1'b1;
+      display_active_core <= 1'b0;
+    end else begin
+      engine_idle_core <= engine_idle;
+      display_active_core <= display_active;
+    end
+  end
 
   sync_2ff #(
     .WIDTH(4)

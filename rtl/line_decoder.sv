@@ -33,31 +33,58 @@ module line_decoder
   } parse_state_t;
 
   // Hold the bit window
-  logic [191:0] window_q;
+  logic [31:0]  front_q;
+  logic [159:0] back_q;
+  logic [6:0]   lag_q;
   logic [7:0]   level_q;
+  logic [7:0]   unread;
   logic         running_q;
   logic         refill;
-  logic [191:0] filled;
-  logic [7:0]   filled_level;
+  logic [159:0] high;
+  logic [191:0] view;
   logic [6:0]   take;
   logic [63:0]  bits;
+  logic         quotient_step;
+  logic [5:0]   quotient_take;
+  logic [4:0]   quotient_last;
+  logic [31:0]  quotient_front;
 
-  assign refill = running_q && piece_valid && level_q <= 8'd128;
+  // Shift the upper window and count the level by the previous take, so that only the lowest 32 bits wait for this one
+  assign unread = level_q - 8'(lag_q);
+  assign refill = running_q && piece_valid && unread <= 8'd128;
   assign piece_ready = refill;
-  assign filled = refill ? window_q | (192'(piece_data) << level_q) : window_q;
-  assign filled_level = level_q + (refill ? 8'(piece_length) : 8'd0);
-  assign bits = window_q[63:0];
+  assign high = back_q >> lag_q;
+  assign view = {high, front_q} | (refill ? 192'(piece_data) << unread : 192'd0);
+  assign bits = {high[31:0], front_q};
+
+  // Shift the front of a quotient step by its last zero on a shifter of its own, which keeps the state select off that path
+  logic [46:0] quotient_shift_16;
+  logic [38:0] quotient_shift_8;
+  logic [34:0] quotient_shift_4;
+  logic [32:0] quotient_shift_2;
+
+  assign quotient_shift_16 = quotient_last[4] ? view[63:17] : view[47:1];
+  assign quotient_shift_8 = quotient_last[3] ? quotient_shift_16[46:8] : quotient_shift_16[38:0];
+  assign quotient_shift_4 = quotient_last[2] ? quotient_shift_8[38:4] : quotient_shift_8[34:0];
+  assign quotient_shift_2 = quotient_last[1] ? quotient_shift_4[34:2] : quotient_shift_4[32:0];
+  assign quotient_front = quotient_last[0] ? quotient_shift_2[32:1] : quotient_shift_2[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_q <= '0;
+      front_q <= '0;
+      back_q <= '0;
+      lag_q <= 7'd0;
       level_q <= 8'd0;
     end else if (start) begin
-      window_q <= '0;
+      front_q <= '0;
+      back_q <= '0;
+      lag_q <= 7'd0;
       level_q <= 8'd0;
     end else begin
-      window_q <= filled >> take;
-      level_q <= filled_level - 8'(take);
+      front_q <= quotient_step ? quotient_front : 32'(view[95:0] >> take);
+      back_q <= view[191:32];
+      lag_q <= take;
+      level_q <= unread + (refill ? 8'(piece_length) : 8'd0);
     end
   end
 
@@ -78,8 +105,7 @@ module line_decoder
   logic [1:0]   remainder_piece_q;
   logic [179:0] remainder_buffer_q;
   logic [1:0]   partial_count_q;
-  logic [11:0]  partial_q;
-  logic [5:0]   carry_q;
+  logic [9:0]   partial_q;
   logic [8:0]   line_used_q;
 
   // Check the pixel queue space
@@ -138,8 +164,7 @@ module line_decoder
   logic [CODES:0] at_least [6][32];
   logic [31:0]    zero_hit [CODES+1];
   logic [5:0]     zero_position [CODES+1];
-  logic [5:0]     quotient [CODES+1];
-  logic [3:0]     zero_count;
+  logic [4:0]     quotient [CODES+1];
 
   // Join the zero counts of two adjacent spans
   function automatic logic [CODES:0] join_counts(input logic [CODES:0] upper, input logic [CODES:0] lower);
@@ -168,12 +193,6 @@ module line_decoder
   end
 
   always_comb begin
-    zero_count = 4'd0;
-    for (int k = 1; k <= CODES; k++) begin
-      if (at_least[5][31][k]) begin
-        zero_count = 4'(k);
-      end
-    end
     for (int k = 0; k <= CODES; k++) begin
       zero_hit[k] = '0;
       zero_position[k] = 6'd0;
@@ -184,10 +203,18 @@ module line_decoder
         zero_position[k] = zero_position[k] | ({6{zero_hit[k][i]}} & 6'(i + 1));
       end
     end
-    quotient[0] = 6'd0;
+    quotient[0] = 5'd0;
     for (int k = 1; k <= CODES; k++) begin
-      quotient[k] = zero_position[k] - zero_position[k-1] - 6'd1;
+      quotient[k] = 5'(zero_position[k] - zero_position[k-1] - 6'd1);
     end
+  end
+
+  // Mark the positions with only ones above them
+  logic [31:0] ones_above;
+
+  assign ones_above[31] = 1'b1;
+  for (genvar i = 0; i < 31; i++) begin : g_ones
+    assign ones_above[i] = ones_above[i+1] && bits[i+1];
   end
 
   // Pick the quotient codes of this cycle
@@ -195,13 +222,14 @@ module line_decoder
   logic [CODES:0] code_count_is;
   logic [CODES:0] left_at_least;
   logic [CODES:0] left_is;
+  logic [CODES:1] limit_q;
+  logic [CODES:1] limit_next;
+  logic [31:0] reach;
   logic [31:0] last_hit;
   logic [3:0]  codes;
   logic [3:0]  code_total;
   logic [2:0]  quotient_pixels;
-  logic [5:0]  quotient_take;
-  logic [5:0]  carried [CODES+1];
-  logic [5:0]  code [14];
+  logic [4:0]  code [14];
 
   always_comb begin
     codes_left = 6'(steps_left_q) * 6'd3 - 6'(partial_count_q);
@@ -214,46 +242,55 @@ module line_decoder
       code_count_is[k] = at_least[5][31][k] && left_at_least[k] && (k == CODES || !at_least[5][31][k < CODES ? k + 1 : k] || left_is[k]);
     end
     codes = 4'd0;
-    last_hit = '0;
     for (int k = 1; k <= CODES; k++) begin
       if (code_count_is[k]) begin
         codes = 4'(k);
       end
-      last_hit = last_hit | ({32{code_count_is[k]}} & zero_hit[k]);
     end
+
+    // Register the code limit of the next step, so that the stop search starts from a flop
+    for (int k = 1; k <= CODES; k++) begin
+      limit_next[k] = codes_left - 6'(codes) == 6'(k) || (k == CODES && codes_left - 6'(codes) > 6'(CODES));
+    end
+
+    // Stop at the zero that reaches the code limit, or at the last zero below it
     quotient_take = 6'd0;
+    quotient_last = 5'd0;
     for (int i = 0; i < 32; i++) begin
+      reach[i] = |(limit_q & at_least[5][i][CODES:1]);
+      last_hit[i] = !bits[i] && (reach[i] ? i == 0 || !reach[i > 0 ? i - 1 : 0] : ones_above[i]);
       quotient_take = quotient_take | ({6{last_hit[i]}} & 6'(i + 1));
+      quotient_last = quotient_last | ({5{last_hit[i]}} & 5'(i));
     end
-    if (code_count_is[0]) begin
+
+    // Skip a window without a zero, which a valid line never holds
+    if (&bits[31:0]) begin
       quotient_take = 6'd32;
+      quotient_last = 5'd31;
     end
     code_total = 4'(partial_count_q) + codes;
     quotient_pixels = 3'(code_total / 4'd3);
     // Put the held codes of a split pixel in front of the new ones
-    for (int k = 0; k <= CODES; k++) begin
-      carried[k] = k == 1 ? quotient[k] + carry_q : quotient[k];
-    end
     for (int g = 0; g < 14; g++) begin
-      code[g] = 6'd0;
+      code[g] = 5'd0;
       case (partial_count_q)
         2'd0: begin
           if (g < CODES) begin
-            code[g] = carried[g < CODES ? g + 1 : 0];
+            code[g] = quotient[g < CODES ? g + 1 : 0];
           end
         end
         2'd1: begin
           if (g == 0) begin
-            code[g] = partial_q[5:0];
+            code[g] = partial_q[4:0];
           end else if (g <= CODES) begin
-            code[g] = carried[g <= CODES ? g : 0];
+            code[g] = quotient[g <= CODES ? g : 0];
           end
         end
         default: begin
           if (g < 2) begin
-            code[g] = partial_q[6*g +: 6];
+            code[g] = partial_q[5*g +: 5];
           end else if (g <= CODES + 1) begin
-            code[g] = carried[g <= CODES + 1 ? g - 1 : 0];
+            code[g] = quotient[g <= CODES + 1 ? g - 1 : 0];
           end
         end
       endcase
@@ -261,47 +298,53 @@ module line_decoder
   end
 
   // Fetch the remainders of the quotient pixels
-  logic [7:0]   remainder_offset;
-  logic [190:0] remainder_shift_128;
-  logic [126:0] remainder_shift_64;
-  logic [94:0]  remainder_shift_32;
-  logic [78:0]  remainder_shift_16;
-  logic [70:0]  remainder_shift_8;
-  logic [66:0]  remainder_shift_4;
-  logic [64:0]  remainder_shift_2;
-  logic [63:0]  remainder_bits;
-  logic [16:0]  remainder_field [4];
+  logic [7:0]   remainder_offset_q;
+  logic [7:0]   remainder_next [5];
+  logic [174:0] remainder_shift_128;
+  logic [110:0] remainder_shift_64;
+  logic [78:0]  remainder_shift_32;
+  logic [62:0]  remainder_shift_16;
+  logic [54:0]  remainder_shift_8;
+  logic [50:0]  remainder_shift_4;
+  logic [48:0]  remainder_shift_2;
+  logic [47:0]  remainder_bits;
+  logic [11:0]  remainder_field [4];
 
-  assign remainder_offset = (8'd15 - 8'(steps_left_q)) * 8'(field_sum_q);
+  // Step the offset by whole pixels, so that no multiply sits in front of the cut
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      remainder_next[k] = remainder_offset_q + 8'(k) * 8'(field_sum_q);
+    end
+  end
 
   // Shift the widest step first so that every later step is narrower
-  assign remainder_shift_128 = remainder_offset[7] ? 191'(remainder_buffer_q[179:128]) : 191'(remainder_buffer_q);
-  assign remainder_shift_64 = remainder_offset[6] ? remainder_shift_128[190:64] : remainder_shift_128[126:0];
-  assign remainder_shift_32 = remainder_offset[5] ? remainder_shift_64[126:32] : remainder_shift_64[94:0];
-  assign remainder_shift_16 = remainder_offset[4] ? remainder_shift_32[94:16] : remainder_shift_32[78:0];
-  assign remainder_shift_8 = remainder_offset[3] ? remainder_shift_16[78:8] : remainder_shift_16[70:0];
-  assign remainder_shift_4 = remainder_offset[2] ? remainder_shift_8[70:4] : remainder_shift_8[66:0];
-  assign remainder_shift_2 = remainder_offset[1] ? remainder_shift_4[66:2] : remainder_shift_4[64:0];
-  assign remainder_bits = remainder_offset[0] ? remainder_shift_2[64:1] : remainder_shift_2[63:0];
+  assign remainder_shift_128 = remainder_offset_q[7] ? 175'(remainder_buffer_q[179:128]) : remainder_buffer_q[174:0];
+  assign remainder_shift_64 = remainder_offset_q[6] ? remainder_shift_128[174:64] : remainder_shift_128[110:0];
+  assign remainder_shift_32 = remainder_offset_q[5] ? remainder_shift_64[110:32] : remainder_shift_64[78:0];
+  assign remainder_shift_16 = remainder_offset_q[4] ? remainder_shift_32[78:16] : remainder_shift_32[62:0];
+  assign remainder_shift_8 = remainder_offset_q[3] ? remainder_shift_16[62:8] : remainder_shift_16[54:0];
+  assign remainder_shift_4 = remainder_offset_q[2] ? remainder_shift_8[54:4] : remainder_shift_8[50:0];
+  assign remainder_shift_2 = remainder_offset_q[1] ? remainder_shift_4[50:2] : remainder_shift_4[48:0];
+  assign remainder_bits = remainder_offset_q[0] ? remainder_shift_2[48:1] : remainder_shift_2[47:0];
 
-  // Cut one field of at most 16 bits, shifting the widest step first
-  function automatic logic [15:0] cut_field(input logic [63:0] source, input logic [5:0] offset);
-    logic [47:0] shift_32;
-    logic [31:0] shift_16;
-    logic [23:0] shift_8;
-    logic [19:0] shift_4;
-    logic [17:0] shift_2;
-    shift_32 = offset[5] ? 48'(source[63:32]) : source[47:0];
-    shift_16 = offset[4] ? shift_32[47:16] : shift_32[31:0];
-    shift_8 = offset[3] ? shift_16[31:8] : shift_16[23:0];
-    shift_4 = offset[2] ? shift_8[23:4] : shift_8[19:0];
-    shift_2 = offset[1] ? shift_4[19:2] : shift_4[17:0];
-    cut_field = offset[0] ? shift_2[16:1] : shift_2[15:0];
+  // Cut the remainder field of one pixel, at most 12 bits, shifting the widest step first
+  function automatic logic [11:0] cut_field(input logic [47:0] source, input logic [5:0] offset);
+    logic [42:0] shift_32;
+    logic [26:0] shift_16;
+    logic [18:0] shift_8;
+    logic [14:0] shift_4;
+    logic [12:0] shift_2;
+    shift_32 = offset[5] ? 43'(source[47:32]) : source[42:0];
+    shift_16 = offset[4] ? shift_32[42:16] : shift_32[26:0];
+    shift_8 = offset[3] ? shift_16[26:8] : shift_16[18:0];
+    shift_4 = offset[2] ? shift_8[18:4] : shift_8[14:0];
+    shift_2 = offset[1] ? shift_4[14:2] : shift_4[12:0];
+    cut_field = offset[0] ? shift_2[12:1] : shift_2[11:0];
   endfunction
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      remainder_field[j] = 17'(cut_field(remainder_bits, 6'(j) * 6'(field_sum_q))) & ((17'd1 << field_sum_q) - 17'd1);
+      remainder_field[j] = cut_field(remainder_bits, 6'(j) * 6'(field_sum_q)) & 12'((13'd1 << field_sum_q) - 13'd1);
     end
   end
 
@@ -347,11 +390,12 @@ module line_decoder
   logic [2:0]   items;
   logic [3:0]   absolute;
   logic [16:0]  field [4];
-  logic [17:0]  quotients [4];
+  logic [14:0]  quotients [4];
   logic         line_end;
 
   // Every step reads at most 64 bits, so a full window never stalls a line
-  assign parse = running_q && level_q >= 8'd64 && space && state_q != PARSE_IDLE;
+  assign parse = running_q && unread >= 8'd64 && space && state_q != PARSE_IDLE;
+  assign quotient_step = parse && state_q == PARSE_QUOTIENT;
 
   always_comb begin
     take = 7'd0;
@@ -434,7 +478,7 @@ module line_decoder
           take = 7'(quotient_take);
           line_end = 4'(quotient_pixels) == steps_left_q;
           for (int j = 0; j < 4; j++) begin
-            field[j] = remainder_field[j];
+            field[j] = 17'(remainder_field[j]);
             quotients[j] = {code[3*j+2], code[3*j+1], code[3*j]};
           end
         end
@@ -447,16 +491,17 @@ module line_decoder
   // Advance the parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carry_q <= '0;
       field_sum_q <= '0;
       fields_q <= '0;
       line_level_q <= '0;
       mode_q <= '0;
       partial_count_q <= '0;
+      limit_q <= '0;
       partial_q <= '0;
       record_q <= '0;
       remainder_buffer_q <= '0;
       remainder_piece_q <= '0;
+      remainder_offset_q <= '0;
       remainder_total_q <= '0;
       run_left_q <= '0;
       run_value_q <= '0;
@@ -479,12 +524,12 @@ module line_decoder
       if (line_end) begin
         line_length <= line_used_q + 9'(take);
         line_used_q <= 9'd0;
-        lines_left_q <= lines_left_q - 5'd1;
-        state_q <= lines_left_q == 5'd1 ? PARSE_IDLE : PARSE_HEAD;
-        running_q <= lines_left_q != 5'd1;
+        state_q <= lines_left_q == 5'd0 ? PARSE_IDLE : PARSE_HEAD;
+        running_q <= lines_left_q != 5'd0;
       end
       case (state_q)
         PARSE_HEAD: begin
+          lines_left_q <= lines_left_q - 5'd1;
           mode_q <= head_mode;
           line_level_q <= head_level;
           width_q <= head_width;
@@ -494,8 +539,9 @@ module line_decoder
           remainder_total_q <= 8'(head_field_sum) * 8'd15 - 8'd32;
           remainder_buffer_q[31:0] <= 32'(skip_pixel(64'(head_rest), head_level, 9));
           remainder_piece_q <= 2'd0;
+          remainder_offset_q <= 8'd0;
           partial_count_q <= 2'd0;
-          carry_q <= 6'd0;
+          limit_q <= (CODES)'(1) << (CODES - 1);
           if (head_mode == 2'd3) begin
             steps_left_q <= 4'd15;
             state_q <= head_field_sum >= 5'd3 ? PARSE_REMAINDER : PARSE_QUOTIENT;
@@ -544,14 +590,10 @@ module line_decoder
         end
         PARSE_QUOTIENT: begin
           steps_left_q <= steps_left_q - 4'(quotient_pixels);
+          remainder_offset_q <= remainder_next[quotient_pixels];
           partial_count_q <= 2'(code_total - 4'(quotient_pixels) * 4'd3);
+          limit_q <= limit_next;
           partial_q <= {code[3*quotient_pixels+1], code[3*quotient_pixels]};
-          // Count a window of ones into the next code
-          if (zero_count == 4'd0) begin
-            carry_q <= carry_q + 6'd32;
-          end else begin
-            carry_q <= 6'd0;
-          end
         end
         default: begin
         end
@@ -562,10 +604,11 @@ module line_decoder
   // Register the parsed items
   logic [3:0]   item_absolute_q;
   logic [16:0]  item_field_q [4];
-  logic [17:0]  item_quotients_q [4];
+  logic [14:0]  item_quotients_q [4];
   logic         item_rice_q;
   logic [1:0]   item_level_q;
   logic [8:0]   item_fields_q;
+  logic [3:0]   item_offset_q [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -578,31 +621,40 @@ module line_decoder
   always_ff @(posedge clk) begin
     item_absolute_q <= absolute;
     for (int j = 0; j < 4; j++) begin
-      item_field_q[j] <= field[j];
+      item_field_q[j] <= j < 2 ? field[j] : 17'(field[j][11:0]);
       item_quotients_q[j] <= quotients[j];
     end
     if (state_q == PARSE_HEAD) begin
       item_rice_q <= head_mode == 2'd3;
       item_level_q <= head_level;
       item_fields_q <= head_fields;
+      item_offset_q[0] <= 4'(head_fields[2:0]);
+      item_offset_q[1] <= 4'(head_fields[2:0]) + 4'(head_fields[5:3]);
     end else begin
       item_rice_q <= mode_q == 2'd3;
       item_level_q <= line_level_q;
       item_fields_q <= fields_q;
+      item_offset_q[0] <= 4'(fields_q[2:0]);
+      item_offset_q[1] <= 4'(fields_q[2:0]) + 4'(fields_q[5:3]);
     end
   end
 
   // Rebuild pixels from items
   logic [5:0]  previous_q [3];
+  logic [5:0]  difference [4][3];
+  logic [5:0]  absolute_value [4][3];
   logic [5:0]  channel_value [5][3];
   logic [15:0] rebuilt [4];
 
   always_comb begin
     logic [2:0] channel_bits [3];
     logic [2:0] field_width [3];
-    logic [4:0] field_offset [3];
+    logic [3:0] field_offset [3];
     logic [4:0] value_offset [3];
     logic [5:0] channel_mask [3];
+    logic [5:0] base;
+    logic [5:0] pair;
+    logic [5:0] run_sum [4];
     channel_bits[0] = 3'(5 - item_level_q);
     channel_bits[1] = 3'(6 - item_level_q);
     channel_bits[2] = 3'(5 - item_level_q);
@@ -613,35 +665,50 @@ module line_decoder
       field_width[c] = item_fields_q[3*c +: 3];
       channel_mask[c] = 6'((7'd1 << channel_bits[c]) - 7'd1);
     end
-    field_offset[0] = 5'd0;
-    field_offset[1] = 5'(field_width[0]);
-    field_offset[2] = 5'(field_width[0]) + 5'(field_width[1]);
-    for (int c = 0; c < 3; c++) begin
-      channel_value[0][c] = previous_q[c];
-    end
+    field_offset[0] = 4'd0;
+    field_offset[1] = item_offset_q[0];
+    field_offset[2] = item_offset_q[1];
+
+    // Turn every field into a channel difference or value
     for (int j = 0; j < 4; j++) begin
       for (int c = 0; c < 3; c++) begin
         logic [5:0] part;
-        logic [5:0] difference;
         logic [11:0] zig;
         part = 6'(item_field_q[j] >> field_offset[c]) & 6'((7'd1 << field_width[c]) - 7'd1);
-        zig = (12'(item_quotients_q[j][6*c +: 6]) << field_width[c]) | 12'(part);
-        if (item_rice_q) begin
-          difference = zig[0] ? ~zig[6:1] : zig[6:1];
+        zig = (12'(item_quotients_q[j][5*c +: 5]) << field_width[c]) | 12'(part);
+        // Only the first two items of a step come from a line without quotients
+        if (item_rice_q || j >= 2) begin
+          difference[j][c] = zig[0] ? ~zig[6:1] : zig[6:1];
         end else begin
-          difference = part;
+          difference[j][c] = part;
           for (int b = 1; b < 6; b++) begin
             if (3'(b) >= field_width[c] && field_width[c] != 3'd0) begin
-              difference[b] = part[field_width[c] - 3'd1];
+              difference[j][c][b] = part[field_width[c] - 3'd1];
             end
           end
         end
-        if (item_absolute_q[j]) begin
-          channel_value[j+1][c] = 6'(item_field_q[j] >> value_offset[c]) & channel_mask[c];
+        absolute_value[j][c] = 6'(item_field_q[j] >> value_offset[c]) & channel_mask[c];
+      end
+    end
+
+    // Add the later differences as a tree, since only the first item of a step can follow a value
+    for (int c = 0; c < 3; c++) begin
+      channel_value[0][c] = previous_q[c];
+      base = item_absolute_q[0] ? absolute_value[0][c] : previous_q[c] + difference[0][c];
+      pair = difference[1][c] + difference[2][c];
+      run_sum[0] = 6'd0;
+      run_sum[1] = difference[1][c];
+      run_sum[2] = pair;
+      run_sum[3] = pair + difference[3][c];
+      for (int j = 0; j < 4; j++) begin
+        if (j < 2 && item_absolute_q[j]) begin
+          channel_value[j+1][c] = absolute_value[j][c];
         end else begin
-          channel_value[j+1][c] = (channel_value[j][c] + difference) & channel_mask[c];
+          channel_value[j+1][c] = (base + run_sum[j]) & channel_mask[c];
         end
       end
+    end
+    for (int j = 0; j < 4; j++) begin
       rebuilt[j] = {5'(channel_value[j+1][0] << item_level_q), 6'(channel_value[j+1][1] << item_level_q), 5'(channel_value[j+1][2] << item_level_q)};
     end
   end

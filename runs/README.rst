@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow in ``flow/`` (``make synth floorplan pdn place``, with
-``FLOW_DIR`` set to a cache folder). Timing is read after placement with estimated wire
-parasitics and ideal clocks, at the slow corner for setup and at both corners for hold, with
-5% derates and the clock uncertainties of the SDC. Runs marked as experiments used a core
-outside the specified 2,050 to 2,200 um, to get figures for a netlist that the specified core
-cannot hold. No run has been routed, so no DRC count exists.
+Each row is one run of the flow in ``flow/`` (``make`` targets up to the stage named, with
+``FLOW_DIR`` set to a cache folder). Up to placement, timing is read with estimated wire
+parasitics and ideal clocks; from the clock tree on, with propagated clocks. Setup is read at
+the slow corner and hold at both corners, with 5% derates and the clock uncertainties of the
+SDC. The overflow column gives the placement overflow up to placement and the global-route
+overflow from there on. Runs marked as experiments used a core outside the specified 2,050 to
+2,200 um, to get figures for a netlist that the specified core cannot hold.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +92,23 @@ cannot hold. No run has been routed, so no DRC count exists.
      - 0.0985
      - not routed
      - 1,394,900
+   * - full-11
+     - scan chains, clock trees and shift hold repair (commit 67006ca); global routing stopped
+       before the end of its rounds
+     - -4.953
+     - -481.2
+     - -6.306 (fast, flash reset removal)
+     - not ended
+     - not routed
+     - 1,344,184
+   * - ciflow-12
+     - CI flow through global placement with clock gates and shared ties (this commit)
+     - -3.517
+     - -103.9
+     - not repaired
+     - 0.0988
+     - not routed
+     - 1,130,573
 
 floorplan-1
 -----------
@@ -117,3 +135,5 @@ Records
 - place-9.rst: placement after the second area cuts and the scanout timing fix
 - mutants-9.rst: the mutants check after the area cuts and the new bench checks
 - place-10.rst: placement after the scanout and line decoder path changes
+- full-11.rst: the first run past placement, the scan chain fixes and the stopped global route
+- ciflow-12.rst: clock gates inferred in synthesis, shared tie cells, and the CI flow's checks

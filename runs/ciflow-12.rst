@@ -74,4 +74,4 @@ flop output::
     check_floorplan: FAIL scan_en reaches 8837 of 8838 scan enables through buffers
 
 At global placement, slow-corner WNS is -3.517 ns and TNS -103.9 ns, against -3.339 ns and
--365.3 ns on 67006ca. Timing after placement repair is in route-13.
+-365.3 ns on 67006ca. Timing after placement repair is in route-13 and route-14.

@@ -328,6 +328,7 @@ if {$chained != $scan_flops} {
 # buffers alone.
 set enable_net [pad_pin_net u_pad_scan_en p2c]
 set enabled 0
+set opened_gates 0
 if {$enable_net ne "NULL"} {
     set nets [list $enable_net]
     for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -337,6 +338,8 @@ if {$enable_net ne "NULL"} {
                 set master [[[$iterm getInst] getMaster] getName]
                 if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCE"} {
                     incr enabled
+                } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "SCE"} {
+                    incr opened_gates
                 } elseif {[regexp {^sg13g2_buf} $master] && [$iterm isInputSignal]} {
                     foreach output [[$iterm getInst] getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -353,6 +356,17 @@ if {$enabled != $scan_flops} {
     miss "scan_en reaches $enabled of $scan_flops scan enables through buffers"
 } else {
     puts "check_floorplan: scan_en reaches all $enabled scan enables through buffers"
+}
+
+# Every clock gate but the two of the RTL, which test_mode opens, must open with scan_en.
+set clock_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { incr clock_gates }
+}
+if {$opened_gates != $clock_gates - 2} {
+    miss "scan_en opens $opened_gates of the [expr {$clock_gates - 2}] inferred clock gates"
+} else {
+    puts "check_floorplan: scan_en opens all $opened_gates inferred clock gates"
 }
 
 # signal routing layers

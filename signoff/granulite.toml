@@ -88,3 +88,102 @@ hold = { scan_en = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops and their chains are added after synthesis by the flow's floorplan and scan stages"
+
+# clock domain crossings
+# Schemes follow the GRANULITE-TCR specification, section Clocks, resets and modes.
+
+# synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_bridge.u_spi_state_sync.d[*]_reg", "u_core.u_host_bridge.read_gray[*]_reg"]
+reason = "Gray-coded write and read pointers of the two-entry host bridge FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_bridge.request_toggle_reg", "u_core.u_host_bridge.response_toggle_reg", "u_core.u_host_bridge.error_toggle_reg", "u_core.u_host_bridge.error_seen_reg", "u_core.u_host_bridge.core_ready_reg"]
+reason = "Read request and response toggles, the dropped-write toggle and its echo, and the core ready level of the host bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.half_busy[*]_reg", "u_core.u_host_bridge.engine_idle_core", "u_core.u_host_bridge.display_active_core_reg"]
+reason = "Status levels for the host's status byte, each taken on its own. Engine idle and display active are registered in clk_core before they cross"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.pix_frame_start_toggle_reg", "u_core.pix_line_done_toggle_reg"]
+reason = "Frame start and line done events of the display timing, sent as toggles to the scanout decoder"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.timing_request_reg", "u_core.timing_acknowledge_reg"]
+reason = "Request and acknowledge toggles that hand the display timing shadow registers to clk_pix"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.display_run_reg"]
+to = ["u_core.u_clock_reset.u_core_reset_sync.*", "u_core.u_clock_reset.u_pix_reset_sync.*"]
+modes = ["func", "mbist"]
+reason = "The pad reset and the display run bit are asserted asynchronously and released through the core and display reset synchronisers"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+to = ["spi_io_out[*]_reg", "u_core.status_*_reg", "u_core.u_host_spi_target.*", "u_core.u_host_bridge.write_pointer[*]_reg", "u_core.u_host_bridge.write_list_reg", "u_core.u_host_bridge.u_spi_state_sync.d[*]_reg", "u_core.u_host_bridge.request_toggle_reg", "u_core.u_host_bridge.request_address[*]_reg", "u_core.u_host_bridge.u_read_pointer_sync.stage1[*]_reg", "u_core.u_host_bridge.read_gray_spi[*]_reg", "u_core.u_host_bridge.u_core_state_sync.stage1[*]_reg", "u_core.u_host_bridge.ready_spi_reg", "u_core.u_host_bridge.response_toggle_spi_reg", "u_core.u_host_bridge.error_toggle_spi_reg", "u_core.u_host_bridge.ready_history[*]_reg", "u_core.u_host_bridge.error_toggle_late_reg", "u_core.u_host_bridge.error_seen_reg"]
+modes = ["func", "mbist"]
+reason = "The SPI domain is reset straight from rst_n, which the host releases while spi_cs_n is high and spi_sck idle, at least 100 ns before a transfer starts"
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_bridge.entry_list[*]_reg", "u_core.u_host_bridge.entry_address[*][*]_reg", "u_core.u_host_bridge.entry_data[*][*]_reg"]
+reason = "Host bridge FIFO entries, read by clk_core only after the synchronised write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_bridge.request_address[*]_reg"]
+reason = "Register read address, held from the request toggle until the response and used only after the synchronised toggle starts the read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.host_read_data[*]_reg"]
+reason = "Register read data, held until the next read and taken in clk_spi only once the synchronised response toggle matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.shadow_*"]
+reason = "Display timing shadow registers, held while the timing request is open and taken in clk_pix when the synchronised request differs from the acknowledge"
+
+# line buffer read port
+# Port B of the line buffer runs on clk_pix, or on clk_core while the BIST register selects it.
+# The select changes only while the display domain is held in reset, before the March starts
+# and after it has drained.
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_display_timing.*", "_*_"]
+to = ["u_core.u_scanout_decoder.u_sram.u_macro.B_ADDR"]
+reason = "Port B is addressed by the display timing in clk_pix, which is its own clock in operation. During MBIST the display domain is held in reset, so the address is constant"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_scanout_decoder.bist_*"]
+to = ["u_core.u_scanout_decoder.u_sram.u_macro.B_BIST_*"]
+reason = "Port B's BIST memory enable, read enable and address move only during the March, after port B has been switched to clk_core. Outside a run the memory enable is low"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.linebuf_read_data[*]_reg"]
+to = ["core_disp_rgb[*]_reg"]
+reason = "The port B capture register runs on clk_pix in operation. During MBIST the display outputs are held in reset"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.linebuf_read_data[*]_reg"]
+reason = "The collar compares the capture register only in March reads, when port B runs on clk_core. Its fail flag and address, and the clock gate that synthesis puts on their enable, take nothing from it otherwise"
+
+# scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In test mode every domain reset comes straight from rst_n, which the tester moves only while clk_scan is stopped"
