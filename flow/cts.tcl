@@ -2,9 +2,10 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/one_corner.tcl
 read_views
 read_db $flow_dir/place.odb
-read_corners
+read_one_corner slow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -89,19 +90,17 @@ puts "cts: $hung macro clock pins hung on register leaves"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_summary cts "after the tree"
+report_corner cts "after the tree" slow
 report_clock_skew -setup > $flow_dir/cts_skew.rpt
 
 # legalize the clock buffers
 detailed_placement
 estimate_parasitics -placement
 
-# repair setup and hold at both corners
+# repair setup at the slow corner
+# Hold is repaired at the fast corner alone in the next step.
 set start [clock seconds]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_repair_passes
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05
 detailed_placement
 puts "cts: repair_timing took [expr {[clock seconds] - $start}] s"
 
@@ -116,18 +115,13 @@ if {$intruders > 0} {
 
 # final timing
 estimate_parasitics -placement
-report_summary cts "after repair_timing"
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} \
-        -format full_clock_expanded > $flow_dir/cts_${corner}_setup.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} \
-        -format full_clock_expanded > $flow_dir/cts_${corner}_hold.rpt
-}
+report_corner cts "after repair_timing" slow
+write_corner_reports cts slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/cts_electrical.rpt
 
 # connect the supply pins of new cells
 global_connect
 check_supplies cts 1
 
-write_db $flow_dir/cts_func.odb
-puts "cts: wrote $flow_dir/cts_func.odb"
+write_db $flow_dir/cts_setup.odb
+puts "cts: wrote $flow_dir/cts_setup.odb"

@@ -55,11 +55,14 @@ place: scan_chains
 		$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl,core side $(CORE_SIDE))
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/cts.odb,flow/common.tcl flow/checks.tcl flow/cts.tcl flow/shift_hold.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl && $(OPENROAD) -log $(FLOW_DIR)/shift_hold.log flow/shift_hold.tcl,core side $(CORE_SIDE))
+	$(call stage,cts,$(FLOW_DIR)/cts.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/cts.tcl flow/cts_hold.tcl flow/shift_hold.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl && \
+		HOLD_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/cts_hold_slow.log flow/cts_hold.tcl && \
+		HOLD_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/cts_hold_fast.log flow/cts_hold.tcl && \
+		$(OPENROAD) -log $(FLOW_DIR)/shift_hold.log flow/shift_hold.tcl,core side $(CORE_SIDE))
 
 global_route: cts
-	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\
+	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl,core side $(CORE_SIDE))
 
 detail_route: global_route

@@ -2,9 +2,10 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/one_corner.tcl
 read_views
 read_db $flow_dir/cts.odb
-read_corners
+read_one_corner slow
 set block [ord::get_db_block]
 
 # read constraints on the built tree
@@ -83,18 +84,12 @@ puts "global_route: took [expr {[clock seconds] - $start}] s"
 
 # timing on routed estimates
 estimate_parasitics -global_routing
-report_summary global_route "after global routing"
+report_corner global_route "after global routing" slow
+write_corner_reports global_route slow
 
-# Leave antenna repair and hold repair to later rounds on the routed database. On this
-# congested first pass one round of repair_antennas (325 violations, 409 diodes) rerouted
-# 2,365 nets for more than ten minutes without finishing, and the hold misses left after the
-# tree are on the SPI chip select, which buffers cannot mend.
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} \
-        -format full_clock_expanded > $flow_dir/global_route_${corner}_setup.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} \
-        -format full_clock_expanded > $flow_dir/global_route_${corner}_hold.rpt
-}
+# Leave antenna repair and hold repair to later rounds on the routed database. On a congested
+# first pass one round of repair_antennas (325 violations, 409 diodes) rerouted 2,365 nets for
+# more than ten minutes without finishing. Hold was repaired at the fast corner after the tree.
 
 global_connect
 check_supplies global_route 1

@@ -2,9 +2,10 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/one_corner.tcl
 read_views
 read_db $flow_dir/cts_func.odb
-read_corners
+read_one_corner fast
 set block [ord::get_db_block]
 
 # Repair hold in mode shift on its own, because the functional constraints hold scan_en low
@@ -20,11 +21,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
-report_summary shift_hold "in mode shift before repair"
+report_corner shift_hold "in mode shift before repair" fast
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 estimate_parasitics -placement
-report_summary shift_hold "in mode shift after repair"
+report_corner shift_hold "in mode shift after repair" fast
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
     > $flow_dir/shift_hold_fast.rpt
 
