@@ -183,7 +183,10 @@ foreach entry $banks {
 }
 
 # Place the band above the stack. The render buffers and the line buffer face the render
-# channel from below, the display list and render buffer 1 from above.
+# channel from below, the display list and render buffer 1 from above. The line buffer sits
+# at the east edge, over bank 7, and not over the spine, because over a macro only Metal5 runs
+# and it is horizontal. Over the spine it left most of the global router's 2,938 overflows on
+# wires from the spine up to the render channel, and at the east edge 656 remained.
 lassign [size_of $two_port] buffer_width buffer_height
 lassign [size_of $display_list] list_width list_height
 set lower_row [expr {$stack_top + 2 * $macro_margin}]
@@ -196,7 +199,7 @@ foreach entry $render_buffers {
         place_at $inst 850.0 $upper_row R0
     }
 }
-place_at [lindex $line_buffers 0] 810.0 $lower_row MX
+place_at [lindex $line_buffers 0] [expr {$core_side - $macro_margin - $buffer_width}] $lower_row MX
 place_at [lindex $list_macros 0] $macro_margin $upper_row R0
 
 # check the band against the core and the keep-out
@@ -217,6 +220,28 @@ foreach inst [$block getInsts] {
 # cut rows at the macro halos
 # Drop row pieces narrower than a TopMetal1 strap pair, because their rails would reach no strap.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Remove the row pieces that the cutter leaves in the 20 um gap between the bank stack and
+# the band, where the two halos meet and a row overlaps one of them by a fraction of its height.
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set halos {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    lappend halos [list [$inst getName] [expr {[$macro xMin] - $halo_dbu}] [expr {[$macro yMin] - $halo_dbu}] \
+        [expr {[$macro xMax] + $halo_dbu}] [expr {[$macro yMax] + $halo_dbu}]]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach halo $halos {
+        lassign $halo name x_low y_low x_high y_high
+        if {[$box xMin] < $x_high && $x_low < [$box xMax] && [$box yMin] < $y_high && $y_low < [$box yMax]} {
+            puts "floorplan: removed row [$row getName] from the halo of $name"
+            odb::dbRow_destroy $row
+            break
+        }
+    }
+}
 
 # northeast keep-out
 set keep_low [expr {round(($core_high - $keepout_side) * $dbu)}]
