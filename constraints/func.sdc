@@ -69,13 +69,6 @@ set_input_delay -clock clk_spi -min 0.0 $spi_inputs
 set_output_delay -clock clk_spi -max 9.0 $spi_outputs
 set_output_delay -clock clk_spi -min 0.0 $spi_outputs
 
-# host chip select
-# Drop the hold and removal checks from spi_cs_n into the SPI domain. spi_cs_n only clears
-# the transfer registers, and it falls while spi_sck is idle, at least 10 ns before the next
-# rising edge and 20 ns after the last one (GRANULITE-TCR interface, Host SPI protocol).
-# The bench checks both bounds at the pins.
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_spi]
-
 # flash interface
 # The flash launches read data on the falling flash_sck edge, and the master captures it on the
 # falling clk_flash edge one full flash cycle later.

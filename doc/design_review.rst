@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Rows A1 to A5 record the hazards of the area reductions of the codec and the control units, each worked through on the case named and covered by the runs listed. These changes have not had a review by anyone outside the work. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
+The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Rows A1 to A7 record the hazards of the area reductions of the codec and the control units and of the clock gates, each worked through on the case named and covered by the runs listed, and A8 a floorplan fault found in global routing. These changes have not had a review by anyone outside the work. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -31,3 +31,4 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "A5", "A truncated line that does not fit is coded again at the next level, so a deeply truncated tile encodes in up to 715 cycles", "Medium", "Open. The 450-cycle budget is stated for a full-tile fill, which codes at level 0", "pool"
    "A6", "The tile store frees the old chain by walking it after the commit, so a commit could free a chain that the next tile's walk or the scanout still reads", "High", "A commit waits while the previous chain is still being freed, the walk reads at the lowest arbiter priority and frees a chunk only after its link is read. Not covered by the tile-protocol model, which frees the chain at the commit", "workload, pool, batches"
    "A7", "Clock gates inferred in synthesis would stop the flops behind them in shift", "High", "Their test enables are joined to scan_en at the floorplan and the floorplan check counts them", "Floorplan check (scan enables), scan shift simulation"
+   "A8", "The plan puts the line buffer over the spine, so every wire from the spine to the render channel must pass a 57 um gap or cross the macro, where no vertical layer is free", "High", "At the 2,200 um core the line buffer sits at the east end of the band's lower row, over bank 7", "Global routing overflow, runs route-14 and route-15"

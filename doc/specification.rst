@@ -480,7 +480,9 @@ Resets
 
 Each domain can be reset alone. No port accepts a transfer while the logic
 behind it is in reset. A host transfer into such a domain is dropped and the
-error bit is set.
+error bit is set. After rst_n rises, the core domain takes transfers from the
+ninth rising edge of clk_core on, and until then the status byte shows it in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +672,8 @@ passes through the spine.
    * - Band, lower row
      - 50 to 1513
      - 1586 to 1723
-     - Render buffer 0 (MX, x 50), line buffer (MX, x 810)
+     - Render buffer 0 (MX, x 50), line buffer (MX, x 810 at a 2,100 um
+       core, at the east end at 2,200 um)
    * - Render channel
      - 10 to 1680
      - 1723 to 1833
@@ -687,6 +690,14 @@ passes through the spine.
      - 1680 to 2100
      - 1680 to 2100
      - No cells and no Metal1 to Metal5
+
+At the 2,200 um core the line buffer is placed at the east end of the lower
+row (x 1,487), over bank 7, and not over the spine. Placed over the spine, it
+left the wires from the spine to the render channel only a 57 um gap beside it,
+and global routing overflowed 2,938 times, nearly all over the line buffer
+(run route-14). At the east end the spine opens straight up to the render
+channel, and the overflow fell to 656 (run route-15). Its top edge (1,723 um)
+stays below the keep-out, which starts at 1,760 um at this core size.
 
 The keep-out is the northeast corner, a fifth of the core side on each edge
 (2,100 / 5 = 420 um), reserved for a process monitor. It carries only

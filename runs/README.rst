@@ -102,13 +102,40 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - not routed
      - 1,344,184
    * - ciflow-12
-     - CI flow through global placement with clock gates and shared ties (this commit)
+     - CI flow through global placement with clock gates and shared ties (RTL and flow of
+       731e95e)
      - -3.517
      - -103.9
      - not repaired
      - 0.0988
      - not routed
      - 1,130,573
+   * - route-13
+     - detailed routing on the RTL of ciflow-12; ended with its machine in the router's
+       third iteration (12,567 violations)
+     - -6.074 (after global routing)
+     - -1,201.6
+     - -5.968 (fast, corner latencies mixed)
+     - 2,966 edges
+     - not ended
+     - 1,162,972 (placed)
+   * - route-14
+     - clock trees timed one corner a session and global routing on 731e95e; detailed
+       routing stopped in its first iteration
+     - -4.694 (after global routing; -0.636 after the trees)
+     - -1,168.9
+     - +0.048 slow, +0.044 fast (after the trees)
+     - 2,938 edges
+     - not ended
+     - 1,307,429
+   * - route-15
+     - line buffer at the east end of the band (558d489), through detailed routing
+     - -6.562 (after global routing; -0.318 after the trees)
+     - -831.9
+     - +0.042 slow, -0.037 fast (after the trees)
+     - 656 edges
+     - see route-15.rst
+     - 1,292,005
 
 floorplan-1
 -----------
@@ -137,3 +164,9 @@ Records
 - place-10.rst: placement after the scanout and line decoder path changes
 - full-11.rst: the first run past placement, the scan chain fixes and the stopped global route
 - ciflow-12.rst: clock gates inferred in synthesis, shared tie cells, and the CI flow's checks
+- route-13.rst: the first run towards GDS, timing after the trees and global routing, the
+  chip select removal miss
+- mutants-10.rst: the mutants check in CI on 6fe7216 and its six survivors
+- route-14.rst: clock-tree timing one corner a session, and the line buffer's overflow
+- mutants-11.rst: the reset-release check and 26 of 30 caught
+- route-15.rst: the line buffer moved, detailed routing, GDS and the sign-off run

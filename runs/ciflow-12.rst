@@ -1,7 +1,7 @@
 ciflow-12
 =========
 
-The CI flow (``make ci-flow``, four threads) on the RTL and flow of this commit: the third
+The CI flow (``make ci-flow``, four threads) on the RTL and flow of commit 731e95e: the third
 cuts of the line encoder and line decoder, the crossing fixes of the host bridge, clock and
 reset unit, control registers and display timing, clock gates inferred in synthesis, and
 tie cells shared after global placement.

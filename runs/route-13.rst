@@ -42,11 +42,12 @@ now carries its pad delay. The new worst groups were the flash master's request 
 its output shift register (-3.76 ns) and into the flash clock gate's enable (-1.5 ns), both
 launched on clk_core and captured on clk_flash, and the line decoder (-1.34 ns).
 
-The fast hold miss that repair could not mend was the removal check from spi_cs_n to the
-SPI target's transfer registers, whose reset the chip select drives. The pad input is timed
-against the same spi_sck edge that clocks the registers, although the chip select only
-changes while spi_sck is idle. The next commit drops that check with a written reason and
-a bench check of the chip select's timing at the pins. Shift-mode hold was repaired to
+The fast hold miss that repair could not mend was read at the time as the removal check
+from spi_cs_n to the SPI target's transfer registers. Commit 7e26180 dropped that check, but
+route-14 still showed -6.38 ns, on disp_rgb against disp_pclk, and traced both figures to
+clock latencies mixed between the corners. The exception was taken out again, because
+sign-off's constrained check wants a port with a budget timed for hold too, and the bench
+check of the chip select's timing at the pins stays. Shift-mode hold was repaired to
 +0.068 ns (slow) and +0.013 ns (fast).
 
 Global routing

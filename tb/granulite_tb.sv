@@ -105,14 +105,15 @@ module granulite_tb;
     .rgb     (disp_rgb)
   );
 
-  // Core clock, period from +period_ns
+  // Core clock, period from +period_ns, held low while core_clock_run is clear
   real    period_ns = 9.71;
+  bit     core_clock_run = 1'b1;
   longint core_cycles = 0;
 
   initial begin
     clk_core = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever #(period_ns / 2.0) clk_core = core_clock_run ? ~clk_core : 1'b0;
   end
 
   always @(posedge clk_core)
@@ -129,9 +130,8 @@ module granulite_tb;
       fail($sformatf("flash_sck rose %0d core cycles after a core reset", core_cycles - core_reset_cycle));
 
   // Host chip select against spi_sck
-  // The functional constraints drop the hold and removal checks from spi_cs_n into the SPI
-  // domain, because spi_cs_n changes only while spi_sck is idle. spi_cs_n must fall at least
-  // 10 ns before the next rising edge of spi_sck and at least 20 ns after the last one.
+  // spi_cs_n clears the SPI transfer registers, so it may change only while spi_sck is idle.
+  // It must fall at least 10 ns before the next rising edge of spi_sck and 20 ns after the last.
   realtime spi_rise_time = -1.0e9;
   realtime cs_fall_time = -1.0e9;
 
@@ -561,6 +561,14 @@ module granulite_tb;
     rst_n = 1'b1;
     reset_high_since = $realtime;
     core_reset_cycle = core_cycles;
+  endtask
+
+  // Give clk_core a number of rising edges, then hold it low again
+  task automatic step_core_clock(int edges);
+    core_clock_run = 1'b1;
+    repeat (edges) @(posedge clk_core);
+    core_clock_run = 1'b0;
+    @(negedge clk_core);
   endtask
 
   task automatic check_reset_state(string label);
@@ -1399,6 +1407,37 @@ module granulite_tb;
     expect_register(REG_CONTROL, 32'hF, 32'hE, "resets: first write after the reset pad");
     write_register(REG_CONTROL, 32'h0);
     check_reset_state("after the second reset pad");
+
+    // Stop clk_core before the release, so that the host can act between its edges
+    $display("resets: reset pad released with clk_core stopped, the core takes transfers from the ninth edge");
+    rst_n = 1'b0;
+    #200;
+    @(negedge clk_core);
+    core_clock_run = 1'b0;
+    #20;
+    rst_n = 1'b1;
+    reset_high_since = $realtime;
+    core_reset_cycle = core_cycles;
+    read_status(status);
+    if (!status[BYTE_IN_RESET])
+      fail($sformatf("resets: status byte %02h with clk_core stopped since rst_n rose, core domain not in reset", status));
+
+    // expect a write after eight edges to be dropped
+    step_core_clock(8);
+    write_register(REG_CONTROL, 32'h0000_000E);
+    read_status(status);
+    if (!status[BYTE_IN_RESET] || !status[BYTE_ERROR])
+      fail($sformatf("resets: status byte %02h after 8 clk_core edges from rst_n rising and a write, expected in reset and error",
+                     status));
+
+    // expect the ninth edge to let transfers in
+    step_core_clock(1);
+    read_status(status);
+    if (status[BYTE_IN_RESET] || status[BYTE_ERROR])
+      fail($sformatf("resets: status byte %02h after 9 clk_core edges from rst_n rising, expected out of reset and no error",
+                     status));
+    core_clock_run = 1'b1;
+    check_reset_state("after the reset pad with clk_core stopped");
 
     $display("resets: core soft reset during a batch and scanning");
     fast_display();
