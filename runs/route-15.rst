@@ -54,8 +54,8 @@ Global routing took 249 s. The overflow fell from 2,938 to 656 edges::
 
 Slow WNS on global-route parasitics is -6.562 ns (TNS -831.9 ns), with 78,064 cells and
 1,292,005 um2. The worst paths run through the line encoder, whose cells the placer put on
-both sides of render buffer 1: the drivers sit at y 2,374 to 2,393 um, above the macro, and
-their loads at y 2,196 to 2,211 um in the render channel below it. Over the macro no
+both sides of render buffer 1, at y 2,374 to 2,393 um above the macro and at y 2,196 to
+2,211 um in the render channel below it, with nets in both directions. Over the macro no
 vertical layer is free, so each such net goes round an end of the 703 um wide macro and
 carries 0.14 to 0.20 pF on X1 cells::
 
@@ -66,3 +66,37 @@ carries 0.14 to 0.20 pF on X1 cells::
 The placer does not know that a net cannot cross a macro vertically. The strip north of the
 band's upper row needs to be closed to the core logic, or the line encoder kept to the spine,
 before the next routed run. Neither was tried in this run.
+
+Detailed routing
+----------------
+
+Detailed routing (eight threads, ten iterations) took 5,570 s. Violations after each
+iteration::
+
+    26413 15100 14230 1201 526 475 468 458 458 458 455
+
+Of the 455 left, 359 are shorts (354 on Metal4, 5 on Metal5), 340 of them between a signal
+wire and VDD or VSS, 92 are Metal spacing and 4 are cut spacing. Every one lies over or at
+the edge of render buffer 1 (x 1,200 to 1,900 um, y 2,200 to 2,400 um): signal wires that
+global routing sent across the macro meet its Metal4 supply pins. They are the same nets
+that go round or over the macro in the timing paths above. The antenna check found 280
+nets (340 pins) over the limit. Antenna repair was not run, because each round reruns the
+router's first passes and the violations around the macro come first.
+
+The final stage counts 78,064 cells without fill (1,292,005 um2) and 6.49 m of wire
+(Metal2 1.32 m, Metal3 2.13 m, Metal4 1.51 m, Metal5 1.53 m). The picture (route-15.png)
+is the routed layout from the final stage.
+
+Gate-level checks on the final netlist
+--------------------------------------
+
+``make scan-shift`` and ``make reset-x`` on route-15's final.v (Icarus Verilog, one thread
+each) both pass::
+
+    scan_shift: shift mode, 8 chains, 8415 flops, 3220 cycles at 40 ns with 1052 to flush, spi_cs_n 1
+    scan_shift: chain 4 to disp_rgb[4]: 1052 flops, 8 falling edge, 0 unclocked, 0 out of shift, stages expected 1051 measured 1051, 1117 bits compared, 0 mismatches, 0 unknown (0 while flushing), ok
+    scan_shift: PASS
+    reset_x: rst_n released at 617.59 ns after 64 core cycles
+    reset_x: PASS
+
+The shift simulation took 602 s and the reset simulation 100 s.

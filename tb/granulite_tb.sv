@@ -123,10 +123,12 @@ module granulite_tb;
   // The functional constraints drop the removal check of the core reset at the flash flops,
   // because the flash clock stays stopped until a flash request follows the release. No
   // flash_sck edge may come within 16 core cycles of the end of a pad or core soft reset.
-  longint core_reset_cycle = 0;
+  // Edges before the first reset and while rst_n is low are left out, because a gate-level
+  // start state can toggle flash_sck then.
+  longint core_reset_cycle = -1000;
 
   always @(posedge flash_sck)
-    if (!test_mode && core_cycles - core_reset_cycle < 16)
+    if (!test_mode && rst_n === 1'b1 && core_cycles - core_reset_cycle < 16)
       fail($sformatf("flash_sck rose %0d core cycles after a core reset", core_cycles - core_reset_cycle));
 
   // Host chip select against spi_sck
