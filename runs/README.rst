@@ -129,12 +129,13 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - not ended
      - 1,307,429
    * - route-15
-     - line buffer at the east end of the band (558d489), through detailed routing
-     - -6.562 (after global routing; -0.318 after the trees)
+     - line buffer at the east end of the band (558d489), routed, filled and sealed GDS,
+       sign-off run
+     - -12.689 (sign-off, extracted; -6.562 after global routing, -0.318 after the trees)
      - -831.9
      - +0.042 slow, -0.037 fast (after the trees)
      - 656 edges
-     - see route-15.rst
+     - 455 router violations, 280 antenna nets
      - 1,292,005
 
 floorplan-1

@@ -100,3 +100,74 @@ each) both pass::
     reset_x: PASS
 
 The shift simulation took 602 s and the reset simulation 100 s.
+
+Sign-off run
+------------
+
+The sign-off command was run on route-15's databases from a checkout of commit f937dcf,
+whose constraints no longer drop the hold and removal checks on spi_cs_n (route-15 was
+built with that exception). It ran in two parts, because the GDS was still being filled
+when the first part started: every check but drc and lvs (``--only ... -j 8``, out folder
+full_a), then drc and lvs on the GDS (full_b). The first part ended::
+
+    SIGNOFF FAIL granulite (not signed off): 17 passed; failed: gatesim, rtl, grid, routing,
+    antenna, power, ir, slack, clocks, electrical, record; not applicable: frozen, rebuilt,
+    levels, faults; not run: drc, lvs
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - lock, design, size, structure, placement, equiv, crossings, bench, parasitics,
+       corners, coverage, macros, exceptions, constrained, sdc, mutants, goals
+     - pass
+     - crossings 22 of 22, mutants 26 of 30 and 17 of 20, equiv 6 of 6 (scan_en = 0)
+   * - slack
+     - fail, 41 of 60 items
+     - setup -12.689 ns (func, slow; 1,233 of 19,234 endpoints), hold -1.067 ns into
+       tile-store bank registers, removal -0.445 ns from spi_cs_n, shift setup -0.329 ns
+       on scan_en and -2.163 ns on flash_cs_n
+   * - electrical
+     - fail, 1 of 28 items
+     - slew up to 7.139 ns, 774.6 fF on the tile-store bank enables, one clock buffer at
+       fanout 16
+   * - clocks
+     - fail, 21 of 27 items
+     - clock slew 1,577 ps at 133 bank register clock pins, clk_scan port skew 2.847 ns
+   * - routing
+     - fail, 2 of 10 items
+     - the router's violations over render buffer 1, 23 supply shorts, 38 pad nets on
+       TopMetal2
+   * - antenna
+     - fail
+     - 280 nets, ratio up to 267.9 against 200
+   * - grid
+     - fail, 9 of 15 items
+     - no block pin and no power.sources for VDD, VSS and the ring supplies
+   * - power, ir
+     - fail, error
+     - the workload runs pclk_in at 20 ns against the 100 ns of func
+   * - gatesim
+     - fail, 0 of 22 items
+     - each run stopped on one error, a flash_sck edge at time 0 from a random start
+   * - rtl
+     - fail, 3 of 6 items
+     - 3,847 of 8,009 registers' next states, two flash_io outputs and 192 macro inputs
+       differ from the RTL, compared with scan_en = 0
+   * - record
+     - error
+     - runs/signoff.csv has no row yet (a run with --record)
+
+The setup miss grew from -6.56 ns on global-route parasitics to -12.689 ns extracted, on the
+same line encoder paths. The hold misses into the tile-store bank registers, which were met
+on placement parasitics after the tree, come from the routed clock: 133 of their clock
+pins see 1.58 ns slews. The rtl miss is not diagnosed. The equivalence of the final netlist
+to the synthesized one passed, and each gate-level bench run failed only on the time-0
+flash clock check, but the rtl check compares the netlist with the RTL directly, and the
+168 clock gates inferred in synthesis are one difference between the two that was not
+ruled out. The gatesim failure is the bench's: its flash clock check counted an edge from
+the random start state before the first reset. The bench now leaves out edges before the
+first reset and while rst_n is low, and was seen to fail again with its window widened to
+100,000 cycles. gatesim was not run again.

@@ -17,7 +17,7 @@ Closed:
 - Clock trees are built for clk_core (flops, every macro clock and BIST clock pin, 170 clock gates), clk_spi, clk_pix and clk_flash, with the macro pins hung on the register tree's leaves at a fanout of at most 8. Timing after the tree is repaired one corner a session, because with both corners loaded the divided and forwarded clocks took the wrong corner's latency (runs/route-14.rst).
 - After the trees, slow-corner setup is within the goal (WNS -0.318 ns against -0.49 ns), and hold is met at the slow corner and in shift at the fast corner (runs/route-15.rst).
 - The chip is routed on Metal2 to Metal5, filled and sealed, and streamed to GDS from committed files (`make gds`).
-- On the final netlist the four-state reset simulation passes (`make reset-x`): no control output is unknown after reset.
+- On the final netlist of route-15 the four-state reset simulation passes (`make reset-x`: no control output is unknown after reset), and so does the shift through all eight chains (`make scan-shift`: 8,415 flops, no mismatch and no unknown bit).
 - CI runs the flow through global placement with the mode checks, `signoff run --early` and the floorplan check (`make ci-flow`); on f937dcf it passed in 1,113 s.
 
 Open:
@@ -25,7 +25,8 @@ Open:
 - Timing on routed parasitics: slow WNS on global-route parasitics is -6.56 ns, because the placer put line encoder cells on both sides of render buffer 1 and their nets go round the macro. The sign-off figures are in runs/route-15.rst.
 - Fast hold after the trees: -0.037 ns left on one path into a tile-store bank register.
 - Utilization: the cells fill 60.7% of the rows at global placement and 70.1% after the clock trees and hold repair, against 53%. The miss is listed in signoff/pending.
-- The sign-off run in every mode and its misses: see runs/route-15.rst and signoff/pending.
+- Sign-off on route-15 (every check, in func, shift and mbist at the slow, typical and fast corners): 17 checks pass, among them crossings, equiv, coverage, mutants, sdc and constrained. slack, electrical, clocks, routing, antenna, grid, power, ir, gatesim, rtl and record fail; each is a row in signoff/pending with its figure, and runs/route-15.rst gives the detail. The worst are setup -12.689 ns at the slow corner on extracted parasitics and hold -1.067 ns into the tile-store bank registers. The power and ir checks need the workload's pixel clock period and the grid's supply sources in the configuration.
+- The grid's current density against the technology LEF's DC limits is not checked: no script for it has been run, and the ir check that writes its input did not run.
 - The bench's 11 runs take 56 to 72 s of simulation on a loaded machine, against 40 s.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
 - `RENDER_PIXELS` is not a working parameter: only the line decoder takes a pixel count, so the sizing at one and two pixels a cycle has not been taken.
@@ -49,7 +50,9 @@ Open:
 | coverage | 90% of lines and branches | passed, 3 of 3 items | CI, commit f937dcf |
 | cells | about 32,000 (estimate); size check at most 1.5 times the planned count | 78,064 placed cells (size check passed) | route-15, commit 558d489 |
 | scan chains | 8, balanced within 2% | 8 chains of 1,051 to 1,052 flops | route-15, commit 558d489 |
-| static IR drop | 3% per rail | see runs/route-15.rst | route-15 |
+| static IR drop | 3% per rail | not measured: the ir check could not run | route-15, commit 558d489 |
+| slack after routing, every mode and corner | not negative | setup -12.689 ns, hold -1.067 ns, removal -0.445 ns | sign-off on route-15 |
+| gate-level scan shift and reset | pass | both pass on the final netlist | route-15, commit 558d489 |
 
 ## Tools
 
