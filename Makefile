@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest clean
 
 all: gds
 
@@ -47,6 +47,41 @@ scan-shift:
 
 reset-x:
 	bash scripts/reset_x.sh $(NETLIST)
+
+# supply current density against the technology LEF, from the ir check's current tables
+IR_DIR ?= build/signoff/full/ir
+SUPPLY_DEF ?= $(FLOW_DIR)/final.def
+TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CURRENT_CHECK := python3 scripts/check_current.py --lef $(TECH_LEF)
+CURRENT_CASES := tests/cases/current
+CURRENT_LOGS := build/current_density
+
+current-density:
+	$(CURRENT_CHECK) --def $(SUPPLY_DEF) $(IR_DIR)
+
+# The cases in tests/cases/current are written by hand for this target, not by the model.
+# The good case must pass too, so that a check that fails on everything is caught.
+current-density-selftest:
+	@mkdir -p $(CURRENT_LOGS)
+	@echo "current-density-selftest: good case, expecting a pass"
+	@$(CURRENT_CHECK) --def $(CURRENT_CASES)/grid.def $(CURRENT_CASES)/good > $(CURRENT_LOGS)/good.log 2>&1 || \
+		{ cat $(CURRENT_LOGS)/good.log; echo "current-density-selftest: FAIL, the good case did not pass"; exit 1; }
+	@tail -1 $(CURRENT_LOGS)/good.log
+	@echo "current-density-selftest: Metal1 segment over its limit, expecting exit 1"
+	@$(CURRENT_CHECK) --def $(CURRENT_CASES)/grid.def $(CURRENT_CASES)/over > $(CURRENT_LOGS)/over.log 2>&1; \
+		status=$$?; tail -1 $(CURRENT_LOGS)/over.log; \
+		[ $$status -eq 1 ] && grep -q "FAIL: 1 of 4 segments and vias over the limit, worst ratio 1.1364 on VDD Metal1" $(CURRENT_LOGS)/over.log || \
+		{ cat $(CURRENT_LOGS)/over.log; echo "current-density-selftest: FAIL, the over case gave exit $$status"; exit 1; }
+	@echo "current-density-selftest: malformed line, expecting exit 2"
+	@$(CURRENT_CHECK) --def $(CURRENT_CASES)/grid.def $(CURRENT_CASES)/malformed > $(CURRENT_LOGS)/malformed.log 2>&1; \
+		status=$$?; tail -2 $(CURRENT_LOGS)/malformed.log; \
+		[ $$status -eq 2 ] && grep -q "VSS.current.csv:4: 6 fields against 7" $(CURRENT_LOGS)/malformed.log || \
+		{ cat $(CURRENT_LOGS)/malformed.log; echo "current-density-selftest: FAIL, the malformed case gave exit $$status"; exit 1; }
+	@echo "current-density-selftest: missing folder, expecting exit 2"
+	@$(CURRENT_CHECK) --def $(CURRENT_CASES)/grid.def $(CURRENT_CASES)/none > $(CURRENT_LOGS)/none.log 2>&1; \
+		status=$$?; tail -2 $(CURRENT_LOGS)/none.log; \
+		[ $$status -eq 2 ] || { cat $(CURRENT_LOGS)/none.log; echo "current-density-selftest: FAIL, the missing folder gave exit $$status"; exit 1; }
+	@echo "current-density-selftest: passed"
 
 clean:
 	rm -rf build/flow build/signoff

@@ -207,3 +207,43 @@ flash_cs_n NETLIST``. It ties high the reset pin of the flop that drives
 flash_cs_n in a copy of the netlist. That flop is clocked by the flash clock,
 which stays gated after reset, so flash_cs_n stays unknown in every sample and
 the check fails.
+
+Supply current density
+======================
+
+The ir check of signoff finds the static drop on VDD and VSS and writes, for
+each supply net, a table of the current through every resistor of its grid
+model, but it does not judge current density. scripts/check_current.py does,
+from the top of the repository:
+
+.. code-block:: sh
+
+   make current-density IR_DIR=build/signoff/full/ir SUPPLY_DEF=build/flow/final.def
+   make current-density-selftest
+
+Each row of a table gives the layer and place of both ends and the current in
+amperes. A row with both ends on one layer is a wire segment, and its width is
+the narrow side of the widest supply wire in the DEF that holds both ends. A
+segment that no supply wire holds runs through metal that the DEF does not
+give, such as cell and macro pins; it is judged at the layer's minimum width
+and counted in the column "off wire". A row between two layers is a via on the
+cut layer between them, and is taken as one cut, which can only overstate the
+current per cut. The DEF must be the one of the database that the ir check
+read.
+
+The limits are the DCCURRENTDENSITY AVERAGE values of the kit's technology LEF:
+1 mA per um of width on Metal1, 2 on Metal2 to Metal5, 15 on TopMetal1 and 16
+on TopMetal2, and 0.4 mA per cut on Via1 to Via4, 1.4 on TopVia1 and 10 on
+TopVia2. Cont has no value, and a row on it fails.
+
+The script prints, for each net and layer, the rows read, those off the supply
+wires, the worst density and its place, its ratio to the limit and the number of
+rows over the limit, and ends with a PASS or FAIL line. It exits 1 when a row is
+over its limit, and 2 when the check cannot run: a missing folder, DEF or
+column, no table, an unknown layer, a line that does not parse, or DEF wiring
+that it does not read.
+
+The self-test runs the script on the hand-written tables and DEF in
+tests/cases/current. The good tables must pass, a Metal1 segment at 1.14 times
+its limit must give exit 1, and a row with a missing field and a missing folder
+must each give exit 2.

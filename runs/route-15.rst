@@ -171,3 +171,69 @@ ruled out. The gatesim failure is the bench's: its flash clock check counted an 
 the random start state before the first reset. The bench now leaves out edges before the
 first reset and while rst_n is low, and was seen to fail again with its window widened to
 100,000 cycles. gatesim was not run again.
+
+Power, static drop and current density
+--------------------------------------
+
+The power and ir checks of the full run stopped on the workload's pixel clock (20 ns,
+against the 100 ns of func) and on a grid with no feed points. The configuration now
+passes the bench +fast_pixel_ns=100 for the workload, and feeds VDD and VSS on the core ring
+opposite each core supply pad (TopMetal2 on the north edge, TopMetal1 on the west). With
+the same settings in a configuration of its own, ``signoff run --only ir -j 4`` on
+route-15's final database passed: 38.1 mW, static drop 0.31% on VDD and 0.25% on VSS,
+against 3%.
+
+``make current-density`` (scripts/check_current.py) then read that run's current tables
+and route-15's final.def against the DCCURRENTDENSITY limits of the technology LEF::
+
+    PASS: 848805 segments and vias within the limit, worst ratio 0.4954 on VSS Metal1 at (1769.655, 1134.000)
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limit
+     - VDD worst ratio
+     - VSS worst ratio
+   * - Metal1
+     - 1 mA/um
+     - 0.292
+     - 0.495
+   * - Via1 to Via3
+     - 0.4 mA a cut
+     - 0.156
+     - 0.147
+   * - Metal4
+     - 2 mA/um
+     - 0.322
+     - 0.429
+   * - Via4
+     - 0.4 mA a cut
+     - 0.244
+     - 0.252
+   * - Metal5
+     - 2 mA/um
+     - 0.027
+     - 0.028
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.184
+     - 0.159
+   * - TopMetal1
+     - 15 mA/um
+     - 0.031
+     - 0.033
+   * - TopVia2
+     - 10 mA a cut
+     - 0.119
+     - 0.143
+   * - TopMetal2
+     - 16 mA/um
+     - 0.021
+     - 0.026
+
+The tables give no width or cut count. A wire's width is taken from the DEF's supply wire
+that holds both ends, a segment on no supply wire (cell and macro pin metal, every Metal4
+row) is judged at the layer's minimum width, and a via row counts as one cut, so each
+figure can only overstate the density. The script was seen to fail on a hand-written
+segment at 1.14 times its limit and on a malformed row (``make current-density-selftest``).

@@ -187,3 +187,11 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "In test mode every domain reset comes straight from rst_n, which the tester moves only while clk_scan is stopped"
+
+# power and static drop
+# The workload runs the pixel clock at the 100 ns of func. The grid is fed on the core ring
+# opposite each core supply pad: two pairs on the west edge and three on the north.
+[power]
+workload = "test=workload,case=workload +fast_pixel_ns=100"
+sources.VDD = [["TopMetal2", 945.0, 2629.3], ["TopMetal2", 1614.0, 2629.3], ["TopMetal2", 2282.0, 2629.3], ["TopMetal1", 350.24, 945.0], ["TopMetal1", 350.24, 1948.0]]
+sources.VSS = [["TopMetal2", 1112.0, 2614.3], ["TopMetal2", 1781.0, 2614.3], ["TopMetal2", 2449.0, 2614.3], ["TopMetal1", 365.24, 1112.0], ["TopMetal1", 365.24, 2115.0]]
