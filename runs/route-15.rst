@@ -163,7 +163,9 @@ full_a), then drc and lvs on the GDS (full_b). The first part ended::
 The setup miss grew from -6.56 ns on global-route parasitics to -12.689 ns extracted, on the
 same line encoder paths. The hold misses into the tile-store bank registers, which were met
 on placement parasitics after the tree, come from the routed clock: 133 of their clock
-pins see 1.58 ns slews. The rtl miss is not diagnosed. The equivalence of the final netlist
+pins see 1.58 ns slews. The drc and lvs part on the GDS (full_b) gave lvs 25 of 26 items, the one failure a short
+of VDD, VSS and a clock net from the router's supply shorts. drc had not finished after
+more than an hour, when the session ended, and has no result. The rtl miss is not diagnosed. The equivalence of the final netlist
 to the synthesized one passed, and each gate-level bench run failed only on the time-0
 flash clock check, but the rtl check compares the netlist with the RTL directly, and the
 168 clock gates inferred in synthesis are one difference between the two that was not
@@ -179,11 +181,12 @@ The power and ir checks of the full run stopped on the workload's pixel clock (2
 against the 100 ns of func) and on a grid with no feed points. The configuration now
 passes the bench +fast_pixel_ns=100 for the workload, and feeds VDD and VSS on the core ring
 opposite each core supply pad (TopMetal2 on the north edge, TopMetal1 on the west). With
-the same settings in a configuration of its own, ``signoff run --only ir -j 4`` on
-route-15's final database passed: 38.1 mW, static drop 0.31% on VDD and 0.25% on VSS,
-against 3%.
+it, ``signoff run --only grid,power,ir -j 4`` on route-15's final database gives power
+40.34 mW (typical corner, clock 17.69 mW), static drop 0.306% on VDD and 0.255% on VSS
+against 3%, and grid 11 of 15 items, the four pad ring supplies still without a feed.
 
-``make current-density`` (scripts/check_current.py) then read that run's current tables
+``make current-density`` (scripts/check_current.py) read the current tables of an earlier
+ir run with the same feed points (38.1 mW)
 and route-15's final.def against the DCCURRENTDENSITY limits of the technology LEF::
 
     PASS: 848805 segments and vias within the limit, worst ratio 0.4954 on VSS Metal1 at (1769.655, 1134.000)

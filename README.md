@@ -25,8 +25,9 @@ Open:
 - Timing on routed parasitics: slow WNS on global-route parasitics is -6.56 ns, because the placer put line encoder cells on both sides of render buffer 1 and their nets go round the macro. The sign-off figures are in runs/route-15.rst.
 - Fast hold after the trees: -0.037 ns left on one path into a tile-store bank register.
 - Utilization: the cells fill 60.7% of the rows at global placement and 70.1% after the clock trees and hold repair, against 53%. The miss is listed in signoff/pending.
-- Sign-off on route-15 (every check, in func, shift and mbist at the slow, typical and fast corners): 17 checks pass, among them crossings, equiv, coverage, mutants, sdc and constrained. slack, electrical, clocks, routing, antenna, grid, power, ir, gatesim, rtl and record fail; each is a row in signoff/pending with its figure, and runs/route-15.rst gives the detail. The worst are setup -12.689 ns at the slow corner on extracted parasitics and hold -1.067 ns into the tile-store bank registers. The power and ir checks failed for want of the workload's pixel clock period and the grid's feed points, which the configuration now gives.
-- Static drop and current density: in a run of the ir check alone, with the workload's pixel clock and the grid's feed points that the configuration now gives, the drop was 0.31% on VDD and 0.25% on VSS at 38.1 mW, and `make current-density` found every grid segment and via within the technology LEF's DC limits (worst 0.495 of the limit). The full sign-off run has not been repeated with these settings (runs/route-15.rst).
+- Sign-off on route-15 (every check, in func, shift and mbist at the slow, typical and fast corners): 17 checks pass, among them crossings, equiv, coverage, mutants, sdc and constrained. slack, electrical, clocks, routing, antenna, grid, power, ir, gatesim, rtl and record fail, and lvs fails on one short; each open miss is a row in signoff/pending with its figure, and runs/route-15.rst gives the detail. The worst are setup -12.689 ns at the slow corner on extracted parasitics and hold -1.067 ns into the tile-store bank registers. The power and ir checks failed for want of the workload's pixel clock period and the grid's feed points, which the configuration now gives.
+- Static drop and current density: with the workload's pixel clock and the grid's feed points that the configuration now gives, power and ir pass on route-15 (40.34 mW, drop 0.306% on VDD and 0.255% on VSS), and `make current-density` finds every grid segment and via within the technology LEF's DC limits (worst 0.495 of the limit). The full sign-off run has not been repeated with these settings (runs/route-15.rst).
+- DRC on the GDS did not finish within the session and has no result. LVS passes 25 of 26 items; the failure is a supply short from the routing violations.
 - The bench's 11 runs take 56 to 72 s of simulation on a loaded machine, against 40 s.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
 - `RENDER_PIXELS` is not a working parameter: only the line decoder takes a pixel count, so the sizing at one and two pixels a cycle has not been taken.
@@ -50,7 +51,7 @@ Open:
 | coverage | 90% of lines and branches | passed, 3 of 3 items | CI, commit f937dcf |
 | cells | about 32,000 (estimate); size check at most 1.5 times the planned count | 78,064 placed cells (size check passed) | route-15, commit 558d489 |
 | scan chains | 8, balanced within 2% | 8 chains of 1,051 to 1,052 flops | route-15, commit 558d489 |
-| static IR drop | 3% per rail | 0.31% VDD, 0.25% VSS (ir check alone) | route-15, commit 558d489 |
+| static IR drop | 3% per rail | 0.306% VDD, 0.255% VSS | route-15, commit 558d489 |
 | grid current density | technology LEF DC limits | worst 0.495 of the limit | route-15, commit 558d489 |
 | slack after routing, every mode and corner | not negative | setup -12.689 ns, hold -1.067 ns, removal -0.445 ns | sign-off on route-15 |
 | gate-level scan shift and reset | pass | both pass on the final netlist | route-15, commit 558d489 |
