@@ -20,6 +20,95 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Give a clock gate one copy for each group of its registers that lies more than 150 um from
+# the others, since such groups sit in different bank channels with a bank between them.
+# One gate for both let the tree builder hang bank channels E1 and E2 on one 0.8 pF leaf
+# net that went round bank 6, with 1.58 ns of clock slew at 133 bank registers and hold
+# misses into them (run route-15). A copy has the same clock, enable and test enable.
+proc split_clock_gates {block reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {round($reach * $dbu)}]
+    set copies 0
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ne "sg13g2_slgcp_1"} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            lappend sinks $iterm
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set count [llength $sinks]
+        if {$count < 2} continue
+        # single-linkage groups by union-find
+        set parent {}
+        for {set i 0} {$i < $count} {incr i} { lappend parent $i }
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $points $i] xi yi
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $points $j] xj yj
+                if {abs($xi - $xj) + abs($yi - $yj) > $limit} continue
+                set a $i
+                while {[lindex $parent $a] != $a} { set a [lindex $parent $a] }
+                set b $j
+                while {[lindex $parent $b] != $b} { set b [lindex $parent $b] }
+                if {$a != $b} { lset parent $b $a }
+            }
+        }
+        set groups [dict create]
+        for {set i 0} {$i < $count} {incr i} {
+            set a $i
+            while {[lindex $parent $a] != $a} { set a [lindex $parent $a] }
+            dict lappend groups $a $i
+        }
+        if {[dict size $groups] < 2} continue
+        incr split
+        # the original gate keeps the largest group
+        set order [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
+            [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]]
+        set index 0
+        foreach entry [lrange $order 1 end] {
+            incr index
+            set members [lindex $entry 1]
+            set x 0
+            set y 0
+            foreach i $members {
+                lassign [lindex $points $i] px py
+                incr x $px
+                incr y $py
+            }
+            set name "[$inst getName]_copy$index"
+            set copy [odb::dbInst_create $block $master $name]
+            set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+            $copy_net setSigType [$net getSigType]
+            foreach pin {CLK GATE SCE} {
+                set source [[$inst findITerm $pin] getNet]
+                if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            foreach i $members {
+                set iterm [lindex $sinks $i]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    puts "cts: $split clock gates with registers apart, $copies copies added"
+    return $copies
+}
+if {[split_clock_gates $block 150.0] > 0} {
+    global_connect
+    detailed_placement
+}
+
 # Take the macro clock pins off their nets and remember which flops shared each net, because
 # the tree builder gives macros a tree of their own and the plan hangs them on the register tree.
 set macro_pins {}

@@ -19,19 +19,33 @@ detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
     -droute_end_iter 10 -verbose 1
 puts "detail_route: took [expr {[clock seconds] - $start}] s"
 
-# count violations
-set violations 0
-if {[file exists $flow_dir/detail_route_drc.rpt]} {
-    set report [open $flow_dir/detail_route_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-        if {[string match "violation type:*" $line]} { incr violations }
+# count the violations in the router's report
+proc count_violations {report_file} {
+    set violations 0
+    if {[file exists $report_file]} {
+        set report [open $report_file]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type:*" $line]} { incr violations }
+        }
+        close $report
     }
-    close $report
+    return $violations
 }
-puts "detail_route: $violations violations left"
+puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left"
 
-# antenna check on the routed wires
-check_antennas -report_file $flow_dir/detail_route_antenna.rpt
+# One round of antenna repair on the routed wires, then route the changed nets again.
+set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna_first.rpt]
+puts "detail_route: $antenna_nets nets over the antenna ratio after routing"
+if {$antenna_nets > 0} {
+    set start [clock seconds]
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
+        -droute_end_iter 10 -verbose 1
+    puts "detail_route: antenna round took [expr {[clock seconds] - $start}] s"
+    puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left after the antenna round"
+}
+set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
+puts "detail_route: $antenna_nets nets over the antenna ratio at the end"
 
 global_connect
 write_db $flow_dir/detail_route.odb

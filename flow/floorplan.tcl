@@ -187,26 +187,31 @@ foreach entry $banks {
 # at the east edge, over bank 7, and not over the spine, because over a macro only Metal5 runs
 # and it is horizontal. Over the spine it left most of the global router's 2,938 overflows on
 # wires from the spine up to the render channel, and at the east edge 656 remained.
+# The upper row stands on the core's top margin, so that the height a core above 2,100 um
+# adds goes into the render channel. With the row on the render channel's least height, the
+# placer filled the strip north of it with line encoder cells whose nets had to go round
+# render buffer 1 to reach the channel, at -6.6 ns after global routing (run route-15).
 lassign [size_of $two_port] buffer_width buffer_height
 lassign [size_of $display_list] list_width list_height
 set lower_row [expr {$stack_top + 2 * $macro_margin}]
-set upper_row [expr {$lower_row + $buffer_height + $render_channel}]
+set list_row [expr {$core_side - $macro_margin - $list_height}]
+set buffer_row [expr {$core_side - $macro_margin - $buffer_height}]
+if {$list_row - ($lower_row + $buffer_height) < $render_channel} {
+    fail floorplan "the render channel is [expr {$list_row - $lower_row - $buffer_height}] um, less than $render_channel um"
+}
 foreach entry $render_buffers {
     lassign $entry index inst
     if {$index == 0} {
         place_at $inst 50.0 $lower_row MX
     } else {
-        place_at $inst 850.0 $upper_row R0
+        place_at $inst 850.0 $buffer_row R0
     }
 }
 place_at [lindex $line_buffers 0] [expr {$core_side - $macro_margin - $buffer_width}] $lower_row MX
-place_at [lindex $list_macros 0] $macro_margin $upper_row R0
+place_at [lindex $list_macros 0] $macro_margin $list_row R0
 
 # check the band against the core and the keep-out
 set keep_low [expr {$core_side - $keepout_side}]
-if {$upper_row + $list_height > $core_side - $macro_margin} {
-    fail floorplan "the upper band ends at [expr {$upper_row + $list_height}] um, beyond the core"
-}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]

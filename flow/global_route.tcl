@@ -85,11 +85,33 @@ puts "global_route: took [expr {[clock seconds] - $start}] s"
 # timing on routed estimates
 estimate_parasitics -global_routing
 report_corner global_route "after global routing" slow
+write_corner_reports global_route_first slow
+
+# Repair slew, capacitance and setup on the global routes, and route again the nets that the
+# repair and the legalizer changed. Hold was repaired one corner a session after the tree.
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_repair_passes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+puts "global_route: repair took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_corner global_route "after repair on global routes" slow
 write_corner_reports global_route slow
 
-# Leave antenna repair and hold repair to later rounds on the routed database. On a congested
-# first pass one round of repair_antennas (325 violations, 409 diodes) rerouted 2,365 nets for
-# more than ten minutes without finishing. Hold was repaired at the fast corner after the tree.
+# Antenna repair on the global routes, because route-15 ended with 280 nets over the ratio
+# without it. A first pass on a congested route (2,938 overflows) rerouted 2,365 nets for
+# more than ten minutes without finishing.
+set start [clock seconds]
+repair_antennas -iterations 3 -ratio_margin 10
+puts "global_route: antenna repair took [expr {[clock seconds] - $start}] s"
+if {[catch {check_placement -verbose -report_file_name $flow_dir/global_route_check.rpt} message]} {
+    fail global_route "check_placement after repair: $message"
+}
 
 global_connect
 check_supplies global_route 1
