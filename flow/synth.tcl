@@ -29,7 +29,36 @@ setattr -set keep 1 {t:sg13g2_IOPad*}
 
 # Optimise each module on its own and flatten only after mapping. ABC on the flat chip ran
 # for more than half an hour, while module by module it takes minutes.
-synth -top granulite_chip -noabc
+# These are the steps of Yosys's synth command with three changes, so that every register of
+# the RTL keeps its name and its bits in the netlist: no state machine is encoded again, the
+# optimiser merges no two registers (-keepdc, since no register has an initial value), and
+# register arrays become one register per word and bit right after the arithmetic is
+# extracted. With synth's own steps the tile store's per-bank address, write and enable
+# copies became one register for all eight banks, state machines took new codes, and the
+# line codec's word arrays were joined into wider words, which left 536 registers of the RTL
+# without a partner in the netlist (run route-15).
+yosys proc -norom
+yosys check
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff -keepdc
+yosys opt -keepdc
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+yosys memory_collect
+yosys memory_map
+yosys opt_clean
+yosys opt -fast -full -keepdc
+yosys opt -full -keepdc
+yosys techmap
+yosys opt -fast -keepdc
+yosys hierarchy -check
+yosys check
 opt_clean -purge
 
 # Gate the clocks of registers that share an enable, because the kit has no enable flop and
