@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Rows A1 to A7 record the hazards of the area reductions of the codec and the control units and of the clock gates, each worked through on the case named and covered by the runs listed, and A8 a floorplan fault found in global routing. These changes have not had a review by anyone outside the work. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
+The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Rows A1 to A7 record the hazards of the area reductions of the codec and the control units and of the clock gates, each worked through on the case named and covered by the runs listed, A8 and A9 floorplan faults found in global routing, A10 a clock tree fault found by the sign-off clock checks, and A11 a synthesis fault found by the sign-off RTL comparison. These changes have not had a review by anyone outside the work. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -32,3 +32,6 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "A6", "The tile store frees the old chain by walking it after the commit, so a commit could free a chain that the next tile's walk or the scanout still reads", "High", "A commit waits while the previous chain is still being freed, the walk reads at the lowest arbiter priority and frees a chunk only after its link is read. Not covered by the tile-protocol model, which frees the chain at the commit", "workload, pool, batches"
    "A7", "Clock gates inferred in synthesis would stop the flops behind them in shift", "High", "Their test enables are joined to scan_en at the floorplan and the floorplan check counts them", "Floorplan check (scan enables), scan shift simulation"
    "A8", "The plan puts the line buffer over the spine, so every wire from the spine to the render channel must pass a 57 um gap or cross the macro, where no vertical layer is free", "High", "At the 2,200 um core the line buffer sits at the east end of the band's lower row, over bank 7", "Global routing overflow, runs route-14 and route-15"
+   "A9", "At a 2,200 um core the band's upper row, placed on the render channel's least height, leaves a strip of rows north of render buffer 1 that the placer fills with line encoder cells, whose nets must go round the 703 um macro to reach the render channel", "High", "The upper row stands on the core's top margin, so the extra height goes into the render channel and no rows lie beyond it", "Global routing and timing, runs route-15 and route-16"
+   "A10", "Synthesis gives registers with one enable one clock gate, so a gate may clock registers in two bank channels with a bank between them, and the tree builder joins both on one leaf net that goes round the bank (1.58 ns clock slew, hold misses into the bank registers)", "High", "Before the tree, each clock gate gets a copy for each group of its registers more than 150 um from the rest", "Sign-off clocks and slack checks, runs route-15 and route-16"
+   "A11", "Synthesis merges equal registers (the tile store's per-bank copies), encodes state machines again and joins word arrays, so 536 registers of the RTL have no partner in the netlist and the RTL comparison cannot match them", "Medium", "Synthesis runs the steps of Yosys's synth command with no state machine encoding, no register merging and arrays mapped word by word", "Sign-off rtl check, run route-17"

@@ -639,8 +639,13 @@ Floorplan
 The die is square with a core of 2,200 um, the largest that the specification
 allows, because the cells need it. The table gives coordinates at a 2,100 um
 core. At 2,200 um the east column of banks moves 100 um east, which widens the
-spine, the extra 100 um of height lies along the north edge, and the keep-out
-grows to 440 um. No macro is rotated. A macro has all
+spine, the band's upper row stands on the core's top margin (display list at
+y 1,998.7, render buffer 1 at y 2,053.0, both ending at 2,190 um), so that the
+extra 100 um of height goes into the render channel, and the keep-out grows to
+440 um. With the upper row kept at the render channel's least height (110 um),
+a strip of rows 166 to 220 um tall stayed north of it, the placer filled it
+with line encoder cells, and their nets had to go round render buffer 1 to reach
+the render channel, at -6.6 ns after global routing (run route-15). No macro is rotated. A macro has all
 its pins on one long edge, so the macros face each other in pairs across
 channels (the lower one MX with pins up, the upper one R0 with pins down). Only
 Metal5 is free over a macro and it runs horizontally, so all vertical wiring

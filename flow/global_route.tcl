@@ -87,14 +87,12 @@ estimate_parasitics -global_routing
 report_corner global_route "after global routing" slow
 write_corner_reports global_route_first slow
 
-# Repair slew, capacitance and setup on the global routes, and route again the nets that the
-# repair and the legalizer changed. Hold was repaired one corner a session after the tree.
+# Repair setup on the global routes, and route again the nets that the repair and the
+# legalizer changed. Hold was repaired one corner a session after the tree. repair_design on
+# the global routes had not ended its first round over 74,894 nets after 17 minutes (run
+# route-16), so slew and capacitance keep the repair that placement gave them.
 set start [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_repair_passes
+repair_timing -setup -setup_margin 0.0 -repair_tns 20 -max_passes $setup_repair_passes
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
