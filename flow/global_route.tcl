@@ -85,21 +85,12 @@ puts "global_route: took [expr {[clock seconds] - $start}] s"
 # timing on routed estimates
 estimate_parasitics -global_routing
 report_corner global_route "after global routing" slow
-write_corner_reports global_route_first slow
-
-# Repair setup on the global routes, and route again the nets that the repair and the
-# legalizer changed. Hold was repaired one corner a session after the tree. repair_design on
-# the global routes had not ended its first round over 74,894 nets after 17 minutes (run
-# route-16), so slew and capacitance keep the repair that placement gave them.
-set start [clock seconds]
-repair_timing -setup -setup_margin 0.0 -repair_tns 20 -max_passes $setup_repair_passes
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-puts "global_route: repair took [expr {[clock seconds] - $start}] s"
-estimate_parasitics -global_routing
-report_corner global_route "after repair on global routes" slow
 write_corner_reports global_route slow
+
+# No repair on the global routes. repair_design had not ended its first round over 74,894
+# nets after 17 minutes, and repair_timing took about 25 minutes for 86 of 432 failing
+# endpoints, after which the incremental route stopped on GRT-0232 (run route-17). Setup
+# was repaired on placement estimates after the tree, and hold one corner a session.
 
 # Antenna repair on the global routes, because route-15 ended with 280 nets over the ratio
 # without it. A first pass on a congested route (2,938 overflows) rerouted 2,365 nets for
