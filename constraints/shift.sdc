@@ -29,15 +29,21 @@ set_output_delay -clock clk_scan -max 10.0 $scan_outputs
 set_output_delay -clock clk_scan -min 0.0 $scan_outputs
 
 # other ports
-# Give the other ports the scan budget, because the tester holds spi_cs_n low and strobes every
-# output at the same time as the chain outputs. spi_io and flash_io keep an output delay although
-# test_mode holds their pad enables low, so that every output has one in every mode.
+# The tester holds spi_cs_n low and drives it with the chain inputs. It masks every output but
+# the chain outputs during shift, so those need only settle by the end of the scan cycle: an
+# output delay of 0. flash_cs_n, flash_sck and disp_pclk leave falling-edge flops or the
+# falling clock in test mode, and against a 10 ns strobe they missed by up to 2.2 ns (run
+# route-15). spi_io and flash_io keep an output delay although test_mode holds their pad
+# enables low, so that every output has one in every mode.
 set held_inputs [get_ports spi_cs_n]
-set other_outputs [get_ports {spi_io[*] flash_io[*] disp_rgb[8] disp_rgb[9] disp_rgb[10] disp_rgb[11] disp_rgb[12] disp_rgb[13] disp_rgb[14] disp_rgb[15] disp_hsync disp_vsync disp_de disp_pclk flash_sck flash_cs_n irq}]
+set disabled_outputs [get_ports {spi_io[*] flash_io[*]}]
+set masked_outputs [get_ports {disp_rgb[8] disp_rgb[9] disp_rgb[10] disp_rgb[11] disp_rgb[12] disp_rgb[13] disp_rgb[14] disp_rgb[15] disp_hsync disp_vsync disp_de disp_pclk flash_sck flash_cs_n irq}]
 set_input_delay -clock clk_scan -max 10.0 $held_inputs
 set_input_delay -clock clk_scan -min 0.0 $held_inputs
-set_output_delay -clock clk_scan -max 10.0 $other_outputs
-set_output_delay -clock clk_scan -min 0.0 $other_outputs
+set_output_delay -clock clk_scan -max 10.0 $disabled_outputs
+set_output_delay -clock clk_scan -min 0.0 $disabled_outputs
+set_output_delay -clock clk_scan -max 0.0 $masked_outputs
+set_output_delay -clock clk_scan -min 0.0 $masked_outputs
 
 # reset
 # Bound the reset to one scan cycle and drop its hold check, because in test mode it reaches

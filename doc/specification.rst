@@ -632,6 +632,13 @@ clk_flash, and the other falling-edge flops follow the head of chain 4, so no
 falling-edge flop is fed by a rising-edge one. Along a chain the flops follow placement in
 strips of 20 um, and scan_en reaches every scan enable through a buffer tree.
 The chains shift at 25 MHz with 10 ns input and output delay against clk_scan.
+The tester drives the chain inputs, scan_en and spi_cs_n 10 ns after the rising
+edge of clk_scan and strobes the chain outputs (disp_rgb[0] to disp_rgb[7]) 10 ns
+before it. It masks every other output during shift, so these need only be
+stable at the end of the scan cycle. flash_cs_n, flash_sck and disp_pclk leave
+falling-edge flops or the falling clock in test mode, half a scan cycle after
+the rising edge, and with a 10 ns strobe they missed by up to 2.2 ns at the slow
+corner (run route-15).
 
 Floorplan
 =========

@@ -50,14 +50,22 @@ name = ["u_pad_spi_io_*/pad", "u_pad_flash_*/pad", "u_pad_disp_*/pad", "u_pad_ir
 reason = "10 pF board load on the output pads, above their 2.1 pF limit and within their 15 pF tables"
 
 # scan shift
-# The tester drives the chain inputs and spi_cs_n and strobes every output 10 ns from clk_scan
-# (GRANULITE-TCR specification, section Scan). spi_io and flash_io carry the chain inputs, and
-# their output budget has no path behind it, because test_mode holds their pad enables low.
+# The tester drives the chain inputs, scan_en and spi_cs_n 10 ns from clk_scan and strobes the
+# chain outputs 10 ns before it (GRANULITE-TCR specification, section Scan). spi_io and flash_io
+# carry the chain inputs, and their output budget has no path behind it, because test_mode
+# holds their pad enables low.
 [[timing.port]]
-name = ["spi_cs_n", "spi_io*", "flash_io*", "scan_en", "disp_*", "flash_sck", "flash_cs_n", "irq"]
+name = ["spi_cs_n", "spi_io*", "flash_io*", "scan_en", "disp_rgb[0]", "disp_rgb[1]", "disp_rgb[2]", "disp_rgb[3]", "disp_rgb[4]", "disp_rgb[5]", "disp_rgb[6]", "disp_rgb[7]"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# The tester masks the other outputs during shift, so they need only settle by the end of the
+# scan cycle (same section).
+[[timing.port]]
+name = ["disp_rgb[8]", "disp_rgb[9]", "disp_rgb[10]", "disp_rgb[11]", "disp_rgb[12]", "disp_rgb[13]", "disp_rgb[14]", "disp_rgb[15]", "disp_hsync", "disp_vsync", "disp_de", "disp_pclk", "flash_sck", "flash_cs_n", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 0.0]
 
 # display bus in memory BIST
 # The display is held in reset with disp_pclk stopped for the whole run, so its outputs keep
