@@ -33,19 +33,11 @@ proc count_violations {report_file} {
 }
 puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left"
 
-# One round of antenna repair on the routed wires, then route the changed nets again.
-set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna_first.rpt]
-puts "detail_route: $antenna_nets nets over the antenna ratio after routing"
-if {$antenna_nets > 0} {
-    set start [clock seconds]
-    repair_antennas -ratio_margin 10
-    detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
-        -droute_end_iter 10 -verbose 1
-    puts "detail_route: antenna round took [expr {[clock seconds] - $start}] s"
-    puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left after the antenna round"
-}
+# antenna check on the routed wires
+# Antenna repair is left out: its incremental reroute of the diodes' nets stalled on the
+# global routes of route-17 (see flow/global_route.tcl).
 set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
-puts "detail_route: $antenna_nets nets over the antenna ratio at the end"
+puts "detail_route: $antenna_nets nets over the antenna ratio"
 
 global_connect
 write_db $flow_dir/detail_route.odb

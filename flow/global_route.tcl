@@ -92,15 +92,11 @@ write_corner_reports global_route slow
 # endpoints, after which the incremental route stopped on GRT-0232 (run route-17). Setup
 # was repaired on placement estimates after the tree, and hold one corner a session.
 
-# Antenna repair on the global routes, because route-15 ended with 280 nets over the ratio
-# without it. A first pass on a congested route (2,938 overflows) rerouted 2,365 nets for
-# more than ten minutes without finishing.
-set start [clock seconds]
-repair_antennas -iterations 3 -ratio_margin 10
-puts "global_route: antenna repair took [expr {[clock seconds] - $start}] s"
-if {[catch {check_placement -verbose -report_file_name $flow_dir/global_route_check.rpt} message]} {
-    fail global_route "check_placement after repair: $message"
-}
+# No antenna repair on the global routes either. In route-17 repair_antennas found 257
+# violations, inserted 336 diodes, and its incremental reroute had not ended after 20
+# minutes; on a congested first pass (2,938 overflows) it had rerouted 2,365 nets for more
+# than ten minutes without finishing. The antenna check after detailed routing reports
+# what is left.
 
 global_connect
 check_supplies global_route 1
