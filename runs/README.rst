@@ -137,6 +137,15 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - 656 edges
      - 455 router violations, 280 antenna nets
      - 1,292,005
+   * - route-16
+     - upper row on the core's top margin, clock gate copies (609494c), global routing;
+       repair on the global routes stopped
+     - -2.016 (after global routing; -0.296 after the trees)
+     - -166.7
+     - +0.020 slow, +0.048 fast (after the trees)
+     - 250 edges
+     - not routed
+     - 1,297,321
 
 floorplan-1
 -----------
@@ -171,3 +180,5 @@ Records
 - route-14.rst: clock-tree timing one corner a session, and the line buffer's overflow
 - mutants-11.rst: the reset-release check and 26 of 30 caught
 - route-15.rst: the line buffer moved, detailed routing, GDS and the sign-off run
+- route-16.rst: the band's upper row on the core's top margin, clock gate copies, repair on
+  the global routes
