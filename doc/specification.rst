@@ -622,7 +622,7 @@ Scan
 
 Every flop is replaced by a scan flop before the power grid is built, and the
 flops are stitched after global placement into eight chains, balanced within 2%
-(the current netlist has 8,838 flops, 1,104 or 1,105 a chain). Chain k (0 to 3)
+(the netlist of run route-17 has 8,542 flops, 1,067 or 1,068 a chain). Chain k (0 to 3)
 starts at spi_io[k], chain 4+k starts at flash_io[k], and chain k ends at
 disp_rgb[k] on the display output register that drives that pad. The first flop
 of each chain is a register that captures its head pad in operation, so the

@@ -146,6 +146,15 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - 250 edges
      - not routed
      - 1,297,321
+   * - route-17
+     - synthesis keeping register names (c7d7717), routing scripts of cc58bf2; routed,
+       filled and sealed GDS, sign-off run without drc and lvs
+     - -4.342 (sign-off, extracted; -1.647 after global routing, -0.298 after the trees)
+     - -318.2
+     - -0.047 fast (sign-off); -0.155 slow after the trees
+     - 116 edges
+     - no router violation, 230 antenna nets
+     - 1,317,236
 
 floorplan-1
 -----------
@@ -182,3 +191,5 @@ Records
 - route-15.rst: the line buffer moved, detailed routing, GDS and the sign-off run
 - route-16.rst: the band's upper row on the core's top margin, clock gate copies, repair on
   the global routes
+- route-17.rst: synthesis that keeps register names, routing without violations, front-end
+  fill, and the sign-off run

@@ -196,6 +196,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "In test mode every domain reset comes straight from rst_n, which the tester moves only while clk_scan is stopped"
 
+# drc decks
+# The kit's extra rules are left out, as at a release of over 10,000 cells: on route-15 they
+# took 55 of the drc check's 81 minutes and found nothing.
+[decks]
+extra_rules = false
+
 # power and static drop
 # The workload runs the pixel clock at the 100 ns of func. The grid is fed on the core ring
 # opposite each core supply pad: two pairs on the west edge and three on the north.
