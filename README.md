@@ -33,7 +33,7 @@ Open:
 - Clocks: clock slew 178.6 ps against 150 ps at three display output register clock pins, clk_scan port skew 1.845 ns against 1.2 ns in shift.
 - rtl: 2 of 8,534 registers (the tile encoder's read_valid_q and read_word_q) and 18 render buffer address inputs are not matched to the RTL.
 - Routing: 38 pad nets run on TopMetal2 at the pads' own pins, above the Metal5 limit. Grid: the pad ring supplies have no feed points.
-- DRC and LVS on route-17's GDS were started but had not ended when these figures were written; drc runs without the kit's extra rules, as at a release, since on route-15 they took 55 of 81 minutes and found nothing. On route-15 drc failed on Activ and GatPoly density (now filled), on metal coverage of 800 um windows over the bank columns (M2Fil.h, M4Fil.h, M5Fil.h, not yet addressed) and on spacing at its router violations; lvs on route-15 passed 25 of 26 items.
+- DRC on route-17's GDS (without the kit's extra rules, as at a release; on route-15 they found nothing): 6 rules fail, AFil.c1 (288 markers) and GFil.d (7) where the new Activ and GatPoly fill meets Activ near the seal ring, and metal coverage of 800 um windows over the bank columns (M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h). LVS on route-17 passes (26 of 27 items; the one failure is its pending row, now removed).
 - Utilization: the cells fill 61.1% of the rows at the floorplan and 71.1% after the trees, against 53%.
 - The bench's 11 runs take 50 to 67 s of simulation, against 40 s.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
