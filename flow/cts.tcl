@@ -175,6 +175,53 @@ foreach entry $macro_pins {
 }
 puts "cts: $hung macro clock pins hung on register leaves"
 
+# Split the loads of a tree buffer that drives more than eight, because the kit's fanout
+# limit holds on clock nets. In route-17 the root of one gated tree drove 16 branches. Each
+# group of eight nearby loads gets a buffer of its own, so all loads gain the same stage.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_nets 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_centre $iterm] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 1 $loads]
+    set group_count [expr {([llength $loads] + 7) / 8}]
+    set group_size [expr {([llength $loads] + $group_count - 1) / $group_count}]
+    for {set group 0} {$group < $group_count} {incr group} {
+        set members [lrange $loads [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+        set x_sum 0
+        set y_sum 0
+        foreach member $members {
+            incr x_sum [lindex $member 1]
+            incr y_sum [lindex $member 2]
+        }
+        set name "[$inst getName]_split$group"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set branch [odb::dbNet_create $block "${name}_net"]
+        $branch setSigType CLOCK
+        $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+    puts "cts: [$net getName] split into $group_count branches of [llength $loads] loads"
+    incr split_nets
+}
+puts "cts: $split_nets tree nets split to the fanout limit"
+
 # Source the constraints again on the built tree, then time with propagated clocks.
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

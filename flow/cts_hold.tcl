@@ -26,14 +26,25 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# repair hold
+# The fast session cannot see setup at the slow corner, and in route-17 its delay cells
+# put 2.1 ns on a render buffer data path at the slow corner. Late data delays are scaled by 2.5
+# there, a little over the cells' slow to fast ratio, so that hold repair keeps 0.1 ns of
+# this stand-in setup slack. On route-17's tree database the stand-in read -1.275 ns where
+# the slow corner read -0.488 ns, and the fast hold was still repaired in full.
 estimate_parasitics -placement
+if {$corner eq "fast"} {
+    set_timing_derate -late -data -cell_delay 2.5
+    set_timing_derate -late -data -net_delay 2.5
+}
+
+# repair hold
 report_corner cts_hold "before repair" $corner
 set start [clock seconds]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 detailed_placement
 puts "cts_hold: repair_timing took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
+reset_timing_derate
 report_corner cts_hold "after repair" $corner
 write_corner_reports cts_hold $corner
 
