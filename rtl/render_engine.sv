@@ -131,7 +131,6 @@ module render_engine (
   end
 
   // Flash row fetch
-  logic [23:0] row_offset;
   logic [7:0]  row_delta;
   logic [7:0]  column_delta;
 
@@ -152,16 +151,30 @@ module render_engine (
   logic [9:0]  row_stride;
   logic [9:0]  stride_next;
   logic [17:0] row_start;
+  logic [18:0] offset_next;
 
   assign stride_next = (word_opcode == 4'h3) ? {copy_stride, 1'b0} : {4'd0, glyph_stride};
 
   always_comb begin
     row_start = row_delta * row_stride;
     if (opcode == 4'h3) begin
-      row_offset = {6'd0, row_start} + {15'd0, column_delta, 1'b0};
+      offset_next = {1'b0, row_start} + {10'd0, column_delta, 1'b0};
     end else begin
-      row_offset = {6'd0, row_start} + {19'd0, column_delta[7:3]};
+      offset_next = {1'b0, row_start} + {14'd0, column_delta[7:3]};
     end
+  end
+
+  // Register the first row's offset, form its flash address in CLIP and step it by the
+  // stride in DRAIN for each later row, to keep the multiplier and adders out of ROW_START.
+  // Fills and blends return from SPAN to ROW_START without a step, since they fetch nothing.
+  // The offset's inputs are set with the first command word. A copy or glyph command then
+  // reads its second word, which takes at least three cycles, so the offset is current by
+  // CLIP.
+  logic [18:0] row_offset;
+  logic [23:0] row_address;
+
+  always_ff @(posedge clk) begin
+    row_offset <= offset_next;
   end
 
   // Read, modify and write pipeline
@@ -295,6 +308,7 @@ module render_engine (
       render_list_request <= 1'b0;
       flash_request <= 1'b0;
       flash_address <= 24'd0;
+      row_address <= 24'd0;
       flash_length <= 6'd0;
       byte_count <= 2'd0;
       row_bytes <= '0;
@@ -393,6 +407,7 @@ module render_engine (
           end
         end
         CLIP: begin
+          row_address <= extra_word[23:0] + {5'd0, row_offset};
           if (command_missed) begin
             state <= NEXT;
           end else begin
@@ -404,7 +419,7 @@ module render_engine (
           if ((opcode == 4'h3) || (opcode == 4'h4)) begin
             if (flash_ready) begin
               flash_request <= 1'b1;
-              flash_address <= extra_word[23:0] + row_offset;
+              flash_address <= row_address;
               if (opcode == 4'h3) begin
                 flash_length <= 6'({1'b0, inner_x1 - inner_x0, 1'b0} + 6'd2);
               end else begin
@@ -451,7 +466,6 @@ module render_engine (
               state <= NEXT;
             end else begin
               inner_y <= inner_y + 4'd1;
-              row_delta <= row_delta + 8'd1;
               state <= ROW_START;
             end
           end else begin
@@ -465,7 +479,7 @@ module render_engine (
               state <= NEXT;
             end else begin
               inner_y <= inner_y + 4'd1;
-              row_delta <= row_delta + 8'd1;
+              row_address <= row_address + {14'd0, row_stride};
               state <= ROW_START;
             end
           end
