@@ -1657,8 +1657,14 @@ module granulite_tb;
     // over about three lines around that time.
     $display("lock: row kicks at the stated pixel clock");
     stated_display();
+
+    // Run vertical blanking and the first lines at the fast pixel clock. The stated clock returns
+    // on line 6, five lines before the first kick, so the scanout is back at its stated lead by then.
+    pixel_ns = fast_pixel_ns;
     start_display("lock");
     write_register(REG_TILE_CYCLES, 32'h0);
+    wait_line_timed(6, 20000.0);
+    pixel_ns = 100.0;
     rows[0] = 1;
     rows[1] = 2;
     rows[2] = 3;
@@ -1674,10 +1680,12 @@ module granulite_tb;
       $display("lock: row %0d kicked on panel line %0d", rows[k], panel.active_line);
       send_batch(k % 2, list_count);
     end
-    wait_line_timed(16 * 4 + 8, 20000.0);
+    wait_line_timed(16 * 4, 20000.0);
+    wait_idle(2000.0, "rows 1 to 3");
 
-    // Row 0 locks at the frame start, after vertical blanking. Lines 72 to 232 run at a fast
-    // pixel clock to save time, and the end of the frame at the stated one.
+    // Row 0 locks at the frame start, after vertical blanking. With rows 1 to 3 committed, the
+    // lines up to 232 run at the fast pixel clock to save time, and the end of the frame at the
+    // stated one.
     pixel_ns = fast_pixel_ns;
     wait_line_timed(232, 20000.0);
     pixel_ns = 100.0;
@@ -1694,7 +1702,7 @@ module granulite_tb;
     paint_list();
     $display("lock: row 0 kicked in vertical blanking");
     send_batch(1, list_count);
-    wait_line_timed(24, 20000.0);
+    wait_line_timed(16, 20000.0);
     wait_idle(2000.0, "row kicks");
     read_tile_cycles(cycles);
     if (cycles > lock_longest)
