@@ -1491,7 +1491,9 @@ module granulite_tb;
     add_pattern(10, 2);
     paint_list();
     send_batch(0, list_count);
-    wait_line(100, 3000.0);
+
+    // Reset on line 40, while the batch is still rendering. The 30 tiles take about 25 lines.
+    wait_line(40, 3000.0);
     panel.strict = 1'b0;
     mark = panel.frame_number;
     write_register(REG_SOFT_RESET, 32'h2);
