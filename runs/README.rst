@@ -193,3 +193,4 @@ Records
   the global routes
 - route-17.rst: synthesis that keeps register names, routing without violations, front-end
   fill, and the sign-off run
+- bench-18.rst: where the bench's run time goes, and the lock and resets runs shortened

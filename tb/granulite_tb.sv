@@ -1492,7 +1492,7 @@ module granulite_tb;
     paint_list();
     send_batch(0, list_count);
 
-    // Reset on line 40, while the batch is still rendering. The 30 tiles take about 25 lines.
+    // Reset on line 40, while the batch is still rendering. It runs from line 32 to about 45.
     wait_line(40, 3000.0);
     panel.strict = 1'b0;
     mark = panel.frame_number;
