@@ -74,6 +74,19 @@ proc open_supply_pins {} {
     return $count
 }
 
+# count the violations in the router's report
+proc count_violations {report_file} {
+    set violations 0
+    if {[file exists $report_file]} {
+        set report [open $report_file]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type:*" $line]} { incr violations }
+        }
+        close $report
+    }
+    return $violations
+}
+
 # stop a stage
 proc fail {stage text} {
     puts "$stage: ERROR $text"

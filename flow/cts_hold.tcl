@@ -44,7 +44,7 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 detailed_placement
 puts "cts_hold: repair_timing took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
-reset_timing_derate
+unset_timing_derate
 report_corner cts_hold "after repair" $corner
 write_corner_reports cts_hold $corner
 

@@ -19,23 +19,12 @@ detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
     -droute_end_iter 10 -verbose 1
 puts "detail_route: took [expr {[clock seconds] - $start}] s"
 
-# count the violations in the router's report
-proc count_violations {report_file} {
-    set violations 0
-    if {[file exists $report_file]} {
-        set report [open $report_file]
-        foreach line [split [read $report] "\n"] {
-            if {[string match "violation type:*" $line]} { incr violations }
-        }
-        close $report
-    }
-    return $violations
-}
 puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left"
 
 # antenna check on the routed wires
 # Antenna repair is left out: its incremental reroute of the diodes' nets stalled on the
-# global routes of route-17 (see flow/global_route.tcl).
+# global routes of route-17 (see flow/global_route.tcl), and on the routed wires its own
+# legalization failed on 6 of 171 diodes (DPL-0036).
 set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
 puts "detail_route: $antenna_nets nets over the antenna ratio"
 

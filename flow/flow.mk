@@ -9,7 +9,7 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
-.PHONY: synth floorplan pdn global_place scan_chains place cts global_route detail_route final gds check_floorplan check_modes
+.PHONY: synth floorplan pdn global_place scan_chains place cts global_route detail_route eco final gds check_floorplan check_modes
 
 # Rerun a stage when the content of its inputs or settings changed since its last good run,
 # because the build folder outlives checkouts and file dates say nothing across them.
@@ -69,8 +69,16 @@ detail_route: global_route
 	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/global_route.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE))
 
-final: detail_route
-	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/detail_route.odb,\
+eco: detail_route
+	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(FLOW_DIR)/detail_route.odb,\
+		EXTRACT_STAGE=detail_route $(OPENROAD) -log $(FLOW_DIR)/extract_detail_route.log flow/extract.tcl && \
+		ECO_FROM=detail_route ECO_TO=eco_1 $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
+		EXTRACT_STAGE=eco_1 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_1.log flow/extract.tcl && \
+		ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
+		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE))
+
+final: eco
+	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/eco.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl,core side $(CORE_SIDE))
 
 # GDS: stream the routed DEF with the kit's cell layouts, add the seal ring, then metal fill

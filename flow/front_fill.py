@@ -4,7 +4,7 @@
 # not ended after half an hour. It needs only the places where fill may go, so it runs here
 # on a stand-in layout: the seal ring, and each instance of the top cell as one box on the
 # Activ and GatPoly no-fill layers, grown by 1.6 um (the largest of the kit's fill spacings,
-# 1.5 um to a PWell block). The fill shapes that it draws are then copied into the chip.
+# 1.5 um to a PWell block), with the seal ring's own Activ and GatPoly grown alike. The fill shapes that it draws are then copied into the chip.
 #
 # Run as:
 #   klayout -b -r flow/front_fill.py -rd step=blockage -rd input=IN.gds -rd output=BLOCKAGE.gds -rd top=T
@@ -15,6 +15,8 @@ import sys
 
 import pya
 
+ACTIV = (1, 0)
+GATPOLY = (5, 0)
 ACTIV_FILLER = (1, 22)
 GATPOLY_FILLER = (5, 22)
 ACTIV_NOFILL = (1, 23)
@@ -55,6 +57,21 @@ def blockage():
         result_top.shapes(activ).insert(box)
         result_top.shapes(gatpoly).insert(box)
         boxes += 1
+    # The seal ring holds Activ and GatPoly of its own, so those are blocked with the margin too.
+    # Without them the fill stood 0.42 um from the ring's Activ (AFil.c1, run route-17).
+    ring_region = pya.Region()
+    for instance in cell.each_inst():
+        if instance.cell.name != "sealring":
+            continue
+        for key in (ACTIV, GATPOLY):
+            index = layout.find_layer(*key)
+            if index is not None:
+                ring_region += pya.Region(instance.cell.begin_shapes_rec(index)).transformed(instance.cplx_trans)
+    if ring_region.is_empty():
+        fail("%s has no Activ or GatPoly in its seal ring" % input)
+    ring_region = ring_region.sized(margin)
+    result_top.shapes(activ).insert(ring_region)
+    result_top.shapes(gatpoly).insert(ring_region)
     seal_shapes = 0
     seal_index = layout.find_layer(*EDGE_SEAL)
     if seal_index is None:

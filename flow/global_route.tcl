@@ -52,7 +52,13 @@ foreach inst [$block getInsts] {
 }
 puts "global_route: $diodes diodes on macro nets"
 global_connect
-detailed_placement
+
+# Legalize again with a wider reach where the diodes crowd a channel. In route-18, 36 cells
+# near the macro pins found no site within the default 500 sites and 100 rows.
+if {[catch {detailed_placement} message]} {
+    puts "global_route: legalization failed ($message), trying again with 2,000 by 400 um"
+    detailed_placement -max_displacement {2000 400}
+}
 if {[catch {check_placement -verbose -report_file_name $flow_dir/global_route_check.rpt} message]} {
     fail global_route "check_placement: $message"
 }

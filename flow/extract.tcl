@@ -1,0 +1,31 @@
+# GRANULITE-TCR routed timing
+
+source flow/common.tcl
+source flow/one_corner.tcl
+read_views
+read_db $flow_dir/$::env(EXTRACT_STAGE).odb
+read_one_corner slow
+
+# read constraints on the routed tree
+set sdc_file constraints/func.sdc
+set unmatched [read_checked_sdc $sdc_file]
+if {$unmatched > 0} {
+    fail extract "$sdc_file names $unmatched objects that do not exist"
+}
+set_propagated_clock [all_clocks]
+
+# Extract in a session whose database is not written, because the extractor reorders the
+# routed wires, and the router then stopped on diagonal steps in them (DRT-1010).
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $rcx_rules
+set spef $flow_dir/$::env(EXTRACT_STAGE).spef
+write_spef $spef
+read_spef $spef
+puts "extract: wrote $spef"
+
+# report
+report_corner extract "$::env(EXTRACT_STAGE), extracted" slow
+write_corner_reports $::env(EXTRACT_STAGE)_extracted slow
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $flow_dir/$::env(EXTRACT_STAGE)_extracted_electrical.rpt

@@ -78,6 +78,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make cts           # clock trees, setup repair at the slow corner, hold repair at each corner, shift hold
     make global_route  # diodes on macro nets, global routing
     make detail_route  # fillers, detailed routing, antenna check
+    make eco           # two rounds of slew, setup and hold repair on extracted parasitics, incremental routing
     make gds           # final views (final.odb, final.def, final.v, final.png), GDS with seal ring and fill
     make signoff       # the full sign-off run on build/flow
     make scan-shift    # gate-level shift through every chain on build/flow/final.v
