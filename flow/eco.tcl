@@ -85,15 +85,19 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# Where a new cell finds no room among the locked ones, legalize again with every cell free.
-# The nets of the cells that then move are routed again too.
+# Where a new cell finds no room among the locked ones, legalize again with every cell free,
+# and with a wider reach if that fails too (route-18's bank channels). The nets of the cells
+# that then move are routed again too.
 set failed [catch {detailed_placement} message]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 if {$failed} {
     puts "eco: legalization around locked cells failed ($message), legalizing all cells"
-    detailed_placement
+    if {[catch {detailed_placement} message]} {
+        puts "eco: legalization failed again ($message), trying with 2,000 by 400 um"
+        detailed_placement -max_displacement {2000 400}
+    }
 }
 if {[catch {check_placement -verbose -report_file_name $flow_dir/${eco_to}_check.rpt} message]} {
     fail eco "check_placement: $message"
