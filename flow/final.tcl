@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_views
-read_db $flow_dir/eco.odb
+read_db $flow_dir/$::env(FINAL_FROM).odb
 set block [ord::get_db_block]
 
 # figures

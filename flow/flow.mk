@@ -77,9 +77,13 @@ eco: detail_route
 		ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE))
 
-final: eco
-	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/eco.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl,core side $(CORE_SIDE))
+# The final views come from detailed routing unless FINAL_FROM=eco names the ECO stage,
+# whose incremental routing did not converge on route-18 (runs/route-18.rst).
+FINAL_FROM ?= detail_route
+export FINAL_FROM
+final: $(FINAL_FROM)
+	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/$(FINAL_FROM).odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl,core side $(CORE_SIDE) from $(FINAL_FROM))
 
 # GDS: stream the routed DEF with the kit's cell layouts, add the seal ring, then metal fill
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts

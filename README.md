@@ -80,6 +80,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make detail_route  # fillers, detailed routing, antenna check
     make eco           # two rounds of slew, setup and hold repair on extracted parasitics, incremental routing
     make gds           # final views (final.odb, final.def, final.v, final.png), GDS with seal ring and fill
+    make gds FINAL_FROM=eco        # the same from the ECO stage's database
     make signoff       # the full sign-off run on build/flow
     make scan-shift    # gate-level shift through every chain on build/flow/final.v
     make reset-x       # four-state simulation of the reset on build/flow/final.v
