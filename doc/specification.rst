@@ -790,3 +790,13 @@ written as they appear in the instance names (``u_pad_spi_io_0``).
 
 The ring has 38 signal pads, five core supply pairs (two west, three north) and
 one IO supply pair on each side.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9e59808, whose last change registers the render engine's flash
+row address a cycle ahead of the flash request. The bench, coverage and mutants checks pass on
+it in CI. After this commit an RTL change needs a reason from a report, a review or a failing
+test, and the commit that makes it names that reason. The timing misses left after routing
+lie in the layout (weak cells on long routed nets, hold at the tile-store bank registers), so
+they are closed in the flow and do not by themselves reopen the RTL.

@@ -156,6 +156,18 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - no router violation, 230 antenna nets
      - 1,317,236
 
+   * - route-18
+     - flash row address registered ahead (9e59808), tree fanout split, fast hold session
+       keeping slow setup, ECO stage (not converged, stopped); final views from detailed
+       routing, GDS and sign-off run
+     - -6.072 (sign-off, extracted, no ECO; -1.462 after global routing, -1.372 after the
+       trees)
+     - -363
+     - -0.350 typical, -0.337 slow, -0.324 fast (sign-off)
+     - 431 edges
+     - 3 router violations, 268 antenna nets
+     - 1,322,485
+
 floorplan-1
 -----------
 
@@ -194,3 +206,5 @@ Records
 - route-17.rst: synthesis that keeps register names, routing without violations, front-end
   fill, and the sign-off run
 - bench-18.rst: where the bench's run time goes, and the lock and resets runs shortened
+- route-18.rst: the flash row address in the RTL, the ECO stage and its trials on route-17's
+  database, the wide legalization after the macro diodes, and the sign-off run
