@@ -35,7 +35,7 @@ Open:
 - Routing: detailed routing left 3 violations, among them one Via4 short between VSS and a clk_core leaf net at (1850.880, 847.980); 38 pad nets run on TopMetal2 at the pads' own pins, above the Metal5 limit. Grid: the pad ring supplies have no feed points.
 - DRC on route-18's GDS (without the kit's extra rules, as at a release): metal coverage of 800 um windows over the bank columns fails (M2Fil.h 6, M3Fil.h 1, M4Fil.h 2, M5Fil.h 9). AFil.c1 and GFil.d of route-17 are gone, since the front-end fill now keeps clear of the seal ring's own Activ and GatPoly. LVS passes 25 of 26 items and fails on the VSS short above.
 - Utilization: the cells fill 61.2% of the rows at the floorplan and 71.4% after the trees, against 53%.
-- Seven mutants survive the bench (2, 5, 12 and 14 over all modules, 93, 100 and 106 in control logic) and have no better test yet. The resets run's display soft reset on line 40 lands about five lines before its batch ends, so a faster engine would move it back to an idle one (runs/bench-18.rst). The image checks run pixel clock at 20 ns to save time, where the panel's clock is 100 ns.
+- Seven mutants survive the bench (2, 5, 12 and 14 over all modules, 93, 100 and 106 in control logic) and have no better test yet. The resets run's display soft reset on line 40 lands about five lines before its batch ends, so a faster engine would move it back to an idle one (runs/bench-18.rst). The image checks run the pixel clock at 20 ns to save time, where the panel's clock is 100 ns.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
 - `RENDER_PIXELS` is not a working parameter: only the line decoder takes a pixel count, so the sizing at one and two pixels a cycle has not been taken.
 - Bond pads are not placed, and no LEF, Liberty view or SPEF is handed off.
