@@ -28,8 +28,16 @@ test: check-model
 signoff-early: synth
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/synth.v -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
+# the whole sign-off: rebuild to GDS, run the command with its figures recorded, then the
+# project's own gate-level and grid scripts, which run even when the command fails
+SIGNOFF_FLAGS ?= --record
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) current-density || status=1; \
+	exit $$status
 
 # the flow part of CI: through global placement, then the mode, early and floorplan checks
 ci-flow: scan_chains

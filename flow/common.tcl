@@ -120,15 +120,19 @@ set place_density 0.62
 set setup_repair_passes 3
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
-# wire parasitics, per layer from the kit's extraction rules
+# wire parasitics
 proc set_parasitics {} {
+    # Fit the wire capacitances to route-18's extracted nets (scripts/fit_wire_cap.py), signal
+    # nets for the layers and clock nets for the clock wire. The kit's figures put Metal5 at less
+    # than half of what extraction gives, and placement and global-route timing read 3 ns better
+    # than the routed chip.
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.5015E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.9282E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.9987E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.8937E-04
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.8603E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.7656E-04
     foreach via {Via1 Via2 Via3 Via4} {
         set_layer_rc -via $via -resistance 2.0E-3
     }

@@ -6,6 +6,12 @@ source flow/one_corner.tcl
 read_views
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
+# ECO_ROUTE=incremental routes only the nets whose pins changed; ECO_ROUTE=full drops every
+# signal wire and routes the whole design again, globally and in detail.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+if {$eco_route ni {incremental full}} {
+    fail eco "ECO_ROUTE is $eco_route, not incremental or full"
+}
 read_db $flow_dir/$eco_from.odb
 read_one_corner slow
 set block [ord::get_db_block]
@@ -61,7 +67,9 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -start_incremental
+if {$eco_route eq "incremental"} {
+    global_route -start_incremental
+}
 set start [clock seconds]
 repair_design
 puts "eco: repair_design took [expr {[clock seconds] - $start}] s"
@@ -108,63 +116,79 @@ if {$intruders > 0} {
 }
 global_connect
 
-# drop the wires of every net whose pins changed
-set after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "eco: [dict size $after] nets, $rerouted with new pins to route again"
-
-# Drop any wire left with a diagonal step as well, since the router stops on them (DRT-1010).
-proc diagonal_wire {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set previous {}
-    set points {}
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode == $odb::dbWireDecoder_PATH} {
-            set previous {}
-        } elseif {$opcode in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set junction [$decoder getJunctionValue]
-            set previous [expr {[dict exists $points $junction] ? [dict get $points $junction] : {}}]
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            dict set points [$decoder getJunctionId] $point
-            if {[llength $previous] && [lindex $point 0] != [lindex $previous 0]
-                    && [lindex $point 1] != [lindex $previous 1]} {
-                return 1
-            }
-            set previous $point
+if {$eco_route eq "full"} {
+    set dropped 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
         }
     }
-    return 0
-}
-set diagonal 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [diagonal_wire $wire]} {
-        puts "eco: [$net getName] has a diagonal wire step, routing it again"
-        odb::dbWire_destroy $wire
-        incr diagonal
+    puts "eco: dropped the wires of $dropped nets to route the whole design again"
+    set start [clock seconds]
+    global_route -congestion_iterations 10 -congestion_report_file $flow_dir/${eco_to}_congestion.rpt \
+        -allow_congestion -verbose
+    puts "eco: global_route took [expr {[clock seconds] - $start}] s"
+} else {
+    # drop the wires of every net whose pins changed
+    set after [net_signatures $block]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
     }
-}
-puts "eco: $diagonal more nets with diagonal wire steps"
+    puts "eco: [dict size $after] nets, $rerouted with new pins to route again"
 
-# route the changed nets
-global_route -end_incremental -congestion_report_file $flow_dir/${eco_to}_congestion.rpt -allow_congestion
+    # Drop any wire left with a diagonal step as well, since the router stops on them (DRT-1010).
+    proc diagonal_wire {wire} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set previous {}
+        set points {}
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+            if {$opcode == $odb::dbWireDecoder_PATH} {
+                set previous {}
+            } elseif {$opcode in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set junction [$decoder getJunctionValue]
+                set previous [expr {[dict exists $points $junction] ? [dict get $points $junction] : {}}]
+            } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                set point [lrange [$decoder getPoint] 0 1]
+                dict set points [$decoder getJunctionId] $point
+                if {[llength $previous] && [lindex $point 0] != [lindex $previous 0]
+                        && [lindex $point 1] != [lindex $previous 1]} {
+                    return 1
+                }
+                set previous $point
+            }
+        }
+        return 0
+    }
+    set diagonal 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [diagonal_wire $wire]} {
+            puts "eco: [$net getName] has a diagonal wire step, routing it again"
+            odb::dbWire_destroy $wire
+            incr diagonal
+        }
+    }
+    puts "eco: $diagonal more nets with diagonal wire steps"
+
+    # route the changed nets
+    global_route -end_incremental -congestion_report_file $flow_dir/${eco_to}_congestion.rpt -allow_congestion
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 write_db $flow_dir/${eco_to}_placed.odb
 set start [clock seconds]
-detailed_route -output_drc $flow_dir/${eco_to}_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $flow_dir/${eco_to}_drc.rpt -save_guide_updates -droute_end_iter 10 -verbose 1
 puts "eco: detailed_route took [expr {[clock seconds] - $start}] s"
 puts "eco: [count_violations $flow_dir/${eco_to}_drc.rpt] router violations left"
 
