@@ -125,19 +125,33 @@ proc set_parasitics {} {
     # Fit the wire capacitances to route-18's extracted nets (scripts/fit_wire_cap.py), signal
     # nets for the layers and clock nets for the clock wire. The kit's figures put Metal5 at less
     # than half of what extraction gives, and placement and global-route timing read 3 ns better
-    # than the routed chip.
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.5015E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.9282E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.9987E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.8937E-04
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.8603E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.7656E-04
-    foreach via {Via1 Via2 Via3 Via4} {
-        set_layer_rc -via $via -resistance 2.0E-3
+    # than the routed chip. Sign-off scales extracted capacitance by 1.12 at the slow corner and
+    # by 0.88 at the fast one, so the estimates do too.
+    set corners 0
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {[sta::find_scene $corner] eq "NULL"} continue
+        incr corners
+        foreach {layer resistance capacitance} {
+            Metal1 8.54576E-03 1e-10
+            Metal2 2.53519E-03 1.5015E-04
+            Metal3 1.54329E-03 1.9282E-04
+            Metal4 6.31424E-04 1.9987E-04
+            Metal5 6.84051E-04 1.8937E-04
+        } {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$scale * $capacitance}]
+        }
+        set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {$scale * 1.8603E-04}]
+        set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {$scale * 1.7656E-04}]
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -corner $corner -via $via -resistance 2.0E-3
+        }
+        set_layer_rc -corner $corner -via TopVia1 -resistance 0.4E-3
+        set_layer_rc -corner $corner -via TopVia2 -resistance 0.22E-3
     }
-    set_layer_rc -via TopVia1 -resistance 0.4E-3
-    set_layer_rc -via TopVia2 -resistance 0.22E-3
+    if {$corners == 0} {
+        error "set_parasitics: neither the slow nor the fast corner is defined"
+    }
 }
 
 # Read an SDC and return how many names in it matched nothing, because the timer only warns

@@ -21,6 +21,12 @@ define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $rcx_rules
 set spef $flow_dir/$::env(EXTRACT_STAGE).spef
 write_spef $spef
+
+# Scale the capacitance by 1.12, as sign-off does at the slow corner.
+exec sed -i {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $spef
+if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $spef}]} {
+    fail extract "$spef has no capacitance unit line of 1 PF to scale"
+}
 read_spef $spef
 puts "extract: wrote $spef"
 

@@ -43,7 +43,7 @@ pdn: floorplan
 		$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl,core side $(CORE_SIDE))
 
 global_place: pdn
-	$(call stage,global_place,$(FLOW_DIR)/global_place.odb,flow/common.tcl flow/checks.tcl flow/global_place.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb,\
+	$(call stage,global_place,$(FLOW_DIR)/global_place.odb,flow/common.tcl flow/one_corner.tcl flow/checks.tcl flow/global_place.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/global_place.log flow/global_place.tcl,core side $(CORE_SIDE))
 
 scan_chains: global_place

@@ -1,6 +1,7 @@
 # GRANULITE-TCR global placement
 
 source flow/common.tcl
+source flow/one_corner.tcl
 source flow/checks.tcl
 read_views
 read_db $flow_dir/pdn.odb
@@ -8,9 +9,7 @@ set block [ord::get_db_block]
 
 # Time the placement at the slow corner alone, because it only weights nets by setup slack and
 # a second corner doubles every timing update.
-foreach lib [corner_libs slow] {
-    read_liberty $lib
-}
+read_one_corner slow
 
 # read constraints
 set sdc_file constraints/func.sdc
