@@ -61,6 +61,13 @@ yosys hierarchy -check
 yosys check
 opt_clean -purge
 
+# Name the flops after their registers while each module still has its own wires. Named only
+# after flattening, a register that feeds a submodule input took the port's name (read_valid_q[1]
+# became u_line_encoder/word_valid_reg), and a set flop, which dfflegalize inverts, kept a number
+# (read_line_q[4]). Flops that drive an output port are left to the renaming after flattening,
+# which names them after the parent's net, as the crossing entries do.
+yosys rename -wire -suffix _reg {t:$_*DFF*} {t:$_*LATCH*} {%u} {t:$_SR_*} {%u} {o:*} {%ci1} {%d}
+
 # Gate the clocks of registers that share an enable, because the kit has no enable flop and
 # each enabled bit would otherwise take a multiplexer. The gates' test enables are tied low
 # here and joined to scan_en at the floorplan.

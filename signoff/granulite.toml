@@ -103,7 +103,7 @@ reason = "scan flops and their chains are added after synthesis by the flow's fl
 # synchronisers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_bridge.u_spi_state_sync.d[*]_reg", "u_core.u_host_bridge.read_gray[*]_reg"]
+from = ["u_core.u_host_bridge.write_gray[*]_reg", "u_core.u_host_bridge.read_gray[*]_reg"]
 reason = "Gray-coded write and read pointers of the two-entry host bridge FIFO"
 
 [[crossing]]
@@ -113,7 +113,7 @@ reason = "Read request and response toggles, the dropped-write toggle and its ec
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.half_busy[*]_reg", "u_core.u_host_bridge.engine_idle_core", "u_core.u_host_bridge.display_active_core_reg"]
+from = ["u_core.half_busy[*]_reg", "u_core.u_host_bridge.engine_idle_core_reg", "u_core.u_host_bridge.display_active_core_reg"]
 reason = "Status levels for the host's status byte, each taken on its own. Engine idle and display active are registered in clk_core before they cross"
 
 [[crossing]]
@@ -137,7 +137,7 @@ reason = "The pad reset and the display run bit are asserted asynchronously and 
 [[crossing]]
 scheme = "static"
 from = ["rst_n"]
-to = ["spi_io_out[*]_reg", "u_core.status_*_reg", "u_core.u_host_spi_target.*", "u_core.u_host_bridge.write_pointer[*]_reg", "u_core.u_host_bridge.write_list_reg", "u_core.u_host_bridge.u_spi_state_sync.d[*]_reg", "u_core.u_host_bridge.request_toggle_reg", "u_core.u_host_bridge.request_address[*]_reg", "u_core.u_host_bridge.u_read_pointer_sync.stage1[*]_reg", "u_core.u_host_bridge.read_gray_spi[*]_reg", "u_core.u_host_bridge.u_core_state_sync.stage1[*]_reg", "u_core.u_host_bridge.ready_spi_reg", "u_core.u_host_bridge.response_toggle_spi_reg", "u_core.u_host_bridge.error_toggle_spi_reg", "u_core.u_host_bridge.ready_history[*]_reg", "u_core.u_host_bridge.error_toggle_late_reg", "u_core.u_host_bridge.error_seen_reg"]
+to = ["spi_io_out[*]_reg", "u_core.status_*_reg", "u_core.u_host_spi_target.*", "u_core.u_host_bridge.write_pointer[*]_reg", "u_core.u_host_bridge.write_list_reg", "u_core.u_host_bridge.write_gray[*]_reg", "u_core.u_host_bridge.request_toggle_reg", "u_core.u_host_bridge.request_address[*]_reg", "u_core.u_host_bridge.u_read_pointer_sync.stage1[*]_reg", "u_core.u_host_bridge.read_gray_spi[*]_reg", "u_core.u_host_bridge.u_core_state_sync.stage1[*]_reg", "u_core.u_host_bridge.ready_spi_reg", "u_core.u_host_bridge.response_toggle_spi_reg", "u_core.u_host_bridge.error_toggle_spi_reg", "u_core.u_host_bridge.ready_history[*]_reg", "u_core.u_host_bridge.error_toggle_late_reg", "u_core.u_host_bridge.error_seen_reg"]
 modes = ["func", "mbist"]
 reason = "The SPI domain is reset straight from rst_n, which the host releases while spi_cs_n is high and spi_sck idle, at least 100 ns before a transfer starts"
 
