@@ -208,3 +208,5 @@ Records
 - bench-18.rst: where the bench's run time goes, and the lock and resets runs shortened
 - route-18.rst: the flash row address in the RTL, the ECO stage and its trials on route-17's
   database, the wide legalization after the macro diodes, and the sign-off run
+- mutants-12.rst: the black-tile pool check, 18 of 20 caught in control logic, and the six
+  survivors read in the RTL

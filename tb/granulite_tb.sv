@@ -1103,9 +1103,16 @@ module granulite_tb;
     list_count = 0;
     add_tile(1, 16'hF81F);
     add_tile(17, 16'h07FF);
+    add_tile(3, 16'h0000);
     paint_list();
     send_batch(1, list_count);
     wait_idle(200.0, "tiles after MBIST");
+
+    // Tile 3 is filled black, so it must stay blank and take no chunk
+    read_pool(data);
+    if (data[10:0] != 11'd1014 || data[26:16] != 11'd898)
+      fail($sformatf("mbist: F %0d D %0d after two filled tiles and a black one, expected F 1014 D 898",
+                     data[10:0], data[26:16]));
     restart_display("mbist", mark);
     check_lines(mark, 0, 31, 0, "mbist draw after");
     expect_clean("mbist");
