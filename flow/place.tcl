@@ -22,13 +22,11 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-estimate_parasitics -placement
-report_summary place "after global placement"
-
 # Protect the macro pins from antenna charge, because the macros' LEF has no antenna values and
 # the checker cannot see a long wire into them. A diode goes beside every macro input and beside
 # every gate input that a macro output drives. They go in before the first legalization, since
-# in route-18 placing them after the tree moved cells up to 331 um.
+# in route-18 placing them after the tree moved cells up to 331 um, and before the first
+# estimate, since the estimator stops on cells added behind it (EST-0104).
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {
@@ -59,6 +57,9 @@ foreach inst [$block getInsts] {
 }
 puts "place: $diodes diodes on macro nets"
 global_connect
+
+estimate_parasitics -placement
+report_summary place "after global placement"
 
 # repair slew, capacitance and fanout
 # Free scan_en and test_mode while repairing, because the repairer leaves a net under case
