@@ -72,9 +72,9 @@ detail_route: global_route
 eco: detail_route
 	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(FLOW_DIR)/detail_route.odb,\
 		EXTRACT_STAGE=detail_route $(OPENROAD) -log $(FLOW_DIR)/extract_detail_route.log flow/extract.tcl && \
-		ECO_FROM=detail_route ECO_TO=eco_1 ECO_ROUTE=full $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
+		ECO_FROM=detail_route ECO_TO=eco_1 $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco_1 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_1.log flow/extract.tcl && \
-		ECO_FROM=eco_1 ECO_TO=eco ECO_ROUTE=full $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
+		ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE))
 
 # The final views come from detailed routing unless FINAL_FROM=eco names the ECO stage,
