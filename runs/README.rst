@@ -167,6 +167,22 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - 431 edges
      - 3 router violations, 268 antenna nets
      - 1,322,485
+   * - release-19
+     - clean rebuild of e895044 to GDS, full sign-off run with --record; identical to route-18
+     - -6.072 (sign-off)
+     - -363
+     - -0.350 typical (sign-off)
+     - 431 edges
+     - 3 router violations, 268 antenna nets
+     - 1,322,485
+   * - eco-20
+     - experiment on route-18's database: one ECO round with a full route
+     - -4.079 (flow extraction, slow factor; -6.167 before)
+     - -813.3 (-568.3 before)
+     - -0.078 slow
+     - 1,349 edges
+     - 116 router violations, 86 after a second route of their nets
+     - none
 
 floorplan-1
 -----------
@@ -210,3 +226,7 @@ Records
   database, the wide legalization after the macro diodes, and the sign-off run
 - mutants-12.rst: the black-tile pool check, 18 of 20 caught in control logic, and the six
   survivors read in the RTL
+- release-19.rst: the clean rebuild of e895044, the full sign-off run with its recorded
+  figures, and the own scripts
+- eco-20.rst: estimated against extracted wire capacitance, the fitted layer figures, and an
+  ECO round with a full route on route-18's database
