@@ -87,39 +87,6 @@ proc count_violations {report_file} {
     return $violations
 }
 
-# Drop the wires of the signal nets that the router's report names, so that another detailed
-# route takes them again. Returns how many nets lost their wires.
-proc drop_violating_wires {stage report_file} {
-    set block [ord::get_db_block]
-    set names {}
-    set report [open $report_file]
-    foreach line [split [read $report] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source [regexp -all -inline {\S+} $sources] {
-            if {[regexp {^net:(.*)$} $source -> name]} {
-                lappend names $name
-            }
-        }
-    }
-    close $report
-    set dropped 0
-    foreach name [lsort -unique $names] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            fail $stage "$report_file names net $name, which the database does not hold"
-        }
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr dropped
-        }
-    }
-    return $dropped
-}
-
 # stop a stage
 proc fail {stage text} {
     puts "$stage: ERROR $text"

@@ -19,21 +19,7 @@ detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
     -droute_end_iter 10 -verbose 1
 puts "detail_route: took [expr {[clock seconds] - $start}] s"
 
-set violations [count_violations $flow_dir/detail_route_drc.rpt]
-puts "detail_route: $violations violations left"
-
-# route the nets in the last violations again
-# In route-18 ten rounds left a clock leaf net shorted to VSS on Metal4, which a fresh route of
-# that net alone can clear.
-if {$violations > 0} {
-    file rename -force $flow_dir/detail_route_drc.rpt $flow_dir/detail_route_drc_first.rpt
-    set dropped [drop_violating_wires detail_route $flow_dir/detail_route_drc_first.rpt]
-    puts "detail_route: routing the $dropped signal nets in those violations again"
-    set start [clock seconds]
-    detailed_route -output_drc $flow_dir/detail_route_drc.rpt -droute_end_iter 10 -verbose 1
-    puts "detail_route: second route took [expr {[clock seconds] - $start}] s"
-    puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left"
-}
+puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left"
 
 # antenna check on the routed wires
 # Antenna repair is left out: its incremental reroute of the diodes' nets stalled on the

@@ -190,19 +190,7 @@ write_db $flow_dir/${eco_to}_placed.odb
 set start [clock seconds]
 detailed_route -output_drc $flow_dir/${eco_to}_drc.rpt -save_guide_updates -droute_end_iter 10 -verbose 1
 puts "eco: detailed_route took [expr {[clock seconds] - $start}] s"
-set violations [count_violations $flow_dir/${eco_to}_drc.rpt]
-puts "eco: $violations router violations left"
-
-# route the nets in the last violations again
-if {$violations > 0} {
-    file rename -force $flow_dir/${eco_to}_drc.rpt $flow_dir/${eco_to}_drc_first.rpt
-    set dropped [drop_violating_wires eco $flow_dir/${eco_to}_drc_first.rpt]
-    puts "eco: routing the $dropped signal nets in those violations again"
-    set start [clock seconds]
-    detailed_route -output_drc $flow_dir/${eco_to}_drc.rpt -droute_end_iter 10 -verbose 1
-    puts "eco: second route took [expr {[clock seconds] - $start}] s"
-    puts "eco: [count_violations $flow_dir/${eco_to}_drc.rpt] router violations left"
-}
+puts "eco: [count_violations $flow_dir/${eco_to}_drc.rpt] router violations left"
 
 set antenna_nets [check_antennas -report_file $flow_dir/${eco_to}_antenna.rpt]
 puts "eco: $antenna_nets nets over the antenna ratio"
