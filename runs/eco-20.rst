@@ -95,12 +95,13 @@ as an option.
 Leftover violations
 -------------------
 
-Detailed routing and the ECO now drop the wires of the signal nets in their last violations
-and route once more (commit 5f55b5c). On this database the 12 nets of the 116 violations were
+Commit 5f55b5c made detailed routing and the ECO drop the wires of the signal nets in their
+last violations and route once more. On this database the 12 nets of the 116 violations were
 dropped and routed again. That route took 943 s and left 86 violations, still Metal4 shorts
 of the same nets to VDD and VSS around (1,050, 1,518) and (1,100, 1,456) um, where the bank
 columns meet the band of smaller macros and global routing is most congested. The second
-route helps where a net is only unlucky. It does not clear a crowded corner.
+route helps where a net is only unlucky. It does not clear a crowded corner, and in route-21
+it raised 6 violations to 18, so the step was taken out again (commit 739791a).
 
 Not checked
 -----------
