@@ -183,6 +183,15 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - 1,349 edges
      - 116 router violations, 86 after a second route of their nets
      - none
+   * - route-21
+     - fitted wire capacitance, diodes at placement, flops named in synthesis (d319f2a); GDS
+       and sign-off run
+     - -8.805 (sign-off; -10.158 after global routing, -0.481 after the trees)
+     - -653.5
+     - -0.320 fast, shift (sign-off)
+     - 301 edges
+     - 6 router violations, 18 after a second route; 216 antenna nets
+     - 1,335,016
 
 floorplan-1
 -----------
@@ -230,3 +239,5 @@ Records
   figures, and the own scripts
 - eco-20.rst: estimated against extracted wire capacitance, the fitted layer figures, and an
   ECO round with a full route on route-18's database
+- route-21.rst: the fitted capacitance and the diodes at placement on the full flow, the
+  detour in the crowded channel mouths, and the sign-off run

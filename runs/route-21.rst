@@ -58,7 +58,13 @@ routing those 2 nets again in 628 s left 18. The step was taken out again (commi
 Sign-off
 --------
 
-SIGNOFF_SUMMARY
+``SIGNOFF FAIL granulite (not signed off): 19 passed; failed: rtl, record; open: grid,
+routing, antenna, drc, lvs, slack, clocks, electrical`` (46 minutes). rtl failed only on its
+stale pending row: every register and macro input was proved, so the row is removed. record
+compares with release-19's figures and fails on setup slack, wire length and excepted
+endpoints, which a changed flow moves, so it gets a pending row. Power is 40.94 mW and IR
+drop 0.27%. scan-shift, reset-x and current-density (worst 0.446 of the limit, VSS Metal4)
+pass on its final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +98,12 @@ SIGNOFF_SUMMARY
      - 216
    * - rtl
      - 2 registers and 18 macro inputs differ
-     - RTL_RESULT
+     - pass, every register and macro input proved
    * - routing, drc, lvs
      - one Via4 VSS short; window coverage; 25 of 26
-     - ROUTING_RESULT
+     - 13 Metal4 short markers, shorts of two signal nets with VDD and VSS near (1,840 to
+       1,868, 1,496 to 1,632); window coverage (M2Fil.h 5, M3Fil.h 1, M4Fil.h 1, M5Fil.h 9);
+       lvs 25 of 26, the same nets joining VDD and VSS
 
 Fewer pins break the slew and capacitance limits and the clock slew misses almost vanish,
 as the repairs before routing now see the routed capacitance. Setup got worse, in the one
