@@ -37,6 +37,7 @@ Open:
 - Utilization: the cells fill 61.2% of the rows at the floorplan and 71.4% after the trees, against 53%. The chip at its largest specified core cannot reach 53% without cutting function, and the design is neither padded nor cut.
 - Placed slow WNS: -2.621 ns in release-19 and -2.882 ns in route-21 (with the fitted capacitance), against -0.49 ns.
 - Six mutants survive the bench: 2 and 100 move a tile's rebuild by one cycle within the 450-cycle budget, which the specification does not fix exactly; 5, 14 and 93 were read in the RTL as equivalent, not proved; 12 shows only in POOL_STATUS read during the March, which the specification does not fix (runs/mutants-12.rst). The resets run's display soft reset on line 40 lands about five lines before its batch ends, so a faster engine would move it back to an idle one (runs/bench-18.rst). The image checks run the pixel clock at 20 ns to save time, where the panel's clock is 100 ns.
+- Bench time: in route-21's sign-off run, with twelve cores busy, the 11 runs took 41.9 s of simulation against 40 s (36.3 s in CI).
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
 - `RENDER_PIXELS` is not a working parameter: only the line decoder takes a pixel count, so the sizing at one and two pixels a cycle has not been taken.
 - Bond pads are not placed, and no LEF, Liberty view or SPEF is handed off.
