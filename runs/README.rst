@@ -192,6 +192,14 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - 301 edges
      - 6 router violations, 18 after a second route; 216 antenna nets
      - 1,335,016
+   * - channel-22
+     - trial of soft blockages in the bank channels' mouths, to global routing (not committed)
+     - -6.884 (after global routing; -3.136 after the tree)
+     - -1,122
+     - not read
+     - 1,246 edges
+     - not routed
+     - not read
 
 floorplan-1
 -----------
@@ -241,3 +249,5 @@ Records
   ECO round with a full route on route-18's database
 - route-21.rst: the fitted capacitance and the diodes at placement on the full flow, the
   detour in the crowded channel mouths, and the sign-off run
+- channel-22.rst: soft blockages in the bank channels' mouths, which moved the overflow deeper
+  into the channels

@@ -26,7 +26,7 @@ Closed:
 - CI runs the flow through global placement with the mode checks, `signoff run --early` and the floorplan check (`make ci-flow`), and passed on f8ce14f.
 
 Open:
-- Setup after routing: -6.072 ns at the slow corner in func and mbist in release-19 (747 endpoints, 363 ns in all), through weak cells on 0.19 to 0.24 pF of routed wire. route-21 reads -8.805 ns (735 endpoints, 653.5 ns) and -0.915 ns at the typical corner: global routing detoured a line decoder net to 0.69 pF where the right bank column meets the band of smaller macros, the most congested corner of the chip. The channel mouths there need opening up (soft placement blockages are the next trial).
+- Setup after routing: -6.072 ns at the slow corner in func and mbist in release-19 (747 endpoints, 363 ns in all), through weak cells on 0.19 to 0.24 pF of routed wire. route-21 reads -8.805 ns (735 endpoints, 653.5 ns) and -0.915 ns at the typical corner: global routing detoured a line decoder net to 0.69 pF where the right bank column meets the band of smaller macros, the most congested corner of the chip. Soft placement blockages in the channel mouths cleared the right-hand ones but moved the overflow deeper into the channels (run channel-22, 1,246 overflowed edges), so the channels need fewer cells.
 - Hold after routing: -0.350 ns in release-19 (tile-store capture registers into bank 4's scan inputs) and -0.320 ns in route-21 (shift mode, fast corner, 225 endpoints).
 - The ECO stage (`make eco`) did not converge on route-18 with its incremental route (25,536 violations after seven rounds). One round with a full route (`ECO_ROUTE=full`) on route-18 took the flow's extracted slow WNS from -6.167 to -4.079 ns, but the TNS from -568.3 to -813.3 ns, and left 116 router violations (run eco-20). `make` therefore takes the final views from detailed routing.
 - Electrical: release-19 has slew misses at 1,147 pins and capacitance misses at 256 pins at the slow corner, route-21 441 and 178. The flash_io pads' board load reads 10.28 pF against 10 pF at the typical and fast corners.
