@@ -32,7 +32,7 @@ Open:
 - Electrical: release-19 has slew misses at 1,147 pins and capacitance misses at 256 pins at the slow corner, route-21 441 and 178. The flash_io pads' board load reads 10.28 pF against 10 pF at the typical and fast corners.
 - Antenna: 268 nets over the ratio in release-19, 216 in route-21. No antenna repair runs, since it stalled on the global routes and its legalization failed on the routed wires.
 - Clocks: clock slew 347.09 ps against 150 ps at 15 tile-store capture register clock pins in release-19 (162.66 ps at 2 pins in route-21), and clk_scan port skew 1.721 ns against 1.2 ns in shift (1.855 ns in route-21).
-- Routing: release-19 keeps one Via4 short between VSS and a clk_core leaf net at (1850.880, 847.980); route-21's detailed routing left 6 Metal4 shorts to the supplies before its second route. 38 pad nets run on TopMetal2 at the pads' own pins, above the Metal5 limit. Grid: the pad ring supplies have no feed points.
+- Routing: release-19 keeps one Via4 short between VSS and a clk_core leaf net at (1850.880, 847.980); route-21's detailed routing left 6 violations (Metal4 shorts of two nets to the supplies), and the second route of those nets 18, which sign-off reads as 13 Metal4 short markers and 3 shorts. 38 pad nets run on TopMetal2 at the pads' own pins, above the Metal5 limit. Grid: the pad ring supplies have no feed points.
 - DRC on release-19's GDS (without the kit's extra rules): metal coverage of 800 um windows over the bank columns (M2Fil.h 6, M3Fil.h 1, M4Fil.h 2, M5Fil.h 9). LVS passes 25 of 26 items and fails on the VSS short. route-21's GDS has the same window coverage misses (M2Fil.h 5, M3Fil.h 1, M4Fil.h 1, M5Fil.h 9), and its LVS fails on two signal nets shorted to both VDD and VSS by the Metal4 shorts that detailed routing left in the crowded corner.
 - Utilization: the cells fill 61.2% of the rows at the floorplan and 71.4% after the trees, against 53%. The chip at its largest specified core cannot reach 53% without cutting function, and the design is neither padded nor cut.
 - Placed slow WNS: -2.621 ns in release-19 and -2.882 ns in route-21 (with the fitted capacitance), against -0.49 ns.
