@@ -2,7 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; this ceiling is twice that
+# The specification estimates about 32,000 cells, and this ceiling is twice that. At RTL
+# freeze the design synthesizes to about 65,000 cells at 2 pixels a cycle, within the size
+# check's 1.5 times the ceiling, so the ceiling stays.
 cells = 64000
 
 [limits]
@@ -78,3 +80,11 @@ max = 450
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 11000
+
+# outline at RTL freeze
+# 53% of the area left by macros, halos and keep-out, for about 1.15 mm2 of cells at global
+# placement, gives a core of about 2,280 um and, with a 390 um pad ring and margin on each
+# side, a die of about 3,060 um. The ceiling is a die of 3,065 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 9400000
