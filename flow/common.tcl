@@ -94,7 +94,7 @@ proc fail {stage text} {
 }
 
 # floorplan targets
-set core_side [expr {[info exists ::env(CORE_SIDE)] ? double($::env(CORE_SIDE)) : 2100.0}]
+set core_side [expr {[info exists ::env(CORE_SIDE)] ? double($::env(CORE_SIDE)) : 2280.0}]
 set pad_depth 180.0
 set ring_gap 70.0
 # Leave 70 um for the seal ring at the die edge and 70 um for the bond pads outside the pads.
@@ -104,9 +104,16 @@ set core_low [expr {$edge_margin + $pad_depth + $ring_gap}]
 set core_high [expr {$core_low + $core_side}]
 set keepout_side [expr {$core_side / 5.0}]
 set target_utilisation 53.0
+set utilisation_tolerance 2.0
 set macro_halo 10.0
 set macro_margin 10.0
-set bank_channel 100.0
+# Size the bank channels from the cells that route-21 placed in them: 39,900 um2 in the lower
+# pair and 47,600 um2 in the upper pair, which also carries the spine's traffic past its
+# mouths. 128 and 148 um fill both to about 47% of their rows, and their sum of 276 um keeps
+# the line buffer's top 25 um below the keep-out at a 2,280 um core.
+set lower_channel 128.0
+set upper_channel 148.0
+set keepout_clearance 20.0
 set render_channel 110.0
 set row_min_width 60.0
 

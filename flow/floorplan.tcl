@@ -171,9 +171,9 @@ proc place_at {inst x y orient} {
 # mirrored so that its pins point up.
 lassign [size_of $tile_bank] bank_width bank_height
 set bank_rows [list $macro_margin]
-lappend bank_rows [expr {[lindex $bank_rows 0] + $bank_height + $bank_channel}]
+lappend bank_rows [expr {[lindex $bank_rows 0] + $bank_height + $lower_channel}]
 lappend bank_rows [expr {[lindex $bank_rows 1] + $bank_height + $macro_margin}]
-lappend bank_rows [expr {[lindex $bank_rows 2] + $bank_height + $bank_channel}]
+lappend bank_rows [expr {[lindex $bank_rows 2] + $bank_height + $upper_channel}]
 set stack_top [expr {[lindex $bank_rows 3] + $bank_height}]
 foreach entry $banks {
     lassign $entry index inst
@@ -211,16 +211,21 @@ place_at [lindex $line_buffers 0] [expr {$core_side - $macro_margin - $buffer_wi
 place_at [lindex $list_macros 0] $macro_margin $list_row R0
 
 # check the band against the core and the keep-out
+# Keep a strip of rows between the line buffer and the keep-out, because the buffer's pins on
+# its west end are reached from below the keep-out.
 set keep_low [expr {$core_side - $keepout_side}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set x_high [expr {[$box xMax] / double($dbu) - $core_low}]
     set y_high [expr {[$box yMax] / double($dbu) - $core_low}]
-    if {$x_high > $keep_low && $y_high > $keep_low} {
-        fail floorplan "macro [$inst getName] reaches into the keep-out"
+    if {$x_high > $keep_low && $y_high > $keep_low - $keepout_clearance} {
+        fail floorplan [format "macro %s reaches to %.2f um, within %.0f um of the keep-out at %.2f um" \
+            [$inst getName] $y_high $keepout_clearance $keep_low]
     }
 }
+puts [format "floorplan: bank channels %.0f and %.0f um, stack top %.2f um, keep-out from %.2f um" \
+    $lower_channel $upper_channel $stack_top $keep_low]
 
 # cut rows at the macro halos
 # Drop row pieces narrower than a TopMetal1 strap pair, because their rails would reach no strap.

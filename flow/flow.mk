@@ -2,7 +2,7 @@
 
 FLOW_DIR ?= build/flow
 NUM_THREADS ?= 4
-CORE_SIDE ?= 2200
+CORE_SIDE ?= 2280
 export FLOW_DIR NUM_THREADS CORE_SIDE
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)

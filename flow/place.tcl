@@ -22,42 +22,7 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# Protect the macro pins from antenna charge, because the macros' LEF has no antenna values and
-# the checker cannot see a long wire into them. A diode goes beside every macro input and beside
-# every gate input that a macro output drives. They go in before the first legalization, since
-# in route-18 placing them after the tree moved cells up to 331 um, and before the first
-# estimate, since the estimator stops on cells added behind it (EST-0104).
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[regexp {CLK$} [[$iterm getMTerm] getName]]} continue
-        set targets {}
-        if {[$iterm isInputSignal]} {
-            lappend targets $iterm
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    lappend targets $load
-                }
-            }
-        }
-        foreach target $targets {
-            set box [$target getBBox]
-            set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
-            $diode setLocation [$box xMin] [$box yMin]
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect $net
-            incr diodes
-        }
-    }
-}
-puts "place: $diodes diodes on macro nets"
-global_connect
-
+# timing after global placement
 estimate_parasitics -placement
 report_summary place "after global placement"
 
@@ -71,8 +36,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "place: repair_design took [expr {[clock seconds] - $start}] s"
 
 # detailed placement
-# Legalize again with a wider reach where the diodes crowd a channel. In route-18, 36 cells
-# near the macro pins found no site within the default 500 sites and 100 rows.
+# Legalize again with a wider reach where a channel is full. In route-18, 36 cells near the
+# macro pins found no site within the default 500 sites and 100 rows.
 if {[catch {detailed_placement} message]} {
     puts "place: legalization failed ($message), trying again with 2,000 by 400 um"
     detailed_placement -max_displacement {2000 400}
