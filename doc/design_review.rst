@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Rows A1 to A7 record the hazards of the area reductions of the codec and the control units and of the clock gates, each worked through on the case named and covered by the runs listed, A8 and A9 floorplan faults found in global routing, A10 a clock tree fault found by the sign-off clock checks, and A11 a synthesis fault found by the sign-off RTL comparison. These changes have not had a review by anyone outside the work. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
+The plan was reviewed against the requirements, and findings R1 to R11 came from that review. Findings S1 to S4 came from a second review of later changes, and M1 from the tile-protocol model. Rows A1 to A7 record the hazards of the area reductions of the codec and the control units and of the clock gates, each worked through on the case named and covered by the runs listed, A8 and A9 floorplan faults found in global routing, A10 a clock tree fault found by the sign-off clock checks, and A11 a synthesis fault found by the sign-off RTL comparison. Rows F1 to F7 come from a review of the 53% outline (core 2,280 um, bank channels of 128 and 148 um) before its first run, route-23. These changes have not had a review by anyone outside the work. Every fix is part of the specification. Bench runs are selected with +test=NAME, and the Murphi models run with ``make model``.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -35,3 +35,10 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "A9", "At a 2,200 um core the band's upper row, placed on the render channel's least height, leaves a strip of rows north of render buffer 1 that the placer fills with line encoder cells, whose nets must go round the 703 um macro to reach the render channel", "High", "The upper row stands on the core's top margin, so the extra height goes into the render channel and no rows lie beyond it", "Global routing and timing, runs route-15 and route-16"
    "A10", "Synthesis gives registers with one enable one clock gate, so a gate may clock registers in two bank channels with a bank between them, and the tree builder joins both on one leaf net that goes round the bank (1.58 ns clock slew, hold misses into the bank registers)", "High", "Before the tree, each clock gate gets a copy for each group of its registers more than 150 um from the rest", "Sign-off clocks and slack checks, runs route-15 and route-16"
    "A11", "Synthesis merges equal registers (the tile store's per-bank copies), encodes state machines again and joins word arrays, so 536 registers of the RTL have no partner in the netlist and the RTL comparison cannot match them", "Medium", "Synthesis runs the steps of Yosys's synth command with no state machine encoding, no register merging and arrays mapped word by word", "Sign-off rtl check, run route-17"
+   "F1", "If all the height of a 2,280 um core above the render channel's least 110 um went into the bank channels (about 223 um each), the line buffer's top would reach y 1,969 um, 145 um inside the keep-out that starts at 1,824 um", "High", "The channels are 128 and 148 um, so the line buffer's top is at 1,798.81 um and the floorplan stage fails any macro within 20 um of the keep-out", "Floorplan stage keep-out check, congestion map of route-23"
+   "F2", "Sizing the channels from the tracks at their mouths would leave them as they are, since about 260 to 280 nets cross one mouth and about 76 um of Metal3 and Metal5 holds them. In route-21 the upper right mouth had 134 overflowing cells and the lower right 24, with the same nets and heights, so the difference comes from the cells in the channels and the spine's traffic past the upper mouths", "Medium", "Channels sized from route-21's cell area per channel", "Per-channel cell area and congestion map of route-23's placement"
+   "F3", "The utilization point and the die-area goal disagreed. Measured after the placement stage's repair and with the 4,138 macro diodes (about 1.18 mm2), 53% needs a core of 2,296 to 2,302 um and a die of 9.46 to 9.50 mm2, over the 9.40 mm2 goal", "Medium", "Measured at global placement (about 1.15 mm2), 53% needs about 2,280 um (die 3,060 um, 9.36 mm2). The floorplan stage prints 51.5% for the synthesized cells", "CI floorplan check at global placement (53% within two points), sign-off goals check on die_area_um2"
+   "F4", "The strip between the line buffer's pin edge (1,798.81 um) and the keep-out (1,824 um) narrows from 37.19 to 25.19 um. About 230 of the line buffer's 372 signal pins lie east of x 1,824 um, under the keep-out's Metal1 to Metal5 obstruction, and reach the render channel only westward through this strip, which holds about 120 Metal3 and Metal5 tracks against 180 at the 2,200 um core. route-21 had one overflowing cell there", "Medium", "None before route-23. If the strip overflows, the floorplan's clearance is set from the strip's track demand instead of 20 um and the height comes from the lower channels. Only 5.19 um of channel height is left before the 20 um check fails", "Global routing congestion report of route-23 in the strip above the line buffer (x 1,567 to 2,270 um, core coordinates)"
+   "F5", "The channel figures were read on route-21's repaired placement and include its macro diodes (3,500 to 3,800 um2 in each channel), which this outline removes, so the channels fill to about 42 to 44% of their rows, not 47%. Both pairs are sized to the same fill, so the upper pair's extra 20 um buys nothing for the spine's traffic past its mouths, and the spine's 80 um gain (691 um against 611 um) is the only relief there", "Medium", "None before route-23. If the upper right mouth still overflows while the lower one is clear, height moves from the lower pair to the upper pair (112 and 164 um fill them to about 50% and 39% without the diodes)", "Per-channel cell area and mouth overflow of route-23 against route-21's 134 and 24 cells"
+   "F6", "Without the blanket diodes, the 3,496 macro inputs on long wires rely on the antenna repair after global routing (three passes at a 10% margin), and no repair follows detailed routing. route-21 ended with 216 antenna nets, 3 of them at macro pins, with the diodes in place. The views themselves are sound. Every input of the three macros carries ANTENNAGATEAREA (0.20085 um2 on most), and every output carries ANTENNADIFFAREA of 0.988 um2, which lifts the ratio allowed on the nets it drives from 20 to about 490", "Medium", "None. The removal stands, since the checker now sees every macro gate and the nets that macro outputs drive are protected by the driver's diffusion", "Antenna repair's diode count and the detailed-route antenna report of route-23 against route-21's 216 nets, sign-off antenna check"
+   "F7", "The 3,060 um die is 9,363,600 um2, 36,400 um2 under the 9.40 mm2 goal, so the core can grow by at most 5.9 um. Any height that F4 or F5 needs must come from the channels, not the core. Metal density over the bank columns should not change, since the macros and their own coverage are the same and the windows that cross a column gain only channel area", "Low", "None", "Sign-off goals check on die_area_um2, sign-off drc window coverage of route-23 against route-21's markers"
