@@ -107,10 +107,11 @@ set target_utilisation 53.0
 set utilisation_tolerance 2.0
 set macro_halo 10.0
 set macro_margin 10.0
-# Size the bank channels from the cells that route-21 placed in them: 39,900 um2 in the lower
-# pair and 47,600 um2 in the upper pair, which also carries the spine's traffic past its
-# mouths. 128 and 148 um fill both to about 47% of their rows, and their sum of 276 um keeps
-# the line buffer's top 25 um below the keep-out at a 2,280 um core.
+# Size the bank channels from the cells that route-21 placed in them: 39,900 um2 in each
+# lower channel and 47,600 um2 in each upper one, diodes included. 128 and 148 um fill both to
+# about 47% of their rows, and their sum of 276 um keeps the line buffer's top 25 um below the
+# keep-out at a 2,280 um core. The spine's traffic past the upper mouths is judged at global
+# route (design review F5).
 set lower_channel 128.0
 set upper_channel 148.0
 set keepout_clearance 20.0
@@ -126,6 +127,17 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set place_density 0.62
 set setup_repair_passes 3
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Reserve part of the lower layers, because Metal2 holds the cells' pin access and a crowded
+# Metal2 slows detailed routing most. A first trial with 0.65 on Metal2 and 0.5 on Metal3 at
+# 77% utilization kept 15,000 overflows after 50 rounds. The router keeps no adjustment in
+# the database, so every session that routes sets them again.
+proc set_route_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.35
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
+}
 
 # wire parasitics
 proc set_parasitics {} {

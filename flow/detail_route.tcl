@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_views
-read_db $flow_dir/global_route.odb
+read_db $flow_dir/route_repair.odb
 set block [ord::get_db_block]
 
 # Fill the rows before routing, because fill cells placed afterwards can land on wires.

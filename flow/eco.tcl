@@ -63,10 +63,7 @@ foreach inst [$block getInsts] {
 # repair slew, capacitance and setup on the extracted wires
 # The layer adjustments are those of the global route stage, since the incremental router
 # routes every net again at its start.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_route_adjustments
 if {$eco_route eq "incremental"} {
     global_route -start_incremental
 }

@@ -9,7 +9,7 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
-.PHONY: synth floorplan pdn global_place scan_chains place cts global_route detail_route eco final gds check_floorplan check_modes
+.PHONY: synth floorplan pdn global_place scan_chains place cts global_route route_repair detail_route eco final gds check_floorplan check_modes
 
 # Rerun a stage when the content of its inputs or settings changed since its last good run,
 # because the build folder outlives checkouts and file dates say nothing across them.
@@ -65,8 +65,14 @@ global_route: cts
 	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl,core side $(CORE_SIDE))
 
-detail_route: global_route
-	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/global_route.odb,\
+route_repair: global_route
+	$(call stage,route_repair,$(FLOW_DIR)/route_repair.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/route_repair.tcl $(SDC_FILES) $(FLOW_DIR)/global_route.odb,\
+		REPAIR_STEP=design $(OPENROAD) -log $(FLOW_DIR)/route_repair_design.log flow/route_repair.tcl && \
+		REPAIR_STEP=hold $(OPENROAD) -log $(FLOW_DIR)/route_repair_hold.log flow/route_repair.tcl && \
+		REPAIR_STEP=shift $(OPENROAD) -log $(FLOW_DIR)/route_repair_shift.log flow/route_repair.tcl,core side $(CORE_SIDE))
+
+detail_route: route_repair
+	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/route_repair.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE))
 
 eco: detail_route

@@ -23,13 +23,7 @@ if {[catch {check_placement -verbose -report_file_name $flow_dir/global_route_ch
     fail global_route "check_placement: $message"
 }
 
-# Reserve part of the lower layers, because Metal2 holds the cells' pin access and a crowded
-# Metal2 slows detailed routing most. A first trial with 0.65 on Metal2 and 0.5 on Metal3 at
-# 77% utilization kept 15,000 overflows after 50 rounds.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_route_adjustments
 
 # Take the clock tree's non-default rules off, because in a congested first pass the router
 # relaxes them one net at a time and starts its rounds again after each.
@@ -53,16 +47,8 @@ estimate_parasitics -global_routing
 report_corner global_route "after global routing" slow
 write_corner_reports global_route slow
 
-# No repair on the global routes. repair_design had not ended its first round over 74,894
-# nets after 17 minutes, and repair_timing took about 25 minutes for 86 of 432 failing
-# endpoints, after which the incremental route stopped on GRT-0232 (run route-17). Setup
-# was repaired on placement estimates after the tree, and hold one corner a session.
-
-# No antenna repair on the global routes either. In route-17 repair_antennas found 257
-# violations, inserted 336 diodes, and its incremental reroute had not ended after 20
-# minutes; on a congested first pass (2,938 overflows) it had rerouted 2,365 nets for more
-# than ten minutes without finishing. The antenna check after detailed routing reports
-# what is left.
+# Repair runs in the next stage on these routes (flow/route_repair.tcl), so that a change to
+# it does not route again.
 
 global_connect
 check_supplies global_route 1
