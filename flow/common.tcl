@@ -193,6 +193,26 @@ proc read_checked_sdc {file} {
     return $unmatched
 }
 
+# Give each forwarded clock the delay of its own pad as source latency, because before the
+# tree it is an ideal clock that reaches its port with no delay, while the data through the
+# neighbouring pads carries theirs. Take the smaller of the rise and fall delays at the slow
+# corner, which leaves setup on the pessimistic side. After the tree every clock is propagated
+# and the latency comes through the pad.
+proc set_forwarded_latency {} {
+    foreach {clock pad} {flash_sck u_pad_flash_sck disp_pclk u_pad_disp_pclk} {
+        sta::redirect_string_begin
+        report_dcalc -from [get_pins $pad/c2p] -to [get_pins $pad/pad] -digits 3
+        set text [sta::redirect_string_end]
+        set delays [regexp -all -inline {Delay = ([0-9.]+)} $text]
+        if {[llength $delays] < 4} {
+            error "set_forwarded_latency: no delay of $pad from c2p to pad"
+        }
+        set latency [expr {min([lindex $delays 1], [lindex $delays 3])}]
+        set_clock_latency -source $latency [get_clocks $clock]
+        puts [format "forwarded clock %s: source latency %.3f ns through %s" $clock $latency $pad]
+    }
+}
+
 # Count macros that are unplaced, rotated, off the manufacturing grid, outside the core,
 # overlapping another macro or reaching into the keep-out.
 proc check_macros {} {

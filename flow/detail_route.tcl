@@ -21,10 +21,23 @@ puts "detail_route: took [expr {[clock seconds] - $start}] s"
 
 puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left"
 
-# antenna check on the routed wires
-# Antenna repair is left out: its incremental reroute of the diodes' nets stalled on the
-# global routes of route-17 (see flow/global_route.tcl), and on the routed wires its own
-# legalization failed on 6 of 171 diodes (DPL-0036).
+# Repair the antennas that routing left, a diode beside each gate on a net over the ratio,
+# placed in the free rows, and route the changed nets again. Stop after three rounds.
+set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna_first.rpt]
+puts "detail_route: $antenna_nets nets over the antenna ratio after routing"
+set round 0
+while {$antenna_nets > 0 && $round < 3} {
+    incr round
+    set start [clock seconds]
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
+        -droute_end_iter 10 -verbose 1
+    set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
+    puts "detail_route: antenna round $round took [expr {[clock seconds] - $start}] s, $antenna_nets nets left, [count_violations $flow_dir/detail_route_drc.rpt] violations"
+}
 set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
 puts "detail_route: $antenna_nets nets over the antenna ratio"
 

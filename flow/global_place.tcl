@@ -19,6 +19,11 @@ if {$unmatched > 0} {
 }
 puts "global_place: read $sdc_file, every object found"
 check_constraints global_place
+
+# forwarded clocks through their pads
+# In route-21 each flash output read 4.6 ns of pad delay against none on its strobe, and the
+# placed WNS of -2.882 ns was flash_io[3].
+set_forwarded_latency
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
