@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest exception-endpoints clean
 
 all: gds
 
@@ -90,6 +90,13 @@ current-density-selftest:
 		status=$$?; tail -2 $(CURRENT_LOGS)/none.log; \
 		[ $$status -eq 2 ] || { cat $(CURRENT_LOGS)/none.log; echo "current-density-selftest: FAIL, the missing folder gave exit $$status"; exit 1; }
 	@echo "current-density-selftest: passed"
+
+# endpoints that each timing exception of each mode reaches, on a placed database
+EXCEPTION_DB ?= $(if $(wildcard $(FLOW_DIR)/place.odb),$(FLOW_DIR)/place.odb,$(FLOW_DIR)/scan_chains.odb)
+exception-endpoints:
+	@for mode in $(MODES); do \
+		MODE=$$mode CHECK_DB=$(EXCEPTION_DB) $(OPENROAD) -log $(FLOW_DIR)/exception_endpoints_$$mode.log scripts/exception_endpoints.tcl || exit 1; \
+	done
 
 clean:
 	rm -rf build/flow build/signoff
