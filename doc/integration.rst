@@ -3,68 +3,445 @@ Integration notes
 =================
 
 GRANULITE-TCR is delivered as one flat chip, ``granulite_chip``, in a QFN-56
-pad ring with seal ring and fill. This page tells you what the board and the
-chip integration must provide.
+pad ring with seal ring and fill. It runs a 240x240 RGB565 watch panel from a
+quad-SPI host and a quad-SPI flash at a core clock of 103 MHz. These notes give
+what the board and the chip integration must provide, and what is still open.
+The ports and registers themselves are defined in *GRANULITE-TCR interface*.
+
+Sizes
+=====
+
+The die and the core are square. The core side is set by the flow and is the
+only size you need to carry. Every other size below follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Quantity
+     - Value
+   * - Core side
+     - 2,200 um in release-19 and route-21, moving to about 2,280 um in the
+       next floorplan
+   * - Die side
+     - Core side plus 780 um: on each edge 70 um of seal ring, 70 um for the
+       bond pads, 180 um of pad and a 70 um gap to the core
+   * - Northeast keep-out
+     - A square of a fifth of the core side in the core's northeast corner
+
+Pins and pad order
+==================
 
 Pad ring and supplies
 =====================
 
 The ring has 38 signal pads and 18 supply pads, 14 on each side. The core
-supply (1.2 V) enters through five pairs, two on the west and three on the
-north. The IO supply (3.3 V) has one pair on each side. The pad order is given
-in *GRANULITE-TCR specification*, section "Pad order".
+supply (1.2 V) enters through five VDD and VSS pairs, two on the west side and
+three on the north side. The IO supply (3.3 V) has one pair on each side. The
+core grid is fed from the core ring opposite each core supply pad, so the
+southeast corner of the core is the farthest from a supply.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 22 42
 
-   * - Pad
-     - Source on the board
-     - Frequency
+   * - Clock
+     - Source
+     - Period
+     - Clocks
    * - clk_core
-     - Oscillator
-     - 103 MHz
-   * - spi_sck
-     - Host
-     - Up to 50 MHz
-   * - pclk_in
-     - Panel clock source
-     - Up to 10 MHz
+     - Oscillator on clk_core
+     - 9.71 ns (103 MHz)
+     - All core logic and every macro except line-buffer port B
+   * - clk_spi
+     - Host on spi_sck
+     - 20 ns or longer (at most 50 MHz)
+     - Host SPI target
+   * - clk_pix
+     - Panel clock source on pclk_in
+     - 100 ns or longer (at most 10 MHz)
+     - Display timing and line-buffer port B
+   * - clk_flash
+     - clk_core divided by 4 inside the chip
+     - 38.84 ns
+     - Flash master, forwarded to the flash on flash_sck
+   * - disp_pclk
+     - clk_pix through a clock gate
+     - As pclk_in
+     - Forwarded to the panel
+   * - clk_scan
+     - Tester on clk_core, test_mode high
+     - 40 ns (25 MHz)
+     - Every flop during scan
 
-The three clocks are asynchronous. flash_sck (clk_core/4) and disp_pclk are
-forwarded by the chip.
+clk_core, spi_sck and pclk_in are asynchronous to each other, and every signal
+between their domains passes a synchronizer or is held until a synchronized
+toggle shows it. spi_sck runs only during a transfer. clk_core must run
+whenever rst_n is released and while the host talks to the chip. If pclk_in
+stops for one frame time, the chip disables the display and sets the
+pixel-clock-lost status (STATUS bit 4, IRQ_STATUS bit 3).
 
-Reset sequence
-==============
+Resets
+======
 
-Hold rst_n low while clk_core runs, then release it. You must keep spi_cs_n high
-for at least 100 ns after rst_n rises. The display stays off until you set
-CONTROL display_enable, and scanning starts at the next frame.
+rst_n is the only reset pin. It is asserted asynchronously and resets the SPI,
+core and display domains. The core and display domains are released through
+two-flop reset synchronizers on clk_core and clk_pix, and the flash clock
+divider is released by the core synchronizer, so it starts on a known clk_core
+edge. The SPI domain has no synchronizer and is released directly by rst_n,
+which is why spi_cs_n must be high and spi_sck idle when rst_n rises.
 
-Board loads
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Reset
+     - Domains
+     - Effect
+   * - rst_n low
+     - SPI, core, display
+     - Every register to its reset value, tile store initialized (every tile
+       blank, pool free), pads of spi_io and flash_io at Z
+   * - SOFT_RESET bit 0
+     - Core, display
+     - Core held in reset for 4 cycles, tile store initialized, display
+       enable cleared
+   * - SOFT_RESET bit 1
+     - Display
+     - disp_pclk low, syncs inactive, scanning restarts at the next frame
+   * - BIST start, pixel clock loss
+     - Display
+     - Display disabled, as for a display soft reset
+
+After rst_n rises, the core takes transfers from the ninth rising edge of
+clk_core on. Until then the status byte (READ_STATUS) shows bit 4, core in
+reset, and a write is dropped with the error bit set. With test_mode high every
+domain reset comes straight from rst_n and both soft resets are masked.
+
+Power-up sequence
+=================
+
+The specification sets no order between the 1.2 V and 3.3 V supplies. Bring
+the chip up as follows:
+
+1. Hold rst_n low, test_mode and scan_en low, spi_cs_n high and spi_sck low
+   while both supplies ramp.
+2. Start clk_core and pclk_in once the supplies are stable.
+3. Keep rst_n low for at least 64 cycles of clk_core, the length for which the
+   gate-level reset simulation shows every output and pad enable at a known
+   level. flash_cs_n, disp_hsync and disp_vsync are then high, flash_sck,
+   disp_pclk, disp_de and irq low, and spi_io and flash_io at Z.
+4. Release rst_n, and keep spi_cs_n high for at least 100 ns after it rises.
+5. Read the status byte until bit 4 (core in reset) is clear.
+6. Write H_TIMING and V_TIMING if the panel needs other porches and sync
+   widths, then set CONTROL display_enable. Scanning starts at the next frame.
+
+The tile store is initialized by the reset, so the panel shows a black screen
+until the host draws.
+
+Board load and port budgets
+===========================
+
+Timing is closed for a board load of 10 pF on every output and bidirectional
+pin and for 1 ns transitions on every input, in every mode. A larger load is
+not covered. All outputs use 16 mA pad cells.
+
+The budgets below are the input and output delays of the timing constraints,
+as minimum and maximum from the named clock edge at the pin. A budget against a
+forwarded clock (flash_sck, disp_pclk) counts from that clock at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 22 22
+
+   * - Pins
+     - Modes
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - spi_cs_n, spi_io[3:0]
+     - func, mbist
+     - spi_sck rising
+     - 0 to 8
+     - 0 to 9 (spi_io)
+   * - flash_io[3:0]
+     - func, mbist
+     - flash_sck falling (in), rising (out)
+     - 0 to 18
+     - 0 to 15
+   * - flash_cs_n
+     - func, mbist
+     - flash_sck rising
+     - none
+     - 0 to 15
+   * - disp_rgb[15:0], disp_hsync, disp_vsync, disp_de
+     - func, mbist
+     - disp_pclk rising
+     - none
+     - -2 to 45
+   * - irq
+     - func, mbist
+     - none
+     - none
+     - At most 9.71 from its register, no hold
+   * - rst_n
+     - func, mbist
+     - none
+     - At most 9.71 to every register it reaches, no hold
+     - none
+   * - spi_io[3:0], flash_io[3:0], scan_en, spi_cs_n
+     - shift
+     - clk_scan rising
+     - 0 to 10
+     - 0 to 10 (spi_io, flash_io)
+   * - disp_rgb[7:0]
+     - shift
+     - clk_scan rising
+     - none
+     - 0 to 10
+   * - All other outputs
+     - shift
+     - clk_scan rising
+     - none
+     - 0 (masked by the tester)
+   * - rst_n
+     - shift
+     - none
+     - At most 40, no hold
+     - none
+
+Flash read data is captured one full flash cycle after the falling flash_sck
+edge it is referenced to. Display data leaves on the clk_pix edge that
+disp_pclk presents to the panel, and the 2 ns hold is met by the data path at
+the fast corner.
+
+The eight bidirectional pads (spi_io and flash_io) load their net with their
+own input capacitance besides the board, 0.23 to 0.29 pF depending on the
+corner, so their output sees up to 10.29 pF in timing. The pads' delay tables
+reach 15 pF, so this stays characterized.
+
+IR drop
+=======
+
+The chip's share of the supply tolerance is a static drop of 3% of 1.2 V
+(36 mV) on each of VDD and VSS, from the core ring at the supply pads to the
+cells. The package, the bond wires and the board must hold the supply at the
+pads to the rest of the tolerance. Measured with the func workload (about
+41 mW at the typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+     - Power
+   * - release-19
+     - 0.33%
+     - 0.26%
+     - 41.219 mW
+   * - route-21
+     - 0.27% (3.24 mV)
+     - 0.25% (3.06 mV)
+     - 40.94 mW
+
+Test mode and scan
+==================
+
+test_mode and scan_en must be tied low on the board for normal operation. With
+test_mode high every clock mux selects clk_core, the flash and pixel clock
+gates are open, every domain reset comes from rst_n, and spi_io and flash_io
+are inputs. scan_en then selects shift (high) or capture (low). The shift mode
+of the timing constraints leaves scan_en free, so both are timed at clk_scan.
+
+Placement replaces every flop by a scan flop and stitches eight chains,
+balanced within 2%. Each chain starts at a register that captures its head pin
+in operation and ends on the display output register that drives its scan-out
+pin. The figures are from route-21's final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Falling-edge flops
+     - Shift stages
+   * - 0
+     - spi_io[0]
+     - disp_rgb[0]
+     - 1,074
+     - 0
+     - 1,074
+   * - 1 to 3
+     - spi_io[1] to spi_io[3]
+     - disp_rgb[1] to disp_rgb[3]
+     - 1,073
+     - 0
+     - 1,073
+   * - 4
+     - flash_io[0]
+     - disp_rgb[4]
+     - 1,073
+     - 10
+     - 1,072
+   * - 5 to 7
+     - flash_io[1] to flash_io[3]
+     - disp_rgb[5] to disp_rgb[7]
+     - 1,073
+     - 1
+     - 1,072
+
+To shift, hold test_mode, scan_en and rst_n high, and clock clk_core at 40 ns.
+Drive the scan inputs, scan_en and spi_cs_n 10 ns after the rising edge of
+clk_core and strobe disp_rgb[7:0] 10 ns before the next rising edge. Mask every
+other output while shifting. The gate-level shift check holds spi_cs_n high.
+Move rst_n only while clk_core is stopped.
+
+The heads of chains 4 to 7 are flash master registers that capture on the
+falling edge, and a change from falling to rising edge along a chain takes half
+a cycle, so these chains have one shift stage less than they have flops. On
+flash_io the tester therefore has 10 ns rather than 30 ns from the input change
+to the capture. The scan-chain order is written with the views
+(scan_chains.txt, one line per flop with its chain number).
+
+Memory BIST
 ===========
 
-Timing is closed for 10 pF on every output and 1 ns input transitions. A larger
-load is not covered.
+One controller runs March C- on all 12 macros in parallel at clk_core, with
+test_mode low. A run takes fewer than 11,000 core cycles (10,281 in the
+bench), about 0.1 ms at 103 MHz.
 
-Test pins
-=========
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 58
 
-Tie test_mode and scan_en low for normal operation. With test_mode high,
-spi_io and flash_io are inputs and carry scan in, disp_rgb[7:0] carry scan out,
-and clk_core clocks every flop.
+   * - Address
+     - Register
+     - Access
+     - Use
+   * - 0x08
+     - BIST_CONTROL
+     - WO
+     - Write bit 0 to start a run
+   * - 0x09
+     - BIST_STATUS
+     - RO
+     - [0] busy, [1] done, [2] refused (sticky), [15:4] fail flag of
+       macro m at bit 4+m
+   * - 0x0C
+     - BIST_CYCLES
+     - RO
+     - [15:0] core cycles of the last run, from start to done
+   * - 0x10+m
+     - BIST_FAIL_ADDRESS
+     - RO
+     - [9:0] first failing address of macro m (0 to 11)
+
+Macros 0 to 7 are tile banks 0 to 7, 8 is the display list, 9 and 10 are
+render buffers 0 and 1, and 11 is the line buffer. To run the test:
+
+1. Wait until STATUS engine_idle is set. A start while the engine is busy is
+   refused and sets BIST_STATUS refused.
+2. Set CONTROL irq_bist_enable if you want irq at the end.
+3. Write 1 to BIST_CONTROL. The display is disabled and the March starts once
+   the scanout has finished its reads.
+4. Wait for BIST_STATUS done or IRQ_STATUS bist_done, then read the fail
+   flags and, for each failing macro, its BIST_FAIL_ADDRESS.
+5. Set CONTROL display_enable again. The run ends with the same tile store
+   initialization as a reset, so the screen must be drawn again.
+
+A kick written while the test runs is ignored.
+
+Northeast keep-out
+==================
+
+The northeast corner of the core is reserved for the process monitor of the
+next revision. It is a square of a fifth of the core side on each edge, against
+the core's north and east edges. It holds no cells and no wiring on Metal1 to
+Metal5, and only TopMetal1 and TopMetal2 cross it. The macro check of the flow
+stops on a macro that reaches into it.
 
 Hand-off views
 ==============
 
 ``make`` builds the views under build/flow, which is never committed: the
 routed database and DEF (final.odb, final.def), the netlist with scan and clock
-trees (final.v), the scan chain order (scan_chains.txt) and the GDS with seal
-ring and metal fill (final.gds). The SDC files are constraints/func.sdc,
-shift.sdc and mbist.sdc. No LEF abstract, Liberty view or SPEF is written yet,
-because the chip is delivered flat. Bond pads are not placed yet.
+trees (final.v), the scan-chain order (scan_chains.txt) and the GDS with seal
+ring and metal fill (final.gds). The timing constraints are one SDC file per
+mode (func, shift and mbist) under constraints/. No LEF abstract, Liberty view
+or SPEF is written yet, because the chip is delivered flat.
+
+Open items
+==========
+
+The chip is not signed off. The following items are open, with the figures of
+release-19 and, where it differs, of route-21.
+
+Timing
+
+* Setup after routing misses at the slow corner in func and mbist: -6.072 ns
+  over 747 endpoints in release-19 and -8.805 ns over 735 in route-21, where
+  the typical corner also misses (-0.915 ns). Weak cells drive long routed
+  wires, and in route-21 global routing detoured a line decoder net where the
+  right bank column meets the band of smaller macros.
+* Placed slow-corner slack is -2.621 ns in release-19 and -2.882 ns in
+  route-21, against -0.49 ns.
+* Hold after routing misses by 0.350 ns in release-19 (tile-store capture
+  registers into the scan inputs of bank 4) and by 0.320 ns in route-21
+  (shift, fast corner, 225 endpoints).
+* The ECO stage that should repair these on extracted wires does not converge,
+  so the final views come from detailed routing.
+* clk_core clock slew reaches 347.09 ps against 150 ps at 15 tile-store capture
+  registers in release-19 (162.66 ps at 2 pins in route-21). clk_scan port skew
+  is 1.721 ns against 1.2 ns in shift (1.855 ns in route-21).
+
+Electrical and physical
+
+* Slew misses at 1,147 pins and capacitance misses at 256 pins at the slow
+  corner in release-19, 441 and 178 in route-21.
+* The bidirectional pads read their board load as 10.28 pF against 10 pF,
+  because their own input capacitance adds to the board's (see Board load and
+  port budgets).
+* 268 nets exceed the antenna ratio in release-19 and 216 in route-21. No
+  antenna repair runs yet.
+* Detailed routing leaves shorts to the supplies: one Via4 short between VSS
+  and a clk_core leaf net in release-19, and Metal4 shorts of two signal nets
+  to VDD and VSS in route-21. LVS fails on them.
+* 38 pad nets are routed on TopMetal2 at the pads' own pins, above the Metal5
+  limit.
+* The pad ring supplies (vdd, vss, iovdd and iovss rings) have no feed points
+  in the grid check.
+* Metal density in 800 um windows over the bank columns is too low on Metal2
+  to Metal5.
+* The cells fill 61.2% of the rows at the floorplan and 71.4% after the clock
+  trees, against 53%.
+
+Function and verification
+
+* Six mutants survive the bench. Two move a tile's rebuild by one cycle within
+  its budget, three were judged equivalent by reading and not proved, and one
+  shows only in POOL_STATUS read during the March.
+* The bench's image checks run the pixel clock at 20 ns, where the panel runs
+  at 100 ns.
+* A tile rebuild takes 449 of its 450 cycles, and a deeply truncated tile
+  encodes in up to 715 cycles.
+* RENDER_PIXELS is not a working parameter. Only the design point of two
+  pixels a cycle is built.
+* The resets run's display soft reset lands about five lines before its batch
+  ends, so a faster engine would move it to an idle display.
+* Under load the bench takes 41.9 s against its 40 s.
+
+Hand-off
+
+* The bond pads are not placed.
+* No LEF abstract, Liberty view or SPEF is handed off.
+* The recorded sign-off figures are release-19's. route-21 differs from them
+  in setup slack, wire length and excepted endpoints (12,550 against 12,362).
 
 Gate-level checks
 =================
@@ -107,7 +484,7 @@ The bench reads the clock pin of every flop in both clock phases to find its
 capture edge. A chain has one stage per flop, except that a change of capture
 edge along the chain adds half a cycle instead of one. The heads of chains 4 to
 7 are flops of the flash master that are clocked by the inverted flash clock,
-which is clk_core in test mode, and chain 4 has seven more of them after its
+which is clk_core in test mode, and in route-21 chain 4 has nine more of them after its
 head. Each of these chains therefore has one stage less than it has flops. A
 chain passes when all of the following hold after the flush:
 
@@ -117,8 +494,7 @@ chain passes when all of the following hold after the flush:
 * every flop keeps the same clock edge and sees RESET_B and SCE high in every cycle
 * the traced links match the chain file
 
-Results on the netlist after the clock trees of run route-13 (8,415 scan flops,
-3,220 cycles, 237 s):
+Results on route-21's final netlist (8,585 scan flops, 3,286 cycles):
 
 .. list-table::
    :header-rows: 1
@@ -130,32 +506,32 @@ Results on the netlist after the clock trees of run route-13 (8,415 scan flops,
      - Stages measured
      - Mismatches
      - Unknown samples
-   * - 0 to 3
-     - 1,052
+   * - 0
+     - 1,074
      - 0
-     - 1,052
-     - 1,052
+     - 1,074
+     - 1,074
+     - 0
+     - 0
+   * - 1 to 3
+     - 1,073
+     - 0
+     - 1,073
+     - 1,073
      - 0
      - 0
    * - 4
-     - 1,052
-     - 8
-     - 1,051
-     - 1,051
+     - 1,073
+     - 10
+     - 1,072
+     - 1,072
      - 0
      - 0
-   * - 5 and 6
-     - 1,052
+   * - 5 to 7
+     - 1,073
      - 1
-     - 1,051
-     - 1,051
-     - 0
-     - 0
-   * - 7
-     - 1,051
-     - 1
-     - 1,050
-     - 1,050
+     - 1,072
+     - 1,072
      - 0
      - 0
 
@@ -164,9 +540,6 @@ and 6, because the host SPI target held its transfer registers in reset while
 spi_cs_n was high, and showed unknown values while flushing, because the
 line-buffer clock mux took its select from a scanned flop. Test mode now
 overrides both.
-
-Note that the heads of chains 4 to 7 capture on the falling edge, so the tester
-has 10 ns rather than 30 ns from the input change to the capture on flash_io.
 
 To see the check fail on a bad input, run ``scripts/scan_shift.sh --swap-links
 NETLIST CHAINS``. It swaps the scan inputs of flops 300 and 700 of chain 2 in a
@@ -184,7 +557,7 @@ spi_io and flash_io pad cell. Each of them must be 0 or 1. The spi_io and
 flash_io pads are not driven by the testbench, so a pad must read 0, 1 or Z,
 and a driven unknown value fails as well.
 
-Results on the placement netlist:
+Results on route-21's final netlist:
 
 .. list-table::
    :header-rows: 1
