@@ -24,8 +24,8 @@ only size you need to carry. Every other size below follows from it.
      - 2,200 um in release-19 and route-21, moving to about 2,280 um in the
        next floorplan
    * - Die side
-     - Core side plus 780 um: on each edge 70 um of seal ring, 70 um for the
-       bond pads, 180 um of pad and a 70 um gap to the core
+     - Core side plus 780 um, which on each edge holds 70 um of seal ring,
+       70 um for the bond pads, 180 um of pad and a 70 um gap to the core
    * - Northeast keep-out
      - A square of a fifth of the core side in the core's northeast corner
 
@@ -484,8 +484,8 @@ The bench reads the clock pin of every flop in both clock phases to find its
 capture edge. A chain has one stage per flop, except that a change of capture
 edge along the chain adds half a cycle instead of one. The heads of chains 4 to
 7 are flops of the flash master that are clocked by the inverted flash clock,
-which is clk_core in test mode, and in route-21 chain 4 has nine more of them after its
-head. Each of these chains therefore has one stage less than it has flops. A
+which is clk_core in test mode, and in route-21 chain 4 has nine more of them
+after its head. Each of these chains therefore has one stage less than it has flops. A
 chain passes when all of the following hold after the flush:
 
 * its output equals its input delayed by the expected stages in every cycle
