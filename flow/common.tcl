@@ -201,7 +201,7 @@ proc read_checked_sdc {file} {
 proc set_forwarded_latency {} {
     foreach {clock pad} {flash_sck u_pad_flash_sck disp_pclk u_pad_disp_pclk} {
         sta::redirect_string_begin
-        report_dcalc -from [get_pins $pad/c2p] -to [get_pins $pad/pad] -digits 3
+        report_dcalc -from [get_pins $pad/c2p] -to [get_pins $pad/pad] -scene slow -max -digits 3
         set text [sta::redirect_string_end]
         set delays [regexp -all -inline {Delay = ([0-9.]+)} $text]
         if {[llength $delays] < 4} {
