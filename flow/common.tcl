@@ -193,11 +193,13 @@ proc read_checked_sdc {file} {
     return $unmatched
 }
 
-# Give each forwarded clock the delay of its own pad as source latency, because before the
-# tree it is an ideal clock that reaches its port with no delay, while the data through the
+# Give each forwarded clock the delay of its own pad as early source latency, because before
+# the tree it is an ideal clock that reaches its port with no delay, while the data through the
 # neighbouring pads carries theirs. Take the smaller of the rise and fall delays at the slow
-# corner, which leaves setup on the pessimistic side. After the tree every clock is propagated
-# and the latency comes through the pad.
+# corner, which leaves setup on the pessimistic side. Only the early latency is set, which
+# setup takes at the capture edge, since the slow figure taken as late latency at the fast
+# corner put 4 ns of false hold on every display output and 1,162 hold buffers into placement.
+# After the tree every clock is propagated and the latency comes through the pad.
 proc set_forwarded_latency {} {
     foreach {clock pad} {flash_sck u_pad_flash_sck disp_pclk u_pad_disp_pclk} {
         sta::redirect_string_begin
@@ -208,7 +210,7 @@ proc set_forwarded_latency {} {
             error "set_forwarded_latency: no delay of $pad from c2p to pad"
         }
         set latency [expr {min([lindex $delays 1], [lindex $delays 3])}]
-        set_clock_latency -source $latency [get_clocks $clock]
+        set_clock_latency -source -early $latency [get_clocks $clock]
         puts [format "forwarded clock %s: source latency %.3f ns through %s" $clock $latency $pad]
     }
 }
