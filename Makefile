@@ -37,6 +37,7 @@ signoff: gds
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) current-density || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # the flow part of CI: through global placement, then the mode, early and floorplan checks
@@ -90,6 +91,45 @@ current-density-selftest:
 		status=$$?; tail -2 $(CURRENT_LOGS)/none.log; \
 		[ $$status -eq 2 ] || { cat $(CURRENT_LOGS)/none.log; echo "current-density-selftest: FAIL, the missing folder gave exit $$status"; exit 1; }
 	@echo "current-density-selftest: passed"
+
+# hand-off views for chip integration, rebuilt from the final database each time
+HANDOFF_DIR ?= $(FLOW_DIR)/../handoff
+HANDOFF_JOBS ?= 2
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_OPENROAD := openroad -exit -no_init -threads 1
+HANDOFF_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)_$(corner).rpt))
+HANDOFF_VIEWS := granulite_chip.gds granulite_chip.v granulite_chip_pg.v granulite_chip.lef \
+	$(foreach mode,$(MODES),constraints/$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),lib/granulite_chip_$(corner).lib spef/granulite_chip_$(corner).spef) \
+	$(HANDOFF_REPORTS)
+export HANDOFF_DIR
+
+.PHONY: handoff handoff-timing handoff-manifest
+
+handoff:
+	@for view in final.odb final.gds final.v; do \
+		[ -s $(FLOW_DIR)/$$view ] || { echo "handoff: FAIL, $(FLOW_DIR)/$$view is missing or empty"; exit 1; }; \
+	done
+	@start=$$(date +%s); \
+	rm -f $(HANDOFF_DIR)/manifest.txt $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) && \
+	rm -rf $(HANDOFF_DIR)_work && mkdir -p $(HANDOFF_DIR) $(HANDOFF_DIR)_work && \
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/granulite_chip.gds && \
+	python3 scripts/handoff_constraints.py $(SIGNOFF_CONFIG) $(HANDOFF_DIR)/constraints && \
+	$(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)_work/views.log flow/handoff_views.tcl > /dev/null && \
+	grep "^handoff:" $(HANDOFF_DIR)_work/views.log && \
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-timing && \
+	$(MAKE) --no-print-directory handoff-manifest && \
+	echo "handoff: took $$(( $$(date +%s) - start )) s"
+
+handoff-timing: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_REPORTS))
+
+$(HANDOFF_DIR)/timing/%.rpt:
+	@HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+		$(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)_work/$*.log flow/handoff_timing.tcl > /dev/null; \
+	status=$$?; grep "^handoff:" $(HANDOFF_DIR)_work/$*.log; exit $$status
+
+handoff-manifest:
+	bash scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 clean:
 	rm -rf build/flow build/signoff
