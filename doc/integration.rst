@@ -247,3 +247,111 @@ The self-test runs the script on the hand-written tables and DEF in
 tests/cases/current. The good tables must pass, a Metal1 segment at 1.14 times
 its limit must give exit 1, and a row with a missing field and a missing folder
 must each give exit 2.
+
+Pins and pad order
+==================
+
+The chip has 38 signal pins and 18 supply pads. Inputs use sg13g2_IOPadIn,
+outputs sg13g2_IOPadOut16mA and the quad data pins sg13g2_IOPadInOut16mA. Every
+output is timed for the 10 pF board load of section "Board loads". An input load
+is the pad capacitance at the typical corner.
+
+.. csv-table::
+   :header: "Pin", "Side", "Direction", "Drive or load", "Function", "Reset state", "Test-mode use"
+   :widths: 13 7 8 12 24 12 24
+
+   "clk_core", "West", "in", "0.22 pF", "Core clock, 9.71 ns", "Running", "Scan clock, 40 ns, clocks every flop"
+   "rst_n", "West", "in", "0.22 pF", "Asynchronous reset, active low", "Low", "Resets every domain directly, moved only while clk_core is stopped"
+   "spi_sck", "West", "in", "0.22 pF", "Host SPI clock, up to 50 MHz", "Idle", "Not used, clk_core takes its place"
+   "spi_cs_n", "West", "in", "0.22 pF", "Host SPI select, active low", "High", "Driven with the chain inputs"
+   "spi_io[3:0]", "West", "inout", "16 mA, 0.27 pF", "Host SPI data", "Not driven", "Inputs, scan in of chains 0 to 3"
+   "flash_sck", "North", "out", "16 mA", "Flash clock, clk_core/4", "0", "Masked"
+   "flash_cs_n", "North", "out", "16 mA", "Flash select, active low", "1", "Masked"
+   "flash_io[3:0]", "North", "inout", "16 mA, 0.27 pF", "Flash data", "Not driven", "Inputs, scan in of chains 4 to 7"
+   "disp_rgb[7:0]", "South", "out", "16 mA", "Pixel data, RGB565", "0", "Scan out of chains 0 to 7"
+   "disp_rgb[8]", "South", "out", "16 mA", "Pixel data, RGB565", "0", "Masked"
+   "disp_rgb[15:9]", "East", "out", "16 mA", "Pixel data, RGB565", "0", "Masked"
+   "disp_de", "East", "out", "16 mA", "Display data enable", "0", "Masked"
+   "disp_vsync", "East", "out", "16 mA", "Frame sync, active low", "1", "Masked"
+   "disp_hsync", "East", "out", "16 mA", "Line sync, active low", "1", "Masked"
+   "disp_pclk", "East", "out", "16 mA", "Panel clock, pclk_in forwarded", "0", "Masked"
+   "pclk_in", "East", "in", "0.22 pF", "Pixel clock, up to 10 MHz", "Any", "Not used, clk_core takes its place"
+   "irq", "South", "out", "16 mA", "Interrupt, level, active high", "0", "Masked"
+   "test_mode", "South", "in", "0.22 pF", "Test select, tie low in operation", "Low", "High"
+   "scan_en", "South", "in", "0.22 pF", "Scan enable, tie low in operation", "Low", "High to shift, low to capture"
+   "VDD", "West, North", "supply", "", "Core supply, 1.2 V, five pads", "", ""
+   "VSS", "West, North", "supply", "", "Core ground, five pads", "", ""
+   "IOVDD", "All", "supply", "", "IO supply, 3.3 V, one pad a side", "", ""
+   "IOVSS", "All", "supply", "", "IO ground, one pad a side", "", ""
+
+The reset state of an output is its level while rst_n is low and after the
+release, until software changes it. For an input it is the level that you hold
+during reset. With test_mode high the tester masks every output but the chain
+outputs, as described in *GRANULITE-TCR specification*, section "Scan".
+
+The pads below are numbered from the low coordinate end of each side, west and
+east from bottom to top, north and south from left to right. A supply pad is
+listed with the supply it feeds. The floorplan check (scripts/check_floorplan.tcl)
+compares this table with the pads placed in the database, by side, position,
+pad cell and signal, and fails on any difference.
+
+.. csv-table::
+   :header: "Side", "Position", "Pad cell", "Signal"
+   :widths: 12 12 40 36
+
+   "West", "1", "sg13g2_IOPadIOVss", "IOVSS"
+   "West", "2", "sg13g2_IOPadIn", "clk_core"
+   "West", "3", "sg13g2_IOPadIn", "rst_n"
+   "West", "4", "sg13g2_IOPadVdd", "VDD"
+   "West", "5", "sg13g2_IOPadVss", "VSS"
+   "West", "6", "sg13g2_IOPadIn", "spi_sck"
+   "West", "7", "sg13g2_IOPadIn", "spi_cs_n"
+   "West", "8", "sg13g2_IOPadInOut16mA", "spi_io[0]"
+   "West", "9", "sg13g2_IOPadInOut16mA", "spi_io[1]"
+   "West", "10", "sg13g2_IOPadVdd", "VDD"
+   "West", "11", "sg13g2_IOPadVss", "VSS"
+   "West", "12", "sg13g2_IOPadInOut16mA", "spi_io[2]"
+   "West", "13", "sg13g2_IOPadInOut16mA", "spi_io[3]"
+   "West", "14", "sg13g2_IOPadIOVdd", "IOVDD"
+   "North", "1", "sg13g2_IOPadIOVss", "IOVSS"
+   "North", "2", "sg13g2_IOPadOut16mA", "flash_sck"
+   "North", "3", "sg13g2_IOPadOut16mA", "flash_cs_n"
+   "North", "4", "sg13g2_IOPadVdd", "VDD"
+   "North", "5", "sg13g2_IOPadVss", "VSS"
+   "North", "6", "sg13g2_IOPadInOut16mA", "flash_io[0]"
+   "North", "7", "sg13g2_IOPadInOut16mA", "flash_io[1]"
+   "North", "8", "sg13g2_IOPadVdd", "VDD"
+   "North", "9", "sg13g2_IOPadVss", "VSS"
+   "North", "10", "sg13g2_IOPadInOut16mA", "flash_io[2]"
+   "North", "11", "sg13g2_IOPadInOut16mA", "flash_io[3]"
+   "North", "12", "sg13g2_IOPadVdd", "VDD"
+   "North", "13", "sg13g2_IOPadVss", "VSS"
+   "North", "14", "sg13g2_IOPadIOVdd", "IOVDD"
+   "East", "1", "sg13g2_IOPadIOVss", "IOVSS"
+   "East", "2", "sg13g2_IOPadOut16mA", "disp_rgb[9]"
+   "East", "3", "sg13g2_IOPadOut16mA", "disp_rgb[10]"
+   "East", "4", "sg13g2_IOPadOut16mA", "disp_rgb[11]"
+   "East", "5", "sg13g2_IOPadOut16mA", "disp_rgb[12]"
+   "East", "6", "sg13g2_IOPadOut16mA", "disp_rgb[13]"
+   "East", "7", "sg13g2_IOPadOut16mA", "disp_rgb[14]"
+   "East", "8", "sg13g2_IOPadOut16mA", "disp_rgb[15]"
+   "East", "9", "sg13g2_IOPadOut16mA", "disp_de"
+   "East", "10", "sg13g2_IOPadOut16mA", "disp_vsync"
+   "East", "11", "sg13g2_IOPadOut16mA", "disp_hsync"
+   "East", "12", "sg13g2_IOPadOut16mA", "disp_pclk"
+   "East", "13", "sg13g2_IOPadIn", "pclk_in"
+   "East", "14", "sg13g2_IOPadIOVdd", "IOVDD"
+   "South", "1", "sg13g2_IOPadIOVss", "IOVSS"
+   "South", "2", "sg13g2_IOPadOut16mA", "irq"
+   "South", "3", "sg13g2_IOPadIn", "test_mode"
+   "South", "4", "sg13g2_IOPadIn", "scan_en"
+   "South", "5", "sg13g2_IOPadOut16mA", "disp_rgb[0]"
+   "South", "6", "sg13g2_IOPadOut16mA", "disp_rgb[1]"
+   "South", "7", "sg13g2_IOPadOut16mA", "disp_rgb[2]"
+   "South", "8", "sg13g2_IOPadOut16mA", "disp_rgb[3]"
+   "South", "9", "sg13g2_IOPadOut16mA", "disp_rgb[4]"
+   "South", "10", "sg13g2_IOPadOut16mA", "disp_rgb[5]"
+   "South", "11", "sg13g2_IOPadOut16mA", "disp_rgb[6]"
+   "South", "12", "sg13g2_IOPadOut16mA", "disp_rgb[7]"
+   "South", "13", "sg13g2_IOPadOut16mA", "disp_rgb[8]"
+   "South", "14", "sg13g2_IOPadIOVdd", "IOVDD"

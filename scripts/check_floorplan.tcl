@@ -212,6 +212,85 @@ dict for {side names} $expected {
     }
 }
 
+# pad table of the integration notes
+# Compare every placed pad with its row in the integration notes, by side, place along the
+# side, pad cell and signal. Abutment joins the ring's supply pins into nets named after a
+# corner cell, so a supply pad's signal is named after its own supply pin, once that pin
+# has a net.
+set pad_doc [expr {[info exists ::env(PAD_DOC)] ? $::env(PAD_DOC) : "doc/integration.rst"}]
+set documented {}
+if {![file readable $pad_doc]} {
+    miss "cannot read $pad_doc"
+} else {
+    set handle [open $pad_doc]
+    set in_table 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*:header: "Side", "Position", "Pad cell", "Signal"\s*$} $line]} {
+            set in_table 1
+        } elseif {$in_table && [regexp {^\s+"(\w+)", "(\d+)", "(\w+)", "([^"]+)"\s*$} $line -> side position cell signal]} {
+            if {[dict exists $documented "$side $position"]} {
+                miss "$pad_doc lists $side position $position twice"
+            }
+            dict set documented "$side $position" [list $cell $signal]
+        } elseif {$in_table && [regexp {^\S} $line]} {
+            set in_table 0
+        }
+    }
+    close $handle
+    if {[dict size $documented] == 0} {
+        miss "$pad_doc has no pad table"
+    }
+}
+set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
+set die [$block getDieArea]
+set placed_pads {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match PAD* [$master getType]] || [$master getType] eq "PAD_SPACER"} continue
+    set box [$inst getBBox]
+    set gaps [list [list West [expr {[$box xMin] - [$die xMin]}] [$box yMin]] \
+                   [list East [expr {[$die xMax] - [$box xMax]}] [$box yMin]] \
+                   [list South [expr {[$box yMin] - [$die yMin]}] [$box xMin]] \
+                   [list North [expr {[$die yMax] - [$box yMax]}] [$box xMin]]]
+    lassign [lindex [lsort -integer -index 1 $gaps] 0] side gap along
+    set signal ""
+    if {[dict exists $supply_pins [$master getName]]} {
+        set pin [dict get $supply_pins [$master getName]]
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set signal [string toupper $pin]
+        }
+    } else {
+        set iterm [$inst findITerm pad]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set signal [join [lmap bterm [[$iterm getNet] getBTerms] {$bterm getName}] " "]
+        }
+    }
+    dict lappend placed_pads $side [list $along [$master getName] $signal [$inst getName]]
+}
+set compared 0
+dict for {side pads} $placed_pads {
+    set position 0
+    foreach pad [lsort -integer -index 0 $pads] {
+        lassign $pad along cell signal name
+        incr position
+        incr compared
+        if {![dict exists $documented "$side $position"]} {
+            miss "pad $name ($cell, $signal) at $side position $position is not in $pad_doc"
+            continue
+        }
+        lassign [dict get $documented "$side $position"] doc_cell doc_signal
+        dict unset documented "$side $position"
+        if {$doc_cell ne $cell || $doc_signal ne $signal} {
+            miss "$side position $position holds $name ($cell, $signal), $pad_doc gives $doc_cell, $doc_signal"
+        }
+    }
+}
+dict for {place row} $documented {
+    miss "$pad_doc lists [lindex $row 1] at $place, where no pad is placed"
+}
+puts "check_floorplan: compared $compared placed pads with the pad table of $pad_doc"
+
 # scan chains
 # Trace each chain from its head pad through the scan inputs, across any buffers that repair
 # put on a link, to the flop that drives its display pad.
