@@ -29,9 +29,6 @@ only size you need to carry. Every other size below follows from it.
    * - Northeast keep-out
      - A square of a fifth of the core side in the core's northeast corner
 
-Pins and pad order
-==================
-
 Pad ring and supplies
 =====================
 
@@ -369,12 +366,23 @@ stops on a macro that reaches into it.
 Hand-off views
 ==============
 
-``make`` builds the views under build/flow, which is never committed: the
-routed database and DEF (final.odb, final.def), the netlist with scan and clock
-trees (final.v), the scan-chain order (scan_chains.txt) and the GDS with seal
-ring and metal fill (final.gds). The timing constraints are one SDC file per
-mode (func, shift and mbist) under constraints/. No LEF abstract, Liberty view
-or SPEF is written yet, because the chip is delivered flat.
+``make handoff`` builds the views from the routed database into build/handoff,
+which is never committed, and ``make signoff`` runs it at its end. The folder
+holds the GDS with seal ring and fill, the netlist with and without supply
+pins, a LEF abstract of the chip, the constraints of each mode (func, shift and
+mbist) as sign-off reads them, and a Liberty model and a SPEF file at the slow,
+typical and fast corners. It also holds a timing report for each mode and
+corner. Each Liberty model is written in a session with only its own corner
+loaded. The SPEF files come from one extraction of the routed database with the
+kit's rules, with capacitance scaled by 1.12 at the slow corner and by 0.88 at
+the fast one, as sign-off does. manifest.txt lists each file with its size,
+checksum and the commit it was built from, and the target fails when a view is
+missing or empty.
+
+The Liberty models have no timing arcs for spi_io, flash_io and flash_cs_n,
+because the timing model writer gives none for the bidirectional pins and for
+the output timed to the forwarded flash_sck. Time these pins from the port
+budgets in section "Board load and port budgets".
 
 Open items
 ==========
@@ -626,7 +634,7 @@ Pins and pad order
 
 The chip has 38 signal pins and 18 supply pads. Inputs use sg13g2_IOPadIn,
 outputs sg13g2_IOPadOut16mA and the quad data pins sg13g2_IOPadInOut16mA. Every
-output is timed for the 10 pF board load of section "Board loads". An input load
+output is timed for the 10 pF board load of section "Board load and port budgets". An input load
 is the pad capacitance at the typical corner.
 
 .. csv-table::

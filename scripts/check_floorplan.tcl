@@ -139,6 +139,25 @@ foreach layer $keepout_layers {
     }
 }
 
+# Look for a routed point inside the keep-out, because the wire's bounding box does not reach
+# Tcl. A segment through it without a point inside would also cross the routing blockages.
+proc wire_in_keepout {wire} {
+    global keep_low keep_high
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {$x > $keep_low && $x < $keep_high && $y > $keep_low && $y < $keep_high} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # keep-out free of shapes below TopMetal1
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -151,7 +170,7 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && [in_keepout [$wire getBBox]]} {
+    if {$wire ne "NULL" && [wire_in_keepout $wire]} {
         miss "[$net getName] is routed through the keep-out"
     }
 }
