@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest clean
 
 all: gds
 
@@ -55,6 +55,10 @@ scan-shift:
 
 reset-x:
 	bash scripts/reset_x.sh $(NETLIST)
+
+# memory BIST over the host SPI, clean and with one stuck bit planted
+mbist-gate:
+	bash scripts/mbist_gate.sh $(NETLIST)
 
 # supply current density against the technology LEF, from the ir check's current tables
 IR_DIR ?= build/signoff/full/ir

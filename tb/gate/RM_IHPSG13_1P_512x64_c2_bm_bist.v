@@ -25,6 +25,42 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   reg [63:0] memory [0:511];
   reg [63:0] read_data;
 
+  // Plant a stuck bit when +stuck_macro names this macro, numbered as in the register map
+  string  instance_path;
+  integer macro = -1;
+  integer target;
+  integer stuck_word = -1;
+  integer stuck_bit = 0;
+  reg     stuck_value = 1'b0;
+
+  initial begin
+    instance_path = $sformatf("%m");
+    for (int i = 0; i + 14 <= instance_path.len(); i++)
+      if (instance_path.substr(i, i + 13) == "u_display_list")
+        macro = 8;
+    if ($value$plusargs("stuck_macro=%d", target) && target == macro) begin
+      stuck_word = 0;
+      void'($value$plusargs("stuck_word=%d", stuck_word));
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("stuck_value=%d", stuck_value));
+      if (stuck_word < 0 || stuck_word >= 512 || stuck_bit < 0 || stuck_bit >= 64) begin
+        $display("sram model: bit %0d of word %0d lies outside macro %0d, nothing planted", stuck_bit, stuck_word, macro);
+        stuck_word = -1;
+      end else begin
+        $display("sram model: bit %0d of word %0d stuck at %0d in macro %0d (%0s)", stuck_bit, stuck_word,
+                 stuck_value, macro, instance_path);
+      end
+    end
+  end
+
+  function [63:0] stuck(input integer word, input [63:0] value);
+    begin
+      stuck = value;
+      if (word == stuck_word)
+        stuck[stuck_bit] = stuck_value;
+    end
+  endfunction
+
   // select functional or BIST pins
   wire        clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
   wire        enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
@@ -41,9 +77,9 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     if (enable && write) begin
       memory[address] <= merged;
       if (read)
-        read_data <= merged;
+        read_data <= stuck(address, merged);
     end else if (enable && read) begin
-      read_data <= memory[address];
+      read_data <= stuck(address, memory[address]);
     end
   end
 

@@ -43,6 +43,45 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   reg [31:0] read_data_a;
   reg [31:0] read_data_b;
 
+  // Plant a stuck bit when +stuck_macro names this macro, numbered as in the register map
+  string  instance_path;
+  integer macro = -1;
+  integer target;
+  integer stuck_word = -1;
+  integer stuck_bit = 0;
+  reg     stuck_value = 1'b0;
+
+  initial begin
+    instance_path = $sformatf("%m");
+    for (int i = 0; i + 9 < instance_path.len(); i++) begin
+      if (instance_path.substr(i, i + 8) == "g_buffer[")
+        macro = 9 + instance_path[i + 9] - "0";
+      if (instance_path.substr(i, i + 16) == "u_scanout_decoder")
+        macro = 11;
+    end
+    if ($value$plusargs("stuck_macro=%d", target) && target == macro) begin
+      stuck_word = 0;
+      void'($value$plusargs("stuck_word=%d", stuck_word));
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("stuck_value=%d", stuck_value));
+      if (stuck_word < 0 || stuck_word >= 256 || stuck_bit < 0 || stuck_bit >= 32) begin
+        $display("sram model: bit %0d of word %0d lies outside macro %0d, nothing planted", stuck_bit, stuck_word, macro);
+        stuck_word = -1;
+      end else begin
+        $display("sram model: bit %0d of word %0d stuck at %0d in macro %0d (%0s)", stuck_bit, stuck_word,
+                 stuck_value, macro, instance_path);
+      end
+    end
+  end
+
+  function [31:0] stuck(input integer word, input [31:0] value);
+    begin
+      stuck = value;
+      if (word == stuck_word)
+        stuck[stuck_bit] = stuck_value;
+    end
+  endfunction
+
   // select port A pins
   wire        clock_a   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
   wire        enable_a  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
@@ -69,9 +108,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     if (enable_a && write_a) begin
       memory[address_a] <= merged_a;
       if (read_a)
-        read_data_a <= merged_a;
+        read_data_a <= stuck(address_a, merged_a);
     end else if (enable_a && read_a) begin
-      read_data_a <= memory[address_a];
+      read_data_a <= stuck(address_a, memory[address_a]);
     end
   end
 
@@ -80,9 +119,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     if (enable_b && write_b) begin
       memory[address_b] <= merged_b;
       if (read_b)
-        read_data_b <= merged_b;
+        read_data_b <= stuck(address_b, merged_b);
     end else if (enable_b && read_b) begin
-      read_data_b <= memory[address_b];
+      read_data_b <= stuck(address_b, memory[address_b]);
     end
   end
 
