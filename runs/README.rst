@@ -251,3 +251,5 @@ Records
   detour in the crowded channel mouths, and the sign-off run
 - channel-22.rst: soft blockages in the bank channels' mouths, which moved the overflow deeper
   into the channels
+- bist-21.rst: the memory BIST exit over the host SPI on route-21's final netlist, clean and
+  with one stuck bit planted

@@ -85,7 +85,7 @@ simulate() {
   return 0
 }
 
-# Read one run's log and compare its failing macros with the expected list
+# read one run's log and compare its failing macros with the expected list
 cycle_limit=11000
 
 judge() {

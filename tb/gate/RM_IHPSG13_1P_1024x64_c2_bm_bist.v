@@ -25,7 +25,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   reg [63:0] memory [0:1023];
   reg [63:0] read_data;
 
-  // Plant a stuck bit when +stuck_macro names this macro, numbered as in the register map
+  // plant a stuck bit when +stuck_macro names this macro, numbered as in the register map
   string  instance_path;
   integer macro = -1;
   integer target;

@@ -43,7 +43,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   reg [31:0] read_data_a;
   reg [31:0] read_data_b;
 
-  // Plant a stuck bit when +stuck_macro names this macro, numbered as in the register map
+  // plant a stuck bit when +stuck_macro names this macro, numbered as in the register map
   string  instance_path;
   integer macro = -1;
   integer target;

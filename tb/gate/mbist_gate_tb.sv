@@ -94,7 +94,7 @@ module mbist_gate_tb;
     end
   endtask
 
-  // Stop a run that hangs in simulated time
+  // stop a run that hangs in simulated time
   initial begin
     #(WATCHDOG_US * 1000.0);
     $display("mbist_gate: watchdog: still running at %0.1f us", $realtime / 1000.0);
@@ -102,7 +102,7 @@ module mbist_gate_tb;
     $finish;
   end
 
-  // SPI host: mode 0, spi_sck 20 ns, every phase quad, most significant nibble first
+  // drive the host SPI in mode 0, every phase quad, most significant nibble first
   reg  [3:0] spi_out [0:11];
   reg  [3:0] spi_in [0:15];
   real       cs_high_since = -1.0e9;
@@ -111,7 +111,7 @@ module mbist_gate_tb;
   integer    clock;
   real       gap;
 
-  // Send host_clocks nibbles, then sample spi_io for the rest of the clocks
+  // send host_clocks nibbles, then sample spi_io for the rest of the clocks
   task spi_transfer(input integer clocks, input integer host_clocks);
     begin
       gap = cs_high_since + 80.0 - $realtime;
@@ -149,7 +149,7 @@ module mbist_gate_tb;
     end
   endtask
 
-  // Read a register, the dummy clocks must find spi_io released
+  // read a register, whose dummy clocks must find spi_io released
   task read_register(input [7:0] address, output [31:0] data);
     integer index;
     begin
