@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest exception-endpoints clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clean
 
 all: gds
 
@@ -36,6 +36,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) mbist-gate || status=1; \
 	$(MAKE) current-density || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
@@ -56,6 +57,10 @@ scan-shift:
 
 reset-x:
 	bash scripts/reset_x.sh $(NETLIST)
+
+# memory BIST over the host SPI, clean and with one stuck bit planted
+mbist-gate:
+	bash scripts/mbist_gate.sh $(NETLIST)
 
 # supply current density against the technology LEF, from the ir check's current tables
 IR_DIR ?= build/signoff/full/ir
