@@ -108,12 +108,13 @@ set utilisation_tolerance 2.0
 set macro_halo 10.0
 set macro_margin 10.0
 # Size the bank channels from the cells that route-21 placed in them: 39,900 um2 in each
-# lower channel and 47,600 um2 in each upper one, diodes included. 128 and 148 um fill both to
-# about 47% of their rows, and their sum of 276 um keeps the line buffer's top 25 um below the
-# keep-out at a 2,280 um core. The spine's traffic past the upper mouths is judged at global
-# route (design review F5).
-set lower_channel 128.0
-set upper_channel 148.0
+# lower channel and 47,600 um2 in each upper one, diodes included, and from the spine's
+# traffic past the upper mouths. Their sum of 276 um keeps the line buffer's top 25 um below
+# the keep-out at a 2,280 um core. At 128 and 148 um, run route-23's global route overflowed
+# 207 times, 160 of them in the upper west mouth and 7 in the lower one, so the upper pair
+# takes 16 um more (design review F5).
+set lower_channel 112.0
+set upper_channel 164.0
 set keepout_clearance 20.0
 set render_channel 110.0
 set row_min_width 60.0
@@ -130,11 +131,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 
 # Reserve part of the lower layers, because Metal2 holds the cells' pin access and a crowded
 # Metal2 slows detailed routing most. A first trial with 0.65 on Metal2 and 0.5 on Metal3 at
-# 77% utilization kept 15,000 overflows after 50 rounds. The router keeps no adjustment in
+# 77% utilization kept 15,000 overflows after 50 rounds. On route-23's trees, 0.25 on Metal3
+# in place of 0.35 took the overflow from 207 to 89, all of it horizontal in the bank mouths. The router keeps no adjustment in
 # the database, so every session that routes sets them again.
 proc set_route_adjustments {} {
     set_global_routing_layer_adjustment Metal2 0.5
-    set_global_routing_layer_adjustment Metal3 0.35
+    set_global_routing_layer_adjustment Metal3 0.25
     set_global_routing_layer_adjustment Metal4 0.1
     set_global_routing_layer_adjustment Metal5 0.1
 }
