@@ -132,13 +132,15 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # Reserve part of the lower layers, because Metal2 holds the cells' pin access and a crowded
 # Metal2 slows detailed routing most. A first trial with 0.65 on Metal2 and 0.5 on Metal3 at
 # 77% utilization kept 15,000 overflows after 50 rounds. On route-23's trees, 0.25 on Metal3
-# in place of 0.35 took the overflow from 207 to 89, all of it horizontal in the bank mouths. The router keeps no adjustment in
+# in place of 0.35 took the overflow from 207 to 89, all of it horizontal in the bank mouths.
+# Metal5 keeps none back, since it carries 13% of the demand: on route-24's trees the overflow
+# fell from 49 to 15 with it. The router keeps no adjustment in
 # the database, so every session that routes sets them again.
 proc set_route_adjustments {} {
     set_global_routing_layer_adjustment Metal2 0.5
     set_global_routing_layer_adjustment Metal3 0.25
     set_global_routing_layer_adjustment Metal4 0.1
-    set_global_routing_layer_adjustment Metal5 0.1
+    set_global_routing_layer_adjustment Metal5 0.0
 }
 
 # wire parasitics

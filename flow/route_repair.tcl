@@ -30,8 +30,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_route_adjustments
 
+# Route globally again in this session, because the repairers read the router's own routes,
+# and route again after the repair in full. The incremental router stopped on route-23 with
+# GRT-0183 (heap underflow in its maze routing) in the first round of repair_design.
+proc route_all {report_file} {
+    set start [clock seconds]
+    global_route -congestion_iterations 10 -congestion_report_file $report_file -allow_congestion
+    puts "route_repair: global_route took [expr {[clock seconds] - $start}] s"
+}
+
 # timing on the global routes
-global_route -start_incremental
+route_all $flow_dir/route_repair_${step}_first_congestion.rpt
 estimate_parasitics -global_routing
 report_corner route_repair "$step, before repair" $corner
 
@@ -58,11 +67,9 @@ if {$step eq "design"} {
     puts "route_repair: repair_timing -hold took [expr {[clock seconds] - $start}] s"
 }
 
-# legalize and route the changed nets
-set start [clock seconds]
+# legalize and route again
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/route_repair_${step}_congestion.rpt
-puts "route_repair: legalization and incremental route took [expr {[clock seconds] - $start}] s"
+route_all $flow_dir/route_repair_${step}_congestion.rpt
 
 # Put diodes on the nets over the antenna ratio last, once every repair cell is in.
 if {$step eq "shift"} {
