@@ -62,6 +62,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
+# Keep the netlist's own utilization in the database for the floorplan check, because the
+# timing passes of global placement remove and add buffers.
+odb::dbDoubleProperty_create $block netlist_utilisation [expr {100.0 * $cell_area / $row_area}]
 set density [expr {max($place_density, min(0.95, $cell_area / $row_area + 0.08))}]
 puts [format "global_place: rows %.1f%% full, target density %.2f" [expr {100.0 * $cell_area / $row_area}] $density]
 

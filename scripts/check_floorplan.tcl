@@ -49,27 +49,26 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
-# Count the netlist's own cells apart from those that placement's timing passes and tie
-# repair added (named place*), because the utilization target is the design's, not the repair's.
+# Take the netlist's own utilization from the database, where global placement keeps the
+# figure it measured before its timing passes removed and added buffers. Report the cells
+# placed now beside it.
 set cell_area 0.0
-set own_area 0.0
 set placed_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [string match sg13g2_fill_* [$master getName]]} continue
     incr placed_cells
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    if {![string match place* [$inst getName]]} {
-        set own_area [expr {$own_area + $area}]
-    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+set property [odb::dbDoubleProperty_find $block netlist_utilisation]
 if {$row_area <= 0.0 || $placed_cells == 0} {
     miss "no rows or no cells"
+} elseif {$property eq "NULL"} {
+    miss "the database holds no netlist utilization from global placement"
 } else {
-    set utilisation [expr {100.0 * $own_area / $row_area}]
-    puts [format "check_floorplan: core %.0f um, %.0f um2 of rows, netlist cells %.0f um2 (%.1f%%), all %d cells %.0f um2 (%.1f%%)" \
-        $core_side $row_area $own_area $utilisation $placed_cells $cell_area [expr {100.0 * $cell_area / $row_area}]]
+    set utilisation [$property getValue]
+    puts [format "check_floorplan: core %.0f um, %.0f um2 of rows, netlist cells at global placement %.1f%%, now %d cells %.0f um2 (%.1f%%)" \
+        $core_side $row_area $utilisation $placed_cells $cell_area [expr {100.0 * $cell_area / $row_area}]]
     # Hold the target at global placement only, because the later stages add repair and trees.
     set at_global [expr {[info exists ::env(PLACEMENT)] && $::env(PLACEMENT) eq "global"}]
     if {$at_global && abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
