@@ -68,7 +68,12 @@ if {$step eq "design"} {
 }
 
 # legalize and route again
-detailed_placement
+# Legalize again with a wider reach where a repair buffer landed far from a free row. On
+# route-23, two buffers that repair_design put on long wires found no site (DPL-0036).
+if {[catch {detailed_placement} message]} {
+    puts "route_repair: legalization failed ($message), trying again with 2,000 by 400 um"
+    detailed_placement -max_displacement {2000 400}
+}
 route_all $flow_dir/route_repair_${step}_congestion.rpt
 
 # Put diodes on the nets over the antenna ratio last, once every repair cell is in.
