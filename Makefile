@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest clock-report clean
 
 all: gds
 
@@ -90,6 +90,25 @@ current-density-selftest:
 		status=$$?; tail -2 $(CURRENT_LOGS)/none.log; \
 		[ $$status -eq 2 ] || { cat $(CURRENT_LOGS)/none.log; echo "current-density-selftest: FAIL, the missing folder gave exit $$status"; exit 1; }
 	@echo "current-density-selftest: passed"
+
+# clock insertion delay and skew over all sinks, one session for each sign-off mode, on the
+# routed database with sign-off's extracted parasitics at one corner (CLOCK_CORNER slow or fast).
+# CLOCK_PARASITICS=placement estimates them instead, for a tree database.
+CLOCK_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_CORNER ?= slow
+CLOCK_PARASITICS ?= build/signoff/full/parasitics/$(if $(filter fast,$(CLOCK_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
+CLOCK_MODES = $(shell python3 -c 'import tomllib; print(" ".join(m["name"] + "=" + ",".join(m["sdc"]) for m in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]))')
+
+clock-report:
+	@mkdir -p $(FLOW_DIR)
+	@for entry in $(CLOCK_MODES); do \
+		mode=$${entry%%=*}; \
+		echo "clock-report: mode $$mode, $(CLOCK_DB), $(CLOCK_PARASITICS)"; \
+		CLOCK_MODE=$$mode CLOCK_SDC=$${entry#*=} CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+			$(OPENROAD) -log $(FLOW_DIR)/clock_report_$${mode}_$(CLOCK_CORNER).log scripts/clock_report.tcl > /dev/null || \
+			{ tail -3 $(FLOW_DIR)/clock_report_$${mode}_$(CLOCK_CORNER).log; exit 1; }; \
+		sed -n '/^clock_report: mode /,/^clock_report: mode .* done/p' $(FLOW_DIR)/clock_report_$${mode}_$(CLOCK_CORNER).log; \
+	done
 
 clean:
 	rm -rf build/flow build/signoff
