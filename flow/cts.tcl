@@ -229,6 +229,136 @@ estimate_parasitics -placement
 report_corner cts "after the tree" slow
 report_clock_skew -setup > $flow_dir/cts_skew.rpt
 
+# Feed each test-mode clock mux from the level of the clk_core tree that centres its domain.
+# In mode shift test_mode selects clk_core on the SPI, pixel and flash muxes, and each domain's
+# own tree adds to the latency of the clk_core net that feeds the mux. Hung on clk_core leaves,
+# route-21's flash registers that take the falling edge were clocked 1.85 ns after the mean of
+# all registers, against the 1.2 ns that sign-off allows, because the pad passes a falling edge
+# 1.1 ns later than a rising one. The functional and MBIST constraints cut the muxes' clk_core
+# inputs, so only the shift timing moves. The shift latency of a domain register is estimated
+# here from functional timing: the clk_core latency at the mux input for the register's edge,
+# plus its own clock's delay from the mux's other input.
+proc rise_latencies {pin} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {[\^v]max (\S+) ([\^v]) \(clock prop\)} [$path tag] -> clock edge]} continue
+        set edge_time [lindex [[sta::find_clock $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
+        set latency [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+        set key [list $clock [expr {$edge eq "^" ? "rise" : "fall"}]]
+        if {![dict exists $found $key] || [dict get $found $key] < $latency} {
+            dict set found $key $latency
+        }
+    }
+    $paths finish
+    return $found
+}
+
+proc shift_latencies {mux} {
+    sta::find_timing
+    set core_fall [sta::time_sta_ui [lindex [[sta::find_clock clk_core] waveform] 1]]
+    set input [dict create rise [get_property [get_pins $mux/A1] arrival_max_rise] \
+        fall [expr {[get_property [get_pins $mux/A1] arrival_max_fall] - $core_fall}]]
+    set other [dict create rise [get_property [get_pins $mux/A0] arrival_max_rise] \
+        fall [get_property [get_pins $mux/A0] arrival_max_fall]]
+    set latencies {}
+    foreach pin [get_fanout -from [get_pins $mux/X] -flat -endpoints_only] {
+        if {![get_property $pin is_register_clock]} continue
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        dict for {key latency} [rise_latencies $pin] {
+            lassign $key clock edge
+            set edge_time [sta::time_sta_ui [lindex [[sta::find_clock $clock] waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+            lappend latencies [expr {[dict get $input $edge] + $latency + $edge_time - [dict get $other $edge]}]
+        }
+    }
+    return $latencies
+}
+
+sta::find_timing
+set core_latencies {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    dict for {key latency} [rise_latencies $pin] {
+        if {[lindex $key 0] eq "clk_core"} { lappend core_latencies $latency }
+    }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_latencies] / [llength $core_latencies]}]
+
+# collect the clk_core tree
+set taps {}
+set queue [list [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        lappend taps [list $inst $output [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+        lappend queue $output
+    }
+}
+
+# Try the taps whose buffer output, a tap buffer and the wire to the mux come nearest the target,
+# and keep the best. The tap buffer is rated at 0.15 ns and its wire at 0.25 ns for 1,000 um,
+# growing with the square of the length, near the slow corner's estimates for a sg13g2_buf_8.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach domain {spi pix flash} {
+    set mux u_core/u_clock_reset/u_${domain}_clock_mux/u_cell
+    set latencies [shift_latencies $mux]
+    if {[llength $latencies] == 0} {
+        fail cts "no register behind $mux"
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2.0}]
+    set input_pin [get_pins $mux/A1]
+    set target [expr {[get_property $input_pin arrival_max_rise] - ($middle - $core_mean)}]
+    set mux_inst [sta::sta_to_db_inst [get_cells $mux]]
+    lassign [pin_centre [$mux_inst findITerm A1]] mux_x mux_y
+
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap inst net arrival
+        if {[llength [$net getITerms]] > 8} continue
+        lassign [pin_centre [$inst findITerm X]] x y
+        set length [expr {double(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]
+        set guess [expr {$arrival + 0.15 + 2.5e-7 * $length * $length}]
+        lappend ranked [list [expr {abs($guess - $target)}] $inst $net $x $y]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 2]
+
+    set buffer [odb::dbInst_create $block $tap_master clkbuf_scan_$domain]
+    set feed [odb::dbNet_create $block clknet_scan_$domain]
+    $feed setSigType CLOCK
+    [$buffer findITerm X] connect $feed
+    [$mux_inst findITerm A1] disconnect
+    [$mux_inst findITerm A1] connect $feed
+    $buffer setPlacementStatus PLACED
+    set best ""
+    foreach entry $ranked {
+        lassign $entry miss inst net x y
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        $buffer setLocation $x $y
+        estimate_parasitics -placement
+        set arrival [get_property $input_pin arrival_max_rise]
+        if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($arrival - $target)}] $net $x $y $arrival]
+        }
+    }
+    lassign $best miss net x y arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    estimate_parasitics -placement
+    set moved [shift_latencies $mux]
+    puts [format "cts: %s clock mux fed from %s, %.3f ns for %.3f ns, shift latency %.3f to %.3f ns, before %.3f to %.3f ns, core mean %.3f ns" \
+        $domain [$net getName] $arrival $target [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $core_mean]
+}
+
 # legalize the clock buffers
 detailed_placement
 estimate_parasitics -placement
