@@ -137,10 +137,13 @@ puts "cts: [llength $macro_pins] macro clock pins taken off for the register tre
 
 # build the trees
 # Cluster at most eight sinks on a buffer, because the kit's Liberty allows a fanout of 8 on
-# clock nets too.
+# clock nets too. Keep the clock gates of a leaf within 150 um, because with the builder's own
+# reach of 1,569 um one leaf of route-21 spanned 1,300 um from channel W1 into the spine, with
+# 579 ps of slew, and its 64 bank registers were clocked 1.38 ns after the mean when routed.
 set start [clock seconds]
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 150 \
     -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
