@@ -475,6 +475,103 @@ gates' test enables follow scan_en, so every flop shifts in mode ``shift``.
      - 0
      - clk_core at 9.71 ns, line-buffer port B switched to clk_core
 
+Clock plan
+----------
+
+clk_core enters at the second pad from the bottom of the west side, beside bank
+0. A sg13g2_buf_16 in channel W1 repeats the pad's output, and the trunk runs
+from there to the tree roots near the middle of the spine, at about (1,000,
+1,100) um in core coordinates, just below channels W2 and E2. The positions in
+this section are those of run route-21 at the 2,200 um core.
+
+From the roots the tree builder makes two trees, one for the registers and one
+for the clock gates and the clock mux inputs. Their buffers (sg13g2_buf_8,
+sg13g2_buf_16 at the roots) repeat every 100 um, and a leaf of the second tree
+drives at most four gates within 150 um. The register tree's first level runs
+along the spine from y 530 to 1,660 um. The second crosses the spine at the
+height of banks 1 and 5 and climbs into the band, up to y 2,030 um, and the
+third reaches both channel levels on either side of the spine and the render
+channel. The lower levels enter the channels, where a leaf clocks at most eight
+registers within 60 um. The memories' clock pins are hung on the nearest
+register leaf with room, so that a memory shares the latency of the registers
+beside it.
+
+The clock gates stand with their registers. Of the 209 gates, 101 are in the
+render channel, 62 in the spine, 16 in the band's lower row, 27 in the bank
+channels (3 in W1, 11 in W2, 5 in E1 and 8 in E2) and 3 above the upper row. A
+gate whose registers fall into groups more than 150 um apart is given a copy
+for each further group, placed at the group's centre, with the same clock,
+enable and test enable. 34 gates are such copies, 15 of them in the spine, 9 in
+the render channel, 8 in the bank channels and 2 in the band.
+
+spi_sck and its clock mux feed the SPI target and host bridge at the west end
+of the render channel. The flash divider, the flash clock gate and the flash
+clock mux sit there too. pclk_in comes in on the east side, its mux stands in
+the render channel at x 1,320 um, and the disp_pclk gate stands at the east
+edge just below the keep-out. In mode ``shift`` each of the three muxes passes
+clk_core into its domain's tree. Each mux's clk_core input has a buffer of its
+own, connected to the level of the clk_core tree that brings the middle of the
+domain's register latencies to the mean latency of the clk_core registers. The
+flow picks that level from functional timing once the trees are built.
+
+The insertion delay is counted from the clock's pad to the active edge at every
+sink: registers, clock gates and memory clock pins. It is held to 30% of the
+period, because the 5% early and late derates act on the part of the clock
+paths that launch and capture do not share, and at 30% they cost at most the 3%
+of the period that the setup uncertainty holds. In every mode each register is
+to lie within 3% of the period of the mean of its clock's registers, the limit
+that sign-off applies to the registers on port paths. clk_flash is timed with
+clk_core, so its registers aim at the mean of clk_core's. The clock slew at
+every clock pin is at most 150 ps at the typical corner. ``make clock-report``
+prints these figures for each mode at the corner you name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 20 36
+
+   * - Clock
+     - Period
+     - Insertion delay
+     - Registers from the mean
+     - route-21, slow corner, extracted
+   * - clk_core
+     - 9.71 ns
+     - At most 2.9 ns
+     - 0.29 ns
+     - 2.23 to 4.70 ns, mean 3.27 ns, 1.43 ns from the mean
+   * - clk_flash
+     - 38.84 ns
+     - That of clk_core
+     - 0.29 ns from clk_core's mean
+     - 3.89 to 6.18 ns, mean 6.11 ns, 2.84 ns after clk_core's mean
+   * - clk_spi
+     - 20 ns
+     - At most 6.0 ns
+     - 0.60 ns
+     - 1.08 to 2.03 ns, mean 1.79 ns, 0.25 ns from the mean
+   * - clk_pix
+     - 100 ns
+     - At most 30 ns
+     - 3.0 ns
+     - 1.50 to 2.27 ns, mean 2.09 ns, 0.18 ns from the mean
+   * - clk_scan
+     - 40 ns
+     - That of clk_core
+     - 1.2 ns
+     - 2.23 to 5.17 ns, mean 3.31 ns, 1.85 ns from the mean
+
+In route-21 the latest clk_core registers are 64 tile-store bank registers in
+channel W1. Their gates hang on one leaf whose net spans about 1,300 um, at the
+end of a branch that comes 1,300 um down from the render channel. In mode
+``shift`` the flash registers that take the falling edge came last, because
+their mux input hung on a clk_core leaf and, at the slow corner, the clock pad
+passes a falling edge 1.1 ns later than a rising one. The clock slew reached
+162.7 ps at the typical corner (347.1 ps in release-19). With the mux taps and
+the 150 um gate leaves, the trees built on route-21's placement put every
+clk_scan register within 0.74 ns of the registers' mean and every clk_core
+register within 0.64 ns of theirs, at the slow corner with estimated parasitics
+(run clocks-21).
+
 Resets
 ------
 
