@@ -133,6 +133,7 @@ foreach clock [all_clocks] {
     set sum 0.0
     set registers {}
     set slew 0.0
+    set slew_sink ""
     foreach entry $entries {
         lassign $entry name kind latency pin_slew
         dict incr counts $kind
@@ -140,7 +141,10 @@ foreach clock [all_clocks] {
             set sum [expr {$sum + $latency}]
             lappend registers $latency
         }
-        set slew [expr {max($slew, $pin_slew)}]
+        if {$pin_slew > $slew} {
+            set slew $pin_slew
+            set slew_sink "$kind $name"
+        }
     }
     set by_late [lsort -real -index 2 $entries]
     set earliest [lindex $by_late 0 2]
@@ -154,11 +158,12 @@ foreach clock [all_clocks] {
     puts [format "%-10s %6d %6d %5d %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.0f" $clock_name \
         [llength $entries] [dict get $counts register] [dict get $counts gate] [dict get $counts macro] \
         $earliest $latest [expr {$latest - $earliest}] $mean $apart [expr {$slew * 1000.0}]]
-    lappend details $clock_name [lrange $by_late 0 2] [lreverse [lrange $by_late end-2 end]]
+    lappend details $clock_name [lrange $by_late 0 2] [lreverse [lrange $by_late end-2 end]] \
+        [format "%.0f ps at %s" [expr {$slew * 1000.0}] $slew_sink]
 }
 
 # list the extreme sinks
-foreach {clock_name first last} $details {
+foreach {clock_name first last worst_slew} $details {
     puts ""
     puts "$clock_name, latest sinks:"
     foreach entry $last {
@@ -170,6 +175,7 @@ foreach {clock_name first last} $details {
         lassign $entry name kind latency pin_slew
         puts [format "  %8.3f ns  %-8s %s" $latency $kind $name]
     }
+    puts "$clock_name, largest slew $worst_slew"
 }
 puts ""
 
