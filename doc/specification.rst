@@ -496,13 +496,13 @@ registers within 60 um. The memories' clock pins are hung on the nearest
 register leaf with room, so that a memory shares the latency of the registers
 beside it.
 
-The clock gates stand with their registers. Of the 209 gates, 101 are in the
-render channel, 62 in the spine, 16 in the band's lower row, 27 in the bank
-channels (3 in W1, 11 in W2, 5 in E1 and 8 in E2) and 3 above the upper row. A
-gate whose registers fall into groups more than 150 um apart is given a copy
-for each further group, placed at the group's centre, with the same clock,
-enable and test enable. 34 gates are such copies, 15 of them in the spine, 9 in
-the render channel, 8 in the bank channels and 2 in the band.
+The clock gates stand with their registers. Of the 209 gates, 104 are in the
+render channel, 62 in the spine, 16 in the band's lower row and 27 in the bank
+channels (3 in W1, 11 in W2, 5 in E1 and 8 in E2). A gate whose registers fall
+into groups more than 150 um apart is given a copy for each further group,
+placed at the group's centre, with the same clock, enable and test enable. 34
+gates are such copies, 15 of them in the spine, 9 in the render channel, 8 in
+the bank channels and 2 in the band.
 
 spi_sck and its clock mux feed the SPI target and host bridge at the west end
 of the render channel. The flash divider, the flash clock gate and the flash

@@ -53,7 +53,7 @@ sta::find_timing
 
 # collect sinks
 # Macro clock pins are found by the clocks that reach them, because the BIST clock pins of
-# the memories are no register clock pins in their Liberty views.
+# the memories are not register clock pins in their Liberty views.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macro" : "register"}]
