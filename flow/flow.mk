@@ -92,14 +92,17 @@ DIE_SIDE = $(shell echo "$(CORE_SIDE) + 2 * (140 + 180 + 70)" | bc)
 # The kit's Activ and GatPoly fill runs on a stand-in of the sealed layout (flow/front_fill.py),
 # because on the flat chip it had not ended after half an hour. route-15, filled without it,
 # had 30.96% Activ and 10.40% GatPoly against 35% and 15%.
+# A gap fill of Metal2 to Metal5 follows the kit's metal fill (flow/metal_fill.py), because the
+# kit's fixed grid left 800 um windows over the bank columns under 25% (route-21).
 gds: final
-	$(call stage,gds,$(FLOW_DIR)/final.gds,flow/stream_gds.py flow/front_fill.py $(FLOW_DIR)/final.def,\
+	$(call stage,gds,$(FLOW_DIR)/final.gds,flow/stream_gds.py flow/front_fill.py flow/metal_fill.py $(FLOW_DIR)/final.def,\
 		klayout -b -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$(FLOW_DIR)/stream.gds -rd top=granulite_chip > $(FLOW_DIR)/gds.log 2>&1 && \
 		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW_DIR)/stream.gds -rd output=$(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
 		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/metal_fill.gds -rd no_activ $(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
 		klayout -b -r flow/front_fill.py -rd step=blockage -rd input=$(FLOW_DIR)/sealed.gds -rd output=$(FLOW_DIR)/front_blockage.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1 && \
 		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/front_fill.gds -rd no_metal -rd no_topmetal $(FLOW_DIR)/front_blockage.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
-		klayout -b -r flow/front_fill.py -rd step=merge -rd input=$(FLOW_DIR)/metal_fill.gds -rd fill=$(FLOW_DIR)/front_fill.gds -rd output=$(FLOW_DIR)/final.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1,core side $(CORE_SIDE))
+		klayout -b -r flow/front_fill.py -rd step=merge -rd input=$(FLOW_DIR)/metal_fill.gds -rd fill=$(FLOW_DIR)/front_fill.gds -rd output=$(FLOW_DIR)/front_filled.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1 && \
+		klayout -b -r flow/metal_fill.py -rd input=$(FLOW_DIR)/front_filled.gds -rd output=$(FLOW_DIR)/final.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1,core side $(CORE_SIDE))
 
 check_floorplan: place
 	$(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
