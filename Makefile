@@ -93,3 +93,9 @@ current-density-selftest:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# no signal wire, via or port above Metal5 in the final database, the pads' own pins excepted
+.PHONY: top-layer
+TOP_LAYER_DB ?= $(FLOW_DIR)/final.odb
+top-layer:
+	CHECK_DB=$(TOP_LAYER_DB) openroad -python -exit -no_init -threads 1 scripts/check_top_layer.py
