@@ -38,6 +38,7 @@ signoff: gds
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) mbist-gate || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) top-layer || status=1; \
 	$(MAKE) current-density || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
@@ -166,3 +167,9 @@ clock-report:
 
 clean:
 	rm -rf build/flow build/signoff build/handoff build/handoff_work
+
+# no signal wire, via or port above Metal5 in the final database, the pads' own pins excepted
+.PHONY: top-layer
+TOP_LAYER_DB ?= $(FLOW_DIR)/final.odb
+top-layer:
+	CHECK_DB=$(TOP_LAYER_DB) openroad -python -exit -no_init -threads 1 scripts/check_top_layer.py
