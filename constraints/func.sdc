@@ -109,7 +109,10 @@ set_false_path -hold -from [get_cells u_core/u_clock_reset/core_soft_rst_n_reg] 
 # Bound every crossing between core, SPI and pixel domains to the shorter period and drop its
 # hold check, because each one passes a two-flop synchronizer or a Gray-coded FIFO pointer.
 # The flash clock is divided from clk_core and counts with it. Its links to the SPI and pixel
-# domains come from the scan chains, which shift on clk_core alone.
+# domains come from the scan chains, which shift on clk_core alone. The bounds also reach the
+# scan inputs whose chain predecessor is in the other domain, which carry nothing while
+# scan_en is low, and the line buffer's port B address and BIST pins, which stay static while
+# the display reads (specification, section Timing exceptions).
 set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_spi] -to [get_clocks {clk_core clk_flash}]
 set_max_delay -ignore_clock_latency 9.71 -from [get_clocks {clk_core clk_flash}] -to [get_clocks clk_spi]
 set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk_pix] -to [get_clocks {clk_core clk_flash}]

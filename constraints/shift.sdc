@@ -47,6 +47,7 @@ set_output_delay -clock clk_scan -min 0.0 $masked_outputs
 
 # reset
 # Bound the reset to one scan cycle and drop its hold check, because in test mode it reaches
-# every flop directly and the tester moves it only while the clock is stopped.
+# every flop directly, and the enable of the pixel clock gate, and the tester moves it only
+# while the clock is stopped.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
