@@ -6,8 +6,9 @@ Each row is one run of the flow in ``flow/`` (``make`` targets up to the stage n
 parasitics and ideal clocks; from the clock tree on, with propagated clocks. Setup is read at
 the slow corner and hold at both corners, with 5% derates and the clock uncertainties of the
 SDC. The overflow column gives the placement overflow up to placement and the global-route
-overflow from there on. Runs marked as experiments used a core outside the specified 2,050 to
-2,200 um, to get figures for a netlist that the specified core cannot hold.
+overflow from there on. Runs marked as experiments used a core outside the 2,050 to 2,200 um
+that the first plan gave, to get figures for a netlist that such a core cannot hold. From
+route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +201,24 @@ overflow from there on. Runs marked as experiments used a core outside the speci
      - 1,246 edges
      - not routed
      - not read
+   * - route-23
+     - the 53% outline (2,280 um core), channels of 128 and 148 um, forwarded clocks' pad
+       latency (6e47f8c), to global routing
+     - -3.967 (after global routing; -1.388 placed, -0.570 after the trees)
+     - -498.1
+     - -0.715 slow (global routing)
+     - 207 edges
+     - not routed
+     - 1,328,164
+   * - route-24
+     - channels of 112 and 164 um, Metal3 reserve 0.25 (25a8c88), to the repair on global
+       routes (f91e55e)
+     - -2.073 (repair on global routes; -2.245 after global routing, -2.251 placed)
+     - -227.8
+     - -0.496 slow (global routing)
+     - 49 edges (15 with Metal5's reserve at 0)
+     - not routed
+     - 1,348,143
 
 floorplan-1
 -----------
@@ -253,3 +272,9 @@ Records
   into the channels
 - bist-21.rst: the memory BIST exit over the host SPI on route-21's final netlist, clean and
   with one stuck bit planted
+- clocks-21.rst: the clock report on route-21, and the test-mode mux feeds and gate
+  clustering on its placement
+- route-23.rst: the first run on the 53% outline, the forwarded clocks' latency, and the
+  overflow in the upper west mouth
+- route-24.rst: taller upper channels and smaller track reserves, and the first repair on
+  global routes
