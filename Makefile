@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints line-decoder-equiv clean
 
 all: gds
 
@@ -96,6 +96,11 @@ current-density-selftest:
 		status=$$?; tail -2 $(CURRENT_LOGS)/none.log; \
 		[ $$status -eq 2 ] || { cat $(CURRENT_LOGS)/none.log; echo "current-density-selftest: FAIL, the missing folder gave exit $$status"; exit 1; }
 	@echo "current-density-selftest: passed"
+
+# line decoder against its version before the bit window restructure, from reset at its ports
+EQUIV_BUILD ?= build/equiv
+line-decoder-equiv:
+	EQUIV_BUILD=$(EQUIV_BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/line_decoder_equiv.sh
 
 # endpoints that each timing exception of each mode reaches, on a placed database
 EXCEPTION_DB ?= $(if $(wildcard $(FLOW_DIR)/place.odb),$(FLOW_DIR)/place.odb,$(FLOW_DIR)/scan_chains.odb)

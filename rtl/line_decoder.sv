@@ -44,10 +44,8 @@ module line_decoder
   logic [191:0] view;
   logic [6:0]   take;
   logic [63:0]  bits;
-  logic         quotient_step;
   logic [5:0]   quotient_take;
-  logic [4:0]   quotient_last;
-  logic [31:0]  quotient_front;
+  logic [31:0]  front_next;
 
   // Shift the upper window and count the level by the previous take, so that only the lowest 32 bits wait for this one
   assign unread = level_q - 8'(lag_q);
@@ -56,18 +54,6 @@ module line_decoder
   assign high = back_q >> lag_q;
   assign view = {high, front_q} | (refill ? 192'(piece_data) << unread : 192'd0);
   assign bits = {high[31:0], front_q};
-
-  // Shift the front of a quotient step by its last zero on a shifter of its own, which keeps the state select off that path
-  logic [46:0] quotient_shift_16;
-  logic [38:0] quotient_shift_8;
-  logic [34:0] quotient_shift_4;
-  logic [32:0] quotient_shift_2;
-
-  assign quotient_shift_16 = quotient_last[4] ? view[63:17] : view[47:1];
-  assign quotient_shift_8 = quotient_last[3] ? quotient_shift_16[46:8] : quotient_shift_16[38:0];
-  assign quotient_shift_4 = quotient_last[2] ? quotient_shift_8[38:4] : quotient_shift_8[34:0];
-  assign quotient_shift_2 = quotient_last[1] ? quotient_shift_4[34:2] : quotient_shift_4[32:0];
-  assign quotient_front = quotient_last[0] ? quotient_shift_2[32:1] : quotient_shift_2[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,7 +67,7 @@ module line_decoder
       lag_q <= 7'd0;
       level_q <= 8'd0;
     end else begin
-      front_q <= quotient_step ? quotient_front : 32'(view[95:0] >> take);
+      front_q <= front_next;
       back_q <= view[191:32];
       lag_q <= take;
       level_q <= unread + (refill ? 8'(piece_length) : 8'd0);
@@ -255,18 +241,15 @@ module line_decoder
 
     // Stop at the zero that reaches the code limit, or at the last zero below it
     quotient_take = 6'd0;
-    quotient_last = 5'd0;
     for (int i = 0; i < 32; i++) begin
       reach[i] = |(limit_q & at_least[5][i][CODES:1]);
       last_hit[i] = !bits[i] && (reach[i] ? i == 0 || !reach[i > 0 ? i - 1 : 0] : ones_above[i]);
       quotient_take = quotient_take | ({6{last_hit[i]}} & 6'(i + 1));
-      quotient_last = quotient_last | ({5{last_hit[i]}} & 5'(i));
     end
 
     // Skip a window without a zero, which a valid line never holds
     if (&bits[31:0]) begin
       quotient_take = 6'd32;
-      quotient_last = 5'd31;
     end
     code_total = 4'(partial_count_q) + codes;
     quotient_pixels = 3'(code_total / 4'd3);
@@ -300,13 +283,6 @@ module line_decoder
   // Fetch the remainders of the quotient pixels
   logic [7:0]   remainder_offset_q;
   logic [7:0]   remainder_next [5];
-  logic [174:0] remainder_shift_128;
-  logic [110:0] remainder_shift_64;
-  logic [78:0]  remainder_shift_32;
-  logic [62:0]  remainder_shift_16;
-  logic [54:0]  remainder_shift_8;
-  logic [50:0]  remainder_shift_4;
-  logic [48:0]  remainder_shift_2;
   logic [47:0]  remainder_bits;
   logic [11:0]  remainder_field [4];
 
@@ -317,29 +293,30 @@ module line_decoder
     end
   end
 
-  // Shift the widest step first so that every later step is narrower
-  assign remainder_shift_128 = remainder_offset_q[7] ? 175'(remainder_buffer_q[179:128]) : remainder_buffer_q[174:0];
-  assign remainder_shift_64 = remainder_offset_q[6] ? remainder_shift_128[174:64] : remainder_shift_128[110:0];
-  assign remainder_shift_32 = remainder_offset_q[5] ? remainder_shift_64[110:32] : remainder_shift_64[78:0];
-  assign remainder_shift_16 = remainder_offset_q[4] ? remainder_shift_32[78:16] : remainder_shift_32[62:0];
-  assign remainder_shift_8 = remainder_offset_q[3] ? remainder_shift_16[62:8] : remainder_shift_16[54:0];
-  assign remainder_shift_4 = remainder_offset_q[2] ? remainder_shift_8[54:4] : remainder_shift_8[50:0];
-  assign remainder_shift_2 = remainder_offset_q[1] ? remainder_shift_4[50:2] : remainder_shift_4[48:0];
-  assign remainder_bits = remainder_offset_q[0] ? remainder_shift_2[48:1] : remainder_shift_2[47:0];
+  // Shift by decoded offset digits, since a binary shifter of eight steps is too deep in front of the field cut
+  always_comb begin
+    logic [62:0] coarse;
+    coarse = '0;
+    for (int h = 0; h < 16; h++) begin
+      coarse = coarse | ({63{remainder_offset_q[7:4] == 4'(h)}} & 63'(remainder_buffer_q >> (16 * h)));
+    end
+    remainder_bits = '0;
+    for (int f = 0; f < 16; f++) begin
+      remainder_bits = remainder_bits | ({48{remainder_offset_q[3:0] == 4'(f)}} & 48'(coarse >> f));
+    end
+  end
 
-  // Cut the remainder field of one pixel, at most 12 bits, shifting the widest step first
+  // Cut the remainder field of one pixel, at most 12 bits, by decoded offset digits
   function automatic logic [11:0] cut_field(input logic [47:0] source, input logic [5:0] offset);
-    logic [42:0] shift_32;
-    logic [26:0] shift_16;
-    logic [18:0] shift_8;
-    logic [14:0] shift_4;
-    logic [12:0] shift_2;
-    shift_32 = offset[5] ? 43'(source[47:32]) : source[42:0];
-    shift_16 = offset[4] ? shift_32[42:16] : shift_32[26:0];
-    shift_8 = offset[3] ? shift_16[26:8] : shift_16[18:0];
-    shift_4 = offset[2] ? shift_8[18:4] : shift_8[14:0];
-    shift_2 = offset[1] ? shift_4[14:2] : shift_4[12:0];
-    cut_field = offset[0] ? shift_2[12:1] : shift_2[11:0];
+    logic [18:0] coarse;
+    coarse = '0;
+    for (int h = 0; h < 6; h++) begin
+      coarse = coarse | ({19{offset[5:3] == 3'(h)}} & 19'(source >> (8 * h)));
+    end
+    cut_field = '0;
+    for (int f = 0; f < 8; f++) begin
+      cut_field = cut_field | ({12{offset[2:0] == 3'(f)}} & 12'(coarse >> f));
+    end
   endfunction
 
   always_comb begin
@@ -395,7 +372,6 @@ module line_decoder
 
   // Every step reads at most 64 bits, so a full window never stalls a line
   assign parse = running_q && unread >= 8'd64 && space && state_q != PARSE_IDLE;
-  assign quotient_step = parse && state_q == PARSE_QUOTIENT;
 
   always_comb begin
     take = 7'd0;
@@ -487,6 +463,108 @@ module line_decoder
       endcase
     end
   end
+
+  // Decode the take of every state onto one select line per window position
+  localparam int REACH = 65;
+
+  logic [95:0]      window;
+  logic [6:0]       early_take;
+  logic [6:0]       long_take;
+  logic             body_long;
+  logic [REACH-1:0] early_select;
+  logic [REACH-1:0] long_select;
+  logic [4:0]       head_shape;
+  logic [REACH-1:0] head_choice [5];
+  logic [REACH-1:0] head_select;
+  logic [31:0]      quotient_front;
+  logic [REACH-1:0] front_select;
+  logic [31:0]      other_front;
+
+  assign window = view[95:0];
+
+  // Decode the body and remainder takes, which come from registers
+  always_comb begin
+    case (mode_q)
+      2'd0: early_take = 7'(width_q) * 7'd2;
+      2'd1: early_take = run_left_q >= 5'd2 ? 7'd0 : 7'(record_q);
+      default: early_take = 7'(field_sum_q) * 7'd2;
+    endcase
+    if (state_q == PARSE_REMAINDER) begin
+      early_take = remainder_left > 8'd64 ? 7'd64 : 7'(remainder_left);
+    end
+  end
+
+  assign long_take = 7'(record_q) * 7'd2;
+  assign body_long = mode_q == 2'd1 && run_left_q == 5'd0 && bits[3:0] == 4'd0;
+
+  for (genvar t = 0; t < REACH; t++) begin : g_early
+    assign early_select[t] = early_take == 7'(t);
+    assign long_select[t] = long_take == 7'(t);
+  end
+
+  // Decode the header take for each size and level, so that only the mode, run and field sum arrive late
+  for (genvar c = 0; c < 5; c++) begin : g_shape
+    localparam int SIZE = c < 4 ? 4 : 2;
+    localparam int WIDTH = c < 4 ? 16 - 3 * c : 16;
+    localparam int TAIL = SIZE + WIDTH + 9;
+
+    logic [4:0]       sum;
+    logic [REACH-1:0] choice;
+
+    assign sum = 5'(bits[SIZE + WIDTH +: 3]) + 5'(bits[SIZE + WIDTH + 3 +: 3]) + 5'(bits[SIZE + WIDTH + 6 +: 3]);
+
+    // Join the positions that two modes share
+    always_comb begin
+      choice = '0;
+      choice[SIZE + 2 * WIDTH] = head_mode == 2'd0;
+      choice[SIZE + WIDTH + 4] = choice[SIZE + WIDTH + 4] | (head_mode == 2'd1 && head_run != 4'd0);
+      choice[SIZE + 2 * WIDTH + 8] = choice[SIZE + 2 * WIDTH + 8] | (head_mode == 2'd1 && head_run == 4'd0);
+      for (int s = 0; s < 22; s++) begin
+        choice[TAIL + s] = choice[TAIL + s] | (head_mode == 2'd2 && sum == 5'(s));
+      end
+      choice[TAIL] = choice[TAIL] | (head_mode == 2'd3 && sum == 5'd0);
+      choice[TAIL + 15] = choice[TAIL + 15] | (head_mode == 2'd3 && sum == 5'd1);
+      choice[TAIL + 30] = choice[TAIL + 30] | (head_mode == 2'd3 && sum == 5'd2);
+      choice[TAIL + 32] = choice[TAIL + 32] | (head_mode == 2'd3 && sum >= 5'd3);
+    end
+
+    assign head_choice[c] = head_shape[c] ? choice : '0;
+  end
+
+  assign head_shape = truncated_q ? 5'(4'b0001 << bits[3:2]) : 5'b10000;
+  assign head_select = head_choice[0] | head_choice[1] | head_choice[2] | head_choice[3] | head_choice[4];
+
+  // Take the quotient window at the one-hot last zero, or past the whole window if it has none
+  always_comb begin
+    quotient_front = &bits[31:0] ? window[63:32] : 32'd0;
+    for (int i = 0; i < 32; i++) begin
+      quotient_front = quotient_front | ({32{last_hit[i]}} & window[i + 1 +: 32]);
+    end
+  end
+
+  // Pick the select of the state
+  always_comb begin
+    front_select = REACH'(1);
+    if (parse) begin
+      case (state_q)
+        PARSE_HEAD: front_select = head_select;
+        PARSE_BODY: front_select = body_long ? long_select : early_select;
+        PARSE_REMAINDER: front_select = early_select;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Select the next front, where no take is above 64, and put the quotient window in last
+  always_comb begin
+    other_front = '0;
+    for (int t = 0; t < REACH; t++) begin
+      other_front = other_front | ({32{front_select[t]}} & window[t +: 32]);
+    end
+  end
+
+  assign front_next = parse && state_q == PARSE_QUOTIENT ? quotient_front : other_front;
 
   // Advance the parser
   always_ff @(posedge clk or negedge rst_n) begin

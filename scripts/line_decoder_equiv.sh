@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Line decoder equivalence check
+
+set -u
+
+usage() {
+  echo "usage: scripts/line_decoder_equiv.sh [--reference REV] [REVISED]" >&2
+  exit 2
+}
+
+fail() {
+  echo "line_decoder_equiv: $*"
+  echo "line_decoder_equiv: FAIL"
+  exit 1
+}
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+# The reference is the line decoder before its bit window was restructured for timing.
+reference=564e3325c085d3ee5cd3ed3e37b19ce299f8d3e1
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --reference) [ $# -ge 2 ] || usage; reference=$2; shift 2 ;;
+    -h|--help) usage ;;
+    -*) usage ;;
+    *) break ;;
+  esac
+done
+[ $# -le 1 ] || usage
+revised=${1:-$root/rtl/line_decoder.sv}
+config=$root/tests/cases/line_decoder_equiv/line_decoder.eqy
+work=${EQUIV_BUILD:-build/equiv}/line_decoder
+threads=${NUM_THREADS:-2}
+
+# check the inputs and tools
+for tool in eqy yosys git; do
+  command -v "$tool" > /dev/null || fail "missing tool $tool"
+done
+for file in "$revised" "$config"; do
+  [ -f "$file" ] || fail "missing file $file"
+done
+mkdir -p "$work" || fail "cannot create $work"
+work=$(cd "$work" && pwd)
+
+# collect both versions
+git -C "$root" show "$reference:rtl/line_decoder.sv" > "$work/reference.sv" 2> "$work/git.log" \
+  || fail "cannot read rtl/line_decoder.sv at $reference"
+cp "$revised" "$work/revised.sv" || fail "cannot copy $revised"
+echo "line_decoder_equiv: reference rtl/line_decoder.sv at $reference"
+echo "line_decoder_equiv: revised $revised"
+
+# Pair the registers by name and prove every partition between them. With the reset
+# turned into logic by async2sync, equal cones mean equal ports from reset on.
+echo "line_decoder_equiv: running eqy with $threads jobs in $work"
+start=$(date +%s)
+(cd "$work" && eqy -f -j "$threads" -d run "$config" > eqy.log 2>&1)
+status=$?
+echo "line_decoder_equiv: eqy took $(( $(date +%s) - start )) s"
+
+# read the result
+proved=$(grep -c "Proved equivalence of partition" "$work/eqy.log")
+failed=$(grep "Failed to prove equivalence of partition" "$work/eqy.log" | sed 's/.*partition //')
+echo "line_decoder_equiv: $proved partitions proved"
+if [ -n "$failed" ]; then
+  echo "line_decoder_equiv: partitions not proved:"
+  echo "$failed" | sed 's/^/  /'
+fi
+[ "$status" -eq 0 ] || fail "eqy returned $status, see $work/eqy.log"
+grep -q "DONE (PASS" "$work/eqy.log" || fail "eqy did not report a pass, see $work/eqy.log"
+[ "$proved" -gt 0 ] || fail "no partition was proved"
+echo "line_decoder_equiv: PASS"
