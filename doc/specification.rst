@@ -1034,3 +1034,22 @@ it in CI. After this commit an RTL change needs a reason from a report, a review
 test, and the commit that makes it names that reason. The timing misses left after routing
 lie in the layout (weak cells on long routed nets, hold at the tile-store bank registers), so
 they are closed in the flow and do not by themselves reopen the RTL.
+
+Changes after the freeze are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - unit
+     - reason
+     - change and proof
+   * - 4db190d
+     - line_decoder
+     - The placement reports of runs route-23 and route-24 fail setup in the bit window's
+       loop from bits to bits (-1.39 and -2.25 ns), about 40 cells deep.
+     - Each take is decoded onto window-position selects, and the remainder shifts use
+       decoded offset digits, in place of binary shifters. The loop falls from 8.39 to
+       6.67 ns of logic on the synthesized netlist without wires, for 12.6% more line
+       decoder area. ``make line-decoder-equiv`` proves the module equivalent to the frozen
+       one at its ports, cycle for cycle from reset, with the registers unchanged.
