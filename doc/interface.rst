@@ -310,6 +310,11 @@ Requests that meet
        finished its reads and dropped its row lock
    * - Kick while MBIST runs
      - Ignored, the half stays free
+   * - MBIST start while the old chain of the last commit is still freed
+     - The walk of the old chain stops when MBIST takes the macros, three cycles
+       after the start. Until the end of the run POOL_STATUS holds F and D as they
+       were then, so F leaves out the chunks not yet freed. The initialization at
+       the end of the run sets F to 1,016 and D to 900
    * - Host transfer into a domain in reset
      - Data dropped, error set
    * - Reads of status and registers during any of the above

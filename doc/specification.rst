@@ -173,6 +173,47 @@ decoder's quarter reads and the scanout's refill reads take more tile-store
 cycles than whole-chunk reads, and because the scanout is served first, they
 can hold back an encoder or decoder request by a cycle.
 
+Exact rebuild time
+~~~~~~~~~~~~~~~~~~
+
+Verification checks the rebuild time of a full-tile fill to the cycle, for an old
+tile whose lines are all RUN lines of at most 64 bits. The display is disabled,
+the batch holds the one fill, and no other tile is in flight. Such lines keep the
+line decoder at 2 pixels a cycle, so the time does not depend on the length of
+the old chain. The decode ends with its last word, because by then either the
+last quarter of the chain has been requested or the last link has arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Decode start, the cycle after the issue
+     - 1
+   * - Directory read
+     - 4
+   * - First quarter read and line decoder start, up to the first word
+     - 8
+   * - The other 127 words of the tile
+     - 127
+   * - Hand-off to the renderer
+     - 2
+   * - Render, 16 rows of one start cycle and 8 words
+     - 144
+   * - Render, command read and clip test, and the last write
+     - 8
+   * - Hand-off to the encoder
+     - 2
+   * - Encode, one run a line
+     - 138
+   * - Commit
+     - 1
+   * - Total, issue to commit (TILE_CYCLES)
+     - 435
+
+The reference model gives this figure for the fixed tiles of the testbench, and
+TILE_CYCLES must match it exactly.
+
 The renderer reads only the commands in its tile row's range and clip-tests
 each one as it is read, so a command that misses the tile is skipped without
 drawing. The plan's queue of commands ahead of drawing, which would overlap

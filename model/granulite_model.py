@@ -414,6 +414,43 @@ def glyph(x0, y0, x1, y1, address, foreground, background=0, opaque=False):
             (int(opaque) << 40) | (background << 24) | address]
 
 
+# Rebuild time
+
+# Steps of a tile covered by one full-tile fill, in core cycles, with the display off and
+# no other tile in flight
+DIRECTORY_CYCLES = 5
+BLANK_WORDS = 128
+FIRST_PIXEL_CYCLES = 8
+LINE_CYCLES = 8
+HANDOFF_CYCLES = 2
+RENDER_ROW_CYCLES = 9
+RENDER_COMMAND_CYCLES = 8
+ENCODE_FILL_CYCLES = 138
+COMMIT_CYCLES = 1
+
+
+def decode_cycles(record):
+    """Return the cycles from the directory data to the last decoded word of an old tile."""
+    if record.mode == TILE_BLANK:
+        return BLANK_WORDS
+
+    # Only short RUN lines are timed, since they keep the line decoder at 2 pixels a cycle
+    reader = BitReader(record.bits)
+    for _ in range(TILE):
+        start = reader.position
+        _, mode, _ = decode_line(reader, record.mode == TILE_TRUNCATED)
+        if mode != MODE_RUN or reader.position - start > 64:
+            raise ValueError("old tile is not timed: a line is not a short RUN line")
+    return FIRST_PIXEL_CYCLES + TILE * LINE_CYCLES - 1
+
+
+def fill_rebuild_cycles(record):
+    """Return the issue-to-commit time of a full-tile fill over a stored tile."""
+    render = TILE * RENDER_ROW_CYCLES + RENDER_COMMAND_CYCLES
+    return (DIRECTORY_CYCLES + decode_cycles(record) + HANDOFF_CYCLES + render + HANDOFF_CYCLES
+            + ENCODE_FILL_CYCLES + COMMIT_CYCLES)
+
+
 # Chip state
 
 class TileRecord:

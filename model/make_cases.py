@@ -245,6 +245,35 @@ def build_empty():
     return [gm.fill(245, 245, 250, 250, 0xFFFF) + gm.blend(100, 50, 90, 60, 0xFFFF, 16)], Flash(), []
 
 
+# Fixed tiles for the rebuild time: one solid and one two-colour tile of short RUN lines, and
+# one of 13 stripes whose RAW lines take 9 chunks. Each is then covered by a full-tile fill.
+SOLID_TILE, PAIR_TILE, STRIPE_TILE = 60, 62, 64
+
+
+def build_rebuild():
+    generator = random.Random(5)
+    words = gm.fill(*tile_box(SOLID_TILE), 0x4A69)
+
+    # split the upper half of the pair tile at column 8, so that its lines take 512 bits and
+    # end in the first quarter of the second chunk
+    x, y, _, bottom = tile_box(PAIR_TILE)
+    words += gm.fill(x, y, x + 7, y + 7, 0xF800)
+    words += gm.fill(x + 8, y, x + 15, y + 7, 0x07E0)
+    words += gm.fill(x, y + 8, x + 15, bottom, 0x001F)
+
+    # draw 13 stripes of distant colours, too many runs for RUN coding
+    x, y, _, bottom = tile_box(STRIPE_TILE)
+    left = x
+    for width in [2, 1, 1, 2, 1, 1, 1, 2, 1, 1, 1, 1, 1]:
+        words += gm.fill(left, y, left + width - 1, bottom, generator.randrange(1, 1 << 16))
+        left += width
+    batches = [words]
+
+    for tile, color in ((SOLID_TILE, 0x1234), (PAIR_TILE, 0x8410), (STRIPE_TILE, 0x39E7)):
+        batches.append(gm.fill(*tile_box(tile), color))
+    return batches, Flash(), []
+
+
 CASES = {
     "workload": build_workload,
     "draw": build_draw,
@@ -252,6 +281,7 @@ CASES = {
     "batches": build_batches,
     "watchface": build_watchface,
     "empty": build_empty,
+    "rebuild": build_rebuild,
 }
 
 
@@ -284,15 +314,36 @@ def write_case(name, batches, flash, chip, frames):
             handle.write(f"batch {n} words {len(words)} half {n % 2}\n")
 
 
+def write_timing(name, timing):
+    with open(os.path.join(CASES_DIR, name, "timing.txt"), "w") as handle:
+        for n, tile, old, new, cycles in timing:
+            handle.write(f"batch {n} tile {tile} old {old} new {new} cycles {cycles}\n")
+
+
 def run_case(name):
     batches, flash, snapshots = CASES[name]()
     chip = gm.Granulite(flash.data)
     chip.history = []
     frames = {}
+    timing = []
     print(f"case {name}: {len(batches)} batches, words {[len(b) for b in batches]}, flash {len(flash.data)} bytes")
     for n, words in enumerate(batches):
         assert 1 <= len(words) <= 256, f"batch {n} has {len(words)} words"
+
+        # time a single full-tile fill over a stored tile, where its old lines allow it
+        dirty = gm.dirty_tiles(gm.parse_commands(words))
+        if name == "rebuild" and n > 0:
+            record = chip.tiles[dirty[0]]
+            try:
+                cycles = gm.fill_rebuild_cycles(record)
+            except ValueError:
+                cycles = 0
+            old = len(record.chain)
         tiles = chip.run_batch(words)
+        if name == "rebuild" and n > 0:
+            timing.append((n, dirty[0], old, len(chip.tiles[dirty[0]].chain), cycles))
+            print(f"  batch {n}: tile {dirty[0]}, old chain {old} chunks, new {len(chip.tiles[dirty[0]].chain)}, "
+                  f"rebuild {f'{cycles} cycles' if cycles else 'not timed'}")
         stored = [0, 0, 0]
         for record in chip.tiles:
             stored[record.mode] += 1
@@ -317,6 +368,8 @@ def run_case(name):
     # walk the stored chains as the scanout decoder does
     assert gm.frame_from_chunks(chip.chunk_image()) == chip.frame(), f"{name} tile store image disagrees"
     write_case(name, batches, flash, chip, frames)
+    if timing:
+        write_timing(name, timing)
     return chip
 
 
@@ -340,6 +393,14 @@ def main(names):
             "pool case: lines 0 and 2 of tile 210 are alike, so a retry of the wrong line goes unseen"
     if "draw" in chips:
         assert chips["draw"].history[-1][2].count(gm.TILE_BLANK) >= 2, "draw case stores no blank tile"
+    if "rebuild" in chips:
+        counts = chips["rebuild"].history[0][3]
+        assert (counts[SOLID_TILE], counts[PAIR_TILE], counts[STRIPE_TILE]) == (1, 2, 9), \
+            "rebuild case: the fixed tiles do not take 1, 2 and 9 chunks"
+        first = gm.Granulite()
+        first.run_batch(CASES["rebuild"]()[0][0])
+        assert len(first.tiles[PAIR_TILE].bits) - gm.PAYLOAD_BITS <= 64, \
+            "rebuild case: the pair tile's lines end after the first piece of its last chunk"
     if "empty" in chips:
         assert all(p == 0 for p in chips["empty"].frame()), "empty case draws"
     print("CASES DONE")

@@ -593,7 +593,9 @@ module granulite_tb;
 
   // Memory BIST
 
-  bit kick_during_mbist = 1'b0;
+  bit          kick_during_mbist = 1'b0;
+  bit          march_pool_check = 1'b0;
+  logic [31:0] march_pool;
 
   // Run MBIST with its interrupt, check the cycle count from BIST_CYCLES and the pins
   task automatic run_mbist(string label, bit display_check, output int cycles, output logic [11:0] failing);
@@ -614,6 +616,10 @@ module granulite_tb;
       kick(0, 1);
       expect_register(REG_STATUS, 32'h3, 32'h0, {label, ": halves after a kick during MBIST"});
     end
+
+    // POOL_STATUS holds still during the March
+    if (march_pool_check)
+      expect_register(REG_POOL_STATUS, 32'h07FF_07FF, march_pool, {label, ": POOL_STATUS during the March"});
 
     // The display is disabled for the run
     if (display_check) begin
@@ -791,12 +797,18 @@ module granulite_tb;
   endtask
 
   // Start the display and check that the first line shown starts a new frame
+  // Run the vertical sync and back porch at the fast pixel clock up to the last line before
+  // line 0, because at the stated clock they cost about 2,680 core cycles a line and check
+  // nothing. The scanout decodes one line ahead, so it is back at its stated lead by line 0.
   task automatic start_display(string label);
     int lines;
     int frames;
+    real stated_ns;
     realtime limit;
     lines = panel.line_count;
     frames = panel.frame_number;
+    stated_ns = pixel_ns;
+    pixel_ns = fast_pixel_ns;
     display_on();
     limit = $realtime + 200000.0;
     while (panel.line_count == lines && $realtime < limit)
@@ -805,6 +817,9 @@ module granulite_tb;
       stop_bench($sformatf("%s: no line shown after enabling the display", label));
     if (panel.frame_number != frames + 1 || panel.line_index != 0)
       fail($sformatf("%s: the first line after enabling the display is not the start of a frame", label));
+    while (panel.in_frame && panel.line_index < panel.v_sync + panel.v_back - 1 && $realtime < limit)
+      #500;
+    pixel_ns = stated_ns;
     panel.strict = 1'b1;
   endtask
 
@@ -1056,11 +1071,10 @@ module granulite_tb;
     read_tile_cycles(cycles);
     $display("watchface: %0d core cycles for the batch, longest tile %0d", core_cycles - start, cycles);
     $display("FIGURE watchface_tile_cycles %0d", cycles);
-    stop_display();
-    fast_display();
-    mark = panel.frame_number;
-    start_display("watchface");
-    check_lines(mark, 0, 47, 0, "watchface, rows 0 to 2");
+
+    // Check the image at the panel's own timing and 100 ns pixel clock
+    restart_display("watchface", mark);
+    check_lines(mark, 0, 47, 0, "watchface at the stated pixel clock, rows 0 to 2");
     expect_clean("watchface");
   endtask
 
@@ -1084,10 +1098,14 @@ module granulite_tb;
     wait_idle(2000.0, "pattern drawn");
     expect_register(REG_BIST_STATUS, 32'h7, 32'h4, "mbist: BIST_STATUS refused is sticky");
 
+    // The pattern's tiles were blank before, so no old chain is walked when MBIST starts
     $display("mbist: run, with a kick while it runs");
+    read_pool(march_pool);
+    march_pool_check = 1'b1;
     kick_during_mbist = 1'b1;
     run_mbist("mbist", 1'b0, cycles, failing);
     kick_during_mbist = 1'b0;
+    march_pool_check = 1'b0;
     $display("FIGURE mbist_cycles %0d", cycles);
     show_mbist(failing);
     if (failing != 12'h0)
@@ -1115,7 +1133,95 @@ module granulite_tb;
                      data[10:0], data[26:16]));
     restart_display("mbist", mark);
     check_lines(mark, 0, 31, 0, "mbist draw after");
+    stop_display();
+    test_rebuild_times();
+    test_mbist_walk();
     expect_clean("mbist");
+  endtask
+
+  // Fixed tiles of the rebuild case, with the model's old and new chain lengths and rebuild times
+  int timing_tile [1:3];
+  int timing_old [1:3];
+  int timing_new [1:3];
+  int timing_cycles [1:3];
+
+  task automatic load_timing();
+    int handle;
+    int batch;
+    handle = $fopen("tests/cases/rebuild/timing.txt", "r");
+    if (handle == 0)
+      stop_bench("tests/cases/rebuild/timing.txt missing");
+    for (int n = 1; n <= 3; n++)
+      if ($fscanf(handle, "batch %d tile %d old %d new %d cycles %d\n", batch, timing_tile[n], timing_old[n],
+                  timing_new[n], timing_cycles[n]) != 5 || batch != n)
+        stop_bench($sformatf("tests/cases/rebuild/timing.txt: line %0d unreadable", n));
+    $fclose(handle);
+  endtask
+
+  // Time one full-tile fill over each fixed tile, display off, against the model
+  task automatic test_rebuild_times();
+    int cycles;
+    int sent;
+    $display("mbist: rebuild times of fixed tiles against the model, display off");
+    load_timing();
+    send_case("rebuild", 0, 0, sent);
+    wait_idle(200.0, "fixed tiles drawn");
+    for (int n = 1; n <= 2; n++) begin
+      write_register(REG_TILE_CYCLES, 32'h0);
+      send_case("rebuild", n, n, sent);
+      wait_idle(100.0, "fixed tile rebuilt");
+      read_tile_cycles(cycles);
+      $display("mbist: tile %0d over a %0d-chunk chain took %0d cycles, model %0d", timing_tile[n], timing_old[n],
+               cycles, timing_cycles[n]);
+      if (cycles != timing_cycles[n])
+        fail($sformatf("mbist: tile %0d over a %0d-chunk chain took %0d cycles, the model gives %0d", timing_tile[n],
+                       timing_old[n], cycles, timing_cycles[n]));
+    end
+  endtask
+
+  // Start MBIST while the old chain of the stripe tile is still walked. The commit comes 139
+  // cycles after the batch interrupt (the fill's encode and commit), a register write lands
+  // about 30 cycles after it begins, and the walk frees one chunk every 5 cycles. A write begun
+  // 124 cycles after the interrupt lands about 15 cycles into the 45-cycle walk.
+  localparam int WALK_START_DELAY = 124;
+
+  task automatic test_mbist_walk();
+    logic [31:0] start_pool;
+    logic [31:0] march_read;
+    logic [31:0] data;
+    longint      pin_cycles;
+    int          free_low;
+    int          deficit;
+    $display("mbist: MBIST started during the walk of tile %0d's %0d-chunk chain", timing_tile[3], timing_old[3]);
+    read_pool(start_pool);
+    write_register(REG_IRQ_STATUS, 32'hF);
+    write_control(32'h6);
+    void'(load_list("rebuild", 3));
+    send_batch(1, list_count);
+    wait_irq(100.0, "stripe tile", pin_cycles);
+    repeat (WALK_START_DELAY) @(posedge clk_core);
+    write_register(REG_BIST_CONTROL, 32'h1);
+    read_register(REG_BIST_STATUS, data);
+    if (data[0] !== 1'b1 || data[2] !== 1'b0)
+      fail($sformatf("mbist: BIST_STATUS %08h after a start during the walk, expected busy and not refused", data));
+
+    // The walk is dropped, so F leaves out at least one chunk of the old chain
+    read_pool(march_read);
+    free_low = int'(start_pool[10:0]) - timing_new[3];
+    deficit = int'(start_pool[26:16]) + (timing_new[3] < 4 ? 4 - timing_new[3] : 0) - (timing_old[3] < 4 ? 4 - timing_old[3] : 0);
+    $display("mbist: F %0d during the March, %0d of the old chain's %0d chunks freed", march_read[10:0],
+             int'(march_read[10:0]) - free_low, timing_old[3]);
+    if (int'(march_read[26:16]) != deficit || int'(march_read[10:0]) < free_low || int'(march_read[10:0]) >= free_low + timing_old[3])
+      fail($sformatf("mbist: F %0d D %0d during a March started in the walk, expected D %0d and F %0d to %0d",
+                     march_read[10:0], march_read[26:16], deficit, free_low, free_low + timing_old[3] - 1));
+
+    write_register(REG_IRQ_STATUS, 32'h3);
+    #200;
+    wait_irq(400.0, "MBIST during the walk", pin_cycles);
+    expect_register(REG_BIST_STATUS, 32'hFFF7, 32'h2, "mbist: BIST_STATUS after the run during the walk");
+    expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, "mbist: POOL_STATUS after the run during the walk");
+    write_register(REG_IRQ_STATUS, 32'hF);
+    write_control(32'h0);
   endtask
 
   // mbist_stuck: one stuck bit in every macro of one parity, then of the other, so that each
