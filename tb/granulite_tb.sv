@@ -796,9 +796,9 @@ module granulite_tb;
       stop_bench($sformatf("line %0d never shown", line));
   endtask
 
-  // Start the display and check that the first line shown starts a new frame
-  // Run the vertical sync and back porch at the fast pixel clock up to the last line before
-  // line 0, because at the stated clock they cost about 2,680 core cycles a line and check
+  // Start the display and check that the first line shown starts a new frame. A display
+  // started at the stated clock runs its vertical sync and back porch at the fast one up to the
+  // last line before line 0, because they cost about 2,680 core cycles a line there and check
   // nothing. The scanout decodes one line ahead, so it is back at its stated lead by line 0.
   task automatic start_display(string label);
     int lines;
@@ -817,7 +817,8 @@ module granulite_tb;
       stop_bench($sformatf("%s: no line shown after enabling the display", label));
     if (panel.frame_number != frames + 1 || panel.line_index != 0)
       fail($sformatf("%s: the first line after enabling the display is not the start of a frame", label));
-    while (panel.in_frame && panel.line_index < panel.v_sync + panel.v_back - 1 && $realtime < limit)
+    while (stated_ns != fast_pixel_ns && panel.in_frame && panel.line_index < panel.v_sync + panel.v_back - 1 &&
+           $realtime < limit)
       #500;
     pixel_ns = stated_ns;
     panel.strict = 1'b1;
