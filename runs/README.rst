@@ -251,3 +251,5 @@ Records
   detour in the crowded channel mouths, and the sign-off run
 - channel-22.rst: soft blockages in the bank channels' mouths, which moved the overflow deeper
   into the channels
+- bench-23.rst: exact rebuild times of fixed tiles from the model, POOL_STATUS during a March,
+  the watchface image at the stated pixel clock, and 28 of 30 and 19 of 20 caught
