@@ -278,3 +278,5 @@ Records
   overflow in the upper west mouth
 - route-24.rst: taller upper channels and smaller track reserves, and the first repair on
   global routes
+- bench-23.rst: exact rebuild times of fixed tiles from the model, POOL_STATUS during a March,
+  the watchface image at the stated pixel clock, and 28 of 30 and 19 of 20 caught
