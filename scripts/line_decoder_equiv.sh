@@ -15,8 +15,11 @@ fail() {
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-# The reference is the line decoder before its bit window was restructured for timing.
-reference=564e3325c085d3ee5cd3ed3e37b19ce299f8d3e1
+# The reference is the line decoder of the RTL freeze, before its bit window was restructured
+# for timing, kept as a test input so that the check needs no history. --reference takes it
+# from a commit instead.
+reference=""
+reference_file=$root/tests/cases/line_decoder_equiv/line_decoder_frozen.sv
 while [ $# -gt 0 ]; do
   case "$1" in
     --reference) [ $# -ge 2 ] || usage; reference=$2; shift 2 ;;
@@ -42,10 +45,16 @@ mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 
 # collect both versions
-git -C "$root" show "$reference:rtl/line_decoder.sv" > "$work/reference.sv" 2> "$work/git.log" \
-  || fail "cannot read rtl/line_decoder.sv at $reference"
+if [ -n "$reference" ]; then
+  git -C "$root" show "$reference:rtl/line_decoder.sv" > "$work/reference.sv" 2> "$work/git.log" \
+    || fail "cannot read rtl/line_decoder.sv at $reference"
+  echo "line_decoder_equiv: reference rtl/line_decoder.sv at $reference"
+else
+  [ -f "$reference_file" ] || fail "missing file $reference_file"
+  cp "$reference_file" "$work/reference.sv" || fail "cannot copy $reference_file"
+  echo "line_decoder_equiv: reference $reference_file"
+fi
 cp "$revised" "$work/revised.sv" || fail "cannot copy $revised"
-echo "line_decoder_equiv: reference rtl/line_decoder.sv at $reference"
 echo "line_decoder_equiv: revised $revised"
 
 # Pair the registers by name and prove every partition between them. With the reset
