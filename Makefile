@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x current-density current-density-selftest mutant-equiv clean
 
 all: gds
 
@@ -91,5 +91,12 @@ current-density-selftest:
 		[ $$status -eq 2 ] || { cat $(CURRENT_LOGS)/none.log; echo "current-density-selftest: FAIL, the missing folder gave exit $$status"; exit 1; }
 	@echo "current-density-selftest: passed"
 
+# formal equivalence of the surviving mutants 5, 14 and 93 with their context proofs; the
+# killed mutants in tests/cases/mutants must give counterexamples on the same miters
+MUTANT_BUILD ?= build/mutant_equiv
+
+mutant-equiv:
+	MUTANT_BUILD=$(MUTANT_BUILD) python3 scripts/mutant_equiv.py
+
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/mutant_equiv

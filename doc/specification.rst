@@ -89,8 +89,8 @@ Units and pipeline
      - all
      - Test clock muxes, reset synchronizers, soft resets, pixel clock loss
 
-The datapath width is set by ``RENDER_PIXELS`` in ``granulite_pkg``. The design
-point is 2 pixels per cycle for the decoder, renderer and encoder.
+The chip is built at 2 pixels per cycle for the decoder, renderer and encoder.
+The width is not a working parameter (see Sizes and margins).
 
 The tile decoder does not hold whole chunks. It reads every chunk of the old
 chain as four quarters of 128 payload bits, one tile-store read each, into two
@@ -757,6 +757,13 @@ Sizes and margins
      - 7.35 ns access plus 0.29 ns uncertainty within 9.71 ns, 4 cycles
        end to end
      - Estimate from the macro model
+   * - Pixels per cycle
+     - 2. ``RENDER_PIXELS`` in ``granulite_pkg`` is read by no module. The
+       line decoder alone has a pixel count (its ``PIXELS`` parameter, which
+       the tile decoder sets to 2), and the renderer and encoder datapaths
+       are written for 2 pixels
+     - Built at 2 only. The sizing at 1 pixel per cycle was not taken for the
+       whole datapath, and is open
 
 Core supply pads are only on the west and north sides. The grid uses Metal1
 rails, Metal5 straps over and between the macros, and a TopMetal1 and TopMetal2
