@@ -60,6 +60,24 @@ module start_before_word #(
 
 endmodule
 
+// Shift the decoder grants of the last four cycles
+module grant_history (
+  input            clk,
+  input            rst_n,
+  input            decoder_grant,
+  output reg [3:0] granted
+);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted <= 4'd0;
+    end else begin
+      granted <= {granted[2:0], decoder_grant};
+    end
+  end
+
+endmodule
+
 // Tile store: a decoder read returns four cycles after its grant, and only a request is granted
 module store_read_order #(
   parameter bit ASSUME = 1'b1
@@ -71,15 +89,9 @@ module store_read_order #(
   input decoder_read_valid
 );
 
-  reg [3:0] granted;
+  wire [3:0] granted;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      granted <= 4'd0;
-    end else begin
-      granted <= {granted[2:0], decoder_grant};
-    end
-  end
+  grant_history history (.clk(clk), .rst_n(rst_n), .decoder_grant(decoder_grant), .granted(granted));
 
   always @* begin
     if (ASSUME) begin
@@ -148,15 +160,9 @@ module store_driver (
 );
 
   wire request = $anyseq;
-  reg  [3:0] granted;
+  wire [3:0] granted;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      granted <= 4'd0;
-    end else begin
-      granted <= {granted[2:0], decoder_grant};
-    end
-  end
+  grant_history history (.clk(clk), .rst_n(rst_n), .decoder_grant(decoder_grant), .granted(granted));
 
   assign decoder_grant = request && decoder_request;
   assign decoder_read_valid = granted[3];
