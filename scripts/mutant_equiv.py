@@ -42,7 +42,7 @@ CHECKS = {
         "cut": ["line_encoder"],
         "context": [
             RESET,
-            "start_before_word #(.ASSUME(1'b0)) order (.clk($(clk)), .rst_n($(rst_n)), "
+            "start_before_word order (.clk($(clk)), .rst_n($(rst_n)), "
             ".start($(u_line_encoder.start)), .word_valid($(u_line_encoder.word_valid)));",
         ],
     },
@@ -92,7 +92,7 @@ CHECKS = {
         ],
         "context": [
             RESET.replace("reset_hold core_reset", "reset_hold #(.ASSUME(1'b0)) core_reset"),
-            "start_before_word #(.ASSUME(1'b0)) order (.clk($(clk)), .rst_n($(rst_n)), .start($(start)), "
+            "start_before_word order (.clk($(clk)), .rst_n($(rst_n)), .start($(start)), "
             ".word_valid($(word_valid)));",
         ],
     },
@@ -353,7 +353,7 @@ prep -top miter
     return status
 
 
-def run_abc(work, timeout, harness="harness"):
+def run_abc(work, timeout, harness="harness", search_only=False):
     """Write the miter as an AIG the way sby prepares it, then prove it with ABC."""
     script = f"""
 read_rtlil {work}/gold.il
@@ -392,6 +392,8 @@ write_aiger -I -B -zinit -no-startoffset {work}/{harness}.aig
         subprocess.run(["yosys-abc", "-c", search], stdout=out, stderr=subprocess.STDOUT, timeout=180)
     if "was asserted in frame" in (work / f"{harness}_bmc.log").read_text():
         return "FAIL"
+    if search_only:
+        return "UNKNOWN"
 
     # Merge the equal signals of both sides under the constraints, then prove the rest
     command = f"read_aiger {work}/{harness}.aig; print_stats; scorr -c; fold; strash; orpos; print_stats; dprove -T {timeout}"
@@ -421,7 +423,7 @@ def prove(name, check, patch, build, timeout):
     gold = elaborate(work, "gold", ROOT / "rtl", check)
     if check["kind"] == "property":
         outputs = write_property(work, check, gold[0], gold[1], gold[2])
-        log(f"{name}: {check['top']}, {outputs} outputs, proving the context")
+        log(f"{name}: {check['top']}, {outputs} signals in view, proving the context")
         status = run_sby(work, ["gold"], timeout)
     else:
         rtl = work / "rtl"
@@ -439,9 +441,12 @@ def prove(name, check, patch, build, timeout):
             f"{shared} registers from one power-up state, own power-up in {', '.join(own) or 'none'}")
         status = "PASS"
         if check.get("settle"):
-            write_miter(work, check, gold[0], gold[1], gold[2], gate[2], helper="prove")
-            status = run_abc(work, timeout, "helper")
-            log(f"{name}: settling lemma {status.lower()}")
+            # Search the miter before the lemma, which takes longer than a counterexample
+            status = run_abc(work, timeout, search_only=True)
+            if status != "FAIL":
+                write_miter(work, check, gold[0], gold[1], gold[2], gate[2], helper="prove")
+                status = run_abc(work, timeout, "helper")
+                log(f"{name}: settling lemma {status.lower()}")
         if status == "PASS":
             status = run_abc(work, timeout)
 

@@ -31,9 +31,7 @@ module reset_hold #(
 endmodule
 
 // Line encoder: no word before the first start after a reset
-module start_before_word #(
-  parameter bit ASSUME = 1'b1
-) (
+module start_before_word (
   input clk,
   input rst_n,
   input start,
@@ -50,13 +48,7 @@ module start_before_word #(
     end
   end
 
-  always @* begin
-    if (ASSUME) begin
-      assume (!word_valid || started);
-    end else begin
-      assert (!word_valid || started);
-    end
-  end
+  always @* assert (!word_valid || started);
 
 endmodule
 
