@@ -123,7 +123,7 @@ decided before that. ABC proved it on its own miter in 105 s. With the lemma as 
 ``scorr -c`` merged only 287 of 2,254 latches in a run of its own, and ``dprove`` gave no
 answer in 240 s. In the target run, which shared the machine with a longer run of the same
 command, ``scorr -c`` had not finished when the script stopped ABC at 300 s. The longer run,
-with ``dprove -T 1800``, had given no answer either when this record was written. The same
+with ``dprove -T 1800``, gave no answer in 16 minutes and was stopped. The same
 miter with the unmutated module on both sides is proved (``dprove`` 27 s after ``scorr -c``), so the harness holds,
 and what the miter lacks is an invariant for the cycles between a reset and the first start.
 
