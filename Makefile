@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clock-report line-decoder-equiv clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clock-report line-decoder-equiv mutant-equiv clean
 
 all: gds
 
@@ -171,10 +171,18 @@ clock-report:
 	done
 
 clean:
-	rm -rf build/flow build/signoff build/handoff build/handoff_work
+	rm -rf build/flow build/signoff build/handoff build/handoff_work build/mutant_equiv build/equiv
 
 # no signal wire, via or port above Metal5 in the final database, the pads' own pins excepted
 .PHONY: top-layer
 TOP_LAYER_DB ?= $(FLOW_DIR)/final.odb
 top-layer:
 	CHECK_DB=$(TOP_LAYER_DB) openroad -python -exit -no_init -threads 1 scripts/check_top_layer.py
+
+# formal equivalence of the surviving mutants 5, 14 and 93 with their context proofs; the
+# killed mutants in tests/cases/mutants must give counterexamples on the same miters
+MUTANT_BUILD ?= build/mutant_equiv
+
+mutant-equiv:
+	MUTANT_BUILD=$(MUTANT_BUILD) python3 scripts/mutant_equiv.py
+
