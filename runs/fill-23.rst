@@ -82,8 +82,21 @@ The spacing of the fill was checked in two runs on the whole filled copy:
      - 0
 
 The main deck stopped after those tables at V1.a, with "'-': Argument needs to be a DRC
-layer" in deep mode, so the via and top-metal tables did not run. The gap fill draws on no
-via or top-metal layer. All 505,677 placements and the 23 fill cells lie on the 0.005 um grid.
+layer" in deep mode, so the via and top-metal tables did not run there. All 505,677
+placements and the 23 fill cells lie on the 0.005 um grid.
+
+Sign-off's drc check then ran on the filled copy (a scratch configuration with [files] on
+route-21's database and the filled GDS, ``signoff run --only drc -j 2``, 35 minutes). It
+holds the GDS to the database, runs the kit's front-end, back-end (off-grid included), well
+and density decks, and found nothing:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 2072 s
+            fail pending/*: nothing fails under the pending row granulite:drc: remove the row
+
+Its items gds/wires, gds/cells and deck ("ran 591 KLayout rules, density") pass with
+drc_violations 0, against 16 on route-21. The kit's extra rules were left out, as configured.
 
 Top layer
 ---------
@@ -163,9 +176,7 @@ the I/O supply pads, or each net gets block pins on its pads.
 Not checked
 -----------
 
-- Sign-off's own drc check (``gds/cells`` and the kit's decks as sign-off runs them) on the
-  filled copy did not finish within this run.
 - ``make gds`` with the new step on a fresh build. Its input there is the output of the
   front-end merge, which is what route-21's final GDS is, so only the call was not run.
-- The kit's via, top-metal and off-grid tables on the filled copy.
+- The kit's extra deck in full. Its filler rules ran in the small runset above.
 - The flow change for the pad supplies, and the straps from the core ring to the pads.
