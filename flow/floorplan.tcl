@@ -107,6 +107,15 @@ set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fi
 foreach row {IO_NORTH IO_SOUTH IO_WEST IO_EAST} {
     place_io_fill -row $row {*}$io_fillers
 }
+
+# Tie the pad ring's supply pins to the chip's supply nets before the rings are joined, because
+# connect_by_abutment puts every pin that has no net yet on a net of its own
+# (IO_CORNER_NORTH_WEST_INST.vdd_RING) and a later global_connect leaves connected pins alone.
+add_global_connection -net VDD -inst_pattern {u_pad_.*|IO_.*} -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -inst_pattern {u_pad_.*|IO_.*} -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -inst_pattern {u_pad_.*|IO_.*} -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -inst_pattern {u_pad_.*|IO_.*} -pin_pattern {^iovss$} -ground
+global_connect
 connect_by_abutment
 remove_io_rows
 

@@ -241,9 +241,8 @@ dict for {side names} $expected {
 
 # pad table of the integration notes
 # Compare every placed pad with its row in the integration notes, by side, place along the
-# side, pad cell and signal. Abutment joins the ring's supply pins into nets named after a
-# corner cell, so a supply pad's signal is named after its own supply pin, once that pin
-# has a net.
+# side, pad cell and signal. A supply pad's signal is named after its own supply pin, once
+# that pin has a net.
 set pad_doc [expr {[info exists ::env(PAD_DOC)] ? $::env(PAD_DOC) : "doc/integration.rst"}]
 set documented {}
 if {![file readable $pad_doc]} {

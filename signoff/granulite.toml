@@ -203,9 +203,12 @@ reason = "In test mode every domain reset comes straight from rst_n, which the t
 extra_rules = false
 
 # power and static drop
-# The workload runs the pixel clock at the 100 ns of func. The grid is fed on the core ring
-# opposite each core supply pad: two pairs on the west edge and three on the north.
+# The workload runs the pixel clock at the 100 ns of func. Each supply is fed at its supply
+# pads: VDD and VSS on the pad's supply pin where its strap to the core ring lands, IOVDD and
+# IOVSS on the TopMetal2 ring pin of each I/O supply pad.
 [power]
 workload = "test=workload,case=workload +fast_pixel_ns=100"
-sources.VDD = [["TopMetal2", 945.0, 2629.3], ["TopMetal2", 1614.0, 2629.3], ["TopMetal2", 2282.0, 2629.3], ["TopMetal1", 350.24, 945.0], ["TopMetal1", 350.24, 1948.0]]
-sources.VSS = [["TopMetal2", 1112.0, 2614.3], ["TopMetal2", 1781.0, 2614.3], ["TopMetal2", 2449.0, 2614.3], ["TopMetal1", 365.24, 1112.0], ["TopMetal1", 365.24, 2115.0]]
+sources.VDD = [["TopMetal2", 965.0, 2771.0], ["TopMetal2", 1656.0, 2771.0], ["TopMetal2", 2348.0, 2771.0], ["TopMetal2", 289.0, 979.0], ["TopMetal2", 289.0, 2017.0]]
+sources.VSS = [["TopMetal1", 1128.0, 2751.0], ["TopMetal1", 1828.0, 2751.0], ["TopMetal1", 2527.5, 2751.0], ["TopMetal1", 309.0, 1144.655], ["TopMetal1", 309.0, 2181.655]]
+sources.IOVDD = [["TopMetal2", 218.75, 2694.0], ["TopMetal2", 2694.0, 2841.25], ["TopMetal2", 2841.25, 2694.0], ["TopMetal2", 2694.0, 218.75]]
+sources.IOVSS = [["TopMetal2", 270.0, 446.0], ["TopMetal2", 446.0, 2790.0], ["TopMetal2", 2790.0, 446.0], ["TopMetal2", 446.0, 270.0]]
