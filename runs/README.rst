@@ -219,6 +219,14 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - 49 edges (15 with Metal5's reserve at 0)
      - not routed
      - 1,348,143
+   * - padsupply-24
+     - pad ring supplies tied before abutment and strapped to the core ring, to the power grid
+     - none
+     - none
+     - none
+     - none
+     - four top-layer tables of the kit's deck on the pad ring and grid: none
+     - none
 
 floorplan-1
 -----------
@@ -280,3 +288,5 @@ Records
   global routes
 - bench-23.rst: exact rebuild times of fixed tiles from the model, POOL_STATUS during a March,
   the watchface image at the stated pixel clock, and 28 of 30 and 19 of 20 caught
+- padsupply-24.rst: the pad ring's supply pins on the chip's supply nets, the straps from the
+  core supply pads to the core ring and their check, and the feed points on the supply pads
