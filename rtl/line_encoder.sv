@@ -483,41 +483,72 @@ module line_encoder (
   logic [63:0] field_piece;
 
   always_comb begin
-    logic [15:0] narrow_pair [4];
-    logic [15:0] part [4];
-    logic [4:0]  part_size;
-    logic [31:0] half [2];
-    logic [8:0]  sizes;
     field_count = wide_q ? 4'd4 : 4'd8;
     if (5'(field_count) > fields_left_q) begin
       field_count = 4'(fields_left_q);
     end
-    sizes = line_fields_q;
-    if (line_mode_q == 2'd0) begin
-      sizes = {3'd5 - 3'(line_level_q), 3'd6 - 3'(line_level_q), 3'd5 - 3'(line_level_q)};
-    end
     for (int j = 0; j < 8; j++) begin
       logic [15:0] slot;
+      logic [17:0] value;
       slot = back_half_q ? pixel_q[j + 8] : pixel_q[j];
-      field[j] = join_fields({1'b0, slot[15:11], slot[10:5], 1'b0, slot[4:0]}, sizes);
+      value = {1'b0, slot[15:11], slot[10:5], 1'b0, slot[4:0]};
+      field[j] = join_fields(value, line_fields_q);
+
+      // Join a raw field with the sizes of its level, which are constants
+      if (line_mode_q == 2'd0) begin
+        for (int l = 0; l < 4; l++) begin
+          if (line_level_q == 2'(l)) begin
+            field[j] = join_fields(value, {3'(5 - l), 3'(6 - l), 3'(5 - l)});
+          end
+        end
+      end
       if (4'(j) >= field_count) begin
         field[j] = 16'd0;
       end
     end
+  end
 
-    // Pair the fields of a group of eight, where a field is at most 8 bits,
-    // so that either group is joined as four parts of at most 16 bits
-    for (int m = 0; m < 4; m++) begin
-      narrow_pair[m] = 16'(field[2 * m][7:0]) | (16'(field[2 * m + 1][7:0]) << field_size_q[3:0]);
-      part[m] = wide_q ? field[m] : narrow_pair[m];
-    end
-    part_size = wide_q ? field_size_q : {field_size_q[3:0], 1'b0};
+  // Place field j at j times the field size, selected by the decoded size
+  // A group of eight joins fields of at most 8 bits in pairs of 16 bits and the pairs in
+  // halves of 32 bits, and a group of four joins its fields in halves of 32 bits. The bounds
+  // leave out every bit that those widths cut off, so unused sizes give the same piece too.
+  logic [15:0] narrow_select;
+  logic [31:0] wide_select;
+  logic [63:0] narrow_piece;
+  logic [63:0] wide_piece;
 
-    // Join the parts in halves
-    for (int m = 0; m < 2; m++) begin
-      half[m] = 32'(part[2 * m]) | (32'(part[2 * m + 1]) << part_size);
+  always_comb begin
+    for (int f = 0; f < 16; f++) begin
+      narrow_select[f] = field_size_q[3:0] == 4'(f);
     end
-    field_piece = 64'(half[0]) | (64'(half[1]) << {part_size, 1'b0});
+    for (int f = 0; f < 32; f++) begin
+      wide_select[f] = field_size_q == 5'(f);
+    end
+
+    // Place the fields of a group of eight
+    narrow_piece = 64'd0;
+    for (int f = 0; f < 16; f++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (b + (j % 2) * f < 16 && b + (j % 4) * f < 32 && b + j * f < 64) begin
+            narrow_piece[b + j * f] = narrow_piece[b + j * f] | (narrow_select[f] & field[j][b]);
+          end
+        end
+      end
+    end
+
+    // Place the fields of a group of four
+    wide_piece = 64'd0;
+    for (int f = 0; f < 32; f++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (b + (j % 2) * f < 32 && b + j * f < 64) begin
+            wide_piece[b + j * f] = wide_piece[b + j * f] | (wide_select[f] & field[j][b]);
+          end
+        end
+      end
+    end
+    field_piece = wide_q ? wide_piece : narrow_piece;
   end
 
   // Find the next run ends and build their records
