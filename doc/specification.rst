@@ -1101,3 +1101,14 @@ Changes after the freeze are listed below.
        6.67 ns of logic on the synthesized netlist without wires, for 12.6% more line
        decoder area. ``make line-decoder-equiv`` proves the module equivalent to the frozen
        one at its ports, cycle for cycle from reset, with the registers unchanged.
+   * - d57b2ea
+     - line_encoder
+     - The slow-corner placement report fails setup from line_mode_q to piece_data
+       (-0.87, -0.53, -0.52 and -0.44 ns), about 30 cells deep through the field piece's
+       chain of binary shifters.
+     - The fields are placed at j times the field size by decoded size selects, and a raw
+       line joins its fields with the constant sizes of its level. On the synthesized netlist
+       without wires, the path from line_mode_q falls from 6.87 to 3.59 ns and the worst path
+       into piece_data from 9.30 to 7.94 ns, for 4.8% more line encoder area.
+       ``make line-encoder-equiv`` proves the module equivalent to the frozen one at its
+       ports, cycle for cycle from reset, with the registers unchanged.
