@@ -2,7 +2,8 @@
 
 source flow/common.tcl
 read_views
-read_db $flow_dir/route_repair.odb
+set detail_from [expr {[info exists ::env(DETAIL_FROM)] ? $::env(DETAIL_FROM) : "global_route"}]
+read_db $flow_dir/$detail_from.odb
 set block [ord::get_db_block]
 
 # Fill the rows before routing, because fill cells placed afterwards can land on wires.
@@ -22,12 +23,12 @@ puts "detail_route: took [expr {[clock seconds] - $start}] s"
 puts "detail_route: [count_violations $flow_dir/detail_route_drc.rpt] violations left"
 
 # Repair the antennas that routing left, a diode beside each gate on a net over the ratio,
-# placed in the free rows, and route the changed nets again. Stop after two rounds. On
-# route-21's routed database one round took 216 nets to 12 in 26 minutes on three threads.
+# placed in the free rows, and route the changed nets again, once. On route-21's routed
+# database one round took 216 nets to 12 in 26 minutes on three threads.
 set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna_first.rpt]
 puts "detail_route: $antenna_nets nets over the antenna ratio after routing"
 set round 0
-while {$antenna_nets > 0 && $round < 2} {
+while {$antenna_nets > 0 && $round < 1} {
     incr round
     set start [clock seconds]
     remove_fillers

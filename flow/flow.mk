@@ -71,9 +71,14 @@ route_repair: global_route
 		REPAIR_STEP=hold $(OPENROAD) -log $(FLOW_DIR)/route_repair_hold.log flow/route_repair.tcl && \
 		REPAIR_STEP=shift $(OPENROAD) -log $(FLOW_DIR)/route_repair_shift.log flow/route_repair.tcl,core side $(CORE_SIDE))
 
-detail_route: route_repair
-	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/route_repair.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE))
+# Detailed routing starts from global routing unless DETAIL_FROM=route_repair names the repair
+# on global routes, whose full route after each repair detoured a clock trunk net to 0.80 pF
+# in the release run of commit 2e3100c (slow hold -1.355 ns).
+DETAIL_FROM ?= global_route
+export DETAIL_FROM
+detail_route: $(DETAIL_FROM)
+	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/$(DETAIL_FROM).odb,\
+		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE) from $(DETAIL_FROM))
 
 eco: detail_route
 	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(FLOW_DIR)/detail_route.odb,\

@@ -76,12 +76,8 @@ if {[catch {detailed_placement} message]} {
 }
 route_all $flow_dir/route_repair_${step}_congestion.rpt
 
-# Put diodes on the nets over the antenna ratio last, once every repair cell is in.
-if {$step eq "shift"} {
-    set start [clock seconds]
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    puts "route_repair: repair_antennas took [expr {[clock seconds] - $start}] s"
-}
+# Antennas are repaired after detailed routing. Here repair_antennas stopped the release run
+# with GRT-0232 in its own reroute of the diodes' nets.
 
 # timing after repair
 estimate_parasitics -global_routing
