@@ -35,8 +35,9 @@ Pad ring and supplies
 The ring has 38 signal pads and 18 supply pads, 14 on each side. The core
 supply (1.2 V) enters through five VDD and VSS pairs, two on the west side and
 three on the north side. The IO supply (3.3 V) has one pair on each side. The
-core grid is fed from the core ring opposite each core supply pad, so the
-southeast corner of the core is the farthest from a supply.
+supply pads' pins sit on the chip's supply nets, and each core supply pad is
+strapped to the core ring on TopMetal1 or TopMetal2, so the southeast corner of
+the core is the farthest from a supply.
 
 Clocks
 ======
@@ -224,7 +225,7 @@ IR drop
 =======
 
 The chip's share of the supply tolerance is a static drop of 3% of 1.2 V
-(36 mV) on each of VDD and VSS, from the core ring at the supply pads to the
+(36 mV) on each of VDD and VSS, from the supply pads to the
 cells. The package, the bond wires and the board must hold the supply at the
 pads to the rest of the tolerance. Measured with the func workload (about
 41 mW at the typical corner):
@@ -387,69 +388,46 @@ budgets in section "Board load and port budgets".
 Open items
 ==========
 
-The chip is not signed off. The following items are open, with the figures of
-release-19 and, where it differs, of route-21.
+The chip is not signed off, and release 1.0 is not made. The figures below are
+those of route-25 on the 2,280 um core where it ran, and otherwise of
+release-19 and route-21 on the former 2,200 um core. The README lists the same
+items with their runs.
 
 Timing
 
-* Setup after routing misses at the slow corner in func and mbist: -6.072 ns
-  over 747 endpoints in release-19 and -8.805 ns over 735 in route-21, where
-  the typical corner also misses (-0.915 ns). Weak cells drive long routed
-  wires, and in route-21 global routing detoured a line decoder net where the
-  right bank column meets the band of smaller macros.
-* Placed slow-corner slack is -2.621 ns in release-19 and -2.882 ns in
-  route-21, against -0.49 ns.
-* Hold after routing misses by 0.350 ns in release-19 (tile-store capture
-  registers into the scan inputs of bank 4) and by 0.320 ns in route-21
-  (shift, fast corner, 225 endpoints).
-* The ECO stage that should repair these on extracted wires does not converge,
-  so the final views come from detailed routing.
-* clk_core clock slew reaches 347.09 ps against 150 ps at 15 tile-store capture
-  registers in release-19 (162.66 ps at 2 pins in route-21). clk_scan port skew
-  is 1.721 ns against 1.2 ns in shift (1.855 ns in route-21).
+* Setup after global routing misses at the slow corner, led by a tile-store
+  capture register into a clock gate's enable and by the line decoder's bit
+  window, through weak cells on long routes. The repair on global routes is
+  left out of the default flow, because its full route after each repair
+  detoured a clock trunk net in the first release attempt.
+* The ECO stage that should repair the routed layout on extracted wires has
+  not converged, so the final views come from detailed routing.
+* The clk_scan port skew fix is measured only with estimated parasitics
+  (0.737 ns against 1.2 ns).
 
 Electrical and physical
 
-* Slew misses at 1,147 pins and capacitance misses at 256 pins at the slow
-  corner in release-19, 441 and 178 in route-21.
-* The bidirectional pads read their board load as 10.28 pF against 10 pF,
+* The sign-off classes electrical, clocks, routing, antenna, drc, lvs, grid
+  and ir have not been judged on a layout of the 2,280 um core yet.
+* The supply straps from the core ring to the supply pads are checked only by
+  the power grid stage. No IR analysis has read the feed points on the pads.
+* The bidirectional pads read their board load as 10.29 pF against 10 pF,
   because their own input capacitance adds to the board's (see Board load and
   port budgets).
-* 268 nets exceed the antenna ratio in release-19 and 216 in route-21. No
-  antenna repair runs yet.
-* Detailed routing leaves shorts to the supplies: one Via4 short between VSS
-  and a clk_core leaf net in release-19, and Metal4 shorts of two signal nets
-  to VDD and VSS in route-21. LVS fails on them.
-* 38 pad nets are routed on TopMetal2 at the pads' own pins, above the Metal5
-  limit.
-* The pad ring supplies (vdd, vss, iovdd and iovss rings) have no feed points
-  in the grid check.
-* Metal density in 800 um windows over the bank columns is too low on Metal2
-  to Metal5.
-* The cells fill 61.2% of the rows at the floorplan and 71.4% after the clock
-  trees, against 53%.
+* Bond pads are not placed.
 
 Function and verification
 
-* Six mutants survive the bench. Two move a tile's rebuild by one cycle within
-  its budget, three were judged equivalent by reading and not proved, and one
-  shows only in POOL_STATUS read during the March.
-* The bench's image checks run the pixel clock at 20 ns, where the panel runs
-  at 100 ns.
+* Mutant 5 survives the bench and is not decided by the formal check.
+* Only the watchface image is checked at the panel's 100 ns pixel clock. The
+  other image checks run the pixel clock at 20 ns.
 * A tile rebuild takes 449 of its 450 cycles, and a deeply truncated tile
   encodes in up to 715 cycles.
-* RENDER_PIXELS is not a working parameter. Only the design point of two
-  pixels a cycle is built.
-* The resets run's display soft reset lands about five lines before its batch
-  ends, so a faster engine would move it to an idle display.
-* Under load the bench takes 41.9 s against its 40 s.
-
-Hand-off
-
-* The bond pads are not placed.
-* No LEF abstract, Liberty view or SPEF is handed off.
-* The recorded sign-off figures are release-19's. route-21 differs from them
-  in setup slack, wire length and excepted endpoints (12,550 against 12,362).
+* The chip is built at two pixels a cycle only. RENDER_PIXELS is read by no
+  module, and the sizing at one pixel a cycle was not taken.
+* The bench takes more than its 40 s of simulation under load.
+* The shift constraints have the tester hold spi_cs_n low, while the gate-level
+  shift bench holds it high and passes.
 
 Gate-level checks
 =================
