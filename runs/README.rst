@@ -219,6 +219,24 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - 49 edges (15 with Metal5's reserve at 0)
      - not routed
      - 1,348,143
+   * - release-26
+     - first release 1.0 attempt from a clean checkout (2e3100c), stopped in the repair on
+       global routes
+     - -3.303 (repair on global routes; -2.364 after global routing, -0.874 placed)
+     - -170.0
+     - -1.355 slow (clock trunk detour)
+     - 14 edges
+     - not routed
+     - 1,364,659
+   * - route-25
+     - both RTL changes, pad supply straps, clock plan, longer placement repair (87bac22), to
+       the final database and a partial sign-off
+     - -3.645 (sign-off; -4.908 after global routing, -0.248 placed)
+     - -175.4
+     - -0.588 slow, shift (sign-off)
+     - 12 edges
+     - 0 router violations, 48 after the antenna round; 23 antenna nets
+     - not read
    * - padsupply-24
      - pad ring supplies tied before abutment and strapped to the core ring, to the power grid
      - none
@@ -290,3 +308,7 @@ Records
   the watchface image at the stated pixel clock, and 28 of 30 and 19 of 20 caught
 - padsupply-24.rst: the pad ring's supply pins on the chip's supply nets, the straps from the
   core supply pads to the core ring and their check, and the feed points on the supply pads
+- release-26.rst: the first release 1.0 attempt, and the repair stage's antenna reroute and
+  clock detour that stopped it
+- route-25.rst: the 53% outline routed with both RTL changes and the pad straps, and a partial
+  sign-off
