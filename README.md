@@ -10,7 +10,7 @@ The picture is route-25's routed chip (runs/route-25.png) on the 2,280 um core: 
 
 The chip is **not signed off**, and **release 1.0 is not made**. Its first attempt (runs/release-26.rst, commit 2e3100c from a clean checkout with an empty build folder) stopped after 68 minutes in the repair on global routes, before detailed routing, so it built no GDS and ran no sign-off. The last full sign-off remains release-19 (runs/release-19.rst, commit e895044, on the former 2,200 um core).
 
-The figures below come from three sources, each named in the table: release-19's sign-off on the former outline, route-25 (runs/route-25.rst, commit 87bac22) on the 53% outline, and CI on commit 706351e for the bench, coverage, mutants and equivalence checks.
+The figures below come from three sources, each named in the table: release-19's sign-off on the former outline, route-25 (runs/route-25.rst, commit 87bac22) on the 53% outline, and CI on commit f473e76 for the bench, coverage, mutants and equivalence checks (CI passed there in 1,556 s).
 
 RTL freeze is declared at commit 9e59808 (specification, section RTL freeze). Two changes followed, each for a placement report and each proved equivalent to the frozen module at its ports from reset: the line decoder's bit window (4db190d, `make line-decoder-equiv`) and the line encoder's field placement (d57b2ea, `make line-encoder-equiv`).
 
@@ -18,7 +18,7 @@ Closed:
 - Every unit of the plan is written at full size, and `granulite_chip` holds all 56 pads and the twelve macros.
 - The outline: the core is 2,280 um and the die 3,060 um (9.36 mm2, within the 9.40 mm2 goal). The netlist's own cells fill 53.1% of the rows at global placement, which the CI floorplan check holds to 53% within two points (route-25). The bank channels are 112 and 164 um, sized from route-21's channel cells and from the overflow in the upper mouths (runs route-23 and route-24, design review F1 to F7).
 - Placed slow WNS: -0.248 ns (TNS -0.5 ns) in route-25, within the -0.49 ns of the trial-netlist criterion, with scan flops, clock gates, 5% derates and uncertainty in. The forwarded clocks take their pad's delay as early source latency before the tree, and the line decoder and line encoder paths were cut in the RTL (above).
-- The top-level testbench passes all 11 runs (16 checked items). The mbist run checks two fixed tiles' rebuild times exactly against the reference model's 435 cycles, POOL_STATUS during a March and a March started while an old chain is still being freed, and the watchface image is checked at the panel's 100 ns pixel clock (runs/bench-23.rst). Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches (CI on 706351e).
+- The top-level testbench passes all 11 runs (16 checked items). The mbist run checks two fixed tiles' rebuild times exactly against the reference model's 435 cycles, POOL_STATUS during a March and a March started while an old chain is still being freed, and the watchface image is checked at the panel's 100 ns pixel clock (runs/bench-23.rst). Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches (CI on f473e76).
 - Surviving mutants 14 and 93 are proved equivalent from reset by `make mutant-equiv`, under context assumptions that are themselves proved on the unmutated RTL (runs/equiv-23.rst).
 - Eight scan chains are stitched after global placement from spi_io[0..3] and flash_io[0..3] to disp_rgb[0..7], 1,073 or 1,074 flops each, traced by the floorplan check in CI.
 - Clock trees for clk_core, clk_spi, clk_pix and clk_flash follow the specification's clock plan. The test-mode clock muxes take clk_core from the trunk level that centres each domain, and clock-gate leaves are kept within 150 um (runs/clocks-21.rst). `make clock-report` gives insertion delay and skew per clock and mode over all sinks.
@@ -40,7 +40,7 @@ Open:
 - Grid and IR: the supply straps and the feed points on the pads are checked only through the power grid stage (runs/padsupply-24.rst); no sign-off ir run has read them yet. The grid check also passes with the straps deleted, since VDD stays one net through the pad ring, so the power grid stage's own strap check guards them.
 - The eight bidirectional pads (spi_io, flash_io) read 10.29, 10.28 and 10.28 pF at the slow, typical and fast corners against 10 pF: the board's 10 pF plus the pad's own input capacitance, counted once.
 - Mutant 5 survives and is undecided by `make mutant-equiv`, which therefore fails and takes about 16 minutes, so it is not in CI (runs/equiv-23.rst).
-- Bench time: the runs have 2,996,312 clk_core cycles, 4.1% more than before the new checks, and took 87 s of simulation in CI on 706351e under load, against 40 s (runs/bench-23.rst). The other image checks still run the pixel clock at 20 ns.
+- Bench time: the runs have 2,996,312 clk_core cycles, 4.1% more than before the new checks, and took 60 s of simulation in CI on f473e76 under load (87 s on 706351e), against 40 s (runs/bench-23.rst). The other image checks still run the pixel clock at 20 ns.
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
 - The Liberty models of `make handoff` have no arcs for spi_io, flash_io and flash_cs_n. The hand-off's timing reads the kit's Liberty files, which differ slightly from sign-off's (func slow setup -9.032 against -8.805 ns on route-21).
 - The shift constraints say the tester holds spi_cs_n low, while the gate-level shift bench holds it high and passes. The two are not yet made to agree.
@@ -68,11 +68,11 @@ Open:
 | power, func workload | reported | 41.219 mW | not run |
 | grid current density | technology LEF DC limits | worst 0.485 of the limit | not run |
 | gate-level scan shift, reset and memory BIST | pass | scan and reset pass; BIST 12 of 12 in 10,281 cycles on route-21's netlist | not run |
-| tile rebuild, full-tile fill | at most 450 cycles | 449 | 449, and 435 exactly for the fixed tiles (CI, 706351e) |
-| March C- on 12 macros | at most 11,000 cycles | 10,281 | 10,281 (CI, 706351e) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | 28 of 30, 19 of 20 (CI, 706351e) |
-| coverage | 90% of lines and branches | 99.0%, 97.2% | 99.0%, 97.2% (CI, 706351e) |
-| bench run time | 40 s for all runs | 38.5 s | 87 s under load (CI, 706351e) |
+| tile rebuild, full-tile fill | at most 450 cycles | 449 | 449, and 435 exactly for the fixed tiles (CI, f473e76) |
+| March C- on 12 macros | at most 11,000 cycles | 10,281 | 10,281 (CI, f473e76) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | 28 of 30, 19 of 20 (CI, f473e76) |
+| coverage | 90% of lines and branches | 99.0%, 97.2% | 99.0%, 97.2% (CI, f473e76) |
+| bench run time | 40 s for all runs | 38.5 s | 60 s under load (CI, f473e76) |
 | cells | about 32,000 (estimate) | 79,465 placed | 81,911 after the trees and repair |
 
 ## Tools
