@@ -7,7 +7,9 @@ checks on it (``signoff run signoff/granulite.toml --only slack,clocks,electrica
 -j 6``, 13 minutes). It holds both RTL changes after the freeze, the pad supply straps, the
 clock plan's mux feeds and gate clustering, and placement's longer setup repair. Detailed
 routing started from global routing, without the repair stage (runs/release-26.rst). The GDS
-step was still running when this record was written, so drc, lvs, grid and ir were not run.
+step finished later (1,883 s). A second partial run then gave grid 11 of 11 items with the
+feed points on the supply pads, where only the stale pending row failed; drc, lvs and power
+were not run, and the ir run had not finished when this record was committed.
 
 .. list-table::
    :header-rows: 1
