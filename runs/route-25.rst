@@ -8,8 +8,11 @@ checks on it (``signoff run signoff/granulite.toml --only slack,clocks,electrica
 clock plan's mux feeds and gate clustering, and placement's longer setup repair. Detailed
 routing started from global routing, without the repair stage (runs/release-26.rst). The GDS
 step finished later (1,883 s). A second partial run then gave grid 11 of 11 items with the
-feed points on the supply pads, where only the stale pending row failed; drc, lvs and power
-were not run, and the ir run had not finished when this record was committed.
+feed points on the supply pads, where only the stale pending row failed, and power 5 of 5 items. The ir check stopped on VSS:
+
+    error drop/VSS: power.sources: ['TopMetal1', 309.0, 1144.655] lies on no wire of VSS
+
+drc and lvs were not run.
 
 .. list-table::
    :header-rows: 1

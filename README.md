@@ -37,7 +37,7 @@ Open:
 - Electrical in route-25: slew over the limit at 147 pins at the slow corner (441 in route-21), capacitance at 71 pins. Clocks: clock slew 324.58 ps at 27 tile-store register clock pins at the typical corner, against 150 ps; the clk_scan port skew now passes (1.061 ns against 1.2 ns).
 - Routing and antennas in route-25: detailed routing ends with no violation, but the one antenna round (338 nets to 23) leaves 48 router violations, which sign-off reads as 23 shorts near (1,872 to 1,900, 1,531 to 1,540) um. Sign-off's routing check also counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row; `make top-layer` stands in).
 - DRC and LVS were not run on the new outline; route-25 built its GDS (1,883 s) after the record was begun, too late for them.
-- Grid: sign-off's grid check passes on route-25 with the feed points on the supply pads (11 of 11 items). It also passes with the straps deleted, since VDD stays one net through the pad ring, so the power grid stage's own strap check guards them.
+- Grid: sign-off's grid check passes on route-25 with the feed points on the supply pads (11 of 11 items). It also passes with the straps deleted, since VDD stays one net through the pad ring, so the power grid stage's own strap check guards them. The ir check stops on VSS in route-25, since the feed point given for the west vss_w0 pad (TopMetal1 at 309.0, 1144.655 um) lies on no VSS wire.
 - The eight bidirectional pads (spi_io, flash_io) read 10.29, 10.28 and 10.28 pF at the slow, typical and fast corners against 10 pF: the board's 10 pF plus the pad's own input capacitance, counted once.
 - Mutant 5 survives and is undecided by `make mutant-equiv`, which therefore fails and takes about 16 minutes, so it is not in CI (runs/equiv-23.rst).
 - Bench time: the runs have 2,996,312 clk_core cycles, 4.1% more than before the new checks, and took 60 s of simulation in CI on f473e76 under load (87 s on 706351e), against 40 s (runs/bench-23.rst). The other image checks still run the pixel clock at 20 ns.
@@ -65,8 +65,8 @@ Open:
 | clock slew | at most 150 ps | 347.09 ps | 324.58 ps |
 | sign-off checks | all | 19 passed (full run) | slack, clocks, electrical, routing, antenna open; others not run |
 | power grid | fed from the supply pads | 11 of 15 items | 11 of 11 items (grid check) |
-| static IR drop | 3% per rail | 0.33% VDD, 0.26% VSS | not run |
-| power, func workload | reported | 41.219 mW | not run |
+| static IR drop | 3% per rail | 0.33% VDD, 0.26% VSS | VSS not analysed: one feed point lies on no VSS wire |
+| power, func workload | reported | 41.219 mW | power check passes (5 of 5 items) |
 | grid current density | technology LEF DC limits | worst 0.485 of the limit | not run |
 | gate-level scan shift, reset and memory BIST | pass | scan and reset pass; BIST 12 of 12 in 10,281 cycles on route-21's netlist | not run |
 | tile rebuild, full-tile fill | at most 450 cycles | 449 | 449, and 435 exactly for the fixed tiles (CI, f473e76) |
