@@ -35,8 +35,11 @@ while {$antenna_nets > 0 && $round < 1} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    # Twenty rounds here, since in route-25 this route still cleared violations at its tenth
+    # round (105, 53, 53, 48), all of them at one corner of bank 6's macro, at one to three
+    # minutes a round.
     detailed_route -output_drc $flow_dir/detail_route_drc.rpt -save_guide_updates \
-        -droute_end_iter 10 -verbose 1
+        -droute_end_iter 20 -verbose 1
     set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
     puts "detail_route: antenna round $round took [expr {[clock seconds] - $start}] s, $antenna_nets nets left, [count_violations $flow_dir/detail_route_drc.rpt] violations"
 }

@@ -59,7 +59,8 @@ cts: place
 		$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl && \
 		HOLD_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/cts_hold_slow.log flow/cts_hold.tcl && \
 		HOLD_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/cts_hold_fast.log flow/cts_hold.tcl && \
-		$(OPENROAD) -log $(FLOW_DIR)/shift_hold.log flow/shift_hold.tcl,core side $(CORE_SIDE))
+		SHIFT_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/shift_hold_slow.log flow/shift_hold.tcl && \
+		SHIFT_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/shift_hold_fast.log flow/shift_hold.tcl,core side $(CORE_SIDE))
 
 global_route: cts
 	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\

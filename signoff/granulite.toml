@@ -209,6 +209,6 @@ extra_rules = false
 [power]
 workload = "test=workload,case=workload +fast_pixel_ns=100"
 sources.VDD = [["TopMetal2", 965.0, 2771.0], ["TopMetal2", 1656.0, 2771.0], ["TopMetal2", 2348.0, 2771.0], ["TopMetal2", 289.0, 979.0], ["TopMetal2", 289.0, 2017.0]]
-sources.VSS = [["TopMetal1", 1128.0, 2751.0], ["TopMetal1", 1828.0, 2751.0], ["TopMetal1", 2527.5, 2751.0], ["TopMetal1", 309.0, 1144.655], ["TopMetal1", 309.0, 2181.655]]
+sources.VSS = [["TopMetal1", 1128.0, 2751.0], ["TopMetal1", 1828.0, 2751.0], ["TopMetal1", 2527.5, 2751.0], ["TopMetal2", 309.0, 1144.655], ["TopMetal2", 309.0, 2181.655]]
 sources.IOVDD = [["TopMetal2", 218.75, 2694.0], ["TopMetal2", 2694.0, 2841.25], ["TopMetal2", 2841.25, 2694.0], ["TopMetal2", 2694.0, 218.75]]
 sources.IOVSS = [["TopMetal2", 270.0, 446.0], ["TopMetal2", 446.0, 2790.0], ["TopMetal2", 2790.0, 446.0], ["TopMetal2", 446.0, 270.0]]
