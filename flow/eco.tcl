@@ -12,6 +12,14 @@ set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incre
 if {$eco_route ni {incremental full}} {
     fail eco "ECO_ROUTE is $eco_route, not incremental or full"
 }
+# ECO_REPAIR=sizing resizes cells and swaps pins only, so that no net is split and no new
+# net is routed; ECO_REPAIR=full (the default) also buffers. In run eco-27 on route-25 the
+# buffers of repair_design split a 0.287 pF net at the east column's northwest corner, and
+# the incremental route took one half of it to 0.986 pF (slow WNS -3.734 to -19.506 ns).
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "full"}]
+if {$eco_repair ni {full sizing}} {
+    fail eco "ECO_REPAIR is $eco_repair, not full or sizing"
+}
 read_db $flow_dir/$eco_from.odb
 read_one_corner slow
 set block [ord::get_db_block]
@@ -68,10 +76,15 @@ if {$eco_route eq "incremental"} {
     global_route -start_incremental
 }
 set start [clock seconds]
-repair_design
-puts "eco: repair_design took [expr {[clock seconds] - $start}] s"
-set start [clock seconds]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $setup_repair_passes
+if {$eco_repair eq "full"} {
+    repair_design
+    puts "eco: repair_design took [expr {[clock seconds] - $start}] s"
+    set start [clock seconds]
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $setup_repair_passes
+} else {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes $setup_repair_passes \
+        -sequence "sizeup,swap"
+}
 puts "eco: repair_timing took [expr {[clock seconds] - $start}] s"
 
 # Repair hold at this corner too, since setup is seen here. In route-18 bank 4's input

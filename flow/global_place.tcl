@@ -73,8 +73,13 @@ puts [format "global_place: rows %.1f%% full, target density %.2f" [expr {100.0 
 set padding [expr {$cell_area / $row_area > 0.60 ? 0 : 1}]
 
 # global placement
+# Routability-driven as well as timing-driven, since the timing-driven passes raise the target
+# density to 0.82 and packed the spine between the bank columns to about 90%. On the same
+# netlist and floorplan, global routing then ended with 11 overflowed edges and slow WNS
+# -3.771 ns (release 1.0's first stages), and with the routability passes with none, 2.4% less
+# wire and -2.262 ns (run route-27).
 set start [clock seconds]
-global_placement -timing_driven -density $density -pad_left $padding -pad_right $padding
+global_placement -timing_driven -routability_driven -density $density -pad_left $padding -pad_right $padding
 puts "global_place: global placement took [expr {[clock seconds] - $start}] s"
 
 # Connect the supplies of the buffers that the timing-driven passes kept, then check every pin
