@@ -47,8 +47,42 @@ estimate_parasitics -global_routing
 report_corner global_route "after global routing" slow
 write_corner_reports global_route slow
 
-# Repair runs in the next stage on these routes (flow/route_repair.tcl), so that a change to
-# it does not route again.
+# Repair slew, capacitance, fanout and setup on these routes, and slow-corner hold after that,
+# in this session, so that the router keeps every route it made and routes only the nets that
+# the repair changed. A later session restores the routes from their guides, and on route-27's
+# global routes that restore failed for some nets, whose maze routing then stopped with
+# GRT-0183; the repair stage's full route (flow/route_repair.tcl) had detoured a clock trunk.
+# In a test of this block on route-27's global routes (two threads) slow WNS went from -2.262
+# to -1.421 ns and TNS from -347.5 to -31.8 ns, with the clocks' skew unchanged.
+global_route -start_incremental
+set start [clock seconds]
+repair_design
+puts "global_route: repair_design took [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
+puts "global_route: repair_timing -setup took [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+puts "global_route: repair_timing -hold took [expr {[clock seconds] - $start}] s"
+if {[catch {detailed_placement} message]} {
+    puts "global_route: legalization failed ($message), trying again with 2,000 by 400 um"
+    detailed_placement -max_displacement {2000 400}
+}
+set start [clock seconds]
+global_route -end_incremental -congestion_report_file $flow_dir/global_route_repaired_congestion.rpt \
+    -allow_congestion
+puts "global_route: incremental route took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_corner global_route "after repair on global routes" slow
+write_corner_reports global_route_repaired slow
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/global_route_electrical.rpt
+if {[catch {check_placement -verbose -report_file_name $flow_dir/global_route_check.rpt} message]} {
+    fail global_route "check_placement after repair: $message"
+}
+set intruders [check_macro_halos 1]
+if {$intruders > 0} {
+    fail global_route "$intruders cells reach into a macro halo"
+}
 
 global_connect
 check_supplies global_route 1

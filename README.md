@@ -92,8 +92,8 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make model         # protocol models (outside CI)
     make place         # synthesis, floorplan, power grid with pad straps, global placement, scan chains, placement
     make cts           # clock trees, setup repair at the slow corner, hold repair at each corner, shift hold
-    make global_route  # global routing
-    make route_repair  # repair on global routes (used by detailed routing only with DETAIL_FROM=route_repair)
+    make global_route  # global routing, then repair of slew, capacitance, setup and slow hold on its routes with an incremental route
+    make route_repair  # a further repair with full routes (used by detailed routing only with DETAIL_FROM=route_repair)
     make detail_route  # fillers, detailed routing, one antenna repair round
     make eco           # slew, setup and hold repair on extracted parasitics, incremental routing (ECO_ROUTE=full routes all again)
     make gds           # final views (final.odb, final.def, final.v, final.png), GDS with seal ring, metal and gap fill
