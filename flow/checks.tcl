@@ -130,3 +130,14 @@ proc check_constraints {stage} {
     }
     puts "$stage: check_setup clean"
 }
+
+# Stop the stage unless every cell is legal and no cell reaches into a macro halo.
+proc check_legal {stage report_file} {
+    if {[catch {check_placement -verbose -report_file_name $report_file} message]} {
+        fail $stage "check_placement: $message"
+    }
+    set intruders [check_macro_halos 1]
+    if {$intruders > 0} {
+        fail $stage "$intruders cells reach into a macro halo"
+    }
+}

@@ -76,13 +76,7 @@ estimate_parasitics -global_routing
 report_corner global_route "after repair on global routes" slow
 write_corner_reports global_route_repaired slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/global_route_electrical.rpt
-if {[catch {check_placement -verbose -report_file_name $flow_dir/global_route_check.rpt} message]} {
-    fail global_route "check_placement after repair: $message"
-}
-set intruders [check_macro_halos 1]
-if {$intruders > 0} {
-    fail global_route "$intruders cells reach into a macro halo"
-}
+check_legal global_route $flow_dir/global_route_check.rpt
 
 global_connect
 check_supplies global_route 1

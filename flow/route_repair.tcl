@@ -88,13 +88,7 @@ if {$step eq "design"} {
 }
 
 # check legality
-if {[catch {check_placement -verbose -report_file_name $flow_dir/route_repair_check.rpt} message]} {
-    fail route_repair "check_placement: $message"
-}
-set intruders [check_macro_halos 1]
-if {$intruders > 0} {
-    fail route_repair "$intruders cells reach into a macro halo"
-}
+check_legal route_repair $flow_dir/route_repair_check.rpt
 global_connect
 check_supplies route_repair 1
 write_db $flow_dir/$output
