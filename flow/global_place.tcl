@@ -73,11 +73,11 @@ puts [format "global_place: rows %.1f%% full, target density %.2f" [expr {100.0 
 set padding [expr {$cell_area / $row_area > 0.60 ? 0 : 1}]
 
 # global placement
-# Routability-driven as well as timing-driven, since the timing-driven passes raise the target
-# density to 0.82 and packed the spine between the bank columns to about 90%. On the same
-# netlist and floorplan, global routing then ended with 11 overflowed edges and slow WNS
-# -3.771 ns (release 1.0's first stages), and with the routability passes with none, 2.4% less
-# wire and -2.262 ns (run route-27).
+# Routability-driven as well as timing-driven. On the same netlist and floorplan, global routing
+# ended with 11 overflowed edges, 8.70 m of wire and slow WNS -3.771 ns without the routability
+# passes (release 1.0's first stages), and with them with none, 8.49 m and -2.262 ns (run
+# route-27). Why is not settled: the passes report no cell inflation (GPL-1012), and the spine
+# between the bank columns is as full after them (62.5% against 61.1% over its middle).
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $density -pad_left $padding -pad_right $padding
 puts "global_place: global placement took [expr {[clock seconds] - $start}] s"
