@@ -245,6 +245,23 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - four top-layer tables of the kit's deck on the pad ring and grid: none
      - none
+   * - release-1.0
+     - release 1.0 from a clean checkout (9e317a4): slow shift hold repair, 20-round antenna
+       reroute, VSS feed points on the straps; full sign-off and own scripts
+     - -3.543 (sign-off; -3.771 after global routing, -0.248 placed)
+     - -192.1
+     - -0.400 slow, shift (sign-off)
+     - 11 edges
+     - 0 router violations, also after the antenna round; 22 antenna nets; drc and lvs pass
+     - 1,369,150
+   * - eco-27
+     - two ECO rounds on route-25's routed database (full, and sizing only)
+     - -19.506 full, -3.040 sizing (flow's extraction; -3.734 before)
+     - -3,666.9 full, -32.2 sizing
+     - -0.050 full, 0.040 sizing
+     - none
+     - 0 router violations full, 26 sizing
+     - not read
 
 floorplan-1
 -----------
@@ -312,3 +329,9 @@ Records
   clock detour that stopped it
 - route-25.rst: the 53% outline routed with both RTL changes and the pad straps, and a partial
   sign-off
+- eco-27.rst: a full and a sizing-only ECO round on route-25, and the detour of a split net at
+  the east column's inner corner
+- release-1.0.rst: release 1.0 from a clean checkout, its sign-off with drc and lvs clean, the
+  own scripts, the hand-off and report excerpts
+- route-27.rst: routability-driven global placement and the repair on global routes in the
+  global-route session
