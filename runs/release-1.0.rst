@@ -131,9 +131,12 @@ The ``make signoff`` recipe runs these after the command, whatever its verdict.
      - **FAIL**: 26 of 952,471 supply segments and vias over the technology LEF's DC limit,
        worst 2.09 times the limit on VDD Metal3 at (309.0, 792.0) um; VDD Metal3 to Metal5 at
        y 792 um and VSS Metal3 to Metal5 at y 1,096 um, at x 287 to 310 um, over the west pads'
-       supply rails near the west supply pads, where the feed points now lie; every other layer
-       and the core grid stay below 0.35 of the limit. Release-19, fed elsewhere, read 0.485.
-       The cause is not yet found
+       supply pins near the west supply pads, where the feed points now lie; every other layer
+       and the core grid stay below 0.35 of the limit. These segments are not in the DEF, so the
+       check judges them at the layer's minimum width (0.2 um); the pads' supply pins there are
+       15.8 to 18 um wide, which would put the worst at about 0.02 of the limit. The check does
+       not yet read the pads' pin widths, so this stays a miss. Release-19, fed elsewhere, read
+       0.485
    * - ``make handoff``
      - 22 views and a manifest in build/handoff in 263 s: GDS, both netlists, LEF, constraints
        by mode, Liberty and SPEF at three corners, timing reports by mode and corner. The

@@ -37,7 +37,7 @@ Open:
 - Electrical in release 1.0: slew over the limit at 155 pins at the slow corner, capacitance at 68 pins, fanout 10 at one buffer. The eight bidirectional pads read 10.29 pF against 10 pF: the board's 10 pF plus the pad's own input capacitance, counted once.
 - Clocks: clock slew 382.49 ps at 27 tile-store register clock pins at the typical corner, against 150 ps.
 - Antennas: 22 nets after one repair round in release 1.0 (324 before it).
-- Grid current density (`make current-density`) fails on release 1.0: 26 of 952,471 supply segments and vias over the technology LEF's DC limit, worst 2.09 times the limit on VDD Metal3 at (309.0, 792.0) um, all on Metal3 to Metal5 over the west pads' supply rails near the west supply pads, where the feed points now lie. Release-19, fed elsewhere, read 0.485 of the limit. The cause is not yet found.
+- Grid current density (`make current-density`) fails on release 1.0: 26 of 952,471 supply segments and vias over the technology LEF's DC limit, worst 2.09 times the limit on VDD Metal3 at (309.0, 792.0) um. All 26 lie inside the west pad cells (x 287 to 310 um), on Metal3 to Metal5, where the ir check's current runs through the pads' own supply pins, which the DEF does not give. The check judges such metal at the layer's minimum width (0.2 um), while these pins are 15.8 to 18 um wide; at those widths the worst would be about 0.02 of the limit. The check is not yet taught the pads' pin widths, so it stays a miss. Release-19, fed elsewhere, read 0.485 of the limit.
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d; `make top-layer` stands in).
 - Mutant 5 survives and is undecided by `make mutant-equiv`, which therefore fails and takes about 16 minutes, so it is not in CI (runs/equiv-23.rst).
 - Bench time: the runs have 2,996,312 clk_core cycles and took 60 to 87 s of simulation in CI under load, against 40 s (runs/bench-23.rst). The other image checks still run the pixel clock at 20 ns.
@@ -68,7 +68,7 @@ Open:
 | power grid | fed from the supply pads | 11 of 15 items | 11 of 11 items |
 | static IR drop | 3% per rail | 0.33% VDD, 0.26% VSS | 0.329% VDD, 0.297% VSS |
 | power, func workload | reported | 41.219 mW | 42.17 mW |
-| grid current density | technology LEF DC limits | worst 0.485 of the limit | fails: 26 segments, worst 2.09 of the limit on the west pad rails |
+| grid current density | technology LEF DC limits | worst 0.485 of the limit | fails: 26 segments on the west pads' own supply pins, judged at minimum width (2.09 of the limit) |
 | gate-level scan shift, reset and memory BIST | pass | scan and reset pass; BIST 12 of 12 in 10,281 cycles on route-21's netlist | all pass; BIST 12 of 12 in 10,281 cycles, planted macro alone fails |
 | tile rebuild, full-tile fill | at most 450 cycles | 449 | 449, and 435 exactly for the fixed tiles |
 | March C- on 12 macros | at most 11,000 cycles | 10,281 | 10,281 |
