@@ -72,8 +72,11 @@ CURRENT_CHECK := python3 scripts/check_current.py --lef $(TECH_LEF)
 CURRENT_CASES := tests/cases/current
 CURRENT_LOGS := build/current_density
 
+# The pads' own supply pins carry current between the supply pads' feed points and the core
+# ring; the DEF does not give them, so their widths come from the pad LEF.
+PAD_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
 current-density:
-	$(CURRENT_CHECK) --def $(SUPPLY_DEF) $(IR_DIR)
+	$(CURRENT_CHECK) --cell-lef $(PAD_LEF) --def $(SUPPLY_DEF) $(IR_DIR)
 
 # The cases in tests/cases/current are written by hand for this target, not by the model.
 # The good case must pass too, so that a check that fails on everything is caught.
@@ -97,6 +100,15 @@ current-density-selftest:
 	@$(CURRENT_CHECK) --def $(CURRENT_CASES)/grid.def $(CURRENT_CASES)/none > $(CURRENT_LOGS)/none.log 2>&1; \
 		status=$$?; tail -2 $(CURRENT_LOGS)/none.log; \
 		[ $$status -eq 2 ] || { cat $(CURRENT_LOGS)/none.log; echo "current-density-selftest: FAIL, the missing folder gave exit $$status"; exit 1; }
+	@echo "current-density-selftest: a pad rail segment across two abutting pads' pins, expecting a pass"
+	@$(CURRENT_CHECK) --cell-lef $(CURRENT_CASES)/pads.lef --def $(CURRENT_CASES)/pads.def $(CURRENT_CASES)/pads > $(CURRENT_LOGS)/pads.log 2>&1 || \
+		{ cat $(CURRENT_LOGS)/pads.log; echo "current-density-selftest: FAIL, the pads case did not pass"; exit 1; }
+	@tail -1 $(CURRENT_LOGS)/pads.log
+	@echo "current-density-selftest: the same segment over a gap between the pads, expecting exit 1"
+	@$(CURRENT_CHECK) --cell-lef $(CURRENT_CASES)/pads.lef --def $(CURRENT_CASES)/pads_gap.def $(CURRENT_CASES)/pads > $(CURRENT_LOGS)/pads_gap.log 2>&1; \
+		status=$$?; tail -1 $(CURRENT_LOGS)/pads_gap.log; \
+		[ $$status -eq 1 ] && grep -q "FAIL: 1 of 1 segments and vias over the limit, worst ratio 15.0000 on VDD Metal3" $(CURRENT_LOGS)/pads_gap.log || \
+		{ cat $(CURRENT_LOGS)/pads_gap.log; echo "current-density-selftest: FAIL, the pads gap case gave exit $$status"; exit 1; }
 	@echo "current-density-selftest: passed"
 
 # line decoder against its version before the bit window restructure, from reset at its ports

@@ -129,14 +129,13 @@ The ``make signoff`` recipe runs these after the command, whatever its verdict.
      - PASS: no signal wire, via or port above Metal5 outside the pads' pins
    * - ``make current-density``
      - **FAIL**: 26 of 952,471 supply segments and vias over the technology LEF's DC limit,
-       worst 2.09 times the limit on VDD Metal3 at (309.0, 792.0) um; VDD Metal3 to Metal5 at
-       y 792 um and VSS Metal3 to Metal5 at y 1,096 um, at x 287 to 310 um, over the west pads'
-       supply pins near the west supply pads, where the feed points now lie; every other layer
-       and the core grid stay below 0.35 of the limit. These segments are not in the DEF, so the
-       check judges them at the layer's minimum width (0.2 um); the pads' supply pins there are
-       15.8 to 18 um wide, which would put the worst at about 0.02 of the limit. The check does
-       not yet read the pads' pin widths, so this stays a miss. Release-19, fed elsewhere, read
-       0.485
+       worst 2.09 times the limit on VDD Metal3 at (309.0, 792.0) um; all 26 on Metal3 to Metal5
+       inside the west pad cells (x 287 to 310 um), where the ir check's current runs through the
+       pads' own supply pins. The DEF does not give those pins, so the check judged them at the
+       layer's minimum width (0.2 um), while they are 15.8 to 18 um wide; every other layer and
+       the core grid stayed below 0.35 of the limit. After this run the check learnt to read the
+       pads' pin shapes from the pad LEF; run again on this run's tables and DEF, it passes with
+       a worst of 0.337 of the limit on VSS Metal1 in the core and 0.023 on the pads' Metal3
    * - ``make handoff``
      - 22 views and a manifest in build/handoff in 263 s: GDS, both netlists, LEF, constraints
        by mode, Liberty and SPEF at three corners, timing reports by mode and corner. The

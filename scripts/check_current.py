@@ -121,26 +121,27 @@ def cut_between(layers, lower, upper):
 
 # Supply wires from the DEF
 
-def def_statements(path, wanted):
-    """Yield the tokens of each special net in wanted, from its dash to its semicolon."""
+def def_section(path, section, keep):
+    """Yield the tokens of each statement of a DEF section, from its dash to its semicolon, that
+    keep() takes by the words of its first line, with the distance scale and the place."""
     scale = None
-    section = False
+    inside = False
     tokens = None
     with open(path) as design:
         for number, line in enumerate(design, 1):
             words = line.split()
             if not words:
                 continue
-            if not section:
+            if not inside:
                 if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                     scale = to_number(words[3], f"{path}:{number}")
-                elif words[0] == "SPECIALNETS":
-                    section = True
+                elif words[0] == section:
+                    inside = True
                 continue
-            if words[:2] == ["END", "SPECIALNETS"]:
+            if words[:2] == ["END", section]:
                 return
             if tokens is None and words[0] == "-":
-                tokens = [] if words[1] in wanted else False
+                tokens = [] if keep(words) else False
             if tokens is False:
                 if words[-1] == ";":
                     tokens = None
@@ -148,10 +149,16 @@ def def_statements(path, wanted):
             tokens += words
             if words[-1] == ";":
                 if scale is None:
-                    raise CheckError(f"{path}: no UNITS DISTANCE MICRONS before SPECIALNETS")
-                yield tokens[1], tokens[2:-1], scale, f"{path}:{number}"
+                    raise CheckError(f"{path}: no UNITS DISTANCE MICRONS before {section}")
+                yield tokens, scale, f"{path}:{number}"
                 tokens = None
-    raise CheckError(f"{path}: no complete SPECIALNETS section")
+    raise CheckError(f"{path}: no complete {section} section")
+
+
+def def_statements(path, wanted):
+    """Yield the tokens of each special net in wanted, from its dash to its semicolon."""
+    for tokens, scale, where in def_section(path, "SPECIALNETS", lambda words: words[1] in wanted):
+        yield tokens[1], tokens[2:-1], scale, where
 
 
 def read_wires(tokens, scale, where):
@@ -251,6 +258,38 @@ class Shapes:
         return best
 
 
+    def width_along(self, layer, x0, y0, x1, y1):
+        """For a straight segment that no single box holds, return the narrowest cross width of
+        boxes that cover it end to end, such as the supply pins of abutting pad cells, or None."""
+        if abs(x0 - x1) > TOLERANCE_UM and abs(y0 - y1) > TOLERANCE_UM:
+            return None
+        horizontal = abs(y0 - y1) <= TOLERANCE_UM
+        start, end = (min(x0, x1), max(x0, x1)) if horizontal else (min(y0, y1), max(y0, y1))
+        across = y0 if horizontal else x0
+        spans = set()
+        keys = set()
+        for step in range(math.floor(start / BIN_UM), math.floor(end / BIN_UM) + 1):
+            keys.add((layer, step, math.floor(across / BIN_UM)) if horizontal else
+                     (layer, math.floor(across / BIN_UM), step))
+        for key in keys:
+            for left, bottom, right, top in self.bins.get(key, ()):
+                if horizontal and bottom - TOLERANCE_UM <= across <= top + TOLERANCE_UM:
+                    spans.add((left, right, top - bottom))
+                elif not horizontal and left - TOLERANCE_UM <= across <= right + TOLERANCE_UM:
+                    spans.add((bottom, top, right - left))
+        reach = start
+        narrowest = None
+        for low, high, side in sorted(spans):
+            if low > reach + TOLERANCE_UM:
+                break
+            if high > reach:
+                reach = high
+                narrowest = side if narrowest is None else min(narrowest, side)
+            if reach >= end - TOLERANCE_UM:
+                return narrowest
+        return None
+
+
 def read_shapes(path, nets):
     if not os.path.isfile(path):
         raise CheckError(f"missing DEF {path}")
@@ -270,6 +309,113 @@ def read_shapes(path, nets):
         if net not in shapes:
             raise CheckError(f"{path}: no special net {net}")
     return shapes
+
+
+# Pins of placed cells
+
+def read_cell_pins(path):
+    """Return {macro: (width, height, {pin: [(layer, x0, y0, x1, y1), ...]})} from a cell LEF."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing cell LEF {path}")
+    macros = {}
+    macro = pin = layer = None
+    size = None
+    pins = {}
+    with open(path) as lef:
+        for number, line in enumerate(lef, 1):
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if words[0] == "MACRO" and len(words) > 1:
+                macro, size, pins, pin, layer = words[1], None, {}, None, None
+            elif macro is None:
+                continue
+            elif words[0] == "SIZE" and len(words) >= 4 and pin is None:
+                size = (to_number(words[1], where), to_number(words[3], where))
+            elif words[0] == "PIN" and len(words) > 1:
+                pin, layer = words[1], None
+                pins.setdefault(pin, [])
+            elif words[0] == "LAYER" and pin is not None and len(words) > 1:
+                layer = words[1]
+            elif words[0] == "RECT" and pin is not None and layer is not None:
+                if len(words) < 5:
+                    raise CheckError(f"{where}: RECT with {len(words) - 1} values")
+                x0, y0, x1, y1 = (to_number(value, where) for value in words[1:5])
+                pins[pin].append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin, layer = None, None
+                elif words[1] == macro:
+                    if size is None:
+                        raise CheckError(f"{where}: macro {macro} has no SIZE")
+                    macros[macro] = (size[0], size[1], pins)
+                    macro = None
+    if not macros:
+        raise CheckError(f"{path}: no MACRO")
+    return macros
+
+
+# DEF orientations: a point of the cell's own outline (width w, height h) to its offset from
+# the placed outline's lower left corner
+ORIENTATIONS = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+def def_components(path, masters):
+    """Yield (name, master, x, y, orientation) in um for each placed component of masters."""
+    for tokens, scale, where in def_section(path, "COMPONENTS", lambda words: len(words) > 2 and words[2] in masters):
+        for index, token in enumerate(tokens):
+            if token in ("FIXED", "PLACED", "COVER") and index + 5 < len(tokens) and tokens[index + 1] == "(":
+                x = to_number(tokens[index + 2], where) / scale
+                y = to_number(tokens[index + 3], where) / scale
+                orientation = tokens[index + 5]
+                if orientation not in ORIENTATIONS:
+                    raise CheckError(f"{where}: orientation {orientation} of {tokens[1]}")
+                yield tokens[1], tokens[2], x, y, orientation
+                break
+        else:
+            raise CheckError(f"{where}: component {tokens[1]} of {tokens[2]} is not placed")
+
+
+def def_net_pins(path, nets):
+    """Return {net: set of pin names} from the '( * PIN )' terms of each special net."""
+    pins = {net: set() for net in nets}
+    for net, tokens, _, _ in def_statements(path, set(nets)):
+        index = 0
+        while index + 3 < len(tokens) and tokens[index] == "(":
+            if tokens[index + 1] == "*":
+                pins[net].add(tokens[index + 2])
+            index += 4
+    return pins
+
+
+def add_cell_pins(def_path, cell_lefs, shapes):
+    """Add the supply pins of the placed cells of the given LEFs to their nets' shapes."""
+    macros = {}
+    for path in cell_lefs:
+        macros.update(read_cell_pins(path))
+    pins_of = def_net_pins(def_path, list(shapes))
+    added = 0
+    for name, master, x, y, orientation in def_components(def_path, set(macros)):
+        width, height, pins = macros[master]
+        place = ORIENTATIONS[orientation]
+        for net, names in pins_of.items():
+            for pin in names & set(pins):
+                for layer, x0, y0, x1, y1 in pins[pin]:
+                    ax, ay = place(x0, y0, width, height)
+                    bx, by = place(x1, y1, width, height)
+                    shapes[net].add(layer, (x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
+                    added += 1
+    say(f"{added} supply pin shapes of {len(macros)} cells from {', '.join(cell_lefs)}")
 
 
 # Current tables
@@ -317,6 +463,8 @@ def judge_net(path, net, layers, shapes, results):
         if lower == upper:
             layer = layers[lower]
             width = shapes.width(lower, x0, y0, x1, y1)
+            if width is None:
+                width = shapes.width_along(lower, x0, y0, x1, y1)
             off_wire = width is None
             if off_wire:
                 # Judge a segment that no supply wire of the DEF holds at the layer's minimum
@@ -369,7 +517,7 @@ def report(results, layers):
             f"{entry['place']}, line {entry['line']}")
 
 
-def check(ir_dir, lef_path, def_path):
+def check(ir_dir, lef_path, def_path, cell_lefs=()):
     say(f"reading limits from {lef_path}")
     layers = read_limits(lef_path)
     for layer in layers.values():
@@ -389,6 +537,8 @@ def check(ir_dir, lef_path, def_path):
 
     say(f"reading supply wires of {', '.join(nets)} from {def_path}")
     shapes = read_shapes(def_path, set(nets))
+    if cell_lefs:
+        add_cell_pins(def_path, cell_lefs, shapes)
 
     results = {}
     for net, path in nets.items():
@@ -405,6 +555,8 @@ def main():
     parser.add_argument("ir_dir", help="signoff's ir folder, with NET.current.csv files")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the database that the ir check read")
     parser.add_argument("--lef", help="technology LEF (default: the kit's under $PDK_ROOT)")
+    parser.add_argument("--cell-lef", action="append", default=[],
+                        help="a cell LEF whose placed cells' supply pins carry current, such as the pads'")
     args = parser.parse_args()
 
     try:
@@ -413,7 +565,7 @@ def main():
             if not os.environ.get("PDK_ROOT"):
                 raise CheckError("PDK_ROOT is not set and no --lef given")
             lef_path = os.path.join(os.environ["PDK_ROOT"], TECH_LEF)
-        results = check(args.ir_dir, lef_path, args.def_path)
+        results = check(args.ir_dir, lef_path, args.def_path, args.cell_lef)
     except (CheckError, OSError, UnicodeDecodeError) as error:
         say(f"error: {error}")
         say("FAIL (check could not run)")

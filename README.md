@@ -28,6 +28,7 @@ Closed:
 - `make top-layer` finds no signal wire, via or port above Metal5 outside the pads' own pins; sign-off's 38 TopMetal2 pad nets are those ports.
 - Each timing exception's reach is counted per mode (`make exception-endpoints`, in CI) and given beside its reason in the specification, section Timing exceptions.
 - Gate-level exit simulations on release 1.0's netlist: scan shift through all eight chains, the four-state reset and March C- over the host SPI (12 of 12 macros in 10,281 cycles, and with a planted stuck bit render buffer 0 alone fails) all pass.
+- Grid current density (`make current-density`): release 1.0's own run failed it, with 26 of 952,471 supply segments over the technology LEF's DC limit, worst 2.09 times on VDD Metal3 at (309.0, 792.0) um, all inside the west pad cells, where the ir check's current runs through the pads' own supply pins. The DEF does not give those pins, so the check judged them at the layer's minimum width (0.2 um). The check now reads their shapes from the pad LEF (`--cell-lef`, with two new hand-written cases in CI's `make current-density-selftest`, one passing and one failing over a gap between pads). Run again on release 1.0's tables and DEF after the release, it passes: worst 0.337 of the limit on VSS Metal1 in the core, and 0.023 on the pads' Metal3. The release commit itself carries the old check.
 - Hand-off: `make handoff`, called by `make signoff`, writes the GDS, both netlists, the LEF abstract, the mode constraints, Liberty and SPEF at three corners, timing reports and a manifest into build/handoff. The pin and pad order tables stand in doc/integration.rst, and the floorplan check compares them with the placed pads.
 
 Open:
@@ -37,7 +38,6 @@ Open:
 - Electrical in release 1.0: slew over the limit at 155 pins at the slow corner, capacitance at 68 pins, fanout 10 at one buffer. The eight bidirectional pads read 10.29 pF against 10 pF: the board's 10 pF plus the pad's own input capacitance, counted once.
 - Clocks: clock slew 382.49 ps at 27 tile-store register clock pins at the typical corner, against 150 ps.
 - Antennas: 22 nets after one repair round in release 1.0 (324 before it).
-- Grid current density (`make current-density`) fails on release 1.0: 26 of 952,471 supply segments and vias over the technology LEF's DC limit, worst 2.09 times the limit on VDD Metal3 at (309.0, 792.0) um. All 26 lie inside the west pad cells (x 287 to 310 um), on Metal3 to Metal5, where the ir check's current runs through the pads' own supply pins, which the DEF does not give. The check judges such metal at the layer's minimum width (0.2 um), while these pins are 15.8 to 18 um wide; at those widths the worst would be about 0.02 of the limit. The check is not yet taught the pads' pin widths, so it stays a miss. Release-19, fed elsewhere, read 0.485 of the limit.
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d; `make top-layer` stands in).
 - Mutant 5 survives and is undecided by `make mutant-equiv`, which therefore fails and takes about 16 minutes, so it is not in CI (runs/equiv-23.rst).
 - Bench time: the runs have 2,996,312 clk_core cycles and took 60 to 87 s of simulation in CI under load, against 40 s (runs/bench-23.rst). The other image checks still run the pixel clock at 20 ns.
@@ -68,7 +68,7 @@ Open:
 | power grid | fed from the supply pads | 11 of 15 items | 11 of 11 items |
 | static IR drop | 3% per rail | 0.33% VDD, 0.26% VSS | 0.329% VDD, 0.297% VSS |
 | power, func workload | reported | 41.219 mW | 42.17 mW |
-| grid current density | technology LEF DC limits | worst 0.485 of the limit | fails: 26 segments on the west pads' own supply pins, judged at minimum width (2.09 of the limit) |
+| grid current density | technology LEF DC limits | worst 0.485 of the limit | 0.337 of the limit (check with the pads' pins, run after the release on its tables; the release's own run failed, see Open) |
 | gate-level scan shift, reset and memory BIST | pass | scan and reset pass; BIST 12 of 12 in 10,281 cycles on route-21's netlist | all pass; BIST 12 of 12 in 10,281 cycles, planted macro alone fails |
 | tile rebuild, full-tile fill | at most 450 cycles | 449 | 449, and 435 exactly for the fixed tiles |
 | March C- on 12 macros | at most 11,000 cycles | 10,281 | 10,281 |
@@ -105,7 +105,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make clock-report  # insertion delay and skew per clock and mode over all sinks, on the routed database
     make top-layer     # no signal wire, via or port above Metal5 in build/flow/final.odb, the pads' pins excepted
     make current-density           # supply current density from the ir check's tables and build/flow/final.def
-    make current-density-selftest  # the same check on hand-written tables, one good case and two bad
+    make current-density-selftest  # CI: the same check on hand-written tables, two good cases and three bad
     make handoff       # views for chip integration into build/handoff, with a manifest
 
 Every stage saves its database in `FLOW_DIR` (default build/flow) and runs again only when the content of its inputs changes. `NUM_THREADS` (default 4) sets OpenROAD's threads. `build/` is kept out of the repository; make it a link to a cache folder if you like.
