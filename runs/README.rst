@@ -262,6 +262,15 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - 0 router violations full, 26 sizing
      - not read
+   * - route-27
+     - routability-driven global placement and repair on the global routes (91569e3), to the
+       final database and a partial sign-off
+     - -1.143 (sign-off; -1.420 after the repair on global routes, -2.262 before, -0.158 placed)
+     - -7.4
+     - -0.410 slow, shift (sign-off)
+     - none
+     - 0 router violations, also after the antenna round; 25 antenna nets
+     - not read
 
 floorplan-1
 -----------

@@ -50,3 +50,58 @@ step, gave -1.421 ns and -31.8 ns, and the clocks' setup skew read the same befo
 Slow-corner hold repair in mode shift (new at 9e317a4) found -1.460 ns in release 1.0 and
 -1.394 ns here, before the fast-corner session; route-25 had repaired mode shift at the fast
 corner only and read -0.588 ns at sign-off.
+
+Detailed routing and partial sign-off
+-------------------------------------
+
+The same worktree went on with ``make gds`` on six threads. Detailed routing took 4,140 s
+and ended with no violation and 342 nets over the antenna ratio; the antenna round took
+3,335 s and left 25 nets and no violation. Sign-off was then run on the final database with
+``--only slack,clocks,electrical,routing,antenna`` (eight threads, before the GDS was done;
+drc, lvs, grid, power and ir were not run on this layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0
+     - route-27
+   * - setup, slow corner, func and mbist
+     - -3.543 ns, 477 endpoints, 192.1 ns
+     - -1.143 ns, 25 endpoints, 7.4 ns (the tile decoder's state into the line decoder's bit
+       window)
+   * - hold, slow corner, func
+     - -0.177 ns, 9 endpoints
+     - passes
+   * - hold, fast corner, func
+     - -0.085 ns, 28 endpoints
+     - -0.097 ns, 47 endpoints (the tile encoder's window into bank 1's input registers)
+   * - hold, slow corner, shift
+     - -0.400 ns, 121 endpoints (host bridge into the display list)
+     - -0.410 ns, 17 endpoints (the flash master's data bytes into the core's flash data)
+   * - output hold, fast corner
+     - -0.075 ns, 6 ports
+     - -0.012 ns, 1 port
+   * - slew, slow corner
+     - 155 pins, worst 7.21 ns
+     - 52 pins, worst 3.43 ns
+   * - capacitance, slow corner
+     - 68 pins
+     - 25 pins (the eight bidirectional pads among them)
+   * - clock slew, typical corner
+     - 382.49 ps at 27 pins
+     - 314.32 ps at 31 pins
+   * - antenna
+     - 22 nets, worst ratio 351.5
+     - 25 nets, worst ratio 954.1 (Metal4)
+   * - routing
+     - top_layer only
+     - top_layer only
+   * - wire
+     - 6,813,970 um
+     - 6,684,900 um
+
+So the two changes took the routed setup miss from -3.543 to -1.143 ns and its total from
+192.1 to 7.4 ns, and the slew misses from 155 pins to 52. They are in the flow from commit
+91569e3 on, but no release has been built with them, and this run's antenna and fast hold
+misses are a little worse than the release's.

@@ -32,7 +32,7 @@ Closed:
 - Hand-off: `make handoff`, called by `make signoff`, writes the GDS, both netlists, the LEF abstract, the mode constraints, Liberty and SPEF at three corners, timing reports and a manifest into build/handoff. The pin and pad order tables stand in doc/integration.rst, and the floorplan check compares them with the placed pads.
 
 Open:
-- Setup: -3.543 ns at the slow corner in func and mbist in release 1.0 (477 endpoints, 192.1 ns), led by the line decoder's bit window and a tile-store capture register into a clock gate's enable, through weak cells driving 0.3 pF routes around the east bank column's inner corners. Since the release, global placement is routability-driven and the global-route stage repairs slew, capacitance, setup and slow hold on its own routes with an incremental route: on the same netlist, global routing went from 11 overflowed edges and -3.771 ns to none and -1.420 ns (route-27). These changes have not yet been through detailed routing and sign-off.
+- Setup: -3.543 ns at the slow corner in func and mbist in release 1.0 (477 endpoints, 192.1 ns), led by the line decoder's bit window and a tile-store capture register into a clock gate's enable, through weak cells driving 0.3 pF routes around the east bank column's inner corners. Since the release, global placement is routability-driven and the global-route stage repairs slew, capacitance, setup and slow hold on its own routes with an incremental route: on the same netlist, global routing went from 11 overflowed edges and -3.771 ns to none and -1.420 ns (route-27). Routed and judged by a partial sign-off (slack, clocks, electrical, routing, antenna), route-27 reads setup -1.143 ns over 25 endpoints (7.4 ns in all), slow func hold passing, and slew misses at 52 pins; no release has been built with these changes, and drc, lvs and ir were not run on that layout.
 - Hold in release 1.0: -0.400 ns in shift at the slow corner (121 endpoints, the host bridge's entry registers into the display list's A_DIN, across the SPI and core trees), -0.177 ns in func at the slow corner (9 endpoints), output hold -0.075 ns on disp_rgb at the fast corner.
 - The ECO stage (`make eco`) is not in the default flow. On route-25 a full round routed clean but split a net that its incremental route took to 0.986 pF (-19.506 ns); a sizing round (`ECO_REPAIR=sizing`) took TNS from -275.6 to -32.2 ns but left the worst path and 26 violations (run eco-27).
 - Electrical in release 1.0: slew over the limit at 155 pins at the slow corner, capacitance at 68 pins, fanout 10 at one buffer. The eight bidirectional pads read 10.29 pF against 10 pF: the board's 10 pF plus the pad's own input capacitance, counted once.
@@ -57,7 +57,7 @@ Open:
 | core clock, slow corner, after placement | 9.71 ns, WNS no worse than -0.49 ns | WNS -2.621 ns | WNS -0.248 ns, TNS -0.5 ns |
 | core clock, slow corner, after the trees and hold repair | as above | -0.677 ns | 0.206 ns |
 | global-route overflow | none | 431 edges | 11 edges (none in route-27) |
-| setup after routing, slow corner | not negative | -6.072 ns, 747 endpoints | -3.543 ns, 477 endpoints |
+| setup after routing, slow corner | not negative | -6.072 ns, 747 endpoints | -3.543 ns, 477 endpoints (route-27: -1.143 ns, 25 endpoints) |
 | hold after routing, every mode and corner | not negative | -0.350 ns | -0.400 ns (shift, slow) |
 | detailed routing | no violation | 3 violations | 0, also after the antenna round |
 | antenna nets | none | 268 | 22 |
