@@ -101,6 +101,8 @@ drc, lvs, grid, power and ir were not run on this layout):
      - 6,813,970 um
      - 6,684,900 um
 
+The routed chip is in runs/route-27.png.
+
 So the two changes took the routed setup miss from -3.543 to -1.143 ns and its total from
 192.1 to 7.4 ns, and the slew misses from 155 pins to 52. They are in the flow from commit
 91569e3 on, but no release has been built with them, and this run's antenna and fast hold
