@@ -388,29 +388,33 @@ budgets in section "Board load and port budgets".
 Open items
 ==========
 
-The chip is not signed off, and release 1.0 is not made. The figures below are
-those of route-25 on the 2,280 um core where it ran, and otherwise of
-release-19 and route-21 on the former 2,200 um core. The README lists the same
-items with their runs.
+The chip is not signed off. Release 1.0 is commit 9e317a4, rebuilt from a clean
+checkout with ``make signoff``; the figures below are its own unless a line
+names route-27, a later run of the flow on the same netlist. The README lists
+the same items with their runs.
 
 Timing
 
-* Setup after global routing misses at the slow corner, led by a tile-store
-  capture register into a clock gate's enable and by the line decoder's bit
-  window, through weak cells on long routes. The repair on global routes is
-  left out of the default flow, because its full route after each repair
-  detoured a clock trunk net in the first release attempt.
+* Setup misses at the slow corner in func and mbist: -3.543 ns over 477
+  endpoints in release 1.0, led by the line decoder's bit window and a
+  tile-store capture register into a clock gate's enable, through weak cells
+  on long routes. The flow since repairs on the global routes and places with
+  routability passes, and route-27 reads -1.143 ns over 25 endpoints.
+* Hold misses: -0.400 ns in shift at the slow corner (the host bridge's entry
+  registers into the display list's write data), -0.177 ns in func at the slow
+  corner and -0.085 ns at the fast corner, and output hold on disp_rgb by
+  -0.075 ns at the fast corner. Allow for these when the chip's outputs are
+  timed on the board.
 * The ECO stage that should repair the routed layout on extracted wires has
   not converged, so the final views come from detailed routing.
-* The clk_scan port skew fix is measured only with estimated parasitics
-  (0.737 ns against 1.2 ns).
 
 Electrical and physical
 
-* The sign-off classes electrical, clocks, routing, antenna, drc, lvs, grid
-  and ir have not been judged on a layout of the 2,280 um core yet.
-* The supply straps from the core ring to the supply pads are checked only by
-  the power grid stage. No IR analysis has read the feed points on the pads.
+* Slew misses at 155 pins at the slow corner, clock slew reaches 382.49 ps
+  against 150 ps, and 22 nets stay over the antenna ratio.
+* DRC and LVS pass on release 1.0's GDS (the kit's extra rules are not run).
+  The grid, power and IR checks pass with the feed points on the supply pads:
+  0.329% drop on VDD and 0.297% on VSS.
 * The bidirectional pads read their board load as 10.29 pF against 10 pF,
   because their own input capacitance adds to the board's (see Board load and
   port budgets).
