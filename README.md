@@ -10,7 +10,7 @@ The picture is release 1.0's routed chip (runs/release-1.0.png) on the 2,280 um 
 
 **Release 1.0 is commit 9e317a4**, and it is **not signed off**. `make signoff` ran once from a clean checkout with an empty build folder and an empty home (runs/release-1.0.rst). It built every stage, the GDS and the hand-off views, and sign-off ended `SIGNOFF FAIL` with 22 checks passed. drc and lvs failed only because their pending rows, written for earlier layouts, had nothing left to cover: every rule that ran and every LVS item passed on release 1.0's GDS, and both rows are removed since. What stays open is slack, electrical, clocks, antenna and one routing item (the 'tool:' top_layer row), each in signoff/pending with release 1.0's figures.
 
-The figures below come from release 1.0 (commit 9e317a4) unless a column or line names another run: release-19 (e895044) on the former 2,200 um core, route-27 (commits 91569e3 to 0206047) for the flow changes made after the release, and CI on commit 0206047 for the bench, coverage, mutants and equivalence checks (CI passed there in 1,720 s).
+The figures below come from release 1.0 (commit 9e317a4) unless a column or line names another run: release-19 (e895044) on the former 2,200 um core, route-27 (commits 91569e3 to 0206047) for the flow changes made after the release, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 0206047 in 1,720 s, and on 392f2f0, with the current-density selftest, in 1,796 s).
 
 RTL freeze is declared at commit 9e59808 (specification, section RTL freeze). Two changes followed, each for a placement report and each proved equivalent to the frozen module at its ports from reset: the line decoder's bit window (4db190d, `make line-decoder-equiv`) and the line encoder's field placement (d57b2ea, `make line-encoder-equiv`).
 
