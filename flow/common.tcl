@@ -144,14 +144,16 @@ proc set_route_adjustments {} {
 }
 
 # wire parasitics
-proc set_parasitics {} {
+# SCALES pairs each scene with its capacitance scale; the ECO names its scenes by mode and
+# corner (func_slow, shift_fast).
+proc set_parasitics {{scales {slow 1.12 fast 0.88}}} {
     # Fit the wire capacitances to route-18's extracted nets (scripts/fit_wire_cap.py), signal
     # nets for the layers and clock nets for the clock wire. The kit's figures put Metal5 at less
     # than half of what extraction gives, and placement and global-route timing read 3 ns better
     # than the routed chip. Sign-off scales extracted capacitance by 1.12 at the slow corner and
     # by 0.88 at the fast one, so the estimates do too.
     set corners 0
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {corner scale} $scales {
         if {[sta::find_scene $corner] eq "NULL"} continue
         incr corners
         foreach {layer resistance capacitance} {
@@ -173,15 +175,16 @@ proc set_parasitics {} {
         set_layer_rc -corner $corner -via TopVia2 -resistance 0.22E-3
     }
     if {$corners == 0} {
-        error "set_parasitics: neither the slow nor the fast corner is defined"
+        error "set_parasitics: none of the scenes [dict keys $scales] is defined"
     }
 }
 
 # Read an SDC and return how many names in it matched nothing, because the timer only warns
 # about them and goes on.
-proc read_checked_sdc {file} {
+proc read_checked_sdc {file {mode {}}} {
     sta::redirect_string_begin
-    set failed [catch {read_sdc $file} message]
+    set options [expr {$mode eq {} ? {} : [list -mode $mode]}]
+    set failed [catch {read_sdc {*}$options $file} message]
     set text [sta::redirect_string_end]
     puts -nonewline $text
     if {$failed} {

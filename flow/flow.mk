@@ -81,17 +81,21 @@ detail_route: $(DETAIL_FROM)
 	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/$(DETAIL_FROM).odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE) from $(DETAIL_FROM))
 
+# The ECO's first round repairs hold at the fast corner and its second setup and hold at the
+# slow one, each in modes func and shift, each routed incrementally and extracted again.
 eco: detail_route
-	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(FLOW_DIR)/detail_route.odb,\
+	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/detail_route.odb,\
 		EXTRACT_STAGE=detail_route $(OPENROAD) -log $(FLOW_DIR)/extract_detail_route.log flow/extract.tcl && \
-		ECO_FROM=detail_route ECO_TO=eco_1 $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
+		ECO_CORNER=fast ECO_FROM=detail_route ECO_TO=eco_1 $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco_1 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_1.log flow/extract.tcl && \
-		ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
+		ECO_CORNER=slow ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE))
 
-# The final views come from detailed routing unless FINAL_FROM=eco names the ECO stage,
-# whose incremental routing did not converge on route-18 (runs/route-18.rst).
-FINAL_FROM ?= detail_route
+# The final views come from the ECO stage. On route-27's routed database (run eco-28) its two
+# rounds routed clean, took hold from -0.147 ns (fast, func) and -0.462 ns (slow, shift) to
+# positive and antenna nets from 26 to 4, for slow setup at -1.372 ns against -1.324 ns.
+# FINAL_FROM=detail_route takes them from detailed routing, as up to release 1.0.
+FINAL_FROM ?= eco
 export FINAL_FROM
 final: $(FINAL_FROM)
 	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/$(FINAL_FROM).odb,\
