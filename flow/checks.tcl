@@ -141,3 +141,39 @@ proc check_legal {stage report_file} {
         fail $stage "$intruders cells reach into a macro halo"
     }
 }
+
+# Signal nets with two or more cell pins and no routed wire. Nets of a chip port are left out,
+# since each joins its pad by abutment and has no wire of its own.
+proc unwired_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Route again, up to twice, while nets are left without wires, and stop the stage if any is
+# still left. In eco-28's slow round, 23 nets whose pins had not changed had their wires before
+# detailed routing and none after it, with no router violation reported, and sign-off's
+# parasitics check found them unrouted; a second detailed route on that database routed all 23
+# with no violation.
+proc route_unwired {stage block drc_file} {
+    set unwired [unwired_nets $block]
+    set round 0
+    while {[llength $unwired] > 0 && $round < 2} {
+        incr round
+        puts "$stage: [llength $unwired] nets without wires after detailed routing ([lrange $unwired 0 4] ...), routing again"
+        set start [clock seconds]
+        detailed_route -output_drc $drc_file -save_guide_updates -droute_end_iter 20 -verbose 1
+        puts "$stage: detailed routing again took [expr {[clock seconds] - $start}] s"
+        set unwired [unwired_nets $block]
+    }
+    if {[llength $unwired] > 0} {
+        fail $stage "[llength $unwired] nets have no wires after detailed routing: [lrange $unwired 0 9]"
+    }
+    puts "$stage: every signal net with two or more cell pins has wires"
+}

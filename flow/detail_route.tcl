@@ -1,6 +1,7 @@
 # GRANULITE-TCR detailed routing
 
 source flow/common.tcl
+source flow/checks.tcl
 read_views
 set detail_from [expr {[info exists ::env(DETAIL_FROM)] ? $::env(DETAIL_FROM) : "global_route"}]
 read_db $flow_dir/$detail_from.odb
@@ -43,6 +44,7 @@ while {$antenna_nets > 0 && $round < 1} {
     set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
     puts "detail_route: antenna round $round took [expr {[clock seconds] - $start}] s, $antenna_nets nets left, [count_violations $flow_dir/detail_route_drc.rpt] violations"
 }
+route_unwired detail_route $block $flow_dir/detail_route_drc.rpt
 set antenna_nets [check_antennas -report_file $flow_dir/detail_route_antenna.rpt]
 puts "detail_route: $antenna_nets nets over the antenna ratio"
 

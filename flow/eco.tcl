@@ -133,6 +133,81 @@ if {$eco_corner eq "slow"} {
     }
     puts "eco: $upsized clock tree buffers sized up for the slew at their sinks"
 
+    # Slew and capacitance over the limits: eco-28's routed database had 52 pins over at the
+    # slow corner outside the pads, on nets of one-strength buffers and inverters (scan enable
+    # branches of up to 14 loads), of tie cells that each hold eight macro pins, and of macro
+    # outputs. Buffers and inverters are sized up four times; each load of a tie cell past its
+    # first gets a tie cell of its own beside it; macro outputs, which cannot be sized, are
+    # counted and left. The pads' pins are judged against the board's load and left too.
+    set by_name {}
+    foreach inst [$block getInsts] {
+        dict set by_name [string map {"\\/" / "\\\[" \[ "\\\]" \]} [$inst getName]] $inst
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+        if {[string match u_pad_* $name]} continue
+        set cut [string last / $name]
+        set instance_name [string range $name 0 [expr {$cut - 1}]]
+        if {![dict exists $by_name $instance_name]} {
+            fail eco "the pin $name of the slew and capacitance report is not in the database"
+        }
+        set iterm [[dict get $by_name $instance_name] findITerm [string range $name [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail eco "the pin $name of the slew and capacitance report has no net"
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict set drivers [[$driver getInst] getName] $driver
+            }
+        }
+    }
+    set db [ord::get_db]
+    set sized 0
+    set ties 0
+    set left 0
+    dict for {name driver} $drivers {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind strength]} {
+            set target sg13g2_${kind}_[expr {min(16, 4 * $strength)}]
+            $inst swapMaster [$db findMaster $target]
+            incr sized
+        } elseif {$master in {sg13g2_tiehi sg13g2_tielo}} {
+            set net [$driver getNet]
+            set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            foreach load [lrange $loads 1 end] {
+                incr ties
+                set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_$ties]
+                set tie_net [odb::dbNet_create $block eco_tie_net_$ties]
+                lassign [$load getAvgXY] found x y
+                if {!$found} {
+                    set box [[$load getInst] getBBox]
+                    set x [$box xMin]
+                    set y [$box yMin]
+                }
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                $load disconnect
+                $load connect $tie_net
+                [$tie findITerm $output] connect $tie_net
+            }
+        } else {
+            puts "eco: $name ($master) drives a net over its slew or capacitance limit and is left"
+            incr left
+        }
+    }
+    puts "eco: slew and capacitance: $sized drivers sized up, $ties tie cells added, $left drivers left"
+
     set start [clock seconds]
     if {$eco_repair eq "full"} {
         repair_design
@@ -323,6 +398,9 @@ write_db $flow_dir/${eco_to}_placed.odb
 set start [clock seconds]
 detailed_route -output_drc $flow_dir/${eco_to}_drc.rpt -save_guide_updates -droute_end_iter 20 -verbose 1
 puts "eco: detailed_route took [expr {[clock seconds] - $start}] s"
+
+# Route again while nets are left without wires (flow/checks.tcl, route_unwired).
+route_unwired eco $block $flow_dir/${eco_to}_drc.rpt
 puts "eco: [count_violations $flow_dir/${eco_to}_drc.rpt] router violations left"
 
 set antenna_nets [check_antennas -report_file $flow_dir/${eco_to}_antenna.rpt]

@@ -78,7 +78,7 @@ route_repair: global_route
 DETAIL_FROM ?= global_route
 export DETAIL_FROM
 detail_route: $(DETAIL_FROM)
-	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/detail_route.tcl $(FLOW_DIR)/$(DETAIL_FROM).odb,\
+	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/checks.tcl flow/detail_route.tcl $(FLOW_DIR)/$(DETAIL_FROM).odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE) from $(DETAIL_FROM))
 
 # The ECO's first round repairs hold at the fast corner and its second setup and hold at the
