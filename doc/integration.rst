@@ -390,31 +390,36 @@ Open items
 
 The chip is not signed off. Release 1.0 is commit 9e317a4, rebuilt from a clean
 checkout with ``make signoff``; the figures below are its own unless a line
-names route-27, a later run of the flow on the same netlist. The README lists
-the same items with their runs.
+names eco-28, a later layout of the same netlist (route-27's routing with the
+ECO stage's rounds), which has been signed off in full but is not a release.
+The README lists the same items with their runs.
 
 Timing
 
 * Setup misses at the slow corner in func and mbist: -3.543 ns over 477
   endpoints in release 1.0, led by the line decoder's bit window and a
   tile-store capture register into a clock gate's enable, through weak cells
-  on long routes. The flow since repairs on the global routes and places with
-  routability passes, and route-27 reads -1.143 ns over 25 endpoints.
-* Hold misses: -0.400 ns in shift at the slow corner (the host bridge's entry
-  registers into the display list's write data), -0.177 ns in func at the slow
-  corner and -0.085 ns at the fast corner, and output hold on disp_rgb by
-  -0.075 ns at the fast corner. Allow for these when the chip's outputs are
-  timed on the board.
-* The ECO stage that should repair the routed layout on extracted wires has
-  not converged, so the final views come from detailed routing.
+  on long routes. eco-28 reads -0.626 ns over 12 endpoints, all in the line
+  decoder's bit window.
+* Hold misses in release 1.0: -0.400 ns in shift at the slow corner (the host
+  bridge's entry registers into the display list's write data), -0.177 ns in
+  func at the slow corner and -0.085 ns at the fast corner, and output hold on
+  disp_rgb by -0.075 ns at the fast corner. In eco-28 every hold check passes
+  but two endpoints at the fast corner (-0.048 ns, into bank 2's A_BIST_MEN)
+  and output hold on two disp_rgb ports (-0.004 ns). Allow for these when the
+  chip's outputs are timed on the board.
+* Release 1.0's final views come from detailed routing; from commit e358848 on
+  they come from the ECO stage.
 
 Electrical and physical
 
-* Slew misses at 155 pins at the slow corner, clock slew reaches 382.49 ps
-  against 150 ps, and 22 nets stay over the antenna ratio.
+* Release 1.0: slew misses at 155 pins at the slow corner, clock slew
+  382.49 ps against 150 ps, and 22 nets over the antenna ratio. eco-28: slew
+  at 2 macro pins, clock slew 304.39 ps, and 1 net at a ratio of 210 against
+  200.
 * DRC and LVS pass on release 1.0's GDS (the kit's extra rules are not run).
   The grid, power and IR checks pass with the feed points on the supply pads:
-  0.329% drop on VDD and 0.297% on VSS.
+  0.329% drop on VDD and 0.297% on VSS. They pass on eco-28's GDS too (0.285% and 0.293%).
 * The bidirectional pads read their board load as 10.29 pF against 10 pF,
   because their own input capacitance adds to the board's (see Board load and
   port budgets).

@@ -271,6 +271,17 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - 0 router violations, also after the antenna round; 25 antenna nets
      - not read
+   * - eco-28
+     - route-27 signed off in full, then three ECO rounds on its routed database (fast hold;
+       slow setup, hold, clock leaf drivers and diodes; again with the slew and capacitance
+       step of 52d8b37) and a second detailed route, to the final views, GDS and a full
+       sign-off
+     - -0.626 (sign-off; -1.143 for route-27)
+     - -3.7
+     - -0.048 fast, func, shift and mbist (sign-off; shift slow passes)
+     - none
+     - 0 router violations; 1 antenna net; drc and lvs pass
+     - 1,382,152
 
 floorplan-1
 -----------
@@ -344,3 +355,6 @@ Records
   own scripts, the hand-off and report excerpts
 - route-27.rst: routability-driven global placement and the repair on global routes in the
   global-route session
+- eco-28.rst: route-27's full sign-off, why its shift hold moved, one corner a session with two
+  modes as scenes, three ECO rounds and the nets that detailed routing left without wires, and
+  the sign-off of the result
