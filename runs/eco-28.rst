@@ -174,7 +174,7 @@ the clock leaf drivers. The flow reads the kit's Liberty files, while sign-off r
 platform's standard-cell Liberty and its own copies of two SRAM views. The SRAM copy gives
 A_BIST_MEN the same tables as the kit's view, but the two standard-cell files are different
 revisions (0.1.3 in the flow platform, 0.1.4 in the kit; 6,984 lines of difference at the fast
-corner). The path was not timed with both, so the share of each is not known.
+corner).
 
 Sign-off on round 3
 -------------------
@@ -254,5 +254,11 @@ gate-level scan shift through all eight chains (315 s), the four-state reset (31
 C- over the host SPI (12 of 12 macros in 10,281 cycles, and with a stuck bit planted in macro 9
 only macro 9 fails, 60 s) pass on its netlist. The scan shift read route-27's chain list, since
 the ECO does not stitch chains again.
+
+The fast-corner hold miss was timed afterwards on eco-28's final views with sign-off's
+fast-corner SPEF, in mode func, once with each standard-cell Liberty: the kit's revision reads
+hold -0.074 ns (bank 2's A_BIST_MEN) and setup 2.181 ns, the flow platform's -0.048 ns and
+2.195 ns, as sign-off does. So the flow's timer sees the miss. The flow times the fast corner only in round 1, before
+that round's routing and rounds 2 and 3, and the miss came after that point.
 
 The routed chip is in runs/eco-28.png.

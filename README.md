@@ -39,7 +39,7 @@ Closed:
 
 Open:
 - Setup: eco-28 reads -0.626 ns over 12 endpoints (3.711 ns in all), all in the line decoder's bit window, about 10 ns of logic that sizing alone does not close; the RTL was not changed for it. Release 1.0: -3.543 ns at the slow corner in func and mbist (477 endpoints, 192.1 ns), led by the line decoder's bit window and a tile-store capture register into a clock gate's enable, through weak cells driving 0.3 pF routes around the east bank column's inner corners. Since the release, global placement is routability-driven and the global-route stage repairs slew, capacitance, setup and slow hold on its own routes with an incremental route: on the same netlist, global routing went from 11 overflowed edges and -3.771 ns to none and -1.420 ns (route-27). Routed and judged by a partial sign-off (slack, clocks, electrical, routing, antenna), route-27 reads setup -1.143 ns over 25 endpoints (7.4 ns in all), slow func hold passing, and slew misses at 52 pins; no release has been built with these changes, and drc, lvs and ir were not run on that layout.
-- Hold in eco-28: -0.048 ns at the fast corner in func, shift and mbist at two endpoints (bank 2's BIST write enable register into its macro's A_BIST_MEN), which the ECO times at the fast corner only in its first round and on the kit's standard-cell Liberty (revision 0.1.4), while sign-off reads the flow platform's (revision 0.1.3); output hold -0.004 ns on two disp_rgb ports. Hold in release 1.0: -0.400 ns in shift at the slow corner (121 endpoints, the host bridge's entry registers into the display list's A_DIN, across the SPI and core trees), -0.177 ns in func at the slow corner (9 endpoints), output hold -0.075 ns on disp_rgb at the fast corner.
+- Hold in eco-28: -0.048 ns at the fast corner in func, shift and mbist at two endpoints (bank 2's BIST write enable register into its macro's A_BIST_MEN), which the ECO times at the fast corner only in its first round, before its slow rounds resized clock leaf drivers and cells; on eco-28's final views the flow's timer reads -0.074 ns there, so a fast round after the slow ones would see it; output hold -0.004 ns on two disp_rgb ports. Hold in release 1.0: -0.400 ns in shift at the slow corner (121 endpoints, the host bridge's entry registers into the display list's A_DIN, across the SPI and core trees), -0.177 ns in func at the slow corner (9 endpoints), output hold -0.075 ns on disp_rgb at the fast corner.
 - The ECO stage is in the default flow from e358848 on, but no clean `make signoff` has run through it, and eco-28's signed database had a third round that `make` does not run. Its setup repair sizes only (`ECO_REPAIR=sizing`), since on route-25 a buffering round split a net that the incremental route took to 0.986 pF (run eco-27). Detailed routing in eco-28's rounds 2 and 3 left 23 and 18 nets without wires, with no violation reported; the cause was not found, and the stage routes them again.
 - Electrical in eco-28: slew at 2 macro pins at the slow corner (A_BIST_BM[4] of bank 1 and B_BIST_BM[0] of render buffer 0, each the first load left on its original tie cell) and 10 at the typical and fast corners; capacitance at 21 pins, the bidirectional pads among them. Release 1.0: slew over the limit at 155 pins at the slow corner, capacitance at 68 pins, fanout 10 at one buffer. The eight bidirectional pads read 10.29 pF against 10 pF: the board's 10 pF plus the pad's own input capacitance, counted once.
 - Clocks: clock slew 304.39 ps at 23 register clock pins at the typical corner in eco-28, against 150 ps (release 1.0: 382.49 ps at 27 pins). Sixteen-strength leaf drivers took route-27's 314.32 ps only this far; the leaves are limited by their wires, which the tree stage would have to shorten.
@@ -48,7 +48,7 @@ Open:
 - Mutant 5 survives and is undecided by `make mutant-equiv`, which therefore fails and takes about 16 minutes, so it is not in CI (runs/equiv-23.rst).
 - Bench time: the runs have 2,996,312 clk_core cycles and took 60 to 87 s of simulation in CI under load and 42 to 55 s in the sign-off runs of eco-28, against 40 s (runs/bench-23.rst). The other image checks still run the pixel clock at 20 ns.
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
-- The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow platform's (revision 0.1.3); the difference in slack between the two was not measured.
+- The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow platform's (revision 0.1.3). On eco-28's final views and sign-off's fast-corner SPEF, func reads hold -0.074 ns and setup 2.181 ns with the kit's, and -0.048 ns and 2.195 ns with the platform's, as sign-off does; the other corners were not compared.
 - The Liberty models of `make handoff` have no arcs for spi_io, flash_io and flash_cs_n. The hand-off's timing reads the kit's Liberty files, which differ slightly from sign-off's.
 - The shift constraints say the tester holds spi_cs_n low, while the gate-level shift bench holds it high and passes. The two are not yet made to agree.
 - The floorplan check is written for placement databases. On a routed database its chain and scan-enable traces do not follow the repair buffers and report misses.
