@@ -35,6 +35,19 @@ foreach lib [corner_libs $eco_corner] {
     read_liberty $lib
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# place of a pin in microns, or of its cell where the pin has no shape
+proc pin_point {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # read the routed wires' parasitics, scaled for the corner by the extraction stage
 set spef_file $flow_dir/$eco_from[expr {$eco_corner eq "fast" ? "_fast" : ""}].spef
@@ -136,9 +149,18 @@ if {$eco_corner eq "slow"} {
     # Slew and capacitance over the limits: eco-28's routed database had 52 pins over at the
     # slow corner outside the pads, on nets of one-strength buffers and inverters (scan enable
     # branches of up to 14 loads), of tie cells that each hold eight macro pins, and of macro
-    # outputs. Buffers and inverters are sized up four times; each load of a tie cell past its
-    # first gets a tie cell of its own beside it; macro outputs, which cannot be sized, are
-    # counted and left. The pads' pins are judged against the board's load and left too.
+    # outputs. Buffers and inverters are sized up four times, and each load of a tie cell gets
+    # a tie cell of its own beside it. Macro outputs over their 64 fF (13 in eco-28's sign-off,
+    # up to 80 fF) get a buffer beside the pin at the end of the round. The pads' pins are
+    # judged against the board's load and left.
+    set macro_pins {}
+    foreach cell [get_cells *] {
+        if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+            dict set macro_pins [get_full_name $pin] $pin
+        }
+    }
+    set macro_outputs {}
     set by_name {}
     foreach inst [$block getInsts] {
         dict set by_name [string map {"\\/" / "\\\[" \[ "\\\]" \]} [$inst getName]] $inst
@@ -150,6 +172,10 @@ if {$eco_corner eq "slow"} {
     foreach line [split $text "\n"] {
         if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
         if {[string match u_pad_* $name]} continue
+        if {[dict exists $macro_pins $name]} {
+            dict set macro_outputs $name [dict get $macro_pins $name]
+            continue
+        }
         set cut [string last / $name]
         set instance_name [string range $name 0 [expr {$cut - 1}]]
         if {![dict exists $by_name $instance_name]} {
@@ -168,6 +194,7 @@ if {$eco_corner eq "slow"} {
     set db [ord::get_db]
     set sized 0
     set ties 0
+    set removed_ties 0
     set left 0
     dict for {name driver} $drivers {
         set inst [$driver getInst]
@@ -185,10 +212,14 @@ if {$eco_corner eq "slow"} {
                     lappend loads $iterm
                 }
             }
-            foreach load [lrange $loads 1 end] {
+            # Every load gets a tie cell of its own beside it, the first too, and the old tie
+            # cell goes: eco-28's third round left the first loads on their old tie cells,
+            # whose rerouted wires from the middle of the old loads kept two macro pins over
+            # the slew limit (bank 1's A_BIST_BM[4] at 1.18 ns against 0.60).
+            foreach load $loads {
                 incr ties
-                set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_$ties]
-                set tie_net [odb::dbNet_create $block eco_tie_net_$ties]
+                set tie [odb::dbInst_create $block [$db findMaster $master] ${eco_to}_tie_$ties]
+                set tie_net [odb::dbNet_create $block ${eco_to}_tie_net_$ties]
                 lassign [$load getAvgXY] found x y
                 if {!$found} {
                     set box [[$load getInst] getBBox]
@@ -201,12 +232,15 @@ if {$eco_corner eq "slow"} {
                 $load connect $tie_net
                 [$tie findITerm $output] connect $tie_net
             }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed_ties
         } else {
             puts "eco: $name ($master) drives a net over its slew or capacitance limit and is left"
             incr left
         }
     }
-    puts "eco: slew and capacitance: $sized drivers sized up, $ties tie cells added, $left drivers left"
+    puts "eco: slew and capacitance: $sized drivers sized up, $ties tie cells added for $removed_ties removed, [dict size $macro_outputs] macro outputs to buffer, $left drivers left"
 
     set start [clock seconds]
     if {$eco_repair eq "full"} {
@@ -260,35 +294,148 @@ for {set round 1} {$round <= 3} {incr round} {
             puts "eco: $name is not a cell pin, left"
             continue
         }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [[$iterm getInst] getBBox]
-            set x [$box xMin]
-            set y [$box yMin]
-        }
-        set dbu [$block getDbUnitsPerMicron]
         incr patched
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_${eco_corner}_hold_$patched -net_name eco_${eco_corner}_hold_net_$patched
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -location [pin_point $iterm] \
+            -buffer_name ${eco_to}_hold_$patched -net_name ${eco_to}_hold_net_$patched
     }
     puts "eco: hold round $round gave [dict size $pins] endpoints a delay cell"
 }
 puts "eco: $patched delay cells in all, [dict size $guarded] endpoints under zero left for their setup slack"
+
+# In the slow round, buffer far clock sinks, weak drivers, loaded macro outputs and wide fanouts
+# last. The timer keeps the old nets' extracted wires on the drivers and gives the new nets
+# none, so a repair after these buffers would work on wrong loads; the next slow round times
+# them on extracted wires.
+if {$eco_corner eq "slow"} {
+    # Buffer the register clock pins still over the slew. On eco-28's final database the worst
+    # (up to 0.359 ns here, 0.304 ns at the typical corner in sign-off) hang straight on the
+    # tree's upper branches, 670 to 1,320 um across: tile-store capture registers at the bank
+    # pins and the display port registers at the pads. Each gets a buffer beside it.
+    set far {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > 0.2} {
+            dict set far [get_full_name $pin] $pin
+        }
+    }
+    set clock_buffers 0
+    dict for {name pin} $far {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            fail eco "clock pin $name is not in the database"
+        }
+        incr clock_buffers
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [pin_point $iterm] \
+            -buffer_name ${eco_to}_clock_$clock_buffers -net_name ${eco_to}_clock_net_$clock_buffers
+        [$iterm getNet] setSigType CLOCK
+    }
+    puts "eco: $clock_buffers register clock pins over 0.2 ns of slew given a buffer"
+
+    # Find weak drivers on failing paths
+    # eco-28's worst setup path ran through a one-strength four-input NAND, which has no
+    # larger size, driving 96 fF of route at 1.73 ns of slew (1.49 ns of delay); its final
+    # database had about fifteen such drivers over 0.8 ns on failing paths, left so by the
+    # sizing of two ECO rounds. Each gets a buffer beside it that takes over its net.
+    set weak {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew < 0.8} continue
+            set cell [get_cells -of_objects $pin]
+            if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+            dict set weak [get_full_name $pin] $pin
+        }
+    }
+
+    # Buffer weak drivers and loaded macro outputs
+    set drive_buffers 0
+    foreach {pins cell} [list $weak sg13g2_buf_8 $macro_outputs sg13g2_buf_4] {
+        dict for {name pin} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                fail eco "driver pin $name is not in the database"
+            }
+            incr drive_buffers
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location [pin_point $iterm] \
+                -buffer_name ${eco_to}_drive_$drive_buffers -net_name ${eco_to}_drive_net_$drive_buffers
+        }
+    }
+    puts "eco: [dict size $weak] drivers over 0.8 ns of slew on failing paths and [dict size $macro_outputs] macro outputs over their capacitance given a buffer"
+
+    # Split fanout over the limit
+    # eco-28's sign-off read a fanout of 10 against the Liberty's 8 at 12 buffers of the scan
+    # enable, which mode shift times and mode func holds constant. Sign-off leaves antenna
+    # diodes out of the count, which the timer here counts, so the loads are counted on the
+    # database. The farther half of each driver's loads moves to a new buffer at their middle.
+    set fanout_limit 8
+    set fanout_buffers 0
+    set buffer_master [$db findMaster sg13g2_buf_4]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $fanout_limit || $driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        if {![string match sg13g2_* $driver_master]} continue
+        set origin [$driver_inst getLocation]
+        set sorted {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs([$box xMin] - [lindex $origin 0]) + abs([$box yMin] - [lindex $origin 1])}]
+            lappend sorted [list $distance $iterm [$box xMin] [$box yMin]]
+        }
+        set far [lrange [lsort -integer -index 0 $sorted] [expr {[llength $sorted] / 2}] end]
+        incr fanout_buffers
+        set master [expr {[regexp {^sg13g2_buf_} $driver_master] ? [$driver_inst getMaster] : $buffer_master}]
+        set buffer [odb::dbInst_create $block $master ${eco_to}_fanout_$fanout_buffers]
+        set buffer_net [odb::dbNet_create $block ${eco_to}_fanout_net_$fanout_buffers]
+        $buffer_net setSigType [$net getSigType]
+        set x 0
+        set y 0
+        foreach load $far {
+            lassign $load distance iterm load_x load_y
+            $iterm disconnect
+            $iterm connect $buffer_net
+            incr x $load_x
+            incr y $load_y
+        }
+        $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $buffer_net
+            }
+        }
+        puts "eco: [$net getName] of $driver_master had [llength $loads] loads, [llength $far] moved to a buffer"
+    }
+    puts "eco: $fanout_buffers drivers over the fanout limit split"
+}
+
 foreach scene $scenes {
     report_corner eco "after repair, before legalization" $scene
 }
 
-# In the slow round, give the nets that routing left over the antenna ratio diodes too, so
-# that the round's own routing takes them again: route-27 left 25 such nets after the
-# antenna round of detailed routing (worst ratio 954, on Metal4). The diodes are legalized
-# with the repair's cells below.
-if {$eco_corner eq "slow"} {
-    set antenna_before [check_antennas -report_file $flow_dir/${eco_to}_antenna_before.rpt]
-    puts "eco: $antenna_before nets over the antenna ratio before the round"
-    if {$antenna_before > 0} {
-        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
-    }
+# Give the nets that routing left over the antenna ratio diodes too, so that the round's own
+# routing takes them again. Detailed routing leaves them all to this stage (route-27's first
+# route left 342 nets over the ratio), and every round repairs them, since each round's
+# routing can leave new ones (eco-28's last round left one at a ratio of 210). The diodes are
+# legalized with the repair's cells below.
+set antenna_before [check_antennas -report_file $flow_dir/${eco_to}_antenna_before.rpt]
+puts "eco: $antenna_before nets over the antenna ratio before the round"
+if {$antenna_before > 0} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 }
 
 # legalize the new and resized cells only

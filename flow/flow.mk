@@ -81,19 +81,27 @@ detail_route: $(DETAIL_FROM)
 	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/checks.tcl flow/detail_route.tcl $(FLOW_DIR)/$(DETAIL_FROM).odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE) from $(DETAIL_FROM))
 
-# The ECO's first round repairs hold at the fast corner and its second setup and hold at the
-# slow one, each in modes func and shift, each routed incrementally and extracted again.
+# The ECO's first two rounds repair setup and hold at the slow corner and its third hold at the
+# fast one, each in modes func and shift, each routed incrementally and extracted again. Each
+# round gives diodes to the nets over the antenna ratio. A slow round buffers far clock sinks,
+# weak drivers, loaded macro outputs and wide fanouts after its repair, so that the next slow
+# round repairs on their extracted wires. The last round is a fast one because the slow rounds'
+# sizing moves fast-corner hold: eco-28, whose only fast round came first, ended at -0.048 ns
+# of fast hold on two endpoints that it had passed.
 eco: detail_route
 	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/detail_route.odb,\
 		EXTRACT_STAGE=detail_route $(OPENROAD) -log $(FLOW_DIR)/extract_detail_route.log flow/extract.tcl && \
-		ECO_CORNER=fast ECO_FROM=detail_route ECO_TO=eco_1 $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
+		ECO_CORNER=slow ECO_FROM=detail_route ECO_TO=eco_1 $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco_1 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_1.log flow/extract.tcl && \
-		ECO_CORNER=slow ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
+		ECO_CORNER=slow ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) -log $(FLOW_DIR)/eco_2.log flow/eco.tcl && \
+		EXTRACT_STAGE=eco_2 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_2.log flow/extract.tcl && \
+		ECO_CORNER=fast ECO_FROM=eco_2 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE))
 
-# The final views come from the ECO stage. On route-27's routed database (run eco-28) its two
-# rounds routed clean, took hold from -0.147 ns (fast, func) and -0.462 ns (slow, shift) to
-# positive and antenna nets from 26 to 4, for slow setup at -1.372 ns against -1.324 ns.
+# The final views come from the ECO stage. On route-27's routed database (run eco-28) its first
+# version, a fast and a slow round, routed clean, took hold from -0.147 ns (fast, func) and
+# -0.462 ns (slow, shift) to positive and antenna nets from 26 to 4, for slow setup at
+# -1.372 ns against -1.324 ns.
 # FINAL_FROM=detail_route takes them from detailed routing, as up to release 1.0.
 FINAL_FROM ?= eco
 export FINAL_FROM
