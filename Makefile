@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clock-report line-decoder-equiv line-encoder-equiv mutant-equiv clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clock-report line-decoder-equiv tile-decoder-equiv line-encoder-equiv mutant-equiv clean
 
 all: gds
 
@@ -115,6 +115,10 @@ current-density-selftest:
 EQUIV_BUILD ?= build/equiv
 line-decoder-equiv:
 	EQUIV_BUILD=$(EQUIV_BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/line_decoder_equiv.sh
+
+# tile decoder against its version before the piece conditions were registered, from reset at its ports
+tile-decoder-equiv:
+	EQUIV_BUILD=$(EQUIV_BUILD) bash scripts/tile_decoder_equiv.sh
 
 # line encoder against its version before the field piece restructure, from reset at its ports
 line-encoder-equiv:
