@@ -116,7 +116,7 @@ EQUIV_BUILD ?= build/equiv
 line-decoder-equiv:
 	EQUIV_BUILD=$(EQUIV_BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/line_decoder_equiv.sh
 
-# tile decoder against its version before the piece conditions were registered, from reset at its ports
+# tile decoder against its version of the RTL freeze, from reset at its ports
 tile-decoder-equiv:
 	EQUIV_BUILD=$(EQUIV_BUILD) bash scripts/tile_decoder_equiv.sh
 

@@ -226,7 +226,7 @@ module tile_decoder
     end
   end
 
-  // Decode the next state apart, since the grant reaches it only outside DECODE
+  // Decode the next DECODE state on its own, which keeps the tile store's grant off the bypass register
   assign decode_next = state_q == DECODE ? !decode_done : state_q == DIRECTORY_WAIT && decoder_read_valid && !chunk_read_q[3] && directory_entry[15:14] != 2'd0;
 
   // Register the bypass condition from the next state, so that an arriving quarter waits only for the read valid
