@@ -1,10 +1,11 @@
 # Tile decoder equivalence
 
-# The revised module registers the bypass and padding conditions a cycle early, from the next
-# state. Those registers have no partner in the frozen module, and eqy's partitions start every
-# unpaired register from any value, so the check uses Yosys's equivalence cells instead. Each
-# one is proved with the matched signals of the cycle before taken as equal, which carries the
-# early registers from the next state. Both sides read the line decoder of rtl/, whose own check
+# The revised module registers the bypass condition a cycle early, from the next state. That
+# register has no partner in the frozen module, and eqy's partitions start every unpaired
+# register from any value, so the check uses Yosys's equivalence cells instead. Each one is
+# proved with the matched signals of the cycle before taken as equal, which carries the early
+# register from the next state. Both sides start from equal reset values, which the tool does
+# not prove. Both sides read the line decoder of rtl/, whose own check
 # compares it to its frozen version.
 
 # read the frozen module
