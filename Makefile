@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clock-report line-decoder-equiv tile-decoder-equiv line-encoder-equiv mutant-equiv clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clock-report line-decoder-equiv line-encoder-equiv mutant-equiv clean
 
 all: gds
 
@@ -116,10 +116,6 @@ EQUIV_BUILD ?= build/equiv
 line-decoder-equiv:
 	EQUIV_BUILD=$(EQUIV_BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/line_decoder_equiv.sh
 
-# tile decoder against its version of the RTL freeze, from reset at its ports
-tile-decoder-equiv:
-	EQUIV_BUILD=$(EQUIV_BUILD) bash scripts/tile_decoder_equiv.sh
-
 # line encoder against its version before the field piece restructure, from reset at its ports
 line-encoder-equiv:
 	EQUIV_BUILD=$(EQUIV_BUILD) NUM_THREADS=$(NUM_THREADS) bash scripts/line_encoder_equiv.sh
@@ -199,7 +195,7 @@ TOP_LAYER_DB ?= $(FLOW_DIR)/final.odb
 top-layer:
 	CHECK_DB=$(TOP_LAYER_DB) openroad -python -exit -no_init -threads 1 scripts/check_top_layer.py
 
-# formal equivalence of the surviving mutants 5, 14 and 94 with their context proofs; the
+# formal equivalence of the surviving mutants 5, 14 and 93 with their context proofs; the
 # killed mutants in tests/cases/mutants must give counterexamples on the same miters
 MUTANT_BUILD ?= build/mutant_equiv
 

@@ -1112,17 +1112,3 @@ Changes after the freeze are listed below.
        into piece_data from 9.30 to 7.94 ns, for 4.8% more line encoder area.
        ``make line-encoder-equiv`` proves the module equivalent to the frozen one at its
        ports, cycle for cycle from reset, with the registers unchanged.
-   * - 4457986
-     - tile_decoder, line_decoder
-     - Run eco-28's sign-off setup report (func mode, slow corner) fails setup on 12 of the line
-       decoder's bits registers, worst at bits[21] with -0.626 ns, from the tile decoder's
-       state_q[2] through the piece handshake and the window shift.
-     - The tile decoder registers the condition for handing an arriving quarter straight to the
-       line decoder a cycle early, from its next state. The line decoder places the piece in the
-       front window by a one-hot select on the low five unread bits, in place of the window
-       shift. On the synthesized netlist without wires, the worst path from the tile decoder into
-       bits falls from 6.18 to 4.40 ns, for 2.2% more line decoder area.
-       ``make line-decoder-equiv`` proves the line decoder equivalent to the frozen one with the
-       registers unchanged, and ``make tile-decoder-equiv`` proves the tile decoder, with its one
-       added register, equivalent to the frozen one, both at their ports, cycle for cycle from
-       reset.

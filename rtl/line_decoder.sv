@@ -467,7 +467,7 @@ module line_decoder
   // Decode the take of every state onto one select line per window position
   localparam int REACH = 65;
 
-  logic [95:0]      front_window;
+  logic [95:0]      window;
   logic [6:0]       early_take;
   logic [6:0]       long_take;
   logic             body_long;
@@ -480,31 +480,7 @@ module line_decoder
   logic [REACH-1:0] front_select;
   logic [31:0]      other_front;
 
-  // Place the piece in the front window by a one-hot select on the low five unread bits, in place of the
-  // window shift. A step parses only with 64 bits unread, so the front reads piece bits from the lowest
-  // 32 bits when it holds still and from bits 64 to 95 when it takes, and never from bits 32 to 63.
-  // The refill condition joins after the lane, since it waits for the upper unread bits.
-  logic [31:0] lane_select;
-  logic [31:0] piece_lane;
-  logic        lane_low;
-  logic        lane_high;
-
-  for (genvar s = 0; s < 32; s++) begin : g_lane
-    assign lane_select[s] = unread[4:0] == 5'(s);
-  end
-
-  always_comb begin
-    piece_lane = '0;
-    for (int s = 0; s < 32; s++) begin
-      piece_lane = piece_lane | ({32{lane_select[s]}} & 32'(piece_data << s));
-    end
-  end
-
-  assign lane_low = refill && unread[7:5] == 3'd0;
-  assign lane_high = refill && unread[7:5] == 3'd2;
-  assign front_window[31:0] = front_q | (lane_low ? piece_lane : 32'd0);
-  assign front_window[63:32] = high[31:0];
-  assign front_window[95:64] = high[63:32] | (lane_high ? piece_lane : 32'd0);
+  assign window = view[95:0];
 
   // Decode the body and remainder takes, which come from registers
   always_comb begin
@@ -560,9 +536,9 @@ module line_decoder
 
   // Take the quotient window at the one-hot last zero, or past the whole window if it has none
   always_comb begin
-    quotient_front = &bits[31:0] ? front_window[63:32] : 32'd0;
+    quotient_front = &bits[31:0] ? window[63:32] : 32'd0;
     for (int i = 0; i < 32; i++) begin
-      quotient_front = quotient_front | ({32{last_hit[i]}} & front_window[i + 1 +: 32]);
+      quotient_front = quotient_front | ({32{last_hit[i]}} & window[i + 1 +: 32]);
     end
   end
 
@@ -584,7 +560,7 @@ module line_decoder
   always_comb begin
     other_front = '0;
     for (int t = 0; t < REACH; t++) begin
-      other_front = other_front | ({32{front_select[t]}} & front_window[t +: 32]);
+      other_front = other_front | ({32{front_select[t]}} & window[t +: 32]);
     end
   end
 

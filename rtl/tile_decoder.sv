@@ -44,7 +44,6 @@ module tile_decoder
   logic         request_slot_q;
   logic         arrive_slot_q;
   logic         read_slot_q;
-  logic         arrive_ready_q;
   logic         piece_q;
   logic [1:0]   request_quarter_q;
   logic [1:0]   arrive_quarter_q;
@@ -115,7 +114,7 @@ module tile_decoder
   always_comb begin
     piece_source = quarter_q[read_slot_q];
     piece_valid = quarter_valid_q[read_slot_q];
-    if (arrive_ready_q && decoder_read_valid) begin
+    if (!quarter_valid_q[read_slot_q] && arriving && arrive_slot_q == read_slot_q) begin
       piece_source = arriving_quarter;
       piece_valid = 1'b1;
     end
@@ -162,81 +161,13 @@ module tile_decoder
   );
 
   // Sequence the tile
-  logic       granted;
-  state_t     state_next;
-  logic       decode_next;
-  logic       arrive_slot_next;
-  logic       read_slot_next;
-  logic [1:0] quarter_valid_next;
+  logic granted;
 
   assign taking_live = piece_ready && !padding;
   assign vacating = taking_live && piece_q && read_slot_q == request_slot_q;
   assign finished = lines_done || lines_finished_q;
   assign last_link = request_quarter_q != 2'd0 && link_ready_q && (next_chunk_q == 10'd0 || chain_count_q == 4'd9);
   assign granted = fetch_want && decoder_grant;
-
-  // Step the state and the slot pointers
-  always_comb begin
-    state_next = state_q;
-    arrive_slot_next = arrive_slot_q;
-    read_slot_next = read_slot_q;
-    quarter_valid_next = quarter_valid_q;
-    if (arriving) begin
-      arrive_slot_next = !arrive_slot_q;
-    end
-    if (taking_live && piece_q) begin
-      read_slot_next = !read_slot_q;
-    end
-    for (int s = 0; s < 2; s++) begin
-      if (taking_live && piece_q && read_slot_q == 1'(s)) begin
-        quarter_valid_next[s] = 1'b0;
-      end
-      if (arriving && arrive_slot_q == 1'(s)) begin
-        quarter_valid_next[s] = 1'b1;
-      end
-      // Drop what is left once the last line is out
-      if (finished) begin
-        quarter_valid_next[s] = 1'b0;
-      end
-    end
-    case (state_q)
-      IDLE: begin
-        if (decode_start) begin
-          state_next = decoder_grant ? DIRECTORY_WAIT : DIRECTORY_REQUEST;
-          arrive_slot_next = 1'b0;
-          read_slot_next = 1'b0;
-          quarter_valid_next = 2'b00;
-        end
-      end
-      DIRECTORY_REQUEST: begin
-        if (decoder_grant) begin
-          state_next = DIRECTORY_WAIT;
-        end
-      end
-      DIRECTORY_WAIT: begin
-        if (decoder_read_valid && !chunk_read_q[3]) begin
-          state_next = directory_entry[15:14] == 2'd0 ? BLANK : DECODE;
-        end
-      end
-      default: begin
-      end
-    endcase
-    if (decode_done) begin
-      state_next = IDLE;
-    end
-  end
-
-  // Decode the next DECODE state on its own, which keeps the tile store's grant off the bypass register
-  assign decode_next = state_q == DECODE ? !decode_done : state_q == DIRECTORY_WAIT && decoder_read_valid && !chunk_read_q[3] && directory_entry[15:14] != 2'd0;
-
-  // Register the bypass condition from the next state, so that an arriving quarter waits only for the read valid
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      arrive_ready_q <= 1'b0;
-    end else begin
-      arrive_ready_q <= decode_next && chunk_read_q[2] && arrive_slot_next == read_slot_next && !quarter_valid_next[read_slot_next];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,11 +216,8 @@ module tile_decoder
           end
         end
       end
-      state_q <= state_next;
-      arrive_slot_q <= arrive_slot_next;
-      read_slot_q <= read_slot_next;
-      quarter_valid_q <= quarter_valid_next;
       if (arriving) begin
+        arrive_slot_q <= !arrive_slot_q;
         arrive_quarter_q <= arrive_quarter_q + 2'd1;
         if (arrive_quarter_q == 2'd0) begin
           next_chunk_q <= read_data[9:0];
@@ -309,6 +237,7 @@ module tile_decoder
       if (taking_live) begin
         piece_q <= !piece_q;
         if (piece_q) begin
+          read_slot_q <= !read_slot_q;
           read_quarter_q <= read_quarter_q + 2'd1;
         end
       end
@@ -316,9 +245,17 @@ module tile_decoder
         if (granted && request_slot_q == 1'(s)) begin
           quarter_reserved_q[s] <= 1'b1;
         end
+        if (taking_live && piece_q && read_slot_q == 1'(s)) begin
+          quarter_valid_q[s] <= 1'b0;
+        end
         if (arriving && arrive_slot_q == 1'(s)) begin
           quarter_q[s] <= arriving_quarter;
+          quarter_valid_q[s] <= 1'b1;
           quarter_reserved_q[s] <= 1'b0;
+        end
+        // Drop what is left once the last line is out
+        if (finished) begin
+          quarter_valid_q[s] <= 1'b0;
         end
       end
 
@@ -331,10 +268,14 @@ module tile_decoder
           if (decode_start) begin
             tile_q <= decode_tile;
             slot_q <= decode_slot;
+            state_q <= decoder_grant ? DIRECTORY_WAIT : DIRECTORY_REQUEST;
             chain_count_q <= 4'd0;
             decode_old_chain <= 90'd0;
+            quarter_valid_q <= 2'b00;
             quarter_reserved_q <= 2'b00;
             request_slot_q <= 1'b0;
+            arrive_slot_q <= 1'b0;
+            read_slot_q <= 1'b0;
             piece_q <= 1'b0;
             request_quarter_q <= 2'd0;
             arrive_quarter_q <= 2'd0;
@@ -344,12 +285,20 @@ module tile_decoder
             lines_finished_q <= 1'b0;
           end
         end
+        DIRECTORY_REQUEST: begin
+          if (decoder_grant) begin
+            state_q <= DIRECTORY_WAIT;
+          end
+        end
         DIRECTORY_WAIT: begin
           if (decoder_read_valid && !chunk_read_q[3]) begin
             decode_old_entry <= directory_entry;
-            if (directory_entry[15:14] != 2'd0) begin
+            if (directory_entry[15:14] == 2'd0) begin
+              state_q <= BLANK;
+            end else begin
               fetch_chunk_q <= directory_entry[9:0];
               walk_done_q <= 1'b0;
+              state_q <= DECODE;
             end
           end
         end
@@ -359,6 +308,9 @@ module tile_decoder
         default: begin
         end
       endcase
+      if (decode_done) begin
+        state_q <= IDLE;
+      end
     end
   end
 

@@ -103,7 +103,7 @@ CHECKS = {
         "drive": [RESET_DRIVER],
         "context": [RESET.replace("reset_hold core_reset", "reset_hold #(.ASSUME(1'b0)) core_reset")],
     },
-    "94": {
+    "93": {
         "kind": "miter",
         "top": "tile_decoder",
         "drive": [
@@ -122,7 +122,7 @@ CHECKS = {
 }
 
 # Killed mutants on the same harnesses, which must give a counterexample
-SELF_TESTS = {"5-killed": "5", "14-killed": "14", "94-killed": "94"}
+SELF_TESTS = {"5-killed": "5", "14-killed": "14", "93-killed": "93"}
 
 
 def log(message):
