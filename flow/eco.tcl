@@ -153,9 +153,11 @@ if {$eco_corner eq "slow"} {
     # a tie cell of its own beside it. Macro outputs over their 64 fF (13 in eco-28's sign-off,
     # up to 80 fF) get a buffer beside the pin at the end of the round. The pads' pins are
     # judged against the board's load and left.
+    set macro_cells {}
     set macro_pins {}
     foreach cell [get_cells *] {
         if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+        lappend macro_cells $cell
         foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
             dict set macro_pins [get_full_name $pin] $pin
         }
@@ -191,6 +193,31 @@ if {$eco_corner eq "slow"} {
             }
         }
     }
+
+    # Repair macro inputs near their limit as well
+    # Sign-off holds the macros' inputs to 0.476 ns at the typical corner and 0.38 ns at the fast
+    # one, against 0.595 ns here, and eco-32 read eight inputs over at those corners that passed
+    # here (their typical and fast slews were about 0.89 and 0.78 times the slow one). Inputs
+    # over 0.45 ns here are repaired like those over their limit, and drivers that are neither
+    # buffers, inverters nor tie cells get a buffer at the end of the round.
+    set macro_input_drivers {}
+    foreach cell $macro_cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= 0.45} continue
+            foreach driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                set driver [sta::sta_to_db_pin $driver_pin]
+                if {$driver eq "NULL"} continue
+                set master [[[$driver getInst] getMaster] getName]
+                if {[regexp {^sg13g2_(buf_|inv_|tie)} $master]} {
+                    dict set drivers [[$driver getInst] getName] $driver
+                } elseif {[string match sg13g2_* $master]} {
+                    dict set macro_input_drivers [get_full_name $driver_pin] $driver_pin
+                }
+            }
+        }
+    }
+    puts "eco: [dict size $macro_input_drivers] logic drivers of macro inputs over 0.45 ns to buffer"
     set db [ord::get_db]
     set sized 0
     set ties 0
@@ -259,17 +286,20 @@ if {$eco_corner eq "slow"} {
 # up to 0.68 ns at the slow corner on global-route parasitics, and route-27's sign-off read
 # -0.410 ns in mode shift at the slow corner, where the flash master's clock reached its
 # registers earlier on the routed tree than the tree stage had estimated.
+# The repair keeps a setup guard: 0.3 ns at the slow corner, and 3.0 ns at the fast one, since
+# a path of about 6 ns at the fast corner is about 9.7 ns, the period, at the slow one. With
+# 0.1 ns at the fast corner, eco-32's last round put a 0.68 ns delay cell on the line decoder's
+# window loop and took slow setup from -0.31 to -0.44 ns.
+set setup_guard [dict get {slow 0.3 fast 3.0} $eco_corner]
 set start [clock seconds]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05 -setup_margin $setup_guard
 puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
 
 # The repair leaves endpoints that it gives up on (RSZ-0064: on route-27's final database at
 # the fast corner it inserted 3 buffers and left 268 endpoints under the margin, scan links
 # into bank 2's input registers among them). Give each endpoint still under zero a delay cell
 # at its own pin, up to three rounds, where its setup slack in every scene of the session is
-# over a guard: 0.3 ns at the slow corner, and 3.0 ns at the fast one, since a path of about
-# 6 ns at the fast corner is about 9.7 ns, the period, at the slow one.
-set setup_guard [dict get {slow 0.3 fast 3.0} $eco_corner]
+# over the guard.
 set patched 0
 set guarded {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -349,9 +379,12 @@ if {$eco_corner eq "slow"} {
         }
     }
 
-    # Buffer weak drivers and loaded macro outputs
+    # Buffer weak drivers, logic drivers of slow macro inputs and loaded macro outputs
     set drive_buffers 0
-    foreach {pins cell} [list $weak sg13g2_buf_8 $macro_outputs sg13g2_buf_4] {
+    foreach name [dict keys $weak] {
+        dict unset macro_input_drivers $name
+    }
+    foreach {pins cell} [list $weak sg13g2_buf_8 $macro_input_drivers sg13g2_buf_8 $macro_outputs sg13g2_buf_4] {
         dict for {name pin} $pins {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -362,7 +395,7 @@ if {$eco_corner eq "slow"} {
                 -buffer_name ${eco_to}_drive_$drive_buffers -net_name ${eco_to}_drive_net_$drive_buffers
         }
     }
-    puts "eco: [dict size $weak] drivers over 0.8 ns of slew on failing paths and [dict size $macro_outputs] macro outputs over their capacitance given a buffer"
+    puts "eco: $drive_buffers buffers for [dict size $weak] drivers over 0.8 ns of slew on failing paths, [dict size $macro_input_drivers] logic drivers of slow macro inputs and [dict size $macro_outputs] macro outputs over their capacitance"
 
     # Split fanout over the limit
     # eco-28's sign-off read a fanout of 10 against the Liberty's 8 at 12 buffers of the scan
@@ -542,16 +575,33 @@ if {$eco_route eq "full"} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 write_db $flow_dir/${eco_to}_placed.odb
-set start [clock seconds]
-detailed_route -output_drc $flow_dir/${eco_to}_drc.rpt -save_guide_updates -droute_end_iter 20 -verbose 1
-puts "eco: detailed_route took [expr {[clock seconds] - $start}] s"
 
-# Route again while nets are left without wires (flow/checks.tcl, route_unwired).
-route_unwired eco $block $flow_dir/${eco_to}_drc.rpt
-puts "eco: [count_violations $flow_dir/${eco_to}_drc.rpt] router violations left"
+# route in detail, and again while nets are left without wires (flow/checks.tcl)
+proc route_in_detail {what} {
+    global flow_dir eco_to block
+    set start [clock seconds]
+    detailed_route -output_drc $flow_dir/${eco_to}_drc.rpt -save_guide_updates -droute_end_iter 20 -verbose 1
+    puts "eco: $what took [expr {[clock seconds] - $start}] s"
+    route_unwired eco $block $flow_dir/${eco_to}_drc.rpt
+    puts "eco: [count_violations $flow_dir/${eco_to}_drc.rpt] router violations left"
+}
+route_in_detail "detailed_route"
 
 set antenna_nets [check_antennas -report_file $flow_dir/${eco_to}_antenna.rpt]
 puts "eco: $antenna_nets nets over the antenna ratio"
+
+# Give the fast round, the stage's last, one more diode round after its route when nets are
+# over the antenna ratio: eco-32's last round left one at a ratio of 358, which its own route
+# had made, and the diodes before the route cannot see such nets.
+if {$eco_corner eq "fast" && $antenna_nets > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    route_in_detail "antenna route"
+    set antenna_nets [check_antennas -report_file $flow_dir/${eco_to}_antenna.rpt]
+    puts "eco: $antenna_nets nets over the antenna ratio after the antenna route"
+}
 
 check_supplies eco 1
 write_db $flow_dir/$eco_to.odb
