@@ -198,26 +198,24 @@ if {$eco_corner eq "slow"} {
     # Sign-off holds the macros' inputs to 0.476 ns at the typical corner and 0.38 ns at the fast
     # one, against 0.595 ns here, and eco-32 read eight inputs over at those corners that passed
     # here (their typical and fast slews were about 0.89 and 0.78 times the slow one). Inputs
-    # over 0.45 ns here are repaired like those over their limit, and drivers that are neither
-    # buffers, inverters nor tie cells get a buffer at the end of the round.
-    set macro_input_drivers {}
+    # over 0.45 ns here are repaired like those over their limit.
     foreach cell $macro_cells {
         foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
             set slew [get_property $pin slew_max]
             if {$slew eq "" || $slew <= 0.45} continue
             foreach driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
                 set driver [sta::sta_to_db_pin $driver_pin]
-                if {$driver eq "NULL"} continue
-                set master [[[$driver getInst] getMaster] getName]
-                if {[regexp {^sg13g2_(buf_|inv_|tie)} $master]} {
+                if {$driver ne "NULL"} {
                     dict set drivers [[$driver getInst] getName] $driver
-                } elseif {[string match sg13g2_* $master]} {
-                    dict set macro_input_drivers [get_full_name $driver_pin] $driver_pin
                 }
             }
         }
     }
-    puts "eco: [dict size $macro_input_drivers] logic drivers of macro inputs over 0.45 ns to buffer"
+
+    # Size buffers and inverters, give tie loads their own tie cells, and leave other cells'
+    # outputs to a buffer at the end of the round (in release run rel-1.1's first round, a
+    # one-strength AO221, a delay cell and two registers).
+    set late_drivers {}
     set db [ord::get_db]
     set sized 0
     set ties 0
@@ -262,12 +260,19 @@ if {$eco_corner eq "slow"} {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
             incr removed_ties
+        } elseif {[string match sg13g2_* $master]} {
+            set mterm [[$driver getMTerm] getName]
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+                if {[get_property $pin lib_pin_name] eq $mterm} {
+                    dict set late_drivers [get_full_name $pin] $pin
+                }
+            }
         } else {
             puts "eco: $name ($master) drives a net over its slew or capacitance limit and is left"
             incr left
         }
     }
-    puts "eco: slew and capacitance: $sized drivers sized up, $ties tie cells added for $removed_ties removed, [dict size $macro_outputs] macro outputs to buffer, $left drivers left"
+    puts "eco: slew and capacitance: $sized drivers sized up, $ties tie cells added for $removed_ties removed, [dict size $late_drivers] drivers and [dict size $macro_outputs] macro outputs to buffer, $left drivers left"
 
     set start [clock seconds]
     if {$eco_repair eq "full"} {
@@ -379,12 +384,12 @@ if {$eco_corner eq "slow"} {
         }
     }
 
-    # Buffer weak drivers, logic drivers of slow macro inputs and loaded macro outputs
+    # Buffer weak drivers, the other drivers of slew and capacitance misses and loaded macro outputs
     set drive_buffers 0
     foreach name [dict keys $weak] {
-        dict unset macro_input_drivers $name
+        dict unset late_drivers $name
     }
-    foreach {pins cell} [list $weak sg13g2_buf_8 $macro_input_drivers sg13g2_buf_8 $macro_outputs sg13g2_buf_4] {
+    foreach {pins cell} [list $weak sg13g2_buf_8 $late_drivers sg13g2_buf_8 $macro_outputs sg13g2_buf_4] {
         dict for {name pin} $pins {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -395,7 +400,7 @@ if {$eco_corner eq "slow"} {
                 -buffer_name ${eco_to}_drive_$drive_buffers -net_name ${eco_to}_drive_net_$drive_buffers
         }
     }
-    puts "eco: $drive_buffers buffers for [dict size $weak] drivers over 0.8 ns of slew on failing paths, [dict size $macro_input_drivers] logic drivers of slow macro inputs and [dict size $macro_outputs] macro outputs over their capacitance"
+    puts "eco: $drive_buffers buffers for [dict size $weak] drivers over 0.8 ns of slew on failing paths, [dict size $late_drivers] other drivers over the slew or capacitance limit and [dict size $macro_outputs] macro outputs over their capacitance"
 
     # Split fanout over the limit
     # eco-28's sign-off read a fanout of 10 against the Liberty's 8 at 12 buffers of the scan
