@@ -37,6 +37,16 @@ foreach lib [corner_libs $eco_corner] {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Name new cells and nets apart from those of earlier rounds on this database: eco-34, rounds
+# on eco-32's final database with the same round names, stopped on a tie cell's name.
+set instance_names [lmap inst [$block getInsts] {$inst getName}]
+set prefix $eco_to
+set run 1
+while {[lsearch -regexp $instance_names "^${prefix}_(tie|hold|clock|drive|fanout)_\\d"] >= 0} {
+    incr run
+    set prefix ${eco_to}_$run
+}
+
 # place of a pin in microns, or of its cell where the pin has no shape
 proc pin_point {iterm} {
     global dbu
@@ -243,8 +253,8 @@ if {$eco_corner eq "slow"} {
             # the slew limit (bank 1's A_BIST_BM[4] at 1.18 ns against 0.60).
             foreach load $loads {
                 incr ties
-                set tie [odb::dbInst_create $block [$db findMaster $master] ${eco_to}_tie_$ties]
-                set tie_net [odb::dbNet_create $block ${eco_to}_tie_net_$ties]
+                set tie [odb::dbInst_create $block [$db findMaster $master] ${prefix}_tie_$ties]
+                set tie_net [odb::dbNet_create $block ${prefix}_tie_net_$ties]
                 lassign [$load getAvgXY] found x y
                 if {!$found} {
                     set box [[$load getInst] getBBox]
@@ -331,7 +341,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         incr patched
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -location [pin_point $iterm] \
-            -buffer_name ${eco_to}_hold_$patched -net_name ${eco_to}_hold_net_$patched
+            -buffer_name ${prefix}_hold_$patched -net_name ${prefix}_hold_net_$patched
     }
     puts "eco: hold round $round gave [dict size $pins] endpoints a delay cell"
 }
@@ -361,7 +371,7 @@ if {$eco_corner eq "slow"} {
         }
         incr clock_buffers
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [pin_point $iterm] \
-            -buffer_name ${eco_to}_clock_$clock_buffers -net_name ${eco_to}_clock_net_$clock_buffers
+            -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_net_$clock_buffers
         [$iterm getNet] setSigType CLOCK
     }
     puts "eco: $clock_buffers register clock pins over 0.2 ns of slew given a buffer"
@@ -397,7 +407,7 @@ if {$eco_corner eq "slow"} {
             }
             incr drive_buffers
             insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location [pin_point $iterm] \
-                -buffer_name ${eco_to}_drive_$drive_buffers -net_name ${eco_to}_drive_net_$drive_buffers
+                -buffer_name ${prefix}_drive_$drive_buffers -net_name ${prefix}_drive_net_$drive_buffers
         }
     }
     puts "eco: $drive_buffers buffers for [dict size $weak] drivers over 0.8 ns of slew on failing paths, [dict size $late_drivers] other drivers over the slew or capacitance limit and [dict size $macro_outputs] macro outputs over their capacitance"
@@ -435,8 +445,8 @@ if {$eco_corner eq "slow"} {
         set far [lrange [lsort -integer -index 0 $sorted] [expr {[llength $sorted] / 2}] end]
         incr fanout_buffers
         set master [expr {[regexp {^sg13g2_buf_} $driver_master] ? [$driver_inst getMaster] : $buffer_master}]
-        set buffer [odb::dbInst_create $block $master ${eco_to}_fanout_$fanout_buffers]
-        set buffer_net [odb::dbNet_create $block ${eco_to}_fanout_net_$fanout_buffers]
+        set buffer [odb::dbInst_create $block $master ${prefix}_fanout_$fanout_buffers]
+        set buffer_net [odb::dbNet_create $block ${prefix}_fanout_net_$fanout_buffers]
         $buffer_net setSigType [$net getSigType]
         set x 0
         set y 0
