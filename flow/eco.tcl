@@ -301,26 +301,29 @@ if {$eco_corner eq "slow"} {
 # up to 0.68 ns at the slow corner on global-route parasitics, and route-27's sign-off read
 # -0.410 ns in mode shift at the slow corner, where the flash master's clock reached its
 # registers earlier on the routed tree than the tree stage had estimated.
-# The repair keeps a setup guard: 0.3 ns at the slow corner, and 3.0 ns at the fast one, since
-# a path of about 6 ns at the fast corner is about 9.7 ns, the period, at the slow one. With
-# 0.1 ns at the fast corner, eco-32's last round put a 0.68 ns delay cell on the line decoder's
-# window loop and took slow setup from -0.31 to -0.44 ns.
+# Setup is guarded by 0.3 ns at the slow corner and by 3.0 ns at the fast one, since a path of
+# about 6 ns at the fast corner is about 9.7 ns, the period, at the slow one. The fast round
+# leaves the resizer's hold repair out: in eco-32 it put a 0.68 ns delay cell on a driver that
+# the line decoder's window loop shares (slow setup -0.31 to -0.44 ns), with a setup margin of
+# 0.1 ns and again with 3.0 ns, so there the delay cells below alone repair hold, each on one
+# endpoint whose own setup slack is checked.
 set setup_guard [dict get {slow 0.3 fast 3.0} $eco_corner]
-set start [clock seconds]
-repair_timing -hold -hold_margin 0.05 -setup_margin $setup_guard
-puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
+if {$eco_corner eq "slow"} {
+    set start [clock seconds]
+    repair_timing -hold -hold_margin 0.05 -setup_margin $setup_guard
+    puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
+}
 
-# The repair leaves endpoints that it gives up on (RSZ-0064: on route-27's final database at
-# the fast corner it inserted 3 buffers and left 268 endpoints under the margin, scan links
-# into bank 2's input registers among them). Give each endpoint still under zero a delay cell
-# at its own pin, up to three rounds, where its setup slack in every scene of the session is
-# over the guard.
+# Give each endpoint still under 0.02 ns a delay cell at its own pin, up to three rounds, where
+# its setup slack in every scene of the session is over the guard. The resizer's repair leaves
+# endpoints that it gives up on (RSZ-0064: on route-27's final database at the fast corner it
+# left 268, scan links into bank 2's input registers among them).
 set patched 0
 set guarded {}
 for {set round 1} {$round <= 3} {incr round} {
     set pins {}
     foreach scene $scenes {
-        foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0.0 \
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0.02 \
                 -group_path_count 100000 -endpoint_path_count 1] {
             set pin [$path_end pin]
             set name [get_full_name $pin]
@@ -345,7 +348,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "eco: hold round $round gave [dict size $pins] endpoints a delay cell"
 }
-puts "eco: $patched delay cells in all, [dict size $guarded] endpoints under zero left for their setup slack"
+puts "eco: $patched delay cells in all, [dict size $guarded] endpoints under 0.02 ns left for their setup slack"
 
 # In the slow round, buffer far clock sinks, weak drivers, loaded macro outputs and wide fanouts
 # last. The timer keeps the old nets' extracted wires on the drivers and gives the new nets
