@@ -321,19 +321,24 @@ if {$eco_corner eq "slow"} {
 set patched 0
 set guarded {}
 for {set round 1} {$round <= 3} {incr round} {
-    set pins {}
+    # Collect the endpoints before any slack query, which can free the path ends: eco-34's fast
+    # round crashed in Path::vertex when the two were mixed.
+    set failing {}
     foreach scene $scenes {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0.02 \
                 -group_path_count 100000 -endpoint_path_count 1] {
             set pin [$path_end pin]
-            set name [get_full_name $pin]
-            if {[dict exists $pins $name] || [dict exists $guarded $name]} continue
-            if {[get_property $pin slack_max] < $setup_guard} {
-                dict set guarded $name 1
-                continue
-            }
-            dict set pins $name $pin
+            dict set failing [get_full_name $pin] $pin
         }
+    }
+    set pins {}
+    dict for {name pin} $failing {
+        if {[dict exists $guarded $name]} continue
+        if {[get_property $pin slack_max] < $setup_guard} {
+            dict set guarded $name 1
+            continue
+        }
+        dict set pins $name $pin
     }
     if {[dict size $pins] == 0} break
     dict for {name pin} $pins {
