@@ -388,41 +388,36 @@ budgets in section "Board load and port budgets".
 Open items
 ==========
 
-The chip is not signed off. Release 1.0 is commit 9e317a4, rebuilt from a clean
-checkout with ``make signoff``; the figures below are its own unless a line
-names eco-28, a later layout of the same netlist (route-27's routing with the
-ECO stage's rounds), which has been signed off in full but is not a release.
-The README lists the same items with their runs.
+The chip is not signed off. Release 1.1 is commit 5973921, rebuilt from a clean
+checkout with ``make signoff`` through the ECO stage; the figures below are its
+own unless a line names eco-34, a later layout of the same netlist (eco-28's
+routing with more ECO rounds of the stage as it stands after the release),
+which had a sign-off of its layout checks but is not a release. The README
+lists the same items with their runs.
 
 Timing
 
-* Setup misses at the slow corner in func and mbist: -3.543 ns over 477
-  endpoints in release 1.0, led by the line decoder's bit window and a
-  tile-store capture register into a clock gate's enable, through weak cells
-  on long routes. eco-28 reads -0.626 ns over 12 endpoints, all in the line
-  decoder's bit window.
-* Hold misses in release 1.0: -0.400 ns in shift at the slow corner (the host
-  bridge's entry registers into the display list's write data), -0.177 ns in
-  func at the slow corner and -0.085 ns at the fast corner, and output hold on
-  disp_rgb by -0.075 ns at the fast corner. In eco-28 every hold check passes
-  but two endpoints at the fast corner (-0.048 ns, into bank 2's A_BIST_MEN)
-  and output hold on two disp_rgb ports (-0.004 ns). Allow for these when the
-  chip's outputs are timed on the board.
-* Release 1.0's final views come from detailed routing; from commit e358848 on
-  they come from the ECO stage.
+* Setup misses at the slow corner in func and mbist: -0.133 ns over 5
+  endpoints in release 1.1, the tile decoder's state into the line decoder's
+  window (release 1.0: -3.543 ns over 477). eco-34 reads -0.056 ns over 3, in
+  the window's own loop.
+* Hold passes in every mode at every corner in release 1.1 but for output hold
+  at disp_rgb[15] at the fast corner (-0.011 ns), and everywhere in eco-34.
+  Allow for it when the chip's outputs are timed on the board.
+* The final views come from the ECO stage from commit e358848 on.
 
 Electrical and physical
 
-* Release 1.0: slew misses at 155 pins at the slow corner, clock slew
-  382.49 ps against 150 ps, and 22 nets over the antenna ratio. eco-28: slew
-  at 2 macro pins, clock slew 304.39 ps, and 1 net at a ratio of 210 against
-  200.
-* DRC and LVS pass on release 1.0's GDS (the kit's extra rules are not run).
+* Release 1.1: clock slew 124.69 ps against 150 ps, one net over the antenna
+  ratio (372 against 200), three cells just over their 300 fF and six macro
+  inputs over their slew limits at the typical and fast corners. eco-34 has no
+  antenna net and two pins over their capacitance (307 fF and 65.7 fF).
+* DRC and LVS pass on release 1.1's GDS (the kit's extra rules are not run).
   The grid, power and IR checks pass with the feed points on the supply pads:
-  0.329% drop on VDD and 0.297% on VSS. They pass on eco-28's GDS too (0.285% and 0.293%).
+  0.305% drop on VDD and 0.293% on VSS.
 * The bidirectional pads read their board load as 10.29 pF against 10 pF,
   because their own input capacitance adds to the board's (see Board load and
-  port budgets).
+  port budgets), and the kit characterizes them to 10 pF only.
 * Bond pads are not placed.
 
 Function and verification

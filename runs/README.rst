@@ -282,6 +282,43 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - 0 router violations; 1 antenna net; drc and lvs pass
      - 1,382,152
+   * - release-1.1
+     - release 1.1 from a clean checkout (5973921): detailed routing without its antenna round,
+       ECO rounds slow, slow, fast; full sign-off and own scripts
+     - -0.133 (sign-off; -0.368 in the flow after the ECO, -0.158 placed)
+     - -0.3
+     - -0.011 fast, one output port (sign-off; every other check passes)
+     - none
+     - 0 router violations, also after each ECO round; 1 antenna net; drc and lvs pass
+     - 1,381,820
+   * - eco-32
+     - a slow and a fast ECO round of 5973921 on eco-28's final database (far clock sinks,
+       weak drivers, loaded macro outputs and wide fanouts buffered), to the final views, GDS
+       and a layout sign-off
+     - -0.235 (sign-off; -0.440 in the flow)
+     - -0.8
+     - 0.014 fast (sign-off; every hold check passes)
+     - none
+     - 0 router violations; 1 antenna net; drc and lvs pass
+     - 1,384,356
+   * - route-33
+     - the tile decoder's registered bypass and the line decoder's one-hot piece lane through
+       global routing (taken back)
+     - -1.132 (placed, after repair; -7.986 after global routing)
+     - -3.1 (placed)
+     - 0.136 slow, after the tree stage
+     - 8 (GRT-0232 in the repair's incremental route)
+     - not routed
+     - not measured
+   * - eco-34
+     - a slow and a fast ECO round of 7f955bd and 29a1fb5 on eco-32's final database (macro
+       inputs near their limit, drivers left by the electrical step, hold by delay cells alone)
+     - -0.056 (sign-off; -0.285 in the flow)
+     - -0.1 (sign-off)
+     - 0.020 fast (sign-off; every hold check passes)
+     - none
+     - 0 router violations; 0 antenna nets
+     - 1,385,155
 
 floorplan-1
 -----------
@@ -358,3 +395,12 @@ Records
 - eco-28.rst: route-27's full sign-off, why its shift hold moved, one corner a session with two
   modes as scenes, three ECO rounds and the nets that detailed routing left without wires, and
   the sign-off of the result
+- release-1.1.rst: release 1.1 from a clean checkout through the ECO stage, its stage times,
+  its ECO rounds, its sign-off with drc and lvs clean and clock slew passing, and the own scripts
+- eco-32.rst: two more ECO rounds on eco-28 with the buffering steps at the end of the slow
+  round, its layout sign-off with every hold and clock check passing, and the fast round's
+  hold buffer on the window loop
+- route-33.rst: an RTL change for the window's setup miss, judged through global routing and
+  taken back
+- eco-34.rst: the ECO stage after release 1.1 on eco-32's database: macro inputs near their
+  limit, hold by delay cells alone, and the crash and name clash of its first tries
