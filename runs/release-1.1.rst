@@ -100,5 +100,7 @@ which pass: ``make scan-shift`` (eight chains of 1,073 or 1,074 flops, 0 mismatc
 cycles against 11,000, and with a stuck bit planted in render buffer 0 that macro alone
 fails), ``make clock-report``, ``make top-layer`` (no signal wire, via or port above Metal5
 outside the pads' pins) and ``make current-density`` (963,134 segments and vias, worst 0.317 of
-the limit on VDD Metal1). ``make handoff`` wrote the hand-off views last. ``make signoff``
-exits with an error, since sign-off fails.
+the limit on VDD Metal1). ``make handoff`` wrote the 22 hand-off views last (229 s); its
+manifest marks the tree as changed, since ``--record`` had written runs/signoff.csv. ``make
+signoff`` exits with an error, since sign-off fails. The whole run took 4 h 51 min, from 08:59
+to 13:50 on eight threads.
