@@ -17,7 +17,7 @@ The picture is release 1.1's routed chip (runs/release-1.1.png; eco-28's and rel
 
 The RTL is that of release 1.0. An RTL change for the setup miss at the line decoder's window, the tile decoder's registered bypass and a one-hot piece lane, was proved equal to the frozen modules and passed the bench, but placed 1 ns worse and overflowed global routing at the east bank mouths (run route-33); it was taken back (378e8de).
 
-The figures below come from release 1.1 (commit 5973921) unless a column or line names another run: release 1.0 (9e317a4), eco-32 and eco-34 on eco-28's database, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 3b46d34 in 1,868 s).
+The figures below come from release 1.1 (commit 5973921) unless a column or line names another run: release 1.0 (9e317a4), eco-32 and eco-34 on eco-28's database, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 3b46d34 in 1,868 s and on 1cdef19 in 1,513 s).
 
 Release 1.0 (commit 9e317a4, runs/release-1.0.rst) ended `SIGNOFF FAIL` with 22 checks passed, setup at -3.543 ns over 477 endpoints and shift hold at -0.400 ns. Run eco-28 (runs/eco-28.rst) was the first layout through the ECO stage.
 
