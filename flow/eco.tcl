@@ -82,6 +82,38 @@ foreach mode {func shift} {
     lappend scales ${mode}_$eco_corner $capacitance_scale
 }
 set_parasitics $scales
+
+# Apply each mode's port loads again, in its own scene. Read into a named mode, set_load
+# reaches no scene (OpenROAD 26Q2): on release 1.1's second-round database the display pads
+# drove no board load here, and output hold at disp_rgb[15] read 0.181 ns at the fast corner
+# where a session of mode func alone reads -0.017 ns.
+foreach mode {func shift} {
+    set scene ${mode}_$eco_corner
+    set channel [open constraints/$mode.sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    sta::set_cmd_scene $scene
+    set loaded 0
+    foreach line $lines {
+        if {![regexp {^\s*set_load\s} $line]} continue
+        if {[string index [string trimright $line] end] eq "\\"} {
+            fail eco "constraints/$mode.sdc continues a set_load over lines, which this step cannot read"
+        }
+        uplevel #0 $line
+        incr loaded
+    }
+    set unloaded 0
+    foreach port [all_outputs] {
+        if {[sta::port_ext_pin_cap $port max] <= 0.0} {
+            incr unloaded
+        }
+    }
+    puts "eco: $scene: $loaded set_load lines applied, $unloaded outputs without a load"
+    if {$loaded > 0 && $unloaded > 0} {
+        fail eco "$scene has $unloaded outputs without the board load that constraints/$mode.sdc gives"
+    }
+}
+sta::set_cmd_scene [lindex $scenes 0]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -342,6 +374,24 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     if {[dict size $pins] == 0} break
     dict for {name pin} $pins {
+        # Delay an output port at its pad's core-side input
+        if {[$pin is_top_level_port]} {
+            set pad_inputs {}
+            set bterm [$block findBTerm $name]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                foreach pad_iterm [[$bterm getNet] getITerms] {
+                    set pad [$pad_iterm getInst]
+                    if {[[$pad getMaster] isPad] && [$pad findITerm c2p] ne "NULL"} {
+                        lappend pad_inputs [get_pins [$pad getName]/c2p]
+                    }
+                }
+            }
+            if {[llength $pad_inputs] != 1} {
+                puts "eco: $name has [llength $pad_inputs] pad inputs named c2p, left"
+                continue
+            }
+            set pin [lindex $pad_inputs 0]
+        }
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} {
             puts "eco: $name is not a cell pin, left"
