@@ -18,8 +18,17 @@ proc corner_libs {corner} {
     set tags {slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
               fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}}
     lassign [dict get $tags $corner] cell_tag pad_tag sram_tag
-    set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_tag}.lib \
-                   $kit/sg13g2_io/lib/sg13g2_io_${pad_tag}.lib]
+    set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_tag}.lib
+    # Time with the flow platform's standard-cell Liberty (revision 0.1.3), the one that sign-off
+    # reads, when STDCELL_LIBERTY is platform. The kit's (0.1.4) gives pin capacitance as ranges
+    # and read release 1.1's final database 0.24 ns worse at the slow corner (-0.37 ns against
+    # -0.13 ns). The pads and SRAMs have the same views in both.
+    if {[info exists ::env(STDCELL_LIBERTY)] && $::env(STDCELL_LIBERTY) eq "platform"} {
+        set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${cell_tag}.lib
+    } elseif {[info exists ::env(STDCELL_LIBERTY)] && $::env(STDCELL_LIBERTY) ne "kit"} {
+        error "STDCELL_LIBERTY is $::env(STDCELL_LIBERTY), not kit or platform"
+    }
+    set libs [list $cell_lib $kit/sg13g2_io/lib/sg13g2_io_${pad_tag}.lib]
     foreach name $macro_names {
         lappend libs $kit/sg13g2_sram/lib/${name}_${sram_tag}.lib
     }

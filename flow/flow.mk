@@ -3,7 +3,8 @@
 FLOW_DIR ?= build/flow
 NUM_THREADS ?= 4
 CORE_SIDE ?= 2280
-export FLOW_DIR NUM_THREADS CORE_SIDE
+STDCELL_LIBERTY ?= kit
+export FLOW_DIR NUM_THREADS CORE_SIDE STDCELL_LIBERTY
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -36,23 +37,23 @@ synth:
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOW_DIR)/floorplan.odb,flow/common.tcl flow/floorplan.tcl $(FLOW_DIR)/synth.v,\
-		$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl,core side $(CORE_SIDE))
+		$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 pdn: floorplan
 	$(call stage,pdn,$(FLOW_DIR)/pdn.odb,flow/common.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl,core side $(CORE_SIDE))
+		$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 global_place: pdn
 	$(call stage,global_place,$(FLOW_DIR)/global_place.odb,flow/common.tcl flow/one_corner.tcl flow/checks.tcl flow/global_place.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/global_place.log flow/global_place.tcl,core side $(CORE_SIDE))
+		$(OPENROAD) -log $(FLOW_DIR)/global_place.log flow/global_place.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 scan_chains: global_place
 	$(call stage,scan_chains,$(FLOW_DIR)/scan_chains.odb,flow/common.tcl flow/scan_chains.tcl $(FLOW_DIR)/global_place.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/scan_chains.log flow/scan_chains.tcl,core side $(CORE_SIDE))
+		$(OPENROAD) -log $(FLOW_DIR)/scan_chains.log flow/scan_chains.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 place: scan_chains
 	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/scan_chains.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl,core side $(CORE_SIDE))
+		$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 cts: place
 	$(call stage,cts,$(FLOW_DIR)/cts.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/cts.tcl flow/cts_hold.tcl flow/shift_hold.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb,\
@@ -60,17 +61,17 @@ cts: place
 		HOLD_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/cts_hold_slow.log flow/cts_hold.tcl && \
 		HOLD_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/cts_hold_fast.log flow/cts_hold.tcl && \
 		SHIFT_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/shift_hold_slow.log flow/shift_hold.tcl && \
-		SHIFT_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/shift_hold_fast.log flow/shift_hold.tcl,core side $(CORE_SIDE))
+		SHIFT_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/shift_hold_fast.log flow/shift_hold.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 global_route: cts
 	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl,core side $(CORE_SIDE))
+		$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 route_repair: global_route
 	$(call stage,route_repair,$(FLOW_DIR)/route_repair.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/route_repair.tcl $(SDC_FILES) $(FLOW_DIR)/global_route.odb,\
 		REPAIR_STEP=design $(OPENROAD) -log $(FLOW_DIR)/route_repair_design.log flow/route_repair.tcl && \
 		REPAIR_STEP=hold $(OPENROAD) -log $(FLOW_DIR)/route_repair_hold.log flow/route_repair.tcl && \
-		REPAIR_STEP=shift $(OPENROAD) -log $(FLOW_DIR)/route_repair_shift.log flow/route_repair.tcl,core side $(CORE_SIDE))
+		REPAIR_STEP=shift $(OPENROAD) -log $(FLOW_DIR)/route_repair_shift.log flow/route_repair.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 # Detailed routing starts from global routing unless DETAIL_FROM=route_repair names the repair
 # on global routes, whose full route after each repair detoured a clock trunk net to 0.80 pF
@@ -79,7 +80,7 @@ DETAIL_FROM ?= global_route
 export DETAIL_FROM
 detail_route: $(DETAIL_FROM)
 	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/checks.tcl flow/detail_route.tcl $(FLOW_DIR)/$(DETAIL_FROM).odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE) from $(DETAIL_FROM))
+		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY) from $(DETAIL_FROM))
 
 # The ECO's first two rounds repair setup and hold at the slow corner and its third hold at the
 # fast one, each in modes func and shift, each routed incrementally and extracted again. Each
@@ -96,7 +97,7 @@ eco: detail_route
 		ECO_CORNER=slow ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) -log $(FLOW_DIR)/eco_2.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco_2 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_2.log flow/extract.tcl && \
 		ECO_CORNER=fast ECO_FROM=eco_2 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
-		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE))
+		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 # The final views come from the ECO stage. On route-27's routed database (run eco-28) its first
 # version, a fast and a slow round, routed clean, took hold from -0.147 ns (fast, func) and
@@ -107,7 +108,7 @@ FINAL_FROM ?= eco
 export FINAL_FROM
 final: $(FINAL_FROM)
 	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/$(FINAL_FROM).odb,\
-		$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl,core side $(CORE_SIDE) from $(FINAL_FROM))
+		$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY) from $(FINAL_FROM))
 
 # GDS: stream the routed DEF with the kit's cell layouts, add the seal ring, then metal fill
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -126,7 +127,7 @@ gds: final
 		klayout -b -r flow/front_fill.py -rd step=blockage -rd input=$(FLOW_DIR)/sealed.gds -rd output=$(FLOW_DIR)/front_blockage.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1 && \
 		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/front_fill.gds -rd no_metal -rd no_topmetal $(FLOW_DIR)/front_blockage.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
 		klayout -b -r flow/front_fill.py -rd step=merge -rd input=$(FLOW_DIR)/metal_fill.gds -rd fill=$(FLOW_DIR)/front_fill.gds -rd output=$(FLOW_DIR)/front_filled.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1 && \
-		klayout -b -r flow/metal_fill.py -rd input=$(FLOW_DIR)/front_filled.gds -rd output=$(FLOW_DIR)/final.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1,core side $(CORE_SIDE))
+		klayout -b -r flow/metal_fill.py -rd input=$(FLOW_DIR)/front_filled.gds -rd output=$(FLOW_DIR)/final.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 check_floorplan: place
 	$(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
