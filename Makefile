@@ -54,8 +54,9 @@ ci-flow: scan_chains
 NETLIST ?= $(FLOW_DIR)/final.v
 CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
+# hold spi_cs_n low, as the tester does in the shift constraints
 scan-shift:
-	bash scripts/scan_shift.sh $(NETLIST) $(CHAINS)
+	bash scripts/scan_shift.sh --spi-cs-n-low $(NETLIST) $(CHAINS)
 
 reset-x:
 	bash scripts/reset_x.sh $(NETLIST)

@@ -297,7 +297,8 @@ pin. The figures are from route-21's final netlist.
 To shift, hold test_mode, scan_en and rst_n high, and clock clk_core at 40 ns.
 Drive the scan inputs, scan_en and spi_cs_n 10 ns after the rising edge of
 clk_core and strobe disp_rgb[7:0] 10 ns before the next rising edge. Mask every
-other output while shifting. The gate-level shift check holds spi_cs_n high.
+other output while shifting. The gate-level shift check holds spi_cs_n low, as
+the shift constraints do.
 Move rst_n only while clk_core is stopped.
 
 The heads of chains 4 to 7 are flash master registers that capture on the
@@ -430,8 +431,6 @@ Function and verification
 * The chip is built at two pixels a cycle only. RENDER_PIXELS is read by no
   module, and the sizing at one pixel a cycle was not taken.
 * The bench takes more than its 40 s of simulation under load.
-* The shift constraints have the tester hold spi_cs_n low, while the gate-level
-  shift bench holds it high and passes.
 
 Gate-level checks
 =================
@@ -464,8 +463,8 @@ Scan shift
 
 scripts/scan_shift.sh first traces every chain in the netlist from its head pad
 to its disp_rgb pad, through buffers, and compares each link with the chain file.
-The bench then holds test_mode, scan_en, rst_n and spi_cs_n high and clocks
-clk_core at 40 ns. A different pseudo-random sequence is driven into each head
+The bench then holds test_mode, scan_en and rst_n high and spi_cs_n low, and
+clocks clk_core at 40 ns. A different pseudo-random sequence is driven into each head
 pad 10 ns after the rising edge, and each disp_rgb[k] is sampled 35 ns after it.
 The first cycles, as many as the longest chain has flops, flush the unknown
 start state, and every check applies to the bits driven after them.
@@ -524,6 +523,9 @@ Results on route-21's final netlist (8,585 scan flops, 3,286 cycles):
      - 1,072
      - 0
      - 0
+
+Those results were taken with spi_cs_n high. With spi_cs_n low the check passes
+on release 1.1's final netlist too (3,286 cycles, simulated in 294 s).
 
 An earlier run on a placement netlist of commit e74131f failed chains 4, 5
 and 6, because the host SPI target held its transfer registers in reset while
