@@ -390,15 +390,16 @@ foreach head $heads {
         continue
     }
     set tail_name [$last getName]
-    # the tail's output may pass buffers on its way to the pad
+    # The tail's output may pass buffers and hold delay cells on its way to the pad: release
+    # 1.1's final netlist has eleven delay cells between core_disp_rgb[0]_reg and its pad.
     set reached 0
     set nets [list [[$last findITerm Q] getNet]]
-    for {set depth 0} {$depth < 8 && !$reached && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && !$reached && [llength $nets]} {incr depth} {
         set next {}
         foreach n $nets {
             if {$n eq $tail_net} { set reached 1 }
             foreach iterm [$n getITerms] {
-                if {[regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+                if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
                     foreach output [[$iterm getInst] getITerms] {
                         if {[$output isOutputSignal]} { lappend next [$output getNet] }
                     }
@@ -430,13 +431,14 @@ if {$chained != $scan_flops} {
 # scan enable
 # The functional constraints cut every scan data input on the ground that scan_en low selects
 # the functional input, so every scan enable must be driven from the scan_en pad through
-# buffers alone.
+# buffers alone. Hold repair may put delay cells on the way (one at the pad in release 1.1).
+# Antenna diodes on the way are loads without outputs and end nothing.
 set enable_net [pad_pin_net u_pad_scan_en p2c]
 set enabled 0
 set opened_gates 0
 if {$enable_net ne "NULL"} {
     set nets [list $enable_net]
-    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -445,7 +447,7 @@ if {$enable_net ne "NULL"} {
                     incr enabled
                 } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "SCE"} {
                     incr opened_gates
-                } elseif {[regexp {^sg13g2_buf} $master] && [$iterm isInputSignal]} {
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]} {
                     foreach output [[$iterm getInst] getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
@@ -458,9 +460,9 @@ if {$enable_net ne "NULL"} {
     }
 }
 if {$enabled != $scan_flops} {
-    miss "scan_en reaches $enabled of $scan_flops scan enables through buffers"
+    miss "scan_en reaches $enabled of $scan_flops scan enables through buffers and delay cells"
 } else {
-    puts "check_floorplan: scan_en reaches all $enabled scan enables through buffers"
+    puts "check_floorplan: scan_en reaches all $enabled scan enables through buffers and delay cells"
 }
 
 # Every clock gate but the two of the RTL, which test_mode opens, must open with scan_en.
