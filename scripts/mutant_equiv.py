@@ -85,6 +85,14 @@ CHECKS = {
                     "sum_width_q[0]", "sum_width_q[1]", "sum_width_q[2]"],
             },
             "quiet": ["last_word_q", "sum_valid_q"],
+            "loaded": ["word_index_q"],
+
+            # run_start_q has no reset and is read only while a run line is sent
+            "guarded": {"run_start_q": "$(line_mode_q) != 2'd1 || $(emit_state_q) == 2'd0"},
+
+            # front_code has no entry 3, and the formal model reads a free value there on each side
+            "reachable": ["$(emit_state_q) == 2'd0 || $(code_index_q) != 2'd3"],
+            "induction": 5,
         },
         "drive": [
             RESET_DRIVER,
@@ -93,7 +101,7 @@ CHECKS = {
         "context": [
             RESET.replace("reset_hold core_reset", "reset_hold #(.ASSUME(1'b0)) core_reset"),
             "start_before_word order (.clk($(clk)), .rst_n($(rst_n)), .start($(start)), "
-            ".word_valid($(word_valid)));",
+            ".word_valid($(word_valid)), .started(started));",
         ],
     },
     "14": {
@@ -122,7 +130,7 @@ CHECKS = {
 }
 
 # Killed mutants on the same harnesses, which must give a counterexample
-SELF_TESTS = {"5-killed": "5", "14-killed": "14", "93-killed": "93"}
+SELF_TESTS = {"5-killed": "5", "5-unloaded": "5", "14-killed": "14", "93-killed": "93"}
 
 
 def log(message):
@@ -239,6 +247,10 @@ def write_miter(work, check, original, pins, gold_registers, gate_registers, hel
     split = check.get("split", {})
     qualify = check.get("qualify", {})
     own = check.get("own_power_up", [])
+    settle = check.get("settle")
+    settling = []
+    if settle:
+        settling = [name for names in settle["equal"].values() for name in names] + list(settle["guarded"])
     inputs = {n: p for n, p in signals.items() if p[0] == "input"}
     outputs = {n: p for n, p in signals.items() if p[0] == "output"}
     gold_value = {n: f"gold_r_{wire(n)}" for n in gold_registers}
@@ -279,6 +291,11 @@ def write_miter(work, check, original, pins, gold_registers, gate_registers, hel
             for name in gate_registers:
                 own_value = f"gate_{wire(name)}" if name in outputs else f"gate_r_{wire(name)}"
                 source = f"first ? {gold_value[name]} : {own_value}" if name in shared else own_value
+
+                # Feed a settled miter the module's registers in every cycle, so that the
+                # lemma compares next states and the mutant's copies are no longer state
+                if settle and name in shared:
+                    source = own_value if name in settling else gold_value[name]
                 connections.append(f"    .{escaped(name + '.i')}({source})")
         lines.append(f"  {side} {side} (\n" + ",\n".join(connections) + "\n  );")
 
@@ -293,9 +310,9 @@ def write_miter(work, check, original, pins, gold_registers, gate_registers, hel
         lines.append("  " + substitute(line, names))
 
     # Count the cycles since the first start after a reset, for the settling lemma
-    settle = check.get("settle")
     if settle:
         start = wire(settle["start"])
+        lines.append("  wire started;")
         lines.append("  reg [1:0] since_start;")
         lines.append(f"  always @(posedge {wire('clk')} or negedge {wire('rst_n')}) begin")
         lines.append(f"    if (!{wire('rst_n')}) since_start <= 2'd0;")
@@ -309,6 +326,19 @@ def write_miter(work, check, original, pins, gold_registers, gate_registers, hel
                 lines.append(f"    {kind} (since_start < 2'd{cycles} || {gold_value[name]} == gate_r_{wire(name)});")
         for name in settle["quiet"]:
             lines.append(f"    {kind} (since_start == 2'd3 || !{gold_value[name]});")
+        for name in settle["loaded"]:
+            lines.append(f"    {kind} (since_start != 2'd1 || ({gold_value[name]} == 0 && gate_r_{wire(name)} == 0));")
+        lines.append(f"    {kind} ((since_start != 2'd0) == started);")
+        for condition in settle["reachable"]:
+            lines.append(f"    {kind} ({substitute(condition, gold_value)});")
+        for name, condition in settle["guarded"].items():
+            lines.append(f"    {kind} ({substitute(condition, gold_value)} || {gold_value[name]} == gate_r_{wire(name)});")
+
+        # Compare the next state of every register that the mutant reads from the module
+        for name in shared:
+            if name not in settling:
+                gate_value = f"gate_{wire(name)}" if name in outputs else f"gate_r_{wire(name)}"
+                lines.append(f"    {kind} (first || {gold_value[name]} == {gate_value});")
         lines.append("  end")
 
     # Compare every output and every pin of a cut instance out of reset
@@ -323,7 +353,7 @@ def write_miter(work, check, original, pins, gold_registers, gate_registers, hel
         lines.append("  end")
     lines.append("endmodule")
     (work / ("helper.sv" if helper == "prove" else "harness.sv")).write_text("\n".join(lines) + "\n")
-    return len(outputs), len(shared), unmatched
+    return len(outputs), len([n for n in shared if n not in settling]), unmatched
 
 
 def run_sby(work, sides, timeout):
@@ -353,7 +383,7 @@ prep -top miter
     return status
 
 
-def run_abc(work, timeout, harness="harness", search_only=False):
+def run_abc(work, timeout, harness="harness", search=True, induction=0):
     """Write the miter as an AIG the way sby prepares it, then prove it with ABC."""
     script = f"""
 read_rtlil {work}/gold.il
@@ -385,14 +415,32 @@ write_aiger -I -B -zinit -no-startoffset {work}/{harness}.aig
     if status.returncode != 0:
         raise RuntimeError(f"yosys failed on the miter, see {work}/{harness}_yosys.log")
 
-    # Look for a short counterexample first
-    search = f"read_aiger {work}/{harness}.aig; fold; strash; orpos; bmc3 -F 24 -T 60"
-    (work / f"{harness}_bmc.cmd").write_text(f"yosys-abc -c '{search}'\n")
-    with open(work / f"{harness}_bmc.log", "w") as out:
-        subprocess.run(["yosys-abc", "-c", search], stdout=out, stderr=subprocess.STDOUT, timeout=180)
-    if "was asserted in frame" in (work / f"{harness}_bmc.log").read_text():
-        return "FAIL"
-    if search_only:
+    # Prove by k-induction, with its base case as a BMC of the same depth
+    if induction:
+        command = (f"read_aiger {work}/{harness}.aig; fold; strash; orpos; print_stats; "
+                   f"bmc3 -F {induction}; ind -F {induction} -T {timeout}")
+        (work / f"{harness}_ind.cmd").write_text(f"yosys-abc -c '{command}'\n")
+        with open(work / f"{harness}_ind.log", "w") as out:
+            try:
+                subprocess.run(["yosys-abc", "-c", command], stdout=out, stderr=subprocess.STDOUT, timeout=timeout + 60)
+            except subprocess.TimeoutExpired:
+                pass
+        text = (work / f"{harness}_ind.log").read_text()
+        if "was asserted in frame" in text:
+            return "FAIL"
+        base = re.search(r"No output asserted in (\d+) frames", text)
+        if base and int(base.group(1)) >= induction and "Networks are equivalent" in text:
+            return "PASS"
+
+    # Look for a counterexample within 24 frames
+    if search or induction:
+        command = f"read_aiger {work}/{harness}.aig; fold; strash; orpos; bmc3 -F 24 -T 60"
+        (work / f"{harness}_bmc.cmd").write_text(f"yosys-abc -c '{command}'\n")
+        with open(work / f"{harness}_bmc.log", "w") as out:
+            subprocess.run(["yosys-abc", "-c", command], stdout=out, stderr=subprocess.STDOUT, timeout=180)
+        if "was asserted in frame" in (work / f"{harness}_bmc.log").read_text():
+            return "FAIL"
+    if induction:
         return "UNKNOWN"
 
     # Merge the equal signals of both sides under the constraints, then prove the rest
@@ -405,8 +453,9 @@ write_aiger -I -B -zinit -no-startoffset {work}/{harness}.aig
             return "TIMEOUT"
     text = (work / f"{harness}_abc.log").read_text()
 
-    # With every register merged, ABC ends with a combinational check
-    if "Networks are equivalent" in text or re.search(r"Running CEC\.\s*UNSATISFIABLE", text):
+    # With every register merged, or with the constraints alone deciding the outputs, ABC
+    # ends with a combinational check
+    if "Networks are equivalent" in text or re.search(r"^UNSATISFIABLE", text, re.M):
         return "PASS"
     if "Networks are not equivalent" in text or re.search(r"Running CEC\.\s*SATISFIABLE", text):
         return "FAIL"
@@ -437,22 +486,24 @@ def prove(name, check, patch, build, timeout):
         if gate[0] != gold[0] or gate[1] != gold[1]:
             raise RuntimeError("the mutant's ports differ from the module's")
         outputs, shared, own = write_miter(work, check, gold[0], gold[1], gold[2], gate[2])
+        settle = check.get("settle")
+        start = "from one power-up state"
+        if settle:
+            start = f"read from the module in every cycle, {len(gate[2]) - shared - len(own)} settling registers of its own"
         log(f"{name}: {check['top']} against {patch.name if patch else 'itself'}, {outputs} outputs compared, "
-            f"{shared} registers from one power-up state, own power-up in {', '.join(own) or 'none'}")
+            f"{shared} registers {start}, own power-up in {', '.join(own) or 'none'}")
         status = "PASS"
-        if check.get("settle"):
-            # Search the miter before the lemma, which takes longer than a counterexample
-            status = run_abc(work, timeout, search_only=True)
-            if status != "FAIL":
-                write_miter(work, check, gold[0], gold[1], gold[2], gate[2], helper="prove")
-                status = run_abc(work, timeout, "helper")
-                log(f"{name}: settling lemma {status.lower()}")
+        if settle:
+            # Prove the lemma first, because the outputs follow from it at once
+            write_miter(work, check, gold[0], gold[1], gold[2], gate[2], helper="prove")
+            status = run_abc(work, timeout, "helper", induction=settle["induction"])
+            log(f"{name}: settling lemma {status.lower()}")
         if status == "PASS":
-            status = run_abc(work, timeout)
+            status = run_abc(work, timeout, search=not settle)
 
     seconds = time.time() - started
     if status == "FAIL" and check["kind"] == "miter":
-        logs = [work / f"{h}_{t}.log" for h in ("helper", "harness") for t in ("bmc", "abc")]
+        logs = [work / f"{h}_{t}.log" for h in ("helper", "harness") for t in ("ind", "bmc", "abc")]
         found = [l for f in logs if f.exists() for l in re.findall(r".*was asserted in frame.*", f.read_text())]
         log(f"{name}: {found[0].strip() if found else 'counterexample'}, see {work}")
     elif status == "FAIL":

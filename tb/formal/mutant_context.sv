@@ -35,10 +35,9 @@ module start_before_word (
   input clk,
   input rst_n,
   input start,
-  input word_valid
+  input word_valid,
+  output reg started
 );
-
-  reg started;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
