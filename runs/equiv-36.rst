@@ -184,7 +184,8 @@ Time
 failure in equiv-23, so it is inside 10 minutes but misses the 5-minute goal for CI. Mutant 93
 and its self-test take 225 s of it, mutant 5 and its two self-tests 178 s and retry-use 62.5 s.
 The machine was shared with a chip build at a load average of about 15, so the figures are high
-(93 took 190 s here and 100 s alone in equiv-23).
+(93 took 190 s here and 100 s alone in equiv-23). A second run of the committed target on the
+same shared machine passed in 513 s (8 min 36 s), with 5 in 89.4 s and 93 in 204.2 s.
 
 Not checked
 -----------
