@@ -150,14 +150,39 @@ module granulite_tb;
   end
 
   // Pixel clock, held low while pixel_run is clear
+  // A held clock sleeps until pixel_run or pixel_ns changes, rather than waking every half
+  // period for nothing. It counts the half periods it slept from the periods then in force,
+  // and resumes on the edge a free-running process would have had.
   real pixel_ns  = 100.0;
   bit  pixel_run = 1'b1;
 
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
   initial begin
+    longint half_ps;
+    longint edge_ps;
+    real    held_ns;
     pclk_in = 1'b0;
+    half_ps = longint'(pixel_ns * 500.0);
     forever begin
-      #(pixel_ns / 2.0);
+      #(real'(half_ps) / 1000.0);
       pclk_in = pixel_run ? ~pclk_in : 1'b0;
+      half_ps = longint'(pixel_ns * 500.0);
+      if (!pixel_run) begin
+        edge_ps = now_ps();
+        held_ns = pixel_ns;
+        do begin
+          @(pixel_run or pixel_ns);
+          while (edge_ps + half_ps < now_ps()) begin
+            edge_ps += half_ps;
+            half_ps = longint'(held_ns * 500.0);
+          end
+          held_ns = pixel_ns;
+        end while (!pixel_run);
+        half_ps = edge_ps + half_ps - now_ps();
+      end
     end
   end
 
