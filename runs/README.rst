@@ -404,3 +404,7 @@ Records
   taken back
 - eco-34.rst: the ECO stage after release 1.1 on eco-32's database: macro inputs near their
   limit, hold by delay cells alone, and the crash and name clash of its first tries
+- equiv-36.rst: mutant 5 proved equivalent by a miter that feeds the mutant the module's
+  registers and a settling lemma closed by k-induction, and make mutant-equiv in CI
+- bench-36.rst: where the bench's clk_core cycles go, the held pixel clock that no longer
+  wakes, and the shortcuts tried and not kept
