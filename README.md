@@ -31,8 +31,8 @@ Closed:
 - DRC passes on release 1.1's GDS with seal ring, the kit's fill and the gap fill (the kit's extra rules are not run above 10,000 cells), as DRC and LVS do on release 1.0's and eco-32's. LVS passes on release 1.1 too (26 of 26 items).
 - Power grid, power and IR drop pass in release 1.1 (0.305% on VDD and 0.293% on VSS, 42.22 mW), as in release 1.0 (0.329% on VDD and 0.297% on VSS from feed points on the supply pads, 42.17 mW on the func workload).
 - The top-level testbench passes all 11 runs (16 checked items), including exact rebuild cycles (435) for two fixed tiles, POOL_STATUS during a March and the watchface at the panel's 100 ns pixel clock (runs/bench-23.rst). Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches.
-- Surviving mutants 14 and 93 are proved equivalent from reset by `make mutant-equiv` (runs/equiv-23.rst).
-- Eight scan chains from spi_io[0..3] and flash_io[0..3] to disp_rgb[0..7], 1,073 or 1,074 flops each; `make scan-shift` passes on release 1.1's netlist.
+- Surviving mutants 5, 14 and 93 are proved equivalent from reset by `make mutant-equiv`, which passes its 12 checks in 481 to 513 s on one thread and runs in CI (runs/equiv-23.rst, runs/equiv-36.rst).
+- Eight scan chains from spi_io[0..3] and flash_io[0..3] to disp_rgb[0..7], 1,073 or 1,074 flops each; `make scan-shift` passes on release 1.1's netlist, and again with spi_cs_n held low as the shift constraints have the tester do (now the target's default). The floorplan check passes on release 1.1's final database too, since its traces now follow hold delay cells (eleven on a chain's tail, one at the scan_en pad).
 - Clock trees follow the specification's clock plan, and every clock check passes in release 1.1, eco-32 and eco-34: clock slew 124.69 ps in release 1.1 (142.02 ps in eco-34) at the typical corner against 150 ps (release 1.0: 382.49 ps), after the ECO's buffers beside register clock pins on the tree's upper branches; clk_scan port skew passes. `make clock-report` gives insertion delay and skew per clock and mode over all sinks.
 - `make top-layer` finds no signal wire, via or port above Metal5 outside the pads' own pins on release 1.1; sign-off's 38 TopMetal2 pad nets are those ports.
 - Each timing exception's reach is counted per mode (`make exception-endpoints`, in CI) and given beside its reason in the specification, section Timing exceptions.
@@ -50,12 +50,9 @@ Open:
 - Antennas: one net in release 1.1 (ratio 372.15, on Metal3), made by the last ECO round's own route; the fast round after the release gives diodes again after its route, and eco-34 has none.
 - Main's ECO stage (commits 0670ed3 to 29a1fb5) has run only on eco-32's database (eco-34), not through `make signoff` from a clean checkout. Its setup repair sizes only (`ECO_REPAIR=sizing`), and every resized cell's nets are routed again, which can detour: a sizing step tried in eco-32's second try took a net to 0.13 pF and slow WNS to -1.255 ns, and was dropped. Detailed routing in an ECO round can leave nets without wires with no violation reported (release 1.1's second round); the cause was not found, and the stage routes them again.
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d; `make top-layer` stands in).
-- Mutant 5 survives and is undecided by `make mutant-equiv`, which therefore fails and takes about 16 minutes, so it is not in CI (runs/equiv-23.rst).
-- Bench time: the runs have 2,996,312 clk_core cycles and took 66 s in CI under load (3b46d34) and 51 s in release 1.1's sign-off, against 40 s (runs/bench-23.rst). The other image checks still run the pixel clock at 20 ns.
+- Bench time: the runs have 2,996,312 clk_core cycles and took 37.8 s in all, three at a time under a load of 12 to 16, after the bench's held pixel clock stopped waking the simulator (40.5 s before, run bench-36). Sign-off's own note reads 41 to 48 s for the same bench, so the 40 s budget is not met with margin. The display run's wait for pixel clock loss (669,500 cycles, 22%) is fixed by the RTL, and the other long stretches are checks.
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
 - The Liberty models of `make handoff` have no arcs for spi_io, flash_io and flash_cs_n. The hand-off's timing reads the kit's Liberty files, which differ slightly from sign-off's.
-- The shift constraints say the tester holds spi_cs_n low, while the gate-level shift bench holds it high and passes. The two are not yet made to agree.
-- The floorplan check is written for placement databases. On a routed database its chain and scan-enable traces do not follow the repair buffers and report misses.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
 - Bond pads are not placed.
 
@@ -99,7 +96,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make line-decoder-equiv        # CI: the line decoder proved equal to the frozen one (eqy)
     make line-encoder-equiv        # CI: the line encoder proved equal to the frozen one (eqy)
     make exception-endpoints       # CI: endpoints each timing exception reaches, per mode
-    make mutant-equiv  # formal checks of surviving mutants 5, 14 and 93 (fails on 5, undecided; about 16 minutes)
+    make mutant-equiv  # CI: formal checks of surviving mutants 5, 14 and 93 (about 8 to 9 minutes, one thread)
     make cases         # regenerate tests/cases from the reference model
     make model         # protocol models (outside CI)
     make place         # synthesis, floorplan, power grid with pad straps, global placement, scan chains, placement
@@ -110,7 +107,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make eco           # three ECO rounds on extracted parasitics, each in modes func and shift at one corner and each with antenna diodes and an incremental route: two slow rounds (clock leaf drivers, slew, capacitance and fanout drivers, tie cells, setup sizing and hold, then buffers at far clock sinks, weak drivers and loaded macro outputs), then a fast round of hold delay cells
     make gds           # final views from the ECO stage (FINAL_FROM=detail_route takes detailed routing's), GDS with seal ring, metal and gap fill
     make signoff       # rebuild to GDS, full sign-off with --record, then the own scripts and make handoff
-    make scan-shift    # gate-level shift through every chain on build/flow/final.v
+    make scan-shift    # gate-level shift through every chain on build/flow/final.v, spi_cs_n held low
     make reset-x       # four-state simulation of the reset on build/flow/final.v
     make mbist-gate    # March C- over the host SPI on build/flow/final.v, clean and with a planted stuck bit
     make clock-report  # insertion delay and skew per clock and mode over all sinks, on the routed database
@@ -119,7 +116,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make current-density-selftest  # CI: the same check on hand-written tables, two good cases and three bad
     make handoff       # views for chip integration into build/handoff, with a manifest
 
-Every stage saves its database in `FLOW_DIR` (default build/flow) and runs again only when the content of its inputs changes. `NUM_THREADS` (default 4) sets OpenROAD's threads. `build/` is kept out of the repository; make it a link to a cache folder if you like.
+Every stage saves its database in `FLOW_DIR` (default build/flow) and runs again only when the content of its inputs changes. `NUM_THREADS` (default 4) sets OpenROAD's threads. `STDCELL_LIBERTY=platform` makes synthesis and every timing step read the flow platform's standard-cell Liberty, the revision that sign-off reads, in place of the kit's (the default; see Open). `build/` is kept out of the repository; make it a link to a cache folder if you like.
 
 ## Layout of the repository
 
