@@ -439,15 +439,21 @@ if {$eco_corner eq "slow"} {
     # larger size, driving 96 fF of route at 1.73 ns of slew (1.49 ns of delay); its final
     # database had about fifteen such drivers over 0.8 ns on failing paths, left so by the
     # sizing of two ECO rounds. Each gets a buffer beside it that takes over its net.
+    # Release 1.2's five failing endpoints each had one such stage between 0.48 and 1.49 ns
+    # of slew (an AO221 and NOR4 and NAND4 cells on 20 to 70 fF), which both slow rounds left:
+    # a path within 0.1 ns of failing becomes a failing one after the reroute, and the worst
+    # path into an endpoint after sizing was not always the one through the weak stage. Paths
+    # within 0.1 ns, three to an endpoint, are read, and stages over 0.45 ns are buffered
+    # unless the driver is already a buffer or inverter of strength 8 or more.
     set weak {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 \
-            -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 1000 \
+            -endpoint_path_count 3] {
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output"} continue
             set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew < 0.8} continue
-            set cell [get_cells -of_objects $pin]
-            if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+            if {$slew eq "" || $slew < 0.45} continue
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {![string match sg13g2_* $master] || [regexp {^sg13g2_(buf|inv)_(8|16)$} $master]} continue
             dict set weak [get_full_name $pin] $pin
         }
     }
@@ -468,7 +474,7 @@ if {$eco_corner eq "slow"} {
                 -buffer_name ${prefix}_drive_$drive_buffers -net_name ${prefix}_drive_net_$drive_buffers
         }
     }
-    puts "eco: $drive_buffers buffers for [dict size $weak] drivers over 0.8 ns of slew on failing paths, [dict size $late_drivers] other drivers over the slew or capacitance limit and [dict size $macro_outputs] macro outputs over their capacitance"
+    puts "eco: $drive_buffers buffers for [dict size $weak] drivers over 0.45 ns of slew on paths within 0.1 ns of failing, [dict size $late_drivers] other drivers over the slew or capacitance limit and [dict size $macro_outputs] macro outputs over their capacitance"
 
     # Split fanout over the limit
     # eco-28's sign-off read a fanout of 10 against the Liberty's 8 at 12 buffers of the scan
