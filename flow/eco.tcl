@@ -413,11 +413,14 @@ if {$eco_corner eq "slow"} {
     # Buffer the register clock pins still over the slew. On eco-28's final database the worst
     # (up to 0.359 ns here, 0.304 ns at the typical corner in sign-off) hang straight on the
     # tree's upper branches, 670 to 1,320 um across: tile-store capture registers at the bank
-    # pins and the display port registers at the pads. Each gets a buffer beside it.
+    # pins and the display port registers at the pads. Each gets a buffer beside it. Over
+    # 0.17 ns here, since the typical corner reads about 0.81 of this one: release 1.2's
+    # capture_data[494] register read 0.192 ns here, under the 0.2 ns used before, and 154.59 ps
+    # at the typical corner in sign-off, over its 150 ps.
     set far {}
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > 0.2} {
+        if {$slew ne "" && $slew > 0.17} {
             dict set far [get_full_name $pin] $pin
         }
     }
@@ -432,7 +435,7 @@ if {$eco_corner eq "slow"} {
             -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_net_$clock_buffers
         [$iterm getNet] setSigType CLOCK
     }
-    puts "eco: $clock_buffers register clock pins over 0.2 ns of slew given a buffer"
+    puts "eco: $clock_buffers register clock pins over 0.17 ns of slew given a buffer"
 
     # Find weak drivers on failing paths
     # eco-28's worst setup path ran through a one-strength four-input NAND, which has no
@@ -669,17 +672,18 @@ route_in_detail "detailed_route"
 set antenna_nets [check_antennas -report_file $flow_dir/${eco_to}_antenna.rpt]
 puts "eco: $antenna_nets nets over the antenna ratio"
 
-# Give the fast round, the stage's last, one more diode round after its route when nets are
-# over the antenna ratio: eco-32's last round left one at a ratio of 358, which its own route
-# had made, and the diodes before the route cannot see such nets.
-if {$eco_corner eq "fast" && $antenna_nets > 0} {
+# Give the fast round, the stage's last, up to three more diode rounds after its route while
+# nets are over the antenna ratio: eco-32's last round left one at a ratio of 358, which its
+# own route had made, and the diodes before the route cannot see such nets. Release 1.2's
+# single round took 10 nets to 1 (ratio 560 on a scan enable branch).
+for {set round 1} {$eco_corner eq "fast" && $antenna_nets > 0 && $round <= 3} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    route_in_detail "antenna route"
+    route_in_detail "antenna route $round"
     set antenna_nets [check_antennas -report_file $flow_dir/${eco_to}_antenna.rpt]
-    puts "eco: $antenna_nets nets over the antenna ratio after the antenna route"
+    puts "eco: $antenna_nets nets over the antenna ratio after antenna route $round"
 }
 
 check_supplies eco 1
