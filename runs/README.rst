@@ -319,6 +319,51 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - 0 router violations; 0 antenna nets
      - 1,385,155
+   * - route-36p
+     - 8baf0dc with the sign-off's standard-cell Liberty (STDCELL_LIBERTY=platform) through
+       global routing
+     - -0.725 (placed, after repair; -2.715 after global routing)
+     - -2.9 (placed)
+     - -0.537 slow, after global routing
+     - GRT-0232 in the repair's incremental route
+     - not routed
+     - 1,352,064 (after global routing)
+   * - release-1.2
+     - release 1.2 from a clean checkout (a8e8b6c): ECO rounds slow, slow, fast; full sign-off
+       and own scripts
+     - -0.126 (sign-off; -0.291 in the flow after the ECO, -0.158 placed)
+     - -0.2 (sign-off)
+     - -0.005 fast, two output ports (sign-off; every other check passes)
+     - none
+     - 0 router violations, also after each ECO round; 1 antenna net; drc and lvs pass
+     - 1,385,342
+   * - eco-36p
+     - release 1.2's detailed-route database through the ECO stage of 84fe787 with the
+       sign-off's standard-cell Liberty, to the final views, GDS and a layout sign-off
+     - -0.179 (sign-off)
+     - -0.5 (sign-off)
+     - 0.019 fast (sign-off; every hold check passes)
+     - none
+     - 0 router violations; 0 antenna nets
+     - 1,382,322
+   * - eco-36f
+     - release 1.2's second-round database through the fast round of 6fe54d1 (port loads),
+       to the final views, GDS and a layout sign-off
+     - -0.128 (sign-off)
+     - -0.2 (sign-off)
+     - 0.014 fast (sign-off; every hold check passes)
+     - none
+     - 0 router violations; 0 antenna nets
+     - 1,385,347
+   * - eco-37
+     - a slow and a fast round of 3d765b8 (weak stages on near-failing paths buffered) on
+       release 1.2's final database, to the final views, GDS and a layout sign-off
+     - +0.075 (sign-off; -0.080 in the flow)
+     - 0.0 (sign-off)
+     - 0.035 (sign-off; every hold check passes)
+     - none
+     - 0 router violations; 0 antenna nets
+     - 1,387,245
 
 floorplan-1
 -----------
@@ -408,3 +453,9 @@ Records
   registers and a settling lemma closed by k-induction, and make mutant-equiv in CI
 - bench-36.rst: where the bench's clk_core cycles go, the held pixel clock that no longer
   wakes, and the shortcuts tried and not kept
+- release-1.2.rst: release 1.2 from a clean checkout, its stage times, ECO rounds, sign-off
+  with drc and lvs clean, and the own scripts
+- eco-36.rst: the pads' missing board load in the ECO rounds, the two Liberty revisions, and
+  the ECO stage and the flow on sign-off's Liberty
+- eco-37.rst: the weak stages on release 1.2's failing paths and an ECO pass that buffers them,
+  with setup and hold passing in its layout sign-off
