@@ -364,6 +364,15 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - 0 router violations; 0 antenna nets
      - 1,387,245
+   * - eco-38
+     - a slow and a fast round of 799f768 (clock pins over 0.17 ns, repeated diode rounds) on
+       eco-37's final database, to the final views, GDS and a layout sign-off
+     - +0.075 (sign-off; -0.012 in the flow)
+     - 0.0 (sign-off)
+     - 0.035 (sign-off; every hold check passes)
+     - none
+     - 0 router violations; 0 antenna nets; clock slew 118.18 ps
+     - 1,387,640
 
 floorplan-1
 -----------
@@ -459,3 +468,5 @@ Records
   the ECO stage and the flow on sign-off's Liberty
 - eco-37.rst: the weak stages on release 1.2's failing paths and an ECO pass that buffers them,
   with setup and hold passing in its layout sign-off
+- eco-38.rst: two more ECO rounds on eco-37 with the lower clock-pin threshold, with every
+  slack, clock and antenna check passing in its layout sign-off

@@ -14,13 +14,13 @@ The picture is release 1.2's routed chip (runs/release-1.2.png; release 1.1's, e
 
 - The ECO rounds timed the pads with no board load, since `set_load` read into a named mode reaches no scene in OpenROAD 26Q2, and an output port that missed hold was skipped. Main applies each mode's loads in its own scene and delays such a port at its pad's input (6ed5300). Release 1.2's last round with that change (run eco-36f, runs/eco-36.rst) passes every hold check in its layout sign-off.
 - The slow rounds now buffer every weak stage over 0.45 ns of slew on paths within 0.1 ns of failing (3d765b8). One slow and one fast round of that on release 1.2's final database (run eco-37, runs/eco-37.rst) pass every setup and hold check in layout sign-off (setup +0.075 ns, hold +0.035 ns) with no antenna net. Left there are the pads' 10.29 pF, one buffer at 301.5 fF, one clock pin at 154.62 ps and the top_layer row. eco-37 is not a release, and drc, lvs and the own scripts were not run on it.
-- Clock pins over 0.17 ns at the slow corner now get a buffer (0.2 ns before), for the pin that release 1.2 and eco-37 left at 154.6 ps, and the fast round repeats its diode round up to three times (799f768). Run eco-38 takes eco-37's database through this; its result is not in this README.
+- Clock pins over 0.17 ns at the slow corner now get a buffer (0.2 ns before), for the pin that release 1.2 and eco-37 left at 154.6 ps, and the fast round repeats its diode round up to three times (799f768). One slow and one fast round of that on eco-37's database (run eco-38, runs/eco-38.rst) pass every slack, clock and antenna check in layout sign-off (setup +0.075 ns, hold +0.035 ns, clock slew 118.18 ps). Only the pads' 10.29 pF and the top_layer row are left there. eco-38 is not a release either, and drc, lvs and the own scripts were not run on it.
 - `STDCELL_LIBERTY=platform` makes the flow read the standard-cell Liberty that sign-off reads. Through the ECO stage (eco-36p) and through the whole flow to global routing (route-36p, stopped by a global-route overflow in its repair) it did worse than the kit's, so the default stays kit.
 - Also on main: mutant 5 is proved equivalent and `make mutant-equiv` runs in CI (runs/equiv-36.rst), the bench runs 7% faster with every log unchanged (runs/bench-36.rst), `make scan-shift` holds spi_cs_n low as the shift constraints do, and the floorplan check follows hold delay cells on routed databases.
 
 The RTL is that of release 1.0. An RTL change for the setup miss at the line decoder's window, the tile decoder's registered bypass and a one-hot piece lane, was proved equal to the frozen modules and passed the bench, but placed 1 ns worse and overflowed global routing at the east bank mouths (run route-33); it was taken back (378e8de).
 
-The figures below come from release 1.2 (commit a8e8b6c) unless a column or line names another run: release 1.1 (5973921), eco-37 on release 1.2's database, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 8baf0dc in 2,449 s, with `make mutant-equiv`).
+The figures below come from release 1.2 (commit a8e8b6c) unless a column or line names another run: release 1.1 (5973921), eco-37 and eco-38 on release 1.2's database, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 8baf0dc in 2,449 s and on a45a3c8 in 1,696 s, with `make mutant-equiv`; the later commits change only the run records, the README and signoff/pending).
 
 Release 1.1 (commit 5973921, runs/release-1.1.rst) ended `SIGNOFF FAIL` with 24 checks passed, setup at -0.133 ns over 5 endpoints and output hold at -0.011 ns. Release 1.0 (commit 9e317a4, runs/release-1.0.rst) ended with 22 checks passed and setup at -3.543 ns over 477 endpoints.
 
@@ -48,9 +48,9 @@ Closed:
 Open:
 - Setup: release 1.2 reads -0.126 ns over 2 endpoints (0.155 ns in all), the tile decoder's state into the line decoder's window, through weak stages on long nets that its slow rounds left (runs/eco-37.rst). eco-37, with main's buffering of such stages, passes setup at +0.075 ns. Release 1.1: -0.133 ns over 5; release 1.0: -3.543 ns over 477.
 - Output hold: release 1.2 misses by 0.005 ns at disp_rgb[11] (and one more port) at the fast corner in func and mbist. The ECO rounds timed the pads with no load (runs/eco-36.rst); main fixes that, and eco-36f and eco-37 pass every hold check.
-- Clock slew: one tile-store capture register's clock pin reads 154.59 ps against 150 in release 1.2 (154.62 ps in eco-37), 0.192 ns at the slow corner where the slow rounds buffered pins over 0.2 ns. Main buffers pins over 0.17 ns, which no finished run has tried yet.
+- Clock slew: one tile-store capture register's clock pin reads 154.59 ps against 150 in release 1.2 (154.62 ps in eco-37), 0.192 ns at the slow corner where the slow rounds buffered pins over 0.2 ns. Main buffers pins over 0.17 ns, and eco-38 passes clock slew at 118.18 ps.
 - The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow platform's (revision 0.1.3). On release 1.1's final database the kit's reads slow setup 0.24 ns worse (-0.37 ns against -0.13 ns) and fast output hold 0.013 ns worse. Timing the flow with the platform's did worse in eco-36p and route-36p, so the flow keeps the kit's file and the margin it gives.
-- Electrical: the eight bidirectional pads read 10.29 pF against 10 pF, the board's 10 pF plus the pad's own input capacitance, above the 10 pF that the kit's bidirectional pads are characterized to (at every drive strength). Release 1.2 also has a buffer at 330 fF against 300 and bank 1's A_DOUT[31] at 74.0 fF against 64, both made by the last rounds' routes, and eco-37 one buffer at 301.5 fF. The fast round does not repair capacitance at the slow corner.
+- Electrical: the eight bidirectional pads read 10.29 pF against 10 pF, the board's 10 pF plus the pad's own input capacitance, above the 10 pF that the kit's bidirectional pads are characterized to (at every drive strength). Release 1.2 also has a buffer at 330 fF against 300 and bank 1's A_DOUT[31] at 74.0 fF against 64, both made by the last rounds' routes, and eco-37 one buffer at 301.5 fF; eco-38 has none besides the pads. The fast round does not repair capacitance at the slow corner.
 - Antennas: one net in release 1.2 (ratio 560.20, a scan enable branch on Metal3), left by the fast round's single diode round after its route. eco-36f and eco-37 have none, and main repeats that round up to three times.
 - Main's ECO stage (commits 6ed5300 to 799f768) has not run through `make signoff` from a clean checkout. Its setup repair sizes only (`ECO_REPAIR=sizing`), and every resized cell's nets are routed again, which can detour: a sizing step tried in eco-32's second try took a net to 0.13 pF and slow WNS to -1.255 ns, and was dropped. Mode mbist is not a scene of the ECO rounds.
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d; `make top-layer` stands in).
@@ -62,7 +62,7 @@ Open:
 
 ## Targets against results
 
-| target | specification | release 1.1 (5973921) | release 1.2 (a8e8b6c) | eco-37 (main's ECO rounds on release 1.2's database, layout sign-off) |
+| target | specification | release 1.1 (5973921) | release 1.2 (a8e8b6c) | eco-37 (main's ECO rounds on release 1.2's database, layout sign-off; eco-38 in brackets) |
 |---|---|---|---|---|
 | die area | at most 9,400,000 um2 | 9,363,600 um2 | 9,363,600 um2 | 9,363,600 um2 |
 | utilization of the rows, netlist's own cells at global placement | 53% within two points | 53.1% | 53.1% (same netlist and outline) | as release 1.2 |
@@ -73,10 +73,10 @@ Open:
 | detailed routing | no violation | 0, also after each ECO round | 0, also after each ECO round | 0 after each round |
 | antenna nets | none | 1 (ratio 372.15) | 1 (ratio 560.20) | none |
 | clk_scan port skew | at most 1.2 ns | passes | passes | passes |
-| clock slew | at most 150 ps | 124.69 ps | 154.59 ps at one pin | 154.62 ps at the same pin |
-| capacitance besides the pads | Liberty limits | 3 cells at 302 to 303 fF | 330 fF and 74.0 fF (a macro output) | 301.5 fF |
+| clock slew | at most 150 ps | 124.69 ps | 154.59 ps at one pin | 154.62 ps at the same pin (eco-38: 118.18 ps) |
+| capacitance besides the pads | Liberty limits | 3 cells at 302 to 303 fF | 330 fF and 74.0 fF (a macro output) | 301.5 fF (eco-38: none) |
 | DRC and LVS | pass | every rule and item pass | every rule and item pass | not run |
-| sign-off checks | all | 24 passed; slack, electrical, antenna, routing (top_layer) open; clocks fails only on its pending row | 24 passed; clocks failed; slack, electrical, antenna, routing (top_layer) open | layout checks only: slack and antenna fail only on their pending rows; clocks failed; electrical and routing (top_layer) open |
+| sign-off checks | all | 24 passed; slack, electrical, antenna, routing (top_layer) open; clocks fails only on its pending row | 24 passed; clocks failed; slack, electrical, antenna, routing (top_layer) open | layout checks only: slack and antenna fail only on their pending rows; clocks failed; electrical and routing (top_layer) open (eco-38: clocks passes; electrical holds only the pads) |
 | power grid | fed from the supply pads | 11 of 11 items | 11 of 11 items | not run |
 | static IR drop | 3% per rail | 0.305% VDD, 0.293% VSS | 0.304% VDD, 0.293% VSS | not run |
 | power, func workload | reported | 42.22 mW | 42.24 mW | not run |
