@@ -140,7 +140,7 @@ HANDOFF_VIEWS := granulite_chip.gds granulite_chip.v granulite_chip_pg.v granuli
 	$(HANDOFF_REPORTS)
 export HANDOFF_DIR
 
-.PHONY: handoff handoff-timing handoff-manifest
+.PHONY: handoff handoff-timing handoff-liberty handoff-manifest
 
 handoff:
 	@for view in final.odb final.gds final.v; do \
@@ -154,6 +154,7 @@ handoff:
 	$(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)_work/views.log flow/handoff_views.tcl > /dev/null && \
 	grep "^handoff:" $(HANDOFF_DIR)_work/views.log && \
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-timing && \
+	$(MAKE) --no-print-directory handoff-liberty && \
 	$(MAKE) --no-print-directory handoff-manifest && \
 	echo "handoff: took $$(( $$(date +%s) - start )) s"
 
@@ -166,6 +167,11 @@ $(HANDOFF_DIR)/timing/%.rpt:
 
 handoff-manifest:
 	bash scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS)
+
+# read each Liberty model back and check the arcs of the bidirectional and flash ports
+handoff-liberty:
+	@HANDOFF_CORNERS="$(HANDOFF_CORNERS)" sta -no_init -exit scripts/check_handoff_liberty.tcl > $(HANDOFF_DIR)_work/liberty.log 2>&1; \
+	status=$$?; grep "^handoff check:" $(HANDOFF_DIR)_work/liberty.log; exit $$status
 
 
 # clock insertion delay and skew over all sinks, one session for each sign-off mode, on the

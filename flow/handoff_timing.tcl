@@ -66,7 +66,12 @@ puts "handoff: $summary"
 # Write the Liberty model from the functional constraints only.
 if {$mode eq "func"} {
     file mkdir $handoff_dir/lib
-    write_timing_model -library_name granulite_chip_$corner -cell_name granulite_chip \
-        $handoff_dir/lib/granulite_chip_$corner.lib
+    set lib_file $handoff_dir/lib/granulite_chip_$corner.lib
+    write_timing_model -library_name granulite_chip_$corner -cell_name granulite_chip $lib_file
     puts "handoff: wrote the Liberty model at $corner"
+
+    # Add the arcs of spi_io, flash_io and flash_cs_n from this corner's paths. The writer
+    # takes input and output ports only, not inout, and relates an arc only to a clock that
+    # is defined on a port, which clk_flash is not.
+    source flow/handoff_arcs.tcl
 }
