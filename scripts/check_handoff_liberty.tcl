@@ -7,11 +7,13 @@ set needed {
     flash_cs_n {{Reg Clk to Q}}
 }
 set missing 0
+set corners $::env(HANDOFF_CORNERS)
+define_corners {*}$corners
 
-foreach corner $::env(HANDOFF_CORNERS) {
+foreach corner $corners {
     set lib_file $handoff_dir/lib/granulite_chip_$corner.lib
     puts "handoff check: reading $lib_file"
-    if {[catch {read_liberty $lib_file} error]} {
+    if {[catch {read_liberty -corner $corner $lib_file} error]} {
         puts "handoff check: FAIL, $lib_file does not parse: $error"
         exit 1
     }
@@ -47,6 +49,87 @@ foreach corner $::env(HANDOFF_CORNERS) {
 
 if {$missing > 0} {
     puts "handoff check: FAIL, $missing arcs missing from the Liberty models"
+    exit 1
+}
+
+# write a board netlist around the model
+set cell_name granulite_chip_[lindex $corners 0]/granulite_chip
+set declarations {}
+set connections {}
+foreach pin [get_lib_pins $cell_name/*] {
+    set name [get_full_name $pin]
+    if {[string match {*\[*} $name]} continue
+    set direction [dict get {input input output output bidirect inout} [get_property $pin direction]]
+    set width [llength [get_lib_pins -quiet $cell_name/$name\[*\]]]
+    set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+    lappend declarations "  $direction $range$name;"
+    lappend connections ".$name\($name\)"
+}
+set board_file ${handoff_dir}_work/board.v
+set handle [open $board_file w]
+set names [lsearch -all -inline -not -glob [lmap pin [get_lib_pins $cell_name/*] {get_full_name $pin}] {*\[*}]
+puts $handle "module board ([join $names {, }]);"
+puts $handle [join $declarations "\n"]
+puts $handle "  granulite_chip u_chip ([join $connections {, }]);"
+puts $handle "endmodule"
+close $handle
+read_verilog $board_file
+link_design board
+
+# Take the host SPI lines of the functional constraints, the only interface whose clock the
+# board can define from the model. The flash interface is timed to flash_sck, and the model
+# carries no arc from clk_core to flash_sck that OpenSTA reads.
+set handle [open $handoff_dir/constraints/func.sdc]
+set sdc_text [string map {"\\\n" " "} [read $handle]]
+close $handle
+foreach line [split $sdc_text "\n"] {
+    if {[regexp {^\s*(set_max_delay|set_false_path|create_generated_clock)} $line]} continue
+    if {[regexp {clk_spi|spi_inputs|spi_outputs|^set_load|^set_input_transition} $line]} {
+        eval $line
+    }
+}
+set_propagated_clock [all_clocks]
+
+# compare the board's slacks with the chip's paths without derates
+set checks {input_max {_from max} input_min {_from min} output_max {_to max}}
+set worst 0.0
+set compared 0
+foreach corner $corners {
+    set handle [open ${handoff_dir}_work/arcs_$corner.slacks]
+    set expected [dict create]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        dict set expected [lrange $line 0 2] [lindex $line 3]
+    }
+    close $handle
+    foreach port [lmap object [get_ports {spi_io[*] spi_cs_n}] {get_full_name $object}] {
+        foreach {check options} $checks {
+            lassign $options direction delay
+            foreach edge {rise fall} {
+                if {![dict exists $expected [list $port $check $edge]]} continue
+                set ends [find_timing_paths -${edge}$direction [get_ports $port] -path_delay $delay -corner $corner]
+                if {[llength $ends] == 0} {
+                    puts "handoff check: FAIL, the board has no $check $edge path at $port at $corner"
+                    incr missing
+                    continue
+                }
+                set slack [expr {[get_property [lindex $ends 0] slack] * 1.0}]
+                set chip [dict get $expected [list $port $check $edge]]
+                set difference [expr {abs($slack - $chip)}]
+                set worst [expr {max($worst, $difference)}]
+                incr compared
+                if {$difference > 0.005} {
+                    puts [format "handoff check: FAIL, %s %s %s at %s: board %.5f ns, chip %.5f ns" \
+                        $port $check $edge $corner $slack $chip]
+                    incr missing
+                }
+            }
+        }
+    }
+}
+puts [format "handoff check: %d board slacks of spi_io and spi_cs_n against the chip's, worst difference %.5f ns" $compared $worst]
+
+if {$missing > 0} {
+    puts "handoff check: FAIL, $missing of $compared board slacks off the chip's"
     exit 1
 }
 puts "handoff check: PASS, every model parses and carries the arcs of spi_io, flash_io and flash_cs_n"

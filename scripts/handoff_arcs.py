@@ -1,5 +1,6 @@
 """GRANULITE-TCR hand-off interface arcs"""
 
+import os
 import re
 import sys
 
@@ -324,8 +325,26 @@ with open(report_file, "a") as handle:
 print(f"handoff: {len(comparisons)} interface values against their paths, tables within {worst_table:.5f} ns, "
       f"derated paths within {worst_derate:.0%} of their bound")
 
+# write the slacks of the paths without derates for the board check
+slacks = {}
+for header, lines in blocks.items():
+    if header[3] != "constraint":
+        continue
+    path = parse_path(lines, header[0])
+    if path is None:
+        continue
+    if header[1] in ("setup", "hold"):
+        check = "input_" + ("max" if header[1] == "setup" else "min")
+    else:
+        check = "output_" + header[4]
+    key = (header[0], check, header[2])
+    slacks[key] = min(slacks.get(key, path["slack"]), path["slack"])
+with open(os.path.splitext(arc_file)[0] + ".slacks", "w") as handle:
+    for (port, check, edge), slack in sorted(slacks.items()):
+        handle.write(f"{port} {check} {edge} {slack:.5f}\n")
+
 if failures:
-    print(f"handoff: FAIL, {len(failures)} problems with the interface arcs, {lib_file} left without them")
+    print(f"handoff: FAIL, {len(failures)} interface checks failed, {lib_file} left without the arcs")
     sys.exit(1)
 with open(lib_file, "w") as handle:
     handle.write(lib_text)
