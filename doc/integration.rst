@@ -381,10 +381,54 @@ the fast one, as sign-off does. manifest.txt lists each file with its size,
 checksum and the commit it was built from, and the target fails when a view is
 missing or empty.
 
-The Liberty models have no timing arcs for spi_io, flash_io and flash_cs_n,
-because the timing model writer gives none for the bidirectional pins and for
-the output timed to the forwarded flash_sck. Time these pins from the port
-budgets in section "Board load and port budgets".
+Interface arcs
+--------------
+
+The timing model writer of OpenSTA gives no arcs for inout pins, and none for
+pins whose clock is defined on an internal pin (clk_flash). The arcs of
+spi_io, flash_io and flash_cs_n are therefore taken from the corner's own paths
+and added to each model after it is written. They follow the writer's
+convention: the chip's derates and clock uncertainty are left out, and each
+value is measured from the clock edge at the input pin that the clock comes
+from. OpenSTA warns on every timing group related to an output pin (warning
+1212), so the flash pins are related to clk_core and not to flash_sck.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pins
+     - Related pin
+     - Arcs
+   * - spi_io[3:0]
+     - spi_sck rising
+     - setup and hold, clock to output, output enable and disable
+   * - flash_io[3:0]
+     - clk_core rising
+     - setup and hold, clock to output, output enable and disable
+   * - flash_cs_n
+     - clk_core rising
+     - clock to output
+
+Setup and hold are scalar values for a rising and a falling input. The output
+arcs are tables over the total net capacitance of the writer's index (1 to
+15 pF), which counts the model pin's own capacitance, and carry the late
+value of each path. Apply your early derate to them for hold.
+
+The flash arcs refer to the clk_core edge at which clk_flash falls. That edge
+launches flash_cs_n and the flash_io outputs, and flash_io is captured on the
+clk_core edge one flash cycle (four clk_core cycles) after the flash_sck edge
+that its input delay refers to, so a board analysis must give flash_io that
+relationship as a multicycle path on clk_core. The model has no arc from
+clk_core to flash_sck. The writer relates the flash_sck and disp_pclk arcs to
+their own pins, which OpenSTA reads as arcs from each pin to itself, with
+warning 1212. Take the flash_sck latency from the timing report of the corner.
+
+``make handoff`` fails when a port ends without its arcs. It then reads every
+model back in OpenSTA, places it in a board netlist with the host SPI
+constraints of mode func, and checks that each setup and hold slack of spi_io
+and spi_cs_n is within 5 ps of the chip's path without derates. The timing
+report of each corner lists every added arc next to its derated path.
 
 Open items
 ==========

@@ -78,7 +78,7 @@ link_design board
 
 # Take the host SPI lines of the functional constraints, the only interface whose clock the
 # board can define from the model. The flash interface is timed to flash_sck, and the model
-# carries no arc from clk_core to flash_sck that OpenSTA reads.
+# carries no arc from clk_core to flash_sck.
 set handle [open $handoff_dir/constraints/func.sdc]
 set sdc_text [string map {"\\\n" " "} [read $handle]]
 close $handle
