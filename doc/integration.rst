@@ -39,6 +39,39 @@ supply pads' pins sit on the chip's supply nets, and each core supply pad is
 strapped to the core ring on TopMetal1 or TopMetal2, so the southeast corner of
 the core is the farthest from a supply.
 
+Bond pads
+---------
+
+Every signal and supply pad has a bond pad outside its outer edge, drawn by the
+kit's bond pad cell (square, TopMetal2 only). The bond pad abuts the pad's outer
+pin strip and has its width, so the wire lands on the pad's own pin and never
+over the pad cell. In the pad cell's own frame the bond pad metal spans 5 to
+75 um across and -70 to 0 um deep. The bond pads sit between the seal ring and
+the pad ring, and you place the bond wires on their centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Value
+   * - Bond pad metal (TopMetal2)
+     - 70 x 70 um
+   * - Passivation opening
+     - 65.8 x 65.8 um, 2.1 um inside the metal
+   * - Centre across the side
+     - 105 um from the die edge (metal from 70 to 140 um)
+   * - Centre along the side
+     - 446, 619, 792, 965, 1,138, 1,311, 1,484, 1,656, 1,829, 2,002, 2,175,
+       2,348, 2,521 and 2,694 um from the side's low end, in the order of
+       the pad table below (core side 2,280 um, die side 3,060 um)
+   * - Pitch
+     - 172 or 173 um, the pad pitch
+   * - Opening to the seal ring
+     - 35.7 um
+
+No fill is placed within 10 um of a bond pad's metal, on any layer.
+
 Clocks
 ======
 

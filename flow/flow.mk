@@ -110,7 +110,8 @@ final: $(FINAL_FROM)
 	$(call stage,final,$(FLOW_DIR)/final.odb,flow/common.tcl flow/final.tcl $(FLOW_DIR)/$(FINAL_FROM).odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY) from $(FINAL_FROM))
 
-# GDS: stream the routed DEF with the kit's cell layouts, add the seal ring, then metal fill
+# GDS: stream the routed DEF with the kit's cell layouts, add the bond pads and the seal ring,
+# then metal fill
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIDE = $(shell echo "$(CORE_SIDE) + 2 * (140 + 180 + 70)" | bc)
@@ -119,10 +120,16 @@ DIE_SIDE = $(shell echo "$(CORE_SIDE) + 2 * (140 + 180 + 70)" | bc)
 # had 30.96% Activ and 10.40% GatPoly against 35% and 15%.
 # A gap fill of Metal2 to Metal5 follows the kit's metal fill (flow/metal_fill.py), because the
 # kit's fixed grid left 800 um windows over the bank columns under 25% (route-21).
+# The kit's bond pad PCell goes on each pad's outer pin strip before the seal ring, and its
+# no-fill layers keep every fill pass out of it (flow/bond_pads.py). The check on the sealed
+# layout fails on a pad without a bond pad along its pin, on a stray opening and on an opening
+# within Pad.dR of the seal ring.
 gds: final
-	$(call stage,gds,$(FLOW_DIR)/final.gds,flow/stream_gds.py flow/front_fill.py flow/metal_fill.py $(FLOW_DIR)/final.def,\
+	$(call stage,gds,$(FLOW_DIR)/final.gds,flow/stream_gds.py flow/bond_pads.py flow/front_fill.py flow/metal_fill.py $(FLOW_DIR)/final.def,\
 		klayout -b -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$(FLOW_DIR)/stream.gds -rd top=granulite_chip > $(FLOW_DIR)/gds.log 2>&1 && \
-		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW_DIR)/stream.gds -rd output=$(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
+		$(KLAYOUT_KIT) -r flow/bond_pads.py -rd step=place -rd input=$(FLOW_DIR)/stream.gds -rd output=$(FLOW_DIR)/bonded.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1 && \
+		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW_DIR)/bonded.gds -rd output=$(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
+		klayout -b -r flow/bond_pads.py -rd step=check -rd input=$(FLOW_DIR)/sealed.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1 && \
 		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/metal_fill.gds -rd no_activ $(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
 		klayout -b -r flow/front_fill.py -rd step=blockage -rd input=$(FLOW_DIR)/sealed.gds -rd output=$(FLOW_DIR)/front_blockage.gds -rd top=granulite_chip >> $(FLOW_DIR)/gds.log 2>&1 && \
 		$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/front_fill.gds -rd no_metal -rd no_topmetal $(FLOW_DIR)/front_blockage.gds >> $(FLOW_DIR)/gds.log 2>&1 && \
