@@ -43,11 +43,13 @@ Bond pads
 ---------
 
 Every signal and supply pad has a bond pad outside its outer edge, drawn by the
-kit's bond pad cell (square, TopMetal2 only). The bond pad abuts the pad's outer
-pin strip and has its width, so the wire lands on the pad's own pin and never
-over the pad cell. In the pad cell's own frame the bond pad metal spans 5 to
-75 um across and -70 to 0 um deep. The bond pads sit between the seal ring and
-the pad ring, and you place the bond wires on their centres.
+kit's bond pad cell (square, TopMetal2 only). It is centred on the pad's outer
+pin strip and has its width, and it stands 7 um off the pad. A TopMetal2 exit
+of that length and width joins it to the strip, because the strip is only 3 um
+deep and the kit recommends 7 um of metal from a bond pad (Pad.fR). In the pad
+cell's own frame the bond pad spans 5 to 75 um across and -77 to -7 um deep.
+The wire never lands over the pad cell, and you place the bond wires on the
+bond pads' centres.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +61,10 @@ the pad ring, and you place the bond wires on their centres.
      - 70 x 70 um
    * - Passivation opening
      - 65.8 x 65.8 um, 2.1 um inside the metal
+   * - Exit metal (TopMetal2)
+     - 70 x 7 um, from the bond pad to the pad's outer edge
    * - Centre across the side
-     - 105 um from the die edge (metal from 70 to 140 um)
+     - 98 um from the die edge (bond pad from 63 to 133 um)
    * - Centre along the side
      - 446, 619, 792, 965, 1,138, 1,311, 1,484, 1,656, 1,829, 2,002, 2,175,
        2,348, 2,521 and 2,694 um from the side's low end, in the order of
@@ -68,7 +72,7 @@ the pad ring, and you place the bond wires on their centres.
    * - Pitch
      - 172 or 173 um, the pad pitch
    * - Opening to the seal ring
-     - 35.7 um
+     - 28.7 um
 
 No fill is placed within 10 um of a bond pad's metal, on any layer.
 

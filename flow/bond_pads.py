@@ -11,6 +11,8 @@ PASSIV = (9, 0)
 DFPAD = (41, 0)
 EDGE_SEAL = (39, 0)
 PROBE_UM = 0.1
+# Pad.fR, the kit's recommended exit length of metal from the bond pad
+EXIT_UM = 7.0
 # Pad.dR, the kit's recommended opening to seal ring space for wire bonding
 SEAL_SPACE_UM = 25.0
 PAD_LEF = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_io", "lef", "sg13g2_io.lef")
@@ -93,14 +95,26 @@ def place():
     declaration = library.layout().pcell_declaration("bondpad")
     parameters = {"shape": "square", "diameter": "%gu" % size, "stack": "nil", "topMetal": "TM2",
                   "addFillerEx": "t", "padType": "bondpad"}
-    bond_index = layout.add_pcell_variant(library, declaration.id(), parameters)
+    pcell_index = layout.add_pcell_variant(library, declaration.id(), parameters)
 
-    # Abut each bond pad on its pad's outer edge, centred on the pin strip, as the kit's pads
-    # expect. The PCell is drawn about its centre.
+    # Draw each pad cell's bond pad in the pad's own frame, outside its outer edge and centred
+    # on the pin strip. The opening stands off by the exit length, and TopMetal2 as wide as the
+    # pin joins it to the strip, because the strip is only 3 um deep and leaves Pad.fR short
+    # inside the pad. The PCell is drawn about its centre.
+    bond_cells = {}
+    exit_length = int(round(EXIT_UM / dbu))
+    for name in sorted({instance.cell.name for instance, box in pads}):
+        left, right = int(round(pins[name][0] / dbu)), int(round(pins[name][2] / dbu))
+        bond_cell = layout.create_cell("granulite_bond_pad_%s" % name.replace("sg13g2_", ""))
+        centre = pya.Vector((left + right) // 2, -exit_length - int(round(size / 2 / dbu)))
+        bond_cell.insert(pya.CellInstArray(pcell_index, pya.Trans(centre)))
+        bond_cell.shapes(layout.layer(*TOP_METAL2)).insert(pya.Box(left, -exit_length, right, 0))
+        bond_cells[name] = bond_cell.cell_index()
+
+    # place one on each pad
     for instance, box in pads:
-        centre = pya.Vector(int(round((box[0] + box[2]) / 2 / dbu)), int(round((box[1] - size / 2) / dbu)))
-        cell.insert(pya.CellInstArray(bond_index, instance.trans * pya.Trans(centre)))
-    print("bond_pads: placed %d bond pads of %g x %g um" % (len(pads), size, size))
+        cell.insert(pya.CellInstArray(bond_cells[instance.cell.name], instance.trans))
+    print("bond_pads: placed %d bond pads of %g x %g um, %g um of exit metal" % (len(pads), size, size, EXIT_UM))
 
     options = pya.SaveLayoutOptions()
     options.write_context_info = False
@@ -126,34 +140,41 @@ def check():
         fail("%s has no seal ring" % input)
     inside.merge()
 
-    # Take the openings inside the seal ring and the metal of their bond pads.
+    # Take the openings inside the seal ring, their pad markers and the TopMetal2 around them.
     openings = (region(PASSIV) & region(DFPAD) & inside).merged()
+    markers = region(DFPAD).merged().interacting(openings)
     metal_index = layout.find_layer(*TOP_METAL2)
-    bond_metal = pya.Region()
-    for marker in region(DFPAD).merged().interacting(openings).each():
-        box = marker.bbox()
-        metal = pya.Region(cell.begin_shapes_rec_overlapping(metal_index, box)) & pya.Region(marker)
-        if not (pya.Region(marker) - metal).is_empty():
-            fail("bond pad at %s is not all TopMetal2" % box.to_dtype(dbu))
-        bond_metal += metal
-    bond_metal.merge()
+    reach = int(round(2 * EXIT_UM / dbu))
+    metal = pya.Region()
+    for marker in markers.each():
+        box = marker.bbox().enlarged(reach, reach)
+        metal += pya.Region(cell.begin_shapes_rec_overlapping(metal_index, box)) & pya.Region(box)
+    metal.merge()
+    if not (markers - metal).is_empty():
+        fail("%d bond pad markers are not all TopMetal2" % (markers - metal).count())
 
-    # Hold each pad's pin to one bond pad: a strip just outside the pin's outer edge must lie
-    # in bond pad metal that has one opening and stays out of the pad.
+    # Hold each pad's pin to one bond pad: the exit length outside the pin's outer edge must be
+    # TopMetal2 outside the pad marker, and the strip beyond it bond pad metal with one opening
+    # that stays out of the pad.
     probe = int(round(PROBE_UM / dbu))
+    exit_length = int(round(EXIT_UM / dbu))
     used = set()
     errors = 0
     for instance, box in pads:
         name = instance.cell.name
-        edge = pya.Box(int(round(box[0] / dbu)), -probe, int(round(box[2] / dbu)), 0)
-        strip = pya.Region(edge.transformed(instance.trans))
-        metal = bond_metal.interacting(strip)
+        left, right = int(round(box[0] / dbu)), int(round(box[2] / dbu))
+        exit_region = pya.Region(pya.Box(left, -exit_length, right, 0).transformed(instance.trans))
+        strip = pya.Region(pya.Box(left, -exit_length - probe, right, -exit_length).transformed(instance.trans))
         place = instance.trans.disp.to_dtype(dbu)
-        if metal.is_empty() or not (strip - metal).is_empty():
+        if not (exit_region - metal).is_empty() or not (exit_region & markers).is_empty():
+            print("bond_pads: ERROR pad %s at %s has no %g um of exit metal along its pin" % (name, place, EXIT_UM))
+            errors += 1
+            continue
+        if not (strip - (metal & markers)).is_empty():
             print("bond_pads: ERROR pad %s at %s has no bond pad along its pin" % (name, place))
             errors += 1
             continue
-        hits = openings.interacting(metal)
+        hits = openings.interacting(markers.interacting(strip))
         if hits.count() != 1:
             print("bond_pads: ERROR pad %s at %s has %d openings on its bond pad" % (name, place, hits.count()))
             errors += 1

@@ -120,10 +120,11 @@ DIE_SIDE = $(shell echo "$(CORE_SIDE) + 2 * (140 + 180 + 70)" | bc)
 # had 30.96% Activ and 10.40% GatPoly against 35% and 15%.
 # A gap fill of Metal2 to Metal5 follows the kit's metal fill (flow/metal_fill.py), because the
 # kit's fixed grid left 800 um windows over the bank columns under 25% (route-21).
-# The kit's bond pad PCell goes on each pad's outer pin strip before the seal ring, and its
-# no-fill layers keep every fill pass out of it (flow/bond_pads.py). The check on the sealed
-# layout fails on a pad without a bond pad along its pin, on a stray opening and on an opening
-# within Pad.dR of the seal ring.
+# Each pad gets the kit's bond pad PCell before the seal ring, 7 um off its outer pin strip and
+# joined to it on TopMetal2 (Pad.fR), and the PCell's no-fill layers keep every fill pass out
+# of it (flow/bond_pads.py). The check on the sealed layout fails on a pad without exit metal
+# and a bond pad along its pin, on a stray opening and on an opening within Pad.dR of the seal
+# ring. On release 1.2's DEF, bond pads that abutted the strip broke Pad.fR 83 times (bondpad-39).
 gds: final
 	$(call stage,gds,$(FLOW_DIR)/final.gds,flow/stream_gds.py flow/bond_pads.py flow/front_fill.py flow/metal_fill.py $(FLOW_DIR)/final.def,\
 		klayout -b -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$(FLOW_DIR)/stream.gds -rd top=granulite_chip > $(FLOW_DIR)/gds.log 2>&1 && \
