@@ -456,7 +456,8 @@ Electrical and physical
 * The bidirectional pads read their board load as 10.29 pF against 10 pF,
   because their own input capacitance adds to the board's (see Board load and
   port budgets), and the kit characterizes them to 10 pF only.
-* Bond pads are not placed.
+* The bond pads have not been checked against a bonding diagram for the
+  QFN-56 package.
 
 Function and verification
 
