@@ -39,6 +39,43 @@ supply pads' pins sit on the chip's supply nets, and each core supply pad is
 strapped to the core ring on TopMetal1 or TopMetal2, so the southeast corner of
 the core is the farthest from a supply.
 
+Bond pads
+---------
+
+Every signal and supply pad has a bond pad outside its outer edge, drawn by the
+kit's bond pad cell (square, TopMetal2 only). It is centred on the pad's outer
+pin strip and has its width, and it stands 7 um off the pad. A TopMetal2 exit
+of that length and width joins it to the strip, because the strip is only 3 um
+deep and the kit recommends 7 um of metal from a bond pad (Pad.fR). In the pad
+cell's own frame the bond pad spans 5 to 75 um across and -77 to -7 um deep.
+The wire never lands over the pad cell, and you place the bond wires on the
+bond pads' centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Value
+   * - Bond pad metal (TopMetal2)
+     - 70 x 70 um
+   * - Passivation opening
+     - 65.8 x 65.8 um, 2.1 um inside the metal
+   * - Exit metal (TopMetal2)
+     - 70 x 7 um, from the bond pad to the pad's outer edge
+   * - Centre across the side
+     - 98 um from the die edge (bond pad from 63 to 133 um)
+   * - Centre along the side
+     - 446, 619, 792, 965, 1,138, 1,311, 1,484, 1,656, 1,829, 2,002, 2,175,
+       2,348, 2,521 and 2,694 um from the side's low end, in the order of
+       the pad table below (core side 2,280 um, die side 3,060 um)
+   * - Pitch
+     - 172 or 173 um, the pad pitch
+   * - Opening to the seal ring
+     - 28.7 um
+
+No fill is placed within 10 um of a bond pad's metal, on any layer.
+
 Clocks
 ======
 
@@ -463,7 +500,8 @@ Electrical and physical
 * The bidirectional pads read their board load as 10.29 pF against 10 pF,
   because their own input capacitance adds to the board's (see Board load and
   port budgets), and the kit characterizes them to 10 pF only.
-* Bond pads are not placed.
+* The bond pads have not been checked against a bonding diagram for the
+  QFN-56 package.
 
 Function and verification
 
