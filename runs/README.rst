@@ -373,6 +373,14 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - 0 router violations; 0 antenna nets; clock slew 118.18 ps
      - 1,387,640
+   * - bondpad-39
+     - the GDS stage with bond pads on release 1.2's final DEF, then sign-off drc and lvs
+     - none
+     - none
+     - none
+     - none
+     - drc passes (0 markers); lvs 26 of 26
+     - none
 
 floorplan-1
 -----------
@@ -470,3 +478,7 @@ Records
   with setup and hold passing in its layout sign-off
 - eco-38.rst: two more ECO rounds on eco-37 with the lower clock-pin threshold, with every
   slack, clock and antenna check passing in its layout sign-off
+- bondpad-39.rst: bond pads from the kit's PCell on every pad in the GDS stage, the exit metal
+  that the pad rules need, and sign-off drc and lvs on release 1.2's DEF
+- handoff-39.rst: arcs of the bidirectional and flash ports in the hand-off's Liberty models,
+  compared with each corner's paths and timed in a board netlist

@@ -32,6 +32,7 @@ Closed:
 - Placed slow WNS: -0.158 ns (TNS -0.6 ns) after the placement stage's repair in releases 1.1 and 1.2, whose flows up to detailed routing are the same (-0.248 ns in release 1.0), within the -0.49 ns of the trial-netlist criterion, with scan flops, clock gates, 5% derates and uncertainty in. Global routing has no overflow.
 - Detailed routing and each ECO round end with no router violation in release 1.2, and sign-off's routing check passes every item but top_layer. Antennas are repaired in the ECO rounds (release 1.2: 342 nets after detailed routing, 1 after the last round; eco-36f and eco-37: none).
 - DRC passes on release 1.2's GDS with seal ring, the kit's fill and the gap fill (the kit's extra rules are not run above 10,000 cells), and LVS passes 26 of 26 items, as on release 1.1's, release 1.0's and eco-32's.
+- Bond pads: `make gds` puts the kit's 70 um bond pad 7 um off each of the 56 pads, joined to the pad's outer pin by TopMetal2, and checks every pad's bond pad on the sealed layout. With them, sign-off drc and lvs (26 of 26) pass on release 1.2's DEF (run bondpad-39).
 - Power grid, power and IR drop pass in release 1.2 (0.304% on VDD and 0.293% on VSS from feed points on the supply pads, 42.24 mW on the func workload), as in release 1.1 (0.305%, 0.293%, 42.22 mW).
 - The top-level testbench passes all 11 runs (16 checked items), including exact rebuild cycles (435) for two fixed tiles, POOL_STATUS during a March and the watchface at the panel's 100 ns pixel clock (runs/bench-23.rst), in release 1.2's sign-off too. Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches.
 - Surviving mutants 5, 14 and 93 are proved equivalent from reset by `make mutant-equiv`, which passes its 12 checks in 481 to 513 s on one thread and runs in CI (runs/equiv-23.rst, runs/equiv-36.rst).
@@ -43,7 +44,7 @@ Closed:
 - Grid current density (`make current-density`) passes on release 1.2: 965,010 supply segments and vias, worst 0.316 of the technology LEF's DC limit on VDD Metal4. The check reads the pads' own supply pins from the pad LEF (`--cell-lef`), with hand-written passing and failing cases in CI's `make current-density-selftest`.
 - The ECO stage converges on route-27's routed database (eco-28): each round routed with no router violation, hold went from -0.462 ns (shift, slow) and -0.147 ns (func, fast) to passing in the flow's timer, and sign-off's parasitics check passes once nets that detailed routing left without wires are routed again (the stage now does so and stops if any is left). Each round loads one corner, with modes func and shift as two scenes of it, since two corners in one session mistime the divided and forwarded clocks (eco-28).
 - Hold passes in every mode at every corner in release 1.2 but at two output ports (see Open), and everywhere in eco-36f and eco-37, whose last round sees the pads' board load (release 1.0: -0.400 ns in shift at the slow corner).
-- Hand-off: `make handoff`, called by `make signoff`, writes the GDS, both netlists, the LEF abstract, the mode constraints, Liberty and SPEF at three corners, timing reports and a manifest into build/handoff. The pin and pad order tables stand in doc/integration.rst, and the floorplan check compares them with the placed pads.
+- Hand-off: `make handoff`, called by `make signoff`, writes the GDS, both netlists, the LEF abstract, the mode constraints, Liberty and SPEF at three corners, timing reports and a manifest into build/handoff. Its Liberty models carry arcs for spi_io, flash_io and flash_cs_n, added from each corner's paths since OpenSTA's writer takes no inout port, and `make handoff` reads each model back and times the SPI pins in a board netlist (run handoff-39, on release 1.2's database). The pin and pad order tables stand in doc/integration.rst, and the floorplan check compares them with the placed pads.
 
 Open:
 - Setup: release 1.2 reads -0.126 ns over 2 endpoints (0.155 ns in all), the tile decoder's state into the line decoder's window, through weak stages on long nets that its slow rounds left (runs/eco-37.rst). eco-37, with main's buffering of such stages, passes setup at +0.075 ns. Release 1.1: -0.133 ns over 5; release 1.0: -3.543 ns over 477.
@@ -56,9 +57,9 @@ Open:
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d; `make top-layer` stands in).
 - Bench time: the runs have 2,996,312 clk_core cycles and took 37.8 s in all, three at a time under a load of 12 to 16, after the bench's held pixel clock stopped waking the simulator (40.5 s before, run bench-36). Sign-off's own note reads 41 to 48 s for that bench (43 s in release 1.2's sign-off, on the bench before the change), so the 40 s budget is not met with margin. The display run's wait for pixel clock loss (669,500 cycles, 22%) is fixed by the RTL, and the other long stretches are checks.
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
-- The Liberty models of `make handoff` have no arcs for spi_io, flash_io and flash_cs_n. The hand-off's timing reads the kit's Liberty files, which differ slightly from sign-off's.
+- The hand-off's Liberty models relate the flash ports' arcs to clk_core and have no arc from clk_core to flash_sck, and their output arcs carry late values only (the early ones are up to 3% lower). The hand-off's timing reads the kit's Liberty files, which differ slightly from sign-off's.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
-- Bond pads are not placed.
+- The bonding diagram against the QFN-56 package is not drawn. With the bond pads' fill keep-out, GatPoly density is 15.76% against 15% (run bondpad-39).
 
 ## Targets against results
 
