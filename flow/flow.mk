@@ -82,13 +82,16 @@ detail_route: $(DETAIL_FROM)
 	$(call stage,detail_route,$(FLOW_DIR)/detail_route.odb,flow/common.tcl flow/checks.tcl flow/detail_route.tcl $(FLOW_DIR)/$(DETAIL_FROM).odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY) from $(DETAIL_FROM))
 
-# The ECO's first two rounds repair setup and hold at the slow corner and its third hold at the
-# fast one, each in modes func and shift, each routed incrementally and extracted again. Each
-# round gives diodes to the nets over the antenna ratio. A slow round buffers far clock sinks,
-# weak drivers, loaded macro outputs and wide fanouts after its repair, so that the next slow
-# round repairs on their extracted wires. The last round is a fast one because the slow rounds'
-# sizing moves fast-corner hold: eco-28, whose only fast round came first, ended at -0.048 ns
-# of fast hold on two endpoints that it had passed.
+# The ECO repairs setup and hold at the slow corner in its first two rounds, hold at the fast
+# corner in the third, and then runs a slow and a fast round once more, each in modes func and
+# shift, each routed incrementally and extracted again. Each round gives diodes to the nets over
+# the antenna ratio. A slow round buffers far clock sinks, weak drivers, loaded macro outputs and
+# wide fanouts after its repair, so that the next slow round repairs on their extracted wires.
+# The last round is a fast one because the slow rounds' sizing moves fast-corner hold: eco-28,
+# whose only fast round came first, ended at -0.048 ns of fast hold on two endpoints that it had
+# passed. The second pair is there because the routes of the first left setup misses on a macro
+# read path and a slew miss behind the fast round's diodes (release 1.3), which the same pair
+# of rounds on release 1.3's database repaired (eco-39).
 eco: detail_route
 	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/detail_route.odb,\
 		EXTRACT_STAGE=detail_route $(OPENROAD) -log $(FLOW_DIR)/extract_detail_route.log flow/extract.tcl && \
@@ -96,7 +99,11 @@ eco: detail_route
 		EXTRACT_STAGE=eco_1 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_1.log flow/extract.tcl && \
 		ECO_CORNER=slow ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) -log $(FLOW_DIR)/eco_2.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco_2 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_2.log flow/extract.tcl && \
-		ECO_CORNER=fast ECO_FROM=eco_2 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
+		ECO_CORNER=fast ECO_FROM=eco_2 ECO_TO=eco_3 $(OPENROAD) -log $(FLOW_DIR)/eco_3.log flow/eco.tcl && \
+		EXTRACT_STAGE=eco_3 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_3.log flow/extract.tcl && \
+		ECO_CORNER=slow ECO_FROM=eco_3 ECO_TO=eco_4 $(OPENROAD) -log $(FLOW_DIR)/eco_4.log flow/eco.tcl && \
+		EXTRACT_STAGE=eco_4 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_4.log flow/extract.tcl && \
+		ECO_CORNER=fast ECO_FROM=eco_4 ECO_TO=eco $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco $(OPENROAD) -log $(FLOW_DIR)/extract_eco.log flow/extract.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 # The final views come from the ECO stage. On route-27's routed database (run eco-28) its first

@@ -381,6 +381,24 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - drc passes (0 markers); lvs 26 of 26
      - none
+   * - release-1.3
+     - release 1.3 from a clean checkout (80bca6a): ECO rounds slow, slow, fast; full sign-off
+       and own scripts
+     - -0.154 (sign-off; -0.235 in the flow after the ECO, -0.158 placed)
+     - -0.2 (sign-off)
+     - 0.021 (sign-off; every hold check passes)
+     - none
+     - 0 router violations, also after each ECO round; 0 antenna nets; drc and lvs pass
+     - 1,386,700
+   * - eco-39
+     - a slow and a fast round of 80bca6a on release 1.3's final database, to the final views
+       and a layout sign-off (eco-39s: the slow round alone)
+     - +0.082 (sign-off; -0.047 in the flow after the slow round's repair)
+     - 0.0 (sign-off)
+     - 0.037 (sign-off; eco-39s 0.021)
+     - none
+     - 0 router violations; 0 antenna nets; one register output at 331 fF
+     - 1,387,300
 
 floorplan-1
 -----------
@@ -482,3 +500,7 @@ Records
   that the pad rules need, and sign-off drc and lvs on release 1.2's DEF
 - handoff-39.rst: arcs of the bidirectional and flash ports in the hand-off's Liberty models,
   compared with each corner's paths and timed in a board netlist
+- release-1.3.rst: release 1.3 from a clean checkout, its stage times, ECO rounds, sign-off
+  with drc and lvs clean, and the own scripts
+- eco-39.rst: release 1.3's setup and slew misses traced to its last rounds' routes, and a
+  second slow and fast pair of rounds on its database that repairs them

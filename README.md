@@ -2,25 +2,25 @@
 
 GRANULITE-TCR is a display controller for a 240x240 RGB565 watch panel that keeps no framebuffer. The screen is held only as 225 compressed 16x16 tiles in a 64 KB tile store of eight 1024x64 SRAMs. A host draws through a quad-SPI target, sprites and fonts come from a quad-SPI flash, and a tile pipeline (decode, render, encode, commit) rebuilds each dirty tile while a scanout decoder streams the stored tiles to the panel. It is one flat chip, `granulite`, on IHP SG13G2 in a 56-pad QFN ring, with 12 SRAMs, memory BIST and scan, at a core clock of 103 MHz.
 
-<img src="runs/release-1.2.png" width="320" alt="routed chip of release 1.2">
+<img src="runs/release-1.3.png" width="320" alt="routed chip of release 1.3">
 
-The picture is release 1.2's routed chip (runs/release-1.2.png; release 1.1's, eco-28's and release 1.0's are beside it in runs/) on the 2,280 um core: the pad ring with its supply straps, the eight tile banks in two columns with the spine between them, the band of four smaller macros above them, and the northeast keep-out.
+The picture is release 1.3's routed chip (runs/release-1.3.png; release 1.2's, release 1.1's, eco-28's and release 1.0's are beside it in runs/) on the 2,280 um core: the pad ring with its supply straps, the eight tile banks in two columns with the spine between them, the band of four smaller macros above them, and the northeast keep-out.
 
 ## Status
 
-**Release 1.2 is commit a8e8b6c**, and it is **not signed off**. `make signoff` ran from a clean checkout with an empty build folder and an empty home (runs/release-1.2.rst). Sign-off ended `SIGNOFF FAIL` with 24 checks passed, drc and lvs among them. Open are slack (setup -0.126 ns over 2 endpoints, output hold -0.005 ns at two display ports; release 1.1: -0.133 ns and -0.011 ns), clock slew at one register pin (154.59 ps against 150), electrical (the bidirectional pads' 10.29 pF and two more pins), one antenna net and the top_layer 'tool:' row. The own scripts all pass on its netlist.
+**Release 1.3 is commit 80bca6a**, and it is **not signed off**. `make signoff` ran from a clean checkout with an empty build folder and an empty home (runs/release-1.3.rst). Sign-off ended `SIGNOFF FAIL` with 24 checks passed, drc and lvs among them. Every hold check, every clock check (clock slew included) and the antenna check pass; clocks and antenna failed only on their pending rows, now removed. Open are setup (-0.154 ns over 2 endpoints: bank 2's read data into a capture register, and the line decoder's window), slew at six pins of one net (2.516 ns against 2.507) behind the last round's diodes, the bidirectional pads' 10.29 pF, and the top_layer 'tool:' row. The own scripts all pass on its netlist, and the floorplan and chain check on its final database.
 
-**Main is ahead of the release** (commits 6ed5300 to 799f768). No `make signoff` has run through it yet. Its changes were tried on release 1.2's databases instead:
+**Main is ahead of the release** (from commit a550288 on). No `make signoff` has run through it yet:
 
-- The ECO rounds timed the pads with no board load, since `set_load` read into a named mode reaches no scene in OpenROAD 26Q2, and an output port that missed hold was skipped. Main applies each mode's loads in its own scene and delays such a port at its pad's input (6ed5300). Release 1.2's last round with that change (run eco-36f, runs/eco-36.rst) passes every hold check in its layout sign-off.
-- The slow rounds now buffer every weak stage over 0.45 ns of slew on paths within 0.1 ns of failing (3d765b8). One slow and one fast round of that on release 1.2's final database (run eco-37, runs/eco-37.rst) pass every setup and hold check in layout sign-off (setup +0.075 ns, hold +0.035 ns) with no antenna net. Left there are the pads' 10.29 pF, one buffer at 301.5 fF, one clock pin at 154.62 ps and the top_layer row. eco-37 is not a release, and drc, lvs and the own scripts were not run on it.
-- Clock pins over 0.17 ns at the slow corner now get a buffer (0.2 ns before), for the pin that release 1.2 and eco-37 left at 154.6 ps, and the fast round repeats its diode round up to three times (799f768). One slow and one fast round of that on eco-37's database (run eco-38, runs/eco-38.rst) pass every slack, clock and antenna check in layout sign-off (setup +0.075 ns, hold +0.035 ns, clock slew 118.18 ps). Only the pads' 10.29 pF and the top_layer row are left there. eco-38 is not a release either, and drc, lvs and the own scripts were not run on it.
-- `STDCELL_LIBERTY=platform` makes the flow read the standard-cell Liberty that sign-off reads. Through the ECO stage (eco-36p) and through the whole flow to global routing (route-36p, stopped by a global-route overflow in its repair) it did worse than the kit's, so the default stays kit.
-- Also on main: mutant 5 is proved equivalent and `make mutant-equiv` runs in CI (runs/equiv-36.rst), the bench runs 7% faster with every log unchanged (runs/bench-36.rst), `make scan-shift` holds spi_cs_n low as the shift constraints do, and the floorplan check follows hold delay cells on routed databases.
+- The ECO stage runs a second slow and fast pair of rounds after the first three (five rounds in all). The same two rounds on release 1.3's database (run eco-39, runs/eco-39.rst) pass every setup, hold, slew, clock and antenna check in layout sign-off (setup +0.082 ns, hold +0.037 ns), and leave the pads' 10.29 pF, one register output at 331 fF that the slow round's route made, and the top_layer row. eco-39 is not a release, and its GDS, drc, lvs and the own scripts were not run.
+- `make gds` puts the kit's 70 um bond pad beside each of the 56 pads and checks them. On release 1.2's DEF, sign-off drc and lvs pass with them (run bondpad-39).
+- The hand-off's Liberty models carry arcs for spi_io, flash_io and flash_cs_n, and `make handoff` reads each model back (run handoff-39).
+
+Release 1.2 (commit a8e8b6c, runs/release-1.2.rst) ended with 24 checks passed, setup -0.126 ns over 2 endpoints, output hold -0.005 ns at two display ports, one clock pin at 154.59 ps, two capacitance pins besides the pads, one antenna net and the top_layer row. Main's ECO changes between releases 1.2 and 1.3 (board loads under each scene, weak-stage and clock-pin buffers, repeated diode rounds) were tried on release 1.2's databases first (runs eco-36, eco-37, eco-38).
 
 The RTL is that of release 1.0. An RTL change for the setup miss at the line decoder's window, the tile decoder's registered bypass and a one-hot piece lane, was proved equal to the frozen modules and passed the bench, but placed 1 ns worse and overflowed global routing at the east bank mouths (run route-33); it was taken back (378e8de).
 
-The figures below come from release 1.2 (commit a8e8b6c) unless a column or line names another run: release 1.1 (5973921), eco-37 and eco-38 on release 1.2's database, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 8baf0dc in 2,449 s and on a45a3c8 in 1,696 s, with `make mutant-equiv`; the later commits change only the run records, the README and signoff/pending).
+The figures below come from release 1.3 (commit 80bca6a) unless a column or line names another run: release 1.2 (a8e8b6c), eco-39 on release 1.3's database, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 1b1887b in 1,735 s and on df4829b in 1,721 s, with `make mutant-equiv`).
 
 Release 1.1 (commit 5973921, runs/release-1.1.rst) ended `SIGNOFF FAIL` with 24 checks passed, setup at -0.133 ns over 5 endpoints and output hold at -0.011 ns. Release 1.0 (commit 9e317a4, runs/release-1.0.rst) ended with 22 checks passed and setup at -3.543 ns over 477 endpoints.
 
@@ -29,33 +29,30 @@ RTL freeze is declared at commit 9e59808 (specification, section RTL freeze). Tw
 Closed:
 - Every unit of the plan is written at full size, and `granulite_chip` holds all 56 pads and the twelve macros.
 - The outline: the core is 2,280 um and the die 3,060 um (9.36 mm2, within the 9.40 mm2 goal). The netlist's own cells fill 53.1% of the rows at global placement, which the CI floorplan check holds to 53% within two points. The bank channels are 112 and 164 um (runs route-23 and route-24, design review F1 to F7).
-- Placed slow WNS: -0.158 ns (TNS -0.6 ns) after the placement stage's repair in releases 1.1 and 1.2, whose flows up to detailed routing are the same (-0.248 ns in release 1.0), within the -0.49 ns of the trial-netlist criterion, with scan flops, clock gates, 5% derates and uncertainty in. Global routing has no overflow.
-- Detailed routing and each ECO round end with no router violation in release 1.2, and sign-off's routing check passes every item but top_layer. Antennas are repaired in the ECO rounds (release 1.2: 342 nets after detailed routing, 1 after the last round; eco-36f and eco-37: none).
-- DRC passes on release 1.2's GDS with seal ring, the kit's fill and the gap fill (the kit's extra rules are not run above 10,000 cells), and LVS passes 26 of 26 items, as on release 1.1's, release 1.0's and eco-32's.
+- Placed slow WNS: -0.158 ns (TNS -0.6 ns) after the placement stage's repair in releases 1.1, 1.2 and 1.3, whose flows up to detailed routing are the same (-0.248 ns in release 1.0), within the -0.49 ns of the trial-netlist criterion, with scan flops, clock gates, 5% derates and uncertainty in. Global routing has no overflow.
+- Detailed routing and each ECO round end with no router violation in release 1.3, and sign-off's routing check passes every item but top_layer. Antennas are repaired in the ECO rounds, and release 1.3 passes the antenna check (342 nets after detailed routing, none after the last round; release 1.2 left one).
+- DRC passes on release 1.3's GDS with seal ring, the kit's fill and the gap fill (the kit's extra rules are not run above 10,000 cells), and LVS passes 26 of 26 items, as on every earlier release's.
 - Bond pads: `make gds` puts the kit's 70 um bond pad 7 um off each of the 56 pads, joined to the pad's outer pin by TopMetal2, and checks every pad's bond pad on the sealed layout. With them, sign-off drc and lvs (26 of 26) pass on release 1.2's DEF (run bondpad-39).
-- Power grid, power and IR drop pass in release 1.2 (0.304% on VDD and 0.293% on VSS from feed points on the supply pads, 42.24 mW on the func workload), as in release 1.1 (0.305%, 0.293%, 42.22 mW).
-- The top-level testbench passes all 11 runs (16 checked items), including exact rebuild cycles (435) for two fixed tiles, POOL_STATUS during a March and the watchface at the panel's 100 ns pixel clock (runs/bench-23.rst), in release 1.2's sign-off too. Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches.
+- Power grid, power and IR drop pass in release 1.3 (0.308% on VDD and 0.293% on VSS from feed points on the supply pads, 42.28 mW on the func workload), as in release 1.2 (0.304%, 0.293%, 42.24 mW).
+- The top-level testbench passes all 11 runs (16 checked items), including exact rebuild cycles (435) for two fixed tiles, POOL_STATUS during a March and the watchface at the panel's 100 ns pixel clock (runs/bench-23.rst), in release 1.3's sign-off too. Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches.
 - Surviving mutants 5, 14 and 93 are proved equivalent from reset by `make mutant-equiv`, which passes its 12 checks in 481 to 513 s on one thread and runs in CI (runs/equiv-23.rst, runs/equiv-36.rst).
-- Eight scan chains from spi_io[0..3] and flash_io[0..3] to disp_rgb[0..7], 1,073 or 1,074 flops each; `make scan-shift` passes on release 1.2's netlist (0 mismatches), and on release 1.1's again with spi_cs_n held low as the shift constraints have the tester do (now the target's default). The floorplan check passes on release 1.1's final database too, since its traces now follow hold delay cells (eleven on a chain's tail, one at the scan_en pad).
-- Clock trees follow the specification's clock plan. Every clock check passes in release 1.1 (clock slew 124.69 ps at the typical corner against 150 ps; release 1.0: 382.49 ps), after the ECO's buffers beside register clock pins on the tree's upper branches, and in release 1.2 every one but the slew at one pin (see Open); clk_scan port skew passes. `make clock-report` gives insertion delay and skew per clock and mode over all sinks.
-- `make top-layer` finds no signal wire, via or port above Metal5 outside the pads' own pins on release 1.2; sign-off's 38 TopMetal2 pad nets are those ports.
+- Eight scan chains from spi_io[0..3] and flash_io[0..3] to disp_rgb[0..7], 1,073 or 1,074 flops each; `make scan-shift` passes on release 1.3's netlist (0 mismatches) with spi_cs_n held low, as the shift constraints have the tester do. The floorplan and chain check passes on release 1.3's final database, its traces following hold delay cells.
+- Clock trees follow the specification's clock plan. Every clock check passes in release 1.3, clock slew and clk_scan port skew included, after the ECO's buffers beside register clock pins over 0.17 ns (release 1.2 left one pin at 154.59 ps against 150; release 1.0: 382.49 ps). `make clock-report` gives insertion delay and skew per clock and mode over all sinks.
+- `make top-layer` finds no signal wire, via or port above Metal5 outside the pads' own pins on release 1.3; sign-off's 38 TopMetal2 pad nets are those ports.
 - Each timing exception's reach is counted per mode (`make exception-endpoints`, in CI) and given beside its reason in the specification, section Timing exceptions.
-- Gate-level exit simulations on release 1.2's netlist: scan shift through all eight chains, the four-state reset and March C- over the host SPI (12 of 12 macros in 10,281 cycles, and with a planted stuck bit render buffer 0 alone fails) all pass.
-- Grid current density (`make current-density`) passes on release 1.2: 965,010 supply segments and vias, worst 0.316 of the technology LEF's DC limit on VDD Metal4. The check reads the pads' own supply pins from the pad LEF (`--cell-lef`), with hand-written passing and failing cases in CI's `make current-density-selftest`.
+- Gate-level exit simulations on release 1.3's netlist: scan shift through all eight chains, the four-state reset and March C- over the host SPI (12 of 12 macros in 10,281 cycles, and with a planted stuck bit render buffer 0 alone fails) all pass.
+- Grid current density (`make current-density`) passes on release 1.3: 967,134 supply segments and vias, worst 0.332 of the technology LEF's DC limit on VDD Metal1. The check reads the pads' own supply pins from the pad LEF (`--cell-lef`), with hand-written passing and failing cases in CI's `make current-density-selftest`.
 - The ECO stage converges on route-27's routed database (eco-28): each round routed with no router violation, hold went from -0.462 ns (shift, slow) and -0.147 ns (func, fast) to passing in the flow's timer, and sign-off's parasitics check passes once nets that detailed routing left without wires are routed again (the stage now does so and stops if any is left). Each round loads one corner, with modes func and shift as two scenes of it, since two corners in one session mistime the divided and forwarded clocks (eco-28).
-- Hold passes in every mode at every corner in release 1.2 but at two output ports (see Open), and everywhere in eco-36f and eco-37, whose last round sees the pads' board load (release 1.0: -0.400 ns in shift at the slow corner).
+- Hold passes in every mode at every corner in release 1.3 (+0.021 ns), output ports included, since the ECO rounds now see the pads' board load (release 1.2: -0.005 ns at two output ports; release 1.0: -0.400 ns in shift at the slow corner).
 - Hand-off: `make handoff`, called by `make signoff`, writes the GDS, both netlists, the LEF abstract, the mode constraints, Liberty and SPEF at three corners, timing reports and a manifest into build/handoff. Its Liberty models carry arcs for spi_io, flash_io and flash_cs_n, added from each corner's paths since OpenSTA's writer takes no inout port, and `make handoff` reads each model back and times the SPI pins in a board netlist (run handoff-39, on release 1.2's database). The pin and pad order tables stand in doc/integration.rst, and the floorplan check compares them with the placed pads.
 
 Open:
-- Setup: release 1.2 reads -0.126 ns over 2 endpoints (0.155 ns in all), the tile decoder's state into the line decoder's window, through weak stages on long nets that its slow rounds left (runs/eco-37.rst). eco-37, with main's buffering of such stages, passes setup at +0.075 ns. Release 1.1: -0.133 ns over 5; release 1.0: -3.543 ns over 477.
-- Output hold: release 1.2 misses by 0.005 ns at disp_rgb[11] (and one more port) at the fast corner in func and mbist. The ECO rounds timed the pads with no load (runs/eco-36.rst); main fixes that, and eco-36f and eco-37 pass every hold check.
-- Clock slew: one tile-store capture register's clock pin reads 154.59 ps against 150 in release 1.2 (154.62 ps in eco-37), 0.192 ns at the slow corner where the slow rounds buffered pins over 0.2 ns. Main buffers pins over 0.17 ns, and eco-38 passes clock slew at 118.18 ps.
+- Setup: release 1.3 reads -0.154 ns over 2 endpoints (0.222 ns in all): bank 2's read data into the tile store's capture_data[171] through four wire buffers, one left at strength 2 that release 1.2's second round had sized up, and the tile decoder's state into the line decoder's window (-0.068 ns). The flow saw the first only after its last slow round's route (runs/eco-39.rst). eco-39, the second slow and fast pair that main now runs, passes setup at +0.082 ns. Release 1.2: -0.126 ns over 2; release 1.1: -0.133 ns over 5; release 1.0: -3.543 ns over 477.
 - The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow platform's (revision 0.1.3). On release 1.1's final database the kit's reads slow setup 0.24 ns worse (-0.37 ns against -0.13 ns) and fast output hold 0.013 ns worse. Timing the flow with the platform's did worse in eco-36p and route-36p, so the flow keeps the kit's file and the margin it gives.
-- Electrical: the eight bidirectional pads read 10.29 pF against 10 pF, the board's 10 pF plus the pad's own input capacitance, above the 10 pF that the kit's bidirectional pads are characterized to (at every drive strength). Release 1.2 also has a buffer at 330 fF against 300 and bank 1's A_DOUT[31] at 74.0 fF against 64, both made by the last rounds' routes, and eco-37 one buffer at 301.5 fF; eco-38 has none besides the pads. The fast round does not repair capacitance at the slow corner.
-- Antennas: one net in release 1.2 (ratio 560.20, a scan enable branch on Metal3), left by the fast round's single diode round after its route. eco-36f and eco-37 have none, and main repeats that round up to three times.
-- Main's ECO stage (commits 6ed5300 to 799f768) has not run through `make signoff` from a clean checkout. Its setup repair sizes only (`ECO_REPAIR=sizing`), and every resized cell's nets are routed again, which can detour: a sizing step tried in eco-32's second try took a net to 0.13 pF and slow WNS to -1.255 ns, and was dropped. Mode mbist is not a scene of the ECO rounds.
-- Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d; `make top-layer` stands in).
-- Bench time: the runs have 2,996,312 clk_core cycles and took 37.8 s in all, three at a time under a load of 12 to 16, after the bench's held pixel clock stopped waking the simulator (40.5 s before, run bench-36). Sign-off's own note reads 41 to 48 s for that bench (43 s in release 1.2's sign-off, on the bench before the change), so the 40 s budget is not met with margin. The display run's wait for pixel clock loss (669,500 cycles, 22%) is fixed by the RTL, and the other long stretches are checks.
+- Electrical: the eight bidirectional pads read 10.29 pF against 10 pF, the board's 10 pF plus the pad's own input capacitance, above the 10 pF that the kit's bidirectional pads are characterized to (at every drive strength). Release 1.3 also has slew at 2.516 ns against 2.507 at six pins of one net, whose diodes the fast round added after the last slow repair; eco-39 passes slew but leaves one register output at 331 fF against 300, made by its slow round's route. The fast rounds do not repair slew or capacitance at the slow corner, and no round repairs what its own route makes.
+- Main's ECO stage (five rounds) has not run through `make signoff` from a clean checkout. Its setup repair sizes only (`ECO_REPAIR=sizing`), and every resized cell's nets are routed again, which can detour: a sizing step tried in eco-32's second try took a net to 0.13 pF and slow WNS to -1.255 ns, and was dropped. Mode mbist is not a scene of the ECO rounds.
+- Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d on release 1.3; `make top-layer` stands in).
+- Bench time: the runs have 2,996,312 clk_core cycles and took 37.8 s in all, three at a time under a load of 12 to 16, after the bench's held pixel clock stopped waking the simulator (40.5 s before, run bench-36). Sign-off's own note reads 41 to 51 s for that bench (51 s in release 1.3's sign-off under the machine's full load, 43 s in release 1.2's), so the 40 s budget is not met with margin. The display run's wait for pixel clock loss (669,500 cycles, 22%) is fixed by the RTL, and the other long stretches are checks.
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
 - The hand-off's Liberty models relate the flash ports' arcs to clk_core and have no arc from clk_core to flash_sck, and their output arcs carry late values only (the early ones are up to 3% lower). The hand-off's timing reads the kit's Liberty files, which differ slightly from sign-off's.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
@@ -63,32 +60,33 @@ Open:
 
 ## Targets against results
 
-| target | specification | release 1.1 (5973921) | release 1.2 (a8e8b6c) | eco-37 (main's ECO rounds on release 1.2's database, layout sign-off; eco-38 in brackets) |
+| target | specification | release 1.2 (a8e8b6c) | release 1.3 (80bca6a) | eco-39 (main's second pair of ECO rounds on release 1.3's database, layout sign-off) |
 |---|---|---|---|---|
 | die area | at most 9,400,000 um2 | 9,363,600 um2 | 9,363,600 um2 | 9,363,600 um2 |
-| utilization of the rows, netlist's own cells at global placement | 53% within two points | 53.1% | 53.1% (same netlist and outline) | as release 1.2 |
-| core clock, slow corner, after placement | 9.71 ns, WNS no worse than -0.49 ns | WNS -0.158 ns, TNS -0.6 ns | the same (same flow to routing) | as release 1.2 |
-| global-route overflow | none | none | none | as release 1.2 |
-| setup after routing, slow corner | not negative | -0.133 ns, 5 endpoints | -0.126 ns, 2 endpoints | passes, +0.075 ns |
-| hold after routing, every mode and corner | not negative | -0.011 ns at one output port (fast) | -0.005 ns at two output ports (fast); every other check passes | passes, +0.035 ns |
+| utilization of the rows, netlist's own cells at global placement | 53% within two points | 53.1% | 53.1% (same netlist and outline) | as release 1.3 |
+| core clock, slow corner, after placement | 9.71 ns, WNS no worse than -0.49 ns | WNS -0.158 ns, TNS -0.6 ns | the same (same flow to routing) | as release 1.3 |
+| global-route overflow | none | none | none | as release 1.3 |
+| setup after routing, slow corner | not negative | -0.126 ns, 2 endpoints | -0.154 ns, 2 endpoints | passes, +0.082 ns |
+| hold after routing, every mode and corner | not negative | -0.005 ns at two output ports (fast) | passes, +0.021 ns | passes, +0.037 ns |
 | detailed routing | no violation | 0, also after each ECO round | 0, also after each ECO round | 0 after each round |
-| antenna nets | none | 1 (ratio 372.15) | 1 (ratio 560.20) | none |
+| antenna nets | none | 1 (ratio 560.20) | none | none |
 | clk_scan port skew | at most 1.2 ns | passes | passes | passes |
-| clock slew | at most 150 ps | 124.69 ps | 154.59 ps at one pin | 154.62 ps at the same pin (eco-38: 118.18 ps) |
-| capacitance besides the pads | Liberty limits | 3 cells at 302 to 303 fF | 330 fF and 74.0 fF (a macro output) | 301.5 fF (eco-38: none) |
+| clock slew | at most 150 ps | 154.59 ps at one pin | passes | passes |
+| slew besides the pads | Liberty limits | passes | 2.516 ns against 2.507 at six pins of one net | passes |
+| capacitance besides the pads | Liberty limits | 330 fF and 74.0 fF (a macro output) | passes | 331 fF at one register output |
 | DRC and LVS | pass | every rule and item pass | every rule and item pass | not run |
-| sign-off checks | all | 24 passed; slack, electrical, antenna, routing (top_layer) open; clocks fails only on its pending row | 24 passed; clocks failed; slack, electrical, antenna, routing (top_layer) open | layout checks only: slack and antenna fail only on their pending rows; clocks failed; electrical and routing (top_layer) open (eco-38: clocks passes; electrical holds only the pads) |
+| sign-off checks | all | 24 passed; clocks failed; slack, electrical, antenna, routing (top_layer) open | 24 passed; antenna and clocks fail only on their pending rows; slack, electrical, routing (top_layer) open | layout checks only: slack, clocks and antenna fail only on their pending rows; electrical and routing (top_layer) open |
 | power grid | fed from the supply pads | 11 of 11 items | 11 of 11 items | not run |
-| static IR drop | 3% per rail | 0.305% VDD, 0.293% VSS | 0.304% VDD, 0.293% VSS | not run |
-| power, func workload | reported | 42.22 mW | 42.24 mW | not run |
-| grid current density | technology LEF DC limits | 0.317 of the limit | 0.316 of the limit (on VDD Metal4) | not run |
+| static IR drop | 3% per rail | 0.304% VDD, 0.293% VSS | 0.308% VDD, 0.293% VSS | not run |
+| power, func workload | reported | 42.24 mW | 42.28 mW | not run |
+| grid current density | technology LEF DC limits | 0.316 of the limit (on VDD Metal4) | 0.332 of the limit (on VDD Metal1) | not run |
 | gate-level scan shift, reset and memory BIST | pass | all pass | all pass; BIST 12 of 12 in 10,281 cycles, planted macro alone fails | not run |
-| tile rebuild, full-tile fill | at most 450 cycles | 449 | 449 (sign-off's bench) | not run |
+| tile rebuild, full-tile fill | at most 450 cycles | 449 (sign-off's bench) | 449 (sign-off's bench) | not run |
 | March C- on 12 macros | at most 11,000 cycles | 10,281 (gate level) | 10,281 (gate level) | not run |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; survivors 5, 14 and 93 proved equivalent (main, CI) | not run |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; survivors 5, 14 and 93 proved equivalent (CI) | not run |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | sign-off's coverage check passes (99.03% and 97.14% in run bench-36) | not run |
-| bench run time | 40 s for all runs | 51 s (sign-off run) | 43 s (sign-off run); 37.8 s on main (bench-36) | not run |
-| cells | about 32,000 (estimate) | 69,271 synthesized, 83,375 placed | 69,271 synthesized, 1,385,342 um2 of cells (sign-off) | 1,387,245 um2 of cells |
+| bench run time | 40 s for all runs | 43 s (sign-off run) | 51 s (sign-off run, full machine load); 37.8 s in bench-36 | not run |
+| cells | about 32,000 (estimate) | 69,271 synthesized, 1,385,342 um2 of cells (sign-off) | 69,271 synthesized, 1,386,700 um2 of cells (sign-off) | 1,387,300 um2 of cells |
 
 ## Tools
 
@@ -109,7 +107,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make global_route  # global routing, then repair of slew, capacitance, setup and slow hold on its routes with an incremental route
     make route_repair  # a further repair with full routes (used by detailed routing only with DETAIL_FROM=route_repair)
     make detail_route  # fillers and detailed routing; antennas are left to the ECO stage
-    make eco           # three ECO rounds on extracted parasitics, each in modes func and shift at one corner and each with antenna diodes and an incremental route: two slow rounds (clock leaf drivers, slew, capacitance and fanout drivers, tie cells, setup sizing and hold, then buffers at far clock sinks, weak drivers and loaded macro outputs), then a fast round of hold delay cells
+    make eco           # five ECO rounds on extracted parasitics, each in modes func and shift at one corner and each with antenna diodes and an incremental route: two slow rounds (clock leaf drivers, slew, capacitance and fanout drivers, tie cells, setup sizing and hold, then buffers at far clock sinks, weak drivers and loaded macro outputs), a fast round of hold delay cells, then one slow and one fast round more
     make gds           # final views from the ECO stage (FINAL_FROM=detail_route takes detailed routing's), GDS with seal ring, metal and gap fill
     make signoff       # rebuild to GDS, full sign-off with --record, then the own scripts and make handoff
     make scan-shift    # gate-level shift through every chain on build/flow/final.v, spi_cs_n held low
