@@ -108,7 +108,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make route_repair  # a further repair with full routes (used by detailed routing only with DETAIL_FROM=route_repair)
     make detail_route  # fillers and detailed routing; antennas are left to the ECO stage
     make eco           # five ECO rounds on extracted parasitics, each in modes func and shift at one corner and each with antenna diodes and an incremental route: two slow rounds (clock leaf drivers, slew, capacitance and fanout drivers, tie cells, setup sizing and hold, then buffers at far clock sinks, weak drivers and loaded macro outputs), a fast round of hold delay cells, then one slow and one fast round more
-    make gds           # final views from the ECO stage (FINAL_FROM=detail_route takes detailed routing's), GDS with seal ring, metal and gap fill
+    make gds           # final views from the ECO stage (FINAL_FROM=detail_route takes detailed routing's), GDS with bond pads, seal ring, metal and gap fill
     make signoff       # rebuild to GDS, full sign-off with --record, then the own scripts and make handoff
     make scan-shift    # gate-level shift through every chain on build/flow/final.v, spi_cs_n held low
     make reset-x       # four-state simulation of the reset on build/flow/final.v
@@ -117,7 +117,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make top-layer     # no signal wire, via or port above Metal5 in build/flow/final.odb, the pads' pins excepted
     make current-density           # supply current density from the ir check's tables and build/flow/final.def
     make current-density-selftest  # CI: the same check on hand-written tables, two good cases and three bad
-    make handoff       # views for chip integration into build/handoff, with a manifest
+    make handoff       # views for chip integration into build/handoff, with the ports' Liberty arcs checked and a manifest
 
 Every stage saves its database in `FLOW_DIR` (default build/flow) and runs again only when the content of its inputs changes. `NUM_THREADS` (default 4) sets OpenROAD's threads. `STDCELL_LIBERTY=platform` makes synthesis and every timing step read the flow platform's standard-cell Liberty, the revision that sign-off reads, in place of the kit's (the default; see Open). `build/` is kept out of the repository; make it a link to a cache folder if you like.
 
