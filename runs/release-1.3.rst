@@ -112,9 +112,10 @@ the final database afterwards, passes: 56 pads against the pad table, eight chai
 exits with an error, since sign-off fails. The whole run took 4 h 46 min, from 20:32 to 01:18
 on eight threads.
 
-Sign-off's antenna check does not see nets whose driver only a higher metal joins. After the
-release, the kit's antenna deck was run on the release's GDS with diodes left out of the
-ratio and no driver counted, as sign-off's notes on IHP give it (46 min, one thread). It
+The kit's antenna deck counts a driver even where only a higher metal joins it, so it can pass
+a net that breaks the ratio while it is made. After the release, a stricter copy of that deck,
+with no such credit, as sign-off's notes on IHP give it, was run on the release's GDS (46 min,
+one thread). It
 flagged 14 gates at four places, with ratios of 115 to 205 on Metal3 and 145 to 150 on Metal4.
 The highest, 204.9 on Metal3 at two gates near (1,593, 2,570) um, lies within the 220 that
 those notes let stand against the limit of 200. The places were not traced to their nets.
