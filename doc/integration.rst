@@ -115,9 +115,13 @@ Clocks
 clk_core, spi_sck and pclk_in are asynchronous to each other, and every signal
 between their domains passes a synchronizer or is held until a synchronized
 toggle shows it. spi_sck runs only during a transfer. clk_core must run
-whenever rst_n is released and while the host talks to the chip. If pclk_in
-stops for one frame time, the chip disables the display and sets the
-pixel-clock-lost status (STATUS bit 4, IRQ_STATUS bit 3).
+whenever rst_n is released and while the host talks to the chip. It runs at
+103 MHz, and the host timing of *GRANULITE-TCR interface* (section Host SPI
+protocol) holds only at that frequency. With a slower clk_core, a transfer that
+follows a SOFT_RESET write at the least gap can land before the reset and then
+be cleared without an error. If pclk_in stops for one frame time, the chip
+disables the display and sets the pixel-clock-lost status (STATUS bit 4,
+IRQ_STATUS bit 3).
 
 Resets
 ======
@@ -384,12 +388,13 @@ render buffers 0 and 1, and 11 is the line buffer. To run the test:
 1. Wait until STATUS engine_idle is set. A start while the engine is busy is
    refused and sets BIST_STATUS refused.
 2. Set CONTROL irq_bist_enable if you want irq at the end.
-3. Write 1 to BIST_CONTROL. The display is disabled and the March starts once
-   the scanout has finished its reads.
+3. Write 1 to BIST_CONTROL. The display stops and the March starts once the
+   scanout has finished its reads.
 4. Wait for BIST_STATUS done or IRQ_STATUS bist_done, then read the fail
    flags and, for each failing macro, its BIST_FAIL_ADDRESS.
-5. Set CONTROL display_enable again. The run ends with the same tile store
-   initialization as a reset, so the screen must be drawn again.
+5. Leave CONTROL display_enable as it is. It is kept through the run, and
+   scanning resumes at the next frame after the run. The run ends with the same
+   tile store initialization as a reset, so the screen must be drawn again.
 
 A kick written while the test runs is ignored.
 

@@ -88,13 +88,18 @@ the next rising edge. spi_io is driven by the target only in its data phase.
      - READ_STATUS
      - 2 dummy, status byte (2) from the target
 
+Other opcodes are ignored. The target does not drive spi_io for them and sets
+no error. A transfer cut short by spi_cs_n writes only the list words completed
+before the cut, and it sets no error.
+
 The status byte holds: bit 0 half 0 busy, bit 1 half 1 busy, bit 2 engine idle,
-bit 3 error (sticky, cleared by READ_STATUS), bit 4 core domain in reset, bit 5
-display active. spi_cs_n must stay high for at least 4 spi_sck periods (80 ns)
-between transfers and 100 ns after rst_n rises. It may change only while spi_sck
-is low, and it must fall at least 10 ns before the first rising edge of spi_sck
-in a transfer and at least 20 ns after the last rising edge of the transfer
-before.
+bit 3 error (a dropped transfer), bit 4 core domain in reset, bit 5 display
+active. An error is reported by exactly one READ_STATUS, the first that starts
+after the transfer that caused it. spi_cs_n must stay high for at least 4
+spi_sck periods (80 ns) between transfers and 100 ns after rst_n rises. It may
+change only while spi_sck is low, and it must fall at least 10 ns before the
+first rising edge of spi_sck in a transfer and at least 20 ns after the last
+rising edge of the transfer before.
 
 Register map
 ============
@@ -121,7 +126,9 @@ Register map
      - RO
      - [0] half0_busy, [1] half1_busy, [2] engine_idle, [3] display_active,
        [4] pclk_lost (held until display_enable is written 1), [5] bist_busy,
-       [6] error
+       [6] error (set when a chunk is taken from an empty pool or a freed chunk
+       is lost, held until a reset). A dropped host transfer is shown only in
+       the status byte
    * - 0x03
      - IRQ_STATUS
      - W1C
@@ -138,12 +145,12 @@ Register map
      - H_TIMING
      - RW
      - [7:0] front porch, [15:8] sync width, [23:16] back porch in pixels
-       (reset 8, 4, 8)
+       (reset 8, 4, 8). A sync width of 0 gives no sync pulse
    * - 0x07
      - V_TIMING
      - RW
      - [7:0] front porch, [15:8] sync width, [23:16] back porch in lines
-       (reset 4, 2, 4)
+       (reset 4, 2, 4). A sync width of 0 gives no sync pulse
    * - 0x08
      - BIST_CONTROL
      - WO
@@ -151,8 +158,8 @@ Register map
    * - 0x09
      - BIST_STATUS
      - RO
-     - [0] busy, [1] done, [2] refused (sticky), [15:4] fail flag of macro m
-       at bit 4+m
+     - [0] busy, [1] done, [2] refused (held until the next accepted
+       start), [15:4] fail flag of macro m at bit 4+m
    * - 0x0A
      - POOL_STATUS
      - RO
@@ -165,14 +172,15 @@ Register map
    * - 0x0C
      - BIST_CYCLES
      - RO
-     - [15:0] core cycles of the last MBIST run, from start to done
+     - [15:0] core cycles of the last MBIST run, from start to done (reset 0)
    * - 0x10+m
      - BIST_FAIL_ADDRESS
      - RO
-     - [9:0] first failing address of macro m (0 to 11)
+     - [9:0] first failing address of macro m, for m from 0 to 11 (reset 0)
 
-Macros are numbered 0 to 7 for tile banks 0 to 7, 8 for the display list, 9
-and 10 for render buffers 0 and 1, and 11 for the line buffer.
+Bits and addresses that the map does not list read 0, and writes to them are
+ignored. Macros are numbered 0 to 7 for tile banks 0 to 7, 8 for the display
+list, 9 and 10 for render buffers 0 and 1, and 11 for the line buffer.
 
 Draw commands
 =============
@@ -220,15 +228,25 @@ Flash protocol
 Flash reads use opcode 0xEB in SPI mode 0: 8 command bits on flash_io[0], 24
 address bits quad (6 clocks), mode byte 0x00 quad (2 clocks), 4 dummy clocks,
 then data quad with the most significant nibble first. flash_sck is clk_core/4.
-The chip drives only flash_io[0] during the command and releases all four lines
-from the first dummy clock until the end of the read.
+During the command the chip drives flash_io[0] with the command bits and holds
+flash_io[2] and flash_io[3] high, so that WP# and HOLD# stay inactive. It does
+not drive flash_io[1] then, and it releases all four lines from the first dummy
+clock until the end of the read.
+
+flash_sck also runs for half a cycle before flash_cs_n falls and for one cycle
+after it rises. flash_cs_n changes only on a falling edge of flash_sck.
 
 Display timing
 ==============
 
 The active region is 240x240. Each line is sync, back porch, 240 active pixels
 and front porch, and each frame is built the same way from lines. disp_hsync and
-disp_vsync are active low and disp_de is active high.
+disp_vsync are active low and disp_de is active high. disp_vsync changes at the
+start of a line, together with disp_hsync.
+
+While display_enable is 0 the display domain is held in reset as in a display
+soft reset (disp_pclk low, disp_hsync and disp_vsync high, disp_de low and
+disp_rgb 0).
 
 Tile store format
 =================
@@ -238,7 +256,8 @@ of bank b. Bits [9:0] hold the next chunk (0 ends the chain) and the payload is
 chunk bits [511:10]. The directory is chunks 0 to 7. Tile t = row*15 + column
 has its entry in chunk t/32 at bits [16*(t%32)+15 : 16*(t%32)]: [9:0] head
 chunk, [13:10] chunk count, [15:14] mode (0 blank, 1 lossless, 2 truncated). A
-blank tile has every pixel 0x0000 and no chunks.
+blank tile has every pixel 0x0000 and no chunks, and every tile whose pixels
+are all 0x0000 is stored blank.
 
 Line codec
 ==========
@@ -306,16 +325,19 @@ Requests that meet
    * - MBIST start while the engine is busy
      - Refused, BIST_STATUS refused set
    * - MBIST start while the display scans
-     - The display is disabled, and the March starts once the scanout has
+     - The display stops, and the March starts once the scanout has
        finished its reads and dropped its row lock
    * - Kick while MBIST runs
      - Ignored, the half stays free
+   * - Host list write while MBIST runs
+     - Dropped, error not set. The display list holds no defined words after a
+       run
    * - MBIST start while the old chain of the last commit is still freed
      - The walk of the old chain stops when MBIST takes the macros, three cycles
        after the start. Until the end of the run POOL_STATUS holds F and D as they
        were then, so F leaves out the chunks not yet freed. The initialization at
        the end of the run sets F to 1,016 and D to 900
    * - Host transfer into a domain in reset
-     - Data dropped, error set
+     - Data dropped (a register read returns 0), error set
    * - Reads of status and registers during any of the above
      - Order is free

@@ -455,7 +455,7 @@ render-pipeline Murphi models (``make model``) check them.
   lock and stops, and commits ignore the lock.
 * The renderer compares every read address with every write still in flight and
   takes the youngest match.
-* MBIST starts only while the engine is idle. It disables the display, waits
+* MBIST starts only while the engine is idle. It stops the display, waits
   until the scanout has finished its reads and dropped its row lock, and only
   then takes the macros. It ends with the same tile store initialization as a
   reset. A kick written while MBIST runs is ignored.
@@ -636,12 +636,12 @@ reset.
        released while spi_cs_n is high without a synchronizer.
    * - Core soft reset (SOFT_RESET bit 0)
      - Core and display
-     - The core domain is held in reset for 4 cycles. The engine, pool and
-       scheduler are cleared and the tile store is initialized. Display enable
-       is cleared and the display domain is held in reset with the scanout
-       reset, so the display never scans chains that the initialization
-       freed. Scanning restarts at a new frame after you enable the display
-       again.
+     - The core domain is held in reset for 4 cycles. Every register of the
+       core domain returns to its reset value (display_enable 0), an MBIST run
+       stops and the tile store is initialized. The display domain is held in
+       reset with the scanout reset, so the display never scans chains that
+       the initialization freed. Scanning restarts at a new frame after you
+       enable the display again.
    * - Display soft reset (SOFT_RESET bit 1)
      - Display
      - The display domain is held in reset with disp_pclk low and the syncs
@@ -649,7 +649,9 @@ reset.
        frame. The engine keeps running and commits ignore the lock.
    * - MBIST start
      - Display
-     - The display is disabled for the run, as for a display soft reset.
+     - The display domain is held in reset for the run, as for a display soft
+       reset. display_enable is kept, and scanning resumes at the next frame
+       after the run.
    * - Pixel clock loss
      - Display
      - No line-buffer read for one frame time disables the display and sets
