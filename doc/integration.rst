@@ -119,9 +119,12 @@ whenever rst_n is released and while the host talks to the chip. It runs at
 103 MHz, and the host timing of *GRANULITE-TCR interface* (section Host SPI
 protocol) holds only at that frequency. With a slower clk_core, a transfer that
 follows a SOFT_RESET write at the least gap can land before the reset and then
-be cleared without an error. If pclk_in stops for one frame time, the chip
+be cleared without an error. If no line of the display ends for 669,500
+clk_core cycles (6.50 ms at 103 MHz), the chip takes pclk_in as stopped,
 disables the display and sets the pixel-clock-lost status (STATUS bit 4,
-IRQ_STATUS bit 3).
+IRQ_STATUS bit 3). A line lasts at most 1,005 pixel clocks, blanking lines
+included, so pclk_in at 155 kHz or more is never taken as lost, whatever
+H_TIMING and V_TIMING hold.
 
 Resets
 ======

@@ -158,8 +158,9 @@ Register map
    * - 0x09
      - BIST_STATUS
      - RO
-     - [0] busy, [1] done, [2] refused (held until the next accepted
-       start), [15:4] fail flag of macro m at bit 4+m
+     - [0] busy, [1] done (set when a run ends, cleared when the next run
+       starts), [2] refused (held until the next accepted start), [15:4] fail
+       flag of macro m at bit 4+m
    * - 0x0A
      - POOL_STATUS
      - RO
@@ -168,7 +169,8 @@ Register map
      - TILE_CYCLES
      - RO
      - [15:0] longest issue-to-commit time of any tile since reset, in core
-       cycles. A write of any value clears it
+       cycles, held at 0xFFFF when the time does not fit. A write of any value
+       clears it
    * - 0x0C
      - BIST_CYCLES
      - RO
@@ -320,6 +322,8 @@ Requests that meet
        the lock
    * - Kick while the previous batch renders
      - Its marks join once every tile of the previous batch is issued
+   * - Kick of a half in use
+     - Ignored, no error set. No batch is added, replaced or lost
    * - Host write into a display-list half in use
      - Words dropped, error set
    * - MBIST start while the engine is busy

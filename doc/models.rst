@@ -349,12 +349,14 @@ the commit free the chain that the scanout is still reading.
 Display soft reset
 ------------------
 
-This was found by reading the RTL and is not part of the model. The display
-soft reset holds only the display domain in reset. The scanout decoder still
-sees display_enable high, so it does not drain. It keeps its lock until the
-display domain starts a new frame, and commits in that row wait until then.
-This is safe but differs from the specification, which says that the scanout
-drains and drops its lock.
+The display soft reset holds the display domain in reset and takes the
+scanout decoder's enable low for one cycle. The scanout drains, drops its lock
+and waits for the next frame start, and until then it locks and announces no
+row. This is the model's stopped scanout with display_enable set, which the
+rule "frame start" leaves at any time. The reset also clears the display
+domain's frame start, line done and line end toggles, so the scanout decoder
+ignores its synchronized toggles for four cycles after its enable was low, and
+such a change is not taken as an event.
 
 Counterexamples and the testbench
 =================================

@@ -453,6 +453,10 @@ render-pipeline Murphi models (``make model``) check them.
   normal operation.
 * With the display disabled the scanout decoder finishes its reads, drops the
   lock and stops, and commits ignore the lock.
+* While the display is enabled but has not started a frame (with no pixel
+  clock, for example), the scanout decoder locks and announces no row, so
+  tiles of every row, row 0 included, are issued and committed. Row 0 is
+  announced from the frame start on.
 * The renderer compares every read address with every write still in flight and
   takes the youngest match.
 * MBIST starts only while the engine is idle. It stops the display, waits
@@ -646,7 +650,8 @@ reset.
      - Display
      - The display domain is held in reset with disp_pclk low and the syncs
        inactive. The scanout drains, drops its lock and restarts at the next
-       frame. The engine keeps running and commits ignore the lock.
+       frame. The engine keeps running and commits ignore the lock. Until
+       that frame starts, no row is locked or announced.
    * - MBIST start
      - Display
      - The display domain is held in reset for the run, as for a display soft
@@ -654,8 +659,11 @@ reset.
        after the run.
    * - Pixel clock loss
      - Display
-     - No line-buffer read for one frame time disables the display and sets
-       the pixel-clock-lost status.
+     - No line end of the display timing for 669,500 clk_core cycles (6.50 ms,
+       one frame at the reset timing and 10 MHz) disables the display and
+       sets the pixel-clock-lost status. Every line ends within 1,005 pixel
+       clocks, blanking lines included, so a pixel clock of 155 kHz or more is
+       never taken as lost, at any porch and sync width.
 
 Note that the SPI domain is reset only by the pad. With test_mode high every
 domain reset comes straight from rst_n and the soft resets are masked. The
@@ -697,7 +705,7 @@ that it is ready.
      - Core to SPI
      - Synchronizer, engine idle and display active registered in clk_core
        first
-   * - Frame start and line done toggles
+   * - Frame start, line done and line end toggles
      - Display to core
      - Synchronizer
    * - Timing request and acknowledge

@@ -66,6 +66,7 @@ module control_regs
   logic [15:0] tile_cycles_max;
   logic [15:0] bist_cycles;
   logic bist_busy_seen;
+  logic bist_done_status;
 
   assign pclk_lost_rise = pclk_lost && !pclk_lost_seen;
   assign fail_index = reg_address[3:0];
@@ -223,17 +224,22 @@ module control_regs
     end
   end
 
-  // Count the cycles of the last MBIST run
+  // Count the cycles of the last MBIST run, and hold its end until the next run starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_cycles <= 16'd0;
       bist_busy_seen <= 1'b0;
+      bist_done_status <= 1'b0;
     end else begin
       bist_busy_seen <= bist_busy;
       if (bist_busy && !bist_busy_seen) begin
         bist_cycles <= 16'd1;
+        bist_done_status <= 1'b0;
       end else if (bist_busy) begin
         bist_cycles <= bist_cycles + 16'd1;
+      end
+      if (bist_done) begin
+        bist_done_status <= 1'b1;
       end
     end
   end
@@ -248,7 +254,7 @@ module control_regs
       REG_IRQ_STATUS: read_value = {28'd0, irq_status};
       REG_H_TIMING: read_value = {8'd0, h_back, h_sync, h_front};
       REG_V_TIMING: read_value = {8'd0, v_back, v_sync, v_front};
-      REG_BIST_STATUS: read_value = {16'd0, bist_fail, 1'b0, bist_refused, irq_status[2], bist_busy};
+      REG_BIST_STATUS: read_value = {16'd0, bist_fail, 1'b0, bist_refused, bist_done_status, bist_busy};
       REG_POOL_STATUS: read_value = {5'd0, pool_deficit, 5'd0, pool_free_count};
       REG_TILE_CYCLES: read_value = {16'd0, tile_cycles_max};
       REG_BIST_CYCLES: read_value = {16'd0, bist_cycles};

@@ -15,6 +15,7 @@ module display_timing (
   input  logic [31:0] linebuf_read_data,
   output logic pix_frame_start_toggle,
   output logic pix_line_done_toggle,
+  output logic pix_line_end_toggle,
   output logic [15:0] disp_rgb,
   output logic disp_hsync,
   output logic disp_vsync,
@@ -120,6 +121,7 @@ module display_timing (
       frame_v_back <= 8'd4;
       pix_frame_start_toggle <= 1'b0;
       pix_line_done_toggle <= 1'b0;
+      pix_line_end_toggle <= 1'b0;
       started <= 1'b0;
     end else begin
       started <= timing_loaded;
@@ -142,6 +144,9 @@ module display_timing (
       end
       if (line_end && v_active) begin
         pix_line_done_toggle <= !pix_line_done_toggle;
+      end
+      if (line_end) begin
+        pix_line_end_toggle <= !pix_line_end_toggle;
       end
     end
   end

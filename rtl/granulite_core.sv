@@ -146,6 +146,7 @@ module granulite_core (
   logic pclk_lost;
   logic pix_frame_start_toggle;
   logic pix_line_done_toggle;
+  logic pix_line_end_toggle;
   logic pix_rst_n;
   logic [10:0] pool_deficit;
   logic pool_error;
@@ -647,6 +648,7 @@ module granulite_core (
     .linebuf_read_data(linebuf_read_data),
     .pix_frame_start_toggle(pix_frame_start_toggle),
     .pix_line_done_toggle(pix_line_done_toggle),
+    .pix_line_end_toggle(pix_line_end_toggle),
     .bist_active(bist_active),
     .bist_address(bist_address),
     .bist_write(bist_write),
@@ -673,6 +675,7 @@ module granulite_core (
     .linebuf_read_data(linebuf_read_data),
     .pix_frame_start_toggle(pix_frame_start_toggle),
     .pix_line_done_toggle(pix_line_done_toggle),
+    .pix_line_end_toggle(pix_line_end_toggle),
     .disp_rgb(disp_rgb),
     .disp_hsync(disp_hsync),
     .disp_vsync(disp_vsync),

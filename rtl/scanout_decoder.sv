@@ -26,6 +26,7 @@ module scanout_decoder
   output logic [31:0]  linebuf_read_data,
   input  logic         pix_frame_start_toggle,
   input  logic         pix_line_done_toggle,
+  input  logic         pix_line_end_toggle,
 
   input  logic         bist_active,
   input  logic [9:0]   bist_address,
@@ -56,30 +57,43 @@ module scanout_decoder
   } state_t;
 
   // Synchronise the pixel-side toggles
-  logic [1:0] toggles_synced;
-  logic [1:0] toggles_previous_q;
+  logic [2:0] toggles_synced;
+  logic [2:0] toggles_previous_q;
+  logic [2:0] toggles_settle_q;
+  logic       toggles_settled;
   logic       frame_start;
   logic       line_done_pix;
+  logic       line_end_pix;
 
   sync_2ff #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_toggle_sync (
     .clk   (clk_core),
     .rst_n (rst_n),
-    .d     ({pix_line_done_toggle, pix_frame_start_toggle}),
+    .d     ({pix_line_end_toggle, pix_line_done_toggle, pix_frame_start_toggle}),
     .q     (toggles_synced)
   );
 
+  // Ignore the toggles for a few cycles after the display domain was held in reset. Its reset
+  // clears them, and a change that this makes is no event.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      toggles_previous_q <= 2'd0;
+      toggles_previous_q <= 3'd0;
+      toggles_settle_q <= 3'd0;
     end else begin
       toggles_previous_q <= toggles_synced;
+      if (!display_enable) begin
+        toggles_settle_q <= 3'd4;
+      end else if (toggles_settle_q != 3'd0) begin
+        toggles_settle_q <= toggles_settle_q - 3'd1;
+      end
     end
   end
 
-  assign frame_start = toggles_synced[0] != toggles_previous_q[0];
-  assign line_done_pix = toggles_synced[1] != toggles_previous_q[1];
+  assign toggles_settled = toggles_settle_q == 3'd0;
+  assign frame_start = toggles_settled && toggles_synced[0] != toggles_previous_q[0];
+  assign line_done_pix = toggles_settled && toggles_synced[1] != toggles_previous_q[1];
+  assign line_end_pix = toggles_settled && toggles_synced[2] != toggles_previous_q[2];
 
   // Row state of the locked row, rotated one place after every tile so that the current tile is at the head.
   // A blank tile is kept as chunk 0. A chain position reaches chunk 0 only after the tile's last line.
@@ -759,19 +773,20 @@ module scanout_decoder
   // Rows announced to the scheduler
   // The locked row is always the row of the current line, which moves on only as the lock drops
   assign scan_locked_row = row;
-  // Announce the next row from two lines before its lock, and row 0 through the blanking
-  assign scan_next_row = (state_q == IDLE || line_q >= 8'd238) ? 4'd0 : (line_q[3:0] >= 4'd14 ? 4'(row + 4'd1) : row);
-  assign scan_next_row_pending = enabled_q && (state_q == IDLE || line_q >= 8'd238 || line_q[3:0] >= 4'd14 || (state_q == WAIT_LINE && line_q[3:0] == 4'd0));
+  // Announce the next row from two lines before its lock, and row 0 through the blanking.
+  // Announce nothing before the first frame start, which needs a running pixel clock.
+  assign scan_next_row = line_q >= 8'd238 ? 4'd0 : (line_q[3:0] >= 4'd14 ? 4'(row + 4'd1) : row);
+  assign scan_next_row_pending = enabled_q && state_q != IDLE && (line_q >= 8'd238 || line_q[3:0] >= 4'd14 || (state_q == WAIT_LINE && line_q[3:0] == 4'd0));
   assign display_active = state_q != IDLE;
 
-  // Detect a stopped pixel clock
+  // Detect a stopped pixel clock from the end of every line, blanking lines included
   logic [19:0] silence_q;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       silence_q <= 20'd0;
       pclk_lost <= 1'b0;
-    end else if (!enabled_q || line_done_pix || frame_start) begin
+    end else if (!enabled_q || line_end_pix) begin
       silence_q <= 20'd0;
       pclk_lost <= 1'b0;
     end else if (silence_q == 20'(PCLK_LOSS_CYCLES)) begin

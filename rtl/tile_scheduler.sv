@@ -62,7 +62,13 @@ module tile_scheduler (
   localparam int ROWS = 15;
   localparam int COLUMNS = 15;
 
+  // Count a tile's age, held at the top of its range
+  function automatic logic [15:0] age_step(input logic [15:0] age);
+    return (age == 16'hFFFF) ? age : age + 16'd1;
+  endfunction
+
   // Kick queue
+  logic       kick_accept;
   logic       queued_valid;
   logic       queued_half;
   logic [8:0] queued_count;
@@ -288,6 +294,7 @@ module tile_scheduler (
   logic encode_go;
 
   assign dirty_any = |dirty_map;
+  assign kick_accept = kick_valid && !half_busy[kick_half];
   assign render_go = decode_valid && decode_finished && !render_valid && !(encode_busy && (encode_buffer == decode_buffer));
   assign encode_go = render_valid && render_finished && !encode_valid && !encode_busy;
 
@@ -411,12 +418,12 @@ module tile_scheduler (
       render_start <= 1'b0;
       encode_start <= 1'b0;
       batch_done <= 2'b00;
-      decode_age <= decode_age + 16'd1;
-      render_age <= render_age + 16'd1;
-      encode_age <= encode_age + 16'd1;
+      decode_age <= age_step(decode_age);
+      render_age <= age_step(render_age);
+      encode_age <= age_step(encode_age);
 
-      // Accept a kick into the queue
-      if (kick_valid) begin
+      // Queue a kick of a free half, and leave a half in use as it is
+      if (kick_accept) begin
         queued_valid <= 1'b1;
         queued_half <= kick_half;
         queued_count <= kick_count;
@@ -424,7 +431,7 @@ module tile_scheduler (
       end
 
       // Start marking once every tile of the previous batch is issued
-      if (!mark_active && queued_valid && !kick_valid && !dirty_any && !remark_any) begin
+      if (!mark_active && queued_valid && !kick_accept && !dirty_any && !remark_any) begin
         queued_valid <= 1'b0;
         mark_active <= 1'b1;
         mark_half <= queued_half;
@@ -469,7 +476,7 @@ module tile_scheduler (
 
       // Return a finished half
       for (int half = 0; half < 2; half++) begin
-        if (half_return[half] && !(kick_valid && (kick_half == 1'(half)))) begin
+        if (half_return[half]) begin
           half_busy[half] <= 1'b0;
           batch_done[half] <= 1'b1;
         end
@@ -515,7 +522,7 @@ module tile_scheduler (
         render_start <= 1'b1;
         render_remark <= decode_remark || stage_covered[0];
         render_old_entry <= decode_old_entry;
-        render_age <= decode_age + 16'd1;
+        render_age <= age_step(decode_age);
       end
 
       if (render_done) begin
@@ -534,7 +541,7 @@ module tile_scheduler (
         encode_buffer <= render_job_buffer;
         encode_slot <= render_job_slot;
         encode_old_entry <= render_old_entry;
-        encode_age <= render_age + 16'd1;
+        encode_age <= age_step(render_age);
       end
 
       if (encode_done) begin

@@ -118,8 +118,8 @@ reason = "Status levels for the host's status byte, each taken on its own. Engin
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.pix_frame_start_toggle_reg", "u_core.pix_line_done_toggle_reg"]
-reason = "Frame start and line done events of the display timing, sent as toggles to the scanout decoder"
+from = ["u_core.pix_frame_start_toggle_reg", "u_core.pix_line_done_toggle_reg", "u_core.pix_line_end_toggle_reg"]
+reason = "Frame start, line done and line end events of the display timing, sent as toggles to the scanout decoder"
 
 [[crossing]]
 scheme = "synchroniser"
