@@ -202,7 +202,7 @@ TOP_LAYER_DB ?= $(FLOW_DIR)/final.odb
 top-layer:
 	CHECK_DB=$(TOP_LAYER_DB) openroad -python -exit -no_init -threads 1 scripts/check_top_layer.py
 
-# formal equivalence of the surviving mutants 5, 14 and 93 with their context proofs; the
+# formal equivalence of the surviving mutants 5, 14 and 92 with their context proofs; the
 # killed mutants in tests/cases/mutants must give counterexamples on the same miters
 MUTANT_BUILD ?= build/mutant_equiv
 

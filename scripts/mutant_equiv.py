@@ -111,7 +111,7 @@ CHECKS = {
         "drive": [RESET_DRIVER],
         "context": [RESET.replace("reset_hold core_reset", "reset_hold #(.ASSUME(1'b0)) core_reset")],
     },
-    "93": {
+    "92": {
         "kind": "miter",
         "top": "tile_decoder",
         "drive": [
@@ -130,7 +130,7 @@ CHECKS = {
 }
 
 # Killed mutants on the same harnesses, which must give a counterexample
-SELF_TESTS = {"5-killed": "5", "5-unloaded": "5", "14-killed": "14", "93-killed": "93"}
+SELF_TESTS = {"5-killed": "5", "5-unloaded": "5", "14-killed": "14", "92-killed": "92"}
 
 
 def log(message):
