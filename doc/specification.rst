@@ -1122,3 +1122,14 @@ Changes after the freeze are listed below.
        into piece_data from 9.30 to 7.94 ns, for 4.8% more line encoder area.
        ``make line-encoder-equiv`` proves the module equivalent to the frozen one at its
        ports, cycle for cycle from reset, with the registers unchanged.
+   * - e91111f
+     - scanout_decoder, display_timing, tile_scheduler, control_regs
+     - Tests at the chip's ports fail: a running pixel clock is taken as lost in a vertical
+       blanking over 6.5 ms, a kick of a half in use is taken as a new batch, tiles of row 0
+       wait for the loss count after a display soft reset with pclk_in stopped, BIST_STATUS
+       done of the last run stays set in the next, and TILE_CYCLES wraps at 16 bits.
+     - The loss count restarts at the end of every line, a kick is queued only for a free
+       half, the scanout ignores its toggles for four cycles after a display reset and
+       announces no row before a frame starts, BIST_STATUS done is its own bit, and the tile
+       ages hold at 0xFFFF. The bench's runs display, batches, resets and mbist test each
+       fault, and all four fail on the RTL before this commit.

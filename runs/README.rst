@@ -504,3 +504,5 @@ Records
   with drc and lvs clean, and the own scripts
 - eco-39.rst: release 1.3's setup and slew misses traced to its last rounds' routes, and a
   second slow and fast pair of rounds on its database that repairs them
+- bench-40.rst: a bench test for each of five RTL faults seen at the chip's ports, failing on
+  the RTL before the repair and passing on it, and the bench time it adds

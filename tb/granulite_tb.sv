@@ -409,6 +409,12 @@ module granulite_tb;
     list_count++;
   endfunction
 
+  function automatic void add_copy(int x0, int y0, int x1, int y1, int address);
+    list_words[list_count] = box_word(4'h3, x0, y0, x1, y1, 28'h0);
+    list_words[list_count + 1] = {40'h0, 24'(address)};
+    list_count += 2;
+  endfunction
+
   // Paint the FILL and BLEND words of list_words into the expected image
   function automatic void paint_list();
     logic [63:0] word;
@@ -1074,11 +1080,58 @@ module granulite_tb;
     kick(1, count);
     kick(0, list_count);
     wait_idle(20000.0, "back-to-back batches");
+    test_busy_kicks();
 
     mark = panel.frame_number;
     start_display("batches");
-    check_lines(mark, 0, 63, 0, "batches");
+    check_lines(mark, 0, 95, 0, "batches");
     expect_clean("batches");
+  endtask
+
+  // A kick of a half in use is ignored. It adds, replaces and loses no batch, and sets no
+  // error. The boxes lie in tile rows 4 and 5, below the rows of the case.
+  task automatic test_busy_kicks();
+    logic [7:0] status;
+    int         count;
+    $display("batches: the half of a blend kicked again while it renders");
+    list_count = 0;
+    add_fill(0, 64, 63, 79, 16'h001F);
+    paint_list();
+    send_batch(0, list_count);
+    wait_idle(200.0, "fill under the blend");
+    list_count = 0;
+    add_blend(0, 64, 63, 79, 16'hF800, 8);
+    paint_list();
+    send_batch(1, list_count);
+    repeat (300) @(posedge clk_core);
+    kick(1, list_count);
+    expect_error(1'b0, "a kick of the busy half 1");
+    wait_idle(200.0, "blend");
+
+    $display("batches: the rendering half kicked again while the other half waits behind it");
+    write_register(REG_IRQ_STATUS, 32'hF);
+    list_count = 0;
+    add_fill(0, 80, 239, 95, 16'h7BEF);
+    paint_list();
+    send_batch(0, list_count);
+    count = list_count;
+    repeat (300) @(posedge clk_core);
+    list_count = 0;
+    add_fill(128, 64, 239, 79, 16'h07E0);
+    paint_list();
+    write_list(256, list_count);
+    kick(1, list_count);
+    repeat (200) @(posedge clk_core);
+    kick(0, count);
+    read_status(status);
+    $display("batches: status byte %02h right after the second kick of half 0", status);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("batches: status byte %02h right after a kick of the busy half 0, expected both halves busy", status));
+    expect_register(REG_IRQ_STATUS, 32'h3, 32'h0, "batches: IRQ_STATUS while both batches are drawn");
+    expect_error(1'b0, "a kick of the busy half 0");
+    wait_idle(500.0, "both halves");
+    expect_register(REG_IRQ_STATUS, 32'h3, 32'h3, "batches: IRQ_STATUS after both batches");
+    write_register(REG_IRQ_STATUS, 32'hF);
   endtask
 
   // watchface: a 90-word watch face and its rebuild time
@@ -1162,6 +1215,8 @@ module granulite_tb;
     stop_display();
     test_rebuild_times();
     test_mbist_walk();
+    test_bist_done();
+    test_tile_cycles_limit();
     expect_clean("mbist");
   endtask
 
@@ -1248,6 +1303,79 @@ module granulite_tb;
     expect_register(REG_POOL_STATUS, 32'h07FF_07FF, POOL_RESET, "mbist: POOL_STATUS after the run during the walk");
     write_register(REG_IRQ_STATUS, 32'hF);
     write_control(32'h0);
+  endtask
+
+  // Poll BIST_STATUS until the run in progress ends
+  task automatic wait_bist_end(string what, output logic [31:0] data);
+    realtime limit;
+    limit = $realtime + 400000.0;
+    do begin
+      #2000;
+      read_register(REG_BIST_STATUS, data);
+    end while (data[0] !== 1'b0 && $realtime < limit);
+    if (data[0] !== 1'b0)
+      stop_bench($sformatf("mbist: %s still busy after 400 us", what));
+  endtask
+
+  // BIST_STATUS done is held from the end of a run until the next run starts, whatever the
+  // host does with IRQ_STATUS bist_done
+  task automatic test_bist_done();
+    logic [31:0] data;
+    $display("mbist: BIST_STATUS done after IRQ_STATUS bist_done is cleared");
+    expect_register(REG_BIST_STATUS, 32'hFFF7, 32'h2, "mbist: BIST_STATUS once bist_done of the last run is cleared");
+
+    $display("mbist: a run started while bist_done of the run before is still set");
+    write_register(REG_BIST_CONTROL, 32'h1);
+    wait_bist_end("the first of two runs", data);
+    if (data[2:0] !== 3'b010)
+      fail($sformatf("mbist: BIST_STATUS %08h after the first of two runs, expected done only", data));
+    expect_register(REG_IRQ_STATUS, 32'h4, 32'h4, "mbist: IRQ_STATUS bist_done after the first of two runs");
+    write_register(REG_BIST_CONTROL, 32'h1);
+    repeat (200) @(posedge clk_core);
+    read_register(REG_BIST_STATUS, data);
+    $display("mbist: BIST_STATUS %08h 200 cycles into the second run", data);
+    if (data[2:0] !== 3'b001)
+      fail($sformatf("mbist: BIST_STATUS %08h 200 cycles into the second run, expected busy only", data));
+    expect_register(REG_IRQ_STATUS, 32'h4, 32'h4, "mbist: IRQ_STATUS bist_done of the first run during the second");
+    wait_bist_end("the second of two runs", data);
+    if (data[2:0] !== 3'b010)
+      fail($sformatf("mbist: BIST_STATUS %08h after the second of two runs, expected done only", data));
+    write_register(REG_IRQ_STATUS, 32'h4);
+    expect_register(REG_BIST_STATUS, 32'h7, 32'h2, "mbist: BIST_STATUS once bist_done of the second run is cleared");
+
+    $display("mbist: a refused start leaves done set");
+    list_count = 0;
+    add_tile(40, 16'h3A5C);
+    add_tile(41, 16'hC5A3);
+    send_batch(0, list_count);
+    write_register(REG_BIST_CONTROL, 32'h1);
+    expect_register(REG_BIST_STATUS, 32'h7, 32'h6, "mbist: BIST_STATUS after a refused start");
+    wait_idle(200.0, "tiles behind the refused start");
+    write_register(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  // One tile under twelve copies, each row of which waits for its own flash read, takes
+  // longer than TILE_CYCLES can count
+  localparam int LONG_TILE_COPIES = 12;
+
+  task automatic test_tile_cycles_limit();
+    int     cycles;
+    longint start;
+    $display("mbist: TILE_CYCLES of a tile under %0d copies", LONG_TILE_COPIES);
+    write_register(REG_TILE_CYCLES, 32'h0);
+    list_count = 0;
+    for (int n = 0; n < LONG_TILE_COPIES; n++)
+      add_copy(112, 112, 127, 127, 'h1000 + 'h200 * n);
+    write_list(0, list_count);
+    kick(0, list_count);
+    start = last_edge_cycle;
+    wait_idle(2000.0, "tile under copies");
+    read_tile_cycles(cycles);
+    $display("mbist: the tile took %0d core cycles from kick to idle, TILE_CYCLES reads %0d", core_cycles - start, cycles);
+    if (core_cycles - start <= 65535 + 1000)
+      fail($sformatf("mbist: the tile under copies took only %0d core cycles, too few to reach the limit", core_cycles - start));
+    if (cycles != 65535)
+      fail($sformatf("mbist: TILE_CYCLES reads %0d after a tile of over 65,535 cycles, expected 65535", cycles));
   endtask
 
   // mbist_stuck: one stuck bit in every macro of one parity, then of the other, so that each
@@ -1651,6 +1779,96 @@ module granulite_tb;
     check_lines(mark, 0, 31, 0, "resets after the display soft reset");
     expect_clean("resets");
     check_test_mode();
+    test_row_zero_stopped();
+  endtask
+
+  // Kick list_words, poll the status byte until both halves are free and the engine is idle,
+  // and return the core cycles from the kick. A batch still busy after limit cycles fails, and
+  // is then waited for, so that the next step starts idle.
+  task automatic time_batch(int half, longint limit, string label, output longint cycles);
+    logic [7:0] status;
+    longint     start;
+    bit         seen_busy;
+    write_list(256 * half, list_count);
+    kick(half, list_count);
+    start = last_edge_cycle;
+    seen_busy = 1'b0;
+    do begin
+      read_status(status);
+      if (status[2:0] != 3'b100)
+        seen_busy = 1'b1;
+    end while (status[2:0] != 3'b100 && core_cycles - start < limit);
+    cycles = core_cycles - start;
+    if (status[2:0] != 3'b100) begin
+      fail($sformatf("resets: %s: batch still busy %0d core cycles after its kick", label, cycles));
+      wait_idle(8000.0, label);
+      $display("resets: %s: batch done after %0d core cycles", label, core_cycles - start);
+    end else begin
+      $display("resets: %s: batch done after %0d core cycles", label, cycles);
+    end
+    if (!seen_busy)
+      fail($sformatf("resets: %s: status byte never showed the batch busy", label));
+  endtask
+
+  // Tiles of row 0 with the display enabled and pclk_in stopped. A scanout that has not seen a
+  // frame start holds no row, so these tiles must be drawn about as fast as with the display
+  // disabled. The two cases after a display soft reset leave the frame start toggle at either level.
+  task automatic test_row_zero_stopped();
+    longint reference;
+    longint cycles;
+    longint limit;
+    real    frame_ns;
+    int     mark;
+    deadline = $realtime + 30.0e6;
+    panel.strict = 1'b0;
+
+    $display("resets: rows 0 and 1 drawn with the display disabled");
+    pixel_run = 1'b0;
+    pad_reset(200.0);
+    panel.abandon();
+    list_count = 0;
+    add_fill(0, 0, 239, 31, 16'h4208);
+    time_batch(0, 100000, "display disabled", reference);
+    limit = reference + reference / 4;
+
+    $display("resets: rows 0 and 1 drawn with the display enabled and pclk_in stopped since the reset pad");
+    write_control(32'h1);
+    list_count = 0;
+    add_fill(0, 0, 239, 31, 16'h8410);
+    time_batch(1, limit, "pclk_in stopped since the reset pad", cycles);
+    display_off();
+
+    pixel_ns = fast_pixel_ns;
+    set_timing(1, 1, 1, 1, 1, 1);
+    frame_ns = 243.0 * 243.0 * pixel_ns;
+    for (int frames = 0; frames < 2; frames++) begin
+      $display("resets: display soft reset with pclk_in stopped %0.1f frames after the display starts", frames + 0.3);
+      mark = panel.frame_number;
+      pixel_run = 1'b1;
+      write_control(32'h1);
+      while (panel.frame_number <= mark + frames && $realtime < deadline)
+        #500;
+      #(0.3 * frame_ns);
+      pixel_run = 1'b0;
+      #2000;
+      write_register(REG_SOFT_RESET, 32'h2);
+      repeat (100) @(posedge clk_core);
+      list_count = 0;
+      add_fill(0, 0, 239, 31, 16'(16'h2945 + 16'h4208 * frames));
+      time_batch(frames % 2, limit, $sformatf("display soft reset in frame %0d", frames + 1), cycles);
+      display_off();
+      panel.abandon();
+    end
+
+    $display("resets: rows 0 and 1 after the display soft resets");
+    fast_display();
+    panel.clear_expected(16'h0000);
+    paint_list();
+    mark = panel.frame_number;
+    start_display("resets");
+    check_lines(mark, 0, 31, 0, "resets rows 0 and 1 after the display soft resets");
+    stop_display();
+    expect_clean("resets rows 0 and 1");
   endtask
 
   // Test mode
@@ -1969,6 +2187,59 @@ module granulite_tb;
     start_display("display");
     check_lines(mark, 0, 31, 0, "display after MBIST with pclk_in stopped");
     expect_clean("display");
+    test_long_blanking();
+  endtask
+
+  // The loss count runs for one frame time at the stated timing. Lines of 243 pixels at 100 ns
+  // with 255 sync and 13 back porch lines put the end of the first active line 269 lines
+  // (6.54 ms) after the frame start, just past that count.
+  localparam int LOSS_CYCLES = 669500;
+  localparam int LONG_SYNC   = 255;
+  localparam int LONG_BACK   = 13;
+
+  // A running pixel clock is never lost, however long the vertical blanking
+  task automatic test_long_blanking();
+    logic [31:0] data;
+    real         blanking_ns;
+    real         loss_ns;
+    int          mark;
+    deadline = $realtime + 8.0e6;
+    stop_display();
+    pixel_ns = 100.0;
+    set_timing(1, 1, 1, 1, LONG_SYNC, LONG_BACK);
+    blanking_ns = (LONG_SYNC + LONG_BACK + 1) * 243.0 * pixel_ns;
+    loss_ns = LOSS_CYCLES * period_ns;
+    $display("display: %0.0f us from the frame start to the end of the first active line, loss count %0.0f us",
+             blanking_ns / 1000.0, loss_ns / 1000.0);
+    if (blanking_ns < loss_ns + 10000.0)
+      stop_bench("display: the long blanking does not outlast the loss count");
+    write_register(REG_IRQ_STATUS, 32'hF);
+    write_control(32'h8);
+    mark = panel.frame_number;
+    display_on();
+    while (panel.frame_number == mark && $realtime < deadline)
+      #500;
+    panel.strict = 1'b1;
+
+    // read the status just after the loss count would end
+    #(panel.frame_time + loss_ns + 3000.0 - $realtime);
+    read_register(REG_STATUS, data);
+    $display("display: STATUS %08h %0.0f us after the frame start", data, ($realtime - panel.frame_time) / 1000.0);
+    if ((data & (PCLK_LOST | DISPLAY_ACTIVE)) !== DISPLAY_ACTIVE)
+      fail($sformatf("display: STATUS %08h in a long blanking with pclk_in running, expected display_active without pclk_lost",
+                     data));
+    expect_register(REG_CONTROL, 32'h1, 32'h1, "display: display_enable in a long blanking");
+    expect_register(REG_IRQ_STATUS, 32'h8, 32'h0, "display: IRQ_STATUS pclk_lost in a long blanking");
+    if (irq !== 1'b0)
+      fail("display: irq raised in a long blanking");
+
+    // check the first lines of the frame at the fast clock
+    pixel_ns = fast_pixel_ns;
+    check_lines(mark, 0, 31, 0, "display after a long blanking");
+    expect_register(REG_STATUS, PCLK_LOST | DISPLAY_ACTIVE, DISPLAY_ACTIVE, "display: STATUS after a long blanking");
+    stop_display();
+    write_control(32'h0);
+    expect_clean("display after a long blanking");
   endtask
 
   // Start every run from the reset pad

@@ -34,6 +34,7 @@ module panel_monitor (
   bit strict         = 1'b0;
   int pixel_clocks   = 0;
   int line_count     = 0;
+  realtime frame_time = 0.0;
 
   // Sample on the falling edge, because data launched on one rising edge is taken by the panel at the next
   logic        sample_hsync_n = 1'b1;
@@ -113,6 +114,7 @@ module panel_monitor (
       if (previous_vsync_n && !sample_vsync_n) begin
         close_frame();
         frame_number++;
+        frame_time = $realtime;
         in_frame = 1'b1;
         frame_good = 1'b1;
         line_index = 0;
