@@ -18,7 +18,7 @@ The picture is release 1.3's routed chip (runs/release-1.3.png; release 1.2's, r
 
 Release 1.2 (commit a8e8b6c, runs/release-1.2.rst) ended with 24 checks passed, setup -0.126 ns over 2 endpoints, output hold -0.005 ns at two display ports, one clock pin at 154.59 ps, two capacitance pins besides the pads, one antenna net and the top_layer row. Main's ECO changes between releases 1.2 and 1.3 (board loads under each scene, weak-stage and clock-pin buffers, repeated diode rounds) were tried on release 1.2's databases first (runs eco-36, eco-37, eco-38).
 
-The RTL is that of release 1.0. An RTL change for the setup miss at the line decoder's window, the tile decoder's registered bypass and a one-hot piece lane, was proved equal to the frozen modules and passed the bench, but placed 1 ns worse and overflowed global routing at the east bank mouths (run route-33); it was taken back (378e8de).
+The RTL is that of release 1.0 with one repair, commit e91111f, of five faults that tests at the chip's ports showed (run bench-40): a running pixel clock taken as lost in a vertical blanking over 6.5 ms, a kick of a half in use taken as a new batch, tiles of row 0 held after a display soft reset with pclk_in stopped, BIST_STATUS done left over from the last run, and TILE_CYCLES wrapping at 16 bits. The bench has a test for each, which fails on the RTL before the repair. An RTL change for the setup miss at the line decoder's window, the tile decoder's registered bypass and a one-hot piece lane, was proved equal to the frozen modules and passed the bench, but placed 1 ns worse and overflowed global routing at the east bank mouths (run route-33); it was taken back (378e8de).
 
 The figures below come from release 1.3 (commit 80bca6a) unless a column or line names another run: release 1.2 (a8e8b6c), eco-39 on release 1.3's database, and CI for the bench, coverage, mutants and equivalence checks (CI passed on 1b1887b in 1,735 s and on df4829b in 1,721 s, with `make mutant-equiv`).
 
@@ -34,8 +34,8 @@ Closed:
 - DRC passes on release 1.3's GDS with seal ring, the kit's fill and the gap fill (the kit's extra rules are not run above 10,000 cells), and LVS passes 26 of 26 items, as on every earlier release's.
 - Bond pads: `make gds` puts the kit's 70 um bond pad 7 um off each of the 56 pads, joined to the pad's outer pin by TopMetal2, and checks every pad's bond pad on the sealed layout. With them, sign-off drc and lvs (26 of 26) pass on release 1.2's DEF (run bondpad-39).
 - Power grid, power and IR drop pass in release 1.3 (0.308% on VDD and 0.293% on VSS from feed points on the supply pads, 42.28 mW on the func workload), as in release 1.2 (0.304%, 0.293%, 42.24 mW).
-- The top-level testbench passes all 11 runs (16 checked items), including exact rebuild cycles (435) for two fixed tiles, POOL_STATUS during a March and the watchface at the panel's 100 ns pixel clock (runs/bench-23.rst), in release 1.3's sign-off too. Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches.
-- Surviving mutants 5, 14 and 93 are proved equivalent from reset by `make mutant-equiv`, which passes its 12 checks in 481 to 513 s on one thread and runs in CI (runs/equiv-23.rst, runs/equiv-36.rst).
+- The top-level testbench passes all 11 runs (16 checked items), including exact rebuild cycles (435) for two fixed tiles, POOL_STATUS during a March and the watchface at the panel's 100 ns pixel clock (runs/bench-23.rst), and a test for each of the five faults that e91111f repairs: a 6.54 ms vertical blanking with pclk_in running, kicks of a half in use, row 0 after display soft resets with pclk_in stopped, BIST_STATUS done across two runs, and TILE_CYCLES after a tile of over 65,535 cycles (runs/bench-40.rst). Mutants: 28 of 30 over all modules and 19 of 20 in control logic; coverage 99.0% of lines and 97.2% of branches (`make test` on b5db5f2).
+- Surviving mutants 5, 14 and 92 are proved equivalent from reset by `make mutant-equiv`, which passes its 12 checks in 481 to 569 s on one thread and runs in CI (runs/equiv-23.rst, runs/equiv-36.rst). The draw of the repaired RTL numbers the tile decoder's survivor 92; earlier draws and run records call the same mutant 93.
 - Eight scan chains from spi_io[0..3] and flash_io[0..3] to disp_rgb[0..7], 1,073 or 1,074 flops each; `make scan-shift` passes on release 1.3's netlist (0 mismatches) with spi_cs_n held low, as the shift constraints have the tester do. The floorplan and chain check passes on release 1.3's final database, its traces following hold delay cells.
 - Clock trees follow the specification's clock plan. Every clock check passes in release 1.3, clock slew and clk_scan port skew included, after the ECO's buffers beside register clock pins over 0.17 ns (release 1.2 left one pin at 154.59 ps against 150; release 1.0: 382.49 ps). `make clock-report` gives insertion delay and skew per clock and mode over all sinks.
 - `make top-layer` finds no signal wire, via or port above Metal5 outside the pads' own pins on release 1.3; sign-off's 38 TopMetal2 pad nets are those ports.
@@ -52,7 +52,7 @@ Open:
 - Electrical: the eight bidirectional pads read 10.29 pF against 10 pF, the board's 10 pF plus the pad's own input capacitance, above the 10 pF that the kit's bidirectional pads are characterized to (at every drive strength). Release 1.3 also has slew at 2.516 ns against 2.507 at six pins of one net, whose diodes the fast round added after the last slow repair; eco-39 passes slew but leaves one register output at 331 fF against 300, made by its slow round's route. The fast rounds do not repair slew or capacitance at the slow corner, and no round repairs what its own route makes.
 - Main's ECO stage (five rounds) has not run through `make signoff` from a clean checkout. Its setup repair sizes only (`ECO_REPAIR=sizing`), and every resized cell's nets are routed again, which can detour: a sizing step tried in eco-32's second try took a net to 0.13 pF and slow WNS to -1.255 ns, and was dropped. Mode mbist is not a scene of the ECO rounds.
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d on release 1.3; `make top-layer` stands in).
-- Bench time: the runs have 2,996,312 clk_core cycles and took 37.8 s in all, three at a time under a load of 12 to 16, after the bench's held pixel clock stopped waking the simulator (40.5 s before, run bench-36). Sign-off's own note reads 41 to 51 s for that bench (51 s in release 1.3's sign-off under the machine's full load, 43 s in release 1.2's), so the 40 s budget is not met with margin. The display run's wait for pixel clock loss (669,500 cycles, 22%) is fixed by the RTL, and the other long stretches are checks.
+- Bench time: the 40 s budget is not met. With the tests of the five repaired faults the runs took 55 s in all (run bench-40, under a load of about 8) and 51 s in `make test` on b5db5f2, against 41 to 44 s before them. The display run holds two stretches of the 669,500-cycle loss count, one with pclk_in stopped and one in a 6.54 ms blanking with it running, and neither can be shorter while the tests must see the count end. Before these tests the runs had 2,996,312 clk_core cycles and took 37.8 s three at a time (run bench-36).
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
 - The hand-off's Liberty models relate the flash ports' arcs to clk_core and have no arc from clk_core to flash_sck, and their output arcs carry late values only (the early ones are up to 3% lower). The hand-off's timing reads the kit's Liberty files, which differ slightly from sign-off's.
 - The tile rebuild of 449 cycles meets the 450-cycle budget by one cycle. A deeply truncated tile encodes in up to 715 cycles (design review A5).
@@ -83,7 +83,7 @@ Open:
 | gate-level scan shift, reset and memory BIST | pass | all pass | all pass; BIST 12 of 12 in 10,281 cycles, planted macro alone fails | not run |
 | tile rebuild, full-tile fill | at most 450 cycles | 449 (sign-off's bench) | 449 (sign-off's bench) | not run |
 | March C- on 12 macros | at most 11,000 cycles | 10,281 (gate level) | 10,281 (gate level) | not run |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; survivors 5, 14 and 93 proved equivalent (CI) | not run |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; survivors 5, 14 and 93 (92 in the repaired RTL's draw) proved equivalent (CI) | not run |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | sign-off's coverage check passes (99.03% and 97.14% in run bench-36) | not run |
 | bench run time | 40 s for all runs | 43 s (sign-off run) | 51 s (sign-off run, full machine load); 37.8 s in bench-36 | not run |
 | cells | about 32,000 (estimate) | 69,271 synthesized, 1,385,342 um2 of cells (sign-off) | 69,271 synthesized, 1,386,700 um2 of cells (sign-off) | 1,387,300 um2 of cells |
@@ -99,7 +99,7 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make line-decoder-equiv        # CI: the line decoder proved equal to the frozen one (eqy)
     make line-encoder-equiv        # CI: the line encoder proved equal to the frozen one (eqy)
     make exception-endpoints       # CI: endpoints each timing exception reaches, per mode
-    make mutant-equiv  # CI: formal checks of surviving mutants 5, 14 and 93 (about 8 to 9 minutes, one thread)
+    make mutant-equiv  # CI: formal checks of surviving mutants 5, 14 and 92 (about 8 to 10 minutes, one thread)
     make cases         # regenerate tests/cases from the reference model
     make model         # protocol models (outside CI)
     make place         # synthesis, floorplan, power grid with pad straps, global placement, scan chains, placement
