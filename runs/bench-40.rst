@@ -69,6 +69,10 @@ with the new tests, once with the RTL before e91111f and once with it.
 On the old RTL the batches run also shows the blend applied twice (tiles 60 to 63 read
 0x7011) and half 1's fill missing in row 4.
 
+Not tested: a long front porch (V_TIMING 0x0402FF, 255 lines of 260 pixels at 100 ns) gives
+the old count's miss in the same way, and a run of it would add about 7.5 ms more. Whole-screen
+boxes were not used for the kick tests, since boxes in tile row 4 show both faults.
+
 Bench time
 ----------
 
