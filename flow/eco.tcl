@@ -30,6 +30,17 @@ if {$eco_corner ni {slow fast}} {
     fail eco "ECO_CORNER is $eco_corner, not slow or fast"
 }
 set capacitance_scale [dict get {slow 1.12 fast 0.88} $eco_corner]
+# ECO_MODES names the modes timed as scenes of the round, func and shift unless set.
+# Release 1.4's sign-off failed hold only in mode mbist, from the line buffer's BIST address
+# registers into its port B (-0.332 ns slow, -0.188 ns fast), which no round had timed. A fast
+# round with all three modes (eco-40) took that hold to +0.004 ns before its diode route stopped
+# on congested guides (DRT-0352), so the stage does not set ECO_MODES yet.
+set eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : "func shift"}]
+foreach mode $eco_modes {
+    if {$mode ni {func shift mbist}} {
+        fail eco "ECO_MODES names $mode, not func, shift or mbist"
+    }
+}
 read_db $flow_dir/$eco_from.odb
 foreach lib [corner_libs $eco_corner] {
     read_liberty $lib
@@ -67,7 +78,7 @@ read_spef -name $eco_corner $spef_file
 # right after its constraints are read, since set_propagated_clock acts on the mode in force
 set scenes {}
 set scales {}
-foreach mode {func shift} {
+foreach mode $eco_modes {
     set sdc_file constraints/$mode.sdc
     set unmatched [read_checked_sdc $sdc_file $mode]
     if {$unmatched > 0} {
@@ -76,7 +87,7 @@ foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
-foreach mode {func shift} {
+foreach mode $eco_modes {
     define_scene ${mode}_$eco_corner -mode $mode -liberty [corner_libs $eco_corner] -spef $eco_corner
     lappend scenes ${mode}_$eco_corner
     lappend scales ${mode}_$eco_corner $capacitance_scale
@@ -87,7 +98,7 @@ set_parasitics $scales
 # reaches no scene (OpenROAD 26Q2): on release 1.1's second-round database the display pads
 # drove no board load here, and output hold at disp_rgb[15] read 0.181 ns at the fast corner
 # where a session of mode func alone reads -0.017 ns.
-foreach mode {func shift} {
+foreach mode $eco_modes {
     set scene ${mode}_$eco_corner
     set channel [open constraints/$mode.sdc]
     set lines [split [read $channel] "\n"]

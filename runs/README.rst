@@ -506,3 +506,5 @@ Records
   second slow and fast pair of rounds on its database that repairs them
 - bench-40.rst: a bench test for each of five RTL faults seen at the chip's ports, failing on
   the RTL before the repair and passing on it, and the bench time it adds
+- eco-40.rst: a fast ECO round with mode mbist as a scene on release 1.4's database, which
+  repaired mbist hold before placement and stopped in its diode route on congested guides
