@@ -399,6 +399,24 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
      - 0 router violations; 0 antenna nets; one register output at 331 fF
      - 1,387,300
+   * - release-1.4
+     - release 1.4 from a clean checkout (38007cc), the repaired RTL: five ECO rounds, bond pads,
+       full sign-off and own scripts
+     - +0.138 (sign-off; -0.014 in the flow after the ECO, -0.209 placed)
+     - 0.0 (sign-off)
+     - -0.332 (sign-off, mode mbist only; func and shift +0.049)
+     - 3 (global routing, two gcells)
+     - 2 spacing violations after detailed routing, 0 after each ECO round; 0 antenna nets;
+       drc and lvs pass
+     - 1,388,952
+   * - eco-40
+     - a fast round with mode mbist as a third scene on release 1.4's ECO database
+     - stopped in the round's diode route (DRT-0352)
+     - none
+     - +0.004 (mbist, fast, in the flow before legalization)
+     - congestion in the round's incremental global route
+     - 0 router violations after the round's route
+     - none
 
 floorplan-1
 -----------
@@ -508,3 +526,6 @@ Records
   the RTL before the repair and passing on it, and the bench time it adds
 - eco-40.rst: a fast ECO round with mode mbist as a scene on release 1.4's database, which
   repaired mbist hold before placement and stopped in its diode route on congested guides
+- release-1.4.rst: release 1.4, the layout of the repaired RTL, from a clean checkout: stage
+  times, the five ECO rounds, sign-off with setup passing and drc and lvs clean, and the own
+  scripts
