@@ -122,8 +122,10 @@ follows a SOFT_RESET write at the least gap can land before the reset and then
 be cleared without an error. If no line of the display ends for 669,500
 clk_core cycles (6.50 ms at 103 MHz), the chip takes pclk_in as stopped,
 disables the display and sets the pixel-clock-lost status (STATUS bit 4,
-IRQ_STATUS bit 3). A line lasts at most 1,005 pixel clocks, blanking lines
-included, so pclk_in at 155 kHz or more is never taken as lost, whatever
+IRQ_STATUS bit 3). The first line after the display starts (display_enable
+written 1, the end of a display soft reset or of an MBIST run) ends within
+1,011 pixel clocks of the start, and every later line within 1,005, blanking
+lines included, so pclk_in at 156 kHz or more is never taken as lost, whatever
 H_TIMING and V_TIMING hold.
 
 Resets

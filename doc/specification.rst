@@ -661,9 +661,13 @@ reset.
      - Display
      - No line end of the display timing for 669,500 clk_core cycles (6.50 ms,
        one frame at the reset timing and 10 MHz) disables the display and
-       sets the pixel-clock-lost status. Every line ends within 1,005 pixel
-       clocks, blanking lines included, so a pixel clock of 155 kHz or more is
-       never taken as lost, at any porch and sync width.
+       sets the pixel-clock-lost status. The count starts when the display
+       starts (display_enable written 1, the end of a display soft reset or
+       of an MBIST run). The first line then ends within 1,011 pixel clocks,
+       since the display domain first leaves its reset synchronizer and takes
+       the timing through its request synchronizer, and every later line
+       within 1,005, blanking lines included. A pixel clock of 156 kHz or
+       more is therefore never taken as lost, at any porch and sync width.
 
 Note that the SPI domain is reset only by the pad. With test_mode high every
 domain reset comes straight from rst_n and the soft resets are masked. The

@@ -10,7 +10,7 @@ The picture is release 1.4's routed chip (runs/release-1.4.png; release 1.3's, r
 
 **Release 1.4 is commit 38007cc**, and it is **not signed off**. It is the first release of the repaired RTL (commit e91111f), of the five-round ECO stage and of the bond pads. `make gds` ran from a clean checkout with an empty build folder and an empty home, and `make signoff` then ran on that build at 38007cc, whose RTL, constraints and flow files are those the build started from (runs/release-1.4.rst). Sign-off ended `SIGNOFF OPEN` with 26 checks passed: every check that failed is on the pending list. Every setup check passes (+0.138 ns at the slow corner), for the first time in a release, and so do hold in modes func and shift (+0.049 ns), slew, clocks, antenna, drc and lvs (26 of 26). Open are hold in mode mbist alone (-0.332 ns at the line buffer's BIST address inputs, a mode that no ECO round times), the bidirectional pads' 10.29 pF and the top_layer 'tool:' row. The own scripts all pass on its netlist and tables, and the floorplan and chain check on its final database.
 
-**Main is ahead of the release** by the ECO_MODES setting of flow/eco.tcl (commit 1c16e7b), whose default leaves the rounds as they are. With it, a fast round with mode mbist as a scene on release 1.4's database (run eco-40) took fast mbist hold to +0.004 ns before legalization and then stopped in its diode route on congested guides (DRT-0352), so the ECO stage does not use it yet.
+**Main is ahead of the release** by the ECO_MODES setting of flow/eco.tcl (commit 1c16e7b), whose default leaves the rounds as they are. With it, a fast round with mode mbist as a scene on release 1.4's database (run eco-40) took fast mbist hold to +0.004 ns before legalization and then stopped in its diode route on congested guides (DRT-0352), so the ECO stage does not use it yet. Main's documents also give 156 kHz, where release 1.4's gave 155 kHz, as the slowest pixel clock that is never taken as lost (specification, section Resets, row Pixel clock loss; integration notes, section Clocks): the first line after the display starts ends within 1,011 pixel clocks of the start, and every later line within 1,005. The RTL is that of the release, and no simulation or layout run was made for this statement; the count was read from the RTL.
 
 Release 1.3 (commit 80bca6a, runs/release-1.3.rst) ended with 24 checks passed, setup -0.154 ns over 2 endpoints, slew at one net, the pads and the top_layer row, every hold check passing.
 
