@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/granulite.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest exception-endpoints clock-report line-decoder-equiv line-encoder-equiv mutant-equiv clean
+.PHONY: all test cases check-model model signoff-early signoff ci-flow scan-shift reset-x mbist-gate current-density current-density-selftest antenna-layout antenna-layout-selftest exception-endpoints clock-report line-decoder-equiv line-encoder-equiv mutant-equiv clean
 
 all: gds
 
@@ -39,6 +39,7 @@ signoff: gds
 	$(MAKE) mbist-gate || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) top-layer || status=1; \
+	$(MAKE) antenna-layout || status=1; \
 	$(MAKE) current-density || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
@@ -72,6 +73,36 @@ TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CURRENT_CHECK := python3 scripts/check_current.py --lef $(TECH_LEF)
 CURRENT_CASES := tests/cases/current
 CURRENT_LOGS := build/current_density
+
+# The layout's antenna ratios with the macros' own metal and gates, by a stricter copy of the
+# kit's antenna deck made in the build folder (scripts/antenna_layout.py).
+ANTENNA_GDS ?= $(FLOW_DIR)/final.gds
+ANTENNA_DIR ?= build/antenna_layout
+ANTENNA_THREADS ?= 8
+antenna-layout:
+	python3 scripts/antenna_layout.py $(ANTENNA_GDS) granulite_chip $(ANTENNA_DIR)/chip $(ANTENNA_THREADS)
+
+# The same check on three one-gate layouts written by tests/cases/antenna_layout/make_cases.py:
+# a diode joined on Metal1 passes, no diode and a diode joined only through Metal3 fail.
+antenna-layout-selftest:
+	@mkdir -p $(ANTENNA_DIR)/cases
+	@klayout -b -r tests/cases/antenna_layout/make_cases.py -rd out=$(ANTENNA_DIR)/cases
+	@echo "antenna-layout-selftest: diode on Metal1, expecting a pass"
+	@python3 scripts/antenna_layout.py $(ANTENNA_DIR)/cases/diode_m1.gds antenna_case $(ANTENNA_DIR)/diode_m1 2 > $(ANTENNA_DIR)/diode_m1.log 2>&1 || \
+		{ cat $(ANTENNA_DIR)/diode_m1.log; echo "antenna-layout-selftest: FAIL, the diode case did not pass"; exit 1; }
+	@tail -1 $(ANTENNA_DIR)/diode_m1.log
+	@for case in no_diode diode_m3; do \
+		echo "antenna-layout-selftest: $$case, expecting exit 1 with Ant.b_Metal2"; \
+		python3 scripts/antenna_layout.py $(ANTENNA_DIR)/cases/$$case.gds antenna_case $(ANTENNA_DIR)/$$case 2 > $(ANTENNA_DIR)/$$case.log 2>&1; \
+		status=$$?; tail -1 $(ANTENNA_DIR)/$$case.log; \
+		[ $$status -eq 1 ] && grep -q "Ant.b_Metal2: 1 items" $(ANTENNA_DIR)/$$case.log || \
+		{ cat $(ANTENNA_DIR)/$$case.log; echo "antenna-layout-selftest: FAIL, $$case gave exit $$status"; exit 1; }; \
+	done
+	@echo "antenna-layout-selftest: missing layout, expecting exit 2"
+	@python3 scripts/antenna_layout.py $(ANTENNA_DIR)/cases/none.gds antenna_case $(ANTENNA_DIR)/none 2 > $(ANTENNA_DIR)/none.log 2>&1; \
+		status=$$?; tail -1 $(ANTENNA_DIR)/none.log; \
+		[ $$status -eq 2 ] || { cat $(ANTENNA_DIR)/none.log; echo "antenna-layout-selftest: FAIL, the missing layout gave exit $$status"; exit 1; }
+	@echo "antenna-layout-selftest: passed"
 
 # The pads' own supply pins carry current between the supply pads' feed points and the core
 # ring; the DEF does not give them, so their widths come from the pad LEF.

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/one_corner.tcl
+source flow/macro_diodes.tcl
 read_views
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
@@ -563,6 +564,9 @@ puts "eco: $antenna_before nets over the antenna ratio before the round"
 if {$antenna_before > 0} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 }
+# Diodes beside the macro pins and driven cells of the nets that this round's buffers made
+# (flow/macro_diodes.tcl).
+macro_diodes $eco_to 1
 
 # legalize the new and resized cells only
 set locked {}
@@ -595,6 +599,7 @@ set intruders [check_macro_halos 1]
 if {$intruders > 0} {
     fail eco "$intruders cells reach into a macro halo"
 }
+report_macro_diodes $eco_to 1
 global_connect
 
 if {$eco_route eq "full"} {

@@ -52,7 +52,7 @@ scan_chains: global_place
 		$(OPENROAD) -log $(FLOW_DIR)/scan_chains.log flow/scan_chains.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 place: scan_chains
-	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/checks.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/scan_chains.odb,\
+	$(call stage,place,$(FLOW_DIR)/place.odb,flow/common.tcl flow/checks.tcl flow/macro_diodes.tcl flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/scan_chains.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 cts: place
@@ -64,7 +64,7 @@ cts: place
 		SHIFT_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/shift_hold_fast.log flow/shift_hold.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 global_route: cts
-	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\
+	$(call stage,global_route,$(FLOW_DIR)/global_route.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/macro_diodes.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,\
 		$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl,core side $(CORE_SIDE) liberty $(STDCELL_LIBERTY))
 
 route_repair: global_route
@@ -93,7 +93,7 @@ detail_route: $(DETAIL_FROM)
 # read path and a slew miss behind the fast round's diodes (release 1.3), which the same pair
 # of rounds on release 1.3's database repaired (eco-39).
 eco: detail_route
-	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/detail_route.odb,\
+	$(call stage,eco,$(FLOW_DIR)/eco.odb,flow/common.tcl flow/checks.tcl flow/one_corner.tcl flow/macro_diodes.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/detail_route.odb,\
 		EXTRACT_STAGE=detail_route $(OPENROAD) -log $(FLOW_DIR)/extract_detail_route.log flow/extract.tcl && \
 		ECO_CORNER=slow ECO_FROM=detail_route ECO_TO=eco_1 $(OPENROAD) -log $(FLOW_DIR)/eco_1.log flow/eco.tcl && \
 		EXTRACT_STAGE=eco_1 $(OPENROAD) -log $(FLOW_DIR)/extract_eco_1.log flow/extract.tcl && \

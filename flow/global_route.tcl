@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/one_corner.tcl
+source flow/macro_diodes.tcl
 read_views
 read_db $flow_dir/cts.odb
 read_one_corner slow
@@ -64,10 +65,14 @@ puts "global_route: repair_timing -setup took [expr {[clock seconds] - $start}] 
 set start [clock seconds]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 puts "global_route: repair_timing -hold took [expr {[clock seconds] - $start}] s"
+# Diodes for the macros' clock pins, and for the macro nets that the trees and the repairs
+# split (flow/macro_diodes.tcl).
+macro_diodes global_route 1
 if {[catch {detailed_placement} message]} {
     puts "global_route: legalization failed ($message), trying again with 2,000 by 400 um"
     detailed_placement -max_displacement {2000 400}
 }
+report_macro_diodes global_route 1
 set start [clock seconds]
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_repaired_congestion.rpt \
     -allow_congestion

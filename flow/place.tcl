@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/macro_diodes.tcl
 read_views
 read_db $flow_dir/scan_chains.odb
 read_corners
@@ -77,7 +78,11 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -sequence "
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03
+# Antenna diodes beside the macros' inputs and the cells that their outputs drive
+# (flow/macro_diodes.tcl), legalized with the rest. The clock pins get theirs after the trees.
+macro_diodes place 0
 detailed_placement
+report_macro_diodes place 0
 puts "place: repair_timing took [expr {[clock seconds] - $start}] s"
 
 # check legality
