@@ -40,5 +40,5 @@ The plan was reviewed against the requirements, and findings R1 to R11 came from
    "F3", "The utilization point and the die-area goal disagreed. Measured after the placement stage's repair and with the 4,138 macro diodes (about 1.18 mm2), 53% needs a core of 2,296 to 2,302 um and a die of 9.46 to 9.50 mm2, over the 9.40 mm2 goal", "Medium", "Measured at global placement (about 1.15 mm2), 53% needs about 2,280 um (die 3,060 um, 9.36 mm2). The floorplan stage prints 51.5% for the synthesized cells", "CI floorplan check at global placement (53% within two points), sign-off goals check on die_area_um2"
    "F4", "The strip between the line buffer's pin edge (1,798.81 um) and the keep-out (1,824 um) narrows from 37.19 to 25.19 um. About 230 of the line buffer's 372 signal pins lie east of x 1,824 um, under the keep-out's Metal1 to Metal5 obstruction, and reach the render channel only westward through this strip, which holds about 120 Metal3 and Metal5 tracks against 180 at the 2,200 um core. route-21 had one overflowing cell there", "Medium", "None before route-23. If the strip overflows, the floorplan's clearance is set from the strip's track demand instead of 20 um and the height comes from the lower channels. Only 5.19 um of channel height is left before the 20 um check fails", "Global routing congestion report of route-23 in the strip above the line buffer (x 1,567 to 2,270 um, core coordinates)"
    "F5", "The channel figures were read on route-21's repaired placement and include its macro diodes (3,500 to 3,800 um2 in each channel), which this outline removes, so the channels fill to about 42 to 44% of their rows, not 47%. Both pairs are sized to the same fill, so the upper pair's extra 20 um buys nothing for the spine's traffic past its mouths, and the spine's 80 um gain (691 um against 611 um) is the only relief there", "Medium", "None before route-23. If the upper right mouth still overflows while the lower one is clear, height moves from the lower pair to the upper pair (112 and 164 um fill them to about 50% and 39% without the diodes)", "Per-channel cell area and mouth overflow of route-23 against route-21's 134 and 24 cells"
-   "F6", "Without the blanket diodes, the 3,496 macro inputs on long wires rely on the antenna repair after global routing (three passes at a 10% margin), and no repair follows detailed routing. route-21 ended with 216 antenna nets, 3 of them at macro pins, with the diodes in place. The views themselves are sound. Every input of the three macros carries ANTENNAGATEAREA (0.20085 um2 on most), and every output carries ANTENNADIFFAREA of 0.988 um2, which lifts the ratio allowed on the nets it drives from 20 to about 490", "Medium", "None. The removal stands, since the checker now sees every macro gate and the nets that macro outputs drive are protected by the driver's diffusion", "Antenna repair's diode count and the detailed-route antenna report of route-23 against route-21's 216 nets, sign-off antenna check"
+   "F6", "Without the blanket diodes, the 3,496 macro inputs on long wires rely on the antenna repair after global routing (three passes at a 10% margin), and no repair follows detailed routing. route-21 ended with 216 antenna nets, 3 of them at macro pins, with the diodes in place. The views themselves are sound. Every input of the three macros carries ANTENNAGATEAREA (0.20085 um2 on most), and every output carries ANTENNADIFFAREA of 0.988 um2, which lifts the ratio allowed on the nets it drives from 20 to about 490", "Medium", "The blanket diodes are back (specification, section Floorplan): a diode beside every macro input and every cell input that a macro output drives, placed after global placement, so the utilization point is unchanged. The views' gate areas are sound, but their partial metal areas leave out most of each macro's own wire, which takes up to 41% of the ratio on the layout, and a driver's diffusion protects a gate only from the metal layer that joins it", "The layout antenna check on the GDS (make antenna-layout), sign-off antenna check"
    "F7", "The 3,060 um die is 9,363,600 um2, 36,400 um2 under the 9.40 mm2 goal, so the core can grow by at most 5.9 um. Any height that F4 or F5 needs must come from the channels, not the core. Metal density over the bank columns should not change, since the macros and their own coverage are the same and the windows that cross a column gain only channel area", "Low", "None", "Sign-off goals check on die_area_um2, sign-off drc window coverage of route-23 against route-21's markers"

@@ -1010,6 +1010,19 @@ channels into the spine and stays between the channel levels, which keeps the
 spine's vertical tracks under about 60%. Write data reaches the bank channels
 as one 64-bit word bus. Only 32-bit buses rise to the render channel.
 
+Every signal input of a macro has an antenna diode (sg13g2_antennanp) beside it,
+in the rows just outside the macro's 10 um halo, and so has every cell input that
+a macro output drives. On the layout the antenna ratio counts the macro's own
+metal and gates, of which the macro views give only part, and a driver protects
+a gate only from the metal layer that first joins them, so the router's antenna
+check alone can pass a macro net that the layout fails. The diodes go in at
+placement and again after the clock trees and in each ECO round, wherever a
+repair has made a macro net with no diode within 60 um of the pin (15 um of a
+driven cell); pins of one net within that reach share a diode. The check on the
+GDS is ``make antenna-layout``: the kit's antenna deck, with a driver's or a
+diode's diffusion counted on a layer only when the metal up to that layer joins
+it to the gate, and every net held to the ratio without a diode.
+
 Sizes and margins
 -----------------
 

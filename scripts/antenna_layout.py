@@ -87,7 +87,9 @@ def main():
     if len(sys.argv) not in (4, 5):
         print(__doc__)
         sys.exit(2)
+    # KLayout takes the deck's relative paths from elsewhere than the current folder
     gds, top, work = sys.argv[1:4]
+    gds, work = os.path.abspath(gds), os.path.abspath(work)
     threads = sys.argv[4] if len(sys.argv) == 5 else "4"
     if not os.path.isfile(gds):
         fail(f"no layout {gds}")
