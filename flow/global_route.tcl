@@ -55,7 +55,10 @@ write_corner_reports global_route slow
 # GRT-0183; the repair stage's full route (flow/route_repair.tcl) had detoured a clock trunk.
 # In a test of this block on route-27's global routes (two threads) slow WNS went from -2.262
 # to -1.421 ns and TNS from -347.5 to -31.8 ns, with the clocks' skew unchanged.
-global_route -start_incremental
+# The repair's own route updates allow the congestion that the first route was allowed, since
+# each call of the router sets the flag anew: without it the update in repair_design stopped
+# with GRT-0232 on an overflow of 4 above the line buffer's east end, at the keep-out.
+global_route -start_incremental -allow_congestion
 set start [clock seconds]
 repair_design
 puts "global_route: repair_design took [expr {[clock seconds] - $start}] s"
