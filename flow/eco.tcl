@@ -692,9 +692,27 @@ puts "eco: $antenna_nets nets over the antenna ratio"
 # nets are over the antenna ratio: eco-32's last round left one at a ratio of 358, which its
 # own route had made, and the diodes before the route cannot see such nets. Release 1.2's
 # single round took 10 nets to 1 (ratio 560 on a scan enable branch).
+# The diodes are routed as the round's own cells are: an incremental global route that allows
+# congestion, after the wires of the nets with new pins are dropped, then detailed routing.
+# Left to repair_antennas' own route, the guides it gave made detailed routing stop with
+# DRT-0352 (congested guides) in eco-40 and in run diode-41's third round.
 for {set round 1} {$eco_corner eq "fast" && $antenna_nets > 0 && $round <= 3} {incr round} {
     remove_fillers
+    set before [net_signatures $block]
+    global_route -start_incremental -allow_congestion
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+    set after [net_signatures $block]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    puts "eco: antenna round $round, $rerouted nets with new pins to route again"
+    global_route -end_incremental -congestion_report_file $flow_dir/${eco_to}_antenna_congestion.rpt -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     route_in_detail "antenna route $round"
