@@ -153,6 +153,21 @@ proc net_signatures {block} {
     return $signatures
 }
 
+# Drop the wires of every net whose pins differ between two signatures, so that the next route
+# routes it again; return how many nets changed.
+proc drop_changed_wires {block before after} {
+    set changed 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    return $changed
+}
+
 # The repair must not move cells that keep their size, so those are locked around the
 # legalization and set back to placed after it.
 remove_fillers
@@ -619,15 +634,7 @@ if {$eco_route eq "full"} {
 } else {
     # drop the wires of every net whose pins changed
     set after [net_signatures $block]
-    set rerouted 0
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
-    }
+    set rerouted [drop_changed_wires $block $before $after]
     puts "eco: [dict size $after] nets, $rerouted with new pins to route again"
 
     # Drop any wire left with a diagonal step as well, since the router stops on them (DRT-1010).
@@ -701,16 +708,7 @@ for {set round 1} {$eco_corner eq "fast" && $antenna_nets > 0 && $round <= 3} {i
     set before [net_signatures $block]
     global_route -start_incremental -allow_congestion
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
-    set after [net_signatures $block]
-    set rerouted 0
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
-    }
+    set rerouted [drop_changed_wires $block $before [net_signatures $block]]
     puts "eco: antenna round $round, $rerouted nets with new pins to route again"
     global_route -end_incremental -congestion_report_file $flow_dir/${eco_to}_antenna_congestion.rpt -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
