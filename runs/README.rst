@@ -417,6 +417,16 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - congestion in the round's incremental global route
      - 0 router violations after the round's route
      - none
+   * - diode-41
+     - main's flow with diodes at every macro input and driven cell (1e737bf to d25b816):
+       through ECO round 4, rounds 3 to 5 run by hand after round 3's diode route stopped
+     - -0.083 (round 4, in the flow)
+     - -0.3 (round 4, in the flow)
+     - none read
+     - 4 (first global route, three gcells)
+     - 0 router violations after rounds 3 and 4; no macro input over the antenna ratio on
+       round 3's layout, 3 cell nets at 200.2 to 200.8
+     - none read
 
 floorplan-1
 -----------
@@ -529,3 +539,6 @@ Records
 - release-1.4.rst: release 1.4, the layout of the repaired RTL, from a clean checkout: stage
   times, the five ECO rounds, sign-off with setup passing and drc and lvs clean, and the own
   scripts
+- diode-41.rst: antenna diodes beside every macro input and every cell that a macro drives,
+  the two stops of the run and their repairs, where the diodes landed, and the layout antenna
+  check on detailed routing's and round 3's layouts

@@ -10,7 +10,9 @@ The picture is release 1.4's routed chip (runs/release-1.4.png; release 1.3's, r
 
 **Release 1.4 is commit 38007cc**, and it is **not signed off**. It is the first release of the repaired RTL (commit e91111f), of the five-round ECO stage and of the bond pads. `make gds` ran from a clean checkout with an empty build folder and an empty home, and `make signoff` then ran on that build at 38007cc, whose RTL, constraints and flow files are those the build started from (runs/release-1.4.rst). Sign-off ended `SIGNOFF OPEN` with 26 checks passed: every check that failed is on the pending list. Every setup check passes (+0.138 ns at the slow corner), for the first time in a release, and so do hold in modes func and shift (+0.049 ns), slew, clocks, antenna, drc and lvs (26 of 26). Open are hold in mode mbist alone (-0.332 ns at the line buffer's BIST address inputs, a mode that no ECO round times), the bidirectional pads' 10.29 pF and the top_layer 'tool:' row. The own scripts all pass on its netlist and tables, and the floorplan and chain check on its final database.
 
-**Main is ahead of the release** by the ECO_MODES setting of flow/eco.tcl (commit 1c16e7b), whose default leaves the rounds as they are. With it, a fast round with mode mbist as a scene on release 1.4's database (run eco-40) took fast mbist hold to +0.004 ns before legalization and then stopped in its diode route on congested guides (DRT-0352), so the ECO stage does not use it yet. Main's documents also give 156 kHz, where release 1.4's gave 155 kHz, as the slowest pixel clock that is never taken as lost (specification, section Resets, row Pixel clock loss; integration notes, section Clocks): the first line after the display starts ends within 1,011 pixel clocks of the start, and every later line within 1,005. The RTL is that of the release, and no simulation or layout run was made for this statement; the count was read from the RTL.
+**Main is ahead of the release** by antenna diodes at the macros and a layout antenna check. On the GDS built from commit eaef67d (release 1.4's flow), the kit's antenna deck, with a driver's or a diode's diffusion counted on a layer only when the metal up to that layer joins it to the gate, finds four macro input nets at ratios of 223 to 230 against 200; the flow's check_antennas passes them, because the macros' LEF gives only part of their own wire. Main's flow puts a diode beside every macro input and every cell input that a macro output drives, at placement, after the clock trees and in each ECO round (specification, section Floorplan; commit 1e737bf), and `make antenna-layout` runs that stricter deck on the GDS. Run diode-41 (runs/diode-41.rst), the first with the diodes, finds no macro input and no gate inside a macro over the ratio on its third ECO round's layout, where the same deck finds 6 gates of three standard-cell nets at 200.2 to 200.8 against 200 that check_antennas passes; the run's final GDS, its layout check and sign-off had not finished when this was written. The same run stopped twice and main carries the two repairs: the global route stage's incremental start now allows congestion (0676cc8), and the fast ECO round routes the diodes of its extra antenna rounds as it routes its own cells (26c02e2), where it had stopped on congested guides (DRT-0352, as in eco-40). No full `make gds` and no sign-off has run on main's flow yet.
+
+Main also has the ECO_MODES setting of flow/eco.tcl (commit 1c16e7b), whose default leaves the rounds as they are. With it, a fast round with mode mbist as a scene on release 1.4's database (run eco-40) took fast mbist hold to +0.004 ns before legalization and then stopped in its diode route on congested guides (DRT-0352), so the ECO stage does not use it yet; that diode route has been changed since (26c02e2) and has not been tried with ECO_MODES. Main's documents give 156 kHz, where release 1.4's gave 155 kHz, as the slowest pixel clock that is never taken as lost (specification, section Resets, row Pixel clock loss; integration notes, section Clocks): the first line after the display starts ends within 1,011 pixel clocks of the start, and every later line within 1,005. The RTL is that of the release, and no simulation or layout run was made for this statement; the count was read from the RTL.
 
 Release 1.3 (commit 80bca6a, runs/release-1.3.rst) ended with 24 checks passed, setup -0.154 ns over 2 endpoints, slew at one net, the pads and the top_layer row, every hold check passing.
 
@@ -28,7 +30,7 @@ Closed:
 - Every unit of the plan is written at full size, and `granulite_chip` holds all 56 pads and the twelve macros.
 - The outline: the core is 2,280 um and the die 3,060 um (9.36 mm2, within the 9.40 mm2 goal). The netlist's own cells fill 53.3% of the rows at global placement in release 1.4 (53.1% before the RTL repair), which the CI floorplan check holds to 53% within two points. The bank channels are 112 and 164 um (runs route-23 and route-24, design review F1 to F7).
 - Placed slow WNS: -0.209 ns (TNS -0.6 ns) after the placement stage's repair in release 1.4 (-0.158 ns in releases 1.1 to 1.3, -0.248 ns in release 1.0), within the -0.49 ns of the trial-netlist criterion, with scan flops, clock gates, 5% derates and uncertainty in. The netlist's own cells fill 53.3% of the rows in release 1.4.
-- Each ECO round of release 1.4 ends with no router violation (detailed routing itself left 2 Metal2 spacing violations at one place, which round 1's route cleared), and sign-off's routing check passes every item but top_layer. Antennas are repaired in the ECO rounds, and release 1.4 passes the antenna check (302 nets after detailed routing, none after the last round), as release 1.3 did.
+- Each ECO round of release 1.4 ends with no router violation (detailed routing itself left 2 Metal2 spacing violations at one place, which round 1's route cleared), and sign-off's routing check passes every item but top_layer. Antennas are repaired in the ECO rounds, and release 1.4 passes sign-off's antenna check, which is check_antennas (302 nets after detailed routing, none after the last round), as release 1.3 did; the layout's own ratios are under Open.
 - DRC passes on release 1.4's GDS with bond pads, seal ring, the kit's fill and the gap fill (the kit's extra rules are not run above 10,000 cells), and LVS passes 26 of 26 items, as on every earlier release's.
 - Bond pads: `make gds` puts the kit's 70 um bond pad 7 um off each of the 56 pads, joined to the pad's outer pin by TopMetal2, and checks every pad's bond pad on the sealed layout. Release 1.4 is the first release with them, and its drc and lvs pass (run bondpad-39 tried them first on release 1.2's DEF).
 - Power grid, power and IR drop pass in release 1.4 (0.283% on VDD and 0.31% on VSS from feed points on the supply pads, 42.34 mW on the func workload), as in release 1.3 (0.308%, 0.293%, 42.28 mW).
@@ -49,6 +51,7 @@ Open:
 - The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow platform's (revision 0.1.3). On release 1.1's final database the kit's reads slow setup 0.24 ns worse (-0.37 ns against -0.13 ns) and fast output hold 0.013 ns worse. Timing the flow with the platform's did worse in eco-36p and route-36p, so the flow keeps the kit's file and the margin it gives.
 - Electrical: the eight bidirectional pads read 10.29 pF against 10 pF, the board's 10 pF plus the pad's own input capacitance, above the 10 pF that the kit's bidirectional pads are characterized to (at every drive strength). In release 1.4 they are the only electrical miss: slew, every other capacitance and fanout pass. Release 1.3 had one slew net besides them and eco-39 one register output at 331 fF, each made by a round's own route, and no round repairs what its own route makes.
 - Global routing of release 1.4 ended with an overflow of 3 in two gcells, against none in releases 1.1 to 1.3, and the flow went on into detailed routing, which resolved them. The ECO's setup repair sizes only (`ECO_REPAIR=sizing`), and every resized cell's nets are routed again, which can detour: a sizing step tried in eco-32's second try took a net to 0.13 pF and slow WNS to -1.255 ns, and was dropped.
+- Antennas on the layout: on the GDS built from commit eaef67d (release 1.4's flow) the stricter deck finds four macro input nets over the ratio (223 to 230 against 200), which check_antennas and sign-off's antenna check pass; release 1.4's own GDS has not been through `make antenna-layout`. Main's flow gives every macro input and every cell input that a macro output drives a diode (run diode-41), and on its third ECO round's layout no macro input is over the ratio. Still open: three standard-cell nets in the spine at 200.2 to 200.8 against 200 on that layout, which check_antennas passes and no stage repairs; diode-41's final GDS has not been through the check; and a late diode often lands far from its pin (up to 223 um), after which every later round adds another for the same place (105 to 144 diodes a round, mostly repeats for about 130 places).
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d on release 1.4; `make top-layer` stands in).
 - Bench time: the 40 s budget is not met. With the tests of the five repaired faults the runs took 44 s in release 1.4's sign-off and 51 to 55 s in runs under load (bench-40, `make test` on b5db5f2). Without them they took 41 to 45 s on this machine. The display run holds two stretches of the 669,500-cycle loss count, one with pclk_in stopped and one in a 6.54 ms blanking with it running, and neither can be shorter while the tests must see the count end. Before these tests the runs had 2,996,312 clk_core cycles and took 37.8 s three at a time (run bench-36).
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
@@ -67,7 +70,8 @@ Open:
 | setup after routing, slow corner | not negative | -0.154 ns, 2 endpoints | passes, +0.138 ns |
 | hold after routing, every mode and corner | not negative | passes, +0.021 ns | func and shift pass (+0.049 ns); mbist -0.332 ns (slow), 9 to 16 endpoints |
 | detailed routing | no violation | 0, also after each ECO round | 2 spacing violations at one place, 0 after each ECO round |
-| antenna nets | none | none | none |
+| antenna nets, check_antennas | none | none | none |
+| antenna ratio on the GDS, macros' own metal counted (`make antenna-layout`) | 200 | not run | not run |
 | clk_scan port skew | at most 1.2 ns | passes | passes |
 | clock slew | at most 150 ps | passes | passes (131.9 ps) |
 | slew besides the pads | Liberty limits | 2.516 ns against 2.507 at six pins of one net | passes |
@@ -115,6 +119,8 @@ The project needs the installed `signoff` command (its sign-off; only SIGNOFF PA
     make top-layer     # no signal wire, via or port above Metal5 in build/flow/final.odb, the pads' pins excepted
     make current-density           # supply current density from the ir check's tables and build/flow/final.def
     make current-density-selftest  # CI: the same check on hand-written tables, two good cases and three bad
+    make antenna-layout            # the kit's antenna deck on build/flow/final.gds, diffusion counted only from the layer that joins it
+    make antenna-layout-selftest   # CI: the same check on three one-gate layouts, one good and two bad
     make handoff       # views for chip integration into build/handoff, with the ports' Liberty arcs checked and a manifest
 
 Every stage saves its database in `FLOW_DIR` (default build/flow) and runs again only when the content of its inputs changes. `NUM_THREADS` (default 4) sets OpenROAD's threads. `STDCELL_LIBERTY=platform` makes synthesis and every timing step read the flow platform's standard-cell Liberty, the revision that sign-off reads, in place of the kit's (the default; see Open). `build/` is kept out of the repository; make it a link to a cache folder if you like.
