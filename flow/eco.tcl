@@ -168,6 +168,18 @@ proc drop_changed_wires {block before after} {
     return $changed
 }
 
+# Give the nets over the antenna ratio diodes. repair_antennas legalizes its own diodes and stops
+# with DPL-0036 where it finds no free site near a gate, as in run diode-41's fifth round with
+# the rows round the macros full of diodes; its diodes then go to the caller's legalization,
+# which has wider fallbacks. Returns 0 where repair_antennas stopped.
+proc repair_antennas_placed {} {
+    if {[catch {repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30} message]} {
+        puts "eco: repair_antennas stopped ($message), its diodes go to the round's legalization"
+        return 0
+    }
+    return 1
+}
+
 # The repair must not move cells that keep their size, so those are locked around the
 # legalization and set back to placed after it.
 remove_fillers
@@ -577,7 +589,7 @@ foreach scene $scenes {
 set antenna_before [check_antennas -report_file $flow_dir/${eco_to}_antenna_before.rpt]
 puts "eco: $antenna_before nets over the antenna ratio before the round"
 if {$antenna_before > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+    repair_antennas_placed
 }
 # Diodes beside the macro pins and driven cells of the nets that this round's buffers made
 # (flow/macro_diodes.tcl).
@@ -707,7 +719,11 @@ for {set round 1} {$eco_corner eq "fast" && $antenna_nets > 0 && $round <= 3} {i
     remove_fillers
     set before [net_signatures $block]
     global_route -start_incremental -allow_congestion
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+    if {![repair_antennas_placed]} {
+        if {[catch {detailed_placement} message]} {
+            detailed_placement -max_displacement {2000 400}
+        }
+    }
     set rerouted [drop_changed_wires $block $before [net_signatures $block]]
     puts "eco: antenna round $round, $rerouted nets with new pins to route again"
     global_route -end_incremental -congestion_report_file $flow_dir/${eco_to}_antenna_congestion.rpt -allow_congestion
