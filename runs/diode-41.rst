@@ -39,7 +39,16 @@ How it ran
   rounds 3 to 5 were then run by hand from round 2's database with the stage's own commands
   and files of commit d25b816, whose eco.tcl differs from round 2's only in that fast-round
   loop and in one shared procedure. Round 3 then took 614 s for its route and 408 s for the
-  diode route, and ended with no router violation and no net over the ratio.
+  diode route, and ended with no router violation and no net over the ratio. Round 4 routed in
+  484 s with no router violation and left 2 nets over the ratio, as a slow round may.
+- Round 5 stopped before its route: repair_antennas gave diodes to those 2 nets and then
+  stopped in its own legalization with DPL-0036, finding no free site near one gate
+  (ANTENNA_1001). Commit 9e8e44b leaves such diodes to the round's legalization, which
+  follows with wider fallbacks, and round 5 was started again from round 4's database with
+  that commit's eco.tcl.
+- The congestion report of round 3's extra diode round was written to the working folder
+  under a file name of unreadable bytes, not the name that eco.tcl gives; the file was
+  deleted.
 
 Slow timing in the flow's own extraction, with the kit's Liberty:
 
@@ -141,7 +150,7 @@ gate.
 Not run
 -------
 
-Round 5, the final views, the GDS with fill and bond pads, ``make antenna-layout`` on that
-GDS, sign-off and the own scripts had not finished when this record was written, so none of
-their results is here, and the run's figures stop at round 4's extraction and round 3's
-layout check.
+Round 5 (started again), the final views, the GDS with fill and bond pads, ``make
+antenna-layout`` on that GDS, sign-off and the own scripts had not finished when this record
+was written, so none of their results is here, and the run's figures stop at round 4's
+extraction and round 3's layout check.

@@ -10,7 +10,7 @@ The picture is release 1.4's routed chip (runs/release-1.4.png; release 1.3's, r
 
 **Release 1.4 is commit 38007cc**, and it is **not signed off**. It is the first release of the repaired RTL (commit e91111f), of the five-round ECO stage and of the bond pads. `make gds` ran from a clean checkout with an empty build folder and an empty home, and `make signoff` then ran on that build at 38007cc, whose RTL, constraints and flow files are those the build started from (runs/release-1.4.rst). Sign-off ended `SIGNOFF OPEN` with 26 checks passed: every check that failed is on the pending list. Every setup check passes (+0.138 ns at the slow corner), for the first time in a release, and so do hold in modes func and shift (+0.049 ns), slew, clocks, antenna, drc and lvs (26 of 26). Open are hold in mode mbist alone (-0.332 ns at the line buffer's BIST address inputs, a mode that no ECO round times), the bidirectional pads' 10.29 pF and the top_layer 'tool:' row. The own scripts all pass on its netlist and tables, and the floorplan and chain check on its final database.
 
-**Main is ahead of the release** by antenna diodes at the macros and a layout antenna check. On the GDS built from commit eaef67d (release 1.4's flow), the kit's antenna deck, with a driver's or a diode's diffusion counted on a layer only when the metal up to that layer joins it to the gate, finds four macro input nets at ratios of 223 to 230 against 200; the flow's check_antennas passes them, because the macros' LEF gives only part of their own wire. Main's flow puts a diode beside every macro input and every cell input that a macro output drives, at placement, after the clock trees and in each ECO round (specification, section Floorplan; commit 1e737bf), and `make antenna-layout` runs that stricter deck on the GDS. Run diode-41 (runs/diode-41.rst), the first with the diodes, finds no macro input and no gate inside a macro over the ratio on its third ECO round's layout, where the same deck finds 6 gates of three standard-cell nets at 200.2 to 200.8 against 200 that check_antennas passes; the run's final GDS, its layout check and sign-off had not finished when this was written. The same run stopped twice and main carries the two repairs: the global route stage's incremental start now allows congestion (0676cc8), and the fast ECO round routes the diodes of its extra antenna rounds as it routes its own cells (26c02e2), where it had stopped on congested guides (DRT-0352, as in eco-40). No full `make gds` and no sign-off has run on main's flow yet.
+**Main is ahead of the release** by antenna diodes at the macros and a layout antenna check. On the GDS built from commit eaef67d (release 1.4's flow), the kit's antenna deck, with a driver's or a diode's diffusion counted on a layer only when the metal up to that layer joins it to the gate, finds four macro input nets at ratios of 223 to 230 against 200; the flow's check_antennas passes them, because the macros' LEF gives only part of their own wire. Main's flow puts a diode beside every macro input and every cell input that a macro output drives, at placement, after the clock trees and in each ECO round (specification, section Floorplan; commit 1e737bf), and `make antenna-layout` runs that stricter deck on the GDS. Run diode-41 (runs/diode-41.rst), the first with the diodes, finds no macro input and no gate inside a macro over the ratio on its third ECO round's layout, where the same deck finds 6 gates of three standard-cell nets at 200.2 to 200.8 against 200 that check_antennas passes; the run's final GDS, its layout check and sign-off had not finished when this was written. The same run stopped three times and main carries the repairs: the global route stage's incremental start now allows congestion (0676cc8); the fast ECO round routes the diodes of its extra antenna rounds as it routes its own cells (26c02e2), where it had stopped on congested guides (DRT-0352, as in eco-40); and diodes that repair_antennas cannot legalize itself go to the round's own legalization (9e8e44b), where round 5 had stopped with DPL-0036 in rows that the macro diodes fill. No full `make gds` and no sign-off has run on main's flow yet.
 
 Main also has the ECO_MODES setting of flow/eco.tcl (commit 1c16e7b), whose default leaves the rounds as they are. With it, a fast round with mode mbist as a scene on release 1.4's database (run eco-40) took fast mbist hold to +0.004 ns before legalization and then stopped in its diode route on congested guides (DRT-0352), so the ECO stage does not use it yet; that diode route has been changed since (26c02e2) and has not been tried with ECO_MODES. Main's documents give 156 kHz, where release 1.4's gave 155 kHz, as the slowest pixel clock that is never taken as lost (specification, section Resets, row Pixel clock loss; integration notes, section Clocks): the first line after the display starts ends within 1,011 pixel clocks of the start, and every later line within 1,005. The RTL is that of the release, and no simulation or layout run was made for this statement; the count was read from the RTL.
 
