@@ -419,8 +419,8 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - none
    * - diode-41
      - main's flow with diodes at every macro input and driven cell (1e737bf to 9e8e44b):
-       through ECO round 4; rounds 3 to 5 run by hand after stops in round 3's diode route
-       and round 5's diode legalization
+       through ECO round 4; rounds 3 to 5 run by hand after a stop in round 3's diode route;
+       round 5 stops in its legalization
      - -0.083 (round 4, in the flow)
      - -0.3 (round 4, in the flow)
      - none read

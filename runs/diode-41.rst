@@ -45,7 +45,11 @@ How it ran
   stopped in its own legalization with DPL-0036, finding no free site near one gate
   (ANTENNA_1001). Commit 9e8e44b leaves such diodes to the round's legalization, which
   follows with wider fallbacks, and round 5 was started again from round 4's database with
-  that commit's eco.tcl.
+  that commit's eco.tcl. It stopped again: repair_antennas stopped as before, the round's
+  legalization found no site for the diodes around the locked cells, nor with every cell
+  free, and the try with a reach of 2,000 by 400 um placed its 100 cells but left 5 of the
+  round's hold delay cells off the site grid (``eco_hold_3`` at x 1,756 um, y 1,430 um among
+  them), so check_placement failed (DPL-0033). Main's flow therefore stops in ECO round 5.
 - The congestion report of round 3's extra diode round was written to the working folder
   under a file name of unreadable bytes, not the name that eco.tcl gives; the file was
   deleted.
@@ -150,7 +154,6 @@ gate.
 Not run
 -------
 
-Round 5 (started again), the final views, the GDS with fill and bond pads, ``make
-antenna-layout`` on that GDS, sign-off and the own scripts had not finished when this record
-was written, so none of their results is here, and the run's figures stop at round 4's
-extraction and round 3's layout check.
+Round 5 did not complete, so the final views, the GDS with fill and bond pads, ``make
+antenna-layout`` on that GDS, sign-off and the own scripts did not run, and the run's figures
+stop at round 4's extraction and round 3's layout check.
