@@ -180,6 +180,127 @@ proc repair_antennas_placed {} {
     return 1
 }
 
+# Put every placed core cell that lies off the site grid on the nearest site of the nearest
+# row, in that row's orientation, so that the legalization that follows starts from the grid.
+# The repair's new cells come at their pins' places. In run diode-41's fifth round a
+# legalization that had failed twice, then passed with 2,000 by 400 um of reach, left five of
+# them where insert_buffer had put them, off the grid (DPL-0006, then DPL-0033).
+proc snap_to_sites {block} {
+    set rows {}
+    set grid {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x0 y0
+        set box [$row getBBox]
+        set row_data [list $x0 $y0 [$box xMax] [$row getSpacing] [$row getOrient]]
+        lappend rows $row_data
+        dict lappend grid $y0 $row_data
+    }
+    set snapped 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
+        lassign [$inst getLocation] x y
+        set on_grid 0
+        if {[dict exists $grid $y]} {
+            foreach row_data [dict get $grid $y] {
+                lassign $row_data x0 y0 x1 spacing
+                if {$x >= $x0 && $x < $x1 && ($x - $x0) % $spacing == 0} {
+                    set on_grid 1
+                    break
+                }
+            }
+        }
+        if {$on_grid} continue
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        foreach row_data $rows {
+            lassign $row_data x0 y0 x1 spacing orient
+            set last [expr {$x1 - $width}]
+            if {$last < $x0} continue
+            set column [expr {round(double(min(max($x, $x0), $last) - $x0) / $spacing)}]
+            set column [expr {min($column, ($last - $x0) / $spacing)}]
+            set new_x [expr {$x0 + $column * $spacing}]
+            set distance [expr {abs($new_x - $x) + abs($y0 - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $new_x $y0 $orient]
+            }
+        }
+        if {$best eq {}} continue
+        lassign $best distance new_x new_y orient
+        $inst setOrient $orient
+        $inst setLocation $new_x $new_y
+        incr snapped
+    }
+    return $snapped
+}
+
+# A place that macro_diodes serves counts as served too where its net holds a macro diode
+# beyond the reach of every place of the net: a legalization among the locked cells of a round
+# took that diode out of reach, in the full rows of the bank channels and of the line buffer
+# strip, and a new one would land as far again. In run diode-41 every round added 105 to 144
+# diodes, mostly again for about 130 such places, until the fifth round's diodes found no free
+# site within 240 by 378 um (DPL-0036). Each such diode stands for one place of its net.
+# Returns the places that are left to macro_diodes.
+proc places_without_strays {block targets} {
+    global macro_diode_reach sink_diode_reach macro_diode_cell
+    set dbu [$block getDbUnitsPerMicron]
+    set by_net {}
+    foreach target $targets {
+        dict lappend by_net [[lindex $target 0] getName] $target
+    }
+    set kept {}
+    set left 0
+    dict for {name places} $by_net {
+        set net [lindex $places 0 0]
+        set reaches {}
+        foreach place $places {
+            lappend reaches [expr {round(([lindex $place 2] eq "macro pin" ? $macro_diode_reach : $sink_diode_reach) * $dbu)}]
+        }
+        set strays 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $macro_diode_cell || ![string match *_mdiode_* [$inst getName]]} continue
+            set box [$inst getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set near 0
+            foreach place $places reach $reaches {
+                if {[has_diode_within [list $point] [lindex $place 1] $reach]} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                incr strays
+            }
+        }
+        set points [net_diode_points $net]
+        foreach place $places reach $reaches {
+            if {$strays > 0 && ![has_diode_within $points [lindex $place 1] $reach]} {
+                incr strays -1
+                incr left
+                continue
+            }
+            lappend kept $place
+        }
+    }
+    puts "eco: $left places keep the macro diode that an earlier legalization took out of reach"
+    return $kept
+}
+
+# macro_diodes (flow/macro_diodes.tcl) over the places that places_without_strays leaves
+proc macro_diodes_without_strays {stage} {
+    rename macro_diode_targets every_macro_diode_target
+    proc macro_diode_targets {block with_clocks} {
+        return [places_without_strays $block [every_macro_diode_target $block $with_clocks]]
+    }
+    set failed [catch {macro_diodes $stage 1} result]
+    rename macro_diode_targets ""
+    rename every_macro_diode_target macro_diode_targets
+    if {$failed} {
+        error $result
+    }
+    return $result
+}
+
 # The repair must not move cells that keep their size, so those are locked around the
 # legalization and set back to placed after it.
 remove_fillers
@@ -593,7 +714,8 @@ if {$antenna_before > 0} {
 }
 # Diodes beside the macro pins and driven cells of the nets that this round's buffers made
 # (flow/macro_diodes.tcl).
-macro_diodes $eco_to 1
+macro_diodes_without_strays $eco_to
+puts "eco: [snap_to_sites $block] new cells put on the site grid"
 
 # legalize the new and resized cells only
 set locked {}
@@ -720,8 +842,12 @@ for {set round 1} {$eco_corner eq "fast" && $antenna_nets > 0 && $round <= 3} {i
     set before [net_signatures $block]
     global_route -start_incremental -allow_congestion
     if {![repair_antennas_placed]} {
+        puts "eco: [snap_to_sites $block] new cells put on the site grid"
         if {[catch {detailed_placement} message]} {
             detailed_placement -max_displacement {2000 400}
+        }
+        if {[catch {check_placement -verbose -report_file_name $flow_dir/${eco_to}_check.rpt} message]} {
+            fail eco "check_placement after antenna round $round: $message"
         }
     }
     set rerouted [drop_changed_wires $block $before [net_signatures $block]]
