@@ -169,12 +169,29 @@ proc drop_changed_wires {block before after} {
 }
 
 # Give the nets over the antenna ratio diodes. repair_antennas legalizes its own diodes and stops
-# with DPL-0036 where it finds no free site near a gate, as in run diode-41's fifth round with
-# the rows round the macros full of diodes; its diodes then go to the caller's legalization,
-# which has wider fallbacks. Returns 0 where repair_antennas stopped.
+# with DPL-0036 where it finds no free site near a gate, as in run diode-41's fifth round for a
+# diode at a gate 249 um from the nearest free site; its diodes then go to the caller's
+# legalization, which has wider fallbacks. A repair that stops so leaves every other cell FIRM
+# (on eco_4 of run diode-41: 87,504 FIRM, 356 of them FIRM before, and 2 diodes PLACED), and
+# no legalization moves a FIRM cell, so every cell that it made FIRM is set back to placed.
+# Returns 0 where repair_antennas stopped.
 proc repair_antennas_placed {} {
+    set block [ord::get_db_block]
+    set firm {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            dict set firm [$inst getName] 1
+        }
+    }
     if {[catch {repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30} message]} {
-        puts "eco: repair_antennas stopped ($message), its diodes go to the round's legalization"
+        set restored 0
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM" && ![dict exists $firm [$inst getName]]} {
+                $inst setPlacementStatus PLACED
+                incr restored
+            }
+        }
+        puts "eco: repair_antennas stopped ($message), $restored cells set back to placed, its diodes go to the round's legalization"
         return 0
     }
     return 1
