@@ -1018,7 +1018,10 @@ a gate only from the metal layer that first joins them, so the router's antenna
 check alone can pass a macro net that the layout fails. The diodes go in at
 placement and again after the clock trees and in each ECO round, wherever a
 repair has made a macro net with no diode within 60 um of the pin (15 um of a
-driven cell); pins of one net within that reach share a diode. The check on the
+driven cell); pins of one net within that reach share a diode. In an ECO round a
+macro diode on a net beyond the reach of every place of that net, where the
+legalization among locked cells took it, stands for one place of the net, which
+gets no second diode. The check on the
 GDS is ``make antenna-layout``: the kit's antenna deck, with a driver's or a
 diode's diffusion counted on a layer only when the metal up to that layer joins
 it to the gate, and every net held to the ratio without a diode.

@@ -428,6 +428,17 @@ route-23 on, the core is 2,280 um, the outline that 53% utilization gives.
      - 0 router violations after rounds 3 and 4; no macro input over the antenna ratio on
        round 3's layout, 3 cell nets at 200.2 to 200.8
      - none read
+   * - diode-42
+     - main's flow at cef3009: ECO stage to the final GDS on diode-41's routed database, and a
+       probe of round 5 alone on diode-41's round-4 database
+     - -0.068 (final, in the flow)
+     - -0.2 (final, in the flow)
+     - +0.102 (slow, in the flow)
+     - 4 (diode-41's first global route)
+     - 0 router violations after round 5; no macro input over the antenna ratio on the
+       final GDS, 2 cell nets at 200.46 and 200.80; sign-off: drc and lvs
+       pass, setup +0.101, mbist hold -0.055
+     - 1,404,794 (final, without fill)
 
 floorplan-1
 -----------
@@ -543,3 +554,5 @@ Records
 - diode-41.rst: antenna diodes beside every macro input and every cell that a macro drives,
   the two stops of the run and their repairs, where the diodes landed, and the layout antenna
   check on detailed routing's and round 3's layouts
+- diode-42.rst: the ECO stage with no repeated macro diodes and with repair_antennas' stops
+  mended, through the final GDS, the layout antenna check on it, and a probe of round 5 alone

@@ -10,7 +10,7 @@ The picture is release 1.4's routed chip (runs/release-1.4.png; release 1.3's, r
 
 **Release 1.4 is commit 38007cc**, and it is **not signed off**. It is the first release of the repaired RTL (commit e91111f), of the five-round ECO stage and of the bond pads. `make gds` ran from a clean checkout with an empty build folder and an empty home, and `make signoff` then ran on that build at 38007cc, whose RTL, constraints and flow files are those the build started from (runs/release-1.4.rst). Sign-off ended `SIGNOFF OPEN` with 26 checks passed: every check that failed is on the pending list. Every setup check passes (+0.138 ns at the slow corner), for the first time in a release, and so do hold in modes func and shift (+0.049 ns), slew, clocks, antenna, drc and lvs (26 of 26). Open are hold in mode mbist alone (-0.332 ns at the line buffer's BIST address inputs, a mode that no ECO round times), the bidirectional pads' 10.29 pF and the top_layer 'tool:' row. The own scripts all pass on its netlist and tables, and the floorplan and chain check on its final database.
 
-**Main is ahead of the release** by antenna diodes at the macros and a layout antenna check. On the GDS built from commit eaef67d (release 1.4's flow), the kit's antenna deck, with a driver's or a diode's diffusion counted on a layer only when the metal up to that layer joins it to the gate, finds four macro input nets at ratios of 223 to 230 against 200; the flow's check_antennas passes them, because the macros' LEF gives only part of their own wire. Main's flow puts a diode beside every macro input and every cell input that a macro output drives, at placement, after the clock trees and in each ECO round (specification, section Floorplan; commit 1e737bf), and `make antenna-layout` runs that stricter deck on the GDS. Run diode-41 (runs/diode-41.rst), the first with the diodes, finds no macro input and no gate inside a macro over the ratio on its third ECO round's layout, where the same deck finds 6 gates of three standard-cell nets at 200.2 to 200.8 against 200 that check_antennas passes; the run has no final GDS. The same run stopped in three places. Main carries a repair for two: the global route stage's incremental start now allows congestion (0676cc8), and the fast ECO round routes the diodes of its extra antenna rounds as it routes its own cells (26c02e2), where it had stopped on congested guides (DRT-0352, as in eco-40). The third is not repaired: **main's `make gds` stops in the fifth ECO round**, whose diodes find no free site in rows that the macro diodes fill. repair_antennas stops in its own legalization (DPL-0036), and the round's legalization, to which 9e8e44b hands those diodes, then leaves 5 hold delay cells off the site grid (DPL-0033). So no final GDS, no layout check of it and no sign-off exists for main's flow, and release 1.4 (38007cc) is the last layout that `make gds` completes.
+**Main is ahead of the release** by antenna diodes at the macros, a layout antenna check, and the ECO repairs that let the flow reach a GDS with them. On the GDS built from commit eaef67d (release 1.4's flow), the kit's antenna deck, with a driver's or a diode's diffusion counted on a layer only when the metal up to that layer joins it to the gate, finds four macro input nets at ratios of 223 to 230 against 200; the flow's check_antennas passes them, because the macros' LEF gives only part of their own wire. Main's flow puts a diode beside every macro input and every cell input that a macro output drives, at placement, after the clock trees and in each ECO round (specification, section Floorplan; commit 1e737bf), and `make antenna-layout` runs that stricter deck on the GDS. Run diode-42 (runs/diode-42.rst) is `make gds` at commit cef3009, whose stages up to detailed routing are those of run diode-41 (their inputs are unchanged): its ECO stage ends with no router violation, no net over check_antennas' ratio and slow WNS -0.068 ns in the flow's extraction. On its final GDS `make antenna-layout` finds no macro input, no gate inside a macro and no cell that a macro drives over the ratio; it fails on two standard-cell nets of the spine, the scan flops read_data[457] and read_data[440], at 200.46 and 200.80 against 200, which check_antennas reads under 200. Sign-off on that build ended `SIGNOFF OPEN` with 26 checks passed, as release 1.4 did: setup passes (+0.101 ns), hold in modes func and shift passes, drc and lvs pass, and open are mbist hold at -0.055 ns (release 1.4: -0.332 ns), the pads' 10.29 pF and the top_layer 'tool:' row; the own scripts besides the antenna check were not run on it. Four repairs let main's flow reach that GDS: the global route stage's incremental start allows congestion (0676cc8); the fast ECO round routes the diodes of its extra antenna rounds as it routes its own cells (26c02e2); an ECO round gives no second macro diode to a place whose first one a legalization took out of reach, where diode-41 added 105 to 144 diodes a round, mostly again for the same 130 or so places, until the rows near the macros were full (d737179); and a repair_antennas that stops in its own legalization no longer leaves the design's cells FIRM, which had left 5 hold delay cells off the site grid in diode-41's fifth round (cef3009).
 
 Main also has the ECO_MODES setting of flow/eco.tcl (commit 1c16e7b), whose default leaves the rounds as they are. With it, a fast round with mode mbist as a scene on release 1.4's database (run eco-40) took fast mbist hold to +0.004 ns before legalization and then stopped in its diode route on congested guides (DRT-0352), so the ECO stage does not use it yet; that diode route has been changed since (26c02e2) and has not been tried with ECO_MODES. Main's documents give 156 kHz, where release 1.4's gave 155 kHz, as the slowest pixel clock that is never taken as lost (specification, section Resets, row Pixel clock loss; integration notes, section Clocks): the first line after the display starts ends within 1,011 pixel clocks of the start, and every later line within 1,005. The RTL is that of the release, and no simulation or layout run was made for this statement; the count was read from the RTL.
 
@@ -51,7 +51,7 @@ Open:
 - The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow platform's (revision 0.1.3). On release 1.1's final database the kit's reads slow setup 0.24 ns worse (-0.37 ns against -0.13 ns) and fast output hold 0.013 ns worse. Timing the flow with the platform's did worse in eco-36p and route-36p, so the flow keeps the kit's file and the margin it gives.
 - Electrical: the eight bidirectional pads read 10.29 pF against 10 pF, the board's 10 pF plus the pad's own input capacitance, above the 10 pF that the kit's bidirectional pads are characterized to (at every drive strength). In release 1.4 they are the only electrical miss: slew, every other capacitance and fanout pass. Release 1.3 had one slew net besides them and eco-39 one register output at 331 fF, each made by a round's own route, and no round repairs what its own route makes.
 - Global routing of release 1.4 ended with an overflow of 3 in two gcells, against none in releases 1.1 to 1.3, and the flow went on into detailed routing, which resolved them. The ECO's setup repair sizes only (`ECO_REPAIR=sizing`), and every resized cell's nets are routed again, which can detour: a sizing step tried in eco-32's second try took a net to 0.13 pF and slow WNS to -1.255 ns, and was dropped.
-- Antennas on the layout: on the GDS built from commit eaef67d (release 1.4's flow) the stricter deck finds four macro input nets over the ratio (223 to 230 against 200), which check_antennas and sign-off's antenna check pass; release 1.4's own GDS has not been through `make antenna-layout`. Main's flow gives every macro input and every cell input that a macro output drives a diode (run diode-41), and on its third ECO round's layout no macro input is over the ratio. Still open: main's `make gds` stops in the fifth ECO round (above); three standard-cell nets in the spine at 200.2 to 200.8 against 200 on that layout, which check_antennas passes and no stage repairs; diode-41's final GDS has not been through the check; and a late diode often lands far from its pin (up to 223 um), after which every later round adds another for the same place (105 to 144 diodes a round, mostly repeats for about 130 places).
+- Antennas on the layout: on diode-42's final GDS (commit cef3009) `make antenna-layout` fails on two scan flops of the spine, read_data[457] and read_data[440], at 200.46 and 200.80 against 200 (16 items: two gates each, from Metal4 to TopMetal2); check_antennas reads these nets under 200, so no stage gives them a diode. No macro input is over the ratio there. Release 1.4's own GDS has not been through `make antenna-layout`. About 140 macro inputs and driven cells keep a diode that a legalization put beyond reach (up to 183 um in diode-42), in the full rows of the bank channels and of the line buffer strip; only the layout check shows whether their pins join that diode low enough. The ECO stage writes its database with whatever router violations its last route leaves and does not fail on them: diode-42's round 4 left 1, which round 5 cleared, and a probe of round 5 alone on diode-41's round-4 database left a Metal5 short after its extra diode route. repair_antennas still stops in its own legalization (DPL-0036) where a gate lies far from any free site; the round's legalization then places that diode up to 249 um away (the probe).
 - Sign-off's routing check counts the 38 chip ports on the pads' own TopMetal2 pins as nets above Metal5 (a 'tool:' row, tried again with signoff 1.6d on release 1.4; `make top-layer` stands in).
 - Bench time: the 40 s budget is not met. With the tests of the five repaired faults the runs took 44 s in release 1.4's sign-off and 51 to 55 s in runs under load (bench-40, `make test` on b5db5f2). Without them they took 41 to 45 s on this machine. The display run holds two stretches of the 669,500-cycle loss count, one with pclk_in stopped and one in a 6.54 ms blanking with it running, and neither can be shorter while the tests must see the count end. Before these tests the runs had 2,996,312 clk_core cycles and took 37.8 s three at a time (run bench-36).
 - `RENDER_PIXELS`: the chip is built at two pixels per cycle only. No module reads the parameter, and the sizing at one pixel per cycle was not taken (specification, Sizes and margins).
